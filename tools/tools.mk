@@ -1,0 +1,104 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+PYTHON ?= python3
+export THREADS
+
+# SET-UP
+SETUP_DIR := $(BUILD)/setup
+SETUP_STAMP := $(SETUP_DIR)/cells.mk
+SETUP_TCL := $(SETUP_DIR)/cells.tcl
+-include $(SETUP_STAMP)
+
+.PHONY: setup
+setup: $(SETUP_STAMP) ## cell and file lists of every stage from the installed kit
+
+# The lists are rewritten only where their content changes; cells.mk is touched so make reads it again.
+$(SETUP_STAMP): flow/setup.py
+	$(PYTHON) flow/setup.py --out $(SETUP_DIR)
+	@touch $@
+
+# SOURCES BY LEVEL
+# Each level's RTL is the file list of its design description, in order.
+design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+# Content stamps: a stage reruns when the hash of its inputs changes, not when a date moves.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+# One rule set per level: build/LEVEL/synth/LEVEL.v, with its reports beside it.
+define synth_level
+$(1)_SYNTH_NETLIST := $(BUILD)/$(1)/synth/$(1).v
+
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE $(SETUP_STAMP)
+	$$(call content_stamp,$$(call design_files,$(1)) constraints/$(1).sdc tools/synth.tcl $(SETUP_TCL) /opt/signoff/sdc.tcl $(wildcard $(2)),$(SYNTH) --version)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
+	rm -rf $$(@D)/stages
+	BANK_LIB=$(2) $(SYNTH) --run-record $$(@D)/run.json tools/synth.tcl $(1) $$(@D) $$(call design_files,$(1)) > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $$(@D)/synth.log; cat $$(@D)/wns.rpt
+	@$(PYTHON) scripts/count_slvt.py $$@
+endef
+
+# The bank's slow view, once layout has written it, times the partition at the top.
+BANK_VIEW ?= $(BUILD)/mme_bank/views/mme_bank_slow.lib
+$(eval $(call synth_level,mme_bank,))
+$(eval $(call synth_level,mme,$(BANK_VIEW)))
+
+.PHONY: synth-bank synth-top synth
+synth-bank: $(mme_bank_SYNTH_NETLIST) ## synthesize the bank partition at the slow corner
+synth-top: $(mme_SYNTH_NETLIST) ## synthesize the top with the bank as a black box
+synth: synth-bank synth-top
+
+# EQUIVALENCE
+# The checker runs in the real folder with its inputs one folder below. Scan ports are taken off both
+# sides and scan_en is held at 0, so the functional logic is compared whatever layout stitches.
+EQUIV_LIBS = $(SETUP_LIB_SS) $(SETUP_MACRO_LIB)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+
+define equiv_level
+$(BUILD)/$(1)/equiv/result.txt: $(BUILD)/$(1)/synth/$(1).v
+	rm -rf $$(@D) && mkdir -p $$(@D)/in
+	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(2) --remove-port scan_out -o $$(@D)/in/ref.v $$(call design_files,$(1)) > $$(@D)/ref.log 2>&1
+	$(PYTHON) tools/drop_ports.py --top $(1) --port scan_out $$< $$(@D)/in/$(1).v
+	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/$(1).v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: $$(call yaml_list,$(EQUIV_LIBS))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $$(call yaml_list,$(3))" \
+	  "constants: {scan_en: 0}" \
+	  $(4) \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 3600" \
+	  "report_json: 'report.json'" > $$(@D)/job.yaml
+	cd -P $$(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; echo "exit $$$$?" > result.txt
+	@tail -5 $$(@D)/equiv.log
+	@grep -qx "exit 0" $$@ || { mv $$@ $$@.failed; echo "equivalence of $(1) failed, see $$(@D)/equiv.log"; exit 1; }
+endef
+
+$(eval $(call equiv_level,mme_bank,,clk,))
+$(eval $(call equiv_level,mme,--blackbox mme_bank,clk cfg_clk,"control_rule: off"))
+
+.PHONY: equiv-bank equiv-top
+equiv-bank: $(BUILD)/mme_bank/equiv/result.txt ## prove the bank netlist equal to its RTL
+equiv-top: $(BUILD)/mme/equiv/result.txt ## prove the top netlist equal to its RTL, bank boxed
