@@ -1,0 +1,138 @@
+Enfield-MME design review
+=========================
+
+The plan was reviewed against the requirements alone, by reviewers who had no part in it. They worked concrete
+cases through it and reported only faults that they could show. Every finding below was accepted, and the
+Enfield-MME specification carries the fix. Findings R1 to R15 come from the review of the first plan, S1 to S3
+from a second review of the revised plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Eight four-port ORDERED memories whose rank orders alternate between clusters 0 to 3 and 3 to 0. The
+       four heads line up on one memory and only one is granted per cycle, which gives 1.0 request per cycle
+       against 3.95.
+     - serious
+     - Every head of one memory whose ranks form an unbroken run from the next rank (ORDERED), or that belongs
+       to the step in progress (DONT_CARE), is granted in the same cycle, and the scoreboard moves on by the run.
+     - the pipeline model of the issue loop, and +test=runs
+   * - R2
+     - Heads of clusters 0 and 1 both for bank 2. With one request per bank per cycle the loser waits at its
+       head while bank 2's queue stays empty, and random interleaved traffic reaches about 3.31 requests per
+       cycle.
+     - serious
+     - Up to four requests per bank per cycle enter its queue in rank order, and the credit update subtracts
+       the count.
+     - +test=workload and +test=conflict
+   * - R3
+     - Four ports take from bank 7 in one cycle and a one-bit pulse reports one freed entry. After six such
+       cycles bank 7 has no return credit left.
+     - minor
+     - The top counts return credits from the ``take`` signals that it drives.
+     - +test=conflict, with every credit counter checked full when the engine is idle
+   * - R4
+     - Engine 5's crossing is busy, its packet passes with hop count zero, and engine 6 takes it. Engine 5
+       never gets its descriptor and engine 6 is corrupted.
+     - serious
+     - Every node decrements the hop count of the headers it forwards, takes only a header that arrives with
+       count zero and taken clear, and marks one that it cannot take as missed (hop count 63).
+     - +test=ring
+   * - R5
+     - Engine 2's configuration reset alone is asserted while the master writes engine 9. The packet vanishes
+       in engine 2 and nothing says so.
+     - minor
+     - The specification states that packets passing a node in configuration reset are lost and that the master
+       retries them after a time-out.
+     - +test=ring, configuration reset alone in mid-traffic
+   * - R6
+     - A READ to ORDERED memory 4 from undeclared port 6 never matches the next rank and stops its cluster.
+       After a core reset an invalid memory's request is checked against power-up fields and its grant goes
+       to X.
+     - serious
+     - Errors without a rank skip the order check and return ERROR through bank ``c``. Errors with a rank take
+       it like a NOP. A reserved opcode returns ERROR.
+     - the four-state reset simulation, +test=core_reset and +test=errors
+   * - R7
+     - In ``shift`` every port has 2 ns of input delay, so the reset synchronizers' 1.25 ns bound fails by
+       0.75 ns at every corner.
+     - serious
+     - The reset crossing bound applies in ``func``. In ``shift`` the synchronizers are bypassed and the
+       resets are timed as tester inputs.
+     - ``signoff run --early`` and shift-mode timing at both levels
+   * - R8
+     - ``rst_n`` falls 0.4 ns before an edge while the registered ``req0_ready`` is 1. The transfer completes at
+       that edge and the skid buffer's reset throws it away.
+     - serious
+     - ``req<c>_ready`` is the ready register ANDed with the inverted reset that drives the skid buffers.
+     - no handshake from the reset edge to its end, and an access in the first cycle after it, in +test=core_reset
+   * - R9
+     - Memory 7 goes from two to three declared ports after rank 0 of step 20. Rank 1 issues, the next rank
+       becomes 2, and step 21 waits for good.
+     - minor
+     - A descriptor write clears the memory's scoreboard entry. The specification states the stall of a busy
+       rewrite and its recovery by core reset.
+     - +test=rewrite
+   * - R10
+     - Back-to-back single-read steps on one port. With a registered step change, captures land every other
+       cycle and the fifth read takes 13 cycles. Without it the loop is about 860 um of wire and 1.17 ns at SS.
+     - serious
+     - The step compare and take sit in the column logic, banks offer their oldest result with its step, the
+       current step moves on from the registered lane, and the loop is a one-cycle path in LVT on M6 and M7.
+     - +test=latency with back-to-back single-read steps, and the first placement timing report
+   * - R11
+     - Memory 5 loaded, then a core reset held for 10 cycles with no ring traffic. The clock gate of the
+       descriptor never opens and memory 5 still serves reads.
+     - minor
+     - Every clock gate's enable is ORed with its domain's reset.
+     - +test=core_reset, reading a loaded memory after the reset and expecting ERROR
+   * - R12
+     - About 5,100 flip-flops and 11,500 other cells need about 3,200 um2, 61 to 66% of a 25 um head that holds
+       the issue loop. The top comes to about 24,000 cells.
+     - serious
+     - The head is about 35 um wide, and the budget carries 24,000 cells until synthesis counts them.
+     - the head's placed density and timing, and the first synthesis cell count
+   * - R13
+     - The area estimate used xp cell sizes that the stock list bars. With the smallest allowed cells the
+       partition comes to 60% rather than 56%.
+     - minor
+     - The set-up script keeps the xp sizes and the HB hold cells, and the partition is about 11,650 um2 until
+       the first full pass fixes the outline.
+     - floorplan check in CI
+   * - R14
+     - With the crossbar registers at the columns, the 430 um run falls into the issue cycle.
+     - minor
+     - The four lane registers sit at the west end of the spine beside the issue logic.
+     - first placement timing report
+   * - R15
+     - Each SRAM's 74 inputs need about 370 hold buffers beside its pins, and a hard 2 um halo admits none.
+     - minor
+     - A small hard halo for pin access and a soft blockage on the pin side that only hold repair fills.
+     - partition hold repair after the tree, and the floorplan check in CI
+   * - S1
+     - A configuration reset during a transfer opens the clock gate of the held descriptor word through its
+       reset OR, so the word reloads from the node while the core may be copying it.
+     - serious
+     - That gate's enable leaves the reset out, so the word loads only when the node accepts a packet.
+     - +test=ring
+   * - S2
+     - After a configuration reset in mid-packet, the node cannot tell a header from a data word. A data word
+       whose top bits read as hop count zero is taken as a descriptor write.
+     - serious
+     - ``ring_in_first`` and ``ring_out_first`` mark the first word. After a reset the node drops words until a
+       first word, and a first word cancels an unfinished packet.
+     - +test=ring
+   * - S3
+     - The reset synchronizers assert asynchronously, and their outputs reached synchronous resets, ``ready``
+       and clock-gate enables directly. An assertion close to an edge then meets some registers at one edge and
+       others at the next, and an enable can change inside a gate's open phase.
+     - serious
+     - Two plain flops follow each reset synchronizer, and the second feeds every synchronous reset, clock-gate
+       enable, the ready gating and the partitions' ``rst_n``.
+     - the crossing check, and +test=core_reset

@@ -1,0 +1,528 @@
+Enfield-MME specification
+=========================
+
+Enfield-MME is the design-memory model engine of the emulator compute chip. Four processor clusters send it
+requests for up to 32 user memories. The engine maps every request onto eight bank partitions of four SRAMs
+each, keeps each memory's declared port order within an emulation step, and returns read data to the clusters
+in step order. It is built in ASAP7 with RVT and LVT cells only and runs at 800 MHz.
+
+The top level ``mme`` holds the request ports, the descriptor table, the issue logic, the return path and the
+configuration ring node. The bank partition ``mme_bank`` is hardened once and placed eight times
+(``u_bank0`` to ``u_bank7``). Port and register details are in the Enfield-MME interface document.
+
+Function
+--------
+
+A request carries a step tag, a memory ID, the memory's port ID, an opcode (NOP, READ, WRITE, other codes
+reserved), a 13-bit word address within the memory, 64 bits of write data and eight byte enables. A WRITE
+whose byte enables are not all ones is a partial write. The SRAMs have no write mask, so a partial write reads
+the word, merges the enabled bytes and writes it back. A WRITE with no byte enabled is a partial write that
+changes nothing.
+
+Each return port carries the reads of the request port with the same number, with read data, memory ID, port
+ID and a status. Return ports have no backpressure, so every read gets a return-buffer slot before it issues.
+
+Descriptors and address map
+---------------------------
+
+The descriptor table holds 32 entries in the core domain, one per memory. An entry has these fields:
+
+- valid, the only field that a reset clears
+- mode, ORDERED (0) or DONT_CARE (1)
+- ``ilog``, the interleave as a power of two (1, 2, 4 or 8 banks)
+- ``nports_m1``, the number of declared ports minus one (1 to 8 ports)
+- ``base_bank`` (3 bits) and ``base_row`` (10 bits)
+- depth in words (14 bits, 0 to 8192, where 0 makes every access out of range)
+- rank, three bits for each port ID, giving that port's place in the declared order
+
+Port IDs 0 to ``nports_m1`` are declared, and their ranks must be a permutation of 0 to ``nports_m1``.
+Memories must not overlap in the banks. Both are rules of configuration, and the engine does not check them.
+
+Word ``w`` of a memory with ``ilog = k`` lives in bank ``(base_bank + (w mod 2^k)) mod 8`` at row
+``base_row + (w >> k)``. The row is computed 11 bits wide, and a row past 1023 is an error. Row bits [9:8]
+select one of the bank's four SRAMs and bits [7:0] give the SRAM word. A bank thus holds 1024 words of 64
+bits (8 KB).
+
+Port order
+----------
+
+In every step in which a memory is used, each of its declared ports sends exactly one request to it, a NOP if
+it has nothing to do. The two modes differ within a step:
+
+- ORDERED applies a memory's requests of one step in rank order. A read ranked after a write to the same word
+  returns the new data, a read ranked before it returns the old data, and writes to one word take effect in
+  rank order.
+- DONT_CARE applies the requests of one step in some order, each request whole. A read of a word that is
+  written in the same step returns either value.
+
+In both modes every request of step ``s`` to a memory is applied before any request of a later step to it.
+
+Issuing rule
+~~~~~~~~~~~~
+
+Each cluster issues the requests of a step in ascending order of (memory ID, rank), and its steps in ascending
+order. Step tags are eight bits, consecutive used steps of a memory differ, and no more than 128 steps are
+outstanding. A cluster that breaks the rule gets undefined order and can stop its port until a core reset.
+
+The issue stage keeps a scoreboard entry per memory, with a count (the next rank in ORDERED, the requests seen
+so far in DONT_CARE) and the step in progress. In ORDERED a head of rank ``r`` is order-ready when every rank
+from the count up to ``r`` is held by another head of the same memory in the same cycle. In DONT_CARE a head is
+order-ready when the count is zero or its step equals the step in progress. Each grant adds to the count, which
+wraps to zero when it reaches the number of declared ports.
+
+The rule cannot deadlock. Take the smallest unissued request ``q`` in the order (step, memory, rank). Every
+request that its cluster sent before ``q`` is smaller, so it has issued, and ``q`` is at the head of its port.
+Every smaller request of the same memory has also issued, so the count equals ``q``'s rank (ORDERED) or the
+memory has finished the earlier step (DONT_CARE), and ``q`` is order-ready. The resources that ``q`` may wait
+for are freed without any unissued request:
+
+- queue credits come back as the bank drains, and a bank drains at least one entry every two cycles
+- return credits come back as results are taken, and every result in a return buffer was issued, so the
+  current step of every return port completes
+- step-list entries free as the same issued reads are delivered
+
+So ``q`` issues in bounded time, and by induction every request does.
+
+Runs of one memory
+~~~~~~~~~~~~~~~~~~
+
+Several heads of one memory are granted in the same cycle when their ranks form an unbroken run from the
+count (ORDERED) or all belong to the step in progress (DONT_CARE). In ORDERED a head is granted only if every
+head below it in the run is granted too. Four clusters that share a four-port memory therefore issue four
+requests per cycle. The grants of one cycle enter each bank's queue in the order (memory, rank, cluster).
+
+Up to four grants may go to one bank in one cycle, so a bank conflict fills that bank's queue and does not stop
+the port heads. Heads are counted against a bank's credits in cluster order. A ranked request takes its rank
+whether or not it needs a bank.
+
+Errors
+------
+
+The checks run in the order below, and the first that applies decides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 44
+
+   * - order
+     - case
+     - rank
+     - outcome
+   * - 1
+     - memory invalid
+     - none
+     - READ or reserved opcode returns ERROR, WRITE and NOP are dropped
+   * - 2
+     - port ID above ``nports_m1``
+     - none
+     - as case 1
+   * - 3
+     - reserved opcode (3 to 7)
+     - taken
+     - returns ERROR
+   * - 4
+     - NOP
+     - taken
+     - no bank access and no return
+   * - 5
+     - READ or WRITE with ``w >= depth`` or a row past 1023
+     - taken
+     - READ returns ERROR, WRITE is dropped
+
+An ERROR return has zero data and the request's memory and port ID. An error without a rank skips the order
+check and leaves the scoreboard alone. Every ERROR return travels to bank ``c`` for cluster ``c`` as an error
+read, which touches no SRAM but follows that bank's read order and return path, so it arrives in its step
+position. Because only the valid bits are reset, no other descriptor field is used while an entry is invalid.
+
+Returns
+-------
+
+Every read of step ``s`` on a return port is delivered before any read of a later step. Reads of one step may
+arrive in any order and are told apart by memory and port ID. Each bank offers, for each return port, its oldest
+result with that result's step. The column logic at each column takes the north or south offer for port ``p``
+when its step equals ``p``'s current step and no column further east took for ``p`` in that cycle, drives the
+bank's ``take`` in the same cycle and puts the result on lane ``p``. The west head keeps, for each port, a list of
+16 (step, reads outstanding) entries. The current step moves on as soon as the last read of the step is in the
+head's lane register, so a step change costs no cycle.
+
+Descriptor changes
+------------------
+
+A memory must be idle while its descriptor is rewritten. A descriptor write clears that memory's scoreboard
+entry, also in the copies that the heads hold. If the memory is busy, each request still uses the old or the
+new descriptor whole, but a step cut in two can stop the memory's ports for good (for example when the number
+of ports changes after rank 0 of a step). Only a core reset recovers, and it also invalidates every descriptor.
+
+Configuration ring
+------------------
+
+The chip's 32-bit configuration ring runs on ``cfg_clk``. Every packet is three words on consecutive cycles,
+and ``ring_in_first`` marks the first. The first word holds a six-bit hop count, a taken bit, a command, the
+memory index and the short descriptor fields. The other two words hold depth, base row and ranks. Bit layouts
+are in the Enfield-MME interface document, section Ring packet.
+
+The node passes every word through one register stage:
+
+- It decrements the hop count of every header that it forwards, except the values 0 and 63, which pass
+  unchanged.
+- A header that arrives with hop count 0, taken clear and command 0 (descriptor write) is addressed to this
+  engine. If the node is free, it captures the three words, forwards the header with the taken bit set and
+  starts the crossing after the third word.
+- If the node is not free (a transfer in progress, the crossing busy, or the core in reset), it forwards the
+  header as missed, with hop count 63 and taken clear. No node matches 63, and the ring master retries.
+- Other commands and data words pass unchanged.
+
+The master learns the outcome from the header when it comes round: taken set means done, hop count 63 means
+retry, and a packet that does not return within the master's time-out was lost in a node that was in reset.
+Since every node decrements, a packet not taken by its engine can never be taken by the next one.
+
+Framing comes from the first-word signal only. After a configuration reset the node forwards nothing until a
+word with ``ring_in_first`` set, and a first word that arrives while a packet is unfinished cancels that packet
+and is handled as a header. A node can therefore never take a data word for a header.
+
+Crossing
+~~~~~~~~
+
+The descriptor crosses from ``cfg_clk`` to ``clk`` by a four-phase request and acknowledge, with two-flop
+synchronizers (``mme_sync``) both ways. The held word (58 descriptor bits and the 5-bit index) has no reset,
+and its clock gate opens only when the node accepts a packet. That gate alone leaves the reset out of its
+enable, because an enable with the reset in it would reload the word from the node during a configuration
+reset while the core may be copying it. The core side, on seeing the request rise, writes the table entry whole,
+clears that memory's scoreboard entry and raises the acknowledge. The crossing is idle when the request and
+the synchronized acknowledge are both low.
+
+The node also needs to know whether the core is in reset, so the core reset state is brought into ``cfg_clk``
+through another ``mme_sync``. In ``func`` every crossing path is bounded by ``set_max_delay 1.25
+-ignore_clock_latency`` and released for hold with ``set_false_path -hold``. No clock group or blanket false
+path is used.
+
+Resets
+------
+
+Each domain has an active-low reset (``rst_n``, ``cfg_rst_n``) and a synchronizer ``mme_reset_sync`` with
+asynchronous assertion and synchronous release, bypassed by ``test_mode``. Two plain flops without reset
+follow each synchronizer in its own domain. The second of them drives every synchronous reset, every clock-gate
+enable OR, the gating of ``req<c>_ready`` and the partitions' ``rst_n``, so the assertion reaches all of these at
+one clock edge and never arrives asynchronously at a data or enable input. Every other flip-flop has a
+synchronous reset or none, because ASAP7's scan flip-flop has no reset pin.
+
+``req<c>_ready`` is its ready register ANDed with the inverted second flop. The same flop drives the skid
+buffers' reset, so no transfer completes at an edge at which the logic behind the port is being reset.
+
+A core reset alone:
+
+- clears the skid buffers, the pipeline, the scoreboard, the credits (to full), the step lists, the banks'
+  queues and return buffers, and the descriptor valid bits
+- loses every request and read in flight
+- leaves the ring running, with packets for this engine marked missed while the core is in reset
+- leaves a transfer already in the crossing pending, and the core applies it after the reset ends
+
+A configuration reset alone:
+
+- clears the node and the configuration side of the crossing, and drops the request
+- applies a write that the core has already seen whole, and any other not at all
+- loses the words that arrive while it lasts, and the master retries them after its time-out
+- leaves the core serving requests with its descriptors unchanged
+
+Each reset ends at the edge that clears its second plain flop. A request can complete at the next core edge, and
+a packet whose first word arrives in the first ``cfg_clk`` cycle after the reset is handled as usual.
+
+Pipeline and read latency
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - edge
+     - stage
+     - unit
+   * - 0
+     - request accepted into the two-entry skid buffer, ``ready`` from a register
+     - ``mme_req_port``
+   * - 1
+     - descriptor read, scoreboard read with the same cycle's grants bypassed
+     - ``mme_req_port``, ``mme_desc_table``
+   * - 2
+     - address map, range check, rank lookup into the head register
+     - ``mme_req_port``
+   * - 3
+     - grant, scoreboard and credit update, lane registers at the west end of the spine
+     - ``mme_issue``
+   * - 4
+     - partition input register
+     - ``mme_bank``
+   * - 5
+     - queue write; with an empty queue the entry is selected at once and the SRAM inputs registered
+     - ``mme_bank_queue``
+   * - 6
+     - SRAM read, data out about 0.25 ns after the edge
+     - ``mme_sram``
+   * - 7
+     - read data registered after the forward and merge multiplexer
+     - ``mme_bank_rmw``
+   * - 8
+     - result written into the return buffer and offered
+     - ``mme_bank_retbuf``
+   * - 9
+     - taken at the column, carried west and registered at the head, which drives ``ret<c>_*``
+     - ``mme_return``
+
+Every stage ends in a register. A read accepted at edge 0 is on ``ret<c>_*`` after edge 9, so the latency
+without contention is 9 cycles against the limit of 12. The three cycles of margin cover a register on the
+request spine or in the bank, should the layout need one. The return loop gets no register, because one there
+costs a cycle at every step change of every port, which the rate of 3.95 requests per cycle cannot afford. We
+estimate that loop at 0.9 to 1.17 ns at SS, so it gets LVT cells and M6 and M7, its slack is checked at the
+first placement, and if it fails the return lanes are redesigned (for example with the lane ends in the middle
+of the spine).
+
+The issue loop (edges 2 to 3) is one cycle by design. Its scoreboard is read one stage early and the same
+cycle's grants are bypassed into it, so the loop itself is order compare, priority, credit check and update. It
+gets LVT cells first.
+
+Bank partition
+--------------
+
+The queue holds ``QUEUE_DEPTH`` entries (16 planned, 12 to 20 allowed after trial synthesis). Up to four lanes
+write it per cycle in lane order, and it sends at most one entry per cycle to the SRAM input registers:
+
+- the oldest read or error read that is not blocked, else the oldest write that is not blocked
+- reads stay in order among themselves, and so do writes
+- a read is blocked when the youngest older queued write to its row is a partial write, or when a partial write
+  to its row is in the read-modify-write pipeline
+- a read whose youngest older queued write to its row is a full write takes that write's data
+- a write is blocked when a partial write to its row is in the read-modify-write pipeline, or while any older
+  read is still queued
+
+The last rule keeps a write from passing an older read of its word while that read waits behind another row.
+Reads go first whenever they can, so it costs little.
+
+A partial write reads its word at edge 6, merges the enabled bytes and registers the write-back at edge 7. The
+queue may send one other unblocked entry into the slot between them, so a partial write costs its bank two SRAM
+slots. The return buffer has 16 entries, each reserved at issue by a return credit that the top counts from the
+``take`` signals it drives. Each port's offer comes from registers, and up to four entries can be taken in one
+cycle.
+
+Sizes and margins
+-----------------
+
+Partition
+~~~~~~~~~
+
+- Four SRAMs of 16.72 x 42 um take 2,809 um2.
+- The cells come to about 3,700 um2: about 4,000 scan flip-flops at 0.36 um2 and 18,000 other cells at
+  0.10 um2, plus 15% for the clock tree and repair.
+- At 56% utilization (standard cells, taps and SRAMs over the core area) the partition needs about 11,650 um2,
+  and we take 112 x 104 um.
+- Two SRAMs are stacked on each side, 84 um of the 104, with their pin edges facing the logic in the middle
+  (about 70 um wide). The east pair is R0 with its pins on the west edge, and the west pair is mirrored. Each
+  SRAM has a small hard halo for pin access and a 2 um soft blockage on its pin side that only hold repair fills.
+
+Die
+~~~
+
+The west head is about 35 um wide and full height, and the spine is about 12 um tall. The head, four columns of
+112 um, three channels of about 4 um and a few um of core margin give a width of about 500 um. Two rows of
+104 um, the spine and the margin give a height of about 225 um. The channels are plain and stay under the 10 um limit.
+
+The spine carries about 780 east-west wires (four request lanes of 102 bits and their 32 bank valids, four
+return lanes of 75 bits, the current steps and the credits). At the M6 pitch of 64 nm they need about 50 um of
+height, so they run on M6 over the inner halves of both partition rows at under half of the tracks. M7 carries
+the north-south drops to the partition pins and the clock trunk's taps.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - edge
+     - signal pins
+     - tracks
+   * - partition, spine edge
+     - about 760
+     - over the middle 80 um, 2,200 M3 and 1,660 M5 tracks, one pin per 5.8 M3 or 4.4 M5 tracks
+   * - top, west edge
+     - 724 and ``clk``, ``rst_n``
+     - 225 um, 4,690 M4 and 3,520 M6 tracks, one pin per 13 M4 or 9.7 M6 tracks
+   * - top, south edge under the head
+     - 90
+     - 35 um, 970 M3 or 730 M5 tracks, one layer is enough
+
+The partition's count is four lanes of 103 bits, four offers of 83 bits, four takes, the credit, and 11 clock,
+reset and scan pins. The top's west edge carries 4 x (1+1+104) request and 4 x (1+74) return pins, in cluster
+order with cluster 0 at the north end, about 56 um per cluster. Request and return pins of a cluster sit side
+by side.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the registers. The inside column is what the partition keeps
+of the 1,250 ps cycle after the budget and 35 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 12 50
+
+   * - ports
+     - budget
+     - inside
+     - reason
+   * - ``lane<k>_*``
+     - input 1,000 ps
+     - 215 ps
+     - the lanes leave registers at the west end and cross up to 460 um of spine, so the crossing takes most of
+       the cycle and the partition only reaches its input register
+   * - ``take<p>``
+     - input 850 ps
+     - 365 ps
+     - ``take`` ends the return loop, after the head's current step has crossed the spine and been compared at the
+       column, so inside the bank it may pass only a select and an entry clear
+   * - ``offer<p>_*``
+     - output 1,000 ps
+     - 215 ps
+     - registered outputs; the column compare, lane multiplexers and up to 430 um of spine follow at the top
+   * - ``credit_queue``
+     - output 1,000 ps
+     - 215 ps
+     - registered pulse across up to 460 um of spine to a register at the head
+   * - ``rst_n``
+     - input 600 ps
+     - 615 ps
+     - driven by the top's second reset flop across the spine, and the partition needs a buffer tree for about
+       4,500 loads
+
+Minimum delays are 0 on both sides, and flat timing checks the joined paths. In ``shift`` every partition port
+has 2 ns, as at the top.
+
+Sizes to be measured
+~~~~~~~~~~~~~~~~~~~~
+
+The figures above are estimates. Figures from the first full pass replace them in this table, and the
+outline is fixed at RTL freeze from that pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - estimate
+     - measured
+   * - partition cells
+     - 22,000
+     - first synthesis
+   * - top cells
+     - 24,000 (16,000 in the requirements)
+     - first synthesis
+   * - ``QUEUE_DEPTH``
+     - 16
+     - after trial synthesis
+   * - partition utilization
+     - 56%
+     - first placement
+   * - partition clock insertion delay
+     - 150 ps
+     - partition timing view
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north
+    +------+----------+----------+----------+----------+
+    |      | u_bank0  | u_bank1  | u_bank2  | u_bank3  |  R0, pins on the south edge
+    | west |          |          |          |          |
+    | head +----------+----------+----------+----------+
+    |      |  spine: lane repeaters, column logic      |
+    |      +----------+----------+----------+----------+
+    |      | u_bank4  | u_bank5  | u_bank6  | u_bank7  |  MX, pins on the north edge
+    |      |          |          |          |          |
+    +------+----------+----------+----------+----------+
+     ring, cfg_clk, cfg_rst_n and scan pins on the south edge of the head
+
+- The west head holds the port registers beside their pins, the descriptor table, the decode, the issue logic and
+  the four lane registers at the mouth of the spine. The ring node and ``cfg_clk`` logic sit at its south end.
+- Column ``j`` serves ``u_bank<j>`` and ``u_bank<j+4>``. Its return multiplexers and take logic sit in the
+  spine between them.
+- Partitions use M1 to M5, with ports on M3 and M5 on the spine edge only. The top uses M1 to M7 and crosses
+  the partitions on M6 and M7. M8 and M9 carry only power.
+- The south row is mirrored, so its pins, grid and scan order are checked in both orientations.
+
+Power
+-----
+
+The static IR-drop limit of 2% per rail (14 mV of 0.7 V) is shared out, because the drops of the two levels add:
+
+- 0.5% inside a partition, from its M5 supply pins
+- 1.5% at the top, from the bumps to the partition pins and the top's cells
+
+The partition grid has M1 and M2 rails and M5 straps that also cross the SRAMs' M4 supply pins. The top grid is
+an M8 and M9 mesh with M6 and M7 straps down to the partitions' M5 pins and the top's rows. Each SRAM counts
+3 mW.
+
+Bump pitch
+~~~~~~~~~~
+
+We derive the pitch of the top's supply bumps from its 1.5% (10.5 mV):
+
+- Power is about 200 mW, which is 32 SRAMs at 3 mW and about 100 mW for 200,000 cells at 800 MHz. Over
+  0.11 mm2 that is 1.8 W/mm2, and we size for 2 W/mm2 to cover the partitions, so the current density is
+  about 2.9 A/mm2 per rail.
+- M9 has 0.4 ohm per square in the sign-off extraction. With 1.6 um straps every 6.4 um for each rail, a rail has a quarter of the layer,
+  which is about 1.6 ohm per square.
+- The drop between bumps grows with the square of the pitch. We take it as current density times sheet
+  resistance times pitch squared, a factor of one that also covers the crowding near each bump.
+- 10.5 mV then allows a pitch of about 48 um. We choose 40 um, which gives about 7.3 mV (1.05%) in the mesh
+  and leaves about 0.45% for the M7 to M5 straps and vias.
+
+VDD bumps sit at (20 + 40i, 20 + 40j) um and VSS bumps at the same array moved by (20, 20) um, which is 72
+VDD and 60 VSS points on the die. This pitch is an estimate, and the drop measured on the routed top replaces
+it.
+
+Clocks
+------
+
+- ``clk`` enters on the west edge at the spine. A balanced trunk runs along the spine on M6 with double width
+  and spacing and taps at the four columns. Each tap feeds the north and south partitions' ``clk`` pins and the
+  top's flip-flops at that column. We keep the trunk symmetric for the reasons given in the article "ARM
+  MPMC扫描测试架构与时钟域平衡技术解析" (ARM MPMC scan test architecture and clock-domain balancing),
+  section 1.2.
+- Each partition builds its own tree. Its SRAMs hang on the register tree, so their clock does not arrive
+  early against the flops that drive their inputs.
+- The top's tree is balanced to the insertion delay in the partition's timing view, so flip-flops on both sides
+  of the spine see the same mean arrival. The head's tree gets delay to match the trunk and the partition.
+  The timing views are written in one session per corner.
+- ``cfg_clk`` has a small tree in the south end of the head.
+- In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+DFT
+---
+
+- Full scan. Flip-flops are swapped for ``SDFHx*`` after the floorplan and stitched by position after global
+  placement. Clock gates are ``ICGx1`` through ``mme_clock_gate``, with SE on ``scan_en``, so every gate passes
+  the clock in shift.
+- Chains are cut by clock domain and never mix ``clk`` and ``cfg_clk``, as in the article named above,
+  section 1.1. No chain ends on a synchronizer's first stage.
+- Each partition has N = 4 chains whose lengths lie within 10% of each other (section 3.1 of the same article
+  keeps the same bound), about 1,000 flip-flops each.
+- The top has K = 8 core chains. Chain ``k`` enters ``u_bank<k>``, runs through its four chains in turn and
+  leaves on ``scan_out[k]``, with an eighth of the top's own ``clk`` flip-flops stitched in. The ``cfg_clk``
+  flip-flops form one chain from ``cfg_scan_in`` to ``cfg_scan_out``.
+- The reset synchronizers are bypassed in ``test_mode``, so in ``shift`` the resets are timed as tester inputs
+  with 2 ns, and the reset crossing bounds apply in ``func`` only.
+
+Model checking
+--------------
+
+Two Murphi models cover the ordering rules at the smallest size at which requests collide:
+
+- The message model has two clusters, two memories of two declared ports (one ORDERED, one DONT_CARE), two
+  banks, two steps in flight, queues and return buffers of two entries, and descriptor writes through the
+  crossing. Any message that a state does not expect is an error. It checks data, order and deadlock.
+- The pipeline model follows the issue loop and a bank cycle by cycle, with the scoreboard and its bypass, the
+  runs, the queue and return credits, the queue's selection, forwarding and partial-write blocking, and only the
+  stalls and bypasses that this document states.
+
+Their results, and the decisions that they forced, follow here once the runs are done.
