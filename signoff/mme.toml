@@ -1,0 +1,57 @@
+include = "signoff/mme.limits.toml"
+design = "designs/mme.json"
+
+[files]
+synth = "build/mme/synth/mme.v"
+def = "build/mme/layout/final.def"
+gds = "build/mme/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mme.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mme.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "mme_bank"
+lef = "build/mme_bank/views/mme_bank.lef"
+gds = "build/mme_bank/layout/final.gds"
+lib = { slow = "build/mme_bank/views/mme_bank_slow.lib", typical = "build/mme_bank/views/mme_bank_typical.lib", fast = "build/mme_bank/views/mme_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "cfg_scan_in", "cfg_scan_out"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted at once and released through mme_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets as timed inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request*"]
+reason = "four-phase request from cfg_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.ack*", "u_cfg_cdc.core_running*"]
+reason = "acknowledge and core reset state from clk into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.held_desc*", "u_cfg_cdc.held_index*"]
+reason = "held descriptor, written into the table only while the synchronized request is high"

@@ -1,0 +1,62 @@
+include = "signoff/mme_bank.limits.toml"
+design = "designs/mme_bank.json"
+
+[files]
+synth = "build/mme_bank/synth/mme_bank.v"
+def = "build/mme_bank/layout/final.def"
+gds = "build/mme_bank/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mme_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mme_bank.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Port budgets of the partition, derived from the top's spine and return loop
+[[timing.port]]
+name = ["lane*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["take*"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["offer*"]
+modes = ["func"]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["credit_queue"]
+modes = ["func"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
