@@ -27,6 +27,12 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: the reset synchronizers pass the reset pins straight through.
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Functional mode: the tester holds scan_en and test_mode low. Their own paths are timed in shift,
+    # where they change; at 800 MHz they would otherwise need the spine and a partition tree in 750 ps.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: the reset synchronizers are in the path.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # PORT DRIVERS AND LOADS

@@ -25,6 +25,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 if {$mode eq "shift"} {
     # Shift mode: every flip-flop takes its scan input.
     set_case_analysis 1 [get_ports scan_en]
+} else {
+    # Functional mode: scan_en is held low by the tester and timed in shift, where it changes.
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # PORT DRIVERS AND LOADS
