@@ -1,0 +1,59 @@
+# FLOORPLAN
+set floorplan(head_width) 35.0             ;# west head: ports, descriptors, issue, lane registers
+set floorplan(spine_height) 12.0           ;# lane repeaters, return multiplexers, take logic
+set floorplan(channel) 4.32                ;# plain channel between partitions of one row
+set floorplan(channel_limit) 10.0
+set floorplan(edge_margin) 1.08            ;# partitions to the north, south and east edges
+set floorplan(core_margin) 0.54
+set floorplan(west_pin_layers) {M4 M6}
+set floorplan(south_pin_layers) {M5 M7}
+set floorplan(pin_margin) 2.0
+set floorplan(mouth_length) 20.0          ;# lane registers at the west end of the spine
+
+set partition(halo) 0.54
+
+# Taps every 25 um keep each cell well within 30 um of one
+set taps(distance) 25
+
+# POWER
+# M5 straps carry the rows' rails up to M6, since M2 and M6 both run east and west
+set pdn(rail_width) 0.018
+set pdn(m5_width) 0.12
+set pdn(m5_spacing) 0.072
+set pdn(m5_pitch) 10.8
+set pdn(m5_offset) 2.0
+set pdn(m6_width) 0.288
+set pdn(m6_spacing) 0.096
+set pdn(m6_pitch) 10.8
+set pdn(m6_offset) 1.5
+set pdn(m7_width) 0.544
+set pdn(m7_spacing) 0.128
+set pdn(m7_pitch) 21.6
+set pdn(m7_offset) 3.0
+set pdn(mesh_width) 1.6
+set pdn(mesh_spacing) 1.0
+set pdn(mesh_pitch) 40.0
+set pdn(mesh_offset) 5.0
+set pdn(m6_m7_cut_pitch) {0.078 0.078}
+set pdn(m8_m9_cut_pitch) {0.114 0.114}
+
+# PLACEMENT
+set place(density) 0.65
+set place(max_fanout) 24
+set scan(chains) 8
+
+# CLOCK TREE
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(setup_margin) 0
+set cts(hold_margin) 5
+
+# ROUTING
+set route(setup_margin) 0
+set route(hold_margin) 5
+
+# LAYERS
+set layers(signal) M2-M7
+set layers(clock) M3-M7
+set layers(clock_rc) M5
+set layers(top) M7

@@ -1,0 +1,47 @@
+# FLOORPLAN
+# The outline follows from the netlist's area until it is frozen here as {width height}
+set floorplan(outline) {}
+set floorplan(utilization) 56.0
+set floorplan(growth) 0.10                 ;# tree, hold and repair cells still to come
+set floorplan(aspect) 0.93                 ;# height over width
+set floorplan(core_margin) {0.54 0.54 0.432 0.432}  ;# bottom top left right
+set floorplan(pin_margin) 2.0
+set floorplan(pin_layers) {M3 M5}
+
+# Hard halo for pin access, soft band beside it for hold buffers only
+set sram(halo_pin_side) 1.0
+set sram(halo) 0.54
+set sram(soft_band) 2.0
+set sram(stack_gap) 0.48                   ;# M4 access to the pins next to the abutment
+
+# Taps every 25 um keep each cell well within 30 um of one
+set taps(distance) 25
+
+# POWER
+set pdn(rail_width) 0.018
+set pdn(strap_width) 0.12
+set pdn(strap_spacing) 0.072
+set pdn(strap_pitch) 5.4
+set pdn(strap_offset) 1.2
+set pdn(pin_layer) M5
+
+# PLACEMENT
+set place(density) 0.62
+set place(max_fanout) 24
+set scan(chains) 4
+
+# CLOCK TREE
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(setup_margin) 0
+set cts(hold_margin) 5                     ;# ps, for the flat-timing difference at the top
+
+# ROUTING
+set route(setup_margin) 0
+set route(hold_margin) 5
+
+# LAYERS
+set layers(signal) M2-M5
+set layers(clock) M3-M5
+set layers(clock_rc) M5
+set layers(top) M5

@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set_routing_layers -signal $layers(signal) -clock $layers(clock)
+
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "fakeram*" [[$inst getMaster] getName]]} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  return $pins
+}
+
+# Buffers whose output reaches a register's clock pin directly
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      if {[[$sink getMTerm] getName] eq "CLK" && ![[$sink getInst] isBlock]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# SRAM CLOCKS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the
+# registers, so they are taken off the net now and hung on the register tree afterwards
+set sram_pins [sram_clock_pins]
+foreach pin $sram_pins {
+  $pin disconnect
+}
+
+# TREE
+clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer)
+run_hook after_clock_tree
+
+# Each SRAM takes the input net of the leaf buffer nearest its clock pin, so it is clocked one
+# buffer ahead of its neighbours: that eases hold at its inputs and adds to its read path
+set leaves [leaf_buffers]
+foreach pin $sram_pins {
+  set best ""
+  set best_distance 1e12
+  set at [lrange [$pin getAvgXY] 1 2]
+  foreach leaf $leaves {
+    set d [distance $at [lrange [[$leaf findITerm A] getAvgXY] 1 2]]
+    if {$d < $best_distance} {
+      set best $leaf
+      set best_distance $d
+    }
+  }
+  $pin connect [[$best findITerm A] getNet]
+  puts "[[$pin getInst] getName] clocked from [[[$best findITerm A] getNet] getName]"
+}
+
+# REPAIR
+# Port budgets follow the tree, so the constraints are read again once it is built
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_to clock.rpt report_clock_skew
+report_to clock.rpt report_clock_latency
+
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_hold $cts(hold_margin)
+detailed_placement
+optimize_mirroring
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_to timing.rpt report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout}
+report_to timing.rpt report_checks -path_delay min -group_path_count 5
+report_to timing.rpt report_tns
+report_to timing.rpt report_worst_slack -max
+report_to timing.rpt report_worst_slack -min
+report_to timing.rpt report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_to clock.rpt report_clock_skew
+report_summary cts
+save_stage cts

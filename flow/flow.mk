@@ -1,0 +1,124 @@
+# LAYOUT
+# Stages run from the repository's root; each writes its database, DEF, log and reports into
+# build/LEVEL/STAGE/. A stage runs again only when the content of one of its inputs changes.
+FLOW := flow
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+CELLS_TCL := $(BUILD)/setup/cells.tcl
+
+NETLIST_mme_bank := $(BUILD)/mme_bank/synth/mme_bank.v
+NETLIST_mme := $(BUILD)/mme/synth/mme.v
+SDC_mme_bank ?= constraints/mme_bank.sdc
+SDC_mme ?= constraints/mme.sdc
+
+# The top reads the partition through its abstract and one timing view a corner
+BLOCK_VIEWS := $(BUILD)/mme_bank/views
+BLOCK_FILES_mme := $(BLOCK_VIEWS)/mme_bank.lef $(BLOCK_VIEWS)/mme_bank_slow.lib $(BLOCK_VIEWS)/mme_bank_fast.lib
+BLOCK_ENV_mme := BLOCK_LEF=$(BLOCK_VIEWS)/mme_bank.lef \
+	BLOCK_LIB_SLOW=$(BLOCK_VIEWS)/mme_bank_slow.lib BLOCK_LIB_FAST=$(BLOCK_VIEWS)/mme_bank_fast.lib
+
+$(CELLS_TCL): $(BUILD)/setup/cells.mk
+
+# Supply straps from this routing level up stay in the picture
+STRAP_LEVEL_mme_bank := 5
+STRAP_LEVEL_mme := 10
+
+COMMON_INPUTS = $(FLOW)/load.tcl $(FLOW)/config_$(1).tcl $(CELLS_TCL) $(SDC_$(1)) $(BLOCK_FILES_$(1))
+
+# Rewrites a stamp only when the hash of the inputs differs, so make sees no change otherwise
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs one stage of one level: $(1) level, $(2) stage, $(3) input database
+define run_stage
+	@echo "layout: $(1) $(2)"
+	@start=$$(date +%s); LEVEL=$(1) BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) STAGE_INPUT=$(3) CELLS_TCL=$(CELLS_TCL) \
+		THREADS=$(THREADS) SDC=$(SDC_$(1)) NETLIST=$(NETLIST_$(1)) $(BLOCK_ENV_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
+		$(PNR) -exit $(FLOW)/$(2).tcl > $(@D)/$(2).log 2>&1 \
+		|| { tail -n 40 $(@D)/$(2).log; echo "layout: $(1) $(2) failed, see $(@D)/$(2).log"; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt
+endef
+
+# $(1) level, $(2) stage, $(3) previous stage or nothing, $(4) stage's own extra inputs
+define stage_rules
+$(BUILD)/$(1)/$(2)/inputs.sha: $(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb,$(NETLIST_$(1))) \
+		$(FLOW)/$(2).tcl $(call COMMON_INPUTS,$(1)) $(4) FORCE
+	$$(write_stamp)
+
+$(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.sha
+	$$(call run_stage,$(1),$(2),$(if $(3),$(BUILD)/$(1)/$(3)/$(3).odb))
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(BUILD)/$(1)/$(2)/$(2).odb
+endef
+
+define level_rules
+$(eval $(call stage_rules,$(1),floorplan,,$(FLOW)/scan.tcl))
+$(eval $(call stage_rules,$(1),pdn,floorplan,))
+$(eval $(call stage_rules,$(1),place,pdn,$(FLOW)/scan.tcl))
+$(eval $(call stage_rules,$(1),cts,place,))
+$(eval $(call stage_rules,$(1),route,cts,))
+
+# PICTURE
+$(BUILD)/$(1)/picture/$(1).png: $(BUILD)/$(1)/route/route.odb $(FLOW)/picture.tcl
+	@mkdir -p $$(@D)
+	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(BUILD)/$(1)/route/$(1).def \
+		STRAP_LEVEL=$(STRAP_LEVEL_$(1)) WIDTH=800 IMAGE=$$(abspath $$@) $(BLOCK_ENV_$(1)) \
+		$(OPENROAD) -exit -no_init $(FLOW)/picture.tcl > $$(@D)/picture.log 2>&1
+
+# GDS
+$(BUILD)/$(1)/gds/$(1).gds: $(BUILD)/$(1)/route/route.odb $(FLOW)/merge_gds.py
+	@mkdir -p $$(@D)
+	@$(PYTHON_EXE) $(FLOW)/merge_gds.py --def $(BUILD)/$(1)/route/$(1).def --cells $(CELLS_TCL) \
+		--top $(1) --out $$@ $(if $(filter mme,$(1)),--lef $(BLOCK_VIEWS)/mme_bank.lef --block $(BUILD)/mme_bank/gds/mme_bank.gds) \
+		> $$(@D)/merge.log 2>&1 || { tail -n 20 $$(@D)/merge.log; exit 1; }
+
+.PHONY: layout-$(1) picture-$(1) gds-$(1)
+layout-$(1): $(BUILD)/$(1)/gds/$(1).gds $(BUILD)/$(1)/picture/$(1).png
+picture-$(1): $(BUILD)/$(1)/picture/$(1).png
+gds-$(1): $(BUILD)/$(1)/gds/$(1).gds
+endef
+
+$(eval $(call level_rules,mme_bank))
+$(eval $(call level_rules,mme))
+
+# ABSTRACT
+# One session a corner, so that each view keeps its own corner's delays
+$(BUILD)/mme_bank/views/inputs.sha: $(BUILD)/mme_bank/route/route.odb $(FLOW)/abstract.tcl \
+		$(call COMMON_INPUTS,mme_bank) FORCE
+	$(write_stamp)
+
+$(BUILD)/mme_bank/views/mme_bank_%.lib: $(BUILD)/mme_bank/views/inputs.sha
+	@echo "layout: mme_bank view $*"
+	@LEVEL=mme_bank BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/mme_bank/route/route.odb \
+		CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) SDC=$(SDC_mme_bank) CORNER=$* PNR_HOOKS=$(PNR_HOOKS) \
+		$(PNR) -exit $(FLOW)/abstract.tcl > $(@D)/abstract_$*.log 2>&1 \
+		|| { tail -n 40 $(@D)/abstract_$*.log; exit 1; }
+
+$(BUILD)/mme_bank/views/mme_bank.lef: $(BUILD)/mme_bank/views/mme_bank_slow.lib
+
+# The top's GDS needs the partition's
+$(BUILD)/mme/gds/mme.gds: $(BUILD)/mme_bank/gds/mme_bank.gds
+
+.PHONY: abstract-mme_bank layout check-floorplan check-floorplan-top place-bank layout-bank layout-top FORCE
+FORCE:
+
+abstract-mme_bank: $(BLOCK_FILES_mme) ## partition abstract and timing views
+layout: layout-mme_bank layout-mme ## both levels to GDS, with pictures
+
+check-floorplan: $(BUILD)/mme_bank/place/place.odb ## placed partition against the floorplan and scan targets
+	$(PYTHON_EXE) scripts/check_floorplan.py --level mme_bank --stage $(BUILD)/mme_bank/place \
+		--config $(FLOW)/config_mme_bank.tcl --cells $(CELLS_TCL)
+
+check-floorplan-top: $(BUILD)/mme/place/place.odb ## placed top against its floorplan and scan targets
+	$(PYTHON_EXE) scripts/check_floorplan.py --level mme --stage $(BUILD)/mme/place \
+		--config $(FLOW)/config_mme.tcl --cells $(CELLS_TCL) --lef $(BLOCK_VIEWS)/mme_bank.lef
+
+# Stage targets of both levels: floorplan-LEVEL, pdn-LEVEL, place-LEVEL, cts-LEVEL, route-LEVEL,
+# gds-LEVEL and picture-LEVEL, with LEVEL mme_bank or mme
+place-bank: place-mme_bank ## partition through placement, the stage CI reaches
+layout-bank: layout-mme_bank abstract-mme_bank ## partition to GDS, abstract and views
+layout-top: layout-mme ## top to GDS, with the partition's views

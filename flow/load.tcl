@@ -1,0 +1,141 @@
+# SESSION
+set level $::env(LEVEL)
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(BUILD_DIR)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+source $::env(CELLS_TCL)
+source $flow_dir/config_$level.tcl
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  set floorplan(outline) $::env(OUTLINE)
+}
+set_thread_count $::env(THREADS)
+
+# Tool-specific settings live outside the flow and are optional
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+proc run_hook {name} {
+  if {[llength [info procs ::hook_$name]]} {
+    ::hook_$name
+  }
+}
+
+# LIBRARIES
+proc read_lefs {} {
+  read_lef $::setup(tech_lef)
+  foreach lef [concat $::setup(cell_lef) $::setup(macro_lef)] {
+    read_lef $lef
+  }
+  if {[info exists ::env(BLOCK_LEF)]} {
+    foreach lef $::env(BLOCK_LEF) {
+      read_lef $lef
+    }
+  }
+}
+
+# Each corner gets its own block view when the level holds a hardened partition
+proc read_libraries {{corners {slow fast}}} {
+  define_corners {*}$corners
+  array set cell_libs [list slow $::setup(lib_ss) fast $::setup(lib_ff) typical $::setup(lib_tt)]
+  foreach corner $corners {
+    foreach lib [concat $cell_libs($corner) $::setup(macro_lib)] {
+      read_liberty -corner $corner $lib
+    }
+    set variable BLOCK_LIB_[string toupper $corner]
+    if {[info exists ::env($variable)]} {
+      foreach lib $::env($variable) {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+}
+
+proc set_wire_values {} {
+  source $::setup(platform)/setRC.tcl
+  set_wire_rc -clock -layer $::layers(clock_rc)
+}
+
+# Behind the tree the constraints count port budgets from the built clock
+proc load_stage {odb {tree_built 0}} {
+  read_libraries
+  read_db $odb
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set_wire_values
+  set_dont_use [get_lib_cells -quiet [concat $::setup(dont_use_layout) $::setup(hold_cells)]]
+  run_hook after_load
+}
+
+# Hold-delay cells serve hold repair alone; as plain buffers they slowed setup paths
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells $::setup(hold_cells)]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells $::setup(hold_cells)]
+}
+
+# RESULTS
+proc save_stage {name {def 1}} {
+  write_db $::stage_dir/$name.odb
+  if {$def} {
+    write_def $::stage_dir/$name.def
+  }
+}
+
+# A report file is started afresh by the first report of a session
+set reports_started {}
+proc report_to {file args} {
+  set path $::stage_dir/$file
+  set mode [expr {$file in $::reports_started ? "a" : "w"}]
+  lappend ::reports_started $file
+  set channel [open $path $mode]
+  set header [join $args]
+  if {[string length $header] > 100} {
+    set header "[string range $header 0 96] ..."
+  }
+  puts $channel "### $header"
+  close $channel
+  uplevel 1 [list {*}$args >> $path]
+}
+
+proc core_box {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set unit [$block getDbUnitsPerMicron]
+  return [list [expr {[$core xMin] / double($unit)}] [expr {[$core yMin] / double($unit)}] \
+    [expr {[$core xMax] / double($unit)}] [expr {[$core yMax] / double($unit)}]]
+}
+
+# Standard cells, taps and macros over the core, as sign-off counts it
+proc utilization {} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match "FILLER*" [$master getName]]
+        || [string match "DECAP*" [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+  }
+  lassign [core_box] x0 y0 x1 y1
+  return [expr {100.0 * $used / (($x1 - $x0) * ($y1 - $y0))}]
+}
+
+proc report_summary {stage} {
+  set path $::stage_dir/summary.txt
+  set channel [open $path w]
+  puts $channel "stage $stage"
+  puts $channel [format "utilization_pct %.2f" [utilization]]
+  puts $channel "instances [llength [[ord::get_db_block] getInsts]]"
+  puts $channel [format "setup_wns_ps %.1f" [worst_slack -max]]
+  puts $channel [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+  puts $channel [format "hold_wns_ps %.1f" [worst_slack -min]]
+  close $channel
+}

@@ -1,0 +1,29 @@
+source $::env(CELLS_TCL)
+
+read_lef $::setup(tech_lef)
+foreach lef [concat $::setup(cell_lef) $::setup(macro_lef)] {
+  read_lef $lef
+}
+if {[info exists ::env(BLOCK_LEF)]} {
+  foreach lef $::env(BLOCK_LEF) {
+    read_lef $lef
+  }
+}
+read_def $::env(DEF)
+
+# Wires are taken out of this session only: without display controls outside the GUI, the rails
+# and signal routes would hide the cells. Supply straps from STRAP_LEVEL up stay.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getRoutingLevel] < $::env(STRAP_LEVEL)} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+save_image -width $::env(WIDTH) $::env(IMAGE)

@@ -1,0 +1,94 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/scan.tcl
+
+load_stage $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+set_routing_layers -signal $layers(signal) -clock $layers(clock)
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no net on port $name"
+  }
+  return [$bterm getNet]
+}
+
+# FIRST PLACEMENT
+# Wire length alone, so that the scan chains can be ordered by location
+global_placement -density $place(density)
+
+# SCAN CHAINS
+set clocks [register_clocks]
+set band [expr {round(5.4 * [$block getDbUnitsPerMicron])}]  ;# twenty rows a band of the chain order
+set core_flops {}
+set config_flops {}
+foreach flop [scan_flops] {
+  set clock [expr {[dict exists $clocks [$flop getName]] ? [dict get $clocks [$flop getName]] : ""}]
+  switch $clock {
+    clk {lappend core_flops $flop}
+    cfg_clk {lappend config_flops $flop}
+    default {error "scan flip-flop [$flop getName] has clock '$clock'"}
+  }
+}
+
+set chains {}
+if {$level eq "mme_bank"} {
+  set k 0
+  foreach share [split_by_x $core_flops $scan(chains)] {
+    set order [keep_sync_inside [snake_order $share $band] $clocks]
+    set last [link_chain [port_net "scan_in\[$k\]"] $order]
+    drive_port "scan_out\[$k\]" $last
+    lappend chains [list "scan_in\[$k\]" $order]
+    incr k
+  }
+} else {
+  # The top's own flip-flops follow each partition's last chain, one share a chain
+  set order [snake_order $core_flops $band]
+  set total [llength $order]
+  for {set k 0} {$k < $scan(chains)} {incr k} {
+    set share [lrange $order [expr {($total * $k) / $scan(chains)}] [expr {($total * ($k + 1)) / $scan(chains) - 1}]]
+    set share [keep_sync_inside $share $clocks]
+    set from_partition [port_net "scan_out\[$k\]"]
+    set last [link_chain $from_partition $share]
+    drive_port "scan_out\[$k\]" $last
+    lappend chains [list "scan_out\[$k\]" $share]
+  }
+  set order [keep_sync_inside [snake_order $config_flops $band] $clocks]
+  set last [link_chain [port_net cfg_scan_in] $order]
+  drive_port cfg_scan_out $last
+  lappend chains [list cfg_scan_in $order]
+}
+write_chains $stage_dir/chains.txt $chains
+
+# TIMED PLACEMENT
+# A fanout limit makes the repairs build scan_en and the other wide nets into trees, not chains
+set_max_fanout $place(max_fanout) [current_design]
+global_placement -timing_driven -incremental -density $place(density)
+run_hook after_global_placement
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_to timing.rpt report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout}
+report_to timing.rpt report_tns
+report_to timing.rpt report_worst_slack -max
+report_to timing.rpt report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {$level eq "mme_bank"} {
+  set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "direction == input"]
+  report_to paths.rpt report_checks -to $sram_inputs -group_path_count 5 -format full
+  report_to paths.rpt report_checks -from [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "direction == output"] -group_path_count 5
+}
+report_to area.rpt report_design_area
+report_summary place
+save_stage place
+write_verilog $stage_dir/$level.v
+
+# CONGESTION
+# A trial global route on the saved placement, to judge congestion before the tree
+global_route -allow_congestion -verbose -congestion_report_file $stage_dir/congestion.rpt
