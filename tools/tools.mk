@@ -68,8 +68,9 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 
+# $(1) level, $(2) reference options, $(3) clocks, $(4) extra job lines, $(5) netlist, $(6) result folder
 define equiv_level
-$(BUILD)/$(1)/equiv/result.txt: $(BUILD)/$(1)/synth/$(1).v
+$(6)/result.txt: $(5)
 	rm -rf $$(@D) && mkdir -p $$(@D)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(2) --remove-port scan_out -o $$(@D)/in/ref.v $$(call design_files,$(1)) > $$(@D)/ref.log 2>&1
 	$(PYTHON) tools/drop_ports.py --top $(1) --port scan_out $$< $$(@D)/in/$(1).v
@@ -96,9 +97,13 @@ $(BUILD)/$(1)/equiv/result.txt: $(BUILD)/$(1)/synth/$(1).v
 	@grep -qx "exit 0" $$@ || { mv $$@ $$@.failed; echo "equivalence of $(1) failed, see $$(@D)/equiv.log"; exit 1; }
 endef
 
-$(eval $(call equiv_level,mme_bank,,clk,))
-$(eval $(call equiv_level,mme,--blackbox mme_bank,clk cfg_clk,"control_rule: off"))
+$(eval $(call equiv_level,mme_bank,,clk,,$(BUILD)/mme_bank/synth/mme_bank.v,$(BUILD)/mme_bank/equiv))
+$(eval $(call equiv_level,mme,--blackbox mme_bank,clk cfg_clk,"control_rule: off",$(BUILD)/mme/synth/mme.v,$(BUILD)/mme/equiv))
+# Placement renames nothing but adds scan flops, repeaters and hold buffers; the reset is named so the
+# search starts both designs from the same state.
+$(eval $(call equiv_level,mme_bank,,clk,"reset: {rst_n: 0}" "reset_cycles: 2",$(BUILD)/mme_bank/place/mme_bank.v,$(BUILD)/mme_bank/equiv_place))
 
-.PHONY: equiv-bank equiv-top
-equiv-bank: $(BUILD)/mme_bank/equiv/result.txt ## prove the bank netlist equal to its RTL
+.PHONY: equiv-bank equiv-top equiv-bank-placed
+equiv-bank: $(BUILD)/mme_bank/equiv/result.txt ## prove the synthesized bank netlist equal to its RTL
 equiv-top: $(BUILD)/mme/equiv/result.txt ## prove the top netlist equal to its RTL, bank boxed
+equiv-bank-placed: $(BUILD)/mme_bank/equiv_place/result.txt ## prove the placed and scan-stitched bank netlist equal to its RTL
