@@ -3,8 +3,8 @@ design = "designs/mme.json"
 
 [files]
 synth = "build/mme/synth/mme.v"
-def = "build/mme/layout/final.def"
-gds = "build/mme/layout/final.gds"
+def = "build/mme/route/mme.def"
+gds = "build/mme/gds/mme.gds"
 
 [[mode]]
 name = "func"
@@ -20,7 +20,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "mme_bank"
 lef = "build/mme_bank/views/mme_bank.lef"
-gds = "build/mme_bank/layout/final.gds"
+gds = "build/mme_bank/gds/mme_bank.gds"
 lib = { slow = "build/mme_bank/views/mme_bank_slow.lib", typical = "build/mme_bank/views/mme_bank_typical.lib", fast = "build/mme_bank/views/mme_bank_fast.lib" }
 
 [[inserted]]

@@ -3,8 +3,8 @@ design = "designs/mme_bank.json"
 
 [files]
 synth = "build/mme_bank/synth/mme_bank.v"
-def = "build/mme_bank/layout/final.def"
-gds = "build/mme_bank/layout/final.gds"
+def = "build/mme_bank/route/mme_bank.def"
+gds = "build/mme_bank/gds/mme_bank.gds"
 
 [[mode]]
 name = "func"
