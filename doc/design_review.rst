@@ -4,7 +4,8 @@ Enfield-MME design review
 The plan was reviewed against the requirements alone, by reviewers who had no part in it. They worked concrete
 cases through it and reported only faults that they could show. Every finding below was accepted, and the
 Enfield-MME specification carries the fix. Findings R1 to R15 come from the review of the first plan, S1 to S3
-from a second review of the revised plan.
+from a second review of the revised plan. O1 to O3 are faults that we found ourselves, by model checking and in
+the checks of the first RTL, and they are listed here in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +137,27 @@ from a second review of the revised plan.
      - Two plain flops follow each reset synchronizer, and the second feeds every synchronous reset, clock-gate
        enable, the ready gating and the partitions' ``rst_n``.
      - the crossing check, and +test=core_reset
+   * - O1
+     - In ORDERED, a partial write P to word Y and a read R0 of Y are queued. In the next step a read R of word X
+       (rank 0) and a write W of X (rank 1) join them. While P is in its read-modify-write, R0 is blocked, R
+       waits behind R0, and W takes the free slot, so R returns W's data. Found by the Murphi message model.
+     - serious
+     - A write never passes an older queued read of any row. With the rule the message model finds no error in
+       16.7 million states.
+     - the Murphi message model, and +test=ordered
+   * - O2
+     - At power-up the configuration reset is asserted after the core reset and released later. The core leaves
+       reset while the crossing's request flop still holds its power-up value, and the table takes a write of an
+       unknown descriptor.
+     - minor
+     - The core reset must be held until four ``cfg_clk`` and four ``clk`` cycles after the configuration reset
+       was asserted, as the Enfield-MME integration notes state in section Resets.
+     - the four-state reset check, which also runs the failing order and shows the unknown write
+   * - O3
+     - A configuration reset cuts a request that the core has already seen. Its acknowledge reaches the node a
+       few cycles after the reset, when the node has taken a new write and raised the request again, and clears
+       it. The new write is dropped although its header left taken.
+     - minor
+     - The crossing counts as busy for seven ``cfg_clk`` cycles after a configuration reset, and packets for this
+       engine in that window are forwarded as missed.
+     - +test=ring

@@ -41,14 +41,18 @@ Clocks
 Resets
 ------
 
-- ``rst_n`` and ``cfg_rst_n`` are active low and may be asserted at any time, together or alone, without
-  regard to the clocks. Release is synchronized inside the block.
+- ``rst_n`` and ``cfg_rst_n`` are active low. In operation they may be asserted at any time, together or
+  alone, without regard to the clocks. Release is synchronized inside the block.
 - Both clocks must run while their resets are held, because the logic behind the synchronizers is reset
   synchronously. Hold each reset for at least four cycles of its own clock.
+- At power-up, hold ``rst_n`` until four ``cfg_clk`` cycles and four ``clk`` cycles after ``cfg_rst_n`` was
+  asserted. The crossing's request flop has a power-up value until the configuration reset reaches it, and a
+  core that leaves reset before that can write a random descriptor. The rule does not apply to a reset of
+  either domain alone in operation.
 - A core reset invalidates every descriptor, so the ring master must load the memories again after it. A
   configuration reset leaves the descriptors in place.
-- While a reset is held, ``req<c>_ready`` is 0 and ``ring_out_valid`` is 0, so no transfer is accepted and no
-  ring word is sent.
+- While the core reset is held, ``req<c>_ready`` is 0, so no request is accepted. While the configuration reset
+  is held, ``ring_out_valid`` is 0, so no ring word is sent.
 
 Configuration ring
 ------------------
@@ -59,7 +63,9 @@ Configuration ring
   the first engine after the master. Hop counts run from 0 to 62, and 63 is reserved for missed packets.
 - The master drives ``ring_in_first`` on the first word of every packet and sends the three words back to back.
 - When the header comes round, taken set means done and hop count 63 means the engine was busy, so the master
-  sends the packet again. A packet that does not come round within the master's time-out was lost in an engine
+  sends the packet again. An engine also reports missed for seven ``cfg_clk`` cycles after its configuration
+  reset ends and in the first ``cfg_clk`` cycle after its core reset ends, so retries right after a reset are
+  normal. A packet that does not come round within the master's time-out was lost in an engine
   under configuration reset and is sent again too. The time-out must exceed the ring's length in cycles.
 - The ring ports have 1,250 ps budgets on both sides, which leaves the wire between two engines the
   ``cfg_clk`` period less the two engines' own port paths in their timing views.
@@ -72,8 +78,8 @@ Scan
 - There are eight core chains (``scan_in[7:0]`` to ``scan_out[7:0]``, ``clk``) and one configuration chain
   (``cfg_scan_in`` to ``cfg_scan_out``, ``cfg_clk``). Chains never mix the two clocks.
 - Every scan port has 2 ns of input or output delay against the 10 ns shift clock.
-- We plan about 4,600 flip-flops on each core chain and about 300 on the configuration chain. The lengths
-  counted after stitching replace these figures.
+- Each core chain runs through the four chains of one partition (5,100 flip-flops) and about 783 of the top's
+  own flip-flops, about 5,900 in all. The configuration chain has 149 flip-flops.
 
 Views handed over
 -----------------

@@ -175,8 +175,10 @@ mem, port, status), the ring ports in the order of the table, ``scan_en``, ``tes
 register.
 
 Port budgets in ``func`` are 500 ps input delay on ``req<c>_*``, 560 ps output delay on ``ret<c>_*`` and
-``req<c>_ready``, and 1,250 ps on the ring ports. In ``shift`` every port has 2 ns. Every port is driven by
-``BUFx4_ASAP7_75t_R`` and every output loads 5 fF.
+``req<c>_ready``, 1,250 ps on the ring ports, and 500 ps input and 560 ps output delay on the test ports. In
+``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and they are timed in ``shift``, where they
+change. In ``shift`` every port has 2 ns. Every port is driven by ``BUFx4_ASAP7_75t_R`` and every output loads
+5 fF.
 
 Requests and returns
 --------------------
@@ -533,7 +535,17 @@ Resets at the ports
 - After the rise of ``rst_n``, ``req<c>_ready`` rises after the fourth rising edge (the fifth if the rise is
   close to an edge), and a transfer can complete at the next edge.
 - ``ring_out_valid`` is 0 while ``cfg_rst_n`` holds the node and in the first ``cfg_clk`` cycle after.
+- For seven ``cfg_clk`` cycles after the configuration reset ends, the crossing counts as busy, and a packet for
+  this engine is forwarded as missed.
+- The end of a core reset reaches the node about one ``clk`` cycle and two to three ``cfg_clk`` cycles late. A
+  packet for this engine in the first ``cfg_clk`` cycle after the core reset ends is forwarded as missed.
 - With ``test_mode`` at 1 the synchronizers are bypassed and the same counts start from the pin.
+
+A reset of either domain alone, in operation, behaves as stated above and in the specification, section
+Resets. At power-up one order is required: ``rst_n`` must stay asserted until four ``cfg_clk`` cycles and four
+``clk`` cycles after ``cfg_rst_n`` was asserted. Until the configuration reset reaches it, the crossing's request
+flop holds its power-up value, and a core already out of reset can then write a random descriptor into the
+table.
 
 Where requests meet
 -------------------
@@ -561,6 +573,9 @@ outcome unless the table says that the order is free.
      - the read waits until the partial write has been written back and returns the merged word
    * - read, then a partial write of the word
      - the read returns the old word, because a write never leaves the queue ahead of an older read
+   * - a read waiting in the queue, then a write of any row
+     - the write leaves the queue only after every older read has left it. A read therefore never returns the
+       data of a write that entered the bank after it.
    * - full write, then a read of the word
      - the read takes the data from the queued write and does not wait
    * - two partial writes to one word
@@ -598,12 +613,16 @@ outcome unless the table says that the order is free.
      - accepted at the first edge with ``ready`` at 1 and handled as usual. A read of a memory that was not
        written since the reset returns ERROR through bank ``c``.
    * - first ring word after the configuration reset ends
-     - a first word in the first cycle is handled as a header. Words before the first first word are dropped.
+     - a first word in the first cycle is handled as a header. Words before the first first word are dropped. A
+       packet for this engine within seven ``cfg_clk`` cycles after the reset ends is forwarded as missed, and
+       the master retries.
    * - packet for this engine while a transfer is in progress or the crossing is busy
      - forwarded as missed (hop count 63, taken clear), and the master retries
    * - packet for this engine while the core is in reset
-     - forwarded as missed. Near the edges of the core reset it may be taken instead, and it is then applied
+     - forwarded as missed. Near the start of the core reset it may be taken instead, and it is then applied
        after the reset ends.
+   * - packet for this engine in the first ``cfg_clk`` cycle after the core reset ends
+     - forwarded as missed, since the end of the reset has not yet reached the node, and the master retries
    * - words arriving while the configuration reset holds the node
      - lost without output, and the master retries after its time-out
    * - first word arriving while a packet is unfinished

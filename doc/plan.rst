@@ -92,8 +92,10 @@ head below it in the run is granted too. Four clusters that share a four-port me
 requests per cycle. The grants of one cycle enter each bank's queue in the order (memory, rank, cluster).
 
 Up to four grants may go to one bank in one cycle, so a bank conflict fills that bank's queue and does not stop
-the port heads. Heads are counted against a bank's credits in cluster order. A ranked request takes its rank
-whether or not it needs a bank.
+the port heads. Heads are counted against a bank's queue credits and its return credits in cluster order, and
+conservatively: each head counts every order-ready head of a lower cluster for the same bank, granted or not.
+``QUEUE_DEPTH`` and ``RETBUF_DEPTH`` must therefore be at least 4, or a run of four heads to one bank is never
+granted. A ranked request takes its rank whether or not it needs a bank.
 
 Errors
 ------
@@ -142,8 +144,9 @@ arrive in any order and are told apart by memory and port ID. Each bank offers, 
 result with that result's step. The column logic at each column takes the north or south offer for port ``p``
 when its step equals ``p``'s current step and no column further east took for ``p`` in that cycle, drives the
 bank's ``take`` in the same cycle and puts the result on lane ``p``. The west head keeps, for each port, a list of
-16 (step, reads outstanding) entries. The current step moves on as soon as the last read of the step is in the
-head's lane register, so a step change costs no cycle.
+16 (step, reads outstanding) entries (``STEP_LIST_DEPTH``). The current step moves on as soon as the last read of
+the step is in the head's lane register, so a step change costs no cycle. A read granted into the tail entry in
+the cycle in which that entry's last outstanding read is delivered joins the entry, and the entry stays.
 
 Descriptor changes
 ------------------
@@ -189,10 +192,15 @@ and its clock gate opens only when the node accepts a packet. That gate alone le
 enable, because an enable with the reset in it would reload the word from the node during a configuration
 reset while the core may be copying it. The core side, on seeing the request rise, writes the table entry whole,
 clears that memory's scoreboard entry and raises the acknowledge. The crossing is idle when the request and
-the synchronized acknowledge are both low.
+the synchronized acknowledge are both low and at least seven ``cfg_clk`` cycles have passed since the last
+configuration reset ended. The wait covers a request that the reset cut after the core had seen it. Its
+acknowledge can arrive a few cycles after the reset, and without the wait it would clear the request of a write
+taken in the meantime. A packet for this engine in that window is forwarded as missed.
 
 The node also needs to know whether the core is in reset, so the core reset state is brought into ``cfg_clk``
-through another ``mme_sync``. In ``func`` every crossing path is bounded by ``set_max_delay 1.25
+through another ``mme_sync``. The release reaches the node about one ``clk`` cycle and two to three ``cfg_clk``
+cycles after the core reset ends, so a packet for this engine in the first ``cfg_clk`` cycle after the end is
+still forwarded as missed. In ``func`` every crossing path is bounded by ``set_max_delay 1.25
 -ignore_clock_latency`` and released for hold with ``set_false_path -hold``. No clock group or blanket false
 path is used.
 
@@ -224,8 +232,15 @@ A configuration reset alone:
 - loses the words that arrive while it lasts, and the master retries them after its time-out
 - leaves the core serving requests with its descriptors unchanged
 
-Each reset ends at the edge that clears its second plain flop. A request can complete at the next core edge, and
-a packet whose first word arrives in the first ``cfg_clk`` cycle after the reset is handled as usual.
+Each reset ends at the edge that clears its second plain flop. A request can complete at the next core edge. A
+first word that arrives in the first ``cfg_clk`` cycle after the configuration reset is handled as a header, but
+one for this engine is missed until the crossing's seven-cycle wait (section Crossing) has passed.
+
+A reset of either domain alone, in operation, behaves as above. At power-up the order matters, because the
+crossing's request flop holds an unknown value until the configuration reset reaches it. If the core leaves
+reset before that, the core can write a random descriptor. The core reset must therefore be held until four
+``cfg_clk`` cycles and four ``clk`` cycles after the configuration reset was asserted, as the Enfield-MME
+interface states in section Resets at the ports.
 
 Pipeline and read latency
 -------------------------
@@ -283,25 +298,33 @@ gets LVT cells first.
 Bank partition
 --------------
 
-The queue holds ``QUEUE_DEPTH`` entries (16 planned, 12 to 20 allowed after trial synthesis). Up to four lanes
-write it per cycle in lane order, and it sends at most one entry per cycle to the SRAM input registers:
+The queue holds ``QUEUE_DEPTH`` = 19 entries, chosen by trial synthesis within the 12 to 20 that the
+requirements allow (section Sizes to be measured). Up to four lanes write it per cycle in lane order, and it
+sends at most one entry per cycle to the SRAM input registers:
 
 - the oldest read or error read that is not blocked, else the oldest write that is not blocked
-- reads stay in order among themselves, and so do writes
+- reads and error reads stay in order among themselves, and so do writes
 - a read is blocked when the youngest older queued write to its row is a partial write, or when a partial write
   to its row is in the read-modify-write pipeline
+- an error read is never blocked by these row rules, since it touches no SRAM, but it keeps its place in the
+  read order
 - a read whose youngest older queued write to its row is a full write takes that write's data
-- a write is blocked when a partial write to its row is in the read-modify-write pipeline, or while any older
-  read is still queued
+- a write is blocked when a partial write to its row is in the read-modify-write pipeline
+- a write never passes an older queued read, of any row, and waits until every older read has left the queue
 
-The last rule keeps a write from passing an older read of its word while that read waits behind another row.
-Reads go first whenever they can, so it costs little.
+The last rule keeps a write from passing an older read of its word while that read waits behind another row
+(section Model checking gives the failing case). Reads go first whenever they can, so it costs little. The
+queue is bypassed only when it is empty, and an entry that arrives then is selected in the same cycle.
 
-A partial write reads its word at edge 6, merges the enabled bytes and registers the write-back at edge 7. The
-queue may send one other unblocked entry into the slot between them, so a partial write costs its bank two SRAM
-slots. The return buffer has 16 entries, each reserved at issue by a return credit that the top counts from the
-``take`` signals it drives. Each port's offer comes from registers, and up to four entries can be taken in one
-cycle.
+A partial write reads its word at edge 6, merges the enabled bytes and registers the write-back at edge 7. A
+partial write counts as in the read-modify-write pipeline from its selection until its merged word is
+registered for write-back. The queue may send one other unblocked entry into the slot between the read and the
+write-back, so a partial write costs its bank two SRAM slots. That entry may itself be a partial write to
+another row, and the SRAM then sees read 1, read 2, write-back 1 and write-back 2 in that order.
+
+The return buffer has ``RETBUF_DEPTH`` = 16 entries, each reserved at issue by a return credit that the top
+counts from the ``take`` signals it drives. Each port's offer comes from registers, and up to four entries can
+be taken in one cycle.
 
 Sizes and margins
 -----------------
@@ -369,38 +392,45 @@ of the 1,250 ps cycle after the budget and 35 ps of setup uncertainty.
      - budget
      - inside
      - reason
-   * - ``lane<k>_*``
-     - input 1,000 ps
-     - 215 ps
-     - the lanes leave registers at the west end and cross up to 460 um of spine, so the crossing takes most of
-       the cycle and the partition only reaches its input register
+   * - ``lane<k>_*``, ``rst_n``
+     - input 750 ps
+     - 465 ps
+     - launched by the top's lane and reset registers at the mouth of the spine (about 60 ps clock to output)
+       and carried up to 460 um along it, which takes 60% of the cycle. They land in the partition's input
+       registers beside the pins.
    * - ``take<p>``
-     - input 850 ps
-     - 365 ps
-     - ``take`` ends the return loop, after the head's current step has crossed the spine and been compared at the
-       column, so inside the bank it may pass only a select and an entry clear
+     - input 800 ps
+     - 415 ps
+     - arrives late, at the end of the return loop, after the head's current step has crossed about 430 um of
+       spine and the column has compared it and applied the east-first priority
    * - ``offer<p>_*``
-     - output 1,000 ps
-     - 215 ps
-     - registered outputs; the column compare, lane multiplexers and up to 430 um of spine follow at the top
+     - output 900 ps
+     - 315 ps
+     - offers leave registers early in the cycle, and the top needs the rest for the compare, the take and the
+       run west
    * - ``credit_queue``
-     - output 1,000 ps
-     - 215 ps
+     - output 750 ps
+     - 465 ps
      - registered pulse across up to 460 um of spine to a register at the head
-   * - ``rst_n``
-     - input 600 ps
-     - 615 ps
-     - driven by the top's second reset flop across the spine, and the partition needs a buffer tree for about
-       4,500 loads
+   * - ``scan_en``, ``scan_in``
+     - input 500 ps
+     - 715 ps
+     - as at the top's test ports
+   * - ``scan_out``
+     - output 560 ps
+     - 655 ps
+     - as at the top's test ports
 
-Minimum delays are 0 on both sides, and flat timing checks the joined paths. In ``shift`` every partition port
-has 2 ns, as at the top.
+Minimum delays are 0 on both sides, and flat timing checks the joined paths. In ``func``, ``scan_en`` is held at
+0 by case analysis (at the top ``test_mode`` as well), so its budget only matters in ``shift``, where it changes
+and is timed. In ``shift`` every partition port has 2 ns, as at the top.
 
 Sizes to be measured
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures above are estimates. Figures from the first full pass replace them in this table, and the
-outline is fixed at RTL freeze from that pass.
+outline is fixed at RTL freeze from that pass. Cell counts are from trial synthesis at SS with RVT and LVT
+cells and a 1.25 ns clock.
 
 .. list-table::
    :header-rows: 1
@@ -411,19 +441,46 @@ outline is fixed at RTL freeze from that pass.
      - measured
    * - partition cells
      - 22,000
-     - first synthesis
-   * - top cells
+     - 21,971 (``QUEUE_DEPTH`` = 19)
+   * - partition flip-flops
+     - 4,000
+     - 5,100
+   * - top cells, banks as black boxes
      - 24,000 (16,000 in the requirements)
-     - first synthesis
+     - 26,219
    * - ``QUEUE_DEPTH``
      - 16
-     - after trial synthesis
+     - 19
    * - partition utilization
      - 56%
      - first placement
    * - partition clock insertion delay
      - 150 ps
      - partition timing view
+
+The queue sets most of the partition's size. We chose the depth that comes nearest the planned 22,000 cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - ``QUEUE_DEPTH``
+     - partition cells
+   * - 12
+     - 17,197
+   * - 16
+     - 19,550
+   * - 17
+     - 20,920
+   * - 18
+     - 21,273
+   * - 19
+     - 21,971
+   * - 20
+     - 23,119
+
+The top's 26,219 cells stay under its limit of 32,000 but exceed the 24,000 for which the west head was sized,
+so the head's placed density is checked at the first placement.
 
 Floorplan
 ---------
@@ -506,23 +563,60 @@ DFT
 - Chains are cut by clock domain and never mix ``clk`` and ``cfg_clk``, as in the article named above,
   section 1.1. No chain ends on a synchronizer's first stage.
 - Each partition has N = 4 chains whose lengths lie within 10% of each other (section 3.1 of the same article
-  keeps the same bound), about 1,000 flip-flops each.
-- The top has K = 8 core chains. Chain ``k`` enters ``u_bank<k>``, runs through its four chains in turn and
-  leaves on ``scan_out[k]``, with an eighth of the top's own ``clk`` flip-flops stitched in. The ``cfg_clk``
-  flip-flops form one chain from ``cfg_scan_in`` to ``cfg_scan_out``.
+  keeps the same bound). Its 5,100 flip-flops give four chains of 1,275.
+- The top has K = 8 core chains. Chain ``k`` enters ``u_bank<k>``, runs through its four chains in series and
+  leaves on ``scan_out[k]``, with about 783 of the top's own ``clk`` flip-flops stitched in, an eighth of them.
+  The 149 ``cfg_clk`` flip-flops form one chain from ``cfg_scan_in`` to ``cfg_scan_out``.
 - The reset synchronizers are bypassed in ``test_mode``, so in ``shift`` the resets are timed as tester inputs
   with 2 ns, and the reset crossing bounds apply in ``func`` only.
 
 Model checking
 --------------
 
-Two Murphi models cover the ordering rules at the smallest size at which requests collide:
+The ordering rules are checked in Murphi by two models at the smallest size at which requests collide. Both
+have two clusters, one memory of two declared ports (ORDERED or DONT_CARE, either rank order, interleaved over
+one or two banks), two banks, two steps, two words and data of two bytes. Each byte holds a tag of the write
+that set it, so every value read shows which writes it has seen. The bank queues hold three entries in the
+message model and four in the cycle model, and the return buffers and step lists hold two.
 
-- The message model has two clusters, two memories of two declared ports (one ORDERED, one DONT_CARE), two
-  banks, two steps in flight, queues and return buffers of two entries, and descriptor writes through the
-  crossing. Any message that a state does not expect is an error. It checks data, order and deadlock.
-- The pipeline model follows the issue loop and a bank cycle by cycle, with the scoreboard and its bypass, the
-  runs, the queue and return credits, the queue's selection, forwarding and partial-write blocking, and only the
-  stalls and bypasses that this document states.
+- The message model has the port heads, the scoreboard with runs, the conservative credit count, the lanes, the
+  bank queues with forwarding and the read-modify-write slot, the credit messages, the return buffers, the step
+  lists and the takes. Every action is a message, and a message that a state does not expect is an error.
+- The cycle model follows the same path edge by edge: the issue loop with the scoreboard bypass, the lanes, the
+  bank input register, the queue bypass when the queue is empty, the read-modify-write timing (read at edge 6,
+  write-back registered at edge 7), the credit pulse, the return buffer, the column take and the step advance.
+  It has only the stalls and bypasses that this document states.
 
-Their results, and the decisions that they forced, follow here once the runs are done.
+Both models check:
+
+- every value read against those that the mode allows, and the memory at the end
+- the step order of the returns on each port
+- conservation of queue and return credits
+- that no queue, return buffer or step list overflows
+- that the heads' copies of the scoreboard are current (cycle model)
+- that an order-ready head exists whenever every waiting cluster has its head at the issue stage
+- deadlock
+
+``make model`` runs them outside CI, and each finishes in under five minutes. The message model explores 16.7
+million states and the cycle model 4.1 million.
+
+The models leave out four clusters, eight banks, several memories, memories of more than two ports, errors
+without a rank, descriptor rewrites, resets, the ring and the crossing, step-tag wrap, the skid buffer and the
+descriptor stages, more than one column, the timing of the return loop, and starvation.
+
+Without the rule that a write never passes an older queued read, the message model failed in ORDERED. A partial
+write P to word Y and a read R0 of Y are queued in one bank. In the next step a read R of word X (rank 0) and a
+write W of X (rank 1) join them. While P is in its read-modify-write, R0 is blocked, R waits behind R0 because
+reads stay in order, and W takes the free slot, so R returns W's data. With the rule the message model finds no
+error, and the case is part of the testbench's ordered run.
+
+Writing the models fixed these points, which the sections above state:
+
+- an error read is never blocked by the row rules but keeps its place in the read order
+- a partial write may take the slot inside another's read-modify-write, and the write-backs then follow in order
+- "in the read-modify-write pipeline" means from selection until the merged word is registered for write-back
+- the queue is bypassed only when it is empty
+- return credits are counted conservatively in cluster order, like queue credits
+- a read granted into a step list's tail entry in the cycle in which that entry's last read is delivered keeps
+  the entry
+- ``QUEUE_DEPTH`` and ``RETBUF_DEPTH`` must be at least 4 for a run of four heads to one bank
