@@ -14,13 +14,40 @@ proc sram_clock_pins {} {
   return $pins
 }
 
-# Buffers whose output reaches a register's clock pin directly
+# Nets of the clock port's own tree, through buffers only, so that no gated branch is among them
+proc free_clock_nets {root} {
+  set found [dict create [$root getName] 1]
+  set todo [list $root]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach sink [$net getITerms] {
+      set output [[$sink getInst] findITerm Y]
+      if {[[$sink getMTerm] getName] ne "A" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set next [$output getNet]
+      if {![dict exists $found [$next getName]]} {
+        dict set found [$next getName] 1
+        lappend todo $next
+      }
+    }
+  }
+  return $found
+}
+
+# Buffers of the free clock tree whose output reaches a register's clock pin directly
 proc leaf_buffers {} {
+  set block [ord::get_db_block]
+  set free [free_clock_nets [[$block findBTerm clk] getNet]]
   set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     set input [$inst findITerm A]
     set output [$inst findITerm Y]
-    if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    if {$input eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $free [[$input getNet] getName]]} {
       continue
     }
     foreach sink [[$output getNet] getITerms] {
@@ -80,6 +107,22 @@ report_to clock.rpt report_clock_latency
 
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_hold $cts(hold_margin)
+
+# SHIFT-MODE HOLD
+# The functional constraints hold scan_en at 0, so the scan paths get hold repair only here,
+# with the shift constraints read over them; the functional ones are read again afterwards.
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_to shift.rpt report_worst_slack -min
+repair_hold $cts(hold_margin)
+report_to shift.rpt report_worst_slack -min
+report_to shift.rpt report_checks -path_delay min -group_path_count 3
+unset ::env(SIGNOFF_MODE)
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
 detailed_placement
 optimize_mirroring
 check_placement

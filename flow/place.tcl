@@ -67,6 +67,8 @@ global_placement -timing_driven -incremental -density $place(density)
 run_hook after_global_placement
 
 # REPAIR
+# Every switching port gets its own buffer beside the pin, as the top and sign-off expect
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
