@@ -60,3 +60,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["offer0_status[1]", "offer1_status[1]", "offer2_status[1]", "offer3_status[1]"]
+reason = "status codes 2 and 3 are reserved and never returned, so the upper status bit is always 0"
