@@ -78,7 +78,7 @@ Scan
 - There are eight core chains (``scan_in[7:0]`` to ``scan_out[7:0]``, ``clk``) and one configuration chain
   (``cfg_scan_in`` to ``cfg_scan_out``, ``cfg_clk``). Chains never mix the two clocks.
 - Every scan port has 2 ns of input or output delay against the 10 ns shift clock.
-- Each core chain runs through the four chains of one partition (5,100 flip-flops) and about 783 of the top's
+- Each core chain runs through the four chains of one partition (4,675 flip-flops) and about 783 of the top's
   own flip-flops, about 5,900 in all. The configuration chain has 149 flip-flops.
 
 Views handed over

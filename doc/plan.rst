@@ -298,8 +298,8 @@ gets LVT cells first.
 Bank partition
 --------------
 
-The queue holds ``QUEUE_DEPTH`` = 19 entries, chosen by trial synthesis within the 12 to 20 that the
-requirements allow (section Sizes to be measured). Up to four lanes write it per cycle in lane order, and it
+The queue holds ``QUEUE_DEPTH`` = 16 entries, chosen within the 12 to 20 that the requirements allow
+(section Sizes to be measured). Up to four lanes write it per cycle in lane order, and it
 sends at most one entry per cycle to the SRAM input registers:
 
 - the oldest read or error read that is not blocked, else the oldest write that is not blocked
@@ -441,16 +441,16 @@ cells and a 1.25 ns clock.
      - measured
    * - partition cells
      - 22,000
-     - 21,971 (``QUEUE_DEPTH`` = 19)
+     - 19,550 (``QUEUE_DEPTH`` = 16)
    * - partition flip-flops
      - 4,000
-     - 5,100
+     - 4,675
    * - top cells, banks as black boxes
      - 24,000 (16,000 in the requirements)
      - 26,219
    * - ``QUEUE_DEPTH``
      - 16
-     - 19
+     - 16
    * - partition utilization
      - 56%
      - first placement
@@ -458,7 +458,7 @@ cells and a 1.25 ns clock.
      - 150 ps
      - partition timing view
 
-The queue sets most of the partition's size. We chose the depth that comes nearest the planned 22,000 cells:
+The queue sets most of the partition's size. Trial synthesis gave these counts:
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +478,13 @@ The queue sets most of the partition's size. We chose the depth that comes neare
      - 21,971
    * - 20
      - 23,119
+
+Depth 19 comes nearest the planned 22,000 cells, and we took it first. The equivalence checker then
+proved the depth-16 netlist equal to its RTL in 5 s but left depth 19 undecided after 16 minutes, with two
+different job settings. The queue keeps five precomputed copies of each pointer modulo the depth, and their
+relation is easy to prove only when the depth is a power of two. An unproved netlist is not signed off, so
+we set the depth to 16, 11% under the planned size. The partition is then limited by its outline, not by
+its cell count.
 
 The top's 26,219 cells stay under its limit of 32,000 but exceed the 24,000 for which the west head was sized,
 so the head's placed density is checked at the first placement.
@@ -563,7 +570,7 @@ DFT
 - Chains are cut by clock domain and never mix ``clk`` and ``cfg_clk``, as in the article named above,
   section 1.1. No chain ends on a synchronizer's first stage.
 - Each partition has N = 4 chains whose lengths lie within 10% of each other (section 3.1 of the same article
-  keeps the same bound). Its 5,100 flip-flops give four chains of 1,275.
+  keeps the same bound). Its 4,675 flip-flops give four chains of 1,168 or 1,169.
 - The top has K = 8 core chains. Chain ``k`` enters ``u_bank<k>``, runs through its four chains in series and
   leaves on ``scan_out[k]``, with about 783 of the top's own ``clk`` flip-flops stitched in, an eighth of them.
   The 149 ``cfg_clk`` flip-flops form one chain from ``cfg_scan_in`` to ``cfg_scan_out``.
