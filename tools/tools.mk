@@ -99,11 +99,32 @@ endef
 
 $(eval $(call equiv_level,mme_bank,,clk,,$(BUILD)/mme_bank/synth/mme_bank.v,$(BUILD)/mme_bank/equiv))
 $(eval $(call equiv_level,mme,--blackbox mme_bank,clk cfg_clk,"control_rule: off",$(BUILD)/mme/synth/mme.v,$(BUILD)/mme/equiv))
-# Placement renames nothing but adds scan flops, repeaters and hold buffers; the reset is named so the
-# search starts both designs from the same state.
-$(eval $(call equiv_level,mme_bank,,clk,"reset: {rst_n: 0}" "reset_cycles: 2",$(BUILD)/mme_bank/place/mme_bank.v,$(BUILD)/mme_bank/equiv_place))
+
+# The placed netlist is proved equal to the synthesized one, register by register, which the step above
+# proves equal to the RTL. Placement keeps register names and adds scan muxes, repeaters and hold buffers.
+$(BUILD)/mme_bank/equiv_place/result.txt: $(BUILD)/mme_bank/place/mme_bank.v $(BUILD)/mme_bank/equiv/result.txt
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	$(PYTHON) tools/drop_ports.py --top mme_bank --port scan_out $(BUILD)/mme_bank/synth/mme_bank.v $(@D)/in/synth.v
+	$(PYTHON) tools/drop_ports.py --top mme_bank --port scan_out $< $(@D)/in/placed.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/synth.v']" \
+	  "  - ['in/placed.v']" \
+	  "verilog_design1_top: 'mme_bank'" \
+	  "verilog_design2_top: 'mme_bank'" \
+	  "liberty_files: $(call yaml_list,$(EQUIV_LIBS))" \
+	  "golden_x: free" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "control_rule: off" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 900" \
+	  "report_json: 'report.json'" > $(@D)/job.yaml
+	cd -P $(@D) && $(EQUIV) --config job.yaml > equiv.log 2>&1; echo "exit $$?" > result.txt
+	@tail -2 $(@D)/equiv.log
+	@grep -qx "exit 0" $@ || { mv $@ $@.failed; echo "equivalence of the placed mme_bank failed, see $(@D)/equiv.log"; exit 1; }
 
 .PHONY: equiv-bank equiv-top equiv-bank-placed
 equiv-bank: $(BUILD)/mme_bank/equiv/result.txt ## prove the synthesized bank netlist equal to its RTL
 equiv-top: $(BUILD)/mme/equiv/result.txt ## prove the top netlist equal to its RTL, bank boxed
-equiv-bank-placed: $(BUILD)/mme_bank/equiv_place/result.txt ## prove the placed and scan-stitched bank netlist equal to its RTL
+equiv-bank-placed: $(BUILD)/mme_bank/equiv_place/result.txt ## prove the placed, scan-stitched bank netlist equal to the synthesized one and so to the RTL
