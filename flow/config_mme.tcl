@@ -1,6 +1,8 @@
 # FLOORPLAN
 set floorplan(head_width) 35.0             ;# west head: ports, descriptors, issue, lane registers
-set floorplan(spine_height) 12.0           ;# lane repeaters, return multiplexers, take logic
+# The spine carries the lanes and return buses and reaches about 1,500 partition pins a column.
+# At 12 um its pin rows needed 136% of what detailed routing can fill.
+set floorplan(spine_height) 21.6           ;# lane repeaters, return multiplexers, take logic
 set floorplan(channel) 4.32                ;# plain channel between partitions of one row
 set floorplan(channel_limit) 10.0
 set floorplan(edge_margin) 1.08            ;# partitions to the north, south and east edges
@@ -45,12 +47,22 @@ set scan(chains) 8
 # CLOCK TREE
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(trunk_buffer) BUFx16f_ASAP7_75t_L
+set cts(branch_buffer) BUFx12_ASAP7_75t_L
+set cts(tap_buffer) BUFx8_ASAP7_75t_L
+set cts(delay_buffer) BUFx4_ASAP7_75t_L
+set cts(balance_tolerance) 10              ;# ps, top against partition registers' mean arrival
 set cts(setup_margin) 0
 set cts(hold_margin) 5
+set cts(slew_margin) 20                    ;# percent of each limit
+set cts(cap_margin) 10
 
 # ROUTING
 set route(setup_margin) 0
 set route(hold_margin) 5
+# The repair of slew and load after global routing buffered 19,000 nets of the spine here, and
+# detailed routing then no longer converged
+set route(repair_design) 0
 
 # LAYERS
 set layers(signal) M2-M7

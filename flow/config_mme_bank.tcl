@@ -35,10 +35,15 @@ set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(setup_margin) 0
 set cts(hold_margin) 5                     ;# ps, for the flat-timing difference at the top
+set cts(slew_margin) 20                    ;# percent of each limit
+set cts(cap_margin) 10
 
 # ROUTING
 set route(setup_margin) 0
 set route(hold_margin) 5
+set route(repair_design) 1
+set route(slew_margin) 15                  ;# percent of each limit
+set route(cap_margin) 10
 
 # LAYERS
 set layers(signal) M2-M5

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/clock.tcl
 
 load_stage $::env(STAGE_INPUT)
 set block [ord::get_db_block]
@@ -74,9 +75,26 @@ foreach pin $sram_pins {
   $pin disconnect
 }
 
+# PARTITION CLOCKS
+# The partitions are taken off the clock net while the tree of the top's own registers is built;
+# they are fed afterwards by a trunk of their own along the spine
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![string match "fakeram*" [[$inst getMaster] getName]]} {
+    lappend partition_pins [$inst findITerm clk]
+  }
+}
+foreach pin $partition_pins {
+  $pin disconnect
+}
+
 # TREE
 clock_tree_synthesis -buf_list $cts(buffers) -root_buf $cts(root_buffer)
 run_hook after_clock_tree
+
+if {[llength $partition_pins]} {
+  build_trunk $partition_pins
+}
 
 # Each SRAM takes the input net of the leaf buffer nearest its clock pin, so it is clocked one
 # buffer ahead of its neighbours: that eases hold at its inputs and adds to its read path
@@ -101,27 +119,40 @@ foreach pin $sram_pins {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {[llength $partition_pins]} {
+  balance_trunk placement
+}
 estimate_parasitics -placement
 report_to clock.rpt report_clock_skew
 report_to clock.rpt report_clock_latency
+report_to clock.rpt report_clock_latency -include_internal_latency
 
+# Slew is repaired with a margin here, because routed wires came out slower than the estimate
+repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_hold $cts(hold_margin)
+
+# Port delays go first, because a port that one mode constrains may have no delay in the next
+proc read_mode_constraints {mode} {
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # SHIFT-MODE HOLD
 # The functional constraints hold scan_en at 0, so the scan paths get hold repair only here,
 # with the shift constraints read over them; the functional ones are read again afterwards.
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_mode_constraints shift
 estimate_parasitics -placement
 report_to shift.rpt report_worst_slack -min
 repair_hold $cts(hold_margin)
 report_to shift.rpt report_worst_slack -min
 report_to shift.rpt report_checks -path_delay min -group_path_count 3
-unset ::env(SIGNOFF_MODE)
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_mode_constraints func
 
 detailed_placement
 optimize_mirroring

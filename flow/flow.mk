@@ -59,8 +59,8 @@ define level_rules
 $(eval $(call stage_rules,$(1),floorplan,,$(FLOW)/scan.tcl))
 $(eval $(call stage_rules,$(1),pdn,floorplan,))
 $(eval $(call stage_rules,$(1),place,pdn,$(FLOW)/scan.tcl))
-$(eval $(call stage_rules,$(1),cts,place,))
-$(eval $(call stage_rules,$(1),route,cts,))
+$(eval $(call stage_rules,$(1),cts,place,$(FLOW)/clock.tcl))
+$(eval $(call stage_rules,$(1),route,cts,$(FLOW)/clock.tcl))
 
 # PICTURE
 $(BUILD)/$(1)/picture/$(1).png: $(BUILD)/$(1)/route/route.odb $(FLOW)/picture.tcl
@@ -106,7 +106,7 @@ $(BUILD)/mme/gds/mme.gds: $(BUILD)/mme_bank/gds/mme_bank.gds
 .PHONY: abstract-mme_bank layout check-floorplan check-floorplan-top place-bank layout-bank layout-top FORCE
 FORCE:
 
-abstract-mme_bank: $(BLOCK_FILES_mme) ## partition abstract and timing views
+abstract-mme_bank: $(BLOCK_FILES_mme) $(BLOCK_VIEWS)/mme_bank_typical.lib ## partition abstract and timing views
 layout: layout-mme_bank layout-mme ## both levels to GDS, with pictures
 
 check-floorplan: $(BUILD)/mme_bank/place/place.odb ## placed partition against the floorplan and scan targets

@@ -60,6 +60,29 @@ if {$level eq "mme_bank"} {
 }
 write_chains $stage_dir/chains.txt $chains
 
+# PORT BUFFERS
+# Every switching port gets its own buffer beside the pin, as the top and sign-off expect
+buffer_ports -inputs -outputs
+
+# At the top the port buffers join the head region with the logic behind the pins. Left out of it,
+# they were placed just east of the region, in the mouth of the spine, and their wires back to the
+# west edge overfilled it (5,360 tracks of overflow). Added after the timed placement, they could only
+# be legalized into the full head by moving its cells 24 um on average.
+set head [$block findGroup head]
+if {$head ne "NULL"} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getGroup] eq "NULL" && [string match "BUF*" [[$inst getMaster] getName]]} {
+        $head addInst $inst
+      }
+    }
+  }
+}
+
 # TIMED PLACEMENT
 # A fanout limit makes the repairs build scan_en and the other wide nets into trees, not chains
 set_max_fanout $place(max_fanout) [current_design]
@@ -67,8 +90,6 @@ global_placement -timing_driven -incremental -density $place(density)
 run_hook after_global_placement
 
 # REPAIR
-# Every switching port gets its own buffer beside the pin, as the top and sign-off expect
-buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/clock.tcl
 
 load_stage $::env(STAGE_INPUT) 1
 set_routing_layers -signal $layers(signal) -clock $layers(clock)
@@ -10,6 +11,17 @@ estimate_parasitics -global_routing
 report_to timing_global.rpt report_worst_slack -max
 report_to timing_global.rpt report_worst_slack -min
 report_to timing_global.rpt report_tns
+
+# Routed wires came out with slews over the limit where the placement estimate had none
+if {$route(repair_design)} {
+  repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
+}
+
+# CLOCK BALANCE
+# Routed, the trunk comes out later than the placement estimate that the tree stage balanced it with
+if {[info exists ::env(BLOCK_LEF)]} {
+  balance_trunk global_routing
+}
 
 repair_timing -setup -setup_margin $route(setup_margin)
 repair_hold $route(hold_margin)
@@ -36,7 +48,7 @@ write_sdc $stage_dir/$level.sdc
 # PARASITICS AND FINAL TIMING
 # The kit has one set of extraction rules, so every corner reads the same parasitics
 extract_parasitics -ext_model_file $::setup(platform)/rcx_patterns.rules
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   write_spef $stage_dir/${level}_$corner.spef
 }
 foreach corner {slow fast} {
