@@ -1,7 +1,7 @@
 Enfield-MME integration notes
 =============================
 
-The engine is handed over as one hard block, ``mme``, of about 500 x 225 um. The chip carries 16 of them beside
+The engine is handed over as one hard block, ``mme``, of 487.73 x 228.96 um. The chip carries 16 of them beside
 its processor array. These notes cover what the chip needs to place, clock, reset, connect and test it. Ports,
 budgets and cycle timing are in the Enfield-MME interface document.
 

@@ -344,9 +344,15 @@ Partition
 Die
 ~~~
 
-The west head is about 35 um wide and full height, and the spine is about 12 um tall. The head, four columns of
-112 um, three channels of about 4 um and a few um of core margin give a width of about 500 um. Two rows of
-104 um, the spine and the margin give a height of about 225 um. The channels are plain and stay under the 10 um limit.
+The west head is about 35 um wide and full height, and the spine is 21.6 um tall. The head, four columns of
+109.3 um, three channels of 4.32 um and the core margin give a width of 487.73 um. Two rows of 102.06 um, the
+spine and the margin give a height of 228.96 um. The channels are plain and stay under the 10 um limit.
+
+The plan had a 12 um spine. Cells fit in it, but the wires did not: every one of the 6,000 partition pins is
+reached from the spine through a via stack from M6 or M7, and the first top layout did not finish detailed
+routing (51,700 violations after nine passes, all in the spine). The router's routability check on the placed
+top foretold 24,800 violations at 12 um, 3,150 at 17.3 um and a clean route at 21.6 um, which then routed
+with no violation.
 
 The spine carries about 780 east-west wires (four request lanes of 102 bits and their 32 bank valids, four
 return lanes of 75 bits, the current steps and the credits). At the M6 pitch of 64 nm they need about 50 um of
@@ -368,7 +374,7 @@ Pins per edge
      - over the middle 80 um, 2,200 M3 and 1,660 M5 tracks, one pin per 5.8 M3 or 4.4 M5 tracks
    * - top, west edge
      - 724 and ``clk``, ``rst_n``
-     - 225 um, 4,690 M4 and 3,520 M6 tracks, one pin per 13 M4 or 9.7 M6 tracks
+     - 229 um, 4,770 M4 and 3,580 M6 tracks, one pin per 13 M4 or 9.8 M6 tracks
    * - top, south edge under the head
      - 90
      - 35 um, 970 M3 or 730 M5 tracks, one layer is enough
@@ -549,8 +555,8 @@ Clocks
 ------
 
 - ``clk`` enters on the west edge at the spine. A balanced trunk runs along the spine on M6 with double width
-  and spacing and taps at the four columns. Each tap feeds the north and south partitions' ``clk`` pins and the
-  top's flip-flops at that column. We keep the trunk symmetric for the reasons given in the article "ARM
+  and spacing and taps at the four columns. Each tap feeds the north and south partitions' ``clk`` pins. The
+  top's own flip-flops all sit in the west head and at the mouth of the spine, so no tap has any. We keep the trunk symmetric for the reasons given in the article "ARM
   MPMC扫描测试架构与时钟域平衡技术解析" (ARM MPMC scan test architecture and clock-domain balancing),
   section 1.2.
 - Each partition builds its own tree. Its SRAMs hang on the register tree, so their clock does not arrive
