@@ -1,0 +1,2403 @@
+`timescale 1ns/1ps
+
+module mme_tb;
+
+  // SPECIFICATION CONSTANTS
+  localparam int CLUSTERS = 4;
+  localparam int BANKS = 8;
+  localparam int MEMORIES = 32;
+  localparam int QUEUE_DEPTH = 19;
+  localparam int RETBUF_DEPTH = 16;
+  localparam int LATENCY_LIMIT = 12;
+  localparam int LATENCY_PLANNED = 9;
+  localparam int STEP_WINDOW = 100;         // steps in flight, under the 128 allowed
+
+  localparam int OP_NOP = 0;
+  localparam int OP_READ = 1;
+  localparam int OP_WRITE = 2;
+  localparam bit ORDERED = 1'b0;
+  localparam bit DONT_CARE = 1'b1;
+  localparam int STATUS_OK = 0;
+  localparam int STATUS_ERROR = 1;
+  localparam int HOP_MISSED = 63;
+
+  localparam int RING_TAKEN = 1;
+  localparam int RING_MISSED = 2;
+  localparam int RING_DROPPED = 3;
+
+  typedef struct packed {
+    logic valid;
+    logic mode;
+    logic [1:0] ilog;
+    logic [2:0] nports_m1;
+    logic [2:0] base_bank;
+    logic [9:0] base_row;
+    logic [13:0] depth;
+    logic [23:0] rank;
+  } descriptor_t;
+
+  // CLOCKS
+  real period_ns = 1.25;
+  real cfg_period_ns = 2.5;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The offset keeps the two clocks' edges apart.
+  initial begin
+    #0.31;
+    forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // DUT
+  logic req_valid [CLUSTERS];
+  wire req_ready [CLUSTERS];
+  logic [7:0] req_step [CLUSTERS];
+  logic [4:0] req_mem [CLUSTERS];
+  logic [2:0] req_port [CLUSTERS];
+  logic [2:0] req_op [CLUSTERS];
+  logic [12:0] req_addr [CLUSTERS];
+  logic [63:0] req_wdata [CLUSTERS];
+  logic [7:0] req_be [CLUSTERS];
+  wire ret_valid [CLUSTERS];
+  wire [63:0] ret_data [CLUSTERS];
+  wire [4:0] ret_mem [CLUSTERS];
+  wire [2:0] ret_port [CLUSTERS];
+  wire [1:0] ret_status [CLUSTERS];
+  logic ring_in_valid = 1'b0;
+  logic ring_in_first = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire ring_out_first;
+  wire [31:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+  logic cfg_scan_in = 1'b0;
+  wire cfg_scan_out;
+
+  initial begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      req_valid[c] = 1'b0;
+      req_step[c] = '0;
+      req_mem[c] = '0;
+      req_port[c] = '0;
+      req_op[c] = '0;
+      req_addr[c] = '0;
+      req_wdata[c] = '0;
+      req_be[c] = '0;
+    end
+  end
+
+  mme dut (
+    .clk (clk),
+    .rst_n (rst_n),
+    .cfg_clk (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .req0_valid (req_valid[0]),
+    .req0_ready (req_ready[0]),
+    .req0_step (req_step[0]),
+    .req0_mem (req_mem[0]),
+    .req0_port (req_port[0]),
+    .req0_op (req_op[0]),
+    .req0_addr (req_addr[0]),
+    .req0_wdata (req_wdata[0]),
+    .req0_be (req_be[0]),
+    .req1_valid (req_valid[1]),
+    .req1_ready (req_ready[1]),
+    .req1_step (req_step[1]),
+    .req1_mem (req_mem[1]),
+    .req1_port (req_port[1]),
+    .req1_op (req_op[1]),
+    .req1_addr (req_addr[1]),
+    .req1_wdata (req_wdata[1]),
+    .req1_be (req_be[1]),
+    .req2_valid (req_valid[2]),
+    .req2_ready (req_ready[2]),
+    .req2_step (req_step[2]),
+    .req2_mem (req_mem[2]),
+    .req2_port (req_port[2]),
+    .req2_op (req_op[2]),
+    .req2_addr (req_addr[2]),
+    .req2_wdata (req_wdata[2]),
+    .req2_be (req_be[2]),
+    .req3_valid (req_valid[3]),
+    .req3_ready (req_ready[3]),
+    .req3_step (req_step[3]),
+    .req3_mem (req_mem[3]),
+    .req3_port (req_port[3]),
+    .req3_op (req_op[3]),
+    .req3_addr (req_addr[3]),
+    .req3_wdata (req_wdata[3]),
+    .req3_be (req_be[3]),
+    .ret0_valid (ret_valid[0]),
+    .ret0_data (ret_data[0]),
+    .ret0_mem (ret_mem[0]),
+    .ret0_port (ret_port[0]),
+    .ret0_status (ret_status[0]),
+    .ret1_valid (ret_valid[1]),
+    .ret1_data (ret_data[1]),
+    .ret1_mem (ret_mem[1]),
+    .ret1_port (ret_port[1]),
+    .ret1_status (ret_status[1]),
+    .ret2_valid (ret_valid[2]),
+    .ret2_data (ret_data[2]),
+    .ret2_mem (ret_mem[2]),
+    .ret2_port (ret_port[2]),
+    .ret2_status (ret_status[2]),
+    .ret3_valid (ret_valid[3]),
+    .ret3_data (ret_data[3]),
+    .ret3_mem (ret_mem[3]),
+    .ret3_port (ret_port[3]),
+    .ret3_status (ret_status[3]),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_first (ring_in_first),
+    .ring_in_data (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_first (ring_out_first),
+    .ring_out_data (ring_out_data),
+    .scan_en (scan_en),
+    .test_mode (test_mode),
+    .scan_in (scan_in),
+    .scan_out (scan_out),
+    .cfg_scan_in (cfg_scan_in),
+    .cfg_scan_out (cfg_scan_out)
+  );
+
+  // ERRORS AND RESULTS
+  string test_name = "ordered";
+  int unsigned seed = 1;
+  int error_count = 0;
+  longint cycle = 0;
+  int cfg_cycle = 0;
+  bit finished = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 25)
+      $display("[%0t] BENCH ERROR (%s): %s", $time, test_name, message);
+    if (error_count == 25)
+      $display("further errors are counted but not printed");
+  endfunction
+
+  // REQUEST RECORDS
+  class request_item;
+    int cluster;
+    int seq;                    // step number before wrapping to 8 bits
+    int mem;
+    int port;
+    int op;
+    int addr;
+    bit [63:0] wdata;
+    bit [7:0] be;
+    int rank;                   // -1 for an error without a rank
+    bit normal;                 // a READ or WRITE that reaches the SRAM
+    bit returns;                // produces a return
+    bit expect_error;
+    bit checked;                // data is compared
+    bit [63:0] expected[$];
+    int key;                    // bank * 1024 + row
+    longint not_before;
+    longint accept_cycle;
+    bit probe;                  // latency is recorded
+    bit returned;
+    longint return_cycle;
+    bit any_status;             // OK or ERROR both accepted, data unchecked on OK
+    int expected_latency;       // 0 when not checked
+    int got_status;
+    bit [63:0] got_data;
+  endclass
+
+  class word_state;
+    bit [63:0] values[$];
+  endclass
+
+  // REFERENCE MODEL STATE
+  descriptor_t desc_model [MEMORIES];
+  int port_cluster [MEMORIES][8];
+  int last_used_seq [MEMORIES];
+  word_state word_model [int];
+  int current_seq = 0;
+  request_item step_items[$];
+  bit allow_rule_break = 0;
+  int next_row = 0;
+
+  // DRIVER AND MONITOR STATE
+  request_item pending [CLUSTERS][$];
+  request_item presented [CLUSTERS];
+  request_item outstanding [CLUSTERS][$];
+  request_item doubtful [CLUSTERS][$];
+  bit hold [CLUSTERS];
+  int bubble_pct = 0;
+  longint accepted_total = 0;
+  longint accept_cycles[$];
+  longint returns_total = 0;
+  int max_latency = 0;
+  int max_probe_latency = 0;
+  int probe_count = 0;
+  int four_take_cycles = 0;
+  int four_take_mem = -1;
+  longint first_ready_fall = -1;
+  longint accepted_at_first_fall = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int core_low_length = 0;
+  bit core_reset_seen = 0;
+  bit core_settled = 0;                     // the return registers have taken a reset
+  bit cfg_settled = 0;                      // the node's output register has taken a reset
+
+  initial begin
+    for (int c = 0; c < CLUSTERS; c++) begin
+      presented[c] = null;
+      hold[c] = 0;
+    end
+    for (int m = 0; m < MEMORIES; m++) begin
+      desc_model[m] = '0;
+      last_used_seq[m] = -1000;
+      for (int p = 0; p < 8; p++)
+        port_cluster[m][p] = p % CLUSTERS;
+    end
+  end
+
+  // RESET REQUESTS
+  // Bench tasks never write a DUT input themselves: Verilator does not wake the design's level-sensitive
+  // processes on a write made from a class method, so a module process copies the requested levels.
+  bit core_reset_active = 0;
+  bit cfg_reset_active = 0;
+  bit test_mode_active = 0;
+  event reset_change;
+
+  always @(reset_change) begin
+    rst_n = !core_reset_active;
+    cfg_rst_n = !cfg_reset_active;
+    test_mode = test_mode_active;
+  end
+
+  // RING MONITOR STATE
+  bit core_trace = 0;
+  bit [CLUSTERS-1:0] flush_request = '0;
+  bit [33:0] ring_words[$];
+  bit ring_trace = 0;
+  int header_results[$];
+  int headers_sent = 0;
+  bit prev_in_valid = 0;
+  bit prev_in_first = 0;
+  bit [31:0] prev_in_data = '0;
+  bit prev_may_drop = 1;
+  bit prev_out_valid = 0;
+  int cfg_low_edges = 0;
+  int cfg_high_edges = 0;
+  int cfg_low_length = 0;
+  int ring_words_out = 0;
+  int ring_headers_hopped = 0;
+
+  // BENCH TASKS
+  class bench_env;
+
+    // ADDRESS MAP
+    function int word_bank(descriptor_t d, int addr);
+      return (int'(d.base_bank) + (addr & ((1 << d.ilog) - 1))) % BANKS;
+    endfunction
+
+    function int word_row(descriptor_t d, int addr);
+      return int'(d.base_row) + (addr >> d.ilog);
+    endfunction
+
+    function int rank_of(descriptor_t d, int port);
+      return int'(d.rank[3 * port +: 3]);
+    endfunction
+
+    function bit [63:0] merge(bit [63:0] old, bit [63:0] data, bit [7:0] be);
+      bit [63:0] result = old;
+      for (int b = 0; b < 8; b++)
+        if (be[b])
+          result[8 * b +: 8] = data[8 * b +: 8];
+      return result;
+    endfunction
+
+    function bit [63:0] random_word();
+      return {$urandom(), $urandom()};
+    endfunction
+
+    // DESCRIPTORS
+    function bit [23:0] ranks_identity(int nports);
+      bit [23:0] field = '0;
+      for (int p = 0; p < nports; p++)
+        field[3 * p +: 3] = 3'(p);
+      return field;
+    endfunction
+
+    function bit [23:0] ranks_reverse(int nports);
+      bit [23:0] field = '0;
+      for (int p = 0; p < nports; p++)
+        field[3 * p +: 3] = 3'(nports - 1 - p);
+      return field;
+    endfunction
+
+    function bit [23:0] ranks_random(int nports);
+      int order[8];
+      bit [23:0] field = '0;
+      for (int p = 0; p < 8; p++)
+        order[p] = p;
+      for (int p = nports - 1; p > 0; p--) begin
+        int other = $urandom_range(p, 0);
+        int swap = order[p];
+        order[p] = order[other];
+        order[other] = swap;
+      end
+      for (int p = 0; p < nports; p++)
+        field[3 * p +: 3] = 3'(order[p]);
+      return field;
+    endfunction
+
+    function descriptor_t make_descriptor(bit mode, int ilog, int nports, int base_bank, int depth,
+                                                    bit [23:0] ranks);
+      descriptor_t d;
+      int rows = (depth + (1 << ilog) - 1) >> ilog;
+      d.valid = 1'b1;
+      d.mode = mode;
+      d.ilog = 2'(ilog);
+      d.nports_m1 = 3'(nports - 1);
+      d.base_bank = 3'(base_bank);
+      d.base_row = 10'(next_row);
+      d.depth = 14'(depth);
+      d.rank = ranks;
+      if (next_row + rows > 1000)
+        fail("bench row allocation overflow");
+      next_row += rows;
+      return d;
+    endfunction
+
+    // STEP BUILDER
+    task step_begin();
+      current_seq++;
+      step_items = {};
+    endtask
+
+    function request_item add_request(int cluster, int mem, int port, int op, int addr,
+                                                bit [63:0] wdata = 64'h0, bit [7:0] be = 8'hff);
+      request_item item = new;
+      item.cluster = cluster;
+      item.seq = current_seq;
+      item.mem = mem;
+      item.port = port;
+      item.op = op;
+      item.addr = addr;
+      item.wdata = wdata;
+      item.be = be;
+      item.not_before = 0;
+      item.probe = 0;
+      step_items.push_back(item);
+      return item;
+    endfunction
+
+    // One request per declared port, issued by the port's own cluster.
+    function request_item add_port(int mem, int port, int op, int addr, bit [63:0] wdata = 64'h0,
+                                             bit [7:0] be = 8'hff);
+      return add_request(port_cluster[mem][port], mem, port, op, addr, wdata, be);
+    endfunction
+
+    function request_item add_rank(int mem, int rank, int op, int addr, bit [63:0] wdata = 64'h0,
+                                             bit [7:0] be = 8'hff);
+      for (int p = 0; p <= int'(desc_model[mem].nports_m1); p++)
+        if (rank_of(desc_model[mem], p) == rank)
+          return add_port(mem, p, op, addr, wdata, be);
+      fail($sformatf("bench asked for rank %0d of memory %0d", rank, mem));
+      return null;
+    endfunction
+
+    // Uncontended reads take exactly the specified latency.
+    function void mark_probe(request_item item);
+      item.probe = 1;
+      item.expected_latency = LATENCY_PLANNED;
+    endfunction
+
+    function void classify(request_item item);
+      descriptor_t d = desc_model[item.mem];
+      item.rank = -1;
+      item.normal = 0;
+      item.returns = 0;
+      item.expect_error = 0;
+      item.checked = 0;
+      item.expected = {};
+      if (!d.valid || item.port > int'(d.nports_m1)) begin
+        item.returns = (item.op == OP_READ) || (item.op > OP_WRITE);
+        item.expect_error = 1;
+        return;
+      end
+      item.rank = rank_of(d, item.port);
+      if (item.op > OP_WRITE) begin
+        item.returns = 1;
+        item.expect_error = 1;
+        return;
+      end
+      if (item.op == OP_NOP)
+        return;
+      if (item.addr >= int'(d.depth) || word_row(d, item.addr) > 1023) begin
+        item.returns = (item.op == OP_READ);
+        item.expect_error = 1;
+        return;
+      end
+      item.normal = 1;
+      item.returns = (item.op == OP_READ);
+      item.key = word_bank(d, item.addr) * 1024 + word_row(d, item.addr);
+    endfunction
+
+    function void add_unique(ref bit [63:0] list[$], input bit [63:0] value);
+      foreach (list[i])
+        if (list[i] == value)
+          return;
+      list.push_back(value);
+    endfunction
+
+    function void apply_ordered(request_item group[$]);
+      foreach (group[i]) begin
+        request_item item = group[i];
+        if (item.op == OP_READ) begin
+          if (word_model.exists(item.key)) begin
+            item.checked = 1;
+            item.expected = word_model[item.key].values;
+          end
+        end else if (item.be == 8'hff) begin
+          word_state state = new;
+          state.values.push_back(item.wdata);
+          word_model[item.key] = state;
+        end else if (word_model.exists(item.key)) begin
+          word_state state = new;
+          foreach (word_model[item.key].values[v])
+            add_unique(state.values, merge(word_model[item.key].values[v], item.wdata, item.be));
+          word_model[item.key] = state;
+        end
+      end
+    endfunction
+
+    // Reads see any subset of the step's writes to their word, applied in any order.
+    function void apply_dont_care(request_item group[$]);
+      int keys[$];
+      foreach (group[i]) begin
+        bit seen = 0;
+        foreach (keys[k])
+          if (keys[k] == group[i].key)
+            seen = 1;
+        if (!seen)
+          keys.push_back(group[i].key);
+      end
+      foreach (keys[k]) begin
+        request_item writes[$];
+        request_item reads[$];
+        bit [63:0] reach[$];
+        bit [63:0] final_values[$];
+        bit known = word_model.exists(keys[k]);
+        bit all_full = 1;
+        foreach (group[i])
+          if (group[i].key == keys[k]) begin
+            if (group[i].op == OP_READ)
+              reads.push_back(group[i]);
+            else begin
+              writes.push_back(group[i]);
+              if (group[i].be != 8'hff)
+                all_full = 0;
+            end
+          end
+        if (writes.size() == 0) begin
+          if (known)
+            foreach (reads[r]) begin
+              reads[r].checked = 1;
+              reads[r].expected = word_model[keys[k]].values;
+            end
+          continue;
+        end
+        if (!known || writes.size() > 3) begin
+          if (all_full && writes.size() <= 3) begin
+            word_state state = new;
+            foreach (writes[w])
+              add_unique(state.values, writes[w].wdata);
+            word_model[keys[k]] = state;
+          end else
+            word_model.delete(keys[k]);
+          continue;
+        end
+        begin
+          bit [63:0] state_value[$];
+          int state_mask[$];
+          int full = (1 << writes.size()) - 1;
+          int head = 0;
+          word_state state = new;
+          foreach (word_model[keys[k]].values[v]) begin
+            state_value.push_back(word_model[keys[k]].values[v]);
+            state_mask.push_back(0);
+          end
+          while (head < state_value.size()) begin
+            bit [63:0] value = state_value[head];
+            int mask = state_mask[head];
+            head++;
+            add_unique(reach, value);
+            if (mask == full)
+              add_unique(final_values, value);
+            for (int w = 0; w < writes.size(); w++)
+              if (!mask[w]) begin
+                state_value.push_back(merge(value, writes[w].wdata, writes[w].be));
+                state_mask.push_back(mask | (1 << w));
+              end
+          end
+          foreach (reads[r]) begin
+            reads[r].checked = 1;
+            reads[r].expected = reach;
+          end
+          state.values = final_values;
+          word_model[keys[k]] = state;
+        end
+      end
+    endfunction
+
+    function int issue_key(request_item item);
+      return item.mem * 32 + ((item.rank >= 0) ? item.rank : 16 + item.port);
+    endfunction
+
+    task step_end();
+      bit used [MEMORIES];
+      foreach (step_items[i])
+        classify(step_items[i]);
+
+      // issue rule self-check
+      foreach (used[m])
+        used[m] = 0;
+      foreach (step_items[i])
+        if (step_items[i].rank >= 0)
+          used[step_items[i].mem] = 1;
+      for (int m = 0; m < MEMORIES; m++)
+        if (used[m]) begin
+          int count [8];
+          foreach (count[p])
+            count[p] = 0;
+          foreach (step_items[i])
+            if (step_items[i].mem == m && step_items[i].rank >= 0)
+              count[step_items[i].port]++;
+          for (int p = 0; p <= int'(desc_model[m].nports_m1); p++)
+            if (count[p] != 1 && !allow_rule_break)
+              fail($sformatf("bench stimulus breaks the issue rule: memory %0d port %0d sends %0d in step %0d",
+                             m, p, count[p], current_seq));
+          if (((last_used_seq[m] ^ current_seq) & 255) == 0 && last_used_seq[m] != current_seq
+              && !allow_rule_break)
+            fail($sformatf("bench stimulus reuses step tag %0d on memory %0d", current_seq & 255, m));
+          last_used_seq[m] = current_seq;
+        end
+
+      // reference model, rank order per memory
+      for (int m = 0; m < MEMORIES; m++) begin
+        request_item group[$];
+        foreach (step_items[i])
+          if (step_items[i].mem == m && step_items[i].normal)
+            group.push_back(step_items[i]);
+        if (group.size() == 0)
+          continue;
+        for (int i = 1; i < group.size(); i++)
+          for (int j = i; j > 0 && group[j - 1].rank > group[j].rank; j--) begin
+            request_item swap = group[j];
+            group[j] = group[j - 1];
+            group[j - 1] = swap;
+          end
+        if (desc_model[m].mode == ORDERED)
+          apply_ordered(group);
+        else
+          apply_dont_care(group);
+      end
+
+      // each cluster in ascending (memory, rank) order
+      for (int c = 0; c < CLUSTERS; c++) begin
+        request_item list[$];
+        foreach (step_items[i])
+          if (step_items[i].cluster == c)
+            list.push_back(step_items[i]);
+        for (int i = 1; i < list.size(); i++)
+          for (int j = i; j > 0 && issue_key(list[j - 1]) > issue_key(list[j]); j--) begin
+            request_item swap = list[j];
+            list[j] = list[j - 1];
+            list[j - 1] = swap;
+          end
+        foreach (list[i])
+          pending[c].push_back(list[i]);
+      end
+      step_items = {};
+    endtask
+
+    // Random step of one memory, with one request per declared port
+    function void memory_step(int mem, int words, int read_pct, int write_pct, int partial_pct);
+      int writes_per_word [int];
+      for (int p = 0; p <= int'(desc_model[mem].nports_m1); p++) begin
+        int roll = $urandom_range(99);
+        int addr = $urandom_range(words - 1);
+        int op = (roll < read_pct) ? OP_READ : (roll < read_pct + write_pct) ? OP_WRITE : OP_NOP;
+        bit [7:0] be = 8'hff;
+        if (op == OP_WRITE) begin
+          if (!writes_per_word.exists(addr))
+            writes_per_word[addr] = 0;
+          if (desc_model[mem].mode == DONT_CARE && writes_per_word[addr] >= 3)
+            op = OP_READ;
+          else
+            writes_per_word[addr]++;
+          if ($urandom_range(99) < partial_pct)
+            be = 8'($urandom());
+        end
+        void'(add_port(mem, p, op, addr, random_word(), be));
+      end
+    endfunction
+
+    task fill_memory(int mem, int words, bit [63:0] value);
+      int nports = int'(desc_model[mem].nports_m1) + 1;
+      for (int base = 0; base < words; base += nports) begin
+        step_begin();
+        for (int p = 0; p < nports; p++)
+          void'(add_port(mem, p, (base + p < words) ? OP_WRITE : OP_NOP, (base + p) % words, value, 8'hff));
+        step_end();
+      end
+      wait_idle(1000, "memory fill");
+      wait_cycles(30);
+    endtask
+
+    // Full writes of words 0 to words-1, one word per port and step.
+    task initialize_memory(int mem, int words);
+      int nports = int'(desc_model[mem].nports_m1) + 1;
+      for (int base = 0; base < words; base += nports) begin
+        step_begin();
+        for (int p = 0; p < nports; p++)
+          if (base + p < words)
+            void'(add_port(mem, p, OP_WRITE, base + p, random_word(), 8'hff));
+          else
+            void'(add_port(mem, p, OP_NOP, 0));
+        step_end();
+      end
+    endtask
+
+    // REQUEST DRIVERS
+    function int oldest_seq();
+      int oldest = current_seq + 1;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (presented[c] != null && presented[c].seq < oldest)
+          oldest = presented[c].seq;
+        if (pending[c].size() != 0 && pending[c][0].seq < oldest)
+          oldest = pending[c][0].seq;
+        if (outstanding[c].size() != 0 && outstanding[c][0].seq < oldest)
+          oldest = outstanding[c][0].seq;
+      end
+      return oldest;
+    endfunction
+
+
+    // RETURN CHECKS
+    function string describe(request_item item);
+      return $sformatf("cluster %0d step %0d mem %0d port %0d op %0d addr %0d", item.cluster, item.seq, item.mem,
+                       item.port, item.op, item.addr);
+    endfunction
+
+    function bit return_matches(request_item item, int c);
+      if (item.any_status)
+        return int'(ret_status[c]) == STATUS_OK || (int'(ret_status[c]) == STATUS_ERROR && ret_data[c] === 64'h0);
+      if (int'(ret_status[c]) != (item.expect_error ? STATUS_ERROR : STATUS_OK))
+        return 0;
+      if (item.expect_error)
+        return ret_data[c] === 64'h0;
+      if (!item.checked)
+        return 1;
+      foreach (item.expected[v])
+        if (ret_data[c] === item.expected[v])
+          return 1;
+      return 0;
+    endfunction
+
+    function void record_latency(request_item item);
+      int latency = int'(cycle - 1 - item.accept_cycle);
+      if (latency > max_latency)
+        max_latency = latency;
+      if (item.expected_latency != 0 && latency != item.expected_latency)
+        fail($sformatf("%s returned after %0d cycles, expected %0d", describe(item), latency, item.expected_latency));
+      if (item.probe) begin
+        probe_count++;
+        if (latency > max_probe_latency)
+          max_probe_latency = latency;
+      end
+    endfunction
+
+    function void check_return(int c);
+      int oldest;
+      int candidates[$];
+      if ($isunknown(ret_mem[c]) || $isunknown(ret_port[c]) || $isunknown(ret_status[c])) begin
+        fail($sformatf("return %0d has unknown mem, port or status", c));
+        return;
+      end
+      if (ret_status[c] > 1)
+        fail($sformatf("return %0d drives status %0d", c, ret_status[c]));
+      if (outstanding[c].size() != 0) begin
+        oldest = outstanding[c][0].seq;
+        for (int i = 0; i < outstanding[c].size(); i++) begin
+          if (outstanding[c][i].seq != oldest)
+            break;
+          if (outstanding[c][i].mem == int'(ret_mem[c]) && outstanding[c][i].port == int'(ret_port[c]))
+            candidates.push_back(i);
+        end
+        foreach (candidates[k])
+          if (return_matches(outstanding[c][candidates[k]], c)) begin
+            record_latency(outstanding[c][candidates[k]]);
+            outstanding[c][candidates[k]].returned = 1;
+            outstanding[c][candidates[k]].got_status = int'(ret_status[c]);
+            outstanding[c][candidates[k]].got_data = ret_data[c];
+            outstanding[c][candidates[k]].return_cycle = cycle;
+            outstanding[c].delete(candidates[k]);
+            returns_total++;
+            return;
+          end
+        if (candidates.size() != 0) begin
+          request_item item = outstanding[c][candidates[0]];
+          string wanted = item.expect_error ? "ERROR" : "OK";
+          if (!item.expect_error && item.checked) begin
+            wanted = {wanted, " data"};
+            foreach (item.expected[v])
+              wanted = {wanted, $sformatf(" %h", item.expected[v])};
+          end
+          fail($sformatf("return %0d: %s got status %0d data %h, expected %s", c, describe(item), ret_status[c],
+                         ret_data[c], wanted));
+          outstanding[c].delete(candidates[0]);
+          return;
+        end
+      end
+      for (int i = 0; i < doubtful[c].size(); i++)
+        if (doubtful[c][i].mem == int'(ret_mem[c]) && doubtful[c][i].port == int'(ret_port[c])) begin
+          doubtful[c].delete(i);
+          return;
+        end
+      if (outstanding[c].size() != 0) begin
+        bit later = 0;
+        for (int i = 0; i < outstanding[c].size(); i++)
+          if (outstanding[c][i].mem == int'(ret_mem[c]) && outstanding[c][i].port == int'(ret_port[c]))
+            later = 1;
+        if (later)
+          fail($sformatf("return %0d: mem %0d port %0d delivered before every read of step %0d (step order)", c,
+                         ret_mem[c], ret_port[c], outstanding[c][0].seq));
+        else
+          fail($sformatf("return %0d: unexpected return mem %0d port %0d status %0d", c, ret_mem[c], ret_port[c],
+                         ret_status[c]));
+      end else
+        fail($sformatf("return %0d: extra return mem %0d port %0d status %0d", c, ret_mem[c], ret_port[c],
+                       ret_status[c]));
+    endfunction
+
+
+
+    function bit for_this_engine(bit [31:0] header);
+      return header[31:26] == 6'd0 && !header[25] && header[24:21] == 4'd0;
+    endfunction
+
+
+    // RING MASTER
+    function bit [31:0] header_word(int hop, bit taken, int command, int index, descriptor_t d,
+                                              bit [5:0] reserved);
+      return {6'(hop), taken, 4'(command), 5'(index), d.valid, d.mode, d.ilog, d.nports_m1, d.base_bank, reserved};
+    endfunction
+
+    // The ring driver sends queued words on consecutive cycles; the task returns once its word is on the ring.
+    task ring_word(bit first, bit [31:0] data);
+      ring_words.push_back({1'b1, first, data});
+      while (ring_words.size() != 0)
+        @(posedge cfg_clk);
+    endtask
+
+    task ring_idle(int cycles);
+      repeat (cycles)
+        ring_word_idle();
+    endtask
+
+    task ring_word_idle();
+      ring_words.push_back({1'b0, 1'($urandom()), 32'($urandom())});
+      while (ring_words.size() != 0)
+        @(posedge cfg_clk);
+    endtask
+
+    task ring_packet(int hop, bit taken, int command, int index, descriptor_t d);
+      if (hop == 0 && !taken && command == 0)
+        headers_sent++;
+      ring_word(1'b1, header_word(hop, taken, command, index, d, 6'($urandom())));
+      ring_word(1'b0, {8'($urandom()), d.depth, d.base_row});
+      ring_word(1'b0, {8'($urandom()), d.rank});
+    endtask
+
+    task wait_header_result(int index, output int result);
+      int guard = 0;
+      while (header_results.size() <= index && guard < 50) begin
+        @(posedge cfg_clk);
+        guard++;
+      end
+      if (header_results.size() <= index) begin
+        fail("ring monitor gave no result for a header");
+        result = RING_DROPPED;
+      end else
+        result = header_results[index];
+    endtask
+
+    function string ring_result_name(int result);
+      return result == RING_TAKEN ? "taken" : result == RING_MISSED ? "missed" : "dropped";
+    endfunction
+
+    // Sends the descriptor until the node takes it, then leaves the crossing time to finish.
+    task load_descriptor(int mem, descriptor_t d, output int tries);
+      int result = 0;
+      tries = 0;
+      while (result != RING_TAKEN) begin
+        int index = headers_sent;
+        ring_packet(0, 1'b0, 0, mem, d);
+        ring_idle(1);
+        wait_header_result(index, result);
+        tries++;
+        if (tries > 40) begin
+          fail($sformatf("descriptor of memory %0d never taken", mem));
+          return;
+        end
+        if (ring_trace)
+          $display("[%0t] descriptor of memory %0d %s at try %0d", $time, mem, ring_result_name(result), tries);
+        if (result != RING_TAKEN)
+          ring_idle(result == RING_MISSED ? 3 : 10);
+      end
+      ring_idle(12);
+      desc_model[mem] = d;
+    endtask
+
+    task load(int mem, descriptor_t d);
+      int tries;
+      load_descriptor(mem, d, tries);
+    endtask
+
+    task settle();
+      ring_idle(8);
+      repeat (4) @(posedge clk);
+    endtask
+
+    // HELPERS
+    task wait_cycles(int cycles);
+      repeat (cycles) @(posedge clk);
+    endtask
+
+    function int work_left();
+      int left = 0;
+      for (int c = 0; c < CLUSTERS; c++)
+        left += pending[c].size() + outstanding[c].size() + (presented[c] != null);
+      return left;
+    endfunction
+
+    task wait_idle(int limit, string where);
+      int waited = 0;
+      while (work_left() != 0 && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (work_left() != 0) begin
+        fail($sformatf("%s: %0d requests or returns still open after %0d cycles", where, work_left(), limit));
+        for (int c = 0; c < CLUSTERS; c++) begin
+          if (presented[c] != null)
+            $display("  cluster %0d still presents %s", c, describe(presented[c]));
+          if (outstanding[c].size() != 0)
+            $display("  cluster %0d waits for %0d returns, oldest %s", c, outstanding[c].size(),
+                     describe(outstanding[c][0]));
+        end
+        for (int c = 0; c < CLUSTERS; c++) begin
+          for (int i = 0; i < outstanding[c].size(); i++)
+            doubtful[c].push_back(outstanding[c][i]);
+          pending[c] = {};
+          outstanding[c] = {};
+          flush_request[c] = 1'b1;
+        end
+      end
+      wait_cycles(4);
+    endtask
+
+    // The core reset falls 0.4 ns before an edge, and all work in flight is given up.
+    task set_core_reset(bit active);
+      core_reset_active = active;
+      -> reset_change;
+      #0;
+    endtask
+
+    task set_test_mode(bit active);
+      test_mode_active = active;
+      -> reset_change;
+      #0;
+    endtask
+
+    task set_cfg_reset(bit active);
+      cfg_reset_active = active;
+      -> reset_change;
+      #0;
+    endtask
+
+    task core_reset_assert();
+      @(posedge clk);
+      #(period_ns - 0.4);
+      set_core_reset(1);
+      give_up_work();
+    endtask
+
+    // Requests in flight are lost, and a request still presented is withdrawn at the next falling edge.
+    function void give_up_work();
+      for (int c = 0; c < CLUSTERS; c++) begin
+        for (int i = 0; i < outstanding[c].size(); i++)
+          doubtful[c].push_back(outstanding[c][i]);
+        outstanding[c] = {};
+        pending[c] = {};
+        flush_request[c] = 1'b1;
+      end
+      for (int m = 0; m < MEMORIES; m++)
+        desc_model[m].valid = 1'b0;
+      word_model.delete();
+    endfunction
+
+    task core_reset_release();
+      @(posedge clk);
+      #(period_ns / 2.0 + 0.1);
+      set_core_reset(0);
+    endtask
+
+    task clear_doubtful();
+      for (int c = 0; c < CLUSTERS; c++)
+        doubtful[c] = {};
+    endtask
+
+    function real window_rate();
+      int first;
+      int last;
+      if (accept_cycles.size() < 100)
+        return 0.0;
+      first = accept_cycles.size() / 10;
+      last = accept_cycles.size() * 9 / 10;
+      if (accept_cycles[last] == accept_cycles[first])
+        return 0.0;
+      return real'(last - first) / real'(accept_cycles[last] - accept_cycles[first]);
+    endfunction
+
+    function void clear_measurements();
+      accept_cycles = {};
+      max_probe_latency = 0;
+      probe_count = 0;
+      first_ready_fall = -1;
+    endfunction
+
+    // TESTS
+    function descriptor_t make_descriptor_at(bit mode, int ilog, int nports, int base_bank, int base_row,
+                                                       int depth, bit [23:0] ranks);
+      descriptor_t d;
+      d.valid = 1'b1;
+      d.mode = mode;
+      d.ilog = 2'(ilog);
+      d.nports_m1 = 3'(nports - 1);
+      d.base_bank = 3'(base_bank);
+      d.base_row = 10'(base_row);
+      d.depth = 14'(depth);
+      d.rank = ranks;
+      return d;
+    endfunction
+
+    function void map_ports(int mem, int c0, int c1 = 1, int c2 = 2, int c3 = 3);
+      port_cluster[mem][0] = c0;
+      port_cluster[mem][1] = c1;
+      port_cluster[mem][2] = c2;
+      port_cluster[mem][3] = c3;
+    endfunction
+
+    function void map_ports_random(int mem);
+      int order[4] = '{0, 1, 2, 3};
+      for (int p = 3; p > 0; p--) begin
+        int other = $urandom_range(p, 0);
+        int swap = order[p];
+        order[p] = order[other];
+        order[other] = swap;
+      end
+      for (int p = 0; p < 8; p++)
+        port_cluster[mem][p] = order[p % 4];
+    endfunction
+
+    // One step of a memory with requests given in rank order; ranks past the list send NOPs.
+    task ranked_step(int mem, int ops[$], int addrs[$], bit [7:0] bes[$]);
+      int nports = int'(desc_model[mem].nports_m1) + 1;
+      step_begin();
+      for (int r = 0; r < nports; r++)
+        if (r < ops.size())
+          void'(add_rank(mem, r, ops[r], addrs[r], random_word(), bes[r]));
+        else
+          void'(add_rank(mem, r, OP_NOP, 0));
+      step_end();
+    endtask
+
+    task read_all(int mem, int words);
+      int nports = int'(desc_model[mem].nports_m1) + 1;
+      for (int base = 0; base < words; base += nports) begin
+        step_begin();
+        for (int p = 0; p < nports; p++)
+          void'(add_port(mem, p, (base + p < words) ? OP_READ : OP_NOP, (base + p) % words));
+        step_end();
+      end
+    endtask
+
+    // ORDERED AND DONT_CARE COLLISIONS
+    task collision_patterns(int mem);
+      localparam int R = OP_READ;
+      localparam int W = OP_WRITE;
+      localparam int N = OP_NOP;
+      ranked_step(mem, '{W, R, W, R}, '{3, 3, 3, 3}, '{8'hff, 8'hff, 8'hff, 8'hff});
+      ranked_step(mem, '{W, R, R, N}, '{3, 3, 5, 0}, '{8'h0f, 8'hff, 8'hff, 8'hff});
+      ranked_step(mem, '{R, W, R, N}, '{3, 3, 3, 0}, '{8'hff, 8'hf0, 8'hff, 8'hff});
+      ranked_step(mem, '{W, W, R, R}, '{3, 3, 3, 3}, '{8'h33, 8'hc5, 8'hff, 8'hff});
+      ranked_step(mem, '{W, W, W, R}, '{3, 3, 3, 3}, '{8'h01, 8'hff, 8'h80, 8'hff});
+      ranked_step(mem, '{R, R, W, N}, '{3, 3, 3, 0}, '{8'hff, 8'hff, 8'hff, 8'hff});
+      ranked_step(mem, '{W, R, W, R}, '{3, 3, 3, 3}, '{8'h00, 8'hff, 8'h81, 8'hff});
+      ranked_step(mem, '{W, W, R, W}, '{3, 3, 3, 3}, '{8'hff, 8'h3c, 8'hff, 8'hc3});
+      ranked_step(mem, '{R, R, R, R}, '{3, 3, 3, 3}, '{8'hff, 8'hff, 8'hff, 8'hff});
+      ranked_step(mem, '{W, N, N, N}, '{6, 0, 0, 0}, '{8'h5a, 8'hff, 8'hff, 8'hff});
+      ranked_step(mem, '{R, W, N, N}, '{6, 6, 0, 0}, '{8'hff, 8'ha5, 8'hff, 8'hff});
+      ranked_step(mem, '{R, N, N, N}, '{6, 0, 0, 0}, '{8'hff, 8'hff, 8'hff, 8'hff});
+      ranked_step(mem, '{W, R, W, R}, '{7, 8, 8, 7}, '{8'hff, 8'hff, 8'hff, 8'hff});
+      ranked_step(mem, '{W, W, R, R}, '{9, 9, 9, 9}, '{8'hff, 8'h0f, 8'hff, 8'hff});
+    endtask
+
+    task test_ordered();
+      load(0, make_descriptor(ORDERED, 0, 4, 1, 64, ranks_random(4)));
+      map_ports(0, 0, 1, 2, 3);
+      load(1, make_descriptor(DONT_CARE, 1, 4, 2, 64, ranks_random(4)));
+      map_ports(1, 3, 2, 1, 0);
+      load(2, make_descriptor(ORDERED, 3, 8, 0, 128, ranks_random(8)));
+      load(3, make_descriptor(DONT_CARE, 2, 2, 4, 32, ranks_reverse(2)));
+      map_ports(3, 3, 1);
+      load(4, make_descriptor(ORDERED, 0, 1, 6, 16, ranks_identity(1)));
+      map_ports(4, 2);
+      settle();
+
+      initialize_memory(0, 16);
+      initialize_memory(1, 16);
+      initialize_memory(2, 16);
+      initialize_memory(3, 16);
+      initialize_memory(4, 16);
+
+      collision_patterns(0);
+      collision_patterns(1);
+
+      // eight ranks on one word
+      ranked_step(2, '{OP_WRITE, OP_READ, OP_WRITE, OP_READ, OP_WRITE, OP_WRITE, OP_READ, OP_WRITE},
+                  '{2, 2, 2, 2, 2, 2, 2, 2}, '{8'hff, 8'hff, 8'h0f, 8'hff, 8'hf0, 8'h18, 8'hff, 8'h81});
+      ranked_step(2, '{OP_READ, OP_READ, OP_READ, OP_READ, OP_READ, OP_READ, OP_READ, OP_READ},
+                  '{2, 2, 2, 2, 3, 4, 5, 6}, '{8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff});
+      ranked_step(3, '{OP_WRITE, OP_READ}, '{1, 1}, '{8'hff, 8'hff});
+      ranked_step(3, '{OP_WRITE, OP_WRITE}, '{1, 1}, '{8'h0f, 8'hf0});
+      ranked_step(3, '{OP_READ, OP_READ}, '{1, 1}, '{8'hff, 8'hff});
+      wait_idle(2000, "directed collisions");
+
+      // several memories per step, few words, many partial writes
+      bubble_pct = 10;
+      for (int s = 0; s < 120; s++) begin
+        step_begin();
+        for (int m = 0; m < 5; m++)
+          if ($urandom_range(99) < 60 || m == s % 5)
+            memory_step(m, 4, 45, 45, 40);
+        step_end();
+      end
+      wait_idle(4000, "random collisions");
+      bubble_pct = 0;
+      for (int m = 0; m < 5; m++)
+        read_all(m, 16);
+
+      // the same collisions inside every bank
+      for (int b = 0; b < BANKS; b++) begin
+        load(8 + b, make_descriptor(ORDERED, 0, 4, b, 16, ranks_random(4)));
+        map_ports_random(8 + b);
+      end
+      settle();
+      for (int b = 0; b < BANKS; b++) begin
+        initialize_memory(8 + b, 16);
+        collision_patterns(8 + b);
+      end
+    endtask
+
+    // ERRORS
+    task error_steps(int mem_valid, int mem_small, int mem_high, int mem_empty);
+      // reserved opcode on the first rank, normal read on the second
+      step_begin();
+      void'(add_rank(mem_valid, 0, 3, 1));
+      void'(add_rank(mem_valid, 1, OP_READ, 1));
+      step_end();
+      for (int op = 3; op < 8; op++) begin
+        step_begin();
+        void'(add_rank(mem_valid, 0, OP_WRITE, 2, random_word(), 8'hff));
+        void'(add_rank(mem_valid, 1, op, 2));
+        step_end();
+      end
+
+      // past the depth: reads ERROR, writes dropped
+      step_begin();
+      void'(add_rank(mem_valid, 0, OP_READ, int'(desc_model[mem_valid].depth)));
+      void'(add_rank(mem_valid, 1, OP_WRITE, int'(desc_model[mem_valid].depth), random_word(), 8'hff));
+      step_end();
+      step_begin();
+      void'(add_rank(mem_valid, 0, OP_WRITE, 8191, random_word(), 8'h0f));
+      void'(add_rank(mem_valid, 1, OP_READ, 8191));
+      step_end();
+      step_begin();
+      void'(add_rank(mem_valid, 0, OP_READ, int'(desc_model[mem_valid].depth) - 1));
+      void'(add_rank(mem_valid, 1, OP_READ, int'(desc_model[mem_valid].depth) + 1));
+      step_end();
+
+      // rows past 1023
+      step_begin();
+      for (int r = 0; r <= int'(desc_model[mem_high].nports_m1); r++)
+        void'(add_rank(mem_high, r, (r == 1) ? OP_WRITE : OP_READ, 4 + r, random_word(), 8'hff));
+      step_end();
+      step_begin();
+      for (int r = 0; r <= int'(desc_model[mem_high].nports_m1); r++)
+        void'(add_rank(mem_high, r, OP_READ, (r == 0) ? 3 : 100 + r));
+      step_end();
+      step_begin();
+      void'(add_rank(mem_small, 0, OP_READ, 4));
+      step_end();
+      step_begin();
+      void'(add_rank(mem_small, 0, OP_WRITE, 5, random_word(), 8'hff));
+      step_end();
+      step_begin();
+      void'(add_rank(mem_small, 0, OP_READ, 3));
+      step_end();
+
+      // depth zero
+      step_begin();
+      void'(add_rank(mem_empty, 0, OP_READ, 0));
+      void'(add_rank(mem_empty, 1, OP_WRITE, 0, random_word(), 8'hff));
+      step_end();
+
+      // errors without a rank around ranked requests
+      for (int c = 0; c < CLUSTERS; c++) begin
+        step_begin();
+        void'(add_request(c, 31, c, OP_READ, 0));
+        void'(add_request(c, 31, c, OP_WRITE, 1, random_word(), 8'hff));
+        void'(add_request(c, 6, 0, OP_READ, 3));
+        void'(add_request(c, 6, 1, 5, 3));
+        void'(add_request(c, 6, 2, OP_NOP, 3));
+        void'(add_request(c, mem_valid, 5, OP_READ, 1));
+        void'(add_request(c, mem_valid, 7, OP_WRITE, 1, random_word(), 8'hff));
+        void'(add_rank(mem_valid, 0, OP_READ, 1));
+        void'(add_rank(mem_valid, 1, OP_WRITE, 1, random_word(), 8'hf0));
+        step_end();
+        step_begin();
+        void'(add_rank(mem_valid, 0, OP_READ, 1));
+        void'(add_rank(mem_valid, 1, OP_READ, 2));
+        void'(add_request(c, mem_valid, 4, 7, 1));
+        step_end();
+      end
+    endtask
+
+    task test_errors();
+      descriptor_t invalid;
+      int row_after;
+      // memory 0 ends on a row that memory 1 starts on, so a write past its depth would land in memory 1
+      load(0, make_descriptor(ORDERED, 2, 2, 0, 40, ranks_reverse(2)));
+      map_ports(0, 0, 1);
+      load(1, make_descriptor(ORDERED, 2, 4, 0, 64, ranks_random(4)));
+      map_ports(1, 2, 3, 0, 1);
+      load(2, make_descriptor(DONT_CARE, 2, 2, 4, 40, ranks_identity(2)));
+      map_ports(2, 3, 2);
+      load(3, make_descriptor_at(DONT_CARE, 0, 3, 5, 1020, 100, ranks_random(3)));
+      map_ports(3, 2, 3, 0);
+      load(4, make_descriptor_at(ORDERED, 1, 1, 6, 1022, 20, ranks_identity(1)));
+      map_ports(4, 1);
+      load(5, make_descriptor_at(DONT_CARE, 0, 2, 7, 0, 0, ranks_reverse(2)));
+      map_ports(5, 0, 2);
+      load(8, make_descriptor_at(ORDERED, 1, 1, 6, 1020, 20, ranks_identity(1)));
+      map_ports(8, 3);
+      invalid = make_descriptor(ORDERED, 0, 4, 3, 16, ranks_identity(4));
+      invalid.valid = 1'b0;
+      load(6, invalid);
+      settle();
+
+      initialize_memory(0, 40);
+      initialize_memory(1, 16);
+      initialize_memory(2, 40);
+      initialize_memory(3, 4);
+      initialize_memory(4, 4);
+      initialize_memory(8, 4);
+
+      error_steps(0, 4, 3, 5);
+      error_steps(2, 4, 3, 5);
+      wait_idle(3000, "error steps");
+
+      // nothing dropped reached another memory
+      read_all(0, 40);
+      read_all(1, 16);
+      read_all(2, 40);
+      read_all(3, 4);
+      read_all(4, 4);
+      read_all(8, 4);
+      wait_idle(3000, "read back");
+
+      // random errors among normal traffic
+      bubble_pct = 15;
+      for (int s = 0; s < 150; s++) begin
+        step_begin();
+        for (int m = 0; m < 3; m++)
+          if ($urandom_range(99) < 70) begin
+            int nports = int'(desc_model[m].nports_m1) + 1;
+            for (int p = 0; p < nports; p++) begin
+              int roll = $urandom_range(99);
+              int op = (roll < 40) ? OP_READ : (roll < 75) ? OP_WRITE : (roll < 85) ? OP_NOP : $urandom_range(7, 3);
+              int addr = ($urandom_range(99) < 15) ? int'(desc_model[m].depth) + $urandom_range(50)
+                                                   : $urandom_range(7);
+              void'(add_port(m, p, op, addr, random_word(), ($urandom_range(3) == 0) ? 8'($urandom()) : 8'hff));
+            end
+          end
+        if ($urandom_range(99) < 30)
+          void'(add_request($urandom_range(3), ($urandom_range(1) == 0) ? 31 : 6, $urandom_range(7), $urandom_range(7),
+                            $urandom_range(8191), random_word(), 8'hff));
+        if ($urandom_range(99) < 30)
+          void'(add_request($urandom_range(3), 0, $urandom_range(7, 2), $urandom_range(7), $urandom_range(7),
+                            random_word(), 8'hff));
+        step_end();
+      end
+      bubble_pct = 0;
+      wait_idle(4000, "random errors");
+      read_all(1, 16);
+    endtask
+
+    // RUNS OF ONE MEMORY (R1)
+    task test_runs();
+      real rate;
+      for (int m = 0; m < 8; m++) begin
+        load(m, make_descriptor(ORDERED, 3, 4, m, 64, (m % 2 == 0) ? ranks_identity(4) : ranks_reverse(4)));
+        map_ports(m, 0, 1, 2, 3);
+      end
+      settle();
+      for (int m = 0; m < 8; m++)
+        initialize_memory(m, 64);
+      wait_idle(3000, "initialization");
+
+      clear_measurements();
+      for (int s = 0; s < 120; s++) begin
+        step_begin();
+        for (int m = 0; m < 8; m++)
+          memory_step(m, 64, 50, 45, 10);
+        step_end();
+      end
+      wait_idle(4000, "runs");
+      rate = window_rate();
+      $display("runs: four clusters on shared four-port memories, %.3f requests per cycle", rate);
+      if (rate < 3.5)
+        fail($sformatf("shared ORDERED memories issue %.3f requests per cycle, below 3.5", rate));
+    endtask
+
+    // BANK CONFLICTS AND RETURN CREDITS (R2, R3)
+    task test_conflict();
+      request_item slow[$];
+      request_item follower[$];
+      longint last_follower = 0;
+      longint first_slow = -1;
+      longint base;
+      load(0, make_descriptor(ORDERED, 0, 4, 2, 256, ranks_identity(4)));   // bank 2
+      load(1, make_descriptor(ORDERED, 2, 4, 4, 64, ranks_random(4)));      // banks 4 to 7
+      load(2, make_descriptor(ORDERED, 2, 4, 0, 128, ranks_identity(4)));   // banks 0 to 3
+      load(3, make_descriptor(DONT_CARE, 0, 4, 7, 64, ranks_random(4)));    // bank 7
+      load(4, make_descriptor(ORDERED, 1, 4, 4, 64, ranks_reverse(4)));     // banks 4 and 5
+      for (int m = 0; m < 5; m++)
+        map_ports(m, 0, 1, 2, 3);
+      settle();
+      initialize_memory(1, 16);
+      initialize_memory(2, 128);
+      initialize_memory(3, 16);
+      wait_idle(3000, "initialization");
+      wait_cycles(40);
+
+      // sixteen writes to one bank do not hold up the next reads
+      clear_measurements();
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 1;
+      for (int s = 0; s < 4; s++) begin
+        step_begin();
+        for (int p = 0; p < 4; p++)
+          void'(add_port(0, p, OP_WRITE, 4 * s + p, random_word(), 8'hff));
+        step_end();
+      end
+      step_begin();
+      for (int p = 0; p < 4; p++)
+        mark_probe(add_port(1, p, OP_READ, p));
+      step_end();
+      @(negedge clk);
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 0;
+      wait_idle(500, "conflict probe");
+      $display("conflict: reads behind 16 writes to one bank return after at most %0d cycles", max_probe_latency);
+      if (max_probe_latency > LATENCY_LIMIT)
+        fail($sformatf("reads behind a queue-sized conflict burst took %0d cycles", max_probe_latency));
+
+      // a long burst to one bank: ready falls only once the queue is full, then recovers
+      clear_measurements();
+      base = accepted_total;
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 1;
+      for (int s = 0; s < 24; s++) begin
+        step_begin();
+        for (int p = 0; p < 4; p++)
+          void'(add_port(0, p, OP_WRITE, 16 + 4 * s + p, random_word(), ($urandom_range(3) == 0) ? 8'h0f : 8'hff));
+        step_end();
+      end
+      @(negedge clk);
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 0;
+      wait_idle(1000, "conflict burst");
+      if (first_ready_fall < 0)
+        fail("96 requests to one bank never lowered ready");
+      else begin
+        $display("conflict: ready first fell after %0d requests of the burst", accepted_at_first_fall - base);
+        if (accepted_at_first_fall - base < QUEUE_DEPTH)
+          fail($sformatf("ready fell after only %0d requests to one bank", accepted_at_first_fall - base));
+      end
+      read_all(0, 112);
+      wait_idle(1000, "conflict read back");
+
+      // four ports take from one bank in one cycle, round after round (R3)
+      four_take_mem = 3;
+      four_take_cycles = 0;
+      for (int round = 0; round < 8; round++) begin
+        for (int c = 0; c < CLUSTERS; c++)
+          hold[c] = 1;
+        for (int k = 0; k < 8; k++) begin
+          step_begin();
+          for (int p = 0; p < 4; p++)
+            void'(add_port(2, p, OP_WRITE, p + 4 * (round % 8), random_word(), 8'($urandom()) & 8'h7f));
+          step_end();
+        end
+        step_begin();
+        for (int p = 0; p < 4; p++)
+          void'(add_port(2, p, OP_READ, p + 4 * (round % 8)));
+        step_end();
+        step_begin();
+        for (int p = 0; p < 4; p++)
+          void'(add_port(3, p, OP_READ, $urandom_range(15)));
+        step_end();
+        @(negedge clk);
+        for (int c = 0; c < CLUSTERS; c++)
+          hold[c] = 0;
+        wait_idle(1000, "four takes");
+      end
+      $display("conflict: %0d cycles in which four return ports took from one bank", four_take_cycles);
+      if (four_take_cycles == 0)
+        fail("the bench never made four ports take from one bank in one cycle");
+
+      // a burst that needs every return credit of bank 7: all of it issues before the slow reads return
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 1;
+      for (int k = 0; k < 14; k++) begin
+        step_begin();
+        for (int p = 0; p < 4; p++)
+          void'(add_port(2, p, OP_WRITE, p + 64, random_word(), 8'h3c << (k % 3)));
+        step_end();
+      end
+      step_begin();
+      for (int p = 0; p < 4; p++)
+        slow.push_back(add_port(2, p, OP_READ, p + 64));
+      step_end();
+      for (int s = 0; s < RETBUF_DEPTH / 4; s++) begin
+        step_begin();
+        for (int p = 0; p < 4; p++)
+          void'(add_port(3, p, OP_READ, (4 * s + p) % 16));
+        step_end();
+      end
+      for (int s = 0; s < 10; s++) begin
+        step_begin();
+        for (int p = 0; p < 4; p++)
+          follower.push_back(add_port(4, p, OP_WRITE, $urandom_range(63), random_word(), 8'hff));
+        step_end();
+      end
+      @(negedge clk);
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 0;
+      wait_idle(1000, "return credit burst");
+      foreach (follower[i])
+        if (follower[i].accept_cycle > last_follower)
+          last_follower = follower[i].accept_cycle;
+      foreach (slow[i])
+        if (slow[i].returned && (first_slow < 0 || slow[i].return_cycle < first_slow))
+          first_slow = slow[i].return_cycle;
+      $display("conflict: last request behind the credit burst accepted at cycle %0d, first slow read back at %0d",
+               last_follower, first_slow);
+      if (first_slow >= 0 && last_follower >= first_slow)
+        fail("the burst of sixteen reads to one bank waited for return credits");
+      four_take_mem = -1;
+
+      // more reads for one bank than its return buffer holds, behind slow reads in another bank
+      load(5, make_descriptor(ORDERED, 3, 4, 0, 256, ranks_identity(4)));
+      load(6, make_descriptor(ORDERED, 3, 4, 0, 64, ranks_random(4)));
+      map_ports(5, 0, 1, 2, 3);
+      map_ports_random(6);
+      settle();
+      wait_idle(1000, "return buffer set-up");
+      for (int pass = 0; pass < 2 * BANKS; pass++) begin
+        int bank = pass % BANKS;
+        int slow_bank = (bank + 4) % BANKS;
+        // stored results are all zeros, then all ones, so every bit of every slot is seen both ways
+        if (bank == 0)
+          fill_memory(6, 64, (pass < BANKS) ? 64'h0 : '1);
+        for (int c = 0; c < CLUSTERS; c++)
+          hold[c] = 1;
+        for (int k = 0; k < 4; k++) begin
+          step_begin();
+          for (int p = 0; p < 4; p++)
+            void'(add_port(5, p, OP_WRITE, slow_bank + 8 * p, random_word(), 8'h5a >> k));
+          step_end();
+        end
+        step_begin();
+        for (int p = 0; p < 4; p++)
+          void'(add_port(5, p, OP_READ, slow_bank + 8 * p));
+        step_end();
+        for (int s = 0; s < 6; s++) begin
+          step_begin();
+          for (int p = 0; p < 4; p++)
+            void'(add_port(6, p, OP_READ, bank + 8 * ((4 * s + p) % 8)));
+          step_end();
+        end
+        @(negedge clk);
+        for (int c = 0; c < CLUSTERS; c++)
+          hold[c] = 0;
+        wait_idle(1000, "return buffer fill");
+      end
+
+      // more steps with reads than the step list holds, behind a slow read
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 1;
+      for (int k = 0; k < 10; k++) begin
+        step_begin();
+        for (int p = 0; p < 4; p++)
+          void'(add_port(2, p, OP_WRITE, p + 68, random_word(), 8'hc3 >> (k % 2)));
+        step_end();
+      end
+      step_begin();
+      for (int p = 0; p < 4; p++)
+        void'(add_port(2, p, OP_READ, p + 68));
+      step_end();
+      for (int s = 0; s < 24; s++) begin
+        step_begin();
+        for (int p = 0; p < 4; p++)
+          void'(add_port(1, p, OP_READ, (s + p) % 16));
+        step_end();
+      end
+      @(negedge clk);
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 0;
+      wait_idle(1000, "step list");
+    endtask
+
+    // CONFIGURATION RING (R4, R5)
+    function bit [31:0] bait_word();
+      // looks like a descriptor write to memory 0 that clears its valid bit
+      return {6'd0, 1'b0, 4'd0, 5'd0, 1'b0, 15'($urandom())};
+    endfunction
+
+    // Other engines' packets: any hop count, missed, already taken, or another command.
+    task other_engine_packet();
+      int kind = $urandom_range(9);
+      int hop = (kind < 6) ? $urandom_range(62, 1) : (kind == 6) ? HOP_MISSED : 0;
+      bit taken = (kind == 7);
+      int command = (kind == 8 || kind == 9) ? $urandom_range(15, 1) : $urandom_range(15);
+      ring_word(1'b1, {6'(hop), taken, 4'(command), 21'($urandom())});
+      ring_word(1'b0, bait_word());
+      ring_word(1'b0, bait_word());
+    endtask
+
+    task traffic(int first_mem, int count, int steps, int words);
+      for (int s = 0; s < steps; s++) begin
+        step_begin();
+        for (int m = first_mem; m < first_mem + count; m++)
+          if ($urandom_range(99) < 60 || s - last_used_seq[m] > 50 || (s % count) == m - first_mem)
+            memory_step(m, words, 50, 40, 20);
+        step_end();
+      end
+    endtask
+
+    // A configuration reset that cuts a descriptor transfer leaves the write applied whole or not at all. The
+    // new descriptor shortens the depth and reverses the ranks, so each field shows on its own.
+    task cut_transfers();
+      descriptor_t old_descriptor;
+      descriptor_t new_descriptor;
+      int applied = 0;
+      old_descriptor = make_descriptor(ORDERED, 0, 2, 6, 32, ranks_identity(2));
+      new_descriptor = old_descriptor;
+      new_descriptor.depth = 14'd4;
+      new_descriptor.rank = ranks_reverse(2);
+      map_ports(12, 0, 1);
+      for (int cut = 1; cut <= 9; cut += 2) begin
+        request_item order_probe;
+        request_item depth_probe;
+        bit [63:0] old_word;
+        bit [63:0] new_word;
+        bit new_order;
+        bit new_depth;
+        load(12, old_descriptor);
+        settle();
+        initialize_memory(12, 16);
+        wait_idle(500, "cut transfer set-up");
+        old_word = word_model[word_bank(old_descriptor, 1) * 1024 + word_row(old_descriptor, 1)].values[0];
+
+        // the reset falls a few cycles into the transfer
+        fork
+          begin
+            ring_packet(0, 1'b0, 0, 12, new_descriptor);
+            ring_idle(1);
+          end
+          begin
+            repeat (cut) @(negedge cfg_clk);
+            set_cfg_reset(1);
+            repeat (8) @(negedge cfg_clk);
+            set_cfg_reset(0);
+          end
+        join
+        ring_idle(16);
+        repeat (4) @(posedge clk);
+
+        // the rank order and the depth in force, each read on its own
+        new_word = random_word();
+        step_begin();
+        void'(add_port(12, 0, OP_WRITE, 1, new_word, 8'hff));
+        order_probe = add_port(12, 1, OP_READ, 1);
+        step_end();
+        order_probe.expected = '{old_word, new_word};
+        step_begin();
+        depth_probe = add_port(12, 0, OP_READ, 10);
+        void'(add_port(12, 1, OP_NOP, 0));
+        step_end();
+        depth_probe.any_status = 1;
+        wait_idle(500, "cut transfer probes");
+        new_order = order_probe.got_data == old_word && old_word != new_word;
+        new_depth = depth_probe.got_status == STATUS_ERROR;
+        if (new_order != new_depth)
+          fail($sformatf("configuration reset %0d cycles into a transfer applied part of a descriptor %s",
+                         cut, $sformatf("(ranks %s, depth %s)", new_order ? "new" : "old", new_depth ? "new" : "old")));
+        applied += new_depth;
+        desc_model[12] = new_depth ? new_descriptor : old_descriptor;
+      end
+      $display("ring: configuration resets cut five descriptor transfers, %0d applied whole, the rest not at all",
+               applied);
+      if (applied == 0 || applied == 5)
+        $display("ring: every cut point gave the same outcome");
+    endtask
+
+    task test_ring();
+      descriptor_t d [12];
+      int results [3];
+      int index;
+      int tries;
+      for (int m = 0; m < 4; m++) begin
+        load(m, make_descriptor(m % 2, 3, 4, m, 32, ranks_random(4)));
+        map_ports_random(m);
+      end
+      settle();
+      for (int m = 0; m < 4; m++)
+        initialize_memory(m, 32);
+      traffic(0, 4, 300, 32);
+
+      // back-to-back writes to this engine while it is busy: the second finds the crossing busy
+      for (int m = 8; m < 12; m++) begin
+        d[m] = make_descriptor(m % 2, m - 8, 4, m, 32, ranks_random(4));
+        map_ports_random(m);
+      end
+      index = headers_sent;
+      ring_packet(0, 1'b0, 0, 8, d[8]);
+      ring_packet(0, 1'b0, 0, 9, d[9]);
+      ring_packet(0, 1'b0, 0, 10, d[10]);
+      other_engine_packet();
+      ring_idle(1);
+      for (int i = 0; i < 3; i++)
+        wait_header_result(index + i, results[i]);
+      $display("ring: back-to-back descriptor writes %s, %s, %s", ring_result_name(results[0]),
+               ring_result_name(results[1]), ring_result_name(results[2]));
+      if (results[0] != RING_TAKEN)
+        fail("a descriptor write to an idle crossing was not taken");
+      if (results[1] != RING_MISSED)
+        fail("a descriptor write right behind a taken one was not marked missed");
+      ring_idle(12);
+      if (results[0] == RING_TAKEN)
+        desc_model[8] = d[8];
+      if (results[2] == RING_TAKEN)
+        desc_model[10] = d[10];
+      load_descriptor(9, d[9], tries);
+      if (results[2] != RING_TAKEN)
+        load(10, d[10]);
+
+      // other engines' packets mixed with this engine's
+      for (int i = 0; i < 30; i++) begin
+        if (i == 10 || i == 20) begin
+          index = headers_sent;
+          ring_packet(0, 1'b0, 0, 11, d[11]);
+          ring_packet(0, 1'b0, 0, 11, d[11]);
+          ring_packet(5, 1'b0, 0, 11, d[11]);
+        end
+        other_engine_packet();
+      end
+      ring_idle(12);
+      wait_header_result(index + 1, results[1]);
+      if (results[1] != RING_MISSED)
+        fail("the second of two back-to-back packets was not marked missed");
+      desc_model[11] = d[11];
+      settle();
+      for (int m = 8; m < 12; m++)
+        initialize_memory(m, 32);
+      traffic(8, 4, 60, 32);
+
+      // configuration reset alone, released in the middle of other engines' packets
+      for (int hold_cycles = 8; hold_cycles < 11; hold_cycles++) begin
+        fork
+          begin
+            repeat (7 + hold_cycles) @(negedge cfg_clk);
+            set_cfg_reset(1);
+            repeat (hold_cycles) @(negedge cfg_clk);
+            set_cfg_reset(0);
+          end
+          repeat (12) other_engine_packet();
+        join
+      end
+      ring_idle(4);
+
+      // words sent during the reset and in the first cycle after it are lost; the master retries
+      traffic(0, 4, 60, 32);
+      @(negedge cfg_clk);
+      set_cfg_reset(1);
+      ring_idle(4);
+      index = headers_sent;
+      d[5] = make_descriptor(DONT_CARE, 1, 4, 3, 32, ranks_random(4));
+      map_ports_random(5);
+      ring_packet(0, 1'b0, 0, 5, d[5]);
+      ring_idle(3);
+      set_cfg_reset(0);
+      ring_packet(0, 1'b0, 0, 5, d[5]);
+      ring_idle(1);
+      ring_packet(0, 1'b0, 0, 5, d[5]);
+      ring_idle(1);
+      wait_header_result(index, results[0]);
+      wait_header_result(index + 1, results[1]);
+      wait_header_result(index + 2, results[2]);
+      if (results[0] != RING_DROPPED)
+        fail($sformatf("a packet sent during the configuration reset was %s", ring_result_name(results[0])));
+      if (results[1] != RING_DROPPED)
+        fail($sformatf("a packet in the first cycle after the configuration reset pin rose was %s",
+                       ring_result_name(results[1])));
+      if (results[2] != RING_MISSED)
+        fail($sformatf("a packet in the first cycle after the configuration reset ended was %s, not missed",
+                       ring_result_name(results[2])));
+      ring_idle(6);
+      load_descriptor(5, d[5], tries);
+      $display("ring: %0d words forwarded, %0d headers with their hop count decremented", ring_words_out,
+               ring_headers_hopped);
+      if (tries != 1)
+        fail($sformatf("a packet seven cycles after the configuration reset needed %0d tries", tries));
+      $display("ring: descriptor after the configuration reset taken at try %0d", tries);
+      settle();
+      initialize_memory(5, 32);
+      traffic(5, 1, 40, 32);
+      traffic(8, 4, 40, 32);
+      wait_idle(4000, "ring traffic");
+      read_all(0, 32);
+      wait_idle(1000, "ring read back");
+      cut_transfers();
+    endtask
+
+    // Partial writes to one row per bank, then reads of that row, which wait behind them: every queue
+    // holds about QUEUE_DEPTH entries when the core reset falls.
+    task fill_queues_and_reset();
+      load(10, make_descriptor(ORDERED, 3, 4, 0, 64, ranks_random(4)));
+      map_ports_random(10);
+      settle();
+      initialize_memory(10, 8);
+      wait_idle(1000, "full queue set-up");
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 1;
+      for (int round = 0; round < 3; round++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          step_begin();
+          for (int p = 0; p < 4; p++)
+            void'(add_port(10, p, OP_WRITE, bank, random_word(), 8'h01 << (p + 2 * round)));
+          step_end();
+        end
+      for (int round = 0; round < 2; round++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          step_begin();
+          for (int p = 0; p < 4; p++)
+            void'(add_port(10, p, OP_READ, bank));
+          step_end();
+        end
+      @(negedge clk);
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 0;
+      while (pending[0].size() + pending[1].size() + pending[2].size() + pending[3].size() != 0)
+        @(posedge clk);
+      wait_cycles(3);
+      core_reset_assert();
+      wait_cycles(12);
+      core_reset_release();
+      wait_cycles(8);
+    endtask
+
+    // CORE RESET (R6, R8, R11)
+    task test_core_reset();
+      descriptor_t d [10];
+      request_item first[CLUSTERS];
+      longint release_cycle;
+      int index;
+      int result;
+      int tries;
+      for (int m = 0; m < 6; m++) begin
+        d[m] = make_descriptor(m % 2, m % 4, 4, m, 32, ranks_random(4));
+        load(m, d[m]);
+        map_ports_random(m);
+      end
+      d[7] = make_descriptor(ORDERED, 3, 2, 0, 32, ranks_reverse(2));
+      d[9] = make_descriptor(DONT_CARE, 2, 4, 4, 32, ranks_random(4));
+      map_ports(7, 1, 3);
+      map_ports_random(9);
+      settle();
+      for (int m = 0; m < 6; m++)
+        initialize_memory(m, 32);
+      traffic(0, 6, 300, 32);
+      wait_cycles(250);
+
+      // reset in mid-traffic; requests wait at every port through it
+      core_reset_assert();
+      @(posedge clk);
+      @(posedge clk);
+      step_begin();
+      first[0] = add_request(0, 5, 0, OP_READ, 0);
+      first[1] = add_request(1, 31, 2, OP_READ, 7);
+      first[2] = add_request(2, 1, 1, OP_WRITE, 3, random_word(), 8'hff);
+      first[3] = add_request(3, 2, 0, 6, 1);
+      step_end();
+
+      // the ring node misses packets for this engine while the core is in reset
+      ring_idle(6);
+      index = headers_sent;
+      ring_packet(0, 1'b0, 0, 7, d[7]);
+      ring_idle(1);
+      wait_header_result(index, result);
+      if (result != RING_MISSED)
+        fail($sformatf("a descriptor write during the core reset was %s", ring_result_name(result)));
+      wait_cycles(10);
+      core_reset_release();
+      release_cycle = cycle;
+
+      // the end of the core reset reaches the ring node late
+      fork
+        begin
+          wait_cycles(4);
+          index = headers_sent;
+          ring_packet(0, 1'b0, 0, 7, d[7]);
+          ring_idle(1);
+          wait_header_result(index, result);
+          if (result != RING_MISSED)
+            fail($sformatf("a packet in the first cfg_clk cycle after the core reset ended was %s",
+                           ring_result_name(result)));
+          ring_idle(6);
+          load_descriptor(7, d[7], tries);
+          if (tries != 1)
+            fail($sformatf("a packet well after the core reset needed %0d tries", tries));
+        end
+        wait_cycles(6);
+      join
+      clear_doubtful();
+      for (int c = 0; c < CLUSTERS; c++)
+        if (first[c].accept_cycle != release_cycle + 5)
+          fail($sformatf("cluster %0d: first request after the core reset accepted at edge %0d after release, not 5",
+                         c, first[c].accept_cycle - release_cycle));
+      wait_idle(500, "first accesses after the core reset");
+
+      // loaded memories are gone until they are written again
+      step_begin();
+      for (int p = 0; p < 4; p++)
+        void'(add_port(0, p, OP_READ, p));
+      step_end();
+      wait_idle(500, "reads after the core reset");
+      ring_idle(6);
+      for (int m = 0; m < 6; m++)
+        load(m, d[m]);
+      load(7, d[7]);
+      settle();
+      for (int m = 0; m < 6; m++)
+        initialize_memory(m, 32);
+      initialize_memory(7, 32);
+      traffic(0, 8, 100, 32);
+      wait_idle(4000, "traffic after the core reset");
+
+      // a core reset while every bank's queue is full
+      fill_queues_and_reset();
+      clear_doubtful();
+      ring_idle(12);
+      for (int m = 0; m < 6; m++)
+        load(m, d[m]);
+      settle();
+      for (int m = 0; m < 6; m++)
+        initialize_memory(m, 32);
+      traffic(0, 6, 60, 32);
+      wait_idle(4000, "traffic after the reset with full queues");
+
+      // a descriptor already in the crossing when the core reset starts is applied after it
+      traffic(0, 6, 100, 32);
+      wait_cycles(60);
+      index = headers_sent;
+      headers_sent++;
+      @(posedge cfg_clk);
+      ring_words.push_back({2'b11, header_word(0, 1'b0, 0, 9, d[9], 6'd0)});
+      ring_words.push_back({2'b10, 8'd0, d[9].depth, d[9].base_row});
+      ring_words.push_back({2'b10, 8'd0, d[9].rank});
+      @(negedge cfg_clk);
+      set_core_reset(1);
+      give_up_work();
+      while (ring_words.size() != 0)
+        @(posedge cfg_clk);
+      ring_idle(1);
+      wait_header_result(index, result);
+      if (result != RING_TAKEN)
+        fail($sformatf("a descriptor write just before the core reset took hold was %s", ring_result_name(result)));
+      wait_cycles(20);
+      core_reset_release();
+      wait_cycles(8);
+      clear_doubtful();
+      ring_idle(12);
+      if (result == RING_TAKEN)
+        desc_model[9] = d[9];
+      initialize_memory(9, 32);
+      traffic(9, 1, 30, 32);
+
+      // with both resets steady, the synchronizer bypass changes nothing
+      wait_cycles(20);
+      set_test_mode(1);
+      wait_cycles(60);
+      set_test_mode(0);
+      wait_idle(2000, "descriptor applied after the core reset");
+      for (int m = 0; m < 6; m++)
+        load(m, d[m]);
+      settle();
+      for (int m = 0; m < 6; m++)
+        initialize_memory(m, 32);
+      traffic(0, 6, 60, 32);
+    endtask
+
+    // DESCRIPTOR REWRITE OF A BUSY MEMORY (R9)
+    task test_rewrite();
+      descriptor_t two_ports;
+      descriptor_t three_ports;
+      request_item cut;
+      request_item stalled[$];
+      two_ports = make_descriptor(DONT_CARE, 0, 2, 3, 32, ranks_identity(2));
+      three_ports = two_ports;
+      three_ports.nports_m1 = 3'd2;
+      three_ports.rank = ranks_identity(3);
+      load(7, two_ports);
+      map_ports(7, 0, 1, 2);
+      load(4, make_descriptor(ORDERED, 3, 1, 0, 64, ranks_identity(1)));
+      map_ports(4, 3);
+      load(5, make_descriptor(ORDERED, 2, 2, 4, 32, ranks_reverse(2)));
+      map_ports(5, 2, 3);
+      settle();
+      initialize_memory(7, 32);
+      initialize_memory(4, 64);
+      initialize_memory(5, 32);
+      traffic(4, 2, 20, 32);
+      traffic(7, 1, 20, 32);
+      wait_idle(2000, "before the rewrite");
+
+      // step cut in two by the rewrite
+      hold[1] = 1;
+      step_begin();
+      void'(add_port(7, 0, OP_READ, 3));
+      cut = add_port(7, 1, OP_READ, 4);
+      step_end();
+      wait_cycles(30);
+      load(7, three_ports);
+      settle();
+      allow_rule_break = 1;
+      hold[1] = 0;
+      wait_cycles(20);
+      step_begin();
+      for (int p = 0; p < 3; p++)
+        stalled.push_back(add_port(7, p, OP_READ, 5 + p));
+      step_end();
+      allow_rule_break = 0;
+      for (int s = 0; s < 30; s++) begin
+        step_begin();
+        void'(add_port(4, 0, ($urandom_range(1) == 0) ? OP_READ : OP_WRITE, $urandom_range(63), random_word(), 8'hff));
+        step_end();
+      end
+      wait_cycles(400);
+      if (!cut.returned)
+        fail("the second half of the cut step did not issue under the new descriptor");
+      foreach (stalled[i])
+        if (stalled[i].returned)
+          fail($sformatf("port %0d of the rewritten memory did not stall after the cut step", i));
+      if (pending[3].size() != 0 || outstanding[3].size() != 0 || presented[3] != null)
+        fail("a cluster that does not use the rewritten memory stalled too");
+      $display("rewrite: memory 7 stalled after the cut step, %0d reads waiting", stalled.size());
+
+      // core reset recovers
+      core_reset_assert();
+      wait_cycles(12);
+      core_reset_release();
+      wait_cycles(8);
+      clear_doubtful();
+      ring_idle(6);
+      load(7, three_ports);
+      load(4, make_descriptor_at(ORDERED, 3, 1, 0, 0, 64, ranks_identity(1)));
+      desc_model[4].base_row = 10'(int'(two_ports.base_row) + 32);
+      settle();
+      initialize_memory(7, 32);
+      traffic(7, 1, 40, 32);
+    endtask
+
+    // LATENCY (R10)
+    task test_latency();
+      for (int c = 0; c < CLUSTERS; c++) begin
+        load(c, make_descriptor(ORDERED, 3, 1, 0, 64, ranks_identity(1)));
+        map_ports(c, c);
+      end
+      settle();
+      for (int c = 0; c < CLUSTERS; c++)
+        initialize_memory(c, 64);
+      wait_idle(2000, "initialization");
+      clear_measurements();
+
+      // one read at a time, every port and bank
+      for (int c = 0; c < CLUSTERS; c++)
+        for (int b = 0; b < BANKS; b++) begin
+          step_begin();
+          mark_probe(add_port(c, 0, OP_READ, b + 8 * c));
+          step_end();
+          wait_idle(100, "single read");
+        end
+
+      // back-to-back single-read steps on one port
+      for (int s = 0; s < 40; s++) begin
+        step_begin();
+        mark_probe(add_port(0, 0, OP_READ, s % 64));
+        step_end();
+      end
+      wait_idle(200, "back-to-back steps");
+
+      // all four ports, each on its own banks
+      for (int s = 0; s < 40; s++) begin
+        step_begin();
+        for (int c = 0; c < CLUSTERS; c++)
+          mark_probe(add_port(c, 0, OP_READ, ((s + 2 * c) % 8) + 8 * (s % 8)));
+        step_end();
+      end
+      wait_idle(200, "four ports");
+
+      // four reads to one bank in one cycle leave it one per cycle in rank order
+      for (int b = 0; b < BANKS; b++) begin
+        load(4 + b, make_descriptor(ORDERED, 0, 4, b, 16, ranks_random(4)));
+        map_ports_random(4 + b);
+      end
+      settle();
+      for (int b = 0; b < BANKS; b++)
+        initialize_memory(4 + b, 8);
+      wait_idle(500, "one-bank set-up");
+      wait_cycles(30);
+      for (int b = 0; b < BANKS; b++) begin
+        for (int c = 0; c < CLUSTERS; c++)
+          hold[c] = 1;
+        step_begin();
+        for (int p = 0; p < 4; p++) begin
+          request_item item = add_port(4 + b, p, OP_READ, p);
+          item.expected_latency = LATENCY_PLANNED + rank_of(desc_model[4 + b], p);
+        end
+        step_end();
+        @(negedge clk);
+        for (int c = 0; c < CLUSTERS; c++)
+          hold[c] = 0;
+        wait_idle(100, "four reads to one bank");
+        wait_cycles(4);
+      end
+
+      // reads right after writes to the same word
+      for (int s = 0; s < 20; s++) begin
+        step_begin();
+        void'(add_port(1, 0, OP_WRITE, s % 8, random_word(), (s % 3 == 0) ? 8'h0f : 8'hff));
+        step_end();
+        step_begin();
+        void'(add_port(1, 0, OP_READ, s % 8));
+        step_end();
+      end
+      wait_idle(400, "write then read");
+      $display("FIGURE read_latency_cycles %0d", max_probe_latency);
+      if (max_probe_latency != LATENCY_PLANNED)
+        $display("latency: worst uncontended read takes %0d cycles, planned %0d", max_probe_latency, LATENCY_PLANNED);
+      if (max_probe_latency > LATENCY_LIMIT)
+        fail($sformatf("uncontended read latency %0d cycles exceeds %0d", max_probe_latency, LATENCY_LIMIT));
+      if (probe_count != 32 + 40 + 160)
+        fail($sformatf("latency run measured %0d uncontended reads, not %0d", probe_count, 32 + 40 + 160));
+    endtask
+
+    // SUSTAINED WORKLOAD
+    task test_workload();
+      real rate;
+      for (int m = 0; m < 16; m++) begin
+        int ilog = (m < 10) ? 3 : (m < 13) ? 2 : 1;
+        load(m, make_descriptor(m % 2, ilog, 4, (3 * m) % 8, 64, ranks_random(4)));
+        map_ports_random(m);
+      end
+      settle();
+      for (int m = 0; m < 16; m++)
+        initialize_memory(m, 64);
+      wait_idle(3000, "initialization");
+
+      clear_measurements();
+      for (int s = 0; s < 700; s++) begin
+        int chosen[$];
+        for (int m = 0; m < 16; m++)
+          if (current_seq + 1 - last_used_seq[m] > 60)
+            chosen.push_back(m);
+        while (chosen.size() < 4) begin
+          int m = $urandom_range(15);
+          bit seen = 0;
+          foreach (chosen[i])
+            if (chosen[i] == m)
+              seen = 1;
+          if (!seen)
+            chosen.push_back(m);
+        end
+        step_begin();
+        foreach (chosen[i])
+          memory_step(chosen[i], 64, 50, 48, 6);
+        step_end();
+      end
+      wait_idle(6000, "workload");
+      rate = window_rate();
+      $display("FIGURE requests_per_cycle %.3f", rate);
+    endtask
+
+    // RANDOM
+    task test_random();
+      int count = 10;
+      int words [MEMORIES];
+      for (int m = 0; m < count; m++) begin
+        int nports = $urandom_range(8, 1);
+        int ilog = $urandom_range(3);
+        int depth = $urandom_range(128, 8);
+        load(m, make_descriptor($urandom_range(1), ilog, nports, $urandom_range(7), depth, ranks_random(nports)));
+        for (int p = 0; p < 8; p++)
+          port_cluster[m][p] = $urandom_range(3);
+        words[m] = (depth < 24) ? depth : 24;
+      end
+      settle();
+      for (int m = 0; m < count; m++)
+        initialize_memory(m, words[m]);
+      bubble_pct = 20;
+      for (int s = 0; s < 300; s++) begin
+        step_begin();
+        for (int m = 0; m < count; m++)
+          if ($urandom_range(99) < 30 || current_seq - last_used_seq[m] > 60) begin
+            int nports = int'(desc_model[m].nports_m1) + 1;
+            int writes_per_word [int];
+            for (int p = 0; p < nports; p++) begin
+              int roll = $urandom_range(99);
+              int op = (roll < 45) ? OP_READ : (roll < 85) ? OP_WRITE : (roll < 97) ? OP_NOP : $urandom_range(7, 3);
+              int addr = ($urandom_range(99) < 3) ? int'(desc_model[m].depth) + $urandom_range(20)
+                                                  : $urandom_range(words[m] - 1);
+              if (op == OP_WRITE) begin
+                if (!writes_per_word.exists(addr))
+                  writes_per_word[addr] = 0;
+                if (desc_model[m].mode == DONT_CARE && writes_per_word[addr] >= 3)
+                  op = OP_READ;
+                else
+                  writes_per_word[addr]++;
+              end
+              void'(add_port(m, p, op, addr, random_word(), ($urandom_range(3) == 0) ? 8'($urandom()) : 8'hff));
+            end
+          end
+        if ($urandom_range(99) < 5)
+          void'(add_request($urandom_range(3), $urandom_range(31, count), $urandom_range(7), $urandom_range(7),
+                            $urandom_range(8191), random_word(), 8'hff));
+        step_end();
+      end
+      wait_idle(8000, "random traffic");
+      bubble_pct = 0;
+      for (int m = 0; m < count; m++)
+        read_all(m, words[m]);
+    endtask
+
+
+    function void choose_requests();
+      int oldest = oldest_seq();
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (flush_request[c])
+          presented[c] = null;
+        flush_request[c] = 1'b0;
+        if (presented[c] == null && !hold[c] && pending[c].size() != 0)
+          if (cycle >= pending[c][0].not_before && pending[c][0].seq - oldest < STEP_WINDOW
+              && $urandom_range(99) >= bubble_pct)
+            presented[c] = pending[c].pop_front();
+      end
+    endfunction
+
+    function void core_edge();
+      int takes_of_one_mem;
+      cycle++;
+
+      if (rst_n === 1'b0) begin
+        core_low_edges++;
+        core_high_edges = 0;
+        core_low_length = core_low_edges;
+      end else begin
+        core_high_edges++;
+        core_low_edges = 0;
+      end
+      if (core_low_edges >= 3)
+        core_reset_seen = 1;
+      if (core_low_edges >= 4)
+        core_settled = 1;
+
+      for (int c = 0; c < CLUSTERS; c++) begin
+        // ready against the core reset
+        if (core_low_edges >= 3 && req_ready[c] !== 1'b0)
+          fail($sformatf("req%0d_ready is %b at the %0d. edge of the core reset", c, req_ready[c], core_low_edges));
+        if (core_reset_seen && core_low_length >= 3 && core_high_edges >= 1 && core_high_edges <= 4
+            && req_ready[c] !== 1'b0)
+          fail($sformatf("req%0d_ready is %b at the %0d. edge after the core reset is released", c, req_ready[c],
+                         core_high_edges));
+        if (core_reset_seen && core_low_length >= 3 && core_high_edges == 5 && req_ready[c] !== 1'b1)
+          fail($sformatf("req%0d_ready is %b at the first edge after the core reset ends", c, req_ready[c]));
+        // ready is gated by the reset at once, the return registers take it at the next edge
+        if (core_reset_seen && (core_high_edges >= 5 || core_low_edges >= 3) && $isunknown(req_ready[c]))
+          fail($sformatf("req%0d_ready is unknown", c));
+        if (core_reset_seen && (core_high_edges >= 5 || core_low_edges >= 4) && $isunknown(ret_valid[c]))
+          fail($sformatf("ret%0d_valid is unknown", c));
+
+        // handshake
+        if (req_valid[c] === 1'b1 && req_ready[c] === 1'b1) begin
+          request_item item;
+          item = presented[c];
+          if (item == null)
+            fail($sformatf("bench driver lost its request on cluster %0d: valid %b ready %b pending %0d", c,
+                           req_valid[c], req_ready[c], pending[c].size()));
+          else begin
+            item.accept_cycle = cycle;
+            if (core_trace)
+              $display("cycle %0d accept %s", cycle, describe(item));
+            if (item.returns && rst_n !== 1'b1)
+              doubtful[c].push_back(item);
+            else if (item.returns)
+              outstanding[c].push_back(item);
+          end
+          presented[c] = null;
+          accepted_total++;
+          accept_cycles.push_back(cycle);
+        end
+        if (req_valid[c] === 1'b1 && req_ready[c] === 1'b0 && rst_n === 1'b1 && first_ready_fall < 0) begin
+          first_ready_fall = cycle;
+          accepted_at_first_fall = accepted_total;
+        end
+      end
+
+      // returns
+      takes_of_one_mem = 0;
+      // outputs before the first reset has acted are not judged
+      if (!core_settled)
+        return;
+      for (int c = 0; c < CLUSTERS; c++)
+        if (ret_valid[c] === 1'b1 && four_take_mem >= 0 && int'(ret_mem[c]) == four_take_mem)
+          takes_of_one_mem++;
+      for (int c = 0; c < CLUSTERS; c++)
+        if (ret_valid[c] === 1'b1) begin
+          if (core_trace)
+            $display("cycle %0d return %0d mem %0d port %0d status %0d data %h", cycle, c, ret_mem[c], ret_port[c],
+                     ret_status[c], ret_data[c]);
+          check_return(c);
+        end
+      if (takes_of_one_mem == CLUSTERS)
+        four_take_cycles++;
+    endfunction
+
+    // Every word leaves one cfg_clk cycle after it arrives. Headers lose one hop, a header for this engine
+    // comes out taken or missed, and a data word passes only behind its own header.
+    function void ring_edge();
+      bit out_valid;
+      bit out_first;
+      bit [31:0] out_data;
+      cfg_cycle++;
+      if (cfg_rst_n === 1'b0) begin
+        cfg_low_edges++;
+        cfg_high_edges = 0;
+        cfg_low_length = cfg_low_edges;
+      end else begin
+        cfg_high_edges++;
+        cfg_low_edges = 0;
+      end
+      if (ring_trace)
+        $display("[%0t] cfg edge %0d rst %b in %b %b %h out %b %b %h", $time, cfg_cycle, cfg_rst_n, ring_in_valid,
+                 ring_in_first, ring_in_data, ring_out_valid, ring_out_first, ring_out_data);
+      out_valid = (ring_out_valid === 1'b1);
+      out_first = (ring_out_first === 1'b1);
+      out_data = ring_out_data;
+
+      if ((cfg_low_edges >= 4 || (cfg_low_length >= 4 && cfg_high_edges >= 1 && cfg_high_edges <= 5))
+          && ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out_valid is %b while the configuration reset holds the node", ring_out_valid));
+      if (cfg_low_length >= 4 && cfg_high_edges >= 6 && $isunknown(ring_out_valid))
+        fail("ring_out_valid is unknown");
+
+      if (cfg_low_edges >= 4)
+        cfg_settled = 1;
+      if (!cfg_settled)
+        out_valid = 0;
+      if (out_valid) begin
+        ring_words_out++;
+        if ($isunknown(ring_out_first) || $isunknown(ring_out_data))
+          fail("ring output word has unknown bits");
+        else if (!prev_in_valid)
+          fail($sformatf("ring output word %h without an input word", out_data));
+        else if (out_first != prev_in_first)
+          fail($sformatf("ring output first %b for input first %b", out_first, prev_in_first));
+        else if (!out_first && !prev_out_valid)
+          fail($sformatf("ring forwards data word %h whose header it did not forward", out_data));
+        else if (!out_first || prev_in_data[31:26] == 6'(HOP_MISSED)) begin
+          if (out_data != prev_in_data)
+            fail($sformatf("ring word %h forwarded as %h", prev_in_data, out_data));
+        end else if (prev_in_data[31:26] != 6'd0) begin
+          if (out_data != {prev_in_data[31:26] - 6'd1, prev_in_data[25:0]})
+            fail($sformatf("ring header %h forwarded as %h, expected the hop count decremented", prev_in_data,
+                           out_data));
+          ring_headers_hopped++;
+        end else if (!for_this_engine(prev_in_data)) begin
+          if (out_data != prev_in_data)
+            fail($sformatf("ring header %h (hop 0, not for this engine) forwarded as %h", prev_in_data, out_data));
+        end else if (out_data == (prev_in_data | 32'h0200_0000))
+          header_results.push_back(RING_TAKEN);
+        else if (out_data == {6'(HOP_MISSED), 1'b0, prev_in_data[24:0]})
+          header_results.push_back(RING_MISSED);
+        else begin
+          fail($sformatf("ring header %h for this engine forwarded as %h, neither taken nor missed", prev_in_data,
+                         out_data));
+          header_results.push_back(RING_DROPPED);
+        end
+      end else if (prev_in_valid) begin
+        if (prev_in_first && for_this_engine(prev_in_data))
+          header_results.push_back(RING_DROPPED);
+        if (!prev_may_drop && (prev_in_first || prev_out_valid))
+          fail($sformatf("ring word %h (first %b) was not forwarded", prev_in_data, prev_in_first));
+      end
+
+      prev_in_valid = (ring_in_valid === 1'b1);
+      prev_in_first = ring_in_first;
+      prev_in_data = ring_in_data;
+      prev_out_valid = out_valid;
+      prev_may_drop = (cfg_rst_n !== 1'b1) || cfg_high_edges <= 4;
+    endfunction
+
+  endclass
+
+  bench_env env = new;
+
+  // RING DRIVER
+  always @(negedge cfg_clk) begin : drive_ring
+    if (ring_words.size() != 0)
+      {ring_in_valid, ring_in_first, ring_in_data} = ring_words.pop_front();
+    else begin
+      ring_in_valid = 1'b0;
+      ring_in_first = 1'($urandom());
+      ring_in_data = $urandom();
+    end
+  end
+
+  // REQUEST DRIVERS
+  always @(negedge clk) begin : drive_requests
+    env.choose_requests();
+    for (int c = 0; c < CLUSTERS; c++)
+      if (presented[c] != null) begin
+        req_valid[c] = 1'b1;
+        req_step[c] = 8'(presented[c].seq);
+        req_mem[c] = 5'(presented[c].mem);
+        req_port[c] = 3'(presented[c].port);
+        req_op[c] = 3'(presented[c].op);
+        req_addr[c] = 13'(presented[c].addr);
+        req_wdata[c] = presented[c].wdata;
+        req_be[c] = presented[c].be;
+      end else begin
+        // idle payload carries noise
+        req_valid[c] = 1'b0;
+        req_step[c] = 8'($urandom());
+        req_mem[c] = 5'($urandom());
+        req_port[c] = 3'($urandom());
+        req_op[c] = 3'($urandom());
+        req_addr[c] = 13'($urandom());
+        req_wdata[c] = {$urandom(), $urandom()};
+        req_be[c] = 8'($urandom());
+      end
+  end
+
+  // MONITORS
+  always @(posedge clk)
+    env.core_edge();
+
+  always @(posedge cfg_clk)
+    env.ring_edge();
+
+  // MAIN SEQUENCE
+  initial begin : main
+    longint watchdog_cycles;
+    watchdog_cycles = 40000;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    ring_trace = $test$plusargs("ring_trace");
+    core_trace = $test$plusargs("core_trace");
+    void'($urandom(seed));
+    $display("test %s seed %0d clk period %.3f ns", test_name, seed, period_ns);
+
+    fork
+      begin
+        while (!finished && cycle < watchdog_cycles)
+          @(posedge clk);
+        if (!finished) begin
+          fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+          for (int c = 0; c < CLUSTERS; c++)
+            $display("  cluster %0d: %0d pending, %0d waiting for returns", c, pending[c].size(),
+                     outstanding[c].size());
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+    join_none
+
+    // both domains fall into reset just after time zero, so the asynchronous assert acts
+    #0.05;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (8) @(posedge cfg_clk);
+    #0.7 cfg_rst_n = 1'b1;
+    env.core_reset_release();
+    repeat (8) @(posedge cfg_clk);
+
+    case (test_name)
+      "ordered": env.test_ordered();
+      "errors": env.test_errors();
+      "runs": env.test_runs();
+      "conflict": env.test_conflict();
+      "ring": env.test_ring();
+      "core_reset": env.test_core_reset();
+      "rewrite": env.test_rewrite();
+      "latency": env.test_latency();
+      "workload": env.test_workload();
+      "random": env.test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    env.wait_idle(3000, "end of run");
+    env.wait_cycles(40);
+    finished = 1;
+    $display("summary: %0d requests accepted, %0d returns checked, worst read latency %0d cycles, %0d errors",
+             accepted_total, returns_total, max_latency, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
