@@ -409,8 +409,15 @@ module mme_issue
   end
 
   // ASSERTIONS
-  // The checks stay off until the reset is known to be released, so a four-state start passes.
+  // The checks stay off until a reset has been seen and released, so a four-state or random start passes.
   logic return_full;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_comb begin
     return_full = 1'b1;
@@ -420,18 +427,18 @@ module mme_issue
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_credit_check
-    queue_credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    queue_credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       !queue_available[b][CREDIT_W] && (queue_credit_next[b] <= (CREDIT_W+1)'(QUEUE_DEPTH)));
-    return_credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    return_credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
       !return_available[b][CREDIT_W] && (return_credit_next[b] <= (CREDIT_W+1)'(RETBUF_DEPTH)));
   end
 
   // Takes are counted two cycles after they happen, and the step list drops its last entry one
   // cycle after the read reaches the port, so three idle cycles leave every return credit home.
-  return_credit_home: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  return_credit_home: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (return_idle && $past(return_idle) && $past(return_idle, 2)) |-> return_full);
 
-  grant_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  grant_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     (grant & ~head_valid) == '0);
 
 endmodule
