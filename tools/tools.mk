@@ -3,6 +3,7 @@ SYNTH := gatesyn
 PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
+SIM_RUN := tools/sim_run.sh
 PYTHON ?= python3
 export THREADS
 
