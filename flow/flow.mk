@@ -61,18 +61,19 @@ $(eval $(call stage_rules,$(1),pdn,floorplan,))
 $(eval $(call stage_rules,$(1),place,pdn,$(FLOW)/scan.tcl))
 $(eval $(call stage_rules,$(1),cts,place,$(FLOW)/clock.tcl))
 $(eval $(call stage_rules,$(1),route,cts,$(FLOW)/clock.tcl))
+$(eval $(call stage_rules,$(1),eco,route,$(FLOW)/clock.tcl))
 
 # PICTURE
-$(BUILD)/$(1)/picture/$(1).png: $(BUILD)/$(1)/route/route.odb $(FLOW)/picture.tcl
+$(BUILD)/$(1)/picture/$(1).png: $(BUILD)/$(1)/eco/eco.odb $(FLOW)/picture.tcl
 	@mkdir -p $$(@D)
-	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(BUILD)/$(1)/route/$(1).def \
+	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(BUILD)/$(1)/eco/$(1).def \
 		STRAP_LEVEL=$(STRAP_LEVEL_$(1)) WIDTH=800 IMAGE=$$(abspath $$@) $(BLOCK_ENV_$(1)) \
 		$(OPENROAD) -exit -no_init $(FLOW)/picture.tcl > $$(@D)/picture.log 2>&1
 
 # GDS
-$(BUILD)/$(1)/gds/$(1).gds: $(BUILD)/$(1)/route/route.odb $(FLOW)/merge_gds.py
+$(BUILD)/$(1)/gds/$(1).gds: $(BUILD)/$(1)/eco/eco.odb $(FLOW)/merge_gds.py
 	@mkdir -p $$(@D)
-	@$(PYTHON_EXE) $(FLOW)/merge_gds.py --def $(BUILD)/$(1)/route/$(1).def --cells $(CELLS_TCL) \
+	@$(PYTHON_EXE) $(FLOW)/merge_gds.py --def $(BUILD)/$(1)/eco/$(1).def --cells $(CELLS_TCL) \
 		--top $(1) --out $$@ $(if $(filter mme,$(1)),--lef $(BLOCK_VIEWS)/mme_bank.lef --block $(BUILD)/mme_bank/gds/mme_bank.gds) \
 		> $$(@D)/merge.log 2>&1 || { tail -n 20 $$(@D)/merge.log; exit 1; }
 
@@ -87,13 +88,13 @@ $(eval $(call level_rules,mme))
 
 # ABSTRACT
 # One session a corner, so that each view keeps its own corner's delays
-$(BUILD)/mme_bank/views/inputs.sha: $(BUILD)/mme_bank/route/route.odb $(FLOW)/abstract.tcl \
+$(BUILD)/mme_bank/views/inputs.sha: $(BUILD)/mme_bank/eco/eco.odb $(FLOW)/abstract.tcl \
 		$(call COMMON_INPUTS,mme_bank) FORCE
 	$(write_stamp)
 
 $(BUILD)/mme_bank/views/mme_bank_%.lib: $(BUILD)/mme_bank/views/inputs.sha
 	@echo "layout: mme_bank view $*"
-	@LEVEL=mme_bank BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/mme_bank/route/route.odb \
+	@LEVEL=mme_bank BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/mme_bank/eco/eco.odb \
 		CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) SDC=$(SDC_mme_bank) CORNER=$* PNR_HOOKS=$(PNR_HOOKS) \
 		$(PNR) -exit $(FLOW)/abstract.tcl > $(@D)/abstract_$*.log 2>&1 \
 		|| { tail -n 40 $(@D)/abstract_$*.log; exit 1; }
@@ -118,7 +119,7 @@ check-floorplan-top: $(BUILD)/mme/place/place.odb ## placed top against its floo
 		--config $(FLOW)/config_mme.tcl --cells $(CELLS_TCL) --lef $(BLOCK_VIEWS)/mme_bank.lef
 
 # Stage targets of both levels: floorplan-LEVEL, pdn-LEVEL, place-LEVEL, cts-LEVEL, route-LEVEL,
-# gds-LEVEL and picture-LEVEL, with LEVEL mme_bank or mme
+# eco-LEVEL, gds-LEVEL and picture-LEVEL, with LEVEL mme_bank or mme
 place-bank: place-mme_bank ## partition through placement, the stage CI reaches
 layout-bank: layout-mme_bank abstract-mme_bank ## partition to GDS, abstract and views
 layout-top: layout-mme ## top to GDS, with the partition's views

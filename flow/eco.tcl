@@ -1,0 +1,354 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/clock.tcl
+
+load_stage $::env(STAGE_INPUT) 1
+set_routing_layers -signal $layers(signal) -clock $layers(clock)
+set block [ord::get_db_block]
+
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::setup(platform)/rcx_patterns.rules
+  write_spef $::stage_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::stage_dir/$name.spef
+  }
+}
+
+# Pins named in the report of violated slew and load limits
+proc limit_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# PORT REGISTERS
+# Registers that an input reaches or that reach an output, by their clock pins. Clock gates and
+# macros are no sinks of the tree and are left out, as sign-off does.
+proc port_register_pins {} {
+  set clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    dict set clock_pins [get_full_name $cell] [get_full_name $pin]
+  }
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $sources} {
+      lappend inputs $port
+    }
+  }
+  set found {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    set cell [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
+    if {[dict exists $clock_pins $cell]} {
+      dict set found [dict get $clock_pins $cell] 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $clock_pins $cell]} {
+      dict set found [dict get $clock_pins $cell] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# Largest distance of a port register's clock arrival from the mean of all registers, over the corners
+proc port_skew {pins {clock clk}} {
+  set worst [list 0.0 {} {}]
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival $clock $corner]
+    foreach pin $pins {
+      if {[catch {clock_arrival $pin $corner} arrival]} {
+        continue
+      }
+      set offset [expr {abs($arrival - $mean)}]
+      if {$offset > [lindex $worst 0]} {
+        set worst [list $offset $pin $corner]
+      }
+    }
+  }
+  return $worst
+}
+
+proc report_port_skew {pins file} {
+  set channel [open $::stage_dir/$file a]
+  puts $channel "### port skew"
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    set worst [list 0.0 {}]
+    foreach pin $pins {
+      if {[catch {clock_arrival $pin $corner} arrival]} {
+        continue
+      }
+      set offset [expr {abs($arrival - $mean)}]
+      if {$offset > [lindex $worst 0]} {
+        set worst [list $offset $pin]
+      }
+    }
+    puts $channel [format "%s: %.1f ps from the mean of %.1f ps at %s (%d port registers)" \
+      $corner [lindex $worst 0] $mean [lindex $worst 1] [llength $pins]]
+  }
+  close $channel
+}
+
+# Buffers, inverters and clock gates from a register's clock pin back to the clock port
+proc clock_path_cells {pin} {
+  set block [ord::get_db_block]
+  set cells {}
+  set iterm [$block findITerm $pin]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      break
+    }
+    lappend cells [$inst getName]
+    set iterm NULL
+    foreach name {A CLK} {
+      if {[set next [$inst findITerm $name]] ne "NULL"} {
+        set iterm $next
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+# Other drive strengths of a clock buffer or gate, in its own family and threshold voltage
+proc size_choices {inst} {
+  set master [[[ord::get_db_block] findInst $inst] getMaster]
+  if {![regexp {^(BUF|ICG|INV|CKINV)x[0-9p]+[A-Za-z]*(_ASAP7_75t_[LR])$} [$master getName] -> family suffix]} {
+    return {}
+  }
+  set choices {}
+  foreach cell [get_lib_cells -quiet */${family}x*$suffix] {
+    set name [get_name $cell]
+    if {$name eq [$master getName] || $name in $choices} {
+      continue
+    }
+    if {![regexp "^${family}x\[0-9p\]+\[A-Za-z\]*${suffix}\$" $name]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::setup(dont_use_layout) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend choices $name
+    }
+  }
+  return $choices
+}
+
+# STARTING POINT
+read_extraction start
+report_to start.rpt report_worst_slack -max
+report_to start.rpt report_worst_slack -min
+report_to start.rpt report_tns
+report_to start.rpt report_check_types -max_slew -max_capacitance -max_fanout -violators
+set port_pins [port_register_pins]
+report_port_skew $port_pins start.rpt
+
+# Places, sizes and connections before the edits, to find what moved or changed
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# CLOCK ARRIVAL AT PORT REGISTERS
+# Sign-off allows 5% of the period between a port register's clock and the mean of all registers.
+# We aim at four fifths of that. Each round tries every other size of each buffer and gate on the
+# worst register's clock path and keeps the one that brings the worst offset down most without
+# costing setup or hold slack.
+set period [get_property [get_clocks clk] period]
+set skew_target [expr {0.8 * 0.05 * $period}]
+set setup_floor [expr {min(0.0, [worst_slack -max])}]
+set hold_floor [expr {min(0.0, [worst_slack -min])}]
+for {set round 0} {$round < 8} {incr round} {
+  lassign [port_skew $port_pins] worst pin corner
+  puts [format "Port skew: %.1f ps at %s (%s), aim %.1f ps" $worst $pin $corner $skew_target]
+  if {$worst <= $skew_target} {
+    break
+  }
+  set best [list $worst {} {}]
+  foreach inst [clock_path_cells $pin] {
+    set master [[[$block findInst $inst] getMaster] getName]
+    foreach choice [size_choices $inst] {
+      replace_cell $inst $choice
+      set offset [lindex [port_skew $port_pins] 0]
+      if {$offset < [lindex $best 0] - 0.5 && [worst_slack -max] >= $setup_floor
+          && [worst_slack -min] >= $hold_floor} {
+        set best [list $offset $inst $choice]
+      }
+      replace_cell $inst $master
+    }
+  }
+  lassign $best offset inst choice
+  if {$inst eq ""} {
+    puts "Port skew: no size on the clock path of $pin brings it closer"
+    break
+  }
+  puts [format "Port skew: %s from %s to %s, %.1f ps" $inst \
+    [[[$block findInst $inst] getMaster] getName] $choice $offset]
+  replace_cell $inst $choice
+}
+
+# HOLD
+# The repair also pads ends that already meet the margin, so it runs only where one misses it
+if {[worst_slack -min] < $route(hold_margin)} {
+  repair_hold $route(hold_margin)
+}
+
+# SLEW AND LOAD
+# Only the nets that miss a limit are repaired. Repair of every net after routing buffered about
+# 19,000 of the top's spine nets, and detailed routing then no longer converged, so every other
+# net is held with dont_touch while it runs.
+set violators [limit_violators]
+set repair_nets {}
+foreach pin $violators {
+  if {[llength [set found [get_pins -quiet $pin]]]} {
+    lappend repair_nets [get_full_name [get_nets -of_objects $found]]
+  } elseif {[llength [set found [get_ports -quiet $pin]]]} {
+    lappend repair_nets [get_full_name [get_nets -of_objects $found]]
+  }
+}
+set repair_nets [lsort -unique $repair_nets]
+puts "Limit repair: [llength $violators] pins on [llength $repair_nets] nets: [join $repair_nets {, }]"
+if {[llength $repair_nets]} {
+  set held [get_nets *]
+  set_dont_touch $held
+  unset_dont_touch [get_nets $repair_nets]
+  repair_design
+  unset_dont_touch $held
+}
+
+# PLACEMENT OF THE CHANGED CELLS
+# Cells that kept their size stay where they are, so that only new and resized cells move.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend changed_cells $name
+    continue
+  }
+  lassign [dict get $cells_before $name] master location status
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend changed_cells $name
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    $inst setPlacementStatus [lindex [dict get $cells_before $name] 2]
+  }
+}
+check_placement
+filler_placement $::setup(fill_cells)
+global_connect
+
+# REROUTE
+# Nets whose pins changed, moved or were added lose their wires and are routed again
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $count} {
+    dict set touched $name $net
+  }
+}
+foreach name $changed_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    continue
+  }
+  if {[$inst getLocation] ne [lindex [dict get $cells_before $name] 1]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+puts "ECO: [llength $changed_cells] new or resized cells, [dict size $touched] nets routed again"
+dict for {name net} $touched {
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/drc.rpt -top_routing_layer $layers(top) -verbose 1
+run_hook after_detailed_route
+
+# RESULTS
+save_stage eco 0
+write_def $stage_dir/$level.def
+write_verilog $stage_dir/$level.v
+write_verilog -include_pwr_gnd $stage_dir/${level}_power.v
+write_sdc $stage_dir/$level.sdc
+
+# PARASITICS AND FINAL TIMING
+extract_parasitics -ext_model_file $::setup(platform)/rcx_patterns.rules
+foreach corner {slow typical fast} {
+  write_spef $stage_dir/${level}_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/${level}_$corner.spef
+}
+report_to timing.rpt report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout}
+report_to timing.rpt report_checks -path_delay min -group_path_count 5
+report_to timing.rpt report_tns
+report_to timing.rpt report_worst_slack -max
+report_to timing.rpt report_worst_slack -min
+report_to timing.rpt report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_to clock.rpt report_clock_skew
+report_port_skew [port_register_pins] clock.rpt
+report_to area.rpt report_design_area
+report_summary eco
