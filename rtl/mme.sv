@@ -438,6 +438,7 @@ module mme
     .credit_queue (credit_queue),
     .take (take),
     .return_idle (return_idle),
+    .reset_pin_n (rst_n),
     .lane_valid (lane_valid),
     .lane_kind (lane_kind),
     .lane_row (lane_row),

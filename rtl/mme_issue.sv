@@ -46,6 +46,7 @@ module mme_issue
   input  logic [BANKS-1:0]                   credit_queue,
   input  logic [BANKS-1:0][PORTS-1:0]        take,
   input  logic                               return_idle,  // checked by assertions only
+  input  logic                               reset_pin_n,  // checked by assertions only
 
   // REQUEST LANES
   output logic [PORTS-1:0][BANKS-1:0]        lane_valid,
@@ -409,15 +410,9 @@ module mme_issue
   end
 
   // ASSERTIONS
-  // The checks stay off until a reset has been seen and released, so a four-state or random start passes.
+  // The checks are off while the reset pin is low and until the synchronous reset has been released, so a
+  // four-state or random start that is reset from its first edge passes.
   logic return_full;
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst === 1'b1) begin
-      reset_seen <= 1'b1;
-    end
-  end
 
   always_comb begin
     return_full = 1'b1;
@@ -427,18 +422,18 @@ module mme_issue
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_credit_check
-    queue_credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    queue_credit_range: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst !== 1'b0)
       !queue_available[b][CREDIT_W] && (queue_credit_next[b] <= (CREDIT_W+1)'(QUEUE_DEPTH)));
-    return_credit_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+    return_credit_range: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst !== 1'b0)
       !return_available[b][CREDIT_W] && (return_credit_next[b] <= (CREDIT_W+1)'(RETBUF_DEPTH)));
   end
 
   // Takes are counted two cycles after they happen, and the step list drops its last entry one
   // cycle after the read reaches the port, so three idle cycles leave every return credit home.
-  return_credit_home: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+  return_credit_home: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst !== 1'b0)
     (return_idle && $past(return_idle) && $past(return_idle, 2)) |-> return_full);
 
-  grant_needs_head: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
+  grant_needs_head: assert property (@(posedge clk) disable iff (reset_pin_n !== 1'b1 || rst !== 1'b0)
     (grant & ~head_valid) == '0);
 
 endmodule
