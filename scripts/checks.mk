@@ -30,3 +30,18 @@ scan-check-top: ## scan shift through the top's chains and the partitions inside
 	THREADS=$(THREADS) $(PYTHON) scripts/scan_shift.py --level mme --out $(CHECKS_DIR)/scan \
 		--bank-stage $(SCAN_BANK_STAGE) --top-stage $(SCAN_TOP_STAGE) --models $(SETUP_MODELS) \
 		--macro-model tb/models/fakeram_256x64.v
+
+# FLAT TIMING
+# Both routed netlists with the partition linked as a module, every copy under its own extraction. The four
+# sessions (two modes, two corners) run side by side on one thread each.
+FLAT_TOP_STAGE ?= $(BUILD)/mme/route
+FLAT_BANK_STAGE ?= $(BUILD)/mme_bank/route
+FLAT_SESSION_THREADS ?= 1
+FLAT_CORE_PERIOD ?=
+
+.PHONY: flat-timing
+
+flat-timing: $(BUILD)/mme/route/route.odb $(BUILD)/mme_bank/route/route.odb ## flat setup and hold of the top with all eight partitions
+	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --out $(CHECKS_DIR)/flat \
+		--top-stage $(FLAT_TOP_STAGE) --bank-stage $(FLAT_BANK_STAGE) --threads $(FLAT_SESSION_THREADS) \
+		$(if $(FLAT_CORE_PERIOD),--core-period $(FLAT_CORE_PERIOD))

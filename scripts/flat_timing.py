@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import gzip
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
+CHECK = {"slow": "max", "fast": "min"}
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description="Flat timing of the top with every partition copy")
+    parser.add_argument("--build", default=str(ROOT / "build"))
+    parser.add_argument("--out", default=None)
+    parser.add_argument("--top-stage", default=None)
+    parser.add_argument("--bank-stage", default=None)
+    parser.add_argument("--sdc", default=str(ROOT / "constraints/mme.sdc"))
+    parser.add_argument("--tool", default="sta")
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--core-period", default="", help="core clock period in ps, in place of the SDC's")
+    return parser.parse_args()
+
+
+def cell_libraries(cells_tcl):
+    text = cells_tcl.read_text()
+    found = {}
+    for key in ("lib_ss", "lib_ff"):
+        match = re.search(r"set setup\(%s\) \{([^}]*)\}" % key, text)
+        found[key] = match.group(1).split() if match else []
+    return found["lib_ss"] + found["lib_ff"]
+
+
+# OpenSTA passes no edge through a clock gate whose enable is held at 1 under a when condition, which
+# leaves the registers behind every gate untimed in shift. The copies drop that condition.
+def write_library_copies(cells_tcl, liberty_dir):
+    liberty_dir.mkdir(parents=True, exist_ok=True)
+    for library in cell_libraries(cells_tcl):
+        if "_SEQ_" not in library:
+            continue
+        source = Path(library)
+        target = liberty_dir / source.name
+        if target.exists() and target.stat().st_mtime >= source.stat().st_mtime:
+            continue
+        opener = gzip.open if source.suffix == ".gz" else open
+        with opener(source, "rt") as handle:
+            text = handle.read()
+        text = text.replace('when : "(ENA) + (!ENA * SE)";', "")
+        with opener(target, "wt") as handle:
+            handle.write(text)
+
+
+def input_stamp(paths):
+    return {path: (os.stat(path).st_size, os.stat(path).st_mtime) if os.path.exists(path) else None
+            for path in paths}
+
+
+def run_session(options, mode, corner, out, liberty_dir):
+    report_dir = out / f"{mode}_{corner}"
+    report_dir.mkdir(parents=True, exist_ok=True)
+    (report_dir / "summary.tsv").unlink(missing_ok=True)
+    environment = dict(os.environ)
+    environment.update({
+        "CELLS_TCL": str(Path(options.build) / "setup/cells.tcl"),
+        "TOP_NETLIST": str(Path(options.top_stage) / "mme.v"),
+        "BANK_NETLIST": str(Path(options.bank_stage) / "mme_bank.v"),
+        "TOP_SPEF": str(Path(options.top_stage) / f"mme_{corner}.spef"),
+        "BANK_SPEF": str(Path(options.bank_stage) / f"mme_bank_{corner}.spef"),
+        "SDC": options.sdc,
+        "SIGNOFF_MODE": mode,
+        "FLAT_CORNER": corner,
+        "REPORT_DIR": str(report_dir),
+        "LIBERTY_DIR": str(liberty_dir),
+        "THREADS": str(options.threads),
+        "FLAT_CORE_PERIOD": options.core_period,
+    })
+    watched = [environment[name] for name in ("TOP_NETLIST", "BANK_NETLIST", "TOP_SPEF", "BANK_SPEF")]
+    before = input_stamp(watched)
+    start = time.time()
+    command = [options.tool, "-no_init", "-exit", str(ROOT / "scripts/flat_timing.tcl")]
+    if options.tool == "sta":
+        command.insert(1, "-no_splash")
+    with open(report_dir / "sta.log", "w") as log:
+        code = subprocess.call(command, env=environment, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT)
+    seconds = time.time() - start
+    summary = {}
+    failures = []
+    summary_file = report_dir / "summary.tsv"
+    if summary_file.exists():
+        for line in summary_file.read_text().splitlines():
+            key, _, value = line.partition("\t")
+            if key == "failure":
+                failures.append(value)
+            else:
+                summary[key] = value
+    if input_stamp(watched) != before:
+        failures.append("an input changed during the run")
+    if code != 0 and not failures:
+        failures.append(f"{options.tool} stopped with code {code}, see {report_dir / 'sta.log'}")
+    if summary.get("result") != "PASS" and not failures:
+        failures.append("no result written")
+    return mode, corner, seconds, summary, failures
+
+
+def slack(summary, key):
+    value = summary.get(key, "")
+    return value.split("\t")[0] if value else "-"
+
+
+def main():
+    options = arguments()
+    build = Path(options.build)
+    options.top_stage = options.top_stage or str(build / "mme/route")
+    options.bank_stage = options.bank_stage or str(build / "mme_bank/route")
+    out = Path(options.out or build / "checks/flat")
+    liberty_dir = out / "liberty"
+    write_library_copies(build / "setup/cells.tcl", liberty_dir)
+
+    # One session a mode and corner, so that no corner's clock latency leaks into another's
+    sessions = [(mode, corner) for mode, corner in SESSIONS if mode in options.modes and corner in options.corners]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(sessions)) as pool:
+        results = list(pool.map(lambda session: run_session(options, *session, out, liberty_dir), sessions))
+
+    # SUMMARY
+    print(f"{'mode':6} {'corner':6} {'check':5} {'WNS ps':>8} {'TNS ps':>8} {'top>bank':>9} {'bank>top':>9} "
+          f"{'in bank':>8} {'loop':>8} {'time s':>7}  result")
+    failed = False
+    for mode, corner, seconds, summary, failures in results:
+        check = CHECK[corner]
+        inside = [float(slack(summary, f"inside_u_bank{n}")) for n in range(8)
+                  if slack(summary, f"inside_u_bank{n}") not in ("-", "none")]
+        loops = [float(slack(summary, f"loop_u_bank{n}")) for n in range(8)
+                 if slack(summary, f"loop_u_bank{n}") not in ("-", "none")]
+        print(f"{mode:6} {corner:6} {'setup' if check == 'max' else 'hold':5} "
+              f"{slack(summary, f'wns_{check}_ps'):>8} {slack(summary, f'tns_{check}_ps'):>8} "
+              f"{slack(summary, 'boundary_top_to_bank'):>9} {slack(summary, 'boundary_bank_to_top'):>9} "
+              f"{(f'{min(inside):.1f}' if inside else '-'):>8} {(f'{min(loops):.1f}' if loops else '-'):>8} "
+              f"{seconds:7.0f}  {'FAIL' if failures else 'PASS'}")
+        for failure in failures:
+            print(f"    {failure}")
+        failed = failed or bool(failures)
+    print(f"reports: {out}/MODE_CORNER/")
+    print("FLAT TIMING FAIL" if failed else "FLAT TIMING PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

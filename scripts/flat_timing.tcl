@@ -1,0 +1,283 @@
+# SESSION
+set corner $::env(FLAT_CORNER)
+set mode $::env(SIGNOFF_MODE)
+set report_dir $::env(REPORT_DIR)
+set bank_copies {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}
+file mkdir $report_dir
+set summary [open $report_dir/summary.tsv w]
+set failures {}
+
+proc record {key value} {
+  puts $::summary "$key\t$value"
+  flush $::summary
+}
+
+proc fail {reason} {
+  lappend ::failures $reason
+  puts "flat timing: $reason"
+  record failure $reason
+}
+
+proc finish {} {
+  record result [expr {[llength $::failures] ? "FAIL" : "PASS"}]
+  close $::summary
+  exit [expr {[llength $::failures] ? 1 : 0}]
+}
+
+if {[info commands set_thread_count] ne ""} {
+  set_thread_count $::env(THREADS)
+} else {
+  sta::set_thread_count $::env(THREADS)
+}
+
+# The kit's libraries warn about every output-pin timing group, and the layout's filler and tap cells have no
+# Liberty at all.
+if {[info commands suppress_message] ne ""} {
+  suppress_message STA 1212
+  suppress_message STA 198
+  suppress_message STA 199
+} else {
+  sta::suppress_msg 1212 198 199
+}
+
+# INPUTS
+set inputs {}
+foreach variable {CELLS_TCL TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF SDC} {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)] || [file size $::env($variable)] == 0} {
+    fail "input $variable missing: [expr {[info exists ::env($variable)] ? $::env($variable) : {not set}}]"
+  }
+}
+if {[llength $failures]} {
+  finish
+}
+source $::env(CELLS_TCL)
+
+# LIBRARIES
+# A run-time copy of a library (the clock gates' arcs without their when condition) replaces the kit's file
+# of the same name, because OpenSTA passes no edge through a gate whose enable is held at 1.
+array set corner_libraries {slow lib_ss fast lib_ff}
+set start [clock seconds]
+foreach library [concat $setup($corner_libraries($corner)) $setup(macro_lib)] {
+  if {[info exists ::env(LIBERTY_DIR)] && [file exists $::env(LIBERTY_DIR)/[file tail $library]]} {
+    set library $::env(LIBERTY_DIR)/[file tail $library]
+  }
+  read_liberty $library
+}
+
+# NETLISTS
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+if {[catch {link_design mme} linked] || !$linked} {
+  fail "link of mme failed"
+  finish
+}
+
+# Only physical cells may stay black boxes
+set black_boxes {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} continue
+  if {[[$cell cell] liberty_cell] ne "NULL"} continue
+  set name [get_property $cell ref_name]
+  if {![regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    dict incr black_boxes $name
+  }
+}
+if {[dict size $black_boxes]} {
+  fail "cells without a timing model: $black_boxes"
+}
+foreach copy $bank_copies {
+  set instance [get_cells -quiet $copy]
+  if {![llength $instance] || ![get_property $instance is_hierarchical] || [get_property $instance ref_name] ne "mme_bank"} {
+    fail "$copy is not a linked mme_bank module"
+  }
+}
+record load_s [expr {[clock seconds] - $start}]
+
+# PARASITICS
+# Each copy reads the partition's own extraction under its instance name
+set start [clock seconds]
+read_spef $::env(TOP_SPEF)
+foreach copy $bank_copies {
+  read_spef -path $copy $::env(BANK_SPEF)
+}
+
+# A driver with no load (a full adder's unused carry, say) has no wire to annotate
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+set partial {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {Found \d+ unannotated} $line]} {
+    set section unannotated
+  } elseif {[regexp {Found \d+ partially} $line]} {
+    set section partial
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    set pin [get_pins -quiet $name]
+    if {$section eq "unannotated" && [llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} continue
+    }
+    lappend $section $name
+  }
+}
+record unannotated_drivers [llength $unannotated]
+record partially_annotated_drivers [llength $partial]
+if {[llength $unannotated]} {
+  fail "[llength $unannotated] drivers without parasitics, first [lrange $unannotated 0 4]"
+}
+if {[llength $partial]} {
+  fail "[llength $partial] drivers with loads missing from their parasitics, first [lrange $partial 0 4]"
+}
+set annotation_file [open $report_dir/annotation.rpt w]
+puts $annotation_file $annotation
+close $annotation_file
+record spef_s [expr {[clock seconds] - $start}]
+
+# CONSTRAINTS
+# FLAT_CORE_PERIOD (ps) replaces the core clock's period, to see the check fail on a tight clock
+if {[info exists ::env(FLAT_CORE_PERIOD)] && $::env(FLAT_CORE_PERIOD) ne ""} {
+  rename create_clock sdc_create_clock
+  proc create_clock {args} {
+    set at [lsearch -exact $args -period]
+    if {[lindex $args [lsearch -exact $args -name]+1] eq "clk" && $at >= 0} {
+      lset args $at+1 $::env(FLAT_CORE_PERIOD)
+    }
+    sdc_create_clock {*}$args
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The SRAM has a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+foreach clock [all_clocks] {
+  record period_[get_name $clock]_ps [get_property $clock period]
+}
+
+# SLACK
+set start [clock seconds]
+array set check_of {slow max fast min}
+set check $check_of($corner)
+foreach delay {max min} {
+  set worst [sta::worst_slack_cmd $delay]
+  set total [sta::total_negative_slack_cmd $delay]
+  record wns_${delay}_ps [format %.1f [expr {$worst * 1e12}]]
+  record tns_${delay}_ps [format %.1f [expr {$total * 1e12}]]
+  if {$worst < 0} {
+    fail "[expr {$delay eq "max" ? "setup" : "hold"}] slack [format %.1f [expr {$worst * 1e12}]] ps"
+  }
+}
+record slack_s [expr {[clock seconds] - $start}]
+
+# PATHS
+# Each path is listed as slack, group, start and end; a group names where the path starts and ends.
+set start [clock seconds]
+set top_registers {}
+set bank_registers {}
+foreach register [all_registers -cells] {
+  if {[regexp {^(u_bank\d)/} [get_full_name $register] -> copy]} {
+    lappend bank_registers $register
+    dict lappend copy_registers $copy $register
+  } else {
+    lappend top_registers $register
+  }
+}
+record top_registers [llength $top_registers]
+record bank_registers [llength $bank_registers]
+
+proc owner {name} {
+  if {[regexp {^(u_bank\d)/} $name -> copy]} {
+    return $copy
+  }
+  return top
+}
+
+# A path is inside a copy when every pin on it belongs to that copy
+proc classify {path_end} {
+  set startpoint [get_full_name [get_property $path_end startpoint]]
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set pins [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+  set ends [lsort -integer [list [lsearch -exact $pins $startpoint] [lsearch -exact $pins $endpoint]]]
+  set pins [lrange $pins {*}$ends]
+  set owners [lsort -unique [lmap pin $pins { owner $pin }]]
+  set from [owner $startpoint]
+  set to [owner $endpoint]
+  if {[llength $owners] == 1} {
+    return [expr {$from eq "top" ? "top" : "inside"}]
+  }
+  if {$from eq "top"} {
+    return "top_to_bank"
+  }
+  if {$to eq "top"} {
+    return "bank_to_top"
+  }
+  return "bank_through_top"
+}
+
+proc list_paths {file title path_ends} {
+  puts $file "# $title"
+  foreach path_end $path_ends {
+    puts $file [format "%8.1f  %-16s %s -> %s" [expr {[$path_end slack] * 1e12}] [classify $path_end] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  puts $file ""
+}
+
+proc worst_of {key path_ends} {
+  if {[llength $path_ends]} {
+    set path_end [lindex $path_ends 0]
+    record $key [format "%.1f\t%s\t%s" [expr {[$path_end slack] * 1e12}] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  } else {
+    record $key "none"
+  }
+}
+
+set paths [open $report_dir/paths.rpt w]
+
+# Worst overall
+set worst_paths [sta::find_timing_paths -path_delay $check -group_path_count 10 -sort_by_slack]
+list_paths $paths "worst $check paths" $worst_paths
+report_checks -path_delay $check -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $report_dir/worst_path.rpt
+
+# Across the partition boundary
+set to_bank [sta::find_timing_paths -path_delay $check -from $top_registers -to $bank_registers \
+  -group_path_count 10 -sort_by_slack]
+list_paths $paths "top register to partition register" $to_bank
+worst_of boundary_top_to_bank $to_bank
+set from_bank [sta::find_timing_paths -path_delay $check -from $bank_registers -to $top_registers \
+  -group_path_count 10 -sort_by_slack]
+list_paths $paths "partition register to top register" $from_bank
+worst_of boundary_bank_to_top $from_bank
+if {[llength $to_bank]} {
+  report_checks -path_delay $check -from $top_registers -to $bank_registers -fields {capacitance} -digits 1 \
+    > $report_dir/top_to_bank.rpt
+}
+if {[llength $from_bank]} {
+  report_checks -path_delay $check -from $bank_registers -to $top_registers -fields {capacitance} -digits 1 \
+    > $report_dir/bank_to_top.rpt
+}
+
+# Partition to partition, through the top's column logic or inside one copy
+foreach copy $bank_copies {
+  set registers [dict get $copy_registers $copy]
+  set found [sta::find_timing_paths -path_delay $check -from $registers -to $registers \
+    -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  set inside {}
+  set through {}
+  foreach path_end $found {
+    lappend [expr {[classify $path_end] eq "inside" ? "inside" : "through"}] $path_end
+  }
+  list_paths $paths "inside $copy" [lrange $inside 0 9]
+  worst_of inside_$copy $inside
+  if {[llength $through]} {
+    list_paths $paths "$copy to itself through the top" [lrange $through 0 4]
+    worst_of loop_$copy $through
+  }
+}
+close $paths
+record paths_s [expr {[clock seconds] - $start}]
+
+finish
