@@ -72,6 +72,12 @@ if {$mode eq "shift"} {
     set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports {scan_en test_mode}]
     set_output_delay {*}$cfg_outside -max 2000 [concat $ring_out $cfg_test_out]
     set_output_delay {*}$cfg_outside -min 0 [concat $ring_out $cfg_test_out]
+
+    # RESET SYNCHRONIZERS IN SHIFT
+    # test_mode passes each reset pin around its synchronizer, so the synchronizer's flip-flops hold nothing
+    # that is read in this mode. Their removal from the pins is not checked here; recovery still is.
+    set bypassed_sync [get_pins -of_objects [get_cells {u_core_reset_sync.stage* u_cfg_reset_sync.stage*}] -filter "direction == input"]
+    set_false_path -hold -from [get_ports {rst_n cfg_rst_n}] -to $bypassed_sync
 } else {
     # REQUEST AND RETURN PORTS, CLK
     set_input_delay {*}$core_outside -max 500 $request_in
