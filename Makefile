@@ -29,6 +29,33 @@ signoff: layout abstract-mme_bank ## every level to GDS, then the whole sign-off
 	signoff run signoff/mme.toml -j $(THREADS)
 	$(MAKE) reset-check scan-check flat-timing
 
+# SUPPLY BUMPS
+# The top's power sources for sign-off, placed on its M9 straps from the routed DEF
+.PHONY: bumps
+bumps: $(BUILD)/mme/eco/mme.def ## bump positions of the top as sign-off's power sources
+	$(PYTHON) scripts/bumps.py --def $< --out signoff/mme_bumps.toml
+
+# HAND-OFF VIEWS
+# The final database of each level is the ECO stage's. The partition's abstract and timing views go with the
+# top, and the constraints and the set-up script with its cell lists go with both.
+HANDOFF := $(BUILD)/handoff
+FINAL_STAGE := eco
+
+.PHONY: handoff
+handoff: layout abstract-mme_bank ## hand-off views of both levels in build/handoff
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mme_bank $(HANDOFF)/mme $(HANDOFF)/setup
+	for level in mme_bank mme; do \
+	  cp $(BUILD)/$$level/gds/$$level.gds $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/$(FINAL_STAGE)/$$level.v $(BUILD)/$$level/$(FINAL_STAGE)/$$level.def $(HANDOFF)/$$level/; \
+	  cp $(BUILD)/$$level/$(FINAL_STAGE)/$$level.sdc $(HANDOFF)/$$level/$$level.flow.sdc; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	  for corner in slow typical fast; do cp $(BUILD)/$$level/$(FINAL_STAGE)/$${level}_$$corner.spef $(HANDOFF)/$$level/; done; \
+	done
+	cp $(BUILD)/mme_bank/views/mme_bank.lef $(BUILD)/mme_bank/views/mme_bank_*.lib $(HANDOFF)/mme_bank/
+	cp flow/setup.py $(BUILD)/setup/cells.tcl $(BUILD)/setup/cells.mk $(HANDOFF)/setup/
+	cp $(BUILD)/setup/*.txt $(HANDOFF)/setup/ 2>/dev/null || true
+	ls -R $(HANDOFF)
+
 # CONTINUOUS INTEGRATION
 ci: ## the test command: function checks, partition placed, equivalence, early checks, floorplan check
 	$(MAKE) signoff-function

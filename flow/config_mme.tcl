@@ -34,8 +34,8 @@ set pdn(m7_pitch) 21.6
 set pdn(m7_offset) 3.0
 set pdn(mesh_width) 1.6
 set pdn(mesh_spacing) 1.0
-set pdn(mesh_pitch) 40.0
-set pdn(mesh_offset) 5.0
+set pdn(mesh_pitch) 6.4
+set pdn(mesh_offset) 1.0
 set pdn(m6_m7_cut_pitch) {0.078 0.078}
 set pdn(m8_m9_cut_pitch) {0.114 0.114}
 

@@ -1,9 +1,9 @@
-include = "signoff/mme.limits.toml"
+include = ["signoff/mme.limits.toml", "signoff/mme_bumps.toml"]
 design = "designs/mme.json"
 
 [files]
 synth = "build/mme/synth/mme.v"
-def = "build/mme/route/mme.def"
+def = "build/mme/eco/mme.def"
 gds = "build/mme/gds/mme.gds"
 
 [[mode]]
