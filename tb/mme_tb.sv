@@ -297,6 +297,20 @@ module mme_tb;
   int cfg_low_length = 0;
   int ring_words_out = 0;
   int ring_headers_hopped = 0;
+  int ring_in_position = 0;                 // word of the input packet, 0 for the header
+  int release_positions [3] = '{0, 0, 0};   // first word handled after a configuration reset
+
+  // PORT SAMPLE STATE
+  localparam real SAMPLE_AFTER_NS = 0.1;
+  logic ready_after [CLUSTERS];
+  logic ret_after [CLUSTERS];
+  logic ring_out_after;
+  bit core_after_valid = 0;
+  bit cfg_after_valid = 0;
+  realtime core_edge_time = 0;
+  realtime cfg_edge_time = 0;
+  int core_fall_samples = 0;               // samples between edges after rst_n fell
+  int cfg_fall_samples = 0;
 
   // BENCH TASKS
   class bench_env;
@@ -955,6 +969,14 @@ module mme_tb;
       word_model.delete();
     endfunction
 
+    // The core reset falls the given time after a clk edge.
+    task core_reset_assert_at(real after_edge);
+      @(posedge clk);
+      #(after_edge);
+      set_core_reset(1);
+      give_up_work();
+    endtask
+
     task core_reset_release();
       @(posedge clk);
       #(period_ns / 2.0 + 0.1);
@@ -1507,6 +1529,28 @@ module mme_tb;
       ring_word(1'b0, bait_word());
     endtask
 
+    // Another engine's packet whose words all carry the given bits at [5:0], where word 2 holds the ranks
+    // of ports 0 and 1.
+    task foreign_packet(bit [5:0] low);
+      ring_word(1'b1, {6'($urandom_range(62, 1)), 1'($urandom()), 4'($urandom()), 15'($urandom()), low});
+      ring_word(1'b0, {26'($urandom()), low});
+      ring_word(1'b0, {26'($urandom()), low});
+    endtask
+
+    // One read of word 0 per declared port of every valid memory, and one of every invalid memory, which
+    // returns ERROR. A descriptor written into the wrong entry shows here.
+    task census();
+      step_begin();
+      for (int m = 0; m < MEMORIES; m++)
+        if (desc_model[m].valid)
+          for (int p = 0; p <= int'(desc_model[m].nports_m1); p++)
+            void'(add_port(m, p, OP_READ, 0));
+        else
+          void'(add_request(m % CLUSTERS, m, 0, OP_READ, 0));
+      step_end();
+      wait_idle(500, "read of every memory");
+    endtask
+
     task traffic(int first_mem, int count, int steps, int words);
       for (int s = 0; s < steps; s++) begin
         step_begin();
@@ -1518,17 +1562,20 @@ module mme_tb;
     endtask
 
     // A configuration reset that cuts a descriptor transfer leaves the write applied whole or not at all. The
-    // new descriptor shortens the depth and reverses the ranks, so each field shows on its own.
+    // new descriptor shortens the depth and reverses the ranks, so each field shows on its own. Other
+    // engines' packets run through the reset and carry the old ranks, so a held word reloaded from the
+    // ring during the reset shows as the new depth with the old ranks.
     task cut_transfers();
       descriptor_t old_descriptor;
       descriptor_t new_descriptor;
       int applied = 0;
+      string pattern = "";
       old_descriptor = make_descriptor(ORDERED, 0, 2, 6, 32, ranks_identity(2));
       new_descriptor = old_descriptor;
       new_descriptor.depth = 14'd4;
       new_descriptor.rank = ranks_reverse(2);
       map_ports(12, 0, 1);
-      for (int cut = 1; cut <= 9; cut += 2) begin
+      for (int cut = 1; cut <= 9; cut++) begin
         request_item order_probe;
         request_item depth_probe;
         bit [63:0] old_word;
@@ -1539,13 +1586,18 @@ module mme_tb;
         settle();
         initialize_memory(12, 16);
         wait_idle(500, "cut transfer set-up");
+        if (!word_model.exists(word_bank(old_descriptor, 1) * 1024 + word_row(old_descriptor, 1))) begin
+          fail("memory 12 could not be set up for the cut transfers");
+          return;
+        end
         old_word = word_model[word_bank(old_descriptor, 1) * 1024 + word_row(old_descriptor, 1)].values[0];
 
-        // the reset falls a few cycles into the transfer
+        // the reset falls a few cycles into the transfer, with core traffic on other memories
+        traffic(0, 4, 20, 32);
         fork
           begin
             ring_packet(0, 1'b0, 0, 12, new_descriptor);
-            ring_idle(1);
+            repeat (6) foreign_packet(old_descriptor.rank[5:0]);
           end
           begin
             repeat (cut) @(negedge cfg_clk);
@@ -1576,11 +1628,13 @@ module mme_tb;
           fail($sformatf("configuration reset %0d cycles into a transfer applied part of a descriptor %s",
                          cut, $sformatf("(ranks %s, depth %s)", new_order ? "new" : "old", new_depth ? "new" : "old")));
         applied += new_depth;
+        pattern = {pattern, new_depth ? "1" : "0"};
         desc_model[12] = new_depth ? new_descriptor : old_descriptor;
+        census();
       end
-      $display("ring: configuration resets cut five descriptor transfers, %0d applied whole, the rest not at all",
-               applied);
-      if (applied == 0 || applied == 5)
+      $display("ring: configuration resets cut nine descriptor transfers, %0d applied whole (%s by cut cycle)",
+               applied, pattern);
+      if (applied == 0 || applied == 9)
         $display("ring: every cut point gave the same outcome");
     endtask
 
@@ -1646,19 +1700,44 @@ module mme_tb;
         initialize_memory(m, 32);
       traffic(8, 4, 60, 32);
 
-      // configuration reset alone, released in the middle of other engines' packets
-      for (int hold_cycles = 8; hold_cycles < 11; hold_cycles++) begin
-        fork
-          begin
-            repeat (7 + hold_cycles) @(negedge cfg_clk);
-            set_cfg_reset(1);
-            repeat (hold_cycles) @(negedge cfg_clk);
-            set_cfg_reset(0);
-          end
-          repeat (12) other_engine_packet();
-        join
-      end
+      // Configuration reset alone, falling 0.3 ns after a cfg_clk edge or 10 ps before one in mid-packet,
+      // and released at each word of another engine's packet. The data words look like descriptor writes
+      // to memory 0, so a node that frames by counting takes one. A packet for this engine right behind,
+      // after the crossing's seven-cycle wait, must be taken.
+      d[6] = make_descriptor(ORDERED, 0, 1, 7, 8, ranks_identity(1));
+      map_ports(6, 1);
+      traffic(0, 4, 120, 32);
+      for (int hold_cycles = 8; hold_cycles < 11; hold_cycles++)
+        for (int late = 0; late < 2; late++) begin
+          fork
+            begin
+              repeat (7 + hold_cycles) @(posedge cfg_clk);
+              #(late ? cfg_period_ns - 0.01 : 0.3);
+              set_cfg_reset(1);
+              repeat (hold_cycles) @(negedge cfg_clk);
+              set_cfg_reset(0);
+            end
+            repeat (15) other_engine_packet();
+          join
+          index = headers_sent;
+          ring_packet(0, 1'b0, 0, 6, d[6]);
+          ring_idle(1);
+          wait_header_result(index, results[0]);
+          if (results[0] != RING_TAKEN)
+            fail($sformatf("a packet for this engine behind a configuration reset held %0d cycles was %s", hold_cycles,
+                           ring_result_name(results[0])));
+          ring_idle(12);
+          desc_model[6] = d[6];
+        end
+      $display("ring: first word handled after a configuration reset was a header %0d, word 1 %0d, word 2 %0d times",
+               release_positions[0], release_positions[1], release_positions[2]);
+      foreach (release_positions[w])
+        if (release_positions[w] == 0)
+          fail($sformatf("no configuration reset ended at word %0d of a packet", w));
+      if (cfg_fall_samples < 12)
+        fail($sformatf("ring_out_valid was sampled between edges after only %0d resets", cfg_fall_samples / 2));
       ring_idle(4);
+      census();
 
       // words sent during the reset and in the first cycle after it are lost; the master retries
       traffic(0, 4, 60, 32);
@@ -1743,6 +1822,7 @@ module mme_tb;
     task test_core_reset();
       descriptor_t d [10];
       request_item first[CLUSTERS];
+      real fall_points[2] = '{0.3, period_ns - 0.01};
       longint release_cycle;
       int index;
       int result;
@@ -1826,6 +1906,37 @@ module mme_tb;
       initialize_memory(7, 32);
       traffic(0, 8, 100, 32);
       wait_idle(4000, "traffic after the core reset");
+
+      // resets falling 0.3 ns after an edge and 10 ps before one, with a request waiting at every port
+      foreach (fall_points[f]) begin
+        traffic(0, 6, 100, 32);
+        wait_cycles(80);
+        core_reset_assert_at(fall_points[f]);
+        wait_cycles(2);
+        step_begin();
+        for (int c = 0; c < CLUSTERS; c++)
+          first[c] = add_request(c, 31, c, OP_READ, c);
+        step_end();
+        wait_cycles(10);
+        core_reset_release();
+        release_cycle = cycle;
+        wait_cycles(6);
+        clear_doubtful();
+        for (int c = 0; c < CLUSTERS; c++)
+          if (first[c].accept_cycle != release_cycle + 5)
+            fail($sformatf("cluster %0d: reset %.2f ns after an edge, waiting request accepted at edge %0d, not 5", c,
+                           fall_points[f], first[c].accept_cycle - release_cycle));
+        wait_idle(500, "first accesses after a reset between edges");
+        ring_idle(6);
+        for (int m = 0; m < 6; m++)
+          load(m, d[m]);
+        settle();
+        for (int m = 0; m < 6; m++)
+          initialize_memory(m, 32);
+      end
+      if (core_fall_samples < 6)
+        fail($sformatf("the return and ready ports were sampled between edges after only %0d resets",
+                       core_fall_samples / 2));
 
       // a core reset while every bank's queue is full
       fill_queues_and_reset();
@@ -2173,6 +2284,9 @@ module mme_tb;
         // handshake
         if (req_valid[c] === 1'b1 && req_ready[c] === 1'b1) begin
           request_item item;
+          if (core_low_edges >= 3 || (core_reset_seen && core_low_length >= 3 && core_high_edges >= 1
+                                      && core_high_edges <= 4))
+            fail($sformatf("req%0d transfer completed while the core reset holds the port", c));
           item = presented[c];
           if (item == null)
             fail($sformatf("bench driver lost its request on cluster %0d: valid %b ready %b pending %0d", c,
@@ -2215,6 +2329,79 @@ module mme_tb;
         four_take_cycles++;
     endfunction
 
+    // PORTS BETWEEN EDGES
+    // Each output is sampled a little after a rising edge of its clock, at the next edge before the design
+    // updates, and between the edges after a reset falls. Any difference from the sample after the last
+    // edge is a change between edges, reported once.
+    function void core_before_edge();
+      if (core_after_valid)
+        compare_core("at the next rising edge");
+      core_after_valid = 0;
+      core_edge_time = $realtime;
+    endfunction
+
+    function void core_after_edge();
+      for (int c = 0; c < CLUSTERS; c++) begin
+        ready_after[c] = req_ready[c];
+        ret_after[c] = ret_valid[c];
+      end
+      core_after_valid = core_settled;
+    endfunction
+
+    function void core_between(string where);
+      if (core_after_valid) begin
+        core_fall_samples++;
+        compare_core(where);
+      end
+    endfunction
+
+    function void compare_core(string where);
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (req_ready[c] !== ready_after[c])
+          fail($sformatf("req%0d_ready changed from %b to %b between rising edges of clk (seen %s)", c,
+                         ready_after[c], req_ready[c], where));
+        if (ret_valid[c] !== ret_after[c])
+          fail($sformatf("ret%0d_valid changed from %b to %b between rising edges of clk (seen %s)", c,
+                         ret_after[c], ret_valid[c], where));
+        ready_after[c] = req_ready[c];
+        ret_after[c] = ret_valid[c];
+      end
+    endfunction
+
+    function void cfg_before_edge();
+      if (cfg_after_valid)
+        compare_cfg("at the next rising edge");
+      cfg_after_valid = 0;
+      cfg_edge_time = $realtime;
+    endfunction
+
+    function void cfg_after_edge();
+      ring_out_after = ring_out_valid;
+      cfg_after_valid = cfg_settled;
+    endfunction
+
+    function void cfg_between(string where);
+      if (cfg_after_valid) begin
+        cfg_fall_samples++;
+        compare_cfg(where);
+      end
+    endfunction
+
+    function void compare_cfg(string where);
+      if (ring_out_valid !== ring_out_after)
+        fail($sformatf("ring_out_valid changed from %b to %b between rising edges of cfg_clk (seen %s)",
+                       ring_out_after, ring_out_valid, where));
+      ring_out_after = ring_out_valid;
+    endfunction
+
+    function realtime next_core_edge();
+      return core_edge_time + period_ns;
+    endfunction
+
+    function realtime next_cfg_edge();
+      return cfg_edge_time + cfg_period_ns;
+    endfunction
+
     // Every word leaves one cfg_clk cycle after it arrives. Headers lose one hop, a header for this engine
     // comes out taken or missed, and a data word passes only behind its own header.
     function void ring_edge();
@@ -2229,6 +2416,11 @@ module mme_tb;
       end else begin
         cfg_high_edges++;
         cfg_low_edges = 0;
+      end
+      if (ring_in_valid === 1'b1) begin
+        ring_in_position = (ring_in_first === 1'b1) ? 0 : ring_in_position + 1;
+        if (cfg_low_length >= 4 && cfg_high_edges == 5 && ring_in_position < 3)
+          release_positions[ring_in_position]++;
       end
       if (ring_trace)
         $display("[%0t] cfg edge %0d rst %b in %b %b %h out %b %b %h", $time, cfg_cycle, cfg_rst_n, ring_in_valid,
@@ -2338,6 +2530,33 @@ module mme_tb;
 
   always @(posedge cfg_clk)
     env.ring_edge();
+
+  // PORT SAMPLES
+  always @(posedge clk) begin : core_samples
+    env.core_before_edge();
+    #(SAMPLE_AFTER_NS);
+    env.core_after_edge();
+  end
+
+  always @(negedge rst_n) begin : core_reset_samples
+    #0.001;
+    env.core_between("just after rst_n fell");
+    #((env.next_core_edge() - $realtime) / 2.0);
+    env.core_between("halfway from the fall of rst_n to the next edge");
+  end
+
+  always @(posedge cfg_clk) begin : cfg_samples
+    env.cfg_before_edge();
+    #(SAMPLE_AFTER_NS);
+    env.cfg_after_edge();
+  end
+
+  always @(negedge cfg_rst_n) begin : cfg_reset_samples
+    #0.001;
+    env.cfg_between("just after cfg_rst_n fell");
+    #((env.next_cfg_edge() - $realtime) / 2.0);
+    env.cfg_between("halfway from the fall of cfg_rst_n to the next edge");
+  end
 
   // MAIN SEQUENCE
   initial begin : main
