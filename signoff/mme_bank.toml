@@ -3,7 +3,7 @@ design = "designs/mme_bank.json"
 
 [files]
 synth = "build/mme_bank/synth/mme_bank.v"
-def = "build/mme_bank/route/mme_bank.def"
+def = "build/mme_bank/eco/mme_bank.def"
 gds = "build/mme_bank/gds/mme_bank.gds"
 
 [[mode]]
