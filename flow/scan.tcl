@@ -92,8 +92,15 @@ proc drive_port {port net} {
   if {$bterm eq "NULL"} {
     error "no port $port"
   }
+  set former [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
+
+  # The port's former net would keep the port's name, which the netlist writer changes and the
+  # parasitics writer does not, so it gets a name of its own
+  if {$former ne "NULL" && [$former getName] eq $port} {
+    $former rename "[string map {\[ _ \] {}} $port]_link"
+  }
 }
 
 # Links the flip-flops in the given order from a source net; returns the last one's output net
