@@ -41,7 +41,8 @@
       "+test=latency",
       "+test=workload",
       "+test=random",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=bank_limits"
     ]
   },
   "spec": "doc/plan.rst",

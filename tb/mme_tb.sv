@@ -6,7 +6,7 @@ module mme_tb;
   localparam int CLUSTERS = 4;
   localparam int BANKS = 8;
   localparam int MEMORIES = 32;
-  localparam int QUEUE_DEPTH = 19;
+  localparam int QUEUE_DEPTH = 16;
   localparam int RETBUF_DEPTH = 16;
   localparam int LATENCY_LIMIT = 12;
   localparam int LATENCY_PLANNED = 9;
@@ -2146,6 +2146,146 @@ module mme_tb;
         fail($sformatf("latency run measured %0d uncontended reads, not %0d", probe_count, 32 + 40 + 160));
     endtask
 
+    // BANK LIMITS
+    // One port's reads take every return credit of one bank while the port's older read waits behind
+    // partial writes in another bank, so the whole buffer fills; more reads arrive while it drains.
+    task return_buffer_fill(int port, int slow_mem, int fast_mem);
+      int fast_bank = (3 * port + 1) % BANKS;
+      int slow_bank = (fast_bank + 4) % BANKS;
+      request_item slow;
+      request_item fast[$];
+      load(slow_mem, make_descriptor(ORDERED, 0, 4, slow_bank, 4, ranks_identity(4)));
+      map_ports(slow_mem, 0, 1, 2, 3);
+      load(fast_mem, make_descriptor(ORDERED, 0, 8, fast_bank, 64, ranks_identity(8)));
+      for (int q = 0; q < 8; q++)
+        port_cluster[fast_mem][q] = port;
+      settle();
+      initialize_memory(slow_mem, 4);
+      initialize_memory(fast_mem, 64);
+      wait_idle(2000, "return buffer set-up");
+
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 1;
+      for (int s = 0; s < 6; s++) begin
+        step_begin();
+        for (int q = 0; q < 4; q++)
+          void'(add_port(slow_mem, q, (q == port) ? OP_NOP : OP_WRITE, 0, random_word(), 8'h01 << ((3 * s + q) % 8)));
+        step_end();
+      end
+      step_begin();
+      for (int q = 0; q < 4; q++)
+        if (q == port)
+          slow = add_port(slow_mem, q, OP_READ, 0);
+        else
+          void'(add_port(slow_mem, q, OP_NOP, 0));
+      step_end();
+      for (int s = 0; s < 4; s++) begin
+        step_begin();
+        for (int q = 0; q < 8; q++)
+          fast.push_back(add_port(fast_mem, q, OP_READ, (8 * s + q + 16 * port) % 64));
+        step_end();
+      end
+      @(negedge clk);
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 0;
+      wait_idle(2000, "return buffer fill");
+
+      // the stimulus itself: every credit of the bank was in use before the slow read came back
+      if (!slow.returned || fast[RETBUF_DEPTH - 1].accept_cycle + LATENCY_PLANNED >= slow.return_cycle)
+        fail($sformatf("port %0d: bank %0d's return buffer was not full before the slow read returned", port,
+                       fast_bank));
+    endtask
+
+    // A write ranked after a read of its word, on a later lane, waits for that read while an older partial
+    // write keeps the reads blocked. Each round queues eleven writes, so over QUEUE_DEPTH rounds the held
+    // write passes through every entry.
+    task write_behind_blocked_read(int mem, int bank);
+      localparam int R = OP_READ;
+      localparam int W = OP_WRITE;
+      int pairs[$] = '{1, 2, 3, 6, 7, 11};   // 4 * first + second, with first < second
+      load(mem, make_descriptor(ORDERED, 0, 4, bank, 16, ranks_identity(4)));
+      map_ports(mem, 0, 1, 2, 3);
+      settle();
+      initialize_memory(mem, 16);
+      wait_idle(1000, "write behind read set-up");
+      // odd rounds map the ranks onto the clusters in reverse, so the write comes on every lane
+      for (int round = 0; round < QUEUE_DEPTH; round++) begin
+        int first = pairs[(round / 2) % pairs.size()] / 4;
+        int second = pairs[(round / 2) % pairs.size()] % 4;
+        int ops[$];
+        int addrs[$];
+        bit [7:0] bes[$];
+        if (round % 2 == 0)
+          map_ports(mem, 0, 1, 2, 3);
+        else
+          map_ports(mem, 3, 2, 1, 0);
+        for (int c = 0; c < CLUSTERS; c++)
+          hold[c] = 1;
+        for (int s = 0; s < 2; s++)
+          ranked_step(mem, '{W, W, W, W}, '{4, 5, 6, 7}, '{8'h0f, 8'hf0, 8'h3c, 8'hc3});
+        ranked_step(mem, '{W, R}, '{8, 8}, '{8'h11 << (round % 4), 8'hff});
+        for (int r = 0; r < 4; r++) begin
+          ops.push_back((r == first) ? R : (r == second) ? W : OP_NOP);
+          addrs.push_back(9);
+          bes.push_back(8'hff);
+        end
+        ranked_step(mem, ops, addrs, bes);
+        ranked_step(mem, '{R, R, W}, '{9, 8, 10}, '{8'hff, 8'hff, 8'hff});
+        @(negedge clk);
+        for (int c = 0; c < CLUSTERS; c++)
+          hold[c] = 0;
+        wait_idle(1000, "write behind read");
+      end
+    endtask
+
+    // Reads and partial writes of rows 520 to 1019, deep enough in the queue to pass through every entry
+    // from every lane.
+    task high_rows(int mem, int bank);
+      int words[$];
+      load(mem, make_descriptor_at(ORDERED, 0, 4, bank, 520, 500, ranks_random(4)));
+      map_ports(mem, 0, 1, 2, 3);
+      settle();
+      for (int i = 0; i < 48; i++)
+        words.push_back((167 * i + 3) % 500);
+      for (int i = 0; i < 48; i += 4) begin
+        step_begin();
+        for (int q = 0; q < 4; q++)
+          void'(add_port(mem, q, OP_WRITE, words[i + q], random_word(), 8'hff));
+        step_end();
+      end
+      wait_idle(1000, "high rows set-up");
+      for (int round = 0; round < 4; round++) begin
+        map_ports(mem, round, (round + 1) % 4, (round + 2) % 4, (round + 3) % 4);
+        for (int c = 0; c < CLUSTERS; c++)
+          hold[c] = 1;
+        for (int s = 0; s < 2; s++) begin
+          step_begin();
+          for (int q = 0; q < 4; q++)
+            void'(add_port(mem, q, OP_WRITE, words[$urandom_range(47)], random_word(), 8'($urandom()) & 8'h7f));
+          step_end();
+        end
+        for (int s = 0; s < 16; s++) begin
+          step_begin();
+          for (int q = 0; q < 4; q++)
+            void'(add_port(mem, q, OP_READ, words[$urandom_range(47)]));
+          step_end();
+        end
+        @(negedge clk);
+        for (int c = 0; c < CLUSTERS; c++)
+          hold[c] = 0;
+        wait_idle(1000, "high rows");
+      end
+    endtask
+
+    task test_bank_limits();
+      for (int port = 0; port < CLUSTERS; port++)
+        return_buffer_fill(port, port, 4 + port);
+      write_behind_blocked_read(8, 6);
+      write_behind_blocked_read(11, 3);
+      high_rows(9, 2);
+      high_rows(10, 5);
+    endtask
+
     // SUSTAINED WORKLOAD
     task test_workload();
       real rate;
@@ -2604,6 +2744,7 @@ module mme_tb;
       "latency": env.test_latency();
       "workload": env.test_workload();
       "random": env.test_random();
+      "bank_limits": env.test_bank_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
