@@ -235,7 +235,9 @@ if {[worst_slack -min] < $route(hold_margin)} {
 # SLEW AND LOAD
 # Only the nets that miss a limit are repaired. Repair of every net after routing buffered about
 # 19,000 of the top's spine nets, and detailed routing then no longer converged, so every other
-# net is held with dont_touch while it runs.
+# net is held with dont_touch while it runs. The kit's 320 ps slew limit is taken 15% tighter here,
+# because sign-off's own extraction read three top pins 7% over it where this stage read none.
+set_max_transition 272 [current_design]
 set violators [limit_violators]
 set repair_nets {}
 foreach pin $violators {

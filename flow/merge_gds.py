@@ -17,6 +17,19 @@ def read_setup(path):
     return setup
 
 
+def block_placements(def_file, names, dbu):
+    # Lower-left corners of the named macros in the DEF's COMPONENTS, in database units
+    text = Path(def_file).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    placed = {}
+    pattern = r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+    for macro, x, y in re.findall(pattern, text):
+        if macro in names:
+            spot = (round(int(x) / units / dbu), round(int(y) / units / dbu))
+            placed.setdefault(macro, []).append(spot)
+    return placed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the cells' layouts.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -52,6 +65,22 @@ def main():
             cell.clear()
     for gds in setup["gds"] + args.block:
         layout.read(gds)
+
+    # The DEF reader places a mirrored partition by its empty FOREIGN cell, one height too low, so each
+    # block instance is moved until its outline starts where the DEF places it
+    placed = block_placements(args.def_file, [Path(gds).stem for gds in args.block], layout.dbu)
+    for inst in list(top.each_inst()):
+        name = inst.cell.name
+        if name not in placed:
+            continue
+        box = inst.bbox()
+        candidates = [spot for spot in placed[name] if spot[0] == box.left]
+        if not candidates:
+            sys.exit(f"merge: a {name} instance at {box.left * layout.dbu} um has no place in the DEF")
+        target = min(candidates, key=lambda spot: abs(spot[1] - box.bottom))
+        if target[1] != box.bottom:
+            inst.transform(db.Trans(0, target[1] - box.bottom))
+            print(f"merge: moved {name} at x {box.left * layout.dbu} um to y {target[1] * layout.dbu} um")
 
     # A cell that no GDS drew stays an empty black box; report it
     empty = sorted(cell.name for cell in layout.each_cell()

@@ -55,3 +55,8 @@ reason = "acknowledge and core reset state from clk into cfg_clk"
 scheme = "qualified"
 from = ["u_cfg_cdc.held_desc*", "u_cfg_cdc.held_index*"]
 reason = "held descriptor, written into the table only while the synchronized request is high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.offer*_status[1]"]
+reason = "the partition ties the upper status bit of every offer to 0, since status codes 2 and 3 are reserved, so its view gives that pin no clock"
