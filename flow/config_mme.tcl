@@ -22,15 +22,15 @@ set taps(distance) 25
 set pdn(rail_width) 0.018
 set pdn(m5_width) 0.12
 set pdn(m5_spacing) 0.072
-set pdn(m5_pitch) 10.8
+set pdn(m5_pitch) 5.4
 set pdn(m5_offset) 2.0
 set pdn(m6_width) 0.288
 set pdn(m6_spacing) 0.096
-set pdn(m6_pitch) 10.8
+set pdn(m6_pitch) 5.4
 set pdn(m6_offset) 1.5
 set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.128
-set pdn(m7_pitch) 21.6
+set pdn(m7_pitch) 10.8
 set pdn(m7_offset) 3.0
 set pdn(mesh_width) 1.6
 set pdn(mesh_spacing) 1.0
@@ -38,6 +38,16 @@ set pdn(mesh_pitch) 6.4
 set pdn(mesh_offset) 1.0
 set pdn(m6_m7_cut_pitch) {0.078 0.078}
 set pdn(m8_m9_cut_pitch) {0.114 0.114}
+
+# Partitions take the top's M6 and M7 into a grid of their own, without halo, so the core grid's M6
+# still feeds the spine's rows next to them
+set pdn(partition_halo) 0.0
+set pdn(middle_width) 0.288                ;# VSS and VDD pair across the pins' middle
+set pdn(middle_spacing) 0.072
+set pdn(partition_m6_pitch) 10.8
+set pdn(partition_m7_width) 0.544          ;# VSS and VDD pair on every pin pair
+set pdn(partition_m7_pitch) 5.4
+set pdn(m5_m6_cut_pitch) {0.078 0.078}
 
 # PLACEMENT
 set place(density) 0.65

@@ -54,10 +54,42 @@ if {$level eq "mme_bank"} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(m8_m9_cut_pitch)
 
-  # PARTITIONS
-  define_pdn_grid -name partition -voltage_domains CORE -macro -cells mme_bank \
-    -halo [list $partition(halo) $partition(halo) $partition(halo) $partition(halo)]
-  add_pdn_connect -grid partition -layers {M5 M6}
+  # PARTITION PINS
+  # Sign-off draws a partition's current at the middle of each M5 supply pin, 0.12 um wide and about
+  # 4 ohm per um, so every um between that point and a via costs about 7 mV. The M6 pair therefore
+  # straddles the pins' middle line at minimum spacing, and the M7 pairs lie on the pin pairs.
+  set block [ord::get_db_block]
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mme_bank"} { lappend banks [$inst getName] }
+  }
+  set bank_master [[ord::get_db] findMaster mme_bank]
+  set bank_middle [expr {[ord::dbu_to_microns [$bank_master getHeight]] / 2.0}]
+  foreach mterm [$bank_master getMTerms] {
+    set edges {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] { lappend edges [$box xMin] [$box xMax] }
+    }
+    if {$edges ne ""} { set pin_edges([$mterm getName]) [lsort -integer $edges] }
+  }
+  set vss_right [ord::dbu_to_microns [lindex $pin_edges(VSS) 1]]
+  set vdd_left [ord::dbu_to_microns [lindex $pin_edges(VDD) 0]]
+
+  # Strap offsets in an instance grid are measured from the instance's edge to the strap's centre
+  define_pdn_grid -name partition -voltage_domains CORE -macro -instances $banks \
+    -halo [list $pdn(partition_halo) $pdn(partition_halo) $pdn(partition_halo) $pdn(partition_halo)]
+  add_pdn_stripe -grid partition -layer M6 -width $pdn(middle_width) -spacing $pdn(middle_spacing) \
+    -pitch $pdn(partition_m6_pitch) -number_of_straps 1 -starts_with GROUND \
+    -offset [expr {$bank_middle - $pdn(middle_spacing) / 2 - $pdn(middle_width) / 2}]
+  add_pdn_stripe -grid partition -layer M6 -width $pdn(m6_width) -spacing $pdn(m6_spacing) \
+    -pitch $pdn(partition_m6_pitch) -starts_with GROUND \
+    -offset [expr {fmod($bank_middle - $pdn(partition_m6_pitch) / 2 - $pdn(m6_spacing) / 2 - $pdn(m6_width) / 2, \
+      $pdn(partition_m6_pitch))}]
+  add_pdn_stripe -grid partition -layer M7 -width $pdn(partition_m7_width) -spacing [expr {$vdd_left - $vss_right}] \
+    -pitch $pdn(partition_m7_pitch) -starts_with GROUND -offset [expr {$vss_right - $pdn(partition_m7_width) / 2}]
+  add_pdn_connect -grid partition -layers {M5 M6} -cut_pitch $pdn(m5_m6_cut_pitch)
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $pdn(m6_m7_cut_pitch)
+  add_pdn_connect -grid partition -layers {M7 M8}
 }
 
 pdngen
