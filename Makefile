@@ -4,6 +4,7 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 8
 PYTHON ?= python3
+FINAL_STAGE := eco
 
 include tools/tools.mk
 include flow/flow.mk
@@ -24,10 +25,32 @@ signoff-early: $(BUILD)/mme_bank/place/place.def $(mme_SYNTH_NETLIST) ## sign-of
 	signoff run signoff/mme_bank.toml -j $(THREADS) --early $(BUILD)/mme_bank/place/place.def --out $(SIGNOFF_OUT)/early_mme_bank
 	signoff run signoff/mme.toml -j $(THREADS) --early $(mme_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early_mme
 
-signoff: layout abstract-mme_bank ## every level to GDS, then the whole sign-off of each and the own checks
-	signoff run signoff/mme_bank.toml -j $(THREADS)
-	signoff run signoff/mme.toml -j $(THREADS)
-	$(MAKE) reset-check scan-check flat-timing
+# The whole sign-off of both levels, then the own checks on the final databases. Every part runs, and the
+# target fails at the end if any part failed.
+signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib ## every level to GDS, the whole sign-off of each, then the own checks
+	$(MAKE) bumps
+	status=0; \
+	signoff run signoff/mme_bank.toml -j $(THREADS) || status=1; \
+	signoff run signoff/mme.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k final-checks || status=1; \
+	exit $$status
+
+# OWN CHECKS ON THE FINAL DATABASES
+# The chain lists come from placement, where the chains are stitched; the netlists are the ECO stage's.
+FINAL_CHECKS := $(BUILD)/checks/final
+
+.PHONY: final-checks
+final-checks: ## own checks on the final databases: SLVT count, floorplan, reset, scan shift, flat timing
+	$(PYTHON) scripts/count_slvt.py $(BUILD)/mme_bank/$(FINAL_STAGE)/mme_bank.v $(BUILD)/mme_bank/$(FINAL_STAGE)/mme_bank.def
+	$(PYTHON) scripts/count_slvt.py $(BUILD)/mme/$(FINAL_STAGE)/mme.v $(BUILD)/mme/$(FINAL_STAGE)/mme.def
+	$(MAKE) check-floorplan check-floorplan-top
+	$(MAKE) reset-check
+	for level in mme_bank mme; do \
+	  mkdir -p $(FINAL_CHECKS)/$$level; \
+	  cp $(BUILD)/$$level/$(FINAL_STAGE)/$$level.v $(BUILD)/$$level/place/chains.txt $(FINAL_CHECKS)/$$level/; \
+	done
+	$(MAKE) scan-check SCAN_BANK_STAGE=$(FINAL_CHECKS)/mme_bank SCAN_TOP_STAGE=$(FINAL_CHECKS)/mme
+	$(MAKE) flat-timing FLAT_BANK_STAGE=$(BUILD)/mme_bank/$(FINAL_STAGE) FLAT_TOP_STAGE=$(BUILD)/mme/$(FINAL_STAGE) FLAT_SESSION_THREADS=2
 
 # SUPPLY BUMPS
 # The top's power sources for sign-off, placed on its M9 straps from the routed DEF
@@ -39,7 +62,6 @@ bumps: $(BUILD)/mme/eco/mme.def ## bump positions of the top as sign-off's power
 # The final database of each level is the ECO stage's. The partition's abstract and timing views go with the
 # top, and the constraints and the set-up script with its cell lists go with both.
 HANDOFF := $(BUILD)/handoff
-FINAL_STAGE := eco
 
 .PHONY: handoff
 handoff: layout abstract-mme_bank ## hand-off views of both levels in build/handoff
