@@ -431,6 +431,27 @@ Minimum delays are 0 on both sides, and flat timing checks the joined paths. In 
 0 by case analysis (at the top ``test_mode`` as well), so its budget only matters in ``shift``, where it changes
 and is timed. In ``shift`` every partition port has 2 ns, as at the top.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 689a079, after the first full pass of both levels to GDS and sign-off. From
+there on an RTL change needs a reason from a report, a review or a failing test. The outlines are frozen
+with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - die
+     - core
+   * - ``mme_bank``
+     - 109.296 x 102.06 um (11,155 um2)
+     - 10,949 um2, at 57.4% utilization
+   * - ``mme``
+     - 487.73 x 228.96 um (111,670 um2)
+     - 110,900 um2
+
 Sizes to be measured
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -528,9 +549,19 @@ The static IR-drop limit of 2% per rail (14 mV of 0.7 V) is shared out, because 
 - 0.5% inside a partition, from its M5 supply pins
 - 1.5% at the top, from the bumps to the partition pins and the top's cells
 
-The partition grid has M1 and M2 rails and M5 straps that also cross the SRAMs' M4 supply pins. The top grid is
-an M8 and M9 mesh with M6 and M7 straps down to the partitions' M5 pins and the top's rows. Each SRAM counts
-3 mW.
+The partition grid has M1 and M2 rails and M5 straps (0.12 um every 5.4 um) that also cross the SRAMs' M4
+supply pins. The straps are the partition's supply pins. Each SRAM counts 3 mW.
+
+The top grid is an M8 and M9 mesh (1.6 um straps every 6.4 um per rail) with M6 and M7 straps down to the
+partitions' M5 pins and the top's rows:
+
+- In the head and the spine, M5 and M6 straps run every 5.4 um and M7 straps every 10.8 um.
+- Over each partition, one VSS and one VDD M6 strap (0.288 um) lie at minimum spacing on either side of the
+  pins' midline, and sparse pairs run every 10.8 um elsewhere. An M7 pair lies over every pin pair.
+
+The static IR analysis draws a partition's current at the middle of each of its M5 pins, which are 0.12 um
+wide and about 3.9 ohm per um. With M6 every 10.8 um that point lay up to 5 um from a via, and the top read
+4.6% of drop. The midline pair puts a via within 0.04 um of it.
 
 Bump pitch
 ~~~~~~~~~~
