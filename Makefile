@@ -26,12 +26,13 @@ signoff-early: $(BUILD)/mme_bank/place/place.def $(mme_SYNTH_NETLIST) ## sign-of
 	signoff run signoff/mme.toml -j $(THREADS) --early $(mme_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early_mme
 
 # The whole sign-off of both levels, then the own checks on the final databases. Every part runs, and the
-# target fails at the end if any part failed.
+# target fails at the end if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change
+# that moves the figures.
 signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib ## every level to GDS, the whole sign-off of each, then the own checks
 	$(MAKE) bumps
 	status=0; \
-	signoff run signoff/mme_bank.toml -j $(THREADS) || status=1; \
-	signoff run signoff/mme.toml -j $(THREADS) || status=1; \
+	signoff run signoff/mme_bank.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mme.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k final-checks || status=1; \
 	exit $$status
 
