@@ -79,3 +79,63 @@ fast corner. A dash means the stage did not reach that figure.
      - \-
      - \-
      - queue-depth
+   * - 7
+     - both, first ECO
+     - ECO
+     - bank +33.8, top +34.6
+     - 0
+     - bank +10.2, top +7.2
+     - \-
+     - 0
+     - bank 57.45%
+     - eco-first
+   * - 8
+     - ``mme``, spine 12 to 21.6 um
+     - global route, then detailed route
+     - +26.9 (after the ECO)
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 487.73 x 228.96 um
+     - top-spine-routing
+   * - 9
+     - ``mme_bank``, whole sign-off of the final partition
+     - sign-off, SIGNOFF PASS
+     - +37.2
+     - 0
+     - +10.1
+     - \-
+     - 0 (deck)
+     - 57.4%, 10,949 um2 core
+     - partition-first-signoff
+   * - 10
+     - ``mme``, first whole sign-off
+     - sign-off, six checks failed
+     - +53.0
+     - 0
+     - +6.8
+     - \-
+     - 3 router markers
+     - 111,670 um2 die
+     - top-first-signoff
+   * - 11
+     - ``mme``, grid redesign for static drop
+     - sign-off ir, grid, routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - drop 4.6% to about 1.1%
+     - top-ir-drop
+   * - 12
+     - ``mme``, hold into the partitions
+     - sign-off slack
+     - met
+     - 0
+     - -22 ps, then -0.2 ps
+     - \-
+     - 0
+     - \-
+     - top-first-signoff
