@@ -1,4 +1,19 @@
 name,figure,value
+mme,bench_read_latency_cycles,9
+mme,bench_requests_per_cycle,3.999
+mme,cell_area_um2,5930.3
+mme,core_area_um2,110897
+mme,die_area_um2,111670
+mme,excepted_endpoints,9648
+mme,exceptions,13
+mme,hold_slack_ns,0.010773
+mme,max_delays_ns,1.25
+mme,period_ns,1.25
+mme,power_mw,214.624
+mme,setup_slack_ns,0.069382
+mme,synth_cells,26544
+mme,timed_endpoints,34134
+mme,wire_length_um,813512
 mme_bank,bench_read_latency_cycles,9
 mme_bank,bench_requests_per_cycle,3.999
 mme_bank,cell_area_um2,3446.61
