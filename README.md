@@ -1,0 +1,92 @@
+# Enfield-MME
+
+Enfield-MME is the design-memory model engine of an emulator compute chip. Four processor clusters send it
+read and write requests for up to 32 user memories. A descriptor table, loaded over the chip's configuration
+ring, maps each memory onto eight bank partitions of four 256 x 64 SRAMs. An issue loop keeps each memory's
+declared port order within an emulation step, and read data returns to the clusters in step order, four
+requests per cycle. The block is built in ASAP7 with RVT and LVT cells only, at 800 MHz, as a top level
+`mme` that holds the hardened partition `mme_bank` eight times.
+
+![Routed top level: west head, two rows of four partitions around the spine](doc/layout.png)
+
+## Targets and results
+
+Figures are from commit 30ce577, from one run of `make signoff` on a clean checkout (runs/signoff.csv holds its recorded figures). "Sign-off" is a whole run of the `signoff` command on that commit's
+databases; the run and record behind each other figure are named in runs/.
+
+| target (the specification's) | limit | `mme_bank` | `mme` | source |
+|---|---|---|---|---|
+| core clock, setup slack at SS with 5% OCV | 800 MHz, slack >= 0 | +37.2 ps | +69.4 ps | sign-off, slack |
+| hold slack at FF (and SS, TT) | >= 0 | +10.1 ps | +10.8 ps | sign-off, slack |
+| configuration clock | 400 MHz | (none) | met, in the same check | sign-off, slack |
+| uncertainty, port budgets, 5% derates | 35/10 ps, 500/560/1,250 ps | met | met | sign-off, sdc |
+| SLVT instances | 0 | 0 | 0 | scripts/count_slvt.py on the synthesized and final netlists and DEFs |
+| partition utilization | 56% | 57.4% | (none) | sign-off, placement |
+| plain channels between partitions | <= 10 um | (none) | 4.32 um | floorplan check |
+| static IR drop per rail (0.5% partition, 1.5% top) | 2% in all | 0.18% | 1.14% | sign-off, ir |
+| read latency without contention | <= 12 cycles | 9 | 9 | testbench, +test=latency |
+| sustained rate, interleaved traffic | >= 3.95 requests per cycle | 3.999 | 3.999 | testbench, +test=workload |
+| scan chain lengths within one partition | within 10% | 1,168 to 1,169 (0.1%) | (none) | scan shift simulation |
+| cells (planned size, 1.5 times allowed) | 44,000 / 32,000 | 19,567 | 26,544 own; 183,005 with the partitions | sign-off, size |
+| power at the workload, each SRAM at 3 mW | (estimate) | 24.8 mW | 214.6 mW | sign-off, power |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, electrical only (27 checks passed) | whole run of `make signoff` |
+
+## What is closed and what is open
+
+Closed:
+
+- Both levels are built at full size from a clean checkout by `make signoff`. The partition `mme_bank`
+  gives SIGNOFF PASS on it (27 checks, none open).
+- The own checks pass on the final databases of commit b16599f: SLVT count (0 at both levels), the
+  floorplan and scan check of both levels, the four-state reset check, scan shift through all 4 partition
+  chains and all 9 top chains, and flat timing of the top with all eight partition copies and their
+  parasitics (func setup +51.1 ps at SS, hold +10.2 ps at FF; shift met).
+- CI (`.ci/run`, which runs `make ci`) passes on a clean checkout with an empty HOME in 12 minutes at 6
+  threads, with a peak of 1.9 GB.
+- The testbench's twelve runs pass in Verilator and in the four-state simulator, coverage is 100% of lines
+  and branches, and the mutant bars are met at both levels. The Murphi models pass (`make model`).
+- RTL freeze is at commit 689a079.
+
+Open:
+
+- The top is not signed off. In the clean run of 30ce577 every check passed but electrical: two pins on
+  the scan_en tree toward the partitions were over the 320 ps slew limit at SS (388 and 369 ps). The
+  functional constraints hold scan_en at 0, so the ECO had not seen that tree. Commit b16599f repairs slew
+  under the shift constraints as well, and sign-off's electrical and slack checks pass on that rebuild; a
+  whole run of `make signoff` on it had not finished when these figures were written. The item stands in
+  signoff/pending.
+- The queue holds 16 entries, not the 19 that come nearest the planned 22,000 partition cells, because the
+  equivalence checker could not prove the depth-19 pointers (runs/, queue depth record). The partition
+  has 19,567 cells.
+- At power-up the core reset must be held until four cfg_clk and four clk cycles after the configuration
+  reset was asserted (the integration notes). Outside that order the crossing can write a random
+  descriptor, which the four-state reset check shows.
+- Known weaknesses: the testbench accepts each DONT_CARE read on its own rather than as one order for the
+  whole step, and checks only the status of words not written since a reset. Four mutants survive at the
+  top and one at the partition, within the bars; two are judged unreachable and three are reachable by
+  tests not yet written (the mutants record in runs/).
+  The flow reads the clk trunk 45 ps faster at the fast corner than sign-off does, which the ECO's hold
+  repair allows for with a derate; the cause of the difference was not found. The Murphi models leave out
+  resets, the ring, descriptor rewrites and more than two clusters.
+
+## Using it
+
+Synthesis, place and route, simulation and equivalence run through the tools named in
+[tools/README.rst](tools/README.rst), which also gives their versions. Open tools do the rest: Verilator,
+OpenROAD and OpenSTA, KLayout, rumur and Python 3.11. The installed sign-off command `signoff` judges
+both levels and is a tool the project needs; only its SIGNOFF PASS counts as signed off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command that CI runs: sign-off's design, bench and mutant checks at both levels, the partition through placement, equivalence of the placed partition with its RTL, sign-off's early checks of both levels, the floorplan check |
+| `make bench` | every testbench run in Verilator (`make bench-sim` in the four-state simulator) |
+| `make layout` | both levels to GDS, with pictures and the partition's abstract and timing views |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks |
+| `make reset-check scan-check flat-timing` | the own checks: four-state reset simulation, scan shift through every chain, flat timing of the top with all partition copies |
+| `make handoff` | GDS, netlists, DEF, SPEF, constraints, the partition's LEF and Liberty views and the set-up lists in build/handoff |
+| `make model` | the Murphi models (outside CI, about five minutes) |
+
+The specification is doc/plan.rst, with its floorplan and clocking. Ports and registers, and the outcome
+wherever requests meet, are in doc/interface.rst. doc/design_review.rst lists the review findings with the
+test or run that covers each, and doc/integration.rst holds the notes for chip integration. runs/ holds the
+run table and the records of the runs that decided something.
