@@ -108,7 +108,11 @@ $(BUILD)/mme/gds/mme.gds: $(BUILD)/mme_bank/gds/mme_bank.gds
 FORCE:
 
 abstract-mme_bank: $(BLOCK_FILES_mme) $(BLOCK_VIEWS)/mme_bank_typical.lib ## partition abstract and timing views
-layout: layout-mme_bank layout-mme ## both levels to GDS, with pictures
+# The top's synthesis reads the partition's slow view when it exists, so the partition and its views come
+# first, in a make run of their own
+layout: ## both levels to GDS, with pictures
+	$(MAKE) layout-mme_bank abstract-mme_bank
+	$(MAKE) layout-mme
 
 check-floorplan: $(BUILD)/mme_bank/place/place.odb ## placed partition against the floorplan and scan targets
 	$(PYTHON_EXE) scripts/check_floorplan.py --level mme_bank --stage $(BUILD)/mme_bank/place \
