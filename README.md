@@ -35,8 +35,9 @@ databases; the run and record behind each other figure are named in runs/.
 
 Closed:
 
-- Both levels are built at full size from a clean checkout by `make signoff`. The partition `mme_bank`
-  gives SIGNOFF PASS on it (27 checks, none open).
+- Both levels are built at full size from a clean checkout by `make signoff`, in 79 minutes at 8 threads
+  with a peak of 10.0 GB in one process. The partition `mme_bank` gives SIGNOFF PASS on it, and the top
+  passes every check but electrical.
 - The own checks pass on the final databases of commit b16599f: SLVT count (0 at both levels), the
   floorplan and scan check of both levels, the four-state reset check, scan shift through all 4 partition
   chains and all 9 top chains, and flat timing of the top with all eight partition copies and their
