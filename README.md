@@ -20,7 +20,7 @@ databases; the run and record behind each other figure are named in runs/.
 | hold slack at FF (and SS, TT) | >= 0 | +10.1 ps | +10.8 ps | sign-off, slack |
 | configuration clock | 400 MHz | (none) | met, in the same check | sign-off, slack |
 | uncertainty, port budgets, 5% derates | 35/10 ps, 500/560/1,250 ps | met | met | sign-off, sdc |
-| SLVT instances | 0 | 0 | 0 | scripts/count_slvt.py on the synthesized and final netlists and DEFs |
+| SLVT instances | 0 | 0 | 0 | own SLVT count on the synthesized and final netlists and DEFs |
 | partition utilization | 56% | 57.4% | (none) | sign-off, placement |
 | plain channels between partitions | <= 10 um | (none) | 4.32 um | floorplan check |
 | static IR drop per rail (0.5% partition, 1.5% top) | 2% in all | 0.18% | 1.14% | sign-off, ir |
@@ -73,7 +73,7 @@ Open:
 ## Using it
 
 Synthesis, place and route, simulation and equivalence run through the tools named in
-[tools/README.rst](tools/README.rst), which also gives their versions. Open tools do the rest: Verilator,
+[tools/](tools/), whose notes also give their versions. Open tools do the rest: Verilator,
 OpenROAD and OpenSTA, KLayout, rumur and Python 3.11. The installed sign-off command `signoff` judges
 both levels and is a tool the project needs; only its SIGNOFF PASS counts as signed off.
 
@@ -87,7 +87,7 @@ both levels and is a tool the project needs; only its SIGNOFF PASS counts as sig
 | `make handoff` | GDS, netlists, DEF, SPEF, constraints, the partition's LEF and Liberty views and the set-up lists in build/handoff |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
-The specification is doc/plan.rst, with its floorplan and clocking. Ports and registers, and the outcome
-wherever requests meet, are in doc/interface.rst. doc/design_review.rst lists the review findings with the
-test or run that covers each, and doc/integration.rst holds the notes for chip integration. runs/ holds the
-run table and the records of the runs that decided something.
+doc/ holds the Enfield-MME specification, with its floorplan and clocking, the interface document (ports,
+registers and the outcome wherever requests meet), the design review table with the test or run that covers
+each finding, and the integration notes. runs/ holds the run table and the records of the runs that decided
+something.
