@@ -9,7 +9,6 @@ folder it passes. The partition passed. The top failed electrical only:
 .. code-block:: text
 
     signoff 1.6d: mme_bank (block, asap7); logs in build/signoff/mme_bank
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
@@ -47,7 +46,6 @@ folder it passes. The partition passed. The top failed electrical only:
     signoff 1.6d: mme (block, asap7); logs in build/signoff/mme
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 35 s
     PASS  size         2 of 2 items passed, 37 s
