@@ -139,3 +139,23 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - \-
      - top-first-signoff
+   * - 13
+     - both, clean-checkout ``make signoff`` of 30ce577
+     - sign-off; partition PASS, top electrical only
+     - bank +37.2, top +69.4
+     - 0
+     - bank +10.1, top +10.8
+     - \-
+     - 0 (deck)
+     - top 111,670 um2 die
+     - signoff-30ce577
+   * - 14
+     - ``mme``, slew on the scan_en tree
+     - sign-off electrical
+     - met
+     - 0
+     - met
+     - \-
+     - 0
+     - \-
+     - top-electrical
