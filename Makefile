@@ -39,6 +39,7 @@ signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib #
 # OWN CHECKS ON THE FINAL DATABASES
 # The chain lists come from placement, where the chains are stitched; the netlists are the ECO stage's.
 FINAL_CHECKS := $(BUILD)/checks/final
+FLAT_THREADS ?= 2
 
 .PHONY: final-checks
 final-checks: ## own checks on the final databases: SLVT count, floorplan, reset, scan shift, flat timing
@@ -51,7 +52,7 @@ final-checks: ## own checks on the final databases: SLVT count, floorplan, reset
 	  cp $(BUILD)/$$level/$(FINAL_STAGE)/$$level.v $(BUILD)/$$level/place/chains.txt $(FINAL_CHECKS)/$$level/; \
 	done
 	$(MAKE) scan-check SCAN_BANK_STAGE=$(FINAL_CHECKS)/mme_bank SCAN_TOP_STAGE=$(FINAL_CHECKS)/mme
-	$(MAKE) flat-timing FLAT_BANK_STAGE=$(BUILD)/mme_bank/$(FINAL_STAGE) FLAT_TOP_STAGE=$(BUILD)/mme/$(FINAL_STAGE) FLAT_SESSION_THREADS=2
+	$(MAKE) flat-timing FLAT_BANK_STAGE=$(BUILD)/mme_bank/$(FINAL_STAGE) FLAT_TOP_STAGE=$(BUILD)/mme/$(FINAL_STAGE) FLAT_SESSION_THREADS=$(FLAT_THREADS)
 
 # SUPPLY BUMPS
 # The top's power sources for sign-off, placed on its M9 straps from the routed DEF
