@@ -159,3 +159,13 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - \-
      - top-electrical
+   * - 15
+     - both, whole sign-off of 0806770
+     - sign-off; partition PASS, top routing only
+     - bank +37.1, top +80.1
+     - 0
+     - bank +10.1, top +10.2
+     - \-
+     - 3 markers (top)
+     - top 111,670 um2 die
+     - signoff-final

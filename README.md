@@ -11,13 +11,15 @@ requests per cycle. The block is built in ASAP7 with RVT and LVT cells only, at 
 
 ## Targets and results
 
-Figures are from commit 30ce577, from one run of `make signoff` on a clean checkout (runs/signoff.csv holds its recorded figures). "Sign-off" is a whole run of the `signoff` command on that commit's
-databases; the run and record behind each other figure are named in runs/.
+Figures are from whole sign-off runs of both levels on the databases of commit 0806770, built in the
+team's working copy (runs/signoff.csv holds their recorded figures). A clean-checkout run of `make signoff`
+on the earlier commit 30ce577 gave the same partition figures. The run and record behind each other figure
+are named in runs/.
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
-| core clock, setup slack at SS with 5% OCV | 800 MHz, slack >= 0 | +37.2 ps | +69.4 ps | sign-off, slack |
-| hold slack at FF (and SS, TT) | >= 0 | +10.1 ps | +10.8 ps | sign-off, slack |
+| core clock, setup slack at SS with 5% OCV | 800 MHz, slack >= 0 | +37.1 ps | +80.1 ps | sign-off, slack |
+| hold slack at FF (and SS, TT) | >= 0 | +10.1 ps | +10.2 ps | sign-off, slack |
 | configuration clock | 400 MHz | (none) | met, in the same check | sign-off, slack |
 | uncertainty, port budgets, 5% derates | 35/10 ps, 500/560/1,250 ps | met | met | sign-off, sdc |
 | SLVT instances | 0 | 0 | 0 | own SLVT count on the synthesized and final netlists and DEFs |
@@ -27,21 +29,22 @@ databases; the run and record behind each other figure are named in runs/.
 | read latency without contention | <= 12 cycles | 9 | 9 | testbench, +test=latency |
 | sustained rate, interleaved traffic | >= 3.95 requests per cycle | 3.999 | 3.999 | testbench, +test=workload |
 | scan chain lengths within one partition | within 10% | 1,168 to 1,169 (0.1%) | (none) | scan shift simulation |
-| cells (planned size, 1.5 times allowed) | 44,000 / 32,000 | 19,567 | 26,544 own; 183,005 with the partitions | sign-off, size |
-| power at the workload, each SRAM at 3 mW | (estimate) | 24.8 mW | 214.6 mW | sign-off, power |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, electrical only (27 checks passed) | whole run of `make signoff` |
+| cells (planned size, 1.5 times allowed) | 44,000 / 32,000 | 19,567 | 27,455 own; 183,916 with the partitions | sign-off, size |
+| power at the workload, each SRAM at 3 mW | (estimate) | 24.8 mW | 214.3 mW | sign-off, power |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, routing only (28 checks passed, DRC and LVS among them) | whole sign-off runs |
 
 ## What is closed and what is open
 
 Closed:
 
-- Both levels are built at full size from a clean checkout by `make signoff`, in 79 minutes at 8 threads
-  with a peak of 10.0 GB in one process. The partition `mme_bank` gives SIGNOFF PASS on it, and the top
-  passes every check but electrical.
-- The own checks pass on the final databases of commit b16599f: SLVT count (0 at both levels), the
-  floorplan and scan check of both levels, the four-state reset check, scan shift through all 4 partition
-  chains and all 9 top chains, and flat timing of the top with all eight partition copies and their
-  parasitics (func setup +51.1 ps at SS, hold +10.2 ps at FF; shift met).
+- Both levels are built at full size from a clean checkout by `make signoff` (79 minutes at 8 threads,
+  10.0 GB peak in one process, on 30ce577). The partition `mme_bank` gives SIGNOFF PASS.
+- The top passes 28 of its 29 sign-off checks on 0806770, timing at every mode and corner, electrical,
+  static IR, DRC, LVS, crossings, equivalence, gate simulation and mutants among them.
+- The own checks pass on the final databases of 0806770: SLVT count (0 at both levels), the floorplan and
+  scan check of both levels, the four-state reset check, scan shift through all 4 partition chains and all
+  9 top chains, and flat timing of the top with all eight partition copies and their parasitics (func setup
+  +51.1 ps at SS, hold +10.2 ps at FF; shift met).
 - CI (`.ci/run`, which runs `make ci`) passes on a clean checkout with an empty HOME in 12 minutes at 6
   threads, with a peak of 1.9 GB.
 - The testbench's twelve runs pass in Verilator and in the four-state simulator, coverage is 100% of lines
@@ -50,12 +53,11 @@ Closed:
 
 Open:
 
-- The top is not signed off. In the clean run of 30ce577 every check passed but electrical: two pins on
-  the scan_en tree toward the partitions were over the 320 ps slew limit at SS (388 and 369 ps). The
-  functional constraints hold scan_en at 0, so the ECO had not seen that tree. Commit b16599f repairs slew
-  under the shift constraints as well, and sign-off's electrical and slack checks pass on that rebuild; a
-  whole run of `make signoff` on it had not finished when these figures were written. The item stands in
-  signoff/pending.
+- The top is not signed off. Sign-off's routing check finds three end-of-line keep-out markers on M2 at one
+  place in the west head (15.34, 133.53 um), where the router's own check after the ECO's detailed route
+  found none; the item stands in signoff/pending. The first whole run of the top had three markers of the
+  same rule at another place, which a rebuild cleared. A clean-checkout run of `make signoff` on the final
+  commit was not made.
 - The queue holds 16 entries, not the 19 that come nearest the planned 22,000 partition cells, because the
   equivalence checker could not prove the depth-19 pointers (runs/, queue depth record). The partition
   has 19,567 cells.
@@ -66,8 +68,9 @@ Open:
   whole step, and checks only the status of words not written since a reset. Four mutants survive at the
   top and one at the partition, within the bars; two are judged unreachable and three are reachable by
   tests not yet written (the mutants record in runs/).
-  The flow reads the clk trunk 45 ps faster at the fast corner than sign-off does, which the ECO's hold
-  repair allows for with a derate; the cause of the difference was not found. The Murphi models leave out
+  The flow's extraction used the technology file's resistance per cut, lower than the kit's values that
+  sign-off uses, so long spine nets read fast in the flow. The top's ECO now extracts with the kit's values
+  and its hold repair also takes the clk trunk 30% slower; the partition's flow keeps the technology file's.
   resets, the ring, descriptor rewrites and more than two clusters.
 
 ## Using it
