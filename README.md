@@ -71,7 +71,7 @@ Open:
   The flow's extraction used the technology file's resistance per cut, lower than the kit's values that
   sign-off uses, so long spine nets read fast in the flow. The top's ECO now extracts with the kit's values
   and its hold repair also takes the clk trunk 30% slower; the partition's flow keeps the technology file's.
-  resets, the ring, descriptor rewrites and more than two clusters.
+  The Murphi models leave out resets, the ring, descriptor rewrites and more than two clusters.
 
 ## Using it
 
