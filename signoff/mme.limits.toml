@@ -76,3 +76,9 @@ min = 3.95
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 12
+
+# Outline at RTL freeze: eight partitions of at most 12,000 um2 with the frozen 35 um head,
+# 21.6 um spine and 4.32 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 119500

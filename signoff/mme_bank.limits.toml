@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at RTL freeze: the die that 56% utilization gives for the partition at QUEUE_DEPTH 19
+# (first depth-19 layout: 112.32 x 104.76 um at 57.1%)
+[[goal]]
+figure = "die_area_um2"
+max = 12000
