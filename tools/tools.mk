@@ -4,6 +4,7 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 SIM_RUN := tools/sim_run.sh
+PNR_HOOKS := tools/pnr_hooks.tcl
 PYTHON ?= python3
 export THREADS
 
