@@ -1,4 +1,7 @@
 # FLOORPLAN
+# Frozen at the RTL freeze as {width height}. The placement of head, partitions, spine and channels below
+# must give exactly this outline, or the floorplan stops.
+set floorplan(outline) {499.824 234.36}
 set floorplan(head_width) 35.0             ;# west head: ports, descriptors, issue, lane registers
 # The spine carries the lanes and return buses and reaches about 1,500 partition pins a column.
 # At 12 um its pin rows needed 136% of what detailed routing can fill.
@@ -48,12 +51,6 @@ set pdn(partition_m6_pitch) 10.8
 set pdn(partition_m7_width) 0.544          ;# VSS and VDD pair on every pin pair
 set pdn(partition_m7_pitch) 5.4
 set pdn(m5_m6_cut_pitch) {0.078 0.078}
-
-# EXTRACTION
-# The kit's resistance per cut, which sign-off extracts with. The technology file's lower values made the
-# ECO read the spine's long nets too fast: the clk trunk 45 ps early at FF and the scan_en tree toward the
-# partitions under the slew limit where sign-off read up to 388 ps.
-set extraction(via_ohms) {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # PLACEMENT
 set place(density) 0.65

@@ -1,6 +1,7 @@
 # FLOORPLAN
-# The outline follows from the netlist's area until it is frozen here as {width height}
-set floorplan(outline) {}
+# Frozen at the RTL freeze of depth 19 as {width height}: 56% of the core for the synthesized cells, the
+# growth below and the four SRAMs. Left empty, the outline follows the netlist's area.
+set floorplan(outline) {112.32 104.76}
 set floorplan(utilization) 56.0
 set floorplan(growth) 0.10                 ;# tree, hold and repair cells still to come
 set floorplan(aspect) 0.93                 ;# height over width

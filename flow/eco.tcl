@@ -5,13 +5,6 @@ load_stage $::env(STAGE_INPUT) 1
 set_routing_layers -signal $layers(signal) -clock $layers(clock)
 set block [ord::get_db_block]
 
-# Cut resistances, where the level's settings give them, replace the technology's before extraction
-if {[info exists extraction(via_ohms)]} {
-  dict for {layer ohms} $extraction(via_ohms) {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-}
-
 proc read_extraction {name} {
   extract_parasitics -ext_model_file $::setup(platform)/rcx_patterns.rules
   write_spef $::stage_dir/$name.spef
@@ -372,6 +365,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt -top_routing_layer $layers(top) -verbose 1
 run_hook after_detailed_route
+check_routing
 
 # RESULTS
 save_stage eco 0

@@ -227,6 +227,13 @@ if {$level eq "mme_bank"} {
   set north_y [snap_up [expr {$spine_y0 + $floorplan(spine_height)}] $y_step]
   set die_height [snap_up [expr {$north_y + $bank_height + $edge + $margin}] $y_step]
   puts [format "Outline %.3f x %.3f um, partitions %.3f x %.3f um" $die_width $die_height $bank_width $bank_height]
+  if {[llength $floorplan(outline)]} {
+    lassign $floorplan(outline) frozen_width frozen_height
+    if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
+      error [format "outline %.3f x %.3f um differs from the frozen %.3f x %.3f um" \
+        $die_width $die_height $frozen_width $frozen_height]
+    }
+  }
 
   initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

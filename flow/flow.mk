@@ -23,7 +23,7 @@ $(CELLS_TCL): $(BUILD)/setup/cells.mk
 STRAP_LEVEL_mme_bank := 5
 STRAP_LEVEL_mme := 10
 
-COMMON_INPUTS = $(FLOW)/load.tcl $(FLOW)/config_$(1).tcl $(CELLS_TCL) $(SDC_$(1)) $(BLOCK_FILES_$(1))
+COMMON_INPUTS = $(FLOW)/load.tcl $(FLOW)/config_$(1).tcl $(CELLS_TCL) $(SDC_$(1)) $(BLOCK_FILES_$(1)) $(PNR_HOOKS)
 
 # Rewrites a stamp only when the hash of the inputs differs, so make sees no change otherwise
 define write_stamp

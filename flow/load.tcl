@@ -58,10 +58,30 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer $::layers(clock_rc)
 }
 
+# The technology file's resistance per cut is lower than the kit's, which sign-off extracts with, and with
+# it the top's long spine nets read fast (the clk trunk 45 ps early at FF). Every stage that times takes the
+# kit's values instead.
+proc set_via_resistance {} {
+  set tech [ord::get_db_tech]
+  set channel [open $::setup(platform)/setRC.tcl]
+  set count 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohms]} {
+      [$tech findLayer $name] setResistance [expr {1000.0 * $kohms}]
+      incr count
+    }
+  }
+  close $channel
+  if {$count == 0} {
+    error "no cut resistance found in $::setup(platform)/setRC.tcl"
+  }
+}
+
 # Behind the tree the constraints count port budgets from the built clock
 proc load_stage {odb {tree_built 0}} {
   read_libraries
   read_db $odb
+  set_via_resistance
   set ::clock_tree_built $tree_built
   read_sdc $::env(SDC)
   if {$tree_built} {
@@ -77,6 +97,18 @@ proc repair_hold {margin} {
   unset_dont_use [get_lib_cells $::setup(hold_cells)]
   repair_timing -hold -hold_margin $margin
   set_dont_use [get_lib_cells $::setup(hold_cells)]
+}
+
+# Markers that the router left stop the stage; the database is kept beside them for a look
+proc check_routing {} {
+  set block [ord::get_db_block]
+  drt::check_drc -output_file $::stage_dir/drc_final.rpt -marker_name final
+  set count [[$block findMarkerCategory final] getMarkerCount]
+  puts "Routing markers: $count"
+  if {$count > 0} {
+    write_db $::stage_dir/unclosed.odb
+    error "$count routing markers left, see $::stage_dir/drc_final.rpt"
+  }
 }
 
 # RESULTS

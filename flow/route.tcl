@@ -36,6 +36,7 @@ global_connect
 # DETAILED ROUTE
 detailed_route -output_drc $stage_dir/drc.rpt -top_routing_layer $layers(top) -verbose 1
 run_hook after_detailed_route
+check_routing
 
 # RESULTS
 # The database and DEF are written before extraction
