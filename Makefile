@@ -28,12 +28,14 @@ signoff-early: $(BUILD)/mme_bank/place/place.def $(mme_SYNTH_NETLIST) ## sign-of
 
 # The whole sign-off of both levels, then the own checks on the final databases. Every part runs, and the
 # target fails at the end if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change
-# that moves the figures.
+# that moves the figures. RELEASE=1 applies the release bars, under which an open item fails.
+RELEASE ?=
+SIGNOFF_RUN_ARGS = $(SIGNOFF_ARGS) $(if $(filter 1,$(RELEASE)),--release)
 signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib ## every level to GDS, the whole sign-off of each, then the own checks
 	$(MAKE) bumps
 	status=0; \
-	signoff run signoff/mme_bank.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/mme.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mme_bank.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	signoff run signoff/mme.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(MAKE) -k final-checks || status=1; \
 	exit $$status
 
