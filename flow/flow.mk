@@ -67,7 +67,7 @@ $(eval $(call stage_rules,$(1),eco,route,$(FLOW)/clock.tcl))
 $(BUILD)/$(1)/picture/$(1).png: $(BUILD)/$(1)/eco/eco.odb $(FLOW)/picture.tcl
 	@mkdir -p $$(@D)
 	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(BUILD)/$(1)/eco/$(1).def \
-		STRAP_LEVEL=$(STRAP_LEVEL_$(1)) WIDTH=800 IMAGE=$$(abspath $$@) $(BLOCK_ENV_$(1)) \
+		STRAP_LEVEL=$(STRAP_LEVEL_$(1)) WIDTH=640 IMAGE=$$(abspath $$@) $(BLOCK_ENV_$(1)) \
 		$(OPENROAD) -exit -no_init $(FLOW)/picture.tcl > $$(@D)/picture.log 2>&1
 
 # GDS

@@ -11,12 +11,9 @@ if {[info exists ::env(BLOCK_LEF)]} {
 }
 read_def $::env(DEF)
 
-# Wires are taken out of this session only: without display controls outside the GUI, the rails
-# and signal routes would hide the cells. Supply straps from STRAP_LEVEL up stay.
+# Rails and straps below STRAP_LEVEL are taken out of this session only, since they would hide the cells and
+# the routing of the head and spine
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
