@@ -12,6 +12,7 @@ include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/correlation.mk
 
 # SIGN-OFF
 # Each partial run gets a folder of its own, since a run empties its folder first.

@@ -72,7 +72,7 @@ set cts(cap_margin) 10
 
 # ROUTING
 set route(setup_margin) 0
-set route(hold_margin) 12                   ;# ps; sign-off read one request input 0.2 ps short at 5
+set route(hold_margin) 12                  ;# ps; sign-off reads hold into the partitions 9.5 ps shorter at FF
 # The repair of slew and load after global routing buffered 19,000 nets of the spine here, and
 # detailed routing then no longer converged
 set route(repair_design) 0

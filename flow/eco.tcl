@@ -227,25 +227,12 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 # HOLD
-# At the fast corner this session reads the top's clk trunk about 45 ps faster than sign-off's timing
-# does (207 against 251 ps to a partition's clk pin), so paths into the partitions that read +25 ps here
-# missed hold by 22 ps there. For the hold repair the trunk's cells and wires are taken 30% slower, and
-# set back to the constraints' 5% afterwards.
-set trunk_cells [get_cells -quiet {clk_trunk* clk_tap*}]
-if {[llength $trunk_cells]} {
-  set trunk_nets [get_nets -of_objects [get_pins -of_objects $trunk_cells -filter "direction == output"]]
-  set_timing_derate -late -cell_delay 1.30 $trunk_cells
-  set_timing_derate -late -net_delay 1.30 $trunk_nets
-}
-
-# The repair also pads ends that already meet the margin, so it runs only where one misses it
+# The margin covers the extraction's difference to sign-off's at the fast corner: sign-off reads the clk
+# trunk 6 to 9 ps later at the partitions' clk pins and the worst hold path into them 9.5 ps shorter
+# (runs/, flow and sign-off correlation). The repair also pads ends that already meet the margin, so it
+# runs only where one misses it.
 if {[worst_slack -min] < $route(hold_margin)} {
   repair_hold $route(hold_margin)
-}
-
-if {[llength $trunk_cells]} {
-  set_timing_derate -late -cell_delay 1.05 $trunk_cells
-  set_timing_derate -late -net_delay 1.05 $trunk_nets
 }
 
 # SLEW AND LOAD

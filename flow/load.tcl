@@ -58,30 +58,10 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer $::layers(clock_rc)
 }
 
-# The technology file's resistance per cut is lower than the kit's, which sign-off extracts with, and with
-# it the top's long spine nets read fast (the clk trunk 45 ps early at FF). Every stage that times takes the
-# kit's values instead.
-proc set_via_resistance {} {
-  set tech [ord::get_db_tech]
-  set channel [open $::setup(platform)/setRC.tcl]
-  set count 0
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> name kohms]} {
-      [$tech findLayer $name] setResistance [expr {1000.0 * $kohms}]
-      incr count
-    }
-  }
-  close $channel
-  if {$count == 0} {
-    error "no cut resistance found in $::setup(platform)/setRC.tcl"
-  }
-}
-
 # Behind the tree the constraints count port budgets from the built clock
 proc load_stage {odb {tree_built 0}} {
   read_libraries
   read_db $odb
-  set_via_resistance
   set ::clock_tree_built $tree_built
   read_sdc $::env(SDC)
   if {$tree_built} {
