@@ -2,18 +2,57 @@
 # The final database of each level is the ECO stage's. The partition's abstract and timing views go with the
 # top, and the constraints and the set-up script with its cell lists go with both.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_LEVELS := mme_bank mme
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+SETUP_LISTS := cells_rvt cells_lvt dont_use_synth dont_use_layout hold_cells xp_cells fill_cells
 
-.PHONY: handoff
-handoff: layout abstract-mme_bank ## hand-off views of both levels in build/handoff
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mme_bank $(HANDOFF)/mme $(HANDOFF)/setup
-	for level in mme_bank mme; do \
-	  cp $(BUILD)/$$level/gds/$$level.gds $(HANDOFF)/$$level/; \
-	  cp $(BUILD)/$$level/$(FINAL_STAGE)/$$level.v $(BUILD)/$$level/$(FINAL_STAGE)/$$level.def $(HANDOFF)/$$level/; \
-	  cp $(BUILD)/$$level/$(FINAL_STAGE)/$$level.sdc $(HANDOFF)/$$level/$$level.flow.sdc; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
-	  for corner in slow typical fast; do cp $(BUILD)/$$level/$(FINAL_STAGE)/$${level}_$$corner.spef $(HANDOFF)/$$level/; done; \
-	done
-	cp $(BUILD)/mme_bank/views/mme_bank.lef $(BUILD)/mme_bank/views/mme_bank_*.lib $(HANDOFF)/mme_bank/
-	cp flow/setup.py $(BUILD)/setup/cells.tcl $(BUILD)/setup/cells.mk $(HANDOFF)/setup/
-	cp $(BUILD)/setup/*.txt $(HANDOFF)/setup/ 2>/dev/null || true
-	ls -R $(HANDOFF)
+level_files = $(1)/$(1).gds $(1)/$(1).v $(1)/$(1)_power.v $(1)/$(1).synth.v $(1)/$(1).def \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc) $(1)/source/$(1).sdc
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level))) \
+	mme_bank/mme_bank.lef $(foreach corner,$(HANDOFF_CORNERS),mme_bank/mme_bank_$(corner).lib) \
+	setup/setup.py setup/setup.json setup/cells.tcl setup/cells.mk $(foreach list,$(SETUP_LISTS),setup/$(list).txt)
+
+# Copies one level's layout, netlists, parasitics and source constraints; cp fails on any missing file
+define copy_level
+	mkdir -p $(HANDOFF)/$(1)/source
+	cp $(BUILD)/$(1)/gds/$(1).gds $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/$(FINAL_STAGE)/$(1).v $(BUILD)/$(1)/$(FINAL_STAGE)/$(1)_power.v $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/$(FINAL_STAGE)/$(1).def $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/synth/$(1).v $(HANDOFF)/$(1)/$(1).synth.v
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(FINAL_STAGE)/$(1)_$(corner).spef) $(HANDOFF)/$(1)/
+	cp $(SDC_$(1)) $(HANDOFF)/$(1)/source/$(1).sdc
+
+endef
+
+# The source constraints take the port budgets from a helper of the sign-off installation, which chip
+# integration does not have. Each mode is written out from the final database with the budgets as numbers,
+# then read back in a fresh session from the hand-off's own files.
+define write_constraints
+	@echo "handoff: $(1) $(2) constraints"
+	@LEVEL=$(1) MODE=$(2) BUILD_DIR=$(BUILD) STAGE_DIR=$(HANDOFF_LOGS) \
+		STAGE_INPUT=$(BUILD)/$(1)/$(FINAL_STAGE)/$(FINAL_STAGE).odb CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) \
+		SDC=$(SDC_$(1)) SDC_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc $(BLOCK_ENV_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
+		$(PNR) -exit $(FLOW)/handoff_sdc.tcl > $(HANDOFF_LOGS)/write_$(1)_$(2).log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_LOGS)/write_$(1)_$(2).log; echo "handoff: writing $(1) $(2) failed"; exit 1; }
+	@LEVEL=$(1) MODE=$(2) HANDOFF=$(HANDOFF) $(OPENROAD) -exit -no_init $(FLOW)/handoff_sdc_read.tcl \
+		> $(HANDOFF_LOGS)/read_$(1)_$(2).log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_LOGS)/read_$(1)_$(2).log; echo "handoff: reading $(1) $(2) back failed"; exit 1; }
+
+endef
+
+.PHONY: handoff handoff-views
+handoff: layout ## hand-off views of both levels in build/handoff
+	$(MAKE) handoff-views
+
+# Collects the hand-off from the databases as they stand and rebuilds none of them
+handoff-views: ## hand-off from the built databases, without layout as a prerequisite
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/setup $(HANDOFF_LOGS)
+	cp flow/setup.py $(BUILD)/setup/setup.json $(BUILD)/setup/cells.tcl $(BUILD)/setup/cells.mk $(HANDOFF)/setup/
+	cp $(foreach list,$(SETUP_LISTS),$(BUILD)/setup/$(list).txt) $(HANDOFF)/setup/
+	$(foreach level,$(HANDOFF_LEVELS),$(call copy_level,$(level)))
+	cp $(BLOCK_VIEWS)/mme_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK_VIEWS)/mme_bank_$(corner).lib) $(HANDOFF)/mme_bank/
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call write_constraints,$(level),$(mode))))
+	$(PYTHON) $(FLOW)/handoff_manifest.py --handoff $(HANDOFF) $(HANDOFF_FILES)
