@@ -6,7 +6,9 @@ module mme_tb;
   localparam int CLUSTERS = 4;
   localparam int BANKS = 8;
   localparam int MEMORIES = 32;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = mme_pkg::BANK_QUEUE_DEPTH;
+  localparam int QUEUE_DEPTH_MIN = 12;
+  localparam int QUEUE_DEPTH_MAX = 20;
   localparam int RETBUF_DEPTH = 16;
   localparam int LATENCY_LIMIT = 12;
   localparam int LATENCY_PLANNED = 9;
@@ -188,6 +190,8 @@ module mme_tb;
   endfunction
 
   // REQUEST RECORDS
+  typedef class order_group;
+
   class request_item;
     int cluster;
     int seq;                    // step number before wrapping to 8 bits
@@ -213,10 +217,33 @@ module mme_tb;
     int expected_latency;       // 0 when not checked
     int got_status;
     bit [63:0] got_data;
+    order_group group;          // DONT_CARE step that judges this read
+    bit observed;               // returned with status OK
   endclass
 
   class word_state;
     bit [63:0] values[$];
+  endclass
+
+  // DONT_CARE WORDS
+  // The requests of one step to one word of a DONT_CARE memory, judged together once every read has returned.
+  typedef class word_chain;
+
+  class order_group;
+    int mem;
+    int addr;
+    int seq;
+    int open;                   // reads not yet returned
+    request_item writes[$];
+    request_item reads[$];
+    word_chain chain;
+  endclass
+
+  // Values the word may hold after the last judged step, and the steps still waiting for their reads.
+  class word_chain;
+    bit known;
+    bit [63:0] values[$];
+    order_group groups[$];
   endclass
 
   // REFERENCE MODEL STATE
@@ -224,6 +251,8 @@ module mme_tb;
   int port_cluster [MEMORIES][8];
   int last_used_seq [MEMORIES];
   word_state word_model [int];
+  word_chain chains [int];
+  int order_checks = 0;
   int current_seq = 0;
   request_item step_items[$];
   bit allow_rule_break = 0;
@@ -474,6 +503,7 @@ module mme_tb;
     function void apply_ordered(request_item group[$]);
       foreach (group[i]) begin
         request_item item = group[i];
+        release_chain(item.key);
         if (item.op == OP_READ) begin
           if (word_model.exists(item.key)) begin
             item.checked = 1;
@@ -492,7 +522,8 @@ module mme_tb;
       end
     endfunction
 
-    // Reads see any subset of the step's writes to their word, applied in any order.
+    // One step of a DONT_CARE memory applies its requests in one free order, each request whole, so each
+    // word's reads and the word it leaves must all come from one order of that step's writes.
     function void apply_dont_care(request_item group[$]);
       int keys[$];
       foreach (group[i]) begin
@@ -504,71 +535,170 @@ module mme_tb;
           keys.push_back(group[i].key);
       end
       foreach (keys[k]) begin
-        request_item writes[$];
-        request_item reads[$];
-        bit [63:0] reach[$];
-        bit [63:0] final_values[$];
-        bit known = word_model.exists(keys[k]);
-        bit all_full = 1;
+        order_group step_group = new;
+        word_chain chain = chain_of(keys[k]);
+        step_group.chain = chain;
+        step_group.open = 0;
         foreach (group[i])
           if (group[i].key == keys[k]) begin
-            if (group[i].op == OP_READ)
-              reads.push_back(group[i]);
-            else begin
-              writes.push_back(group[i]);
-              if (group[i].be != 8'hff)
-                all_full = 0;
-            end
+            step_group.mem = group[i].mem;
+            step_group.addr = group[i].addr;
+            step_group.seq = group[i].seq;
+            if (group[i].op == OP_READ) begin
+              group[i].group = step_group;
+              group[i].observed = 0;
+              step_group.reads.push_back(group[i]);
+              step_group.open++;
+            end else
+              step_group.writes.push_back(group[i]);
           end
-        if (writes.size() == 0) begin
-          if (known)
-            foreach (reads[r]) begin
-              reads[r].checked = 1;
-              reads[r].expected = word_model[keys[k]].values;
-            end
-          continue;
-        end
-        if (!known || writes.size() > 3) begin
-          if (all_full && writes.size() <= 3) begin
-            word_state state = new;
-            foreach (writes[w])
-              add_unique(state.values, writes[w].wdata);
-            word_model[keys[k]] = state;
-          end else
-            word_model.delete(keys[k]);
-          continue;
-        end
-        begin
-          bit [63:0] state_value[$];
-          int state_mask[$];
-          int full = (1 << writes.size()) - 1;
-          int head = 0;
-          word_state state = new;
-          foreach (word_model[keys[k]].values[v]) begin
-            state_value.push_back(word_model[keys[k]].values[v]);
-            state_mask.push_back(0);
-          end
-          while (head < state_value.size()) begin
-            bit [63:0] value = state_value[head];
-            int mask = state_mask[head];
-            head++;
-            add_unique(reach, value);
-            if (mask == full)
-              add_unique(final_values, value);
-            for (int w = 0; w < writes.size(); w++)
-              if (!mask[w]) begin
-                state_value.push_back(merge(value, writes[w].wdata, writes[w].be));
-                state_mask.push_back(mask | (1 << w));
-              end
-          end
-          foreach (reads[r]) begin
-            reads[r].checked = 1;
-            reads[r].expected = reach;
-          end
-          state.values = final_values;
-          word_model[keys[k]] = state;
-        end
+        chain.groups.push_back(step_group);
+        close_groups(chain);
       end
+    endfunction
+
+    // A DONT_CARE word takes over what the ordered model knows of it.
+    function word_chain chain_of(int key);
+      word_chain chain;
+      if (chains.exists(key))
+        return chains[key];
+      chain = new;
+      chain.known = word_model.exists(key);
+      if (chain.known)
+        chain.values = word_model[key].values;
+      word_model.delete(key);
+      chains[key] = chain;
+      return chain;
+    endfunction
+
+    // An ORDERED access to a DONT_CARE word knows the word only if every earlier step of it was judged.
+    function void release_chain(int key);
+      if (!chains.exists(key))
+        return;
+      if (chains[key].groups.size() == 0 && chains[key].known) begin
+        word_state state = new;
+        state.values = chains[key].values;
+        word_model[key] = state;
+      end
+      chains.delete(key);
+    endfunction
+
+    function void close_groups(word_chain chain);
+      while (chain.groups.size() != 0 && chain.groups[0].open == 0)
+        judge_group(chain, chain.groups.pop_front());
+    endfunction
+
+    // Called once for every read of a DONT_CARE step, observed or not.
+    function void read_done(request_item item);
+      order_group step_group = item.group;
+      if (step_group == null)
+        return;
+      item.group = null;
+      step_group.open--;
+      close_groups(step_group.chain);
+    endfunction
+
+    function bit contains(bit [63:0] list[$], bit [63:0] value);
+      foreach (list[i])
+        if (list[i] == value)
+          return 1;
+      return 0;
+    endfunction
+
+    // Every order of the writes from every value the word may hold. Without a known start, only full writes
+    // are judged: reads that see none of the written values must then agree on the old one.
+    function void judge_group(word_chain chain, order_group step_group);
+      bit [63:0] seen[$];
+      bit [63:0] finals[$];
+      bit [63:0] reach[$];
+      bit [63:0] starts[$];
+      bit all_full = 1;
+      bit consistent = 0;
+      int count = step_group.writes.size();
+      int orders = 1;
+      foreach (step_group.reads[r])
+        if (step_group.reads[r].observed)
+          seen.push_back(step_group.reads[r].got_data);
+      foreach (step_group.writes[w])
+        if (step_group.writes[w].be != 8'hff)
+          all_full = 0;
+      if (count > 4 || (!chain.known && !all_full)) begin
+        chain.known = 0;
+        chain.values = {};
+        return;
+      end
+      order_checks++;
+      if (chain.known)
+        starts = chain.values;
+      else
+        starts.push_back(64'h0);
+      for (int i = 0; i < count; i++)
+        orders *= count;
+      foreach (starts[v])
+        for (int code = 0; code < orders; code++) begin
+          int order[$];
+          bit [63:0] path[$];
+          bit [63:0] old_value[$];
+          bit [63:0] value = starts[v];
+          bit fits = 1;
+          int rest = code;
+          for (int i = 0; i < count; i++) begin
+            int next = rest % count;
+            rest /= count;
+            foreach (order[j])
+              if (order[j] == next)
+                fits = 0;
+            order.push_back(next);
+          end
+          if (!fits)
+            continue;
+          if (chain.known)
+            path.push_back(value);
+          foreach (order[i]) begin
+            request_item write = step_group.writes[order[i]];
+            value = merge(value, write.wdata, write.be);
+            path.push_back(value);
+          end
+          foreach (path[i])
+            add_unique(reach, path[i]);
+          foreach (seen[r])
+            if (!contains(path, seen[r])) begin
+              if (chain.known)
+                fits = 0;
+              else
+                add_unique(old_value, seen[r]);
+            end
+          if (old_value.size() > 1)
+            fits = 0;
+          if (!fits)
+            continue;
+          consistent = 1;
+          if (count != 0)
+            add_unique(finals, value);
+          else if (chain.known)
+            add_unique(finals, starts[v]);
+        end
+      if (!consistent) begin
+        string list = "";
+        string note = "";
+        bit alone = chain.known;
+        foreach (seen[r]) begin
+          list = {list, $sformatf(" %h", seen[r])};
+          if (!contains(reach, seen[r]))
+            alone = 0;
+        end
+        if (alone)
+          note = " (each value alone is allowed)";
+        fail($sformatf("DONT_CARE memory %0d word %0d step %0d: reads returned%s, which no single order of the step's %0d writes gives%s",
+                       step_group.mem, step_group.addr, step_group.seq, list, count, note));
+        chain.known = 0;
+        chain.values = {};
+        return;
+      end
+      chain.known = finals.size() != 0 && finals.size() <= 64;
+      chain.values = {};
+      if (chain.known)
+        chain.values = finals;
     endfunction
 
     function int issue_key(request_item item);
@@ -763,6 +893,8 @@ module mme_tb;
             outstanding[c][candidates[k]].got_status = int'(ret_status[c]);
             outstanding[c][candidates[k]].got_data = ret_data[c];
             outstanding[c][candidates[k]].return_cycle = cycle;
+            outstanding[c][candidates[k]].observed = 1;
+            read_done(outstanding[c][candidates[k]]);
             outstanding[c].delete(candidates[k]);
             returns_total++;
             return;
@@ -777,6 +909,7 @@ module mme_tb;
           end
           fail($sformatf("return %0d: %s got status %0d data %h, expected %s", c, describe(item), ret_status[c],
                          ret_data[c], wanted));
+          read_done(item);
           outstanding[c].delete(candidates[0]);
           return;
         end
@@ -967,6 +1100,7 @@ module mme_tb;
       for (int m = 0; m < MEMORIES; m++)
         desc_model[m].valid = 1'b0;
       word_model.delete();
+      chains.delete();
     endfunction
 
     // The core reset falls the given time after a clk edge.
@@ -1333,14 +1467,14 @@ module mme_tb;
       wait_idle(3000, "initialization");
       wait_cycles(40);
 
-      // sixteen writes to one bank do not hold up the next reads
+      // a queue's worth of writes to one bank does not hold up the next reads
       clear_measurements();
       for (int c = 0; c < CLUSTERS; c++)
         hold[c] = 1;
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; 4 * s < QUEUE_DEPTH; s++) begin
         step_begin();
         for (int p = 0; p < 4; p++)
-          void'(add_port(0, p, OP_WRITE, 4 * s + p, random_word(), 8'hff));
+          void'(add_port(0, p, (4 * s + p < QUEUE_DEPTH) ? OP_WRITE : OP_NOP, 4 * s + p, random_word(), 8'hff));
         step_end();
       end
       step_begin();
@@ -1351,7 +1485,8 @@ module mme_tb;
       for (int c = 0; c < CLUSTERS; c++)
         hold[c] = 0;
       wait_idle(500, "conflict probe");
-      $display("conflict: reads behind 16 writes to one bank return after at most %0d cycles", max_probe_latency);
+      $display("conflict: reads behind %0d writes to one bank return after at most %0d cycles", QUEUE_DEPTH,
+               max_probe_latency);
       if (max_probe_latency > LATENCY_LIMIT)
         fail($sformatf("reads behind a queue-sized conflict burst took %0d cycles", max_probe_latency));
 
@@ -1363,7 +1498,7 @@ module mme_tb;
       for (int s = 0; s < 24; s++) begin
         step_begin();
         for (int p = 0; p < 4; p++)
-          void'(add_port(0, p, OP_WRITE, 16 + 4 * s + p, random_word(), ($urandom_range(3) == 0) ? 8'h0f : 8'hff));
+          void'(add_port(0, p, OP_WRITE, QUEUE_DEPTH + 4 * s + p, random_word(), ($urandom_range(3) == 0) ? 8'h0f : 8'hff));
         step_end();
       end
       @(negedge clk);
@@ -1377,7 +1512,7 @@ module mme_tb;
         if (accepted_at_first_fall - base < QUEUE_DEPTH)
           fail($sformatf("ready fell after only %0d requests to one bank", accepted_at_first_fall - base));
       end
-      read_all(0, 112);
+      read_all(0, QUEUE_DEPTH + 96);
       wait_idle(1000, "conflict read back");
 
       // four ports take from one bank in one cycle, round after round (R3)
@@ -1782,8 +1917,8 @@ module mme_tb;
       cut_transfers();
     endtask
 
-    // Partial writes to one row per bank, then reads of that row, which wait behind them: every queue
-    // holds about QUEUE_DEPTH entries when the core reset falls.
+    // Twelve partial writes to one row per bank, then reads of that row, which wait behind them: every
+    // queue holds about QUEUE_DEPTH entries when the core reset falls.
     task fill_queues_and_reset();
       load(10, make_descriptor(ORDERED, 3, 4, 0, 64, ranks_random(4)));
       map_ports_random(10);
@@ -1799,7 +1934,7 @@ module mme_tb;
             void'(add_port(10, p, OP_WRITE, bank, random_word(), 8'h01 << (p + 2 * round)));
           step_end();
         end
-      for (int round = 0; round < 2; round++)
+      for (int round = 0; round < (QUEUE_DEPTH - 5) / 4; round++)
         for (int bank = 0; bank < BANKS; bank++) begin
           step_begin();
           for (int p = 0; p < 4; p++)
@@ -2707,7 +2842,10 @@ module mme_tb;
     ring_trace = $test$plusargs("ring_trace");
     core_trace = $test$plusargs("core_trace");
     void'($urandom(seed));
-    $display("test %s seed %0d clk period %.3f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d clk period %.3f ns queue depth %0d", test_name, seed, period_ns, QUEUE_DEPTH);
+    if (QUEUE_DEPTH < QUEUE_DEPTH_MIN || QUEUE_DEPTH > QUEUE_DEPTH_MAX)
+      fail($sformatf("queue depth %0d is outside the %0d to %0d that the specification allows", QUEUE_DEPTH,
+                     QUEUE_DEPTH_MIN, QUEUE_DEPTH_MAX));
 
     fork
       begin
@@ -2751,8 +2889,8 @@ module mme_tb;
     env.wait_idle(3000, "end of run");
     env.wait_cycles(40);
     finished = 1;
-    $display("summary: %0d requests accepted, %0d returns checked, worst read latency %0d cycles, %0d errors",
-             accepted_total, returns_total, max_latency, error_count);
+    $display("summary: %0d requests accepted, %0d returns checked, %0d DONT_CARE word steps judged whole, worst read latency %0d cycles, %0d errors",
+             accepted_total, returns_total, order_checks, max_latency, error_count);
     if (error_count == 0)
       $display("BENCH PASS");
     else
