@@ -77,7 +77,8 @@ def main():
     changes = git("status", "--porcelain").splitlines()
     lines = [f"commit {commit}"]
     if changes:
-        lines.append(f"tree modified, {len(changes)} paths differ from the commit:")
+        lines.append(f"tree modified, {len(changes)} {'path differs' if len(changes) == 1 else 'paths differ'} "
+                     "from the commit:")
         lines += [f"  {change}" for change in changes]
     else:
         lines.append("tree clean")
