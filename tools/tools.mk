@@ -61,6 +61,20 @@ synth-bank: $(mme_bank_SYNTH_NETLIST) ## synthesize the bank partition at the sl
 synth-top: $(mme_SYNTH_NETLIST) ## synthesize the top with the bank as a black box
 synth: synth-bank synth-top
 
+# SIZE BY UNIT
+# Each unit of the top synthesized alone, with the count of its cells in build/units/UNIT/cells.rpt
+TOP_UNITS := mme_req_port mme_desc_table mme_issue mme_return mme_cfg_node mme_cfg_cdc
+UNITS_DIR := $(BUILD)/units
+
+.PHONY: synth-units
+synth-units: $(SETUP_STAMP) ## cell count of each top unit synthesized alone
+	@for unit in $(TOP_UNITS); do \
+	  mkdir -p $(UNITS_DIR)/$$unit; \
+	  $(SYNTH) tools/synth_units.tcl $$unit $(UNITS_DIR)/$$unit $(call design_files,mme) > $(UNITS_DIR)/$$unit/synth.log 2>&1 \
+	    || { tail -20 $(UNITS_DIR)/$$unit/synth.log; exit 1; }; \
+	  printf '%-16s %s\n' $$unit "$$(awk '/cells$$/ {print $$1; exit}' $(UNITS_DIR)/$$unit/cells.rpt)"; \
+	done
+
 # EQUIVALENCE
 # The checker runs in the real folder with its inputs one folder below. Scan ports are taken off both
 # sides and scan_en is held at 0, so the functional logic is compared whatever layout stitches.
