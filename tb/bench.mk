@@ -7,7 +7,9 @@ BENCH_RTL := rtl/mme_pkg.sv $(filter-out rtl/mme_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) tb/mme_tb.sv
 BENCH_PERIOD_NS := 1.25
-BENCH_RUNS := ordered errors runs conflict ring core_reset rewrite latency workload random random_seed2 bank_limits
+# Sign-off takes at most twelve runs, so bank_limits also runs the four queue runs that follow it here.
+BENCH_RUNS := ordered errors runs conflict ring core_reset rewrite latency workload random random_seed2 bank_limits \
+  queue_full queue_wrap wrap_forward lane_forward
 
 $(BENCH_DIR)/obj/mme_tb: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)

@@ -274,6 +274,7 @@ module mme_tb;
   int four_take_cycles = 0;
   int four_take_mem = -1;
   longint first_ready_fall = -1;
+  int held_by_ready [CLUSTERS] = '{0, 0, 0, 0};    // cycles a presented request waited for ready
   longint accepted_at_first_fall = 0;
   int core_low_edges = 0;
   int core_high_edges = 0;
@@ -2419,6 +2420,256 @@ module mme_tb;
       write_behind_blocked_read(11, 3);
       high_rows(9, 2);
       high_rows(10, 5);
+      test_queue_full();
+      test_queue_wrap();
+      test_wrap_forward();
+      test_lane_forward();
+    endtask
+
+    // QUEUE LIMITS
+    // Each test runs in every bank, on rows 400 to 511, which the other runs of this group leave free.
+    task hold_ports();
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 1;
+    endtask
+
+    task release_ports();
+      @(negedge clk);
+      for (int c = 0; c < CLUSTERS; c++)
+        hold[c] = 0;
+    endtask
+
+    // Ranks onto clusters in a rotation per bank, so every lane carries every rank somewhere.
+    function void rotate_ports(int mem, int shift);
+      map_ports(mem, shift % 4, (shift + 1) % 4, (shift + 2) % 4, (shift + 3) % 4);
+    endfunction
+
+    // Partial writes of one word leave one every two cycles, so four per cycle fill the queue and every
+    // port then waits for ready. The queue must take at least its depth before the first port waits. Reads
+    // of that word and reads and writes of other words follow, and the model checks every value.
+    task queue_full(int mem, int bank);
+      int held_before [CLUSTERS];
+      longint base;
+      load(mem, make_descriptor_at(ORDERED, 0, 4, bank, 400, 40, ranks_identity(4)));
+      rotate_ports(mem, bank);
+      settle();
+      initialize_memory(mem, 40);
+      wait_idle(1000, "full queue set-up");
+      wait_cycles(QUEUE_DEPTH * 2);
+
+      hold_ports();
+      for (int s = 0; 4 * s < QUEUE_DEPTH + 8; s++)
+        ranked_step(mem, '{OP_WRITE, OP_WRITE, OP_WRITE, OP_WRITE}, '{0, 0, 0, 0},
+                    '{8'h01 << (s % 8), 8'h02 << (s % 7), 8'h04 << (s % 6), 8'h08 << (s % 5)});
+      ranked_step(mem, '{OP_READ, OP_WRITE, OP_READ, OP_WRITE}, '{0, 0, 0, 0}, '{8'hff, 8'h30, 8'hff, 8'hc0});
+      for (int s = 0; s < QUEUE_DEPTH; s++)
+        ranked_step(mem, '{OP_WRITE, OP_READ, OP_WRITE, OP_READ}, '{0, 0, 1 + s % 30, 1 + s % 30},
+                    '{8'h81 >> (s % 4), 8'hff, 8'hff, 8'hff});
+      foreach (held_before[c])
+        held_before[c] = held_by_ready[c];
+      first_ready_fall = -1;
+      base = accepted_total;
+      release_ports();
+      wait_idle(3000, "full queue");
+
+      for (int c = 0; c < CLUSTERS; c++)
+        if (held_by_ready[c] == held_before[c])
+          fail($sformatf("bank %0d: cluster %0d never waited for ready while the queue was full", bank, c));
+      if (first_ready_fall < 0)
+        fail($sformatf("bank %0d: ready never fell", bank));
+      else if (accepted_at_first_fall - base < QUEUE_DEPTH)
+        fail($sformatf("bank %0d: ready fell after only %0d requests, under the queue depth of %0d", bank,
+                       accepted_at_first_fall - base, QUEUE_DEPTH));
+      else if (bank == 0)
+        $display("queue: ready first fell after %0d requests to bank 0", accepted_at_first_fall - base);
+      read_all(mem, 40);
+      wait_idle(1000, "full queue read back");
+    endtask
+
+    // Random bursts through one bank until both lists have wrapped several times.
+    task queue_wrap(int mem, int bank);
+      int reads = 0;
+      int writes = 0;
+      bit mode = bank % 2;
+      load(mem, make_descriptor_at(mode, 0, 4, bank, 440, 16, ranks_random(4)));
+      map_ports_random(mem);
+      settle();
+      initialize_memory(mem, 16);
+      wait_idle(1000, "wrap set-up");
+      while (reads < 5 * QUEUE_DEPTH || writes < 5 * QUEUE_DEPTH) begin
+        hold_ports();
+        for (int s = 0; s < QUEUE_DEPTH / 2; s++) begin
+          int writes_per_word [int];
+          step_begin();
+          for (int p = 0; p < 4; p++) begin
+            int addr = $urandom_range(11);
+            int op = ($urandom_range(1) == 0) ? OP_READ : OP_WRITE;
+            bit [7:0] be = ($urandom_range(3) == 0) ? 8'($urandom()) : 8'hff;
+            if (!writes_per_word.exists(addr))
+              writes_per_word[addr] = 0;
+            if (op == OP_WRITE && mode == DONT_CARE && writes_per_word[addr] >= 3)
+              op = OP_READ;
+            if (op == OP_WRITE) begin
+              writes_per_word[addr]++;
+              writes++;
+            end else
+              reads++;
+            void'(add_port(mem, p, op, addr, random_word(), be));
+          end
+          step_end();
+        end
+        release_ports();
+        wait_idle(2000, "wrap");
+      end
+      read_all(mem, 16);
+      wait_idle(1000, "wrap read back");
+    endtask
+
+    // Twelve full writes, some of them to word 0, then a read of word 0 ranked before one more write of it.
+    // The read must take the youngest write ranked before it while that write still waits in the queue.
+    task forward_scenario(int mem, int bank, int positions[$]);
+      request_item writes[$];
+      request_item probe;
+      int youngest = positions[positions.size() - 1];
+      step_begin();
+      for (int i = 0; i < 12; i++) begin
+        bit matching = 0;
+        foreach (positions[k])
+          if (positions[k] == i)
+            matching = 1;
+        if (i % 4 == 0 && i != 0) begin
+          step_end();
+          step_begin();
+        end
+        writes.push_back(add_rank(mem, i % 4, OP_WRITE, matching ? 0 : 1 + i, random_word(), 8'hff));
+      end
+      step_end();
+      step_begin();
+      probe = add_rank(mem, 0, OP_READ, 0);
+      void'(add_rank(mem, 1, OP_WRITE, 0, random_word(), 8'hff));
+      void'(add_rank(mem, 2, OP_READ, 11));
+      void'(add_rank(mem, 3, OP_READ, 12));
+      step_end();
+      release_ports();
+      wait_idle(1000, "forward across the wrap");
+
+      // a write leaves at most one per cycle, and the first no earlier than the read would
+      if (probe.returned && probe.accept_cycle + (probe.return_cycle - 1 - probe.accept_cycle - LATENCY_PLANNED)
+                            >= writes[0].accept_cycle + youngest)
+        fail($sformatf("bank %0d: the read of word 0 may have left after its write (stimulus)", bank));
+    endtask
+
+    // Every position of the queue's wrap: each round moves the lists on by one entry.
+    task wrap_forward(int mem, int bank);
+      int per_round = 2 * 13;
+      int filler_writes = (QUEUE_DEPTH + 1 - per_round % QUEUE_DEPTH) % QUEUE_DEPTH;
+      int filler_reads = (QUEUE_DEPTH + 1 - 6 % QUEUE_DEPTH) % QUEUE_DEPTH;
+      load(mem, make_descriptor_at(ORDERED, 0, 4, bank, 456, 48, ranks_identity(4)));
+      rotate_ports(mem, bank + 1);
+      settle();
+      initialize_memory(mem, 48);
+      wait_idle(1000, "wrap forward set-up");
+      // the set-up's writes return nothing and may still be queued
+      wait_cycles(QUEUE_DEPTH * 2);
+      for (int round = 0; round < QUEUE_DEPTH; round++) begin
+        hold_ports();
+        forward_scenario(mem, bank, '{9});
+        hold_ports();
+        forward_scenario(mem, bank, '{5, 8, 10});
+        hold_ports();
+        for (int i = 0; i < filler_writes + filler_reads; i += 4) begin
+          step_begin();
+          for (int r = 0; r < 4; r++)
+            if (i + r < filler_writes)
+              void'(add_rank(mem, r, OP_WRITE, 20 + (i + r) % 20, random_word(), 8'hff));
+            else if (i + r < filler_writes + filler_reads)
+              void'(add_rank(mem, r, OP_READ, 20 + (i + r) % 20));
+            else
+              void'(add_rank(mem, r, OP_NOP, 0));
+          step_end();
+        end
+        release_ports();
+        wait_idle(1000, "wrap forward fillers");
+      end
+    endtask
+
+    // One step whose requests meet in one cycle at an idle bank.
+    task lane_step(int mem, int ops[$], bit [7:0] bes[$], int exact);
+      request_item read;
+      hold_ports();
+      step_begin();
+      for (int r = 0; r < 4; r++)
+        if (r < ops.size()) begin
+          request_item item = add_rank(mem, r, ops[r], 0, random_word(), bes[r]);
+          if (ops[r] == OP_READ)
+            read = item;
+        end else
+          void'(add_rank(mem, r, OP_NOP, 0));
+      step_end();
+      if (exact)
+        read.expected_latency = LATENCY_PLANNED;
+      release_ports();
+      wait_idle(200, "writes and a read in one cycle");
+    endtask
+
+    // Writes and a read of one word in one cycle, on every arrangement of lanes. A read whose youngest
+    // older write is full goes straight through and returns in the planned latency.
+    task lane_forward(int mem, int dont_care_mem, int bank);
+      localparam int R = OP_READ;
+      localparam int W = OP_WRITE;
+      int perm[4] = '{0, 1, 2, 3};
+      load(mem, make_descriptor_at(ORDERED, 0, 4, bank, 504, 4, ranks_identity(4)));
+      load(dont_care_mem, make_descriptor_at(DONT_CARE, 0, 4, bank, 508, 4, ranks_identity(4)));
+      map_ports(dont_care_mem, 0, 1, 2, 3);
+      settle();
+      initialize_memory(mem, 4);
+      initialize_memory(dont_care_mem, 4);
+      wait_idle(500, "lane set-up");
+      // the set-up's writes return nothing and may still be queued
+      wait_cycles(QUEUE_DEPTH * 2);
+      for (int k = 0; k < 24; k++) begin
+        int rest[$] = '{0, 1, 2, 3};
+        int code = k;
+        for (int i = 0; i < 4; i++) begin
+          perm[i] = rest[code % rest.size()];
+          rest.delete(code % rest.size());
+          code /= 4 - i;
+        end
+        map_ports(mem, perm[0], perm[1], perm[2], perm[3]);
+        lane_step(mem, '{W, R}, '{8'hff, 8'hff}, 1);
+        lane_step(mem, '{R, W}, '{8'hff, 8'hff}, 1);
+        lane_step(mem, '{W, W, R}, '{8'hff, 8'hff, 8'hff}, 1);
+        lane_step(mem, '{W, R, W}, '{8'hff, 8'hff, 8'hff}, 1);
+        lane_step(mem, '{W, W, R}, '{8'h3c, 8'hff, 8'hff}, 1);
+        lane_step(mem, '{W, W, R}, '{8'hff, 8'h5a, 8'hff}, 0);
+      end
+
+      // the read between two overlapping partial writes fixes the order, and the word they leave with it
+      for (int i = 0; i < 4; i++) begin
+        ranked_step(dont_care_mem, '{W, R, W, R}, '{0, 0, 0, 0}, '{8'h03 << i, 8'hff, 8'h06 << i, 8'hff});
+        ranked_step(dont_care_mem, '{R, R}, '{0, 0}, '{8'hff, 8'hff});
+      end
+      wait_idle(500, "DONT_CARE order");
+    endtask
+
+    task test_queue_full();
+      for (int bank = 0; bank < BANKS; bank++)
+        queue_full(16 + bank, bank);
+    endtask
+
+    task test_queue_wrap();
+      for (int bank = 0; bank < BANKS; bank++)
+        queue_wrap(24 + bank, bank);
+    endtask
+
+    task test_wrap_forward();
+      for (int bank = 0; bank < BANKS; bank++)
+        wrap_forward(16 + bank, bank);
+    endtask
+
+    task test_lane_forward();
+      for (int bank = 0; bank < BANKS; bank++)
+        lane_forward(24 + bank, 16 + bank, bank);
     endtask
 
     // SUSTAINED WORKLOAD
@@ -2579,6 +2830,8 @@ module mme_tb;
           accepted_total++;
           accept_cycles.push_back(cycle);
         end
+        if (req_valid[c] === 1'b1 && req_ready[c] === 1'b0 && rst_n === 1'b1)
+          held_by_ready[c]++;
         if (req_valid[c] === 1'b1 && req_ready[c] === 1'b0 && rst_n === 1'b1 && first_ready_fall < 0) begin
           first_ready_fall = cycle;
           accepted_at_first_fall = accepted_total;
@@ -2839,6 +3092,8 @@ module mme_tb;
     watchdog_cycles = 40000;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if (test_name == "bank_limits" || test_name == "lane_forward")
+      watchdog_cycles = 120000;
     ring_trace = $test$plusargs("ring_trace");
     core_trace = $test$plusargs("core_trace");
     void'($urandom(seed));
@@ -2883,6 +3138,10 @@ module mme_tb;
       "workload": env.test_workload();
       "random": env.test_random();
       "bank_limits": env.test_bank_limits();
+      "queue_full": env.test_queue_full();
+      "queue_wrap": env.test_queue_wrap();
+      "wrap_forward": env.test_wrap_forward();
+      "lane_forward": env.test_lane_forward();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
