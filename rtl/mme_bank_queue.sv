@@ -50,17 +50,24 @@ module mme_bank_queue
 
   localparam int DEPTH = QUEUE_DEPTH;
 
-  function automatic logic [INDEX_W-1:0] advance(input logic [INDEX_W-1:0] base, input logic [2:0] offset);
-    logic [INDEX_W+1:0] sum;
-    sum = (INDEX_W+2)'(base) + (INDEX_W+2)'(offset);
-    if (sum >= (INDEX_W+2)'(DEPTH)) begin
-      sum = sum - (INDEX_W+2)'(DEPTH);
+  // Entry e of the result takes entry e - offset, so a one-hot pointer moves on by offset entries.
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] one_hot, input int offset);
+    logic [DEPTH-1:0] rotated;
+    for (int e = 0; e < DEPTH; e++) begin
+      rotated[(e + offset + DEPTH) % DEPTH] = one_hot[e];
     end
-    return sum[INDEX_W-1:0];
+    return rotated;
   endfunction
 
-  function automatic logic [INDEX_W-1:0] retreat(input logic [INDEX_W-1:0] base);
-    return (base == '0) ? INDEX_W'(DEPTH - 1) : base - 1'b1;
+  function automatic logic [DEPTH-1:0] advance(input logic [DEPTH-1:0] one_hot, input logic [2:0] count);
+    logic [DEPTH-1:0] moved;
+    moved = one_hot;
+    for (int n = 1; n <= PORTS; n++) begin
+      if (count == 3'(n)) begin
+        moved = rotate(one_hot, n);
+      end
+    end
+    return moved;
   endfunction
 
   // Youngest hit in a circular list: below the tail first, then the wrapped part above it.
@@ -102,9 +109,8 @@ module mme_bank_queue
   logic [DEPTH-1:0]                 read_match;          // youngest older write to the row is queued
   logic [DEPTH-1:0]                 read_match_partial;
   logic [DEPTH-1:0][INDEX_W-1:0]    read_match_index;
-  logic [INDEX_W-1:0]               read_head;
-  logic [INDEX_W-1:0]               read_tail;
-  logic [4:0][INDEX_W-1:0]          read_tail_at;        // tail - 1 + i, kept to spare the lanes an adder
+  logic [DEPTH-1:0]                 read_head;           // one-hot, oldest entry
+  logic [DEPTH-1:0]                 read_tail;           // one-hot, first free entry
 
   // WRITE LIST
   logic [DEPTH-1:0]                 write_valid;
@@ -114,15 +120,48 @@ module mme_bank_queue
   logic [DEPTH-1:0]                 write_partial;
   logic [DEPTH-1:0]                 write_behind_read;   // an older read is still queued
   logic [DEPTH-1:0][INDEX_W-1:0]    write_read_index;
-  logic [INDEX_W-1:0]               write_head;
-  logic [INDEX_W-1:0]               write_tail;
-  logic [4:0][INDEX_W-1:0]          write_tail_at;
+  logic [DEPTH-1:0]                 write_head;
+  logic [DEPTH-1:0]                 write_tail;
 
   logic read_drain;
   logic write_drain;
 
-  assign read_tail = read_tail_at[1];
-  assign write_tail = write_tail_at[1];
+  // HEAD ENTRIES
+  logic [INDEX_W-1:0]               read_head_index;
+  logic [INDEX_W-1:0]               write_head_index;
+  logic                             head_read_valid;
+  logic [ROW_W-1:0]                 head_read_row;
+  logic                             head_read_error;
+  logic                             head_read_match;
+  logic                             head_read_partial;
+  logic [INDEX_W-1:0]               head_read_match_index;
+  logic                             head_write_valid;
+  logic [ROW_W-1:0]                 head_write_row;
+  logic [DATA_W-1:0]                head_write_data;
+  logic                             head_write_partial;
+  logic                             head_write_behind;
+
+  always_comb begin
+    read_head_index = encode(read_head);
+    write_head_index = encode(write_head);
+    head_read_valid = |(read_valid & read_head);
+    head_read_error = |(read_error & read_head);
+    head_read_match = |(read_match & read_head);
+    head_read_partial = |(read_match_partial & read_head);
+    head_write_valid = |(write_valid & write_head);
+    head_write_partial = |(write_partial & write_head);
+    head_write_behind = |(write_behind_read & write_head);
+    head_read_row = '0;
+    head_read_match_index = '0;
+    head_write_row = '0;
+    head_write_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_read_row = head_read_row | ({ROW_W{read_head[e]}} & read_row[e]);
+      head_read_match_index = head_read_match_index | ({INDEX_W{read_head[e]}} & read_match_index[e]);
+      head_write_row = head_write_row | ({ROW_W{write_head[e]}} & write_row[e]);
+      head_write_data = head_write_data | ({DATA_W{write_head[e]}} & write_data[e]);
+    end
+  end
 
   // LANE ORDER
   logic [PORTS-1:0]                 lane_read;
@@ -135,8 +174,8 @@ module mme_bank_queue
   logic [PORTS-1:0][1:0]            writes_ahead;
   logic [2:0]                       read_count;
   logic [2:0]                       write_count;
-  logic [PORTS-1:0][INDEX_W-1:0]    read_slot;
-  logic [PORTS-1:0][INDEX_W-1:0]    write_slot;
+  logic [PORTS-1:0][DEPTH-1:0]      read_slot;           // one-hot
+  logic [PORTS-1:0][DEPTH-1:0]      write_slot;
 
   always_comb begin
     read_count = '0;
@@ -158,8 +197,8 @@ module mme_bank_queue
         reads_ahead[k] = reads_ahead[k] + 2'(lane_read[j] & ahead[j][k]);
         writes_ahead[k] = writes_ahead[k] + 2'(lane_write[j] & ahead[j][k]);
       end
-      read_slot[k] = read_tail_at[3'(reads_ahead[k]) + 3'd1];
-      write_slot[k] = write_tail_at[3'(writes_ahead[k]) + 3'd1];
+      read_slot[k] = advance(read_tail, 3'(reads_ahead[k]));
+      write_slot[k] = advance(write_tail, 3'(writes_ahead[k]));
     end
   end
 
@@ -167,19 +206,19 @@ module mme_bank_queue
   // A read records the youngest older write to its row; the record is cleared when that write drains.
   logic [PORTS-1:0]                 lane_near_match;     // among this cycle's lanes only
   logic [PORTS-1:0]                 lane_near_partial;
-  logic [PORTS-1:0][INDEX_W-1:0]    lane_near_index;
+  logic [PORTS-1:0][DEPTH-1:0]      lane_near_slot;
   logic [PORTS-1:0]                 lane_match;
   logic [PORTS-1:0]                 lane_match_partial;
+  logic [PORTS-1:0][DEPTH-1:0]      lane_match_slot;     // one-hot, the write it records
   logic [PORTS-1:0][INDEX_W-1:0]    lane_match_index;
 
   logic [PORTS-1:0]                 lane_match_at_head;  // the write it records is the write head
   logic [DEPTH-1:0]                 below_write_tail;
-  logic [DEPTH-1:0]                 write_head_one_hot;
 
   always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      below_write_tail[e] = INDEX_W'(e) < write_tail;
-      write_head_one_hot[e] = write_head == INDEX_W'(e);
+    below_write_tail[DEPTH-1] = 1'b0;
+    for (int e = DEPTH - 2; e >= 0; e--) begin
+      below_write_tail[e] = below_write_tail[e+1] | write_tail[e+1];
     end
     for (int k = 0; k < PORTS; k++) begin
       logic [PORTS-1:0] candidate;
@@ -190,7 +229,7 @@ module mme_bank_queue
       end
       lane_near_match[k] = 1'b0;
       lane_near_partial[k] = 1'b0;
-      lane_near_index[k] = '0;
+      lane_near_slot[k] = '0;
       for (int j = 0; j < PORTS; j++) begin
         logic younger_exists;
         younger_exists = 1'b0;
@@ -200,7 +239,7 @@ module mme_bank_queue
         if (candidate[j] & ~younger_exists) begin
           lane_near_match[k] = 1'b1;
           lane_near_partial[k] = lane_partial[j];
-          lane_near_index[k] = write_slot[j];
+          lane_near_slot[k] = write_slot[j];
         end
       end
 
@@ -212,38 +251,37 @@ module mme_bank_queue
       if (lane_error[k]) begin
         lane_match[k] = 1'b0;
         lane_match_partial[k] = 1'b0;
-        lane_match_index[k] = '0;
-        lane_match_at_head[k] = 1'b0;
+        lane_match_slot[k] = '0;
       end else if (lane_near_match[k]) begin
         lane_match[k] = 1'b1;
         lane_match_partial[k] = lane_near_partial[k];
-        lane_match_index[k] = lane_near_index[k];
-        lane_match_at_head[k] = lane_near_index[k] == write_head;
+        lane_match_slot[k] = lane_near_slot[k];
       end else begin
         lane_match[k] = |stored;
         lane_match_partial[k] = |(stored & write_partial);
-        lane_match_index[k] = encode(stored);
-        lane_match_at_head[k] = |(stored & write_head_one_hot);
+        lane_match_slot[k] = stored;
       end
+      lane_match_index[k] = encode(lane_match_slot[k]);
+      lane_match_at_head[k] = |(lane_match_slot[k] & write_head);
     end
   end
 
   // OLDER READS OF A WRITE
   // A write records the youngest read queued ahead of it and may drain only after that read.
   logic [PORTS-1:0]                 lane_behind_read;
+  logic [PORTS-1:0][DEPTH-1:0]      lane_read_slot;      // one-hot, entry before the lane's read slot
   logic [PORTS-1:0][INDEX_W-1:0]    lane_read_index;
 
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
-      lane_behind_read[k] = (reads_ahead[k] != '0) | read_valid[read_head];
-      lane_read_index[k] = read_tail_at[reads_ahead[k]];
+      lane_behind_read[k] = (reads_ahead[k] != '0) | head_read_valid;
+      lane_read_slot[k] = rotate(read_slot[k], -1);
+      lane_read_index[k] = encode(lane_read_slot[k]);
     end
   end
 
   // SELECTION
   // A lane entry is selected in its own cycle only when both lists are empty, so no stored entry is compared.
-  logic                   head_read_valid;
-  logic                   head_write_valid;
   logic                   head_read_blocked;
   logic                   head_write_blocked;
   logic [PORTS-1:0]       first_read;
@@ -254,7 +292,7 @@ module mme_bank_queue
   logic                   first_read_error;
   logic                   first_read_match;
   logic                   first_read_partial;
-  logic [INDEX_W-1:0]     first_read_index;
+  logic [DEPTH-1:0]       first_read_slot;
   logic [ROW_W-1:0]       first_write_row;
   logic                   first_write_partial;
   logic                   first_write_behind;
@@ -270,7 +308,7 @@ module mme_bank_queue
     first_read_error = 1'b0;
     first_read_match = 1'b0;
     first_read_partial = 1'b0;
-    first_read_index = '0;
+    first_read_slot = '0;
     first_write_row = '0;
     first_write_partial = 1'b0;
     first_write_behind = 1'b0;
@@ -282,7 +320,7 @@ module mme_bank_queue
       first_read_error = first_read_error | (first_read[k] & lane_error[k]);
       first_read_match = first_read_match | (first_read[k] & ~lane_error[k] & lane_near_match[k]);
       first_read_partial = first_read_partial | (first_read[k] & lane_near_partial[k]);
-      first_read_index = first_read_index | ({INDEX_W{first_read[k]}} & lane_near_index[k]);
+      first_read_slot = first_read_slot | ({DEPTH{first_read[k]}} & lane_near_slot[k]);
       first_write_row = first_write_row | ({ROW_W{first_write[k]}} & lane_row[k]);
       first_write_partial = first_write_partial | (first_write[k] & lane_partial[k]);
       first_write_behind = first_write_behind | (first_write[k] & (reads_ahead[k] != '0));
@@ -291,13 +329,11 @@ module mme_bank_queue
     lane_read_any = |lane_read;
     lane_write_any = |lane_write;
 
-    head_read_valid = read_valid[read_head];
-    head_write_valid = write_valid[write_head];
-    head_read_blocked = ~read_error[read_head]
-                      & ((read_match[read_head] & read_match_partial[read_head])
-                         | (block_valid & (read_row[read_head] == block_row)));
-    head_write_blocked = write_behind_read[write_head]
-                       | (block_valid & (write_row[write_head] == block_row));
+    head_read_blocked = ~head_read_error
+                      & ((head_read_match & head_read_partial)
+                         | (block_valid & (head_read_row == block_row)));
+    head_write_blocked = head_write_behind
+                       | (block_valid & (head_write_row == block_row));
 
     stored_read_ready = head_read_valid & ~head_read_blocked;
     lane_read_ready = ~head_read_valid & ~head_write_valid & lane_read_any
@@ -319,8 +355,8 @@ module mme_bank_queue
     logic [1:0]       write_candidate_select;
     logic             read_candidate;
     logic             write_candidate;
-    read_candidate_select = head_read_valid ? read_row[read_head][ROW_W-1 -: 2] : first_read_row[ROW_W-1 -: 2];
-    write_candidate_select = head_write_valid ? write_row[write_head][ROW_W-1 -: 2] : first_write_row[ROW_W-1 -: 2];
+    read_candidate_select = head_read_valid ? head_read_row[ROW_W-1 -: 2] : first_read_row[ROW_W-1 -: 2];
+    write_candidate_select = head_write_valid ? head_write_row[ROW_W-1 -: 2] : first_write_row[ROW_W-1 -: 2];
     read_candidate = head_read_valid | lane_read_any;
     write_candidate = head_write_valid | lane_write_any;
     for (int s = 0; s < SRAMS_PER_BANK; s++) begin
@@ -331,26 +367,26 @@ module mme_bank_queue
 
   always_comb begin
     select_valid = read_drain | write_drain;
-    select_read_index = read_head;
-    select_wdata = head_write_valid ? write_data[write_head] : first_write_data;
+    select_read_index = read_head_index;
+    select_wdata = head_write_valid ? head_write_data : first_write_data;
     if (read_drain) begin
       if (head_read_valid) begin
-        select_kind = read_error[read_head] ? KIND_ERROR_READ : KIND_READ;
-        select_row = read_row[read_head];
-        select_write_index = read_match_index[read_head];
-        select_forward = read_match[read_head] & ~read_error[read_head];
+        select_kind = head_read_error ? KIND_ERROR_READ : KIND_READ;
+        select_row = head_read_row;
+        select_write_index = head_read_match_index;
+        select_forward = head_read_match & ~head_read_error;
       end else begin
         select_kind = first_read_error ? KIND_ERROR_READ : KIND_READ;
         select_row = first_read_row;
-        select_write_index = first_read_index;
+        select_write_index = encode(first_read_slot);
         select_forward = first_read_match;
       end
     end else begin
-      select_write_index = write_head;
+      select_write_index = write_head_index;
       select_forward = 1'b0;
       if (head_write_valid) begin
-        select_kind = write_partial[write_head] ? KIND_PARTIAL : KIND_WRITE;
-        select_row = write_row[write_head];
+        select_kind = head_write_partial ? KIND_PARTIAL : KIND_WRITE;
+        select_row = head_write_row;
       end else begin
         select_kind = first_write_partial ? KIND_PARTIAL : KIND_WRITE;
         select_row = first_write_row;
@@ -367,8 +403,8 @@ module mme_bank_queue
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       for (int k = 0; k < PORTS; k++) begin
-        read_source[e][k] = lane_read[k] & (read_slot[k] == INDEX_W'(e));
-        write_source[e][k] = lane_write[k] & (write_slot[k] == INDEX_W'(e));
+        read_source[e][k] = lane_read[k] & read_slot[k][e];
+        write_source[e][k] = lane_write[k] & write_slot[k][e];
       end
       read_enqueue[e] = |read_source[e];
       write_enqueue[e] = |write_source[e];
@@ -382,45 +418,41 @@ module mme_bank_queue
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       lane_match_live[k] = lane_match[k] & ~(write_drain & lane_match_at_head[k]);
-      lane_behind_live[k] = lane_behind_read[k] & ~(read_drain & (lane_read_index[k] == read_head));
+      lane_behind_live[k] = lane_behind_read[k] & ~(read_drain & |(lane_read_slot[k] & read_head));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_head <= '0;
-      write_head <= '0;
-      for (int i = 0; i < 5; i++) begin
-        read_tail_at[i] <= advance(retreat('0), 3'(i));
-        write_tail_at[i] <= advance(retreat('0), 3'(i));
-      end
+      read_head <= DEPTH'(1);
+      write_head <= DEPTH'(1);
+      read_tail <= DEPTH'(1);
+      write_tail <= DEPTH'(1);
       read_valid <= '0;
       write_valid <= '0;
       read_match <= '0;
       write_behind_read <= '0;
       credit_queue <= 1'b0;
     end else begin
-      for (int i = 0; i < 5; i++) begin
-        read_tail_at[i] <= advance(retreat(advance(read_tail, read_count)), 3'(i));
-        write_tail_at[i] <= advance(retreat(advance(write_tail, write_count)), 3'(i));
-      end
+      read_tail <= advance(read_tail, read_count);
+      write_tail <= advance(write_tail, write_count);
       if (read_drain) begin
-        read_head <= advance(read_head, 3'd1);
+        read_head <= rotate(read_head, 1);
       end
       if (write_drain) begin
-        write_head <= advance(write_head, 3'd1);
+        write_head <= rotate(write_head, 1);
       end
       for (int e = 0; e < DEPTH; e++) begin
-        read_valid[e] <= (read_valid[e] | read_enqueue[e]) & ~(read_drain & (read_head == INDEX_W'(e)));
-        write_valid[e] <= (write_valid[e] | write_enqueue[e]) & ~(write_drain & (write_head == INDEX_W'(e)));
+        read_valid[e] <= (read_valid[e] | read_enqueue[e]) & ~(read_drain & read_head[e]);
+        write_valid[e] <= (write_valid[e] | write_enqueue[e]) & ~(write_drain & write_head[e]);
         if (read_enqueue[e]) begin
           read_match[e] <= |(read_source[e] & lane_match_live);
-        end else if (write_drain & (read_match_index[e] == write_head)) begin
+        end else if (write_drain & (read_match_index[e] == write_head_index)) begin
           read_match[e] <= 1'b0;
         end
         if (write_enqueue[e]) begin
           write_behind_read[e] <= |(write_source[e] & lane_behind_live);
-        end else if (read_drain & (write_read_index[e] == read_head)) begin
+        end else if (read_drain & (write_read_index[e] == read_head_index)) begin
           write_behind_read[e] <= 1'b0;
         end
       end
@@ -518,11 +550,26 @@ module mme_bank_queue
   end
 
   // FETCH
-  assign fetch_step = read_step[fetch_read_index];
-  assign fetch_mem = read_mem[fetch_read_index];
-  assign fetch_mport = read_mport[fetch_read_index];
-  assign fetch_port = read_port[fetch_read_index];
-  assign fetch_data = write_data[fetch_write_index];
-  assign fetch_be = write_be[fetch_write_index];
+  // An index past the last entry fetches zero. Left undefined, it kept equivalence from relating the registers.
+  always_comb begin
+    fetch_step = '0;
+    fetch_mem = '0;
+    fetch_mport = '0;
+    fetch_port = '0;
+    fetch_data = '0;
+    fetch_be = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      logic read_picked;
+      logic write_picked;
+      read_picked = fetch_read_index == INDEX_W'(e);
+      write_picked = fetch_write_index == INDEX_W'(e);
+      fetch_step = fetch_step | ({STEP_W{read_picked}} & read_step[e]);
+      fetch_mem = fetch_mem | ({MEM_W{read_picked}} & read_mem[e]);
+      fetch_mport = fetch_mport | ({MPORT_W{read_picked}} & read_mport[e]);
+      fetch_port = fetch_port | ({2{read_picked}} & read_port[e]);
+      fetch_data = fetch_data | ({DATA_W{write_picked}} & write_data[e]);
+      fetch_be = fetch_be | ({BE_W{write_picked}} & write_be[e]);
+    end
+  end
 
 endmodule

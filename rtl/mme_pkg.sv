@@ -6,7 +6,7 @@ package mme_pkg;
   localparam int BANKS = 8;
   localparam int MEMORIES = 32;
   localparam int SRAMS_PER_BANK = 4;
-  localparam int BANK_QUEUE_DEPTH = 16;  // 12 to 20 allowed; a power of two keeps the queue pointers provable
+  localparam int BANK_QUEUE_DEPTH = 19;  // 12 to 20 allowed
   localparam int RETBUF_DEPTH = 16;
   localparam int STEP_LIST_DEPTH = 16;
   localparam int BANK_SCAN_CHAINS = 4;
