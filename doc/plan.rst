@@ -298,7 +298,7 @@ gets LVT cells first.
 Bank partition
 --------------
 
-The queue holds ``QUEUE_DEPTH`` = 16 entries, chosen within the 12 to 20 that the requirements allow
+The queue holds ``QUEUE_DEPTH`` = 19 entries, chosen within the 12 to 20 that the requirements allow
 (section Sizes to be measured). Up to four lanes write it per cycle in lane order, and it
 sends at most one entry per cycle to the SRAM input registers:
 
@@ -315,6 +315,13 @@ sends at most one entry per cycle to the SRAM input registers:
 The last rule keeps a write from passing an older read of its word while that read waits behind another row
 (section Model checking gives the failing case). Reads go first whenever they can, so it costs little. The
 queue is bypassed only when it is empty, and an entry that arrives then is selected in the same cycle.
+
+Each list has a one-hot head and a one-hot tail of ``QUEUE_DEPTH`` bits. The entries that the lanes write are
+the tail rotated by zero to three places, picked by a small multiplexer, so the enqueue path has no adder and
+no pointer is kept twice. The entry indices that are stored in entries or passed to the read-modify-write
+pipeline stay binary. We chose one-hot pointers because every register then has one meaning at any depth, and
+the equivalence checker pairs the netlist with the RTL register for register. Binary tails with precomputed
+copies modulo the depth held their relation only from reset, and were proved only at a power of two.
 
 A partial write reads its word at edge 6, merges the enabled bytes and registers the write-back at edge 7. A
 partial write counts as in the read-modify-write pipeline from its selection until its merged word is
@@ -468,16 +475,16 @@ cells and a 1.25 ns clock.
      - measured
    * - partition cells
      - 22,000
-     - 19,550 (``QUEUE_DEPTH`` = 16)
+     - 22,376 (synthesis at ``QUEUE_DEPTH`` = 19, run record Queue depth 19)
    * - partition flip-flops
      - 4,000
-     - 4,675
+     - 5,122 (same run)
    * - top cells, banks as black boxes
      - 24,000 (16,000 in the requirements)
      - 26,219
    * - ``QUEUE_DEPTH``
      - 16
-     - 16
+     - 19
    * - partition utilization
      - 56%
      - first placement
@@ -485,7 +492,8 @@ cells and a 1.25 ns clock.
      - 150 ps
      - partition timing view
 
-The queue sets most of the partition's size. Trial synthesis gave these counts:
+The queue sets most of the partition's size. Trial synthesis of the first queue, with binary pointers, gave
+these counts:
 
 .. list-table::
    :header-rows: 1
@@ -507,11 +515,12 @@ The queue sets most of the partition's size. Trial synthesis gave these counts:
      - 23,119
 
 Depth 19 comes nearest the planned 22,000 cells, and we took it first. The equivalence checker then
-proved the depth-16 netlist equal to its RTL in 5 s but left depth 19 undecided after 16 minutes, with two
-different job settings. The queue keeps five precomputed copies of each pointer modulo the depth, and their
-relation is easy to prove only when the depth is a power of two. An unproved netlist is not signed off, so
-we set the depth to 16, 11% under the planned size. The partition is then limited by its outline, not by
-its cell count.
+proved the depth-16 netlist equal to its RTL in 5 s but left depth 19 undecided after 16 minutes. The first
+queue kept five copies of each tail modulo the depth, and its entry multiplexers were undefined for the binary
+indices past the last entry. We set the depth to 16 for a time. With one-hot pointers (section Bank
+partition) and multiplexers that fetch zero past the last entry, the partition at depth 19 is proved equal to
+its RTL in 6 s, and the queue is at 19 again. The one-hot queue costs about 2% more cells than the first one, measured at depth
+16 (19,941 against 19,567 cells).
 
 The top's 26,219 cells stay under its limit of 32,000 but exceed the 24,000 for which the west head was sized,
 so the head's placed density is checked at the first placement.
