@@ -441,9 +441,10 @@ and is timed. In ``shift`` every partition port has 2 ns, as at the top.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 689a079, after the first full pass of both levels to GDS and sign-off. From
-there on an RTL change needs a reason from a report, a review or a failing test. The outlines are frozen
-with it:
+The RTL was first frozen at commit 689a079, after the first full pass of both levels to GDS and sign-off. The
+queue's move to depth 19 (section Bank partition) reopened it, and it is frozen again at commit 8a76033. From
+there on an RTL change needs a reason from a report, a review or a failing test. The outlines are frozen with
+it, as a width and height in the layout settings of each level:
 
 .. list-table::
    :header-rows: 1
@@ -451,13 +452,16 @@ with it:
 
    * - level
      - die
-     - core
+     - goal
    * - ``mme_bank``
-     - 109.296 x 102.06 um (11,155 um2)
-     - 10,949 um2, at 57.4% utilization
+     - 112.32 x 104.76 um (11,767 um2)
+     - at most 12,000 um2, the die that 56% utilization gives at depth 19
    * - ``mme``
-     - 487.73 x 228.96 um (111,670 um2)
-     - 110,900 um2
+     - 499.824 x 234.36 um (117,139 um2)
+     - at most 119,500 um2: eight partitions, the 35 um head, the 21.6 um spine and 4.32 um channels
+
+The top's floorplan places head, partitions, spine and channels from the partition's abstract and stops
+if they no longer give the frozen outline.
 
 Sizes to be measured
 ~~~~~~~~~~~~~~~~~~~~
@@ -481,7 +485,7 @@ cells and a 1.25 ns clock.
      - 5,122 (same run)
    * - top cells, banks as black boxes
      - 24,000 (16,000 in the requirements)
-     - 26,219
+     - 26,548 (synthesis at ``QUEUE_DEPTH`` = 19)
    * - ``QUEUE_DEPTH``
      - 16
      - 19
@@ -522,8 +526,37 @@ partition) and multiplexers that fetch zero past the last entry, the partition a
 its RTL in 6 s, and the queue is at 19 again. The one-hot queue costs about 2% more cells than the first one, measured at depth
 16 (19,941 against 19,567 cells).
 
-The top's 26,219 cells stay under its limit of 32,000 but exceed the 24,000 for which the west head was sized,
-so the head's placed density is checked at the first placement.
+The top's 26,548 cells stay under its limit of 32,000 but exceed the 24,000 for which the west head was sized,
+so the head's placed density is checked at each placement. The requirements' 16,000 named no units. Each
+unit synthesized alone at the core period (``make synth-units`` on commit 8a76033) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - unit
+     - cells
+     - main content
+   * - four request ports
+     - 5,648
+     - input registers, descriptor lookup and issue head of each port
+   * - descriptor table
+     - 7,158
+     - 32 descriptors of 58 bits and a read port for each request port
+   * - issue loop
+     - 6,194
+     - port-order scoreboard, bank credits and lane steering
+   * - return stage
+     - 7,544
+     - return crossbar and step-ordered reorder registers
+   * - configuration node and crossing
+     - 373
+     - ring framing, held word and clock-domain crossing
+
+The descriptor table's read ports and the return stage's reorder registers come to 14,700 cells on their
+own, so the 16,000 cannot have carried them together with the ports and the issue loop. We take the measured
+26,548 as the top's planned size from here on. The units alone add up to 26,917, a little over the whole,
+because synthesis of the whole shares logic across unit borders.
 
 Floorplan
 ---------
