@@ -485,7 +485,7 @@ cells and a 1.25 ns clock.
      - 5,122 (same run)
    * - top cells, banks as black boxes
      - 24,000 (16,000 in the requirements)
-     - 26,548 (synthesis at ``QUEUE_DEPTH`` = 19)
+     - 26,828 (synthesis at ``QUEUE_DEPTH`` = 19, with the partition's slow view)
    * - ``QUEUE_DEPTH``
      - 16
      - 19
@@ -526,7 +526,7 @@ partition) and multiplexers that fetch zero past the last entry, the partition a
 its RTL in 6 s, and the queue is at 19 again. The one-hot queue costs about 2% more cells than the first one, measured at depth
 16 (19,941 against 19,567 cells).
 
-The top's 26,548 cells stay under its limit of 32,000 but exceed the 24,000 for which the west head was sized,
+The top's 26,828 cells stay under its limit of 32,000 but exceed the 24,000 for which the west head was sized,
 so the head's placed density is checked at each placement. The requirements' 16,000 named no units. Each
 unit synthesized alone at the core period (``make synth-units`` on commit 8a76033) gives:
 
@@ -555,8 +555,8 @@ unit synthesized alone at the core period (``make synth-units`` on commit 8a7603
 
 The descriptor table's read ports and the return stage's reorder registers come to 14,700 cells on their
 own, so the 16,000 cannot have carried them together with the ports and the issue loop. We take the measured
-26,548 as the top's planned size from here on. The units alone add up to 26,917, a little over the whole,
-because synthesis of the whole shares logic across unit borders.
+26,828 as the top's planned size from here on. The units alone add up to 26,917, a little more than the
+whole, because synthesis of the whole shares logic across unit borders.
 
 Floorplan
 ---------
@@ -649,7 +649,7 @@ DFT
 - Chains are cut by clock domain and never mix ``clk`` and ``cfg_clk``, as in the article named above,
   section 1.1. No chain ends on a synchronizer's first stage.
 - Each partition has N = 4 chains whose lengths lie within 10% of each other (section 3.1 of the same article
-  keeps the same bound). Its 4,675 flip-flops give four chains of 1,168 or 1,169.
+  keeps the same bound). Its 5,122 flip-flops give four chains of 1,280 or 1,281.
 - The top has K = 8 core chains. Chain ``k`` enters ``u_bank<k>``, runs through its four chains in series and
   leaves on ``scan_out[k]``, with about 783 of the top's own ``clk`` flip-flops stitched in, an eighth of them.
   The 149 ``cfg_clk`` flip-flops form one chain from ``cfg_scan_in`` to ``cfg_scan_out``.

@@ -101,6 +101,19 @@ $(BUILD)/mme_bank/views/mme_bank_%.lib: $(BUILD)/mme_bank/views/inputs.sha
 
 $(BUILD)/mme_bank/views/mme_bank.lef: $(BUILD)/mme_bank/views/mme_bank_slow.lib
 
+# CONGESTION MAP
+# Routing demand of the placed top, estimated from each net's pins, drawn outside the partitions
+$(BUILD)/mme/picture/congestion.png: $(BUILD)/mme/place/place.odb $(FLOW)/congestion.tcl $(FLOW)/congestion_map.py
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(BUILD)/mme/place/place.def SIGNAL_LAYERS=M2-M7 \
+		TABLE=$(@D)/demand.csv $(BLOCK_ENV_mme) $(OPENROAD) -exit -no_init $(FLOW)/congestion.tcl > $(@D)/congestion.log 2>&1 \
+		|| { tail -n 20 $(@D)/congestion.log; exit 1; }
+	$(PYTHON_EXE) $(FLOW)/congestion_map.py --table $(@D)/demand.csv --def $(BUILD)/mme/place/place.def \
+		--block $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(BLOCK_VIEWS)/mme_bank.lef) --out $@
+
+.PHONY: congestion-mme
+congestion-mme: $(BUILD)/mme/picture/congestion.png ## routing demand map of the placed top
+
 # The top's GDS needs the partition's
 $(BUILD)/mme/gds/mme.gds: $(BUILD)/mme_bank/gds/mme_bank.gds
 

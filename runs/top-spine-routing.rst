@@ -11,7 +11,8 @@ spine's demand moved onto M6 over the partitions. What it does not count is the 
 the 6,000 partition pins is reached from the spine through a via stack from M6 or M7 to M3 or M5, and
 about 3,500 of the top's cells sit in the same 12 um. The router's routability check on the placed top
 marked two bands along the partition pin edges, over the whole length of columns 0 to 2, as the crowded
-places. The map is committed as doc/congestion_12um_spine.png, drawn from that placed top by the router's routability check.
+places. The map of the current 21.6 um spine, the routing demand that ``make congestion-mme`` estimates from the
+placed top, is doc/congestion_spine.png.
 
 Cause and fix
 -------------
