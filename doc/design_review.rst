@@ -161,3 +161,91 @@ the checks of the first RTL, and they are listed here in the same way.
      - The crossing counts as busy for seven ``cfg_clk`` cycles after a configuration reset, and packets for this
        engine in that window are forwarded as missed.
      - +test=ring
+
+Depth-19 queue
+--------------
+
+The bank queue went to the specification's depth of 19 with one-hot head and tail pointers (run record Queue
+depth 19). Its RTL was worked through the seven cases below at depth 19, cycle by cycle, against the Enfield-MME
+specification, section Bank partition, and the Enfield-MME interface, section Where requests meet. No case
+fails, so no row carries a fix. Every case was also run in a simulation of the queue alone, with the issue
+stage's credit counter in front of it, which checks each selection, index, fetch and credit pulse against an
+integer model of both lists. Five seeds of 400,000 cycles held 19 entries in 50,923 cycles and wrapped each
+list about 36,000 times, with no error. The counts in the last column come from a monitor bound into every bank
+queue for the named runs. The simulation, the monitor and the faulty copies of the queue named below are not
+kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - Empty queue, heads and tails at entry 4, and one read on a lane. Its slot is the read tail rotated by
+       zero, which is the head, so its valid bit is set and cleared at the same edge and both read pointers
+       move to 5. The fetch one cycle later reads entry 4, loaded at that edge. With a full write and a read of
+       its word in one cycle, the read goes first and forwards from the write's slot. With a read and a write of
+       its word, the write's record of the read is born cleared and the write leaves in the next cycle.
+     - none
+     - None needed. A lane entry is selected only when both lists are empty, so no stored entry is compared.
+     - +test=lane_forward, with 146 entries per bank selected in their own cycle
+   * - Q2
+     - Full queue with heads waiting for credit. The issue stage's counter, the partition input register, the
+       queue and the two credit pulse registers always hold 19 together. Last cycle's grants are taken off
+       before the check, and a head is granted only if the credits left also cover every candidate of a lower
+       cluster for its bank, so four grants in one cycle never pass the count. A credit is away from the queue
+       for five cycles after its entry leaves (pulse, top register, counter, lane register, input register).
+     - none
+     - None needed. No 20th entry can enter. A busy queue goes at most two cycles without a departure (the
+       block and the write-back of a partial write), so the engine holds at most 18 entries.
+     - the credit range assertion in every run. +test=queue_full reaches 18 entries, and its check that ready
+       falls only after 19 requests is met with entries in flight, so no run fills the queue. Only the
+       queue-alone simulation, with departures held for five cycles, held 19.
+   * - Q3
+     - Read tail at 17 and four reads, which take entries 17, 18, 0 and 1 and leave the tail at 2. Write tail at
+       18 and four writes, which take 18, 0, 1 and 2 and leave it at 3. The heads then leave 17, 18, 0 and 1 in
+       order, and the indices passed on are 17, 18, 0 and 1.
+     - none
+     - None needed. A rotation has no end to pass, and the slots of one cycle differ.
+     - +test=queue_wrap (four reads at read tail 17 or 18 in banks 0, 1, 2, 4 and 5) and +test=wrap_forward
+       (four writes at write tail 17 or 18 in every bank)
+   * - Q4
+     - Four entries in the cycle that brings the queue to 19. With 6 reads and 9 writes queued, one read and
+       three writes arrive and take read entry 17 and write entries 3, 4 and 5, and 19 valid bits are set. A
+       list's tail meets its own head only when all 19 entries are of its kind.
+     - none
+     - None needed. Every slot of the cycle is a free entry, since the credits leave room for it.
+     - the queue-alone simulation only, since the engine never holds 19 (Q2)
+   * - Q5
+     - Write tail at 1, writes of word X at 16 and 17, of Y at 18 and of Z at 0, then a read of X. No hit lies
+       below the tail, so the highest hit, 17, is the youngest and the read forwards from it. With X at 17 and
+       at 0, the hit at 0 lies below the tail and wins. When the youngest match leaves in the read's own cycle,
+       the read's record is born cleared and it reads the SRAM.
+     - none
+     - None needed.
+     - +test=wrap_forward, with 33 reads per bank whose stored hits lie only above the write tail and 5 with
+       hits on both sides. A copy of the queue that always took the highest hit failed queue_full, queue_wrap
+       and wrap_forward.
+   * - Q6
+     - A read of word X and a write of X ranked after it arrive in one cycle while reads are queued. The write
+       records the read's entry, its own read slot rotated back by one, and waits until that read leaves. If the
+       read is the stored head leaving in that cycle, the record is born cleared and the write can leave one
+       cycle later, after the read's SRAM access.
+     - none
+     - None needed.
+     - +test=lane_forward (every lane arrangement at an idle bank), and +test=queue_full and +test=queue_wrap
+       (writes arriving behind a queued read of their word). A copy that recorded the read two entries back
+       failed all four queue runs.
+   * - Q7
+     - Indices 19 to 31. Every index stored in an entry or passed to the read-modify-write pipeline is encoded
+       from a one-hot vector of 19 bits, so it lies in 0 to 18, or is 0 with its forward bit clear. The
+       pipeline's index registers have no reset, but what they fetch is used only behind the reset access valid
+       bit, and an index past 18 fetches zero.
+     - none
+     - None needed.
+     - no fetch index above 18 in the four queue runs and in conflict, workload, random, ordered and
+       bank_limits. Equivalence at depth 19 in run record Queue depth 19.
