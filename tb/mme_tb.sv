@@ -2593,6 +2593,15 @@ module mme_tb;
       end
     endtask
 
+    function int greatest_divisor(int a, int b);
+      while (b != 0) begin
+        int rest = a % b;
+        a = b;
+        b = rest;
+      end
+      return a;
+    endfunction
+
     // One step whose requests meet in one cycle at an idle bank.
     task lane_step(int mem, int ops[$], bit [7:0] bes[$], int exact);
       request_item read;
@@ -2642,6 +2651,33 @@ module mme_tb;
         lane_step(mem, '{W, R, W}, '{8'hff, 8'hff, 8'hff}, 1);
         lane_step(mem, '{W, W, R}, '{8'h3c, 8'hff, 8'hff}, 1);
         lane_step(mem, '{W, W, R}, '{8'hff, 8'h5a, 8'hff}, 0);
+      end
+
+      // a read sent straight through while a later lane's access of another word matches a write of the
+      // same cycle, with the writes at every position of the queue
+      for (int shift = 0; shift < 4; shift++) begin
+        int fillers = 0;
+        while (greatest_divisor(2 + fillers, QUEUE_DEPTH) != 1)
+          fillers++;
+        rotate_ports(mem, shift);
+        for (int round = 0; round < QUEUE_DEPTH; round++) begin
+          request_item read;
+          hold_ports();
+          step_begin();
+          void'(add_rank(mem, 0, W, 0, random_word(), 8'hff));
+          read = add_rank(mem, 1, R, 0);
+          void'(add_rank(mem, 2, W, 1, random_word(), 8'hff));
+          void'(add_rank(mem, 3, R, 1));
+          step_end();
+          read.expected_latency = LATENCY_PLANNED;
+          step_begin();
+          for (int r = 0; r < 4; r++)
+            void'(add_rank(mem, r, (r < fillers) ? W : OP_NOP, 2 + r % 2, random_word(), 8'hff));
+          step_end();
+          release_ports();
+          wait_idle(200, "two words in one cycle");
+          wait_cycles(8);
+        end
       end
 
       // the read between two overlapping partial writes fixes the order, and the word they leave with it
