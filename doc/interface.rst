@@ -570,7 +570,8 @@ outcome unless the table says that the order is free.
    * - same word in different steps
      - step order in both modes
    * - partial write, then a read of the word
-     - the read waits until the partial write has been written back and returns the merged word
+     - where the partial write is the youngest older write of the word, the read waits until it has been
+       written back and returns the merged word. A full write between them gives the read its data, as below.
    * - read, then a partial write of the word
      - the read returns the old word, because a write never leaves the queue ahead of an older read
    * - a read waiting in the queue, then a write of any row
