@@ -26,7 +26,6 @@ if {$mode ni {func shift}} {
 # As load_stage does, with the corners chosen above
 read_libraries $corners
 read_db $::env(STAGE_INPUT)
-set_via_resistance
 set ::clock_tree_built 1
 
 # One mode a session, since the exceptions of one mode stay in force when the next is read over it
