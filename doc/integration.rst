@@ -6,10 +6,15 @@ The engine is handed over as one hard block, ``mme``, which holds eight placemen
 needs to place, power, clock, time, reset and test the block. Ports, bit layouts and cycle timing are in the
 Enfield-MME interface document.
 
-Unless a table names another run, every figure below comes from the whole sign-off runs of both levels on the
-databases of commit 0806770 (run record Final sign-off runs), or from those databases themselves. The partition passed there. The top failed
-routing only, on three M2 end-of-line markers at one place in the west head, so the block is not signed off.
-Figures will be replaced by those of the final runs.
+Unless a table names another run, every figure below comes from the whole sign-off runs of the databases of
+commit 8a76033 (run record Depth-19 sign-off), or from those databases themselves. Figures marked as own checks
+come from the own checks on the same databases.
+
+The partition passed every check there except the comparison with the run table, which still held the figures
+of the depth-16 build. The top failed the same comparison, the check of its levels, which fails with the
+partition's run, and routing. Its routing failed only because the pending list still held a row for the three M2
+end-of-line markers of the earlier top, which the router no longer leaves. That row has since been removed. The
+block is therefore not signed off by these runs.
 
 Outline and placement
 ---------------------
@@ -23,22 +28,23 @@ Outline and placement
      - core (um)
      - placed as
    * - ``mme``
-     - 487.728 x 228.96 (111,670 um2)
-     - 486.648 x 227.88
+     - 499.824 x 234.36 (117,139 um2)
+     - 498.744 x 233.28
      - one block, pins on the west and south edges
    * - ``mme_bank``
-     - 109.296 x 102.06 (11,155 um2)
-     - 108.432 x 100.98
-     - ``u_bank0`` to ``u_bank3`` in R0 at y = 125.28 um, ``u_bank4`` to ``u_bank7`` mirrored (MX) at y = 1.62 um,
-       columns at x = 35.856 um and every 113.616 um
+     - 112.32 x 104.76 (11,767 um2)
+     - 111.456 x 103.68
+     - ``u_bank0`` to ``u_bank3`` in R0 at y = 127.98 um, ``u_bank4`` to ``u_bank7`` mirrored (MX) at y = 1.62 um,
+       columns at x = 35.856 um and every 116.64 um
 
-The west head is 35 um wide and the spine between the two rows is 21.6 um high, as the Enfield-MME specification
-derives in section Floorplan. The flow's settings fix the outlines of the final build at 499.824 x 234.36 um (top)
-and 112.32 x 104.76 um (partition), so the die figures above will change with the final runs.
+The west head is 35 um wide, the spine between the two rows is 21.6 um high and the channels between the
+columns are 4.32 um wide, as the Enfield-MME specification derives in section Floorplan. Both outlines are the
+ones frozen with the RTL (Enfield-MME specification, section RTL freeze).
 
 The block uses every metal layer over its whole outline, signals up to M7 and its own supply mesh on M8 and M9,
 so the chip places nothing inside it and routes nothing over it. The block contains only RVT and LVT cells and
-needs no SLVT mask.
+needs no SLVT mask. The own checks found no SLVT cell among the 127,452 kit cell instances of the top or the
+66,500 of the partition, in netlist and DEF alike.
 
 Pin plan
 ~~~~~~~~
@@ -56,27 +62,27 @@ Pins are placed from the south-west corner of the block. On each edge they alter
      - layers
    * - cluster 0, ``req0_*`` and ``ret0_*``
      - west
-     - 176.98 to 226.26
+     - 181.07 to 231.70
      - 181
      - M4, M6
    * - cluster 1
      - west
-     - 127.40 to 176.70
+     - 130.14 to 180.78
      - 181
      - M4, M6
    * - ``clk``, ``rst_n``
      - west
-     - 117.90, 111.08
+     - 120.59, 113.77
      - 2
      - M6, M4
    * - cluster 2
      - west
-     - 52.24 to 101.52
+     - 53.58 to 104.21
      - 181
      - M4, M6
    * - cluster 3
      - west
-     - 2.70 to 52.00
+     - 2.70 to 53.34
      - 181
      - M4, M6
    * - ``ring_in_*``, ``cfg_rst_n``, ``cfg_clk``, ``ring_out_*``
@@ -95,7 +101,7 @@ the spine. The west edge should face the processor clusters.
 
 The partition's 760 signal pins all lie on its spine edge (the south edge as drawn) on M3 and M5. From the west
 they are grouped by return port and lane (lane, take, offer of port 0, then port 1), then ``credit_queue``,
-``rst_n``, ``clk`` and the scan pins at 53.9 to 55.4 um, then ports 2 and 3. Its supply pins are the M5 straps
+``rst_n``, ``clk`` and the scan pins at 55.4 to 56.9 um, then ports 2 and 3. Its supply pins are the M5 straps
 described below.
 
 Blockages and routing layers
@@ -110,12 +116,12 @@ Blockages and routing layers
      - blockages
      - seen from the level above
    * - ``mme_bank``
-     - M2 to M5 (M2 32.9 mm, M3 60.8, M4 56.3, M5 44.4)
+     - M2 to M5 (M2 36.9 mm, M3 67.3, M4 63.4, M5 49.2)
      - SRAM halos of 1.0 um on the pin side and 0.54 um elsewhere, and a soft band of 2 um beside the pins
        that only hold buffers may use
      - its abstract closes M1 to M5 over the whole outline, so the top crosses it on M6 and M7
    * - ``mme``
-     - M2 to M7 (M2 169.7 mm, M3 118.0, M4 167.0, M5 75.5, M6 185.3, M7 84.8)
+     - M2 to M7 (M2 175.6 mm, M3 116.6, M4 166.8, M5 77.6, M6 189.1, M7 80.9)
      - a placement halo of 0.54 um round each partition
      - closed on M1 to M9
 
@@ -143,6 +149,8 @@ The block has one supply, VDD (0.7 V nominal), and VSS. Its supply pins are the 
 
 The bumps follow the 40 um array that the Enfield-MME specification derives in section Bump pitch, each moved
 onto the nearest M9 strap of its rail. ``make bumps`` writes them from the routed top as sign-off's power sources.
+Sign-off of the top took its supplies at these 72 VDD and 60 VSS points. The generator, run again on the DEF of
+the depth-19 top, gives exactly the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -176,12 +184,12 @@ drop ahead of the bumps is the chip's.
      - power at the workload
    * - ``mme_bank``
      - 0.5%
-     - 0.18% (1.23 mV)
-     - 24.8 mW
+     - 0.21% (1.50 mV)
+     - 25.1 mW
    * - ``mme``
      - 1.5%
-     - 1.14% (7.96 mV)
-     - 214.3 mW, partitions included
+     - 1.21% (8.46 mV)
+     - 216.6 mW, partitions included
 
 Each of the 32 SRAMs is counted at 3 mW, the specification's budget, in both the power and the drop. The power
 figures are taken from the testbench's sustained workload and are estimates.
@@ -204,20 +212,20 @@ measured from the block's clock pins with the functional constraints (the scan s
      - typical
      - fast
    * - ``mme``, ``clk``
-     - 475.8 ps
-     - 346.5 ps
-     - 272.2 ps
+     - 499.8 ps
+     - 364.1 ps
+     - 285.5 ps
    * - ``mme``, ``cfg_clk``
-     - 101.6 ps
-     - 72.7 ps
-     - 56.8 ps
+     - 118.9 ps
+     - 85.5 ps
+     - 67.1 ps
    * - ``mme_bank`` alone, ``clk``
-     - 220.8 ps
-     - 159.1 ps
-     - 125.2 ps
+     - 224.0 ps
+     - 163.0 ps
+     - 129.0 ps
 
 The chip gets the whole budget of a port when its own registers on that port are clocked at the block's mean
-arrival, so it balances them to the figures above. Sign-off read 32.5 ps of clock skew over the top's registers.
+arrival, so it balances them to the figures above. Sign-off read 25.8 ps of clock skew over the top's registers.
 
 The partition's timing views give its clock insertion as a table over the slew at its ``clk`` pin. At a slew of
 0 ps:
@@ -231,16 +239,19 @@ The partition's timing views give its clock insertion as a table over the slew a
      - typical
      - fast
    * - earliest (the SRAMs' clock pins)
-     - 127.3 ps
-     - 100.5 ps
-     - 85.3 ps
+     - 133.7 ps
+     - 107.8 ps
+     - 93.4 ps
    * - latest (a flip-flop)
-     - 252.7 ps
-     - 195.4 ps
-     - 162.5 ps
+     - 260.2 ps
+     - 198.4 ps
+     - 163.9 ps
 
 A top that holds the partition balances its own registers to the partition's insertion, as the specification
-says in section Clocks.
+says in section Clocks. In ``mme`` the clock reaches the eight partitions' ``clk`` pins at 323.3 to 369.6 ps at
+the slow corner and 217.1 to 249.3 ps at the fast corner, in the flow's own timing reading of the same top
+(``make correlation``). Sign-off's reports clock ``u_bank3`` 6.4 ps later at both corners (329.7 and 223.5 ps,
+early arrival).
 
 In scan shift the tester drives both clocks at 100 MHz (10 ns), with ``scan_en`` and ``test_mode`` at 1.
 
@@ -322,8 +333,10 @@ partition's registers, with the same driver and load.
      -
 
 In ``shift`` every partition port has 2 ns. Flat timing checks the joined paths across the partition's pins. On
-the top of 0806770 with all eight partitions and their parasitics it gave +51.1 ps of setup at the slow corner
-and +10.2 ps of hold at the fast corner (own checks on the same databases, ``make flat-timing``).
+the top with all eight partitions and their parasitics it gave +30.3 ps of setup at the slow corner and +2.7 ps
+of hold at the fast corner in ``func`` (own checks on the same databases, ``make flat-timing``). Both worst paths
+run from or to a top port. The worst register paths into a partition have +93.4 ps of setup and +18.3 ps of
+hold, and those out of a partition have +82.9 ps and +106.6 ps.
 
 Resets
 ------
@@ -350,9 +363,10 @@ alone in operation.
 rule (both resets long, both at four cycles, a one-cycle configuration reset, a configuration reset that starts
 two cycles after the core reset, and a core reset of 12 cycles) left no control output unknown after reset
 (``req<c>_ready``, ``ret<c>_valid``, ``ring_out_valid``, the descriptor valid bits and the table's write strobe),
-and descriptor writes, requests and reads then ran as usual. The sequence that releases the core first failed as it must, with
-the write strobe unknown and 368 unknown samples of the descriptor valid bits. This was the RTL run of the own
-checks on 0806770. The same check on the synthesized netlist (``make reset-check-netlist``) was not part of it.
+and descriptor writes, requests and reads then ran as usual. The sequence that releases the core first failed
+as it must, with the write strobe unknown and 368 unknown samples of the descriptor valid bits. This was the RTL
+run of the own checks on the same databases, on the RTL of commit 8a76033. The same check on the synthesized
+netlist (``make reset-check-netlist``) was not part of it.
 
 Scan
 ----
@@ -372,7 +386,7 @@ tester drives the resets directly.
    * - 8 of ``mme``
      - ``scan_in[k]`` to ``scan_out[k]``
      - ``clk``
-     - 5,485 or 5,486
+     - 5,932 or 5,933
    * - 1 of ``mme``
      - ``cfg_scan_in`` to ``cfg_scan_out``
      - ``cfg_clk``
@@ -380,12 +394,13 @@ tester drives the resets directly.
    * - 4 of ``mme_bank``
      - ``scan_in[j]`` to ``scan_out[j]``
      - ``clk``
-     - 1,168 or 1,169
+     - 1,280 or 1,281
 
-Core chain ``k`` runs through the four chains of ``u_bank<k>`` in series (4,675 flip-flops) and 810 or 811 of the
-top's own. The scan shift simulation (``make scan-check``, own checks on 0806770) shifted a pattern through every
-chain of both levels. It also found the polarity of each chain, which changes with every layout: the top's
-chains 3 and 7 passed the data unchanged, and the other core chains and the configuration chain inverted it.
+Core chain ``k`` runs through the four chains of ``u_bank<k>`` in series (5,122 flip-flops) and 810 or 811 of the
+top's own (811 in chains 3 and 7). The scan shift simulation (``make scan-check``, own checks on the same
+databases) shifted a pattern through every chain of both levels. It also found the polarity of each chain, which
+changes with every layout: the top's chains 3 and 7 and the configuration chain inverted the data, and the other
+core chains passed it unchanged. In the partition alone, chains 1 and 3 inverted it.
 
 Configuration ring
 ------------------
