@@ -191,8 +191,9 @@ drop ahead of the bumps is the chip's.
      - 1.21% (8.46 mV)
      - 216.6 mW, partitions included
 
-Each of the 32 SRAMs is counted at 3 mW, the specification's budget, in both the power and the drop. The power
-figures are taken from the testbench's sustained workload and are estimates.
+In sign-off's power each SRAM counts with the power that its typical-only timing view gives at the workload,
+about 2.3 mW, and the specification's budget of 3 mW on top (about 5.3 mW in all, 21.2 mW for the four SRAMs
+of a partition). The power figures are taken from the testbench's sustained workload and are estimates.
 
 Clocks
 ------
