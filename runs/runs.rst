@@ -169,3 +169,43 @@ fast corner. A dash means the stage did not reach that figure.
      - 3 markers (top)
      - top 111,670 um2 die
      - signoff-final
+   * - 16
+     - ``mme_bank``, one-hot queue pointers, depth 19
+     - synthesis, equivalence, partition to ECO
+     - +56 (route)
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 22,376 cells, 57.9%
+     - queue-depth-19
+   * - 17
+     - ``mme``, router markers of 0806770
+     - routing check on the routed top
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2, then 0 after the mender
+     - \-
+     - top-routing-markers
+   * - 18
+     - both, flow and sign-off timing on the databases of 0806770
+     - timing readings
+     - top +62.9 (flow) against +80.1
+     - 0
+     - top +11.9 against +10.2
+     - \-
+     - \-
+     - \-
+     - flow-signoff-correlation
+   * - 19
+     - both, depth 19 at the frozen outlines, whole sign-off of 8a76033
+     - sign-off; every design check passed, record and pending row failed
+     - bank +38.2, top +55.2
+     - 0
+     - bank +6.1, top +10.8
+     - 0
+     - 0
+     - 11,767 and 117,139 um2 die
+     - signoff-depth19
