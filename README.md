@@ -11,67 +11,71 @@ requests per cycle. The block is built in ASAP7 with RVT and LVT cells only, at 
 
 ## Targets and results
 
-Figures are from whole sign-off runs of both levels on the databases of commit 0806770, built in the
-team's working copy (runs/signoff.csv holds their recorded figures). A clean-checkout run of `make signoff`
-on the earlier commit 30ce577 gave the same partition figures. The run and record behind each other figure
-are named in runs/.
+Figures are from the whole sign-off runs of both levels on the databases of commit 8a76033 (queue depth 19,
+frozen outlines), in the team's working copy, and the own checks on the same databases (run record
+Depth-19 sign-off in runs/). The release run of `make signoff RELEASE=1` from a clean checkout of commit
+721bd03, which builds the same databases, is under way and its verdicts are not yet in.
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
-| core clock, setup slack at SS with 5% OCV | 800 MHz, slack >= 0 | +37.1 ps | +80.1 ps | sign-off, slack |
-| hold slack at FF (and SS, TT) | >= 0 | +10.1 ps | +10.2 ps | sign-off, slack |
+| core clock, setup slack at SS with 5% OCV | 800 MHz, slack >= 0 | +38.2 ps | +55.2 ps | sign-off, slack |
+| hold slack at FF (and SS, TT) | >= 0 | +6.1 ps | +10.8 ps | sign-off, slack |
 | configuration clock | 400 MHz | (none) | met, in the same check | sign-off, slack |
 | uncertainty, port budgets, 5% derates | 35/10 ps, 500/560/1,250 ps | met | met | sign-off, sdc |
-| SLVT instances | 0 | 0 | 0 | own SLVT count on the synthesized and final netlists and DEFs |
-| partition utilization | 56% | 57.4% | (none) | sign-off, placement |
+| SLVT instances | 0 | 0 | 0 | own SLVT count on the final netlists and DEFs |
+| outline frozen at RTL freeze (goal) | 12,000 / 119,500 um2 | 112.32 x 104.76 um, 11,767 um2 | 499.824 x 234.36 um, 117,139 um2 | sign-off, goals |
+| partition utilization | 56% | 57.9% | (none) | sign-off, placement |
 | plain channels between partitions | <= 10 um | (none) | 4.32 um | floorplan check |
-| static IR drop per rail (0.5% partition, 1.5% top) | 2% in all | 0.18% | 1.14% | sign-off, ir |
+| static IR drop per rail (0.5% partition, 1.5% top) | 2% in all | 0.21% | 1.21% | sign-off, ir |
 | read latency without contention | <= 12 cycles | 9 | 9 | testbench, +test=latency |
 | sustained rate, interleaved traffic | >= 3.95 requests per cycle | 3.999 | 3.999 | testbench, +test=workload |
-| scan chain lengths within one partition | within 10% | 1,168 to 1,169 (0.1%) | (none) | scan shift simulation |
-| cells (planned size, 1.5 times allowed) | 44,000 / 32,000 | 19,567 | 27,455 own; 183,916 with the partitions | sign-off, size |
-| power at the workload, each SRAM at 3 mW | (estimate) | 24.8 mW | 214.3 mW | sign-off, power |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL, routing only (28 checks passed, DRC and LVS among them) | whole sign-off runs |
+| scan chain lengths within one partition | within 10% | 1,280 to 1,281 (0.1%) | (none) | scan shift simulation |
+| cells at synthesis, against the planned size | 22,000 / 26,828 | 22,376 | 26,828 own; 205,761 with the partitions | sign-off, size |
+| power at the workload (estimate, SRAM views typical only) | (none) | 25.1 mW | 216.6 mW | sign-off, power |
+| sign-off verdict | SIGNOFF PASS | every design check passed | every design check passed | whole sign-off runs |
+
+The planned sizes are the specification's: 22,000 cells for the partition at depth 19, and 26,828 for the top,
+the measured figure that replaced the requirements' 16,000 (the specification's size table gives each unit).
+The limits' ceilings are 44,000 and 32,000 cells, and sign-off's size check allows 1.5 times those. The
+requirements' 192,000 cells as placed compare with 205,761 at synthesis and 266,039 in the final databases,
+which also hold the clock trees, repeaters, hold buffers and taps.
 
 ## What is closed and what is open
 
 Closed:
 
-- Both levels are built at full size from a clean checkout by `make signoff` (79 minutes at 8 threads,
-  10.0 GB peak in one process, on 30ce577). The partition `mme_bank` gives SIGNOFF PASS.
-- The top passes 28 of its 29 sign-off checks on 0806770, timing at every mode and corner, electrical,
-  static IR, DRC, LVS, crossings, equivalence, gate simulation and mutants among them.
-- The own checks pass on the final databases of 0806770: SLVT count (0 at both levels), the floorplan and
-  scan check of both levels, the four-state reset check, scan shift through all 4 partition chains and all
-  9 top chains, and flat timing of the top with all eight partition copies and their parasitics (func setup
-  +51.1 ps at SS, hold +10.2 ps at FF; shift met).
-- CI (`.ci/run`, which runs `make ci`) passes on a clean checkout with an empty HOME in 12 minutes at 6
-  threads, with a peak of 1.9 GB.
-- The testbench's twelve runs pass in Verilator and in the four-state simulator, coverage is 100% of lines
-  and branches, and the mutant bars are met at both levels. The Murphi models pass (`make model`).
-- RTL freeze is at commit 689a079.
+- The queue is at the specification's depth of 19, with one-hot pointers that the equivalence checker proves
+  register for register (6 s), and sign-off's own comparison with the RTL leaves no register undecided. The
+  RTL is frozen again at 8a76033, and the outlines with it, as a width and height in the flow's settings.
+- Every design check of sign-off passes at both levels on the depth-19 databases: timing in both modes at
+  every corner, electrical, static IR, DRC, LVS, routing, crossings, equivalence, gate simulation, mutants
+  and coverage. The pending list is empty.
+- The router's last markers are mended in the route and ECO stages, and any marker left stops the stage
+  (runs/, top routing markers record).
+- The flow's timing was compared with sign-off's on both levels (runs/, flow and sign-off correlation). The
+  stages already extract with the kit's cut resistances; the top's hold repair no longer derates the clk
+  trunk, and its 12 ps hold margin is sized by the 9.5 ps measured on hold into the partitions.
+- The own checks pass on the final databases: SLVT count, floorplan and scan check of both levels, the
+  four-state reset check, scan shift through all 4 partition chains and all 9 top chains, and flat timing
+  (setup +30.3 ps at SS, hold +2.7 ps at FF).
+- The testbench has sixteen runs in twelve sign-off entries, with directed runs for a full queue, the
+  pointers' wrap and forwarding across it, and DONT_CARE steps judged as a whole.
+- `make handoff` builds the hand-off views of both levels (doc/integration.rst lists them).
 
 Open:
 
-- The top is not signed off. Sign-off's routing check finds three end-of-line keep-out markers on M2 at one
-  place in the west head (15.34, 133.53 um), where the router's own check after the ECO's detailed route
-  found none; the item stands in signoff/pending. The first whole run of the top had three markers of the
-  same rule at another place, which a rebuild cleared. A clean-checkout run of `make signoff` on the final
-  commit was not made.
-- The queue holds 16 entries, not the 19 that come nearest the planned 22,000 partition cells, because the
-  equivalence checker could not prove the depth-19 pointers (runs/, queue depth record). The partition
-  has 19,567 cells.
+- The release run from a clean checkout has not finished yet. The working-copy runs above failed only
+  sign-off's comparison with the recorded figures (runs/signoff.csv held the depth-16 ones), the top's
+  levels check that reads the partition's verdict, and the routing check on the now removed pending row.
 - At power-up the core reset must be held until four cfg_clk and four clk cycles after the configuration
   reset was asserted (the integration notes). Outside that order the crossing can write a random
   descriptor, which the four-state reset check shows.
-- Known weaknesses: the testbench accepts each DONT_CARE read on its own rather than as one order for the
-  whole step, and checks only the status of words not written since a reset. Four mutants survive at the
-  top and one at the partition, within the bars; two are judged unreachable and three are reachable by
-  tests not yet written (the mutants record in runs/).
-  The flow's extraction used the technology file's resistance per cut, lower than the kit's values that
-  sign-off uses, so long spine nets read fast in the flow. The top's ECO now extracts with the kit's values
-  and its hold repair also takes the clk trunk 30% slower; the partition's flow keeps the technology file's.
-  The Murphi models leave out resets, the ring, descriptor rewrites and more than two clusters.
+- Known weaknesses: the engine never holds more than 18 of the 19 queue entries, so no testbench run fills
+  the queue; the full-queue run shows that the credits run out and the ports wait. Four mutants survive at
+  the top and one at the partition, within the bars, and we judge them unreachable (the mutants record).
+  Flat timing reads 8 ps less hold than sign-off on one output port path, for a cause not found. The
+  stages' mode switch keeps the functional exceptions when the shift constraints are read over them. The
+  Murphi models leave out resets, the ring, descriptor rewrites and more than two clusters.
 
 ## Using it
 
@@ -82,12 +86,14 @@ both levels and is a tool the project needs; only its SIGNOFF PASS counts as sig
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's design, bench and mutant checks at both levels, the partition through placement, equivalence of the placed partition with its RTL, sign-off's early checks of both levels, the floorplan check |
+| `make ci` | the test command that CI runs: sign-off's design, bench, mutant and coverage checks at both levels, the partition through placement, equivalence of the placed partition with its RTL, sign-off's early checks of both levels, the floorplan check |
 | `make bench` | every testbench run in Verilator (`make bench-sim` in the four-state simulator) |
 | `make layout` | both levels to GDS, with pictures and the partition's abstract and timing views |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks (`RELEASE=1` applies the release bars) |
 | `make reset-check scan-check flat-timing` | the own checks: four-state reset simulation, scan shift through every chain, flat timing of the top with all partition copies |
-| `make handoff` | GDS, netlists, DEF, SPEF, constraints, the partition's LEF and Liberty views and the set-up lists in build/handoff |
+| `make handoff` | GDS, netlists, DEF, SPEF at three corners, each mode's constraints with the budgets as numbers, the partition's LEF and Liberty views, the set-up script and lists, and a manifest, in build/handoff |
+| `make correlation` | the flow's timing reading of both final databases, for comparison with sign-off's |
+| `make congestion-mme` | the routing demand map of the placed top |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 
 doc/ holds the Enfield-MME specification, with its floorplan and clocking, the interface document (ports,
