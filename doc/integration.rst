@@ -462,7 +462,7 @@ MANIFEST.txt lists every file with its size and checksum, and the commit with th
    * - ``setup/``
      - the set-up script and its lists, as generated from the installed kit
 
-- The source constraints take the port budgets from a helper of the sign-off installation. The written ones
+- The source constraints take the port budgets from a file of the sign-off installation. The written ones
   stand alone, with the budgets as numbers. Each port delay refers to the clock pin of one register near the
   mean arrival (``-reference_pin``), so the block is timed with propagated clocks from its netlist and
   parasitics. Their driving cells name the slow library, which a timing session must load. ``make handoff``

@@ -27,7 +27,7 @@ define copy_level
 
 endef
 
-# The source constraints take the port budgets from a helper of the sign-off installation, which chip
+# The source constraints take the port budgets from a file of the sign-off installation, which chip
 # integration does not have. Each mode is written out from the final database with the budgets as numbers,
 # then read back in a fresh session from the hand-off's own files.
 define write_constraints
