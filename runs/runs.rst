@@ -209,3 +209,13 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - 11,767 and 117,139 um2 die
      - signoff-depth19
+   * - 20
+     - both, release run of 5163479 from a clean checkout
+     - sign-off under the release bars; SIGNOFF PASS at both levels
+     - bank +38.2, top +55.2
+     - 0
+     - bank +6.1, top +10.8
+     - 0
+     - 0
+     - 11,767 and 117,139 um2 die
+     - release-1.0

@@ -11,10 +11,10 @@ requests per cycle. The block is built in ASAP7 with RVT and LVT cells only, at 
 
 ## Targets and results
 
-Figures are from the whole sign-off runs of both levels on the databases of commit 8a76033 (queue depth 19,
-frozen outlines), in the team's working copy, and the own checks on the same databases (run record
-Depth-19 sign-off in runs/). The release run of `make signoff RELEASE=1` from a clean checkout of commit
-721bd03, which builds the same databases, is under way and its verdicts are not yet in.
+Figures are from the release run of `make signoff RELEASE=1` from a clean checkout of commit 5163479, tagged
+v1.0 (run record Release 1.0 in runs/), which gave SIGNOFF PASS at both levels under the release bars. It
+took 1 h 14 min at 8 threads, with a peak of 10.6 GB in its largest process. Its databases are byte for byte
+those of the working copy's depth-19 build of commit 8a76033 (run record Depth-19 sign-off).
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
@@ -32,7 +32,7 @@ Depth-19 sign-off in runs/). The release run of `make signoff RELEASE=1` from a 
 | scan chain lengths within one partition | within 10% | 1,280 to 1,281 (0.1%) | (none) | scan shift simulation |
 | cells at synthesis, against the planned size | 22,000 / 26,828 | 22,376 | 26,828 own; 205,761 with the partitions | sign-off, size |
 | power at the workload (estimate, SRAM views typical only) | (none) | 25.1 mW | 216.6 mW | sign-off, power |
-| sign-off verdict | SIGNOFF PASS | every design check passed | every design check passed | whole sign-off runs |
+| sign-off verdict, under the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run |
 
 The planned sizes are the specification's: 22,000 cells for the partition at depth 19, and 26,828 for the top,
 the measured figure that replaced the requirements' 16,000 (the specification's size table gives each unit).
@@ -44,12 +44,12 @@ which also hold the clock trees, repeaters, hold buffers and taps.
 
 Closed:
 
+- Both levels are signed off: one `make signoff RELEASE=1` from a clean checkout of 5163479 gave SIGNOFF
+  PASS at `mme_bank` (29 checks) and at `mme` (30 checks), with the outline goals met and the recorded
+  figures matched, and the own checks passed on its databases. The pending list is empty.
 - The queue is at the specification's depth of 19, with one-hot pointers that the equivalence checker proves
   register for register (6 s), and sign-off's own comparison with the RTL leaves no register undecided. The
   RTL is frozen again at 8a76033, and the outlines with it, as a width and height in the flow's settings.
-- Every design check of sign-off passes at both levels on the depth-19 databases: timing in both modes at
-  every corner, electrical, static IR, DRC, LVS, routing, crossings, equivalence, gate simulation, mutants
-  and coverage. The pending list is empty.
 - The router's last markers are mended in the route and ECO stages, and any marker left stops the stage
   (runs/, top routing markers record).
 - The flow's timing was compared with sign-off's on both levels (runs/, flow and sign-off correlation). The
@@ -59,17 +59,20 @@ Closed:
   four-state reset check, scan shift through all 4 partition chains and all 9 top chains, and flat timing
   (setup +30.3 ps at SS, hold +2.7 ps at FF).
 - The testbench has sixteen runs in twelve sign-off entries, with directed runs for a full queue, the
-  pointers' wrap and forwarding across it, and DONT_CARE steps judged as a whole.
-- `make handoff` builds the hand-off views of both levels (doc/integration.rst lists them).
+  pointers' wrap and forwarding across it, and DONT_CARE steps judged as a whole. Mutants: 30 of 30 and 19
+  of 20 at the partition, 28 of 30 and 19 of 20 at the top; coverage 100% of lines and branches.
+- CI (`.ci/run`, which runs `make ci`) passes on a clean clone with an empty HOME in about 15 minutes at 6
+  threads, with a peak of 2.1 GB.
+- `make handoff` builds the hand-off views of both levels from the final databases (doc/integration.rst
+  lists them).
 
 Open:
 
-- The release run from a clean checkout has not finished yet. The working-copy runs above failed only
-  sign-off's comparison with the recorded figures (runs/signoff.csv held the depth-16 ones), the top's
-  levels check that reads the partition's verdict, and the routing check on the now removed pending row.
 - At power-up the core reset must be held until four cfg_clk and four clk cycles after the configuration
   reset was asserted (the integration notes). Outside that order the crossing can write a random
   descriptor, which the four-state reset check shows.
+- The SRAM has only a typical timing view, derated in every corner, and an abstract, so timing, power and
+  drop figures that rest on it are estimates.
 - Known weaknesses: the engine never holds more than 18 of the 19 queue entries, so no testbench run fills
   the queue; the full-queue run shows that the credits run out and the ports wait. Four mutants survive at
   the top and one at the partition, within the bars, and we judge them unreachable (the mutants record).
