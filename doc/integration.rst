@@ -10,11 +10,10 @@ Unless a table names another run, every figure below comes from the whole sign-o
 commit 8a76033 (run record Depth-19 sign-off), or from those databases themselves. Figures marked as own checks
 come from the own checks on the same databases.
 
-The partition passed every check there except the comparison with the run table, which still held the figures
-of the depth-16 build. The top failed the same comparison, the check of its levels, which fails with the
-partition's run, and routing. Its routing failed only because the pending list still held a row for the three M2
-end-of-line markers of the earlier top, which the router no longer leaves. That row has since been removed. The
-block is therefore not signed off by these runs.
+Both levels are signed off by the release run of ``make signoff RELEASE=1`` from a clean checkout of commit
+5163479, tagged v1.0 (run record Release 1.0), which gave SIGNOFF PASS at ``mme_bank`` and ``mme`` under the
+release bars. That run built databases byte for byte equal to those of 8a76033 and matched their recorded
+figures, so the figures below are also the release's.
 
 Outline and placement
 ---------------------
