@@ -489,6 +489,9 @@ cells and a 1.25 ns clock.
    * - ``QUEUE_DEPTH``
      - 16
      - 19
+   * - all cells, both levels
+     - 192,000 as placed (requirements)
+     - 205,761 at synthesis, 266,039 as placed in the final databases (release run of 5163479)
    * - partition utilization
      - 56%
      - first placement

@@ -140,3 +140,36 @@ What we did not measure:
   reports do not list (both are taken from our session on its parasitics),
 - the cause of the partition's 15 ps setup difference at FF,
 - the TT corner, and the one-corner and sign-off-parasitics readings in shift mode.
+
+After the derate
+----------------
+
+The depth-19 top was built without the derate (run record Depth-19 sign-off) and read again with the kit's
+cuts, one corner a session. Its flow reading against sign-off's whole run of the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow, kit cuts
+     - sign-off
+   * - top, clk insertion to partition pins, SS
+     - 323.3 to 369.6
+     - (not reported)
+   * - top, clk insertion to partition pins, FF
+     - 217.1 to 249.3
+     - (not reported)
+   * - top, setup SS / FF
+     - +43.6 / +395.1
+     - +55.2 / (not recorded)
+   * - top, hold SS / FF
+     - +33.2 / +11.5
+     - +32.7 / +10.8
+   * - top, hold into the partitions, FF
+     - +18.3
+     - (not reported)
+
+Hold at FF reads 0.7 ps more in the flow than in sign-off, and the worst hold path into the partitions keeps
+about 9 ps after the 9.5 ps difference measured above, which flat timing confirms (+18.3 ps from the top into
+the partitions at FF). The setup reading stays on the safe side.
+
