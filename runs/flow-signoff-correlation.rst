@@ -170,6 +170,6 @@ cuts, one corner a session. Its flow reading against sign-off's whole run of the
      - (not reported)
 
 Hold at FF reads 0.7 ps more in the flow than in sign-off, and the worst hold path into the partitions keeps
-about 9 ps after the 9.5 ps difference measured above, which flat timing confirms (+18.3 ps from the top into
-the partitions at FF). The setup reading stays on the safe side.
+about 9 ps after the 9.5 ps difference measured above. Flat timing, which reads the flow's own parasitics,
+gives the same +18.3 ps from the top into the partitions at FF. The setup reading stays on the safe side.
 
