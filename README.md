@@ -61,8 +61,8 @@ Closed:
 - The testbench has sixteen runs in twelve sign-off entries, with directed runs for a full queue, the
   pointers' wrap and forwarding across it, and DONT_CARE steps judged as a whole. Mutants: 30 of 30 and 19
   of 20 at the partition, 28 of 30 and 19 of 20 at the top; coverage 100% of lines and branches.
-- CI (`.ci/run`, which runs `make ci`) passes on a clean clone with an empty HOME in about 15 minutes at 6
-  threads, with a peak of 2.1 GB.
+- CI (`.ci/run`, which runs `make ci`) passes on a clean clone with an empty HOME in 13 minutes at 6
+  threads, with a peak of 2.1 GB (run record Release 1.0).
 - `make handoff` builds the hand-off views of both levels from the final databases (doc/integration.rst
   lists them).
 
