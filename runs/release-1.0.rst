@@ -108,6 +108,6 @@ manifest names commit 5163479 and a clean tree.
 Continuous integration
 ----------------------
 
-``.ci/run`` passed on a clean clone of 451b5cf, the release commit with its record and documents, with an
+``.ci/run`` passed on a clean clone of 451b5cf, which adds the release record and documents to 5163479, with an
 empty HOME, at 6 threads, in 12 minutes 55 s with a peak of 2.1 GB, alone on the machine. An earlier pass on
 721bd03, while a layout run shared the machine, took 14 minutes 43 s.
