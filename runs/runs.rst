@@ -219,3 +219,13 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - 11,767 and 117,139 um2 die
      - release-1.0
+   * - 21
+     - ``mme``, directed ring runs on the 1.0 node
+     - testbench; ``ring_cut``, ``ring_stray`` and ``ring`` fail
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ring-node-faults

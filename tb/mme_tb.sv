@@ -26,6 +26,7 @@ module mme_tb;
   localparam int RING_TAKEN = 1;
   localparam int RING_MISSED = 2;
   localparam int RING_DROPPED = 3;
+  localparam int PROBE_WORDS = 4;           // words read back after a ring probe
 
   typedef struct packed {
     logic valid;
@@ -321,7 +322,7 @@ module mme_tb;
   bit prev_in_first = 0;
   bit [31:0] prev_in_data = '0;
   bit prev_may_drop = 1;
-  bit prev_out_valid = 0;
+  bit ring_framed = 0;                      // a first word left since the configuration reset
   int cfg_low_edges = 0;
   int cfg_high_edges = 0;
   int cfg_low_length = 0;
@@ -1916,6 +1917,183 @@ module mme_tb;
       read_all(0, 32);
       wait_idle(1000, "ring read back");
       cut_transfers();
+      ring_cuts(13);
+      ring_strays(14);
+    endtask
+
+    // CUT PACKETS AND STRAY WORDS
+    // The master does not resend a packet whose header came back taken, so a taken header must end in a
+    // written descriptor, and a header that was not taken must leave the entry as it was.
+    function descriptor_t invalid_copy(descriptor_t d);
+      descriptor_t result = d;
+      result.valid = 1'b0;
+      return result;
+    endfunction
+
+    function bit [63:0] model_word(descriptor_t d, int addr);
+      return word_model[word_bank(d, addr) * 1024 + word_row(d, addr)].values[0];
+    endfunction
+
+    // Both descriptors' rows get known words, then the entry is made invalid with the old descriptor's
+    // other fields. A read can then tell an unwritten entry, a valid bit set alone and the new descriptor apart.
+    task prepare_invalid(int mem, descriptor_t old_descriptor, descriptor_t new_descriptor);
+      map_ports(mem, 1);
+      load(mem, new_descriptor);
+      settle();
+      initialize_memory(mem, PROBE_WORDS);
+      wait_idle(500, "ring probe set-up");
+      load(mem, old_descriptor);
+      settle();
+      initialize_memory(mem, PROBE_WORDS);
+      wait_idle(500, "ring probe set-up");
+      load(mem, invalid_copy(old_descriptor));
+      settle();
+
+      // the entry reads as ERROR before the packet under test
+      step_begin();
+      void'(add_port(mem, 0, OP_READ, 0));
+      step_end();
+      wait_idle(500, "ring probe set-up");
+    endtask
+
+    // Reads of the memory's first words, judged against the ring monitor's result for its header.
+    task judge_written(int mem, descriptor_t old_descriptor, descriptor_t new_descriptor, int result,
+                       string stimulus);
+      request_item reads[$];
+      int error_reads = 0;
+      int new_reads = 0;
+      int old_reads = 0;
+      int other_reads = 0;
+      bit written;
+      bit unwritten;
+      desc_model[mem] = new_descriptor;
+      for (int addr = 0; addr < PROBE_WORDS; addr++) begin
+        step_begin();
+        reads.push_back(add_port(mem, 0, OP_READ, addr));
+        step_end();
+        reads[addr].any_status = 1;
+      end
+      wait_idle(500, "ring probe reads");
+
+      foreach (reads[i])
+        if (!reads[i].returned)
+          other_reads++;
+        else if (reads[i].got_status == STATUS_ERROR)
+          error_reads++;
+        else if (reads[i].got_data == model_word(new_descriptor, i))
+          new_reads++;
+        else if (reads[i].got_data == model_word(old_descriptor, i))
+          old_reads++;
+        else
+          other_reads++;
+      written = (new_reads == PROBE_WORDS);
+      unwritten = (error_reads == PROBE_WORDS);
+      $display("ring: %s: header %s, reads gave %0d ERROR, %0d new words, %0d old words, %0d other", stimulus,
+               ring_result_name(result), error_reads, new_reads, old_reads, other_reads);
+
+      if (!written && !unwritten)
+        fail($sformatf("%s: reads of memory %0d gave %0d ERROR, %0d words of the new descriptor, %0d of the old one and %0d others, not one descriptor whole",
+                       stimulus, mem, error_reads, new_reads, old_reads, other_reads));
+      else if (result == RING_TAKEN && unwritten)
+        fail($sformatf("%s: the header for memory %0d left taken, but every read of memory %0d returned ERROR, so the descriptor was never written",
+                       stimulus, mem, mem));
+      else if (result != RING_TAKEN && written)
+        fail($sformatf("%s: the header for memory %0d left %s, but reads of memory %0d returned the new descriptor's words",
+                       stimulus, mem, ring_result_name(result), mem));
+      desc_model[mem] = written ? new_descriptor : invalid_copy(old_descriptor);
+    endtask
+
+    // A header for this engine and its word 1, then instead of word 2 either another engine's header
+    // (gap 0) or an idle ring for the given cycles followed by another engine's packet, which is what an
+    // upstream node shows when a configuration reset cuts the packet. With busy set, a packet that clears
+    // the next memory's valid bit goes just ahead, so the crossing is busy and the cut header is missed.
+    task cut_packet(int mem, int gap, bit busy, string stimulus);
+      descriptor_t old_descriptor;
+      descriptor_t new_descriptor;
+      int index;
+      int result;
+      old_descriptor = make_descriptor(ORDERED, 0, 1, 2, PROBE_WORDS, ranks_identity(1));
+      new_descriptor = make_descriptor(ORDERED, 0, 1, 5, PROBE_WORDS, ranks_identity(1));
+      prepare_invalid(mem, old_descriptor, new_descriptor);
+
+      if (busy) begin
+        ring_packet(0, 1'b0, 0, mem + 1, invalid_copy(old_descriptor));
+        desc_model[mem + 1].valid = 1'b0;
+      end
+      index = headers_sent;
+      headers_sent++;
+      ring_word(1'b1, header_word(0, 1'b0, 0, mem, new_descriptor, 6'($urandom())));
+      ring_word(1'b0, {8'($urandom()), new_descriptor.depth, new_descriptor.base_row});
+      if (gap != 0)
+        ring_idle(gap);
+      ring_word(1'b1, {6'd5, 1'b0, 4'd3, 21'($urandom())});
+      ring_word(1'b0, bait_word());
+      ring_word(1'b0, bait_word());
+      ring_idle(1);
+      wait_header_result(index, result);
+      ring_idle(12);
+      settle();
+      judge_written(mem, old_descriptor, new_descriptor, result, stimulus);
+    endtask
+
+    // Every word leaves one cycle after it arrives, a word outside a packet too. The port is sampled just
+    // after the edge that follows the word.
+    task stray_word(int gap, string stimulus, bit [31:0] word);
+      if (gap != 0)
+        ring_idle(gap);
+      ring_word(1'b0, word);
+      #(SAMPLE_AFTER_NS);
+      if (ring_out_valid !== 1'b1 || ring_out_first !== 1'b0 || ring_out_data !== word)
+        fail($sformatf("%s: word %h with ring_in_first low came out as valid %b first %b data %h one cycle after it arrived, not forwarded unchanged",
+                       stimulus, word, ring_out_valid, ring_out_first, ring_out_data));
+    endtask
+
+    task hop_seven_packet();
+      ring_word(1'b1, {6'd7, 1'b0, 4'd0, 21'($urandom())});
+      ring_word(1'b0, bait_word());
+      ring_word(1'b0, bait_word());
+    endtask
+
+    task ring_cuts(int mem);
+      cut_packet(mem, 0, 1'b0, "packet cut by a new first word");
+      cut_packet(mem, 1, 1'b0, "packet cut by a one-cycle gap");
+      cut_packet(mem, 6, 1'b0, "packet cut by a six-cycle gap");
+      cut_packet(mem, 0, 1'b1, "packet cut by a new first word behind a taken packet");
+    endtask
+
+    // The stray word behind this engine's packet looks like word 1 of the old descriptor.
+    task ring_strays(int mem);
+      descriptor_t old_descriptor;
+      descriptor_t new_descriptor;
+      int index;
+      int result;
+      hop_seven_packet();
+      stray_word(0, "word right behind another engine's packet", {8'd0, 24'($urandom())});
+      ring_idle(4);
+      hop_seven_packet();
+      stray_word(3, "word three idle cycles after another engine's packet", {8'd0, 24'($urandom())});
+      ring_idle(4);
+
+      old_descriptor = make_descriptor(ORDERED, 0, 1, 3, PROBE_WORDS, ranks_identity(1));
+      new_descriptor = make_descriptor(ORDERED, 0, 1, 6, PROBE_WORDS, ranks_identity(1));
+      prepare_invalid(mem, old_descriptor, new_descriptor);
+      index = headers_sent;
+      ring_packet(0, 1'b0, 0, mem, new_descriptor);
+      stray_word(0, "word right behind a packet for this engine",
+                 {8'($urandom()), old_descriptor.depth, old_descriptor.base_row});
+      ring_idle(1);
+      wait_header_result(index, result);
+      ring_idle(12);
+      settle();
+      judge_written(mem, old_descriptor, new_descriptor, result, "packet for this engine with a word behind it");
+    endtask
+
+    task test_ring_cut();
+      ring_cuts(1);
+    endtask
+
+    task test_ring_stray();
+      ring_strays(1);
     endtask
 
     // Twelve partial writes to one row per bank, then reads of that row, which wait behind them: every
@@ -2967,7 +3145,7 @@ module mme_tb;
     endfunction
 
     // Every word leaves one cfg_clk cycle after it arrives. Headers lose one hop, a header for this engine
-    // comes out taken or missed, and a data word passes only behind its own header.
+    // comes out taken or missed, and after a configuration reset nothing passes until the first first word.
     function void ring_edge();
       bit out_valid;
       bit out_first;
@@ -3011,8 +3189,9 @@ module mme_tb;
           fail($sformatf("ring output word %h without an input word", out_data));
         else if (out_first != prev_in_first)
           fail($sformatf("ring output first %b for input first %b", out_first, prev_in_first));
-        else if (!out_first && !prev_out_valid)
-          fail($sformatf("ring forwards data word %h whose header it did not forward", out_data));
+        else if (!out_first && !ring_framed)
+          fail($sformatf("ring forwards data word %h before any first word since the configuration reset",
+                         out_data));
         else if (!out_first || prev_in_data[31:26] == 6'(HOP_MISSED)) begin
           if (out_data != prev_in_data)
             fail($sformatf("ring word %h forwarded as %h", prev_in_data, out_data));
@@ -3036,14 +3215,17 @@ module mme_tb;
       end else if (prev_in_valid) begin
         if (prev_in_first && for_this_engine(prev_in_data))
           header_results.push_back(RING_DROPPED);
-        if (!prev_may_drop && (prev_in_first || prev_out_valid))
+        if (!prev_may_drop && (prev_in_first || ring_framed))
           fail($sformatf("ring word %h (first %b) was not forwarded", prev_in_data, prev_in_first));
       end
 
       prev_in_valid = (ring_in_valid === 1'b1);
       prev_in_first = ring_in_first;
       prev_in_data = ring_in_data;
-      prev_out_valid = out_valid;
+      if (cfg_low_edges >= 4)
+        ring_framed = 0;
+      else if (out_valid && out_first)
+        ring_framed = 1;
       prev_may_drop = (cfg_rst_n !== 1'b1) || cfg_high_edges <= 4;
     endfunction
 
@@ -3178,6 +3360,8 @@ module mme_tb;
       "queue_wrap": env.test_queue_wrap();
       "wrap_forward": env.test_wrap_forward();
       "lane_forward": env.test_lane_forward();
+      "ring_cut": env.test_ring_cut();
+      "ring_stray": env.test_ring_stray();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
