@@ -277,8 +277,10 @@ The table holds 32 descriptors of 58 bits. Only the ring writes them, and nothin
      - [23:0]
      - rank of port ID ``q`` in bits [3q+2:3q]
 
-The fields other than ``valid`` have no reset. They hold their value through both resets and are unknown after
-power-up.
+The fields other than ``valid`` have no reset and are unknown after power-up. A configuration reset leaves
+them unchanged. A core reset opens every entry's clock gate, so the fields take whatever the write port carries
+during the reset and are unknown after it. No request can see them, because ``valid`` is cleared and every
+later write is whole.
 
 Ring packet
 -----------
@@ -347,10 +349,12 @@ may follow each other without a gap. Reserved bits are forwarded as received.
      - [23:0]
      - ``rank``
 
-Each word leaves on ``ring_out_*`` one ``cfg_clk`` cycle after it arrives. A forwarded header has its hop count
-decremented unless it was 0 or 63. A header taken by this node leaves with hop count 0 and taken set. A header
-for this node that the node cannot take leaves with hop count 63 and taken clear. Words 1 and 2 always pass
-unchanged.
+Each word leaves on ``ring_out_*`` three ``cfg_clk`` cycles after it arrives, so a node holds a header until
+its word 2 is due. A forwarded header has its hop count decremented unless it was 0 or 63. A header taken by
+this node leaves with hop count 0 and taken set, and taken means that the descriptor is written. A header for
+this node that the node cannot take leaves with hop count 63 and taken clear. So does a header for this node
+whose packet is cut before word 2, by a first word or by a cycle without a word, and that descriptor is not
+written. Words 1 and 2, and words that belong to no packet, always pass unchanged.
 
 A descriptor write taken by the node reaches the table through the crossing. Requests read the descriptor at
 edge 1, so a request that reaches edge 1 after the core has written the entry uses the new descriptor.
@@ -520,10 +524,10 @@ Registers seen at the ports
      - skid buffer state
      - 1 (empty buffer)
      - ``req<c>_ready``
-   * - node output register
+   * - node holding stages and output register
      - every ring word
-     - ``ring_out_valid`` cleared by the configuration reset
-     - ``ring_out_*``
+     - valid and first bits cleared by the configuration reset
+     - ``ring_out_*``, three cycles after the word arrived
 
 Resets at the ports
 -------------------
@@ -534,7 +538,7 @@ Resets at the ports
   returned are lost, and ``ret<c>_valid`` stays 0 until new reads return.
 - After the rise of ``rst_n``, ``req<c>_ready`` rises after the fourth rising edge (the fifth if the rise is
   close to an edge), and a transfer can complete at the next edge.
-- ``ring_out_valid`` is 0 while ``cfg_rst_n`` holds the node and in the first ``cfg_clk`` cycle after.
+- ``ring_out_valid`` is 0 while ``cfg_rst_n`` holds the node and in the first three ``cfg_clk`` cycles after.
 - For seven ``cfg_clk`` cycles after the configuration reset ends, the crossing counts as busy, and a packet for
   this engine is forwarded as missed.
 - The end of a core reset reaches the node about one ``clk`` cycle and two to three ``cfg_clk`` cycles late. A
@@ -627,4 +631,9 @@ outcome unless the table says that the order is free.
    * - words arriving while the configuration reset holds the node
      - lost without output, and the master retries after its time-out
    * - first word arriving while a packet is unfinished
-     - the unfinished packet is dropped and the new word is handled as a header
+     - the unfinished packet is not written, and its words are forwarded. If it was for this engine, its header
+       leaves as missed. The new word is handled as a header.
+   * - a cycle without a word between the words of a packet
+     - the packet is cut as by a first word, and its later words are forwarded as words of no packet
+   * - word with ``ring_in_first`` clear after a complete packet
+     - forwarded unchanged, three cycles later

@@ -164,31 +164,44 @@ and ``ring_in_first`` marks the first. The first word holds a six-bit hop count,
 memory index and the short descriptor fields. The other two words hold depth, base row and ranks. Bit layouts
 are in the Enfield-MME interface document, section Ring packet.
 
-The node passes every word through one register stage:
+Each word waits in the node for two cycles and leaves from its output register, three ``cfg_clk`` cycles
+after it arrived:
 
-- It decrements the hop count of every header that it forwards, except the values 0 and 63, which pass
+- The node decrements the hop count of every header that it forwards, except the values 0 and 63, which pass
   unchanged.
 - A header that arrives with hop count 0, taken clear and command 0 (descriptor write) is addressed to this
-  engine. If the node is free, it captures the three words, forwards the header with the taken bit set and
-  starts the crossing after the third word.
+  engine. If the node is free, it claims the packet. When word 2 follows on the next two cycles, the node
+  starts the crossing with it and the header leaves with the taken bit set.
 - If the node is not free (a transfer in progress, the crossing busy, or the core in reset), it forwards the
   header as missed, with hop count 63 and taken clear. No node matches 63, and the ring master retries.
+- A claimed packet that is cut before word 2 (a first word or a gap where word 2 should be) is not written,
+  and its header also leaves as missed.
 - Other commands and data words pass unchanged.
 
-The master learns the outcome from the header when it comes round: taken set means done, hop count 63 means
-retry, and a packet that does not return within the master's time-out was lost in a node that was in reset.
-Since every node decrements, a packet not taken by its engine can never be taken by the next one.
+The master learns the outcome from the header when it comes round: taken set means the descriptor is written,
+hop count 63 means retry, and a packet that does not return within the master's time-out was lost in a node
+that was in reset. Since every node decrements, a packet not taken by its engine can never be taken by the
+next one.
+
+Taken must mean written, because a master that sees it does not resend. A node that marked the header as it
+arrived could not keep that promise: word 2 may never come, when a new first word follows word 1 or when a
+configuration reset upstream drops word 2 after the header and word 1 had passed. We hold the header until
+word 2 is due and decide then, at the cost of two cycles a node. The two holding stages (70 flip-flops) also
+serve as the staged header and word 1, which they replace, so the node has 105 flip-flops against 76. Moving
+the confirmation into word 2 would have kept the latency, but the master would then have had to read two words
+for one outcome, and a cut packet would still have come back with taken set.
 
 Framing comes from the first-word signal only. After a configuration reset the node forwards nothing until a
 word with ``ring_in_first`` set, and a first word that arrives while a packet is unfinished cancels that packet
-and is handled as a header. A node can therefore never take a data word for a header.
+and is handled as a header. From that first word on, the node forwards every word, also one that belongs to no
+packet. A node can therefore never take a data word for a header.
 
 Crossing
 ~~~~~~~~
 
 The descriptor crosses from ``cfg_clk`` to ``clk`` by a four-phase request and acknowledge, with two-flop
 synchronizers (``mme_sync``) both ways. The held word (58 descriptor bits and the 5-bit index) has no reset,
-and its clock gate opens only when the node accepts a packet. That gate alone leaves the reset out of its
+and its clock gate opens only when word 2 of a taken packet arrives. That gate alone leaves the reset out of its
 enable, because an enable with the reset in it would reload the word from the node during a configuration
 reset while the core may be copying it. The core side, on seeing the request rise, writes the table entry whole,
 clears that memory's scoreboard entry and raises the acknowledge. The crossing is idle when the request and
@@ -462,6 +475,12 @@ it, as a width and height in the layout settings of each level:
 
 The top's floorplan places head, partitions, spine and channels from the partition's abstract and stops
 if they no longer give the frozen outline.
+
+After release 1.0 the configuration ring node changed (section Configuration ring). It is the only RTL change
+since the freeze, made because directed runs showed a cut packet leaving taken without a write and a word
+after a complete packet being dropped (run record Ring node faults). The top takes it as a functional ECO on
+its routed database of release 1.0, with pins, outline and partitions unchanged, and the partition is not
+touched.
 
 Sizes to be measured
 ~~~~~~~~~~~~~~~~~~~~

@@ -254,45 +254,58 @@ def unpack_packet(words):
 
 
 class RingNode:
-    """One node, word by word: (valid, first, data) in, the forwarded word and any write out."""
+    """One node, cycle by cycle: a word (first, data) or None in, the word leaving three cycles later and any
+    write out. A taken header leaves as missed when its packet is cut before word 2."""
 
     def __init__(self):
         self.reset()
 
     def reset(self):
         self.synced = False
-        self.capture = None
-        self.position = 0
+        self.held = [None, None]           # word, claimed, for one and two cycles in the node
+        self.out = None                    # output register
         self.busy = False
 
-    def word(self, first, data, node_free=True):
-        if first:
-            self.synced = True
-            self.capture = None
-            self.position = 0
-        if not self.synced:
-            return None, None
+    def header(self, data, node_free):
+        hop = (data >> 26) & 63
+        command = (data >> 21) & 15
+        is_taken = (data >> 25) & 1
+        if hop == 0 and not is_taken and command == CMD_DESC_WRITE:
+            if node_free and not self.busy:
+                return data | (1 << 25), True
+            return (data & ~(63 << 26) & ~(1 << 25)) | (HOP_MISSED << 26), False
+        if hop not in (0, HOP_MISSED):
+            return (data & ~(63 << 26)) | ((hop - 1) << 26), False
+        return data, False
+
+    def cycle(self, word, node_free=True):
+        entering = None
         taken = None
-        out = data
-        if self.position == 0:
-            hop = (data >> 26) & 63
-            command = (data >> 21) & 15
-            is_taken = (data >> 25) & 1
-            if hop == 0 and not is_taken and command == CMD_DESC_WRITE:
-                if node_free and not self.busy:
-                    self.capture = [data]
-                    out = data | (1 << 25)
-                else:
-                    out = (data & ~(63 << 26) & ~(1 << 25)) | (HOP_MISSED << 26)
-            elif hop not in (0, HOP_MISSED):
-                out = (data & ~(63 << 26)) | ((hop - 1) << 26)
-        elif self.capture is not None:
-            self.capture.append(data)
-            if len(self.capture) == 3:
-                taken = unpack_packet(self.capture)
-                self.capture = None
-        self.position = (self.position + 1) % 3
-        return (first, out), taken
+        if word is not None:
+            first, data = word
+            if first:
+                self.synced = True
+            if self.synced:
+                entering = ((first, data), False)
+                if first:
+                    out, claimed = self.header(data, node_free)
+                    entering = ((first, out), claimed)
+        older, newer = self.held[1], self.held[0]
+        leaving = older
+        if older is not None and older[1]:
+            complete = (word is not None and not word[0] and newer is not None and not newer[0][0])
+            if complete:
+                taken = unpack_packet([older[0][1], newer[0][1], word[1]])
+            else:
+                first, data = older[0]
+                leaving = ((first, (data & ~(63 << 26) & ~(1 << 25)) | (HOP_MISSED << 26)), False)
+        self.held = [entering, newer]
+        out = self.out
+        self.out = leaving[0] if leaving is not None else None
+        return out, taken
+
+    def word(self, first, data, node_free=True):
+        return self.cycle((first, data), node_free)
 
 
 # SELF-TEST
@@ -360,22 +373,38 @@ def self_test():
     except ValueError:
         pass
 
-    # ring node: taken, missed, forwarded, discarded after reset
+    # ring node: taken, missed, forwarded three cycles later, discarded after reset, cut packets
     desc = Descriptor(valid=1, mode=DONT_CARE, ilog=3, nports_m1=3, base_bank=5, base_row=77, depth=900,
                       rank=0o3210)
     node = RingNode()
-    outputs = [node.word(i == 0, word) for i, word in enumerate(descriptor_packet(0, 9, desc))]
+    words = [(i == 0, word) for i, word in enumerate(descriptor_packet(0, 9, desc))] + [None] * 3
+    outputs = [node.cycle(word) for word in words]
     expect("packet taken", outputs[2][1] == (9, desc))
-    expect("taken bit set", (outputs[0][0][1] >> 25) & 1 == 1)
+    expect("three cycles through", [out is not None for out, _ in outputs] == [False] * 3 + [True] * 3)
+    expect("taken bit set", (outputs[3][0][1] >> 25) & 1 == 1)
     node.reset()
     node.synced = True
-    header = node.word(True, descriptor_packet(0, 9, desc)[0], node_free=False)[0][1]
+    outputs = [node.cycle(word, node_free=False)
+               for word in [(True, descriptor_packet(0, 9, desc)[0])] + [None] * 3]
+    header = outputs[3][0][1]
     expect("missed marking", (header >> 26) == HOP_MISSED and (header >> 25) & 1 == 0)
     node.reset()
-    header = node.word(True, descriptor_packet(4, 9, desc)[0])[0][1]
-    expect("hop decrement", (header >> 26) == 3)
+    outputs = [node.cycle(word) for word in [(True, descriptor_packet(4, 9, desc)[0])] + [None] * 3]
+    expect("hop decrement", (outputs[3][0][1] >> 26) == 3)
     node.reset()
-    expect("discard until first", node.word(False, 123)[0] is None)
+    expect("discard until first", [node.cycle((False, 123)) for _ in range(4)][3] == (None, None))
+    for cut in ([(True, descriptor_packet(5, 1, desc, command=3)[0])], [None]):
+        node.reset()
+        words = [(i == 0, word) for i, word in enumerate(descriptor_packet(0, 9, desc)[:2])] + cut + [None] * 3
+        outputs = [node.cycle(word) for word in words]
+        header = outputs[3][0][1]
+        expect("cut packet missed", (header >> 26) == HOP_MISSED and (header >> 25) & 1 == 0)
+        expect("cut packet not written", all(taken is None for _, taken in outputs))
+    node.reset()
+    words = [(i == 0, word) for i, word in enumerate(descriptor_packet(7, 9, desc))] + [(False, 0x5a)] + [None] * 3
+    outputs = [node.cycle(word) for word in words]
+    expect("word after a packet forwarded", outputs[6][0] == (False, 0x5a))
+    expect("hop of a packet for another engine", (outputs[3][0][1] >> 26) == 6)
 
     for name in failures:
         print(f"FAIL {name}")

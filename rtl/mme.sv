@@ -131,7 +131,6 @@ module mme
   mme_cfg_node u_cfg_node (
     .cfg_clk (cfg_clk),
     .cfg_rst (cfg_reset),
-    .scan_en (scan_en),
     .ring_in_valid (ring_in_valid),
     .ring_in_first (ring_in_first),
     .ring_in_data (ring_in_data),

@@ -4,7 +4,6 @@ module mme_cfg_node
 (
   input  logic              cfg_clk,
   input  logic              cfg_rst,
-  input  logic              scan_en,
   input  logic              ring_in_valid,
   input  logic              ring_in_first,
   input  logic [31:0]       ring_in_data,
@@ -18,33 +17,24 @@ module mme_cfg_node
   output descriptor_t       load_desc
 );
 
-  typedef enum logic [1:0] {
-    WAIT_HEADER,
-    WAIT_WORD1,
-    WAIT_WORD2
-  } position_t;
-
-  position_t        position;
-  logic             capture;               // current packet is this engine's write
-  logic             word_in;
-  logic             header_in;
-  logic [5:0]       hop;
-  logic             addressed;
-  logic             accept;
-  logic             missed;
-  logic [31:0]      header_out;
-  logic             header_enable;
-  logic             header_clk;
-  logic             word1_enable;
-  logic             word1_clk;
-  logic [MEM_W-1:0] staged_index;
-  logic             staged_valid;
-  logic             staged_mode;
-  logic [1:0]       staged_ilog;
-  logic [2:0]       staged_nports_m1;
-  logic [2:0]       staged_base_bank;
-  logic [13:0]      staged_depth;
-  logic [9:0]       staged_base_row;
+  logic        word_in;
+  logic        header_in;
+  logic [5:0]  hop;
+  logic        addressed;
+  logic        accept;
+  logic        missed;
+  logic [31:0] header_out;
+  logic        synced;                // a first word has arrived since the configuration reset
+  logic        forward;
+  logic        held1_valid;
+  logic        held1_first;
+  logic        held1_claim;           // header that this node took
+  logic [31:0] held1_data;
+  logic        held2_valid;
+  logic        held2_first;
+  logic        held2_claim;
+  logic [31:0] held2_data;
+  logic        cut;
 
   // HEADER DECODE
   // A node in reset handles no word, so every word that arrives then is lost.
@@ -69,85 +59,77 @@ module mme_cfg_node
     end
   end
 
-  // PACKET FRAMING
-  // A first word always starts a packet, so it drops an unfinished one. Words outside a packet are discarded.
+  // FRAMING
+  // After a configuration reset the words before the first first word are the tail of a cut packet and
+  // are dropped. Every later word is forwarded.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
-      position <= WAIT_HEADER;
-      capture <= 1'b0;
+      synced <= 1'b0;
     end else if (header_in) begin
-      position <= WAIT_WORD1;
-      capture <= accept;
-    end else if (word_in && position == WAIT_WORD1) begin
-      position <= WAIT_WORD2;
-    end else if (word_in && position == WAIT_WORD2) begin
-      position <= WAIT_HEADER;
-      capture <= 1'b0;
+      synced <= 1'b1;
     end
   end
 
+  assign forward = header_in | (word_in & synced);
+
+  // HOLDING STAGES
+  // Every word waits two cycles, so a taken header is still in the node when its word 2 arrives.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst) begin
+      held1_valid <= 1'b0;
+      held1_first <= 1'b0;
+      held1_claim <= 1'b0;
+      held2_valid <= 1'b0;
+      held2_first <= 1'b0;
+      held2_claim <= 1'b0;
+    end else begin
+      held1_valid <= forward;
+      held1_first <= header_in;
+      held1_claim <= accept;
+      held2_valid <= held1_valid;
+      held2_first <= held1_first;
+      held2_claim <= held1_claim;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    held1_data <= ring_in_first ? header_out : ring_in_data;
+    held2_data <= held1_data;
+  end
+
+  // LOAD
+  // Word 2 arrives with word 1 one stage in and the taken header two stages in; it goes straight from the
+  // ring input into the crossing's held register.
+  assign load = word_in & ~ring_in_first & held1_valid & ~held1_first & held2_claim;
+  assign load_index = held2_data[INDEX_MSB:INDEX_LSB];
+
+  always_comb begin
+    load_desc.valid = held2_data[15];
+    load_desc.mode = held2_data[14];
+    load_desc.ilog = held2_data[13:12];
+    load_desc.nports_m1 = held2_data[11:9];
+    load_desc.base_bank = held2_data[8:6];
+    load_desc.depth = held1_data[23:10];
+    load_desc.base_row = held1_data[9:0];
+    load_desc.rank = ring_in_data[23:0];
+  end
+
   // RING OUTPUT REGISTER
+  // A taken header whose packet was cut leaves as missed, so the master sends it again.
+  assign cut = held2_claim & ~load;
+
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       ring_out_valid <= 1'b0;
       ring_out_first <= 1'b0;
     end else begin
-      ring_out_valid <= header_in | (word_in & (position != WAIT_HEADER));
-      ring_out_first <= header_in;
+      ring_out_valid <= held2_valid;
+      ring_out_first <= held2_first;
     end
   end
 
   always_ff @(posedge cfg_clk) begin
-    ring_out_data <= ring_in_first ? header_out : ring_in_data;
-  end
-
-  // STAGED HEADER AND WORD 1
-  assign header_enable = accept | cfg_rst;
-
-  mme_clock_gate u_header_gate (
-    .clk       (cfg_clk),
-    .enable    (header_enable),
-    .scan_en   (scan_en),
-    .gated_clk (header_clk)
-  );
-
-  always_ff @(posedge header_clk) begin
-    staged_index <= ring_in_data[INDEX_MSB:INDEX_LSB];
-    staged_valid <= ring_in_data[15];
-    staged_mode <= ring_in_data[14];
-    staged_ilog <= ring_in_data[13:12];
-    staged_nports_m1 <= ring_in_data[11:9];
-    staged_base_bank <= ring_in_data[8:6];
-  end
-
-  assign word1_enable = (word_in & ~ring_in_first & capture & (position == WAIT_WORD1)) | cfg_rst;
-
-  mme_clock_gate u_word1_gate (
-    .clk       (cfg_clk),
-    .enable    (word1_enable),
-    .scan_en   (scan_en),
-    .gated_clk (word1_clk)
-  );
-
-  always_ff @(posedge word1_clk) begin
-    staged_depth <= ring_in_data[23:10];
-    staged_base_row <= ring_in_data[9:0];
-  end
-
-  // LOAD
-  // Word 2 goes straight from the ring input into the crossing's held register.
-  assign load = word_in & ~ring_in_first & capture & (position == WAIT_WORD2);
-  assign load_index = staged_index;
-
-  always_comb begin
-    load_desc.valid = staged_valid;
-    load_desc.mode = staged_mode;
-    load_desc.ilog = staged_ilog;
-    load_desc.nports_m1 = staged_nports_m1;
-    load_desc.base_bank = staged_base_bank;
-    load_desc.base_row = staged_base_row;
-    load_desc.depth = staged_depth;
-    load_desc.rank = ring_in_data[23:0];
+    ring_out_data <= cut ? {HOP_MISSED, 1'b0, held2_data[CMD_MSB:0]} : held2_data;
   end
 
 endmodule
