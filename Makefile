@@ -56,7 +56,7 @@ final-checks: ## own checks on the final databases: SLVT count, floorplan, reset
 	  cp $(BUILD)/$$level/$(FINAL_STAGE)/$$level.v $(BUILD)/$$level/place/chains.txt $(FINAL_CHECKS)/$$level/; \
 	done
 	$(MAKE) scan-check SCAN_BANK_STAGE=$(FINAL_CHECKS)/mme_bank SCAN_TOP_STAGE=$(FINAL_CHECKS)/mme
-	$(MAKE) flat-timing FLAT_BANK_STAGE=$(BUILD)/mme_bank/$(FINAL_STAGE) FLAT_TOP_STAGE=$(BUILD)/mme/$(FINAL_STAGE) FLAT_SESSION_THREADS=$(FLAT_THREADS)
+	$(MAKE) flat-timing FLAT_BANK_STAGE=$(BUILD)/mme_bank/$(FINAL_STAGE) FLAT_TOP_STAGE=$(BUILD)/mme/$(FINAL_STAGE) FLAT_PARASITICS=signoff FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) FLAT_SESSION_THREADS=$(FLAT_THREADS)
 
 # SUPPLY BUMPS
 # The top's power sources for sign-off, placed on its M9 straps from the routed DEF

@@ -229,3 +229,13 @@ fast corner. A dash means the stage did not reach that figure.
      - \-
      - \-
      - ring-node-faults
+   * - 22
+     - both, flat timing of the release databases on sign-off's parasitics, and the stages' shift reading
+     - timing readings
+     - flat +29.3 (sign-off SPEF) against +30.3 (flow SPEF)
+     - 0
+     - flat -2.6 against +2.7, at ``req2_ready``
+     - \-
+     - \-
+     - \-
+     - flat-timing-signoff-parasitics

@@ -34,14 +34,48 @@ scan-check-top: ## scan shift through the top's chains and the partitions inside
 # FLAT TIMING
 # Both routed netlists with the partition linked as a module, every copy under its own extraction. The four
 # sessions (two modes, two corners) run side by side on one thread each.
-FLAT_TOP_STAGE ?= $(BUILD)/mme/route
-FLAT_BANK_STAGE ?= $(BUILD)/mme_bank/route
+# FLAT_PARASITICS=signoff reads sign-off's extraction of each level (SS.spef and FF.spef under
+# FLAT_SIGNOFF_DIR/LEVEL/parasitics), which exists once sign-off has run on the ECO stage's DEF.
+# FLAT_PARASITICS=flow reads the stages' own SPEF files instead. Either way a missing file fails the check,
+# and the target builds nothing, so that it can time databases kept outside this build.
+FLAT_TOP_STAGE ?= $(BUILD)/mme/$(FINAL_STAGE)
+FLAT_BANK_STAGE ?= $(BUILD)/mme_bank/$(FINAL_STAGE)
+FLAT_PARASITICS ?= signoff
+FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff
+FLAT_CELLS ?= $(BUILD)/setup/cells.tcl
+FLAT_OUT ?= $(CHECKS_DIR)/flat
 FLAT_SESSION_THREADS ?= 1
 FLAT_CORE_PERIOD ?=
 
 .PHONY: flat-timing
 
-flat-timing: $(BUILD)/mme/route/route.odb $(BUILD)/mme_bank/route/route.odb ## flat setup and hold of the top with all eight partitions
-	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --out $(CHECKS_DIR)/flat \
+flat-timing: ## flat setup and hold of the top with all eight partitions
+	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --out $(FLAT_OUT) --cells $(FLAT_CELLS) \
 		--top-stage $(FLAT_TOP_STAGE) --bank-stage $(FLAT_BANK_STAGE) --threads $(FLAT_SESSION_THREADS) \
+		--parasitics $(FLAT_PARASITICS) --signoff-dir $(FLAT_SIGNOFF_DIR) \
 		$(if $(FLAT_CORE_PERIOD),--core-period $(FLAT_CORE_PERIOD))
+
+# MODE SWITCH
+# The clock tree and ECO stages read the shift constraints over the functional ones, after unsetting port
+# delays only. Each level's database is timed that way and in a session with the shift constraints alone,
+# in the program that runs the stages, and the check fails on any difference in limit violators, the
+# scan_en tree, clocks or shift slack.
+MODE_SWITCH_BANK_STAGE ?= $(BUILD)/mme_bank/$(FINAL_STAGE)
+MODE_SWITCH_TOP_STAGE ?= $(BUILD)/mme/$(FINAL_STAGE)
+MODE_SWITCH_VIEWS ?= $(BUILD)/mme_bank/views
+MODE_SWITCH_CELLS ?= $(BUILD)/setup/cells.tcl
+MODE_SWITCH_OUT ?= $(CHECKS_DIR)/mode_switch
+MODE_SWITCH_SDC_mme_bank ?= constraints/mme_bank.sdc
+MODE_SWITCH_SDC_mme ?= constraints/mme.sdc
+
+.PHONY: mode-switch mode-switch-bank mode-switch-top
+
+mode-switch: mode-switch-bank mode-switch-top ## shift read over functional constraints against shift alone, both levels
+
+mode-switch-bank:
+	$(PYTHON) scripts/mode_switch.py --level mme_bank --stage $(MODE_SWITCH_BANK_STAGE) --cells $(MODE_SWITCH_CELLS) \
+		--sdc $(MODE_SWITCH_SDC_mme_bank) --out $(MODE_SWITCH_OUT)/mme_bank --tool $(PNR) --threads 1
+
+mode-switch-top:
+	$(PYTHON) scripts/mode_switch.py --level mme --stage $(MODE_SWITCH_TOP_STAGE) --views $(MODE_SWITCH_VIEWS) \
+		--cells $(MODE_SWITCH_CELLS) --sdc $(MODE_SWITCH_SDC_mme) --out $(MODE_SWITCH_OUT)/mme --tool $(PNR) --threads 1

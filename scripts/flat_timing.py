@@ -12,6 +12,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 CHECK = {"slow": "max", "fast": "min"}
+LEVELS = {"top": "mme", "bank": "mme_bank"}
+SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
 
 
 def arguments():
@@ -20,6 +22,10 @@ def arguments():
     parser.add_argument("--out", default=None)
     parser.add_argument("--top-stage", default=None)
     parser.add_argument("--bank-stage", default=None)
+    parser.add_argument("--cells", default=None, help="cell lists of the set-up, default BUILD/setup/cells.tcl")
+    parser.add_argument("--parasitics", choices=["signoff", "flow"], default="signoff",
+                        help="sign-off's extraction of each level, or the stage's own SPEF files")
+    parser.add_argument("--signoff-dir", default=None, help="sign-off's output, default BUILD/signoff")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/mme.sdc"))
     parser.add_argument("--tool", default="sta")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
@@ -62,17 +68,45 @@ def input_stamp(paths):
             for path in paths}
 
 
+# PARASITICS
+# Sign-off extracts each level once and names the file by corner. There is no fallback from one source to
+# the other. A missing file, or one extracted from another design, stops the session.
+def spef_file(options, level, corner):
+    design = LEVELS[level]
+    if options.parasitics == "signoff":
+        return Path(options.signoff_dir) / design / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"
+    stage = options.top_stage if level == "top" else options.bank_stage
+    return Path(stage) / f"{design}_{corner}.spef"
+
+
+def spef_problem(path, design):
+    if not path.is_file() or path.stat().st_size == 0:
+        return f"{path} missing or empty"
+    with open(path, errors="replace") as handle:
+        for _, line in zip(range(40), handle):
+            match = re.match(r'\*DESIGN\s+"([^"]*)"', line)
+            if match:
+                if match.group(1) != design:
+                    return f"{path} is the extraction of {match.group(1)}, not {design}"
+                return None
+    return f"{path} has no *DESIGN line in its header"
+
+
 def run_session(options, mode, corner, out, liberty_dir):
     report_dir = out / f"{mode}_{corner}"
     report_dir.mkdir(parents=True, exist_ok=True)
     (report_dir / "summary.tsv").unlink(missing_ok=True)
+    spef = {level: spef_file(options, level, corner) for level in LEVELS}
+    problems = [problem for level in LEVELS if (problem := spef_problem(spef[level], LEVELS[level]))]
+    if problems:
+        return mode, corner, 0.0, {}, [f"{options.parasitics} parasitics: {problem}" for problem in problems]
     environment = dict(os.environ)
     environment.update({
-        "CELLS_TCL": str(Path(options.build) / "setup/cells.tcl"),
+        "CELLS_TCL": options.cells,
         "TOP_NETLIST": str(Path(options.top_stage) / "mme.v"),
         "BANK_NETLIST": str(Path(options.bank_stage) / "mme_bank.v"),
-        "TOP_SPEF": str(Path(options.top_stage) / f"mme_{corner}.spef"),
-        "BANK_SPEF": str(Path(options.bank_stage) / f"mme_bank_{corner}.spef"),
+        "TOP_SPEF": str(spef["top"]),
+        "BANK_SPEF": str(spef["bank"]),
         "SDC": options.sdc,
         "SIGNOFF_MODE": mode,
         "FLAT_CORNER": corner,
@@ -117,11 +151,13 @@ def slack(summary, key):
 def main():
     options = arguments()
     build = Path(options.build)
-    options.top_stage = options.top_stage or str(build / "mme/route")
-    options.bank_stage = options.bank_stage or str(build / "mme_bank/route")
+    options.top_stage = options.top_stage or str(build / "mme/eco")
+    options.bank_stage = options.bank_stage or str(build / "mme_bank/eco")
+    options.cells = options.cells or str(build / "setup/cells.tcl")
+    options.signoff_dir = options.signoff_dir or str(build / "signoff")
     out = Path(options.out or build / "checks/flat")
     liberty_dir = out / "liberty"
-    write_library_copies(build / "setup/cells.tcl", liberty_dir)
+    write_library_copies(Path(options.cells), liberty_dir)
 
     # One session a mode and corner, so that no corner's clock latency leaks into another's
     sessions = [(mode, corner) for mode, corner in SESSIONS if mode in options.modes and corner in options.corners]
@@ -146,6 +182,12 @@ def main():
         for failure in failures:
             print(f"    {failure}")
         failed = failed or bool(failures)
+
+    # What each session read, as its own summary records it
+    print(f"parasitics: {options.parasitics}")
+    for mode, corner, seconds, summary, failures in results:
+        for level, design in LEVELS.items():
+            print(f"  {mode:6} {corner:6} {design:9} {summary.get('spef_' + design, 'not read')}")
     print(f"reports: {out}/MODE_CORNER/")
     print("FLAT TIMING FAIL" if failed else "FLAT TIMING PASS")
     return 1 if failed else 0

@@ -96,10 +96,18 @@ record load_s [expr {[clock seconds] - $start}]
 # PARASITICS
 # Each copy reads the partition's own extraction under its instance name
 set start [clock seconds]
-read_spef $::env(TOP_SPEF)
-foreach copy $bank_copies {
-  read_spef -path $copy $::env(BANK_SPEF)
+if {[catch {read_spef $::env(TOP_SPEF)} message]} {
+  fail "read_spef $::env(TOP_SPEF): $message"
+  finish
 }
+record spef_mme [file normalize $::env(TOP_SPEF)]
+foreach copy $bank_copies {
+  if {[catch {read_spef -path $copy $::env(BANK_SPEF)} message]} {
+    fail "read_spef -path $copy $::env(BANK_SPEF): $message"
+    finish
+  }
+}
+record spef_mme_bank [file normalize $::env(BANK_SPEF)]
 
 # A driver with no load (a full adder's unused carry, say) has no wire to annotate
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
