@@ -37,24 +37,24 @@ endef
 FORCE:
 
 # SYNTHESIS
-# One rule set per level: build/LEVEL/synth/LEVEL.v, with its reports beside it.
+# One rule set per netlist: $(1) level, $(2) bank view, $(3) folder, $(4) sources, $(5) their prerequisite.
 define synth_level
-$(1)_SYNTH_NETLIST := $(BUILD)/$(1)/synth/$(1).v
+$(3)/inputs.sha256: FORCE $(SETUP_STAMP) $(5)
+	$$(call content_stamp,$(4) constraints/$(1).sdc tools/synth.tcl $(SETUP_TCL) /opt/signoff/sdc.tcl $(wildcard $(2)),$(SYNTH) --version)
 
-$(BUILD)/$(1)/synth/inputs.sha256: FORCE $(SETUP_STAMP)
-	$$(call content_stamp,$$(call design_files,$(1)) constraints/$(1).sdc tools/synth.tcl $(SETUP_TCL) /opt/signoff/sdc.tcl $(wildcard $(2)),$(SYNTH) --version)
-
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
+$(3)/$(1).v: $(3)/inputs.sha256
 	rm -rf $$(@D)/stages
-	BANK_LIB=$(2) $(SYNTH) --run-record $$(@D)/run.json tools/synth.tcl $(1) $$(@D) $$(call design_files,$(1)) > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; exit 1; }
+	BANK_LIB=$(2) $(SYNTH) --run-record $$(@D)/run.json tools/synth.tcl $(1) $$(@D) $(4) > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $$(@D)/synth.log; cat $$(@D)/wns.rpt
 	@$(PYTHON) scripts/count_slvt.py $$@
 endef
 
 # The bank's slow view, once layout has written it, times the partition at the top.
 BANK_VIEW ?= $(BUILD)/mme_bank/views/mme_bank_slow.lib
-$(eval $(call synth_level,mme_bank,))
-$(eval $(call synth_level,mme,$(BANK_VIEW)))
+mme_bank_SYNTH_NETLIST := $(BUILD)/mme_bank/synth/mme_bank.v
+mme_SYNTH_NETLIST := $(BUILD)/mme/synth/mme.v
+$(eval $(call synth_level,mme_bank,,$(BUILD)/mme_bank/synth,$(call design_files,mme_bank),))
+$(eval $(call synth_level,mme,$(BANK_VIEW),$(BUILD)/mme/synth,$(call design_files,mme),))
 
 .PHONY: synth-bank synth-top synth
 synth-bank: $(mme_bank_SYNTH_NETLIST) ## synthesize the bank partition at the slow corner
