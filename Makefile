@@ -4,7 +4,6 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 8
 PYTHON ?= python3
-FINAL_STAGE := eco
 
 include tools/tools.mk
 include flow/flow.mk
@@ -33,7 +32,7 @@ signoff-early: $(BUILD)/mme_bank/place/place.def $(mme_SYNTH_NETLIST) ## sign-of
 RELEASE ?=
 SIGNOFF_RUN_ARGS = $(SIGNOFF_ARGS) $(if $(filter 1,$(RELEASE)),--release)
 signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib ## every level to GDS, the whole sign-off of each, then the own checks
-	$(MAKE) bumps
+	$(MAKE) bumps frozen-except
 	status=0; \
 	signoff run signoff/mme_bank.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	signoff run signoff/mme.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
@@ -41,28 +40,36 @@ signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib #
 	exit $$status
 
 # OWN CHECKS ON THE FINAL DATABASES
-# The chain lists come from placement, where the chains are stitched; the netlists are the ECO stage's.
+# The chain lists come from placement, where the chains are stitched, and for the top from the functional
+# ECO, which stitched its new flip-flops into the cfg_clk chain. The netlists are the final stages'.
 FINAL_CHECKS := $(BUILD)/checks/final
 FLAT_THREADS ?= 2
 
 .PHONY: final-checks
 final-checks: ## own checks on the final databases: SLVT count, floorplan, reset, scan shift, flat timing
-	$(PYTHON) scripts/count_slvt.py $(BUILD)/mme_bank/$(FINAL_STAGE)/mme_bank.v $(BUILD)/mme_bank/$(FINAL_STAGE)/mme_bank.def
-	$(PYTHON) scripts/count_slvt.py $(BUILD)/mme/$(FINAL_STAGE)/mme.v $(BUILD)/mme/$(FINAL_STAGE)/mme.def
+	$(PYTHON) scripts/count_slvt.py $(FINAL_DIR_mme_bank)/mme_bank.v $(FINAL_DIR_mme_bank)/mme_bank.def
+	$(PYTHON) scripts/count_slvt.py $(FINAL_DIR_mme)/mme.v $(FINAL_DIR_mme)/mme.def
 	$(MAKE) check-floorplan check-floorplan-top
 	$(MAKE) reset-check
-	for level in mme_bank mme; do \
-	  mkdir -p $(FINAL_CHECKS)/$$level; \
-	  cp $(BUILD)/$$level/$(FINAL_STAGE)/$$level.v $(BUILD)/$$level/place/chains.txt $(FINAL_CHECKS)/$$level/; \
-	done
+	mkdir -p $(FINAL_CHECKS)/mme_bank $(FINAL_CHECKS)/mme
+	cp $(FINAL_DIR_mme_bank)/mme_bank.v $(BUILD)/mme_bank/place/chains.txt $(FINAL_CHECKS)/mme_bank/
+	cp $(FINAL_DIR_mme)/mme.v $(BUILD)/mme/functional/chains.txt $(FINAL_CHECKS)/mme/
 	$(MAKE) scan-check SCAN_BANK_STAGE=$(FINAL_CHECKS)/mme_bank SCAN_TOP_STAGE=$(FINAL_CHECKS)/mme
-	$(MAKE) flat-timing FLAT_BANK_STAGE=$(BUILD)/mme_bank/$(FINAL_STAGE) FLAT_TOP_STAGE=$(BUILD)/mme/$(FINAL_STAGE) FLAT_PARASITICS=signoff FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) FLAT_SESSION_THREADS=$(FLAT_THREADS)
+	$(MAKE) flat-timing FLAT_BANK_STAGE=$(FINAL_DIR_mme_bank) FLAT_TOP_STAGE=$(FINAL_DIR_mme) FLAT_PARASITICS=signoff FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) FLAT_SESSION_THREADS=$(FLAT_THREADS)
 
 # SUPPLY BUMPS
 # The top's power sources for sign-off, placed on its M9 straps from the routed DEF
 .PHONY: bumps
-bumps: $(BUILD)/mme/eco/mme.def ## bump positions of the top as sign-off's power sources
-	$(PYTHON) scripts/bumps.py --def $< --out signoff/mme_bumps.toml
+bumps: $(FINAL_DIR_mme)/eco.odb ## bump positions of the top as sign-off's power sources
+	$(PYTHON) scripts/bumps.py --def $(FINAL_DIR_mme)/mme.def --out signoff/mme_bumps.toml
+
+# FROZEN CHECK
+# The top's functional ECO removes the changed logic's cells, which the frozen placement and clock tree count
+# as changes. Their names come from the start and final DEF, and the script fails if a start cell moved.
+.PHONY: frozen-except
+frozen-except: $(FINAL_DIR_mme)/eco.odb ## frozen-check exceptions of the top from its start and final DEF
+	$(PYTHON) scripts/frozen_except.py --start $(BUILD)/mme/eco/mme.def --final $(FINAL_DIR_mme)/mme.def \
+		--changed 'u_cfg_node.*' --out signoff/mme_frozen.toml
 
 # CONTINUOUS INTEGRATION
 ci: ## the test command: function checks, partition placed, equivalence, early checks, floorplan check

@@ -3,7 +3,6 @@
 # is a session of its own in build/corr/LEVEL/READING-MODE-CORNERS, and the database is only read, so
 # these targets run whenever asked and never rebuild a layout stage.
 CORRELATION_DIR := $(BUILD)/corr
-CORRELATION_STAGE ?= $(FINAL_STAGE)
 
 # READING: kit (the stages' cut resistances), lef (the technology LEF's, none) or signoff (sign-off's
 # own parasitics of the same database). CORNERS: both (one session, as the stages load them), slow or fast.
@@ -13,11 +12,11 @@ correlation_spef = $(if $(filter signoff,$(1)),$(SIGNOFF_OUT)/$(2)/parasitics/SS
 define correlation_rule
 .PHONY: correlation-$(1)-$(2)-$(3)-$(4)
 correlation-$(1)-$(2)-$(3)-$(4):
-	@test -f $(BUILD)/$(1)/$(CORRELATION_STAGE)/$(CORRELATION_STAGE).odb || { echo "no database of $(1)"; exit 1; }
+	@test -f $(FINAL_DIR_$(1))/eco.odb || { echo "no database of $(1)"; exit 1; }
 	@mkdir -p $(CORRELATION_DIR)/$(1)/$(2)-$(3)-$(4)
 	@echo "correlation: $(1) $(2) $(3) $(4)"
 	@LEVEL=$(1) BUILD_DIR=$(BUILD) STAGE_DIR=$(CORRELATION_DIR)/$(1)/$(2)-$(3)-$(4) \
-		STAGE_INPUT=$(BUILD)/$(1)/$(CORRELATION_STAGE)/$(CORRELATION_STAGE).odb CELLS_TCL=$(CELLS_TCL) \
+		STAGE_INPUT=$(FINAL_DIR_$(1))/eco.odb CELLS_TCL=$(CELLS_TCL) \
 		THREADS=$(THREADS) SDC=$(SDC_$(1)) $(BLOCK_ENV_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
 		CORRELATION_VIAS=$(if $(filter lef,$(2)),lef,kit) CORRELATION_MODE=$(3) \
 		CORRELATION_CORNER=$(filter-out both,$(4)) CORRELATION_SPEF=$(call correlation_spef,$(2),$(1)) \

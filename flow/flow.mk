@@ -7,7 +7,11 @@ PYTHON_EXE ?= python3
 CELLS_TCL := $(BUILD)/setup/cells.tcl
 
 NETLIST_mme_bank := $(BUILD)/mme_bank/synth/mme_bank.v
-NETLIST_mme := $(BUILD)/mme/synth/mme.v
+NETLIST_mme := $(BUILD)/mme/base/synth/mme.v
+
+# Final database of each level. The top's is the timing ECO after the functional ECO on release 1.0.
+FINAL_DIR_mme_bank := $(BUILD)/mme_bank/eco
+FINAL_DIR_mme := $(BUILD)/mme/final
 SDC_mme_bank ?= constraints/mme_bank.sdc
 SDC_mme ?= constraints/mme.sdc
 
@@ -64,16 +68,16 @@ $(eval $(call stage_rules,$(1),route,cts,$(FLOW)/clock.tcl))
 $(eval $(call stage_rules,$(1),eco,route,$(FLOW)/clock.tcl))
 
 # PICTURE
-$(BUILD)/$(1)/picture/$(1).png: $(BUILD)/$(1)/eco/eco.odb $(FLOW)/picture.tcl
+$(BUILD)/$(1)/picture/$(1).png: $(FINAL_DIR_$(1))/eco.odb $(FLOW)/picture.tcl
 	@mkdir -p $$(@D)
-	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(BUILD)/$(1)/eco/$(1).def \
+	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(FINAL_DIR_$(1))/$(1).def \
 		STRAP_LEVEL=$(STRAP_LEVEL_$(1)) WIDTH=640 IMAGE=$$(abspath $$@) $(BLOCK_ENV_$(1)) \
 		$(OPENROAD) -exit -no_init $(FLOW)/picture.tcl > $$(@D)/picture.log 2>&1
 
 # GDS
-$(BUILD)/$(1)/gds/$(1).gds: $(BUILD)/$(1)/eco/eco.odb $(FLOW)/merge_gds.py
+$(BUILD)/$(1)/gds/$(1).gds: $(FINAL_DIR_$(1))/eco.odb $(FLOW)/merge_gds.py
 	@mkdir -p $$(@D)
-	@$(PYTHON_EXE) $(FLOW)/merge_gds.py --def $(BUILD)/$(1)/eco/$(1).def --cells $(CELLS_TCL) \
+	@$(PYTHON_EXE) $(FLOW)/merge_gds.py --def $(FINAL_DIR_$(1))/$(1).def --cells $(CELLS_TCL) \
 		--top $(1) --out $$@ $(if $(filter mme,$(1)),--lef $(BLOCK_VIEWS)/mme_bank.lef --block $(BUILD)/mme_bank/gds/mme_bank.gds) \
 		> $$(@D)/merge.log 2>&1 || { tail -n 20 $$(@D)/merge.log; exit 1; }
 
@@ -86,15 +90,60 @@ endef
 $(eval $(call level_rules,mme_bank))
 $(eval $(call level_rules,mme))
 
+# FUNCTIONAL ECO OF THE TOP
+# The top of release 1.0 is the start. Its RTL is the current one with the change in ECO_PATCH taken back,
+# and its stages above, from the floorplan to the timing ECO, are those of that release. The functional
+# stage swaps the changed cones in from a synthesis of the current RTL, and the timing ECO runs again.
+ECO_PATCH := eco/ring_node.patch
+BASE_DIR := $(BUILD)/mme/base
+BASE_FILES := $(addprefix $(BASE_DIR)/,$(call design_files,mme))
+
+$(BASE_DIR)/rtl.sha: $(call design_files,mme) $(ECO_PATCH) FORCE
+	$(write_stamp)
+
+$(BASE_FILES) &: $(BASE_DIR)/rtl.sha
+	rm -rf $(BASE_DIR)/rtl && mkdir -p $(BASE_DIR)/rtl
+	cp $(call design_files,mme) $(BASE_DIR)/rtl/
+	patch --reverse --strip 1 --directory $(BASE_DIR) --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+
+$(eval $(call synth_level,mme,$(BANK_VIEW),$(BASE_DIR)/synth,$(BASE_FILES),$(BASE_FILES)))
+
+# The changed module is the ring node: its registers, and the ring inputs that only it reads
+$(BUILD)/mme/functional/patch.tcl: $(BUILD)/mme/eco/eco.odb $(NETLIST_mme) $(mme_SYNTH_NETLIST) \
+		$(FLOW)/functional_patch.py $(BLOCK_VIEWS)/mme_bank.lef
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW)/functional_patch.py --routed $(BUILD)/mme/eco/mme.v --before $(NETLIST_mme) \
+		--after $(mme_SYNTH_NETLIST) --lef $(SETUP_CELL_LEF) $(SETUP_MACRO_LEF) $(BLOCK_VIEWS)/mme_bank.lef \
+		--registers 'u_cfg_node.*' --inputs 'ring_in_*' --chain-port cfg_scan_in --out $@ --report $(@D)/patch.rpt
+
+$(BUILD)/mme/functional/inputs.sha: $(BUILD)/mme/eco/eco.odb $(BUILD)/mme/functional/patch.tcl \
+		$(FLOW)/functional.tcl $(FLOW)/scan.tcl $(call COMMON_INPUTS,mme) FORCE
+	$(write_stamp)
+
+$(BUILD)/mme/functional/functional.odb: $(BUILD)/mme/functional/inputs.sha
+	$(call run_stage,mme,functional,$(BUILD)/mme/eco/eco.odb)
+
+$(BUILD)/mme/final/inputs.sha: $(BUILD)/mme/functional/functional.odb $(FLOW)/eco.tcl $(FLOW)/clock.tcl \
+		$(call COMMON_INPUTS,mme) FORCE
+	$(write_stamp)
+
+# The timing ECO's script, run on the functional ECO's database
+$(BUILD)/mme/final/eco.odb: $(BUILD)/mme/final/inputs.sha
+	$(call run_stage,mme,eco,$(BUILD)/mme/functional/functional.odb)
+
+.PHONY: functional-mme final-mme
+functional-mme: $(BUILD)/mme/functional/functional.odb ## functional ECO of the top on the release 1.0 database
+final-mme: $(BUILD)/mme/final/eco.odb ## timing ECO of the top after the functional ECO
+
 # ABSTRACT
 # One session a corner, so that each view keeps its own corner's delays
-$(BUILD)/mme_bank/views/inputs.sha: $(BUILD)/mme_bank/eco/eco.odb $(FLOW)/abstract.tcl \
+$(BUILD)/mme_bank/views/inputs.sha: $(FINAL_DIR_mme_bank)/eco.odb $(FLOW)/abstract.tcl \
 		$(call COMMON_INPUTS,mme_bank) FORCE
 	$(write_stamp)
 
 $(BUILD)/mme_bank/views/mme_bank_%.lib: $(BUILD)/mme_bank/views/inputs.sha
 	@echo "layout: mme_bank view $*"
-	@LEVEL=mme_bank BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) STAGE_INPUT=$(BUILD)/mme_bank/eco/eco.odb \
+	@LEVEL=mme_bank BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) STAGE_INPUT=$(FINAL_DIR_mme_bank)/eco.odb \
 		CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) SDC=$(SDC_mme_bank) CORNER=$* PNR_HOOKS=$(PNR_HOOKS) \
 		$(PNR) -exit $(FLOW)/abstract.tcl > $(@D)/abstract_$*.log 2>&1 \
 		|| { tail -n 40 $(@D)/abstract_$*.log; exit 1; }
@@ -140,3 +189,9 @@ check-floorplan-top: $(BUILD)/mme/place/place.odb ## placed top against its floo
 place-bank: place-mme_bank ## partition through placement, the stage CI reaches
 layout-bank: layout-mme_bank abstract-mme_bank ## partition to GDS, abstract and views
 layout-top: layout-mme ## top to GDS, with the partition's views
+
+# The patch is the RTL change against release 1.0, written from the repository's history
+.PHONY: eco-patch
+eco-patch: ## write the functional ECO's RTL patch against the tag v1.0
+	{ echo "Generated by make eco-patch: the RTL change of release 1.1 against release 1.0. The base stage of the top takes it back."; \
+	  git diff v1.0 -- rtl/; } > $(ECO_PATCH)

@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# The final database of each level is the ECO stage's. The partition's abstract and timing views go with the
+# The final database of each level is its last timing ECO's. The partition's abstract and timing views go with the
 # top, and the constraints and the set-up script with its cell lists go with both.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
@@ -19,10 +19,10 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level))) 
 define copy_level
 	mkdir -p $(HANDOFF)/$(1)/source
 	cp $(BUILD)/$(1)/gds/$(1).gds $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/$(FINAL_STAGE)/$(1).v $(BUILD)/$(1)/$(FINAL_STAGE)/$(1)_power.v $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/$(FINAL_STAGE)/$(1).def $(HANDOFF)/$(1)/
+	cp $(FINAL_DIR_$(1))/$(1).v $(FINAL_DIR_$(1))/$(1)_power.v $(HANDOFF)/$(1)/
+	cp $(FINAL_DIR_$(1))/$(1).def $(HANDOFF)/$(1)/
 	cp $(BUILD)/$(1)/synth/$(1).v $(HANDOFF)/$(1)/$(1).synth.v
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(FINAL_STAGE)/$(1)_$(corner).spef) $(HANDOFF)/$(1)/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_DIR_$(1))/$(1)_$(corner).spef) $(HANDOFF)/$(1)/
 	cp $(SDC_$(1)) $(HANDOFF)/$(1)/source/$(1).sdc
 
 endef
@@ -33,7 +33,7 @@ endef
 define write_constraints
 	@echo "handoff: $(1) $(2) constraints"
 	@LEVEL=$(1) MODE=$(2) BUILD_DIR=$(BUILD) STAGE_DIR=$(HANDOFF_LOGS) \
-		STAGE_INPUT=$(BUILD)/$(1)/$(FINAL_STAGE)/$(FINAL_STAGE).odb CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) \
+		STAGE_INPUT=$(FINAL_DIR_$(1))/eco.odb CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) \
 		SDC=$(SDC_$(1)) SDC_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc $(BLOCK_ENV_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
 		$(PNR) -exit $(FLOW)/handoff_sdc.tcl > $(HANDOFF_LOGS)/write_$(1)_$(2).log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_LOGS)/write_$(1)_$(2).log; echo "handoff: writing $(1) $(2) failed"; exit 1; }

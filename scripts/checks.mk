@@ -38,8 +38,8 @@ scan-check-top: ## scan shift through the top's chains and the partitions inside
 # FLAT_SIGNOFF_DIR/LEVEL/parasitics), which exists once sign-off has run on the ECO stage's DEF.
 # FLAT_PARASITICS=flow reads the stages' own SPEF files instead. Either way a missing file fails the check,
 # and the target builds nothing, so that it can time databases kept outside this build.
-FLAT_TOP_STAGE ?= $(BUILD)/mme/$(FINAL_STAGE)
-FLAT_BANK_STAGE ?= $(BUILD)/mme_bank/$(FINAL_STAGE)
+FLAT_TOP_STAGE ?= $(FINAL_DIR_mme)
+FLAT_BANK_STAGE ?= $(FINAL_DIR_mme_bank)
 FLAT_PARASITICS ?= signoff
 FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff
 FLAT_CELLS ?= $(BUILD)/setup/cells.tcl
@@ -60,8 +60,8 @@ flat-timing: ## flat setup and hold of the top with all eight partitions
 # delays only. Each level's database is timed that way and in a session with the shift constraints alone,
 # in the program that runs the stages, and the check fails on any difference in limit violators, the
 # scan_en tree, clocks or shift slack.
-MODE_SWITCH_BANK_STAGE ?= $(BUILD)/mme_bank/$(FINAL_STAGE)
-MODE_SWITCH_TOP_STAGE ?= $(BUILD)/mme/$(FINAL_STAGE)
+MODE_SWITCH_BANK_STAGE ?= $(FINAL_DIR_mme_bank)
+MODE_SWITCH_TOP_STAGE ?= $(FINAL_DIR_mme)
 MODE_SWITCH_VIEWS ?= $(BUILD)/mme_bank/views
 MODE_SWITCH_CELLS ?= $(BUILD)/setup/cells.tcl
 MODE_SWITCH_OUT ?= $(CHECKS_DIR)/mode_switch
