@@ -5,7 +5,8 @@ The plan was reviewed against the requirements alone, by reviewers who had no pa
 cases through it and reported only faults that they could show. Every finding below was accepted, and the
 Enfield-MME specification carries the fix. Findings R1 to R15 come from the review of the first plan, S1 to S3
 from a second review of the revised plan. O1 to O3 are faults that we found ourselves, by model checking and in
-the checks of the first RTL, and they are listed here in the same way.
+the checks of the first RTL, and they are listed here in the same way. F1 to F3 were found after release 1.0,
+in the configuration ring node and the descriptor table (run record Ring node faults).
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +162,32 @@ the checks of the first RTL, and they are listed here in the same way.
      - The crossing counts as busy for seven ``cfg_clk`` cycles after a configuration reset, and packets for this
        engine in that window are forwarded as missed.
      - +test=ring
+   * - F1
+     - A descriptor write for this engine passes the node with its header and word 1, and then a new first word
+       arrives, or no word, where word 2 should be. The second is what an upstream node shows when its
+       configuration reset drops word 2. The node of release 1.0 had already sent the header on as taken, and
+       nothing was written, so the master never resends it.
+     - serious
+     - The node holds every word for two cycles and decides when word 2 is due. A header leaves taken only when
+       words 1 and 2 followed it, and a cut one leaves missed. Words now leave three ``cfg_clk`` cycles after
+       they arrive.
+     - +test=ring_cut, and its cases at the end of +test=ring
+   * - F2
+     - A word with ``ring_in_first`` low arrives after a complete packet. The node of release 1.0 dropped it,
+       although the interface said that every word is forwarded.
+     - minor
+     - From the first first word after a configuration reset, the node forwards every word, also one that
+       belongs to no packet.
+     - +test=ring_stray, and its cases at the end of +test=ring
+   * - F3
+     - The interface said that the descriptor fields hold their value through both resets. A core reset opens
+       every table entry's clock gate, and the fields load whatever the write port carries.
+     - minor
+     - The interface was changed, not the RTL. No port can see the fields after a core reset, because
+       ``valid`` is cleared and every later write is whole, and keeping them would need a second clock gate for
+       each of the 32 entries or a hold path on 1,824 flip-flops.
+     - +test=core_reset, whose reads after a core reset must return ERROR. A copy of the table whose valid
+       bit ignored the core reset returned data there and failed. No check looks at the fields themselves.
 
 Depth-19 queue
 --------------

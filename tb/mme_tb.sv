@@ -22,6 +22,7 @@ module mme_tb;
   localparam int STATUS_OK = 0;
   localparam int STATUS_ERROR = 1;
   localparam int HOP_MISSED = 63;
+  localparam int RING_DELAY = 3;            // cfg_clk cycles from ring_in to ring_out
 
   localparam int RING_TAKEN = 1;
   localparam int RING_MISSED = 2;
@@ -318,11 +319,15 @@ module mme_tb;
   bit ring_trace = 0;
   int header_results[$];
   int headers_sent = 0;
-  bit prev_in_valid = 0;
-  bit prev_in_first = 0;
-  bit [31:0] prev_in_data = '0;
-  bit prev_may_drop = 1;
-  bit ring_framed = 0;                      // a first word left since the configuration reset
+  typedef struct {
+    bit valid;
+    bit first;
+    bit [31:0] data;
+    bit may_drop;                           // arrived while the node may be held in reset
+    bit framed;                             // a first word came before it since the configuration reset
+  } ring_entry;
+  ring_entry ring_history [RING_DELAY];     // the last input words, oldest first
+  bit ring_framed = 0;                      // the node took a first word since the configuration reset
   int cfg_low_edges = 0;
   int cfg_high_edges = 0;
   int cfg_low_length = 0;
@@ -1923,21 +1928,23 @@ module mme_tb;
 
     // CUT PACKETS AND STRAY WORDS
     // The master does not resend a packet whose header came back taken, so a taken header must end in a
-    // written descriptor, and a header that was not taken must leave the entry as it was.
+    // written descriptor. A packet cut before word 2 must leave missed and leave the entry as it was.
     function descriptor_t invalid_copy(descriptor_t d);
       descriptor_t result = d;
       result.valid = 1'b0;
       return result;
     endfunction
 
-    function bit [63:0] model_word(descriptor_t d, int addr);
-      return word_model[word_bank(d, addr) * 1024 + word_row(d, addr)].values[0];
+    // A word that the bench never wrote matches no read.
+    function bit model_holds(descriptor_t d, int addr, bit [63:0] data);
+      int key = word_bank(d, addr) * 1024 + word_row(d, addr);
+      return word_model.exists(key) && word_model[key].values[0] == data;
     endfunction
 
     // Both descriptors' rows get known words, then the entry is made invalid with the old descriptor's
     // other fields. A read can then tell an unwritten entry, a valid bit set alone and the new descriptor apart.
     task prepare_invalid(int mem, descriptor_t old_descriptor, descriptor_t new_descriptor);
-      map_ports(mem, 1);
+      map_ports(mem, 1, 2, 3, 0);
       load(mem, new_descriptor);
       settle();
       initialize_memory(mem, PROBE_WORDS);
@@ -1956,9 +1963,10 @@ module mme_tb;
       wait_idle(500, "ring probe set-up");
     endtask
 
-    // Reads of the memory's first words, judged against the ring monitor's result for its header.
+    // Reads of the memory's first words, judged against the ring monitor's result for its header and
+    // against the result that the stimulus must give.
     task judge_written(int mem, descriptor_t old_descriptor, descriptor_t new_descriptor, int result,
-                       string stimulus);
+                       int wanted, string stimulus);
       request_item reads[$];
       int error_reads = 0;
       int new_reads = 0;
@@ -1970,6 +1978,8 @@ module mme_tb;
       for (int addr = 0; addr < PROBE_WORDS; addr++) begin
         step_begin();
         reads.push_back(add_port(mem, 0, OP_READ, addr));
+        for (int p = 1; p <= int'(new_descriptor.nports_m1); p++)
+          void'(add_port(mem, p, OP_NOP, 0));
         step_end();
         reads[addr].any_status = 1;
       end
@@ -1980,9 +1990,9 @@ module mme_tb;
           other_reads++;
         else if (reads[i].got_status == STATUS_ERROR)
           error_reads++;
-        else if (reads[i].got_data == model_word(new_descriptor, i))
+        else if (model_holds(new_descriptor, i, reads[i].got_data))
           new_reads++;
-        else if (reads[i].got_data == model_word(old_descriptor, i))
+        else if (model_holds(old_descriptor, i, reads[i].got_data))
           old_reads++;
         else
           other_reads++;
@@ -2000,21 +2010,39 @@ module mme_tb;
       else if (result != RING_TAKEN && written)
         fail($sformatf("%s: the header for memory %0d left %s, but reads of memory %0d returned the new descriptor's words",
                        stimulus, mem, ring_result_name(result), mem));
+      if (result != wanted)
+        fail($sformatf("%s: the header for memory %0d left %s, not %s", stimulus, mem, ring_result_name(result),
+                       ring_result_name(wanted)));
       desc_model[mem] = written ? new_descriptor : invalid_copy(old_descriptor);
     endtask
 
-    // A header for this engine and its word 1, then instead of word 2 either another engine's header
-    // (gap 0) or an idle ring for the given cycles followed by another engine's packet, which is what an
-    // upstream node shows when a configuration reset cuts the packet. With busy set, a packet that clears
-    // the next memory's valid bit goes just ahead, so the crossing is busy and the cut header is missed.
-    task cut_packet(int mem, int gap, bit busy, string stimulus);
+    // A word that belongs to no packet leaves unchanged RING_DELAY cycles after it arrives. The task starts
+    // at the edge that takes the word and samples the port just after the edge at which the word is due.
+    task expect_forwarded(bit [31:0] word, string stimulus);
+      repeat (RING_DELAY - 1)
+        @(posedge cfg_clk);
+      #(SAMPLE_AFTER_NS);
+      if (ring_out_valid !== 1'b1 || ring_out_first !== 1'b0 || ring_out_data !== word)
+        fail($sformatf("%s: word %h with ring_in_first low came out as valid %b first %b data %h %0d cycles after it arrived, not forwarded unchanged",
+                       stimulus, word, ring_out_valid, ring_out_first, ring_out_data, RING_DELAY));
+    endtask
+
+    // A header for this engine and the first one or two words of its packet, then after the given idle
+    // cycles another engine's packet, or with late set the words still missing. An idle ring where word 2
+    // should be is what an upstream node shows when a configuration reset cuts the packet. With busy set, a
+    // packet that clears the next memory's valid bit goes just ahead, so the crossing is busy.
+    task cut_packet(int mem, int words, int gap, bit late, bit busy, string stimulus);
       descriptor_t old_descriptor;
       descriptor_t new_descriptor;
+      bit [31:0] packet [3];
       int index;
       int result;
       old_descriptor = make_descriptor(ORDERED, 0, 1, 2, PROBE_WORDS, ranks_identity(1));
       new_descriptor = make_descriptor(ORDERED, 0, 1, 5, PROBE_WORDS, ranks_identity(1));
       prepare_invalid(mem, old_descriptor, new_descriptor);
+      packet[0] = header_word(0, 1'b0, 0, mem, new_descriptor, 6'($urandom()));
+      packet[1] = {8'($urandom()), new_descriptor.depth, new_descriptor.base_row};
+      packet[2] = {8'($urandom()), new_descriptor.rank};
 
       if (busy) begin
         ring_packet(0, 1'b0, 0, mem + 1, invalid_copy(old_descriptor));
@@ -2022,30 +2050,68 @@ module mme_tb;
       end
       index = headers_sent;
       headers_sent++;
-      ring_word(1'b1, header_word(0, 1'b0, 0, mem, new_descriptor, 6'($urandom())));
-      ring_word(1'b0, {8'($urandom()), new_descriptor.depth, new_descriptor.base_row});
+      for (int w = 0; w < words; w++)
+        ring_word(w == 0, packet[w]);
       if (gap != 0)
         ring_idle(gap);
-      ring_word(1'b1, {6'd5, 1'b0, 4'd3, 21'($urandom())});
-      ring_word(1'b0, bait_word());
-      ring_word(1'b0, bait_word());
+      if (late) begin
+        // late words belong to no packet
+        for (int w = words; w < 3; w++) begin
+          automatic bit [31:0] word = packet[w];
+          ring_word(1'b0, word);
+          fork
+            expect_forwarded(word, stimulus);
+          join_none
+        end
+      end else begin
+        ring_word(1'b1, {6'd5, 1'b0, 4'd3, 21'($urandom())});
+        ring_word(1'b0, bait_word());
+        ring_word(1'b0, bait_word());
+      end
       ring_idle(1);
       wait_header_result(index, result);
       ring_idle(12);
       settle();
-      judge_written(mem, old_descriptor, new_descriptor, result, stimulus);
+      judge_written(mem, old_descriptor, new_descriptor, result, RING_MISSED, stimulus);
     endtask
 
-    // Every word leaves one cycle after it arrives, a word outside a packet too. The port is sampled just
-    // after the edge that follows the word.
+    // Each port in turn writes word 0 while the others read it, so the order of every pair of ports shows.
+    task check_ranks(int mem);
+      int nports = int'(desc_model[mem].nports_m1) + 1;
+      for (int writer = 0; writer < nports; writer++) begin
+        step_begin();
+        for (int p = 0; p < nports; p++)
+          void'(add_port(mem, p, p == writer ? OP_WRITE : OP_READ, 0, random_word(), 8'hff));
+        step_end();
+      end
+      wait_idle(500, "ring probe rank check");
+    endtask
+
+    // The new descriptor reverses the old one's ranks, so ranks lost in the node show as a wrong order.
+    task four_port_packet(int mem, string stimulus);
+      descriptor_t old_descriptor;
+      descriptor_t new_descriptor;
+      int index;
+      int result;
+      old_descriptor = make_descriptor(ORDERED, 0, 4, 2, PROBE_WORDS, ranks_identity(4));
+      new_descriptor = make_descriptor(ORDERED, 0, 4, 5, PROBE_WORDS, ranks_reverse(4));
+      prepare_invalid(mem, old_descriptor, new_descriptor);
+      index = headers_sent;
+      ring_packet(0, 1'b0, 0, mem, new_descriptor);
+      ring_idle(1);
+      wait_header_result(index, result);
+      ring_idle(12);
+      settle();
+      judge_written(mem, old_descriptor, new_descriptor, result, RING_TAKEN, stimulus);
+      if (desc_model[mem].valid)
+        check_ranks(mem);
+    endtask
+
     task stray_word(int gap, string stimulus, bit [31:0] word);
       if (gap != 0)
         ring_idle(gap);
       ring_word(1'b0, word);
-      #(SAMPLE_AFTER_NS);
-      if (ring_out_valid !== 1'b1 || ring_out_first !== 1'b0 || ring_out_data !== word)
-        fail($sformatf("%s: word %h with ring_in_first low came out as valid %b first %b data %h one cycle after it arrived, not forwarded unchanged",
-                       stimulus, word, ring_out_valid, ring_out_first, ring_out_data));
+      expect_forwarded(word, stimulus);
     endtask
 
     task hop_seven_packet();
@@ -2055,10 +2121,14 @@ module mme_tb;
     endtask
 
     task ring_cuts(int mem);
-      cut_packet(mem, 0, 1'b0, "packet cut by a new first word");
-      cut_packet(mem, 1, 1'b0, "packet cut by a one-cycle gap");
-      cut_packet(mem, 6, 1'b0, "packet cut by a six-cycle gap");
-      cut_packet(mem, 0, 1'b1, "packet cut by a new first word behind a taken packet");
+      cut_packet(mem, 2, 0, 1'b0, 1'b0, "packet cut by a new first word");
+      cut_packet(mem, 2, 1, 1'b0, 1'b0, "packet cut by a one-cycle gap");
+      cut_packet(mem, 2, 6, 1'b0, 1'b0, "packet cut by a six-cycle gap");
+      cut_packet(mem, 2, 0, 1'b0, 1'b1, "packet cut by a new first word behind a taken packet");
+      cut_packet(mem, 1, 0, 1'b0, 1'b0, "packet cut after its header by a new first word");
+      cut_packet(mem, 1, 1, 1'b1, 1'b0, "packet with a cycle without a word after its header");
+      cut_packet(mem, 2, 1, 1'b1, 1'b0, "packet whose word 2 came one cycle late");
+      four_port_packet(mem, "whole packet for a four-port memory");
     endtask
 
     // The stray word behind this engine's packet looks like word 1 of the old descriptor.
@@ -2085,7 +2155,8 @@ module mme_tb;
       wait_header_result(index, result);
       ring_idle(12);
       settle();
-      judge_written(mem, old_descriptor, new_descriptor, result, "packet for this engine with a word behind it");
+      judge_written(mem, old_descriptor, new_descriptor, result, RING_TAKEN,
+                    "packet for this engine with a word behind it");
     endtask
 
     task test_ring_cut();
@@ -3144,12 +3215,38 @@ module mme_tb;
       return cfg_edge_time + cfg_period_ns;
     endfunction
 
-    // Every word leaves one cfg_clk cycle after it arrives. Headers lose one hop, a header for this engine
-    // comes out taken or missed, and after a configuration reset nothing passes until the first first word.
+    // Every word leaves RING_DELAY cfg_clk cycles after it arrives. Headers lose one hop, a header for this
+    // engine comes out taken or missed, and after a configuration reset nothing passes until the first first word.
+    function bit ring_same_word(ring_entry entry, bit first, bit [31:0] data);
+      if (!entry.valid || entry.first != first)
+        return 0;
+      return first ? entry.data[24:0] == data[24:0] : entry.data == data;
+    endfunction
+
+    // Cycles after its arrival at which a younger input word came out, 0 if none did.
+    function int ring_early(bit first, bit [31:0] data);
+      for (int delay = 1; delay < RING_DELAY; delay++)
+        if (ring_same_word(ring_history[RING_DELAY - delay], first, data))
+          return delay;
+      return 0;
+    endfunction
+
+    // Taken means written, so words 1 and 2 must have followed the header on the next two cycles.
+    function bit ring_packet_whole();
+      for (int word = 1; word <= 2; word++)
+        if (!ring_history[word].valid || ring_history[word].first)
+          return 0;
+      return 1;
+    endfunction
+
     function void ring_edge();
+      ring_entry oldest;
+      ring_entry arrived;
       bit out_valid;
       bit out_first;
       bit [31:0] out_data;
+      int early;
+      int result = RING_DROPPED;
       cfg_cycle++;
       if (cfg_rst_n === 1'b0) begin
         cfg_low_edges++;
@@ -3171,62 +3268,76 @@ module mme_tb;
       out_first = (ring_out_first === 1'b1);
       out_data = ring_out_data;
 
-      if ((cfg_low_edges >= 4 || (cfg_low_length >= 4 && cfg_high_edges >= 1 && cfg_high_edges <= 5))
+      // The node leaves reset after the fourth edge with the pin high, and its holding stages are empty then.
+      if ((cfg_low_edges >= 4 || (cfg_low_length >= 4 && cfg_high_edges >= 1 && cfg_high_edges <= 4 + RING_DELAY))
           && ring_out_valid !== 1'b0)
-        fail($sformatf("ring_out_valid is %b while the configuration reset holds the node", ring_out_valid));
-      if (cfg_low_length >= 4 && cfg_high_edges >= 6 && $isunknown(ring_out_valid))
+        fail($sformatf("ring_out_valid is %b while the configuration reset holds the node or in the %0d cycles after",
+                       ring_out_valid, RING_DELAY));
+      if (cfg_low_length >= 4 && cfg_high_edges > 4 + RING_DELAY && $isunknown(ring_out_valid))
         fail("ring_out_valid is unknown");
 
       if (cfg_low_edges >= 4)
         cfg_settled = 1;
       if (!cfg_settled)
         out_valid = 0;
+
+      // output against the input RING_DELAY cycles earlier
+      oldest = ring_history[0];
       if (out_valid) begin
         ring_words_out++;
+        early = ring_early(out_first, out_data);
         if ($isunknown(ring_out_first) || $isunknown(ring_out_data))
           fail("ring output word has unknown bits");
-        else if (!prev_in_valid)
-          fail($sformatf("ring output word %h without an input word", out_data));
-        else if (out_first != prev_in_first)
-          fail($sformatf("ring output first %b for input first %b", out_first, prev_in_first));
-        else if (!out_first && !ring_framed)
+        else if (early != 0 && !ring_same_word(oldest, out_first, out_data))
+          fail($sformatf("ring word %h (first %b) left at cycle %0d after it arrived, not cycle %0d",
+                         ring_history[RING_DELAY - early].data, out_first, early, RING_DELAY));
+        else if (!oldest.valid)
+          fail($sformatf("ring output word %h without an input word %0d cycles before", out_data, RING_DELAY));
+        else if (out_first != oldest.first)
+          fail($sformatf("ring output first %b for input first %b", out_first, oldest.first));
+        else if (!out_first && !oldest.framed)
           fail($sformatf("ring forwards data word %h before any first word since the configuration reset",
                          out_data));
-        else if (!out_first || prev_in_data[31:26] == 6'(HOP_MISSED)) begin
-          if (out_data != prev_in_data)
-            fail($sformatf("ring word %h forwarded as %h", prev_in_data, out_data));
-        end else if (prev_in_data[31:26] != 6'd0) begin
-          if (out_data != {prev_in_data[31:26] - 6'd1, prev_in_data[25:0]})
-            fail($sformatf("ring header %h forwarded as %h, expected the hop count decremented", prev_in_data,
+        else if (!out_first || oldest.data[31:26] == 6'(HOP_MISSED)) begin
+          if (out_data != oldest.data)
+            fail($sformatf("ring word %h forwarded as %h", oldest.data, out_data));
+        end else if (oldest.data[31:26] != 6'd0) begin
+          if (out_data != {oldest.data[31:26] - 6'd1, oldest.data[25:0]})
+            fail($sformatf("ring header %h forwarded as %h, expected the hop count decremented", oldest.data,
                            out_data));
           ring_headers_hopped++;
-        end else if (!for_this_engine(prev_in_data)) begin
-          if (out_data != prev_in_data)
-            fail($sformatf("ring header %h (hop 0, not for this engine) forwarded as %h", prev_in_data, out_data));
-        end else if (out_data == (prev_in_data | 32'h0200_0000))
-          header_results.push_back(RING_TAKEN);
-        else if (out_data == {6'(HOP_MISSED), 1'b0, prev_in_data[24:0]})
-          header_results.push_back(RING_MISSED);
-        else begin
-          fail($sformatf("ring header %h for this engine forwarded as %h, neither taken nor missed", prev_in_data,
+        end else if (!for_this_engine(oldest.data)) begin
+          if (out_data != oldest.data)
+            fail($sformatf("ring header %h (hop 0, not for this engine) forwarded as %h", oldest.data, out_data));
+        end else if (out_data == (oldest.data | 32'h0200_0000)) begin
+          result = RING_TAKEN;
+          if (!ring_packet_whole())
+            fail($sformatf("ring header %h for this engine left taken, but its packet was cut before word 2",
+                           oldest.data));
+        end else if (out_data == {6'(HOP_MISSED), 1'b0, oldest.data[24:0]})
+          result = RING_MISSED;
+        else
+          fail($sformatf("ring header %h for this engine forwarded as %h, neither taken nor missed", oldest.data,
                          out_data));
-          header_results.push_back(RING_DROPPED);
-        end
-      end else if (prev_in_valid) begin
-        if (prev_in_first && for_this_engine(prev_in_data))
-          header_results.push_back(RING_DROPPED);
-        if (!prev_may_drop && (prev_in_first || ring_framed))
-          fail($sformatf("ring word %h (first %b) was not forwarded", prev_in_data, prev_in_first));
-      end
+      end else if (oldest.valid && !oldest.may_drop && (oldest.first || oldest.framed))
+        fail($sformatf("ring word %h (first %b) was not forwarded", oldest.data, oldest.first));
+      if (oldest.valid && oldest.first && for_this_engine(oldest.data))
+        header_results.push_back(result);
 
-      prev_in_valid = (ring_in_valid === 1'b1);
-      prev_in_first = ring_in_first;
-      prev_in_data = ring_in_data;
-      if (cfg_low_edges >= 4)
+      // A word that arrives with the pin low is still held when the reset reaches the node two edges later,
+      // so it is lost. After the release the fifth edge takes the first word.
+      arrived.valid = (ring_in_valid === 1'b1);
+      arrived.first = (ring_in_first === 1'b1);
+      arrived.data = ring_in_data;
+      arrived.may_drop = (cfg_rst_n !== 1'b1) || cfg_high_edges <= 4;
+      if (arrived.may_drop)
         ring_framed = 0;
-      else if (out_valid && out_first)
+      else if (arrived.valid && arrived.first)
         ring_framed = 1;
-      prev_may_drop = (cfg_rst_n !== 1'b1) || cfg_high_edges <= 4;
+      arrived.framed = ring_framed;
+      for (int i = 0; i < RING_DELAY - 1; i++)
+        ring_history[i] = ring_history[i + 1];
+      ring_history[RING_DELAY - 1] = arrived;
     endfunction
 
   endclass
