@@ -71,10 +71,30 @@ proc resolve {reference} {
       if {$bterm eq "NULL"} {
         error "no port [lindex $reference 1]"
       }
-      return [$bterm getNet]
+      return [behind_port_buffers [$bterm getNet]]
     }
   }
   error "unknown reference $reference"
+}
+
+# Logic joins an input port behind the port's buffers, as every port has one before any logic
+proc behind_port_buffers {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
 }
 
 proc connect {inst pin net} {
@@ -319,35 +339,6 @@ close $channel
 
 # CLOCK AND SCAN ENABLE
 # New flip-flops join the nearest leaf of the cfg_clk tree and the nearest branch of the scan_en tree.
-# The net with the sink nearest to a cell, counting the places of removed sinks as sinks
-proc nearest_net {inst nets pin_pattern {freed {}}} {
-  lassign [$inst getLocation] x y
-  set best {}
-  set best_distance 1e18
-  foreach net $nets {
-    set places {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match $pin_pattern [[$iterm getMTerm] getName]]} {
-        lappend places [[$iterm getInst] getLocation]
-      }
-    }
-    if {[dict exists $freed [$net getName]]} {
-      lappend places {*}[dict get $freed [$net getName]]
-    }
-    foreach place $places {
-      lassign $place other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  return $best
-}
-
-# A new flip-flop takes the least loaded cfg_clk leaf whose buffer is within reach, so the leaves of the
-# removed clock gates fill first, and joins the nearest scan_en branch
 proc leaf_load {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -402,7 +393,29 @@ foreach inst [snake_order $new_flops [expr {round(5.4 * $unit)}]] {
       set leaf $net
     }
   }
-  set enable [nearest_net $inst $enable_nets SE]
+  set enable {}
+  set best {}
+  foreach net $enable_nets {
+    set places {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+        lappend places [[$iterm getInst] getLocation]
+      }
+    }
+    if {![llength $places]} {
+      continue
+    }
+    set distance 1e18
+    foreach spot $places {
+      lassign $spot other_x other_y
+      set distance [expr {min($distance, abs($other_x - $x) + abs($other_y - $y))}]
+    }
+    set key [list [expr {$distance > $leaf_reach}] [leaf_load $net] $distance]
+    if {$best eq "" || [compare_keys $key $best] < 0} {
+      set best $key
+      set enable $net
+    }
+  }
   if {$leaf eq "" || $enable eq ""} {
     error "no cfg_clk leaf or scan_en branch found for [$inst getName]"
   }
@@ -560,6 +573,8 @@ foreach name $touched_nets {
     unset_dont_touch $net
   }
 }
+# The limit is taken 15% tighter, as in the timing ECO, for sign-off's own extraction
+set_max_transition 272 [current_design]
 repair_design
 repair_hold $route(hold_margin)
 unset_dont_touch $held
