@@ -143,8 +143,8 @@ remove_fillers
 global_route -start_incremental
 
 # TAKE OUT
-# Changed endpoints lose their drivers first, then the removed registers go, then every candidate that
-# drives nothing any more, until none is left.
+# Changed endpoints lose their drivers and the removed registers go. Once the new cells are in, every
+# candidate that drives nothing any more goes too, until none is left.
 foreach endpoint $patch(endpoints) {
   lassign $endpoint name pin
   set iterm [[instance $name] findITerm $pin]
@@ -154,13 +154,6 @@ foreach endpoint $patch(endpoints) {
   }
 }
 
-# Scan inputs behind removed flip-flops are relinked below
-set chain_inputs {}
-foreach name [concat $patch(chain_kept) [list $patch(chain_insert_after)]] {
-  if {$name ne ""} {
-    dict set chain_inputs $name 1
-  }
-}
 # The clock buffers behind a removed clock gate go with its flip-flops
 set sweep $patch(candidates)
 foreach name $patch(remove) {
@@ -188,31 +181,6 @@ foreach name $patch(remove) {
 }
 set removed [llength $patch(remove)]
 
-set swept 1
-while {$swept} {
-  set swept 0
-  foreach name $sweep {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set live 0
-    foreach net [output_nets $inst] {
-      if {[load_count $net] > 0} {
-        set live 1
-      }
-    }
-    if {!$live} {
-      foreach net [signal_nets_of $inst] {
-        dict set touched [$net getName] 1
-      }
-      odb::dbInst_destroy $inst
-      incr removed
-      set swept 1
-    }
-  }
-}
-
 # ADD
 set added {}
 foreach cell $patch(cells) {
@@ -239,6 +207,33 @@ foreach register $patch(registers) {
 foreach endpoint $patch(endpoints) {
   lassign $endpoint name pin
   connect [instance $name] $pin [resolve [lrange $endpoint 2 end]]
+}
+
+# SWEEP
+# After the new cells are joined, so that buffers behind the input ports stay where new logic uses them
+set swept 1
+while {$swept} {
+  set swept 0
+  foreach name $sweep {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set live 0
+    foreach net [output_nets $inst] {
+      if {[load_count $net] > 0} {
+        set live 1
+      }
+    }
+    if {!$live} {
+      foreach net [signal_nets_of $inst] {
+        dict set touched [$net getName] 1
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set swept 1
+    }
+  }
 }
 
 puts "Patch: $removed cells removed, [llength $added] added ([llength $new_flops] flip-flops)"
