@@ -15,6 +15,23 @@ Both levels are signed off by the release run of ``make signoff RELEASE=1`` from
 release bars. That run built databases byte for byte equal to those of 8a76033 and matched their recorded
 figures, so the figures below are also the release's.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes only the configuration ring node, as a functional ECO on the routed top of release 1.0
+(run record Functional ECO of the top for the ring node).
+
+- Each engine holds every ring word for two more ``cfg_clk`` cycles, so a word leaves three cycles after it
+  arrives. A header for this engine leaves taken only when its word 2 follows, and taken now means that the
+  descriptor is written. A packet cut before word 2 comes back missed. A word that belongs to no packet is
+  forwarded, where release 1.0 dropped it. The packet format is unchanged.
+- The ``cfg_clk`` scan chain holds 178 flip-flops instead of 149, and passes the data unchanged. The core chains
+  are unchanged.
+- Pins, pin order and outline are those of release 1.0, which sign-off's frozen check confirms against the
+  release 1.0 layout. The partition is not touched: its netlists, DEF, abstract and timing views equal those of
+  release 1.0 byte for byte, and its GDS equals it in content (only the time stamps differ).
+- The hand-off holds the same files as before.
+
 Outline and placement
 ---------------------
 
@@ -390,7 +407,7 @@ tester drives the resets directly.
    * - 1 of ``mme``
      - ``cfg_scan_in`` to ``cfg_scan_out``
      - ``cfg_clk``
-     - 149
+     - 178 (149 in release 1.0)
    * - 4 of ``mme_bank``
      - ``scan_in[j]`` to ``scan_out[j]``
      - ``clk``
@@ -399,24 +416,27 @@ tester drives the resets directly.
 Core chain ``k`` runs through the four chains of ``u_bank<k>`` in series (5,122 flip-flops) and 810 or 811 of the
 top's own (811 in chains 3 and 7). The scan shift simulation (``make scan-check``, own checks on the same
 databases) shifted a pattern through every chain of both levels. It also found the polarity of each chain, which
-changes with every layout: the top's chains 3 and 7 and the configuration chain inverted the data, and the other
-core chains passed it unchanged. In the partition alone, chains 1 and 3 inverted it.
+changes with every layout: the top's chains 3 and 7 inverted the data, and the other core chains and the
+configuration chain passed it unchanged (in release 1.0 the configuration chain inverted it). In the partition
+alone, chains 1 and 3 inverted it.
 
 Configuration ring
 ------------------
 
-- ``ring_out_*`` of one engine drives ``ring_in_*`` of the next. Each engine adds one ``cfg_clk`` cycle to the
-  ring.
+- ``ring_out_*`` of one engine drives ``ring_in_*`` of the next. Each engine adds three ``cfg_clk`` cycles to
+  the ring (one in release 1.0).
 - A descriptor write is a packet of three words on consecutive cycles, with ``ring_in_first`` on the first
   word only. Framing comes from that signal alone. The bit layout of the header and the two data words is in
   the interface document, section Ring packet.
 - The master sets the header's hop count to the number of engines that the packet passes before its target, 0
   for the first engine after the master. Hop counts run from 0 to 62, and 63 marks a missed packet.
-- When the header comes round, taken set means done and hop count 63 means the engine was busy, so the master
-  sends the packet again. An engine also reports missed for seven ``cfg_clk`` cycles after its configuration
+- When the header comes round, taken set means that the descriptor is written, and hop count 63 means that the
+  engine was busy or that the packet was cut before its word 2, so the master sends the packet again. Words
+  that belong to no packet pass every engine unchanged. An engine also reports missed for seven ``cfg_clk`` cycles after its configuration
   reset ends and in the first ``cfg_clk`` cycle after its core reset ends, so retries right after a reset are
   normal. A packet that does not come round within the master's time-out was lost in an engine under
-  configuration reset and is sent again too. The time-out must exceed the ring's length in cycles.
+  configuration reset and is sent again too. The time-out must exceed the ring's length in cycles, three for
+  each engine.
 - The ring ports have 1,250 ps budgets on both sides, which leaves the wire between two engines the ``cfg_clk``
   period less the two engines' own port paths.
 

@@ -504,7 +504,8 @@ cells and a 1.25 ns clock.
      - 5,122 (same run)
    * - top cells, banks as black boxes
      - 24,000 (16,000 in the requirements)
-     - 26,828 (synthesis at ``QUEUE_DEPTH`` = 19, with the partition's slow view)
+     - 26,828 (synthesis at ``QUEUE_DEPTH`` = 19, with the partition's slow view), 26,945 with the ring node
+       of release 1.1
    * - ``QUEUE_DEPTH``
      - 16
      - 19
@@ -572,7 +573,7 @@ unit synthesized alone at the core period (``make synth-units`` on commit 8a7603
      - 7,544
      - return crossbar and step-ordered reorder registers
    * - configuration node and crossing
-     - 373
+     - 373 (431 with the ring node of release 1.1)
      - ring framing, held word and clock-domain crossing
 
 The descriptor table's read ports and the return stage's reorder registers come to 14,700 cells on their
