@@ -49,8 +49,14 @@ bank copy and the partition's into ``u_bank0``.
        read of word 0 with a later lane's write and read of word 1 in the same cycle at every queue
        position, and a DONT_CARE part checks that a read between two overlapping partial writes fixes
        the word that the step leaves.
+   * - ``write_release``
+     - A read, a partial write and a read of the written word, and one more read, in one cycle behind
+       eight queued partial writes, so that the first read cannot go straight through. The write must
+       leave after the first read, and the read of its word must return the merged word. Each round must
+       end within 500 cycles. The rounds move the write through every queue entry and, by rotating the
+       ranks onto the clusters, onto every lane.
 
-Sign-off takes at most twelve runs and its list is full, so ``bank_limits`` also runs the four. They add
+Sign-off takes at most twelve runs and its list is full, so ``bank_limits`` also runs the five. They add
 about six seconds to it.
 
 DONT_CARE steps are now judged whole. The model keeps, for every word of a DONT_CARE memory, the values it
@@ -148,6 +154,83 @@ Survivors of the depth-19 runs, with our reading of each:
 The return-buffer survivor 14 of the first partition run cannot be reached: it needs a seventeenth result,
 and only sixteen return credits exist.
 
+Top level at 06caef7
+--------------------
+
+The ring node change of 06caef7 changed the top's RTL, so sign-off drew new mutants there. Its mutant check
+passed and left three survivors among all modules (10, 19 and 21 of that draw) and one in control logic
+(94). Three are of kinds we had judged before, and one is new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - survivor
+     - fault, as sign-off drew it
+     - what we did
+   * - 10
+     - clock inverted at the clock pin of the write gate of entry 3 in ``u_bank5``
+     - The kind of survivor 11 of the depth-19 top, one write entry's gate clock inverted in one
+       partition copy. Our reading above stands, and we added no test.
+   * - 19
+     - ``~rst_n`` stuck at 0 in the enable of the read gate of entry 18 in ``u_bank5``
+     - The reset term of one entry's read clock gate, the kind of the earlier reset-term survivors. We
+       found no legal test, for the reason given above.
+   * - 94 (control)
+     - ``rst_n`` stuck at 1 in the same term, read gate of entry 17 in ``u_bank4``
+     - As 19. The term is 0 in both, so the gate no longer opens during reset.
+   * - 21
+     - ``write_source[35]`` stuck at 1 as the condition of one lane's load, in the logic of
+       ``stored_read_index`` of entry 8 in ``u_bank3``
+     - Reachable at the ports as a stopped bank. New run ``write_release``, also called by
+       ``bank_limits``.
+
+A write records the youngest read queued ahead of it and leaves the queue only after that read.
+``write_source`` is indexed by entry and lane, so bit 35 is lane 3 of entry 8, and the fault makes entry 8
+record lane 3's read index whatever lane wrote it. Lane 3's index is that of the youngest read ahead of lane
+3 in the lane order. The bit that holds the write is still set correctly, so the fault matters only when a
+read lies between the writer and lane 3, and only when the write's own older read does not leave in the
+write's cycle. At an idle bank the first lane read goes straight through and the hold is born cleared,
+which is the case that ``lane_forward`` sends.
+
+When lane 3 comes after a younger read of the written word and the write is partial, the write waits for
+that read while the read waits for the write's merge. The bank then stops, and reads that the interface
+document, section Where requests meet, says must return (the read after a partial write returns the merged
+word) never return. When lane 3 comes first, the write records an entry that left earlier and waits until
+the read head comes round to it, which stops the bank in the same way. ``write_release`` sends both
+arrangements. The first round that meets the fault ends like this on the copy with the fault in ``u_bank3``
+alone::
+
+    BENCH ERROR (write_release): write released by the older read: 2 requests or returns still open after 500 cycles
+      cluster 2 waits for 1 returns, oldest cluster 2 step 983 mem 19 port 2 op 1 addr 9
+      cluster 3 waits for 1 returns, oldest cluster 3 step 983 mem 19 port 3 op 1 addr 10
+
+We put the fault into three copies of the RTL outside ``rtl/`` and ran every run of ``make bench`` against
+each, with the testbench of 988b8db and with ``write_release`` added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - copy
+     - testbench of 988b8db
+     - with ``write_release``
+   * - entry 8 of ``u_bank3`` only, as sign-off drew it
+     - every run passes
+     - ``write_release`` and ``bank_limits`` fail, every other run passes
+   * - entry 8 of every bank
+     - ``ordered``, ``runs``, ``core_reset``, ``workload``, ``random``, ``bank_limits``, ``queue_wrap`` and
+       ``wrap_forward`` fail
+     - the same, and ``write_release``
+   * - every entry of every bank
+     - every run fails but ``conflict``, ``rewrite``, ``latency``, ``ring_cut`` and ``ring_stray``
+     - the same, and ``write_release``
+
+Every failure is a stop that the wait limits or the watchdog report, or a queue that a stopped bank left
+full, so that ``queue_full`` sees ready fall at once. None is a wrong value. With the fault in ``u_bank3``
+alone, no older run reaches it. On the real RTL every one of the 21 runs of ``make bench`` passes. In
+the last run ``bank_limits`` took 7.2 s and ``write_release`` 2.5 s.
+
 Not done
 --------
 
@@ -159,4 +242,11 @@ Not done
   runs above show the single-copy results.
 - The whole-step DONT_CARE check accepts only what the per-read check accepted, but we found no fault that
   it alone catches. On the faulty copy above, the per-read check also failed on the same memories.
-- ``bank_limits`` now takes about eight seconds, most of it in ``lane_forward``.
+- ``bank_limits`` now runs about 82,000 cycles of its 120,000-cycle watchdog, most of them in
+  ``lane_forward`` and ``write_release``.
+- Sign-off's mutant check has not been run again with ``write_release``, so its figures for the draw at
+  06caef7 with the new testbench are not known. The faulty copies above stand in for it.
+- ``write_release`` catches a wrong read index that holds a partial write behind a younger read of its
+  word or behind an entry that has left. A wrong index that releases a write early, after an older read,
+  would let the write pass a queued read of its word only while the head read waits for another row's
+  merge. No run sends that case on purpose.

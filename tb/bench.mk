@@ -7,10 +7,10 @@ BENCH_RTL := rtl/mme_pkg.sv $(filter-out rtl/mme_pkg.sv,$(sort $(wildcard rtl/*.
 BENCH_MODELS := $(sort $(wildcard tb/models/*.v))
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) tb/mme_tb.sv
 BENCH_PERIOD_NS := 1.25
-# Sign-off takes at most twelve runs, so bank_limits also runs the four queue runs that follow it here, and
+# Sign-off takes at most twelve runs, so bank_limits also runs the five queue runs that follow it here, and
 # ring ends with ring_cut and ring_stray.
 BENCH_RUNS := ordered errors runs conflict ring core_reset rewrite latency workload random random_seed2 bank_limits \
-  queue_full queue_wrap wrap_forward lane_forward ring_cut ring_stray
+  queue_full queue_wrap wrap_forward lane_forward write_release ring_cut ring_stray
 
 $(BENCH_DIR)/obj/mme_tb: $(BENCH_FILES)
 	@mkdir -p $(BENCH_DIR)

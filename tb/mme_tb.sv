@@ -2673,6 +2673,7 @@ module mme_tb;
       test_queue_wrap();
       test_wrap_forward();
       test_lane_forward();
+      test_write_release();
     endtask
 
     // QUEUE LIMITS
@@ -2937,6 +2938,38 @@ module mme_tb;
       wait_idle(500, "DONT_CARE order");
     endtask
 
+    // A partial write ranked between two reads of one cycle, behind queued partial writes so that the first
+    // read cannot go straight through. The write must wait for the first read only, because the second reads
+    // its word and waits for the merge. Each round moves the write list on by a number prime to QUEUE_DEPTH,
+    // and the rotation puts the write on every lane.
+    task write_release(int mem, int bank);
+      localparam int R = OP_READ;
+      localparam int W = OP_WRITE;
+      int fillers = 0;
+      while (greatest_divisor(9 + fillers, QUEUE_DEPTH) != 1)
+        fillers++;
+      load(mem, make_descriptor_at(ORDERED, 0, 4, bank, 400, 16, ranks_identity(4)));
+      rotate_ports(mem, 0);
+      settle();
+      initialize_memory(mem, 16);
+      wait_idle(1000, "write release set-up");
+      for (int shift = 0; shift < 4; shift++) begin
+        rotate_ports(mem, shift);
+        for (int round = 0; round < QUEUE_DEPTH; round++) begin
+          hold_ports();
+          for (int s = 0; s < 2; s++)
+            ranked_step(mem, '{W, W, W, W}, '{4, 5, 6, 7}, '{8'h0f, 8'hf0, 8'h3c, 8'hc3});
+          ranked_step(mem, '{R, W, R, R}, '{8, 9, 9, 10}, '{8'hff, 8'h81 << (round % 8), 8'hff, 8'hff});
+          step_begin();
+          for (int r = 0; r < 4; r++)
+            void'(add_rank(mem, r, (r < fillers) ? W : OP_NOP, 11 + r, random_word(), 8'hff));
+          step_end();
+          release_ports();
+          wait_idle(500, "write released by the older read");
+        end
+      end
+    endtask
+
     task test_queue_full();
       for (int bank = 0; bank < BANKS; bank++)
         queue_full(16 + bank, bank);
@@ -2955,6 +2988,11 @@ module mme_tb;
     task test_lane_forward();
       for (int bank = 0; bank < BANKS; bank++)
         lane_forward(24 + bank, 16 + bank, bank);
+    endtask
+
+    task test_write_release();
+      for (int bank = 0; bank < BANKS; bank++)
+        write_release(16 + bank, bank);
     endtask
 
     // SUSTAINED WORKLOAD
@@ -3471,6 +3509,7 @@ module mme_tb;
       "queue_wrap": env.test_queue_wrap();
       "wrap_forward": env.test_wrap_forward();
       "lane_forward": env.test_lane_forward();
+      "write_release": env.test_write_release();
       "ring_cut": env.test_ring_cut();
       "ring_stray": env.test_ring_stray();
       default: fail($sformatf("unknown test %s", test_name));
