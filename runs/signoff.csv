@@ -1,19 +1,19 @@
 name,figure,value
 mme,bench_read_latency_cycles,9
 mme,bench_requests_per_cycle,3.999
-mme,cell_area_um2,5847
+mme,cell_area_um2,5857.78
 mme,core_area_um2,116347
 mme,die_area_um2,117139
 mme,excepted_endpoints,9648
 mme,exceptions,13
-mme,hold_slack_ns,0.01077
+mme,hold_slack_ns,0.009931
 mme,max_delays_ns,1.25
 mme,period_ns,1.25
-mme,power_mw,216.631
-mme,setup_slack_ns,0.055224
-mme,synth_cells,26828
-mme,timed_endpoints,34134
-mme,wire_length_um,806659
+mme,power_mw,216.371
+mme,setup_slack_ns,0.055205
+mme,synth_cells,26945
+mme,timed_endpoints,34246
+mme,wire_length_um,808570
 mme_bank,bench_read_latency_cycles,9
 mme_bank,bench_requests_per_cycle,3.999
 mme_bank,cell_area_um2,3846.83
@@ -23,7 +23,7 @@ mme_bank,excepted_endpoints,0
 mme_bank,exceptions,2
 mme_bank,hold_slack_ns,0.00609
 mme_bank,period_ns,1.25
-mme_bank,power_mw,25.0822
+mme_bank,power_mw,25.0556
 mme_bank,setup_slack_ns,0.03819
 mme_bank,synth_cells,22376
 mme_bank,timed_endpoints,21868
