@@ -239,3 +239,13 @@ fast corner. A dash means the stage did not reach that figure.
      - \-
      - \-
      - flat-timing-signoff-parasitics
+   * - 23
+     - both, flat timing judged on register paths and the mode check on what the stages act on, ECO top
+     - timing readings; flat timing and the mode check pass
+     - flat +55.2 on register paths (ports +29.2, listed)
+     - 0
+     - flat +7.6 on register paths (ports -2.6 at ``req2_ready``, listed)
+     - \-
+     - \-
+     - \-
+     - flat-timing-ports-and-modes

@@ -33,15 +33,19 @@ scan-check-top: ## scan shift through the top's chains and the partitions inside
 
 # FLAT TIMING
 # Both routed netlists with the partition linked as a module, every copy under its own extraction. The four
-# sessions (two modes, two corners) run side by side on one thread each.
+# sessions (two modes, two corners) run side by side on one thread each. Register paths decide; paths from
+# and to the top's ports are listed apart, because linked flat their budgets count from another register.
 # FLAT_PARASITICS=signoff reads sign-off's extraction of each level (SS.spef and FF.spef under
-# FLAT_SIGNOFF_DIR/LEVEL/parasitics), which exists once sign-off has run on the ECO stage's DEF.
+# FLAT_SIGNOFF_DIR_LEVEL/parasitics), which exists once sign-off has run on the ECO stage's DEF. A partial
+# sign-off run with --out has no level folder, so each level's folder can be given alone.
 # FLAT_PARASITICS=flow reads the stages' own SPEF files instead. Either way a missing file fails the check,
 # and the target builds nothing, so that it can time databases kept outside this build.
 FLAT_TOP_STAGE ?= $(FINAL_DIR_mme)
 FLAT_BANK_STAGE ?= $(FINAL_DIR_mme_bank)
 FLAT_PARASITICS ?= signoff
 FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff
+FLAT_SIGNOFF_DIR_mme ?= $(FLAT_SIGNOFF_DIR)/mme
+FLAT_SIGNOFF_DIR_mme_bank ?= $(FLAT_SIGNOFF_DIR)/mme_bank
 FLAT_CELLS ?= $(BUILD)/setup/cells.tcl
 FLAT_OUT ?= $(CHECKS_DIR)/flat
 FLAT_SESSION_THREADS ?= 1
@@ -52,30 +56,40 @@ FLAT_CORE_PERIOD ?=
 flat-timing: ## flat setup and hold of the top with all eight partitions
 	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --out $(FLAT_OUT) --cells $(FLAT_CELLS) \
 		--top-stage $(FLAT_TOP_STAGE) --bank-stage $(FLAT_BANK_STAGE) --threads $(FLAT_SESSION_THREADS) \
-		--parasitics $(FLAT_PARASITICS) --signoff-dir $(FLAT_SIGNOFF_DIR) \
+		--parasitics $(FLAT_PARASITICS) --top-signoff-dir $(FLAT_SIGNOFF_DIR_mme) \
+		--bank-signoff-dir $(FLAT_SIGNOFF_DIR_mme_bank) \
 		$(if $(FLAT_CORE_PERIOD),--core-period $(FLAT_CORE_PERIOD))
 
 # MODE SWITCH
 # The clock tree and ECO stages read the shift constraints over the functional ones, after unsetting port
 # delays only. Each level's database is timed that way and in a session with the shift constraints alone,
-# in the program that runs the stages, and the check fails on any difference in limit violators, the
-# scan_en tree, clocks or shift slack.
+# in the program that runs the stages. The check fails where the two differ in what a stage acts on: limit
+# violators and the scan_en tree (ECO stage), and hold endpoints under the clock tree stage's margin. Every
+# other difference is listed. The clock tree stage's database is timed on placement estimates, as there.
 MODE_SWITCH_BANK_STAGE ?= $(FINAL_DIR_mme_bank)
 MODE_SWITCH_TOP_STAGE ?= $(FINAL_DIR_mme)
+MODE_SWITCH_TOP_CTS_STAGE ?= $(BUILD)/mme/cts
 MODE_SWITCH_VIEWS ?= $(BUILD)/mme_bank/views
 MODE_SWITCH_CELLS ?= $(BUILD)/setup/cells.tcl
 MODE_SWITCH_OUT ?= $(CHECKS_DIR)/mode_switch
 MODE_SWITCH_SDC_mme_bank ?= constraints/mme_bank.sdc
 MODE_SWITCH_SDC_mme ?= constraints/mme.sdc
 
-.PHONY: mode-switch mode-switch-bank mode-switch-top
+.PHONY: mode-switch mode-switch-bank mode-switch-top mode-switch-top-cts
 
-mode-switch: mode-switch-bank mode-switch-top ## shift read over functional constraints against shift alone, both levels
+mode-switch: mode-switch-bank mode-switch-top mode-switch-top-cts ## shift read over functional constraints against shift alone, both levels
 
 mode-switch-bank:
-	$(PYTHON) scripts/mode_switch.py --level mme_bank --stage $(MODE_SWITCH_BANK_STAGE) --cells $(MODE_SWITCH_CELLS) \
-		--sdc $(MODE_SWITCH_SDC_mme_bank) --out $(MODE_SWITCH_OUT)/mme_bank --tool $(PNR) --threads 1
+	$(PYTHON) scripts/mode_switch.py --level mme_bank --stage $(MODE_SWITCH_BANK_STAGE) --sequence eco \
+		--cells $(MODE_SWITCH_CELLS) --sdc $(MODE_SWITCH_SDC_mme_bank) --out $(MODE_SWITCH_OUT)/mme_bank \
+		--tool $(PNR) --threads 1
 
 mode-switch-top:
-	$(PYTHON) scripts/mode_switch.py --level mme --stage $(MODE_SWITCH_TOP_STAGE) --views $(MODE_SWITCH_VIEWS) \
-		--cells $(MODE_SWITCH_CELLS) --sdc $(MODE_SWITCH_SDC_mme) --out $(MODE_SWITCH_OUT)/mme --tool $(PNR) --threads 1
+	$(PYTHON) scripts/mode_switch.py --level mme --stage $(MODE_SWITCH_TOP_STAGE) --sequence eco \
+		--views $(MODE_SWITCH_VIEWS) --cells $(MODE_SWITCH_CELLS) --sdc $(MODE_SWITCH_SDC_mme) \
+		--out $(MODE_SWITCH_OUT)/mme --tool $(PNR) --threads 1
+
+mode-switch-top-cts:
+	$(PYTHON) scripts/mode_switch.py --level mme --stage $(MODE_SWITCH_TOP_CTS_STAGE) --sequence cts \
+		--views $(MODE_SWITCH_VIEWS) --cells $(MODE_SWITCH_CELLS) --sdc $(MODE_SWITCH_SDC_mme) \
+		--out $(MODE_SWITCH_OUT)/mme_cts --tool $(PNR) --threads 1

@@ -26,6 +26,9 @@ def arguments():
     parser.add_argument("--parasitics", choices=["signoff", "flow"], default="signoff",
                         help="sign-off's extraction of each level, or the stage's own SPEF files")
     parser.add_argument("--signoff-dir", default=None, help="sign-off's output, default BUILD/signoff")
+    parser.add_argument("--top-signoff-dir", default=None, help="the top's sign-off folder, default SIGNOFF_DIR/mme")
+    parser.add_argument("--bank-signoff-dir", default=None,
+                        help="the partition's sign-off folder, default SIGNOFF_DIR/mme_bank")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/mme.sdc"))
     parser.add_argument("--tool", default="sta")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
@@ -74,7 +77,8 @@ def input_stamp(paths):
 def spef_file(options, level, corner):
     design = LEVELS[level]
     if options.parasitics == "signoff":
-        return Path(options.signoff_dir) / design / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"
+        folder = options.top_signoff_dir if level == "top" else options.bank_signoff_dir
+        return Path(folder) / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"
     stage = options.top_stage if level == "top" else options.bank_stage
     return Path(stage) / f"{design}_{corner}.spef"
 
@@ -155,6 +159,8 @@ def main():
     options.bank_stage = options.bank_stage or str(build / "mme_bank/eco")
     options.cells = options.cells or str(build / "setup/cells.tcl")
     options.signoff_dir = options.signoff_dir or str(build / "signoff")
+    options.top_signoff_dir = options.top_signoff_dir or str(Path(options.signoff_dir) / "mme")
+    options.bank_signoff_dir = options.bank_signoff_dir or str(Path(options.signoff_dir) / "mme_bank")
     out = Path(options.out or build / "checks/flat")
     liberty_dir = out / "liberty"
     write_library_copies(Path(options.cells), liberty_dir)
@@ -165,8 +171,8 @@ def main():
         results = list(pool.map(lambda session: run_session(options, *session, out, liberty_dir), sessions))
 
     # SUMMARY
-    print(f"{'mode':6} {'corner':6} {'check':5} {'WNS ps':>8} {'TNS ps':>8} {'top>bank':>9} {'bank>top':>9} "
-          f"{'in bank':>8} {'loop':>8} {'time s':>7}  result")
+    print(f"{'mode':6} {'corner':6} {'check':5} {'WNS ps':>8} {'TNS ps':>8} {'in top':>8} {'top>bank':>9} "
+          f"{'bank>top':>9} {'in bank':>8} {'loop':>8} {'ports':>8} {'time s':>7}  result")
     failed = False
     for mode, corner, seconds, summary, failures in results:
         check = CHECK[corner]
@@ -176,12 +182,26 @@ def main():
                  if slack(summary, f"loop_u_bank{n}") not in ("-", "none")]
         print(f"{mode:6} {corner:6} {'setup' if check == 'max' else 'hold':5} "
               f"{slack(summary, f'wns_{check}_ps'):>8} {slack(summary, f'tns_{check}_ps'):>8} "
+              f"{slack(summary, 'top_to_top'):>8} "
               f"{slack(summary, 'boundary_top_to_bank'):>9} {slack(summary, 'boundary_bank_to_top'):>9} "
               f"{(f'{min(inside):.1f}' if inside else '-'):>8} {(f'{min(loops):.1f}' if loops else '-'):>8} "
-              f"{seconds:7.0f}  {'FAIL' if failures else 'PASS'}")
+              f"{slack(summary, f'port_wns_{check}_ps'):>8} {seconds:7.0f}  {'FAIL' if failures else 'PASS'}")
         for failure in failures:
             print(f"    {failure}")
         failed = failed or bool(failures)
+
+    # PORT PATHS
+    print("port paths, not in the verdict: linked flat, their budgets count from the mean clock arrival of "
+          "every register, the partitions' included, where the top's constraints mean its own")
+    for mode, corner, seconds, summary, failures in results:
+        check = CHECK[corner]
+        worst = summary.get(f"port_wns_{check}_ps", "").split("\t")
+        if len(worst) != 3:
+            print(f"  {mode:6} {corner:6} not timed")
+            continue
+        print(f"  {mode:6} {corner:6} {worst[0]:>8} ps  TNS {summary.get(f'port_tns_{check}_ps', '-'):>8}  "
+              f"{worst[1]} -> {worst[2]}")
+        print(f"  {'':13} clk reference pin {summary.get('reference_clk', 'not recorded')}")
 
     # What each session read, as its own summary records it
     print(f"parasitics: {options.parasitics}")

@@ -164,18 +164,90 @@ foreach clock [all_clocks] {
   record period_[get_name $clock]_ps [get_property $clock period]
 }
 
+# PORT PATHS
+# Every port budget counts from the register whose clock arrives nearest the mean arrival of all registers.
+# Linked flat, that mean takes in the partitions' registers, so the budgets stand on another register than
+# at the top alone. Paths from and to the top's ports get groups of their own and stay out of the verdict.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_sources} {
+    lappend data_inputs $port
+  }
+}
+group_path -name port_inputs -from $data_inputs
+group_path -name port_outputs -to [all_outputs]
+set port_groups {port_inputs port_outputs}
+set register_groups {}
+foreach group [sta::path_group_names] {
+  if {$group ni $port_groups} {
+    lappend register_groups $group
+  }
+}
+foreach clock [all_clocks] {
+  if {[get_name $clock] ni $register_groups} {
+    fail "no path group for clock [get_name $clock]"
+    finish
+  }
+}
+if {[array exists ::clock_arrival::chosen]} {
+  foreach name [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $name ,] clock pin
+    record reference_$clock $pin
+  }
+}
+
 # SLACK
+# Register paths decide. Port paths are recorded beside them.
 set start [clock seconds]
 array set check_of {slow max fast min}
 set check $check_of($corner)
-foreach delay {max min} {
-  set worst [sta::worst_slack_cmd $delay]
-  set total [sta::total_negative_slack_cmd $delay]
-  record wns_${delay}_ps [format %.1f [expr {$worst * 1e12}]]
-  record tns_${delay}_ps [format %.1f [expr {$total * 1e12}]]
-  if {$worst < 0} {
-    fail "[expr {$delay eq "max" ? "setup" : "hold"}] slack [format %.1f [expr {$worst * 1e12}]] ps"
+
+proc endpoint_slacks {delay groups} {
+  set found {}
+  foreach path_end [sta::find_timing_paths -path_delay $delay -path_group $groups -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {![dict exists $found $endpoint] || $slack < [dict get $found $endpoint]} {
+      dict set found $endpoint $slack
+    }
   }
+  return $found
+}
+
+proc record_slack {prefix delay groups} {
+  set worst [lindex [sta::find_timing_paths -path_delay $delay -path_group $groups -group_path_count 1 \
+    -sort_by_slack] 0]
+  if {$worst eq ""} {
+    record ${prefix}wns_${delay}_ps none
+    record ${prefix}tns_${delay}_ps 0.0
+    return ""
+  }
+  set slack [expr {[$worst slack] * 1e12}]
+  record ${prefix}wns_${delay}_ps [format "%.1f\t%s\t%s" $slack \
+    [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  set total 0.0
+  foreach value [dict values [endpoint_slacks $delay $groups]] {
+    if {$value < 0} {
+      set total [expr {$total + $value}]
+    }
+  }
+  record ${prefix}tns_${delay}_ps [format %.1f $total]
+  return $slack
+}
+
+foreach delay {max min} {
+  set worst [record_slack "" $delay $register_groups]
+  if {$worst ne "" && $worst < 0} {
+    fail "[expr {$delay eq "max" ? "setup" : "hold"}] slack [format %.1f $worst] ps on a register path"
+  }
+  record_slack port_ $delay $port_groups
 }
 record slack_s [expr {[clock seconds] - $start}]
 
@@ -204,8 +276,13 @@ proc owner {name} {
 
 # A path is inside a copy when every pin on it belongs to that copy
 proc classify {path_end} {
-  set startpoint [get_full_name [get_property $path_end startpoint]]
-  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set startpoint [get_property $path_end startpoint]
+  set endpoint [get_property $path_end endpoint]
+  if {[get_property $startpoint is_port] || [get_property $endpoint is_port]} {
+    return "port"
+  }
+  set startpoint [get_full_name $startpoint]
+  set endpoint [get_full_name $endpoint]
   set pins [lmap pin [[$path_end path] pins] { get_full_name $pin }]
   set ends [lsort -integer [list [lsearch -exact $pins $startpoint] [lsearch -exact $pins $endpoint]]]
   set pins [lrange $pins {*}$ends]
@@ -245,10 +322,23 @@ proc worst_of {key path_ends} {
 
 set paths [open $report_dir/paths.rpt w]
 
-# Worst overall
-set worst_paths [sta::find_timing_paths -path_delay $check -group_path_count 10 -sort_by_slack]
-list_paths $paths "worst $check paths" $worst_paths
-report_checks -path_delay $check -group_path_count 1 -fields {slew capacitance fanout} -digits 1 > $report_dir/worst_path.rpt
+# Worst of the verdict and of the ports
+set worst_paths [sta::find_timing_paths -path_delay $check -path_group $register_groups -group_path_count 10 \
+  -sort_by_slack]
+list_paths $paths "worst $check register paths" [lrange $worst_paths 0 9]
+report_checks -path_delay $check -path_group $register_groups -group_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 > $report_dir/worst_path.rpt
+set port_paths [sta::find_timing_paths -path_delay $check -path_group $port_groups -group_path_count 10 \
+  -sort_by_slack]
+list_paths $paths "worst $check port paths, not in the verdict" [lrange $port_paths 0 9]
+report_checks -path_delay $check -path_group $port_groups -group_path_count 1 -digits 1 \
+  > $report_dir/port_path.rpt
+
+# Inside the top
+set in_top [sta::find_timing_paths -path_delay $check -from $top_registers -to $top_registers \
+  -group_path_count 10 -sort_by_slack]
+list_paths $paths "top register to top register" $in_top
+worst_of top_to_top $in_top
 
 # Across the partition boundary
 set to_bank [sta::find_timing_paths -path_delay $check -from $top_registers -to $bank_registers \

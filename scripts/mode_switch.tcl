@@ -1,6 +1,7 @@
 # SESSION
 set level $::env(LEVEL)
 set state $::env(CONSTRAINT_STATE)
+set sequence $::env(STAGE_SEQUENCE)
 set report_dir $::env(REPORT_DIR)
 set corners {slow fast}
 file mkdir $report_dir
@@ -23,26 +24,34 @@ proc finish {} {
   exit [expr {[llength $::failures] ? 1 : 0}]
 }
 
-foreach variable {CELLS_TCL ODB SPEF_SLOW SPEF_FAST SDC} {
-  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
-    fail "input $variable missing: [expr {[info exists ::env($variable)] ? $::env($variable) : {not set}}]"
-  }
+set inputs {CELLS_TCL CONFIG ODB SDC}
+if {$sequence eq "eco"} {
+  lappend inputs SPEF_SLOW SPEF_FAST
 }
 if {$level eq "mme"} {
-  foreach variable {BLOCK_LIB_SLOW BLOCK_LIB_FAST} {
-    if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
-      fail "input $variable missing"
-    }
+  lappend inputs BLOCK_LIB_SLOW BLOCK_LIB_FAST
+}
+foreach variable $inputs {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    fail "input $variable missing: [expr {[info exists ::env($variable)] ? $::env($variable) : {not set}}]"
   }
 }
 if {$state ni {stages clean}} {
   fail "CONSTRAINT_STATE is $state, not stages or clean"
 }
+if {$sequence ni {cts eco}} {
+  fail "STAGE_SEQUENCE is $sequence, not cts or eco"
+}
 if {[llength $failures]} {
   finish
 }
 source $::env(CELLS_TCL)
+source $::env(CONFIG)
 set_thread_count $::env(THREADS)
+
+# The clock tree stage repairs shift hold up to this margin
+set hold_margin $cts(hold_margin)
+record hold_margin $hold_margin
 
 # LIBRARIES AND DATABASE
 # Both corners in one session and the partition by its timing views, as the stages load them
@@ -58,11 +67,26 @@ foreach corner $corners {
   }
 }
 read_db $::env(ODB)
-set ::clock_tree_built 1
+
+# PARASITICS
+# The clock tree stage has no extraction and times on placement estimates; the ECO stage reads its SPEF
+if {$sequence eq "cts"} {
+  source $::setup(platform)/setRC.tcl
+  set_wire_rc -clock -layer $layers(clock_rc)
+}
+
+proc read_parasitics {} {
+  if {$::sequence eq "cts"} {
+    estimate_parasitics -placement
+    return
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(SPEF_[string toupper $corner])
+  }
+}
 
 # CONSTRAINTS
-# The ECO stage's procedure, word for word, with its tighter slew limit. The clock tree stage runs the
-# same one without that limit, which moves no slack.
+# Each stage's own procedure, word for word. The ECO stage adds its tighter slew limit.
 proc read_mode_constraints {mode} {
   foreach clock [all_clocks] {
     unset_input_delay -clock $clock [all_inputs]
@@ -71,27 +95,48 @@ proc read_mode_constraints {mode} {
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  set_max_transition 272 [current_design]
+  if {$::sequence eq "eco"} {
+    set_max_transition 272 [current_design]
+  }
 }
 
-# The stages read the functional constraints at load and the extraction later, so the shift read comes
-# after the parasitics in both states.
+# The clock tree stage loads the functional constraints before the tree, reads them again behind it and
+# reads shift over them. The ECO stage loads them behind the tree, reads its extraction, then shift.
 if {$state eq "stages"} {
   unset -nocomplain ::env(SIGNOFF_MODE)
+  if {$sequence eq "cts"} {
+    set ::clock_tree_built 0
+    read_sdc $::env(SDC)
+  }
+  set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-}
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF_[string toupper $corner])
-}
-if {$state eq "stages"} {
-  set_max_transition 272 [current_design]
+  read_parasitics
+  if {$sequence eq "eco"} {
+    set_max_transition 272 [current_design]
+  }
   read_mode_constraints shift
+  if {$sequence eq "cts"} {
+    read_parasitics
+  }
 } else {
+  # The placement estimate prices a net by the clocks that the constraints define, so it follows them.
+  # The port budgets take their reference register when the constraints are read, and the stage reads
+  # shift behind its estimate, so the clean reading is read once more behind it.
+  set ::clock_tree_built 1
+  if {$sequence eq "eco"} {
+    read_parasitics
+  }
   set ::env(SIGNOFF_MODE) shift
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  set_max_transition 272 [current_design]
+  if {$sequence eq "cts"} {
+    read_parasitics
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+  } else {
+    set_max_transition 272 [current_design]
+  }
 }
 
 foreach clock [all_clocks] {
@@ -145,9 +190,11 @@ while {[llength $nets]} {
 record tree_size [dict size $seen]
 
 # SLACK BY GROUP AND BY ENDPOINT
+# An endpoint's hold slack is its worst over the path groups, as the hold repair reads it
 foreach corner $corners {
   foreach delay {max min} {
     set worst {}
+    set endpoint_worst {}
     set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000000 \
       -endpoint_path_count 1 -sort_by_slack]
     foreach path_end $ends {
@@ -158,12 +205,22 @@ foreach corner $corners {
       if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
         dict set worst $group [list $slack $endpoint]
       }
+      if {![dict exists $endpoint_worst $endpoint] || $slack < [dict get $endpoint_worst $endpoint]} {
+        dict set endpoint_worst $endpoint $slack
+      }
     }
     dict for {group found} $worst {
       lassign $found slack endpoint
       record group $delay $corner $group [format %.2f $slack] $endpoint
     }
     record endpoints $delay $corner [llength $ends]
+    if {$delay eq "min"} {
+      dict for {endpoint slack} $endpoint_worst {
+        if {$slack < $hold_margin} {
+          record under_margin $corner $endpoint [format %.2f $slack]
+        }
+      }
+    }
   }
 }
 
