@@ -249,3 +249,13 @@ fast corner. A dash means the stage did not reach that figure.
      - \-
      - \-
      - flat-timing-ports-and-modes
+   * - 24
+     - ``mme``, functional ECO of the ring node on the release 1.0 top (working build of 11dbb8e)
+     - sign-off of every group but the testbench's and DRC; all pass, frozen included
+     - +55.2 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - 231 cells added, 162 removed, 0 moved, 737 nets rerouted
+     - top-functional-eco
