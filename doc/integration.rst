@@ -6,14 +6,16 @@ The engine is handed over as one hard block, ``mme``, which holds eight placemen
 needs to place, power, clock, time, reset and test the block. Ports, bit layouts and cycle timing are in the
 Enfield-MME interface document.
 
-Unless a table names another run, every figure below comes from the whole sign-off runs of the databases of
-commit 8a76033 (run record Depth-19 sign-off), or from those databases themselves. Figures marked as own checks
-come from the own checks on the same databases.
+Figures of the partition come from the whole sign-off runs of the databases of commit 8a76033 (run record
+Depth-19 sign-off), or from those databases themselves, and figures marked as own checks from the own checks
+on the same databases. Release 1.1 left the partition's databases as they were. Figures of the top that the
+functional ECO of release 1.1 moved (wire lengths, drop and power, ``cfg_clk`` arrival and skew, the
+configuration scan chain) come from sign-off's runs of the release 1.1 top (run record Functional ECO of the
+top for the ring node). The other figures of the top did not move.
 
-Both levels are signed off by the release run of ``make signoff RELEASE=1`` from a clean checkout of commit
-5163479, tagged v1.0 (run record Release 1.0), which gave SIGNOFF PASS at ``mme_bank`` and ``mme`` under the
-release bars. That run built databases byte for byte equal to those of 8a76033 and matched their recorded
-figures, so the figures below are also the release's.
+Both levels are signed off by the release run of ``make signoff RELEASE=1`` from a clean checkout of the
+release commit, tagged v1.1 (run record Release 1.1), which gave SIGNOFF PASS at ``mme_bank`` and ``mme``
+under the release bars.
 
 Changes in release 1.1
 ----------------------
@@ -137,7 +139,7 @@ Blockages and routing layers
        that only hold buffers may use
      - its abstract closes M1 to M5 over the whole outline, so the top crosses it on M6 and M7
    * - ``mme``
-     - M2 to M7 (M2 175.6 mm, M3 116.6, M4 166.8, M5 77.6, M6 189.1, M7 80.9)
+     - M2 to M7 (M2 175.7 mm, M3 117.4, M4 167.0, M5 78.1, M6 189.3, M7 81.0)
      - a placement halo of 0.54 um round each partition
      - closed on M1 to M9
 
@@ -204,8 +206,8 @@ drop ahead of the bumps is the chip's.
      - 25.1 mW
    * - ``mme``
      - 1.5%
-     - 1.21% (8.46 mV)
-     - 216.6 mW, partitions included
+     - 1.21% (8.45 mV)
+     - 216.4 mW, partitions included
 
 In sign-off's power each SRAM counts with the power that its typical-only timing view gives at the workload,
 about 2.3 mW, and the specification's budget of 3 mW on top (about 5.3 mW in all, 21.2 mW for the four SRAMs
@@ -233,16 +235,19 @@ measured from the block's clock pins with the functional constraints (the scan s
      - 364.1 ps
      - 285.5 ps
    * - ``mme``, ``cfg_clk``
-     - 118.9 ps
-     - 85.5 ps
-     - 67.1 ps
+     - 117.6 ps
+     - 84.3 ps
+     - 65.9 ps
    * - ``mme_bank`` alone, ``clk``
      - 224.0 ps
      - 163.0 ps
      - 129.0 ps
 
 The chip gets the whole budget of a port when its own registers on that port are clocked at the block's mean
-arrival, so it balances them to the figures above. Sign-off read 25.8 ps of clock skew over the top's registers.
+arrival, so it balances them to the figures above. Sign-off read 53.5 ps of clock skew over the top's registers
+(25.8 ps in release 1.0). The ring node's new flip-flops, on ``cfg_clk`` leaves that fed clock gates before,
+are clocked up to 41.4 ps before the ``cfg_clk`` mean at the slow corner, against a limit of 125 ps (5% of the
+period) for a port register.
 
 The partition's timing views give its clock insertion as a table over the slew at its ``clk`` pin. At a slew of
 0 ps:

@@ -131,7 +131,15 @@ $(BUILD)/mme/final/inputs.sha: $(BUILD)/mme/functional/functional.odb $(FLOW)/ec
 $(BUILD)/mme/final/eco.odb: $(BUILD)/mme/final/inputs.sha
 	$(call run_stage,mme,eco,$(BUILD)/mme/functional/functional.odb)
 
-.PHONY: functional-mme final-mme
+# The south end of the head, where the functional ECO placed the new ring node
+$(BUILD)/mme/picture/functional.png: $(BUILD)/mme/final/eco.odb $(FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(BUILD)/mme/final/mme.def STRAP_LEVEL=$(STRAP_LEVEL_mme) \
+		AREA="0 0 40 30" HIGHLIGHT="eco_* u_cfg_node.*" WIDTH=640 IMAGE=$(abspath $@) $(BLOCK_ENV_mme) \
+		$(OPENROAD) -gui -no_init $(FLOW)/picture.tcl > $(@D)/functional.log 2>&1
+
+.PHONY: functional-mme final-mme picture-functional-mme
+picture-functional-mme: $(BUILD)/mme/picture/functional.png ## picture of the head's south end after the functional ECO
 functional-mme: $(BUILD)/mme/functional/functional.odb ## functional ECO of the top on the release 1.0 database
 final-mme: $(BUILD)/mme/final/eco.odb ## timing ECO of the top after the functional ECO
 

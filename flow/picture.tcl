@@ -23,4 +23,17 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width $::env(WIDTH) $::env(IMAGE)
+# A close-up, run in the GUI, shows cells without wires, with those whose names match HIGHLIGHT marked
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+  gui::set_display_controls "Nets/*" visible false
+  foreach pattern [split [expr {[info exists ::env(HIGHLIGHT)] ? $::env(HIGHLIGHT) : ""}]] {
+    if {$pattern ne ""} {
+      select -type Inst -name $pattern -highlight 0
+    }
+  }
+  gui::clear_selections
+  save_image -area $::env(AREA) -width $::env(WIDTH) $::env(IMAGE)
+} else {
+  save_image -width $::env(WIDTH) $::env(IMAGE)
+}
+exit

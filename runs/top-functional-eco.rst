@@ -60,6 +60,11 @@ The functional stage (``flow/functional.tcl``, part of ``make layout``) runs on 
 - repairs slew, load and hold on the touched nets alone, every other net held
 - routes the touched nets again (incremental global route, detailed route, the router's marker mender)
 
+.. figure:: ../doc/functional_eco.png
+
+   The head's south end (0 to 40 um by 0 to 30 um) after the ECO, wires hidden, with the new cells marked
+   (``make picture-functional-mme``)
+
 The timing ECO (``flow/eco.tcl``) then runs again as the final stage. Both stages together took under a minute at 8
 threads (21 s and 37 s).
 
