@@ -478,9 +478,9 @@ if they no longer give the frozen outline.
 
 After release 1.0 the configuration ring node changed (section Configuration ring). It is the only RTL change
 since the freeze, made because directed runs showed a cut packet leaving taken without a write and a word
-after a complete packet being dropped (run record Ring node faults). The top takes it as a functional ECO on
-its routed database of release 1.0, with pins, outline and partitions unchanged, and the partition is not
-touched.
+after a complete packet being dropped (run record Ring node faults of release 1.0). The top takes it as a
+functional ECO on its routed database of release 1.0, with pins, outline and partitions unchanged, and the
+partition is not touched.
 
 Sizes to be measured
 ~~~~~~~~~~~~~~~~~~~~

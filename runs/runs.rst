@@ -259,3 +259,13 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - 231 cells added, 162 removed, 0 moved, 737 nets rerouted
      - top-functional-eco
+   * - 25
+     - both, release run of f620c9f from a clean checkout
+     - sign-off under the release bars; SIGNOFF PASS at both levels, frozen included
+     - bank +38.2, top +55.2
+     - 0
+     - bank +6.1, top +9.9
+     - 0
+     - 0
+     - 11,767 and 117,139 um2 die
+     - release-1.1

@@ -98,7 +98,7 @@ Sign-off
 Sign-off's runs on the working build of 11dbb8e (``--only`` runs of everything but the testbench groups and
 DRC, and the recording run) passed every check that they made. The frozen check compared the final DEF with
 the start DEF for ports, pins, pin order, outline, clock tree and placement. Its exceptions are the node's
-own cells and the 151 cells that the patch took out (``make frozen-except`` writes them from the two DEFs and
+own cells and the 118 other cells that the patch took out (``make frozen-except`` writes them from the two DEFs and
 fails if a start cell moved). The clock tree's changes are the new flip-flops as sinks on existing leaves and
 the removal of the old clock gates with the one buffer under them.
 

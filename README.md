@@ -13,8 +13,11 @@ requests per cycle. The block is built in ASAP7 with RVT and LVT cells only, at 
 
 Release 1.1 changes the configuration ring node, which reaches the top as a functional ECO on the routed
 top of release 1.0 (run record Functional ECO of the top for the ring node). The partition is unchanged.
-Figures are from sign-off's runs on the working build of commit 11dbb8e, which recorded them in
-runs/signoff.csv for the release run to compare with. Partition figures are unchanged from release 1.0.
+Figures are from the release run of `make signoff RELEASE=1` from a clean checkout of commit f620c9f, tagged
+v1.1 (run record Release 1.1 in runs/), which gave SIGNOFF PASS at both levels under the release bars, the
+frozen check included. It took 1 h 18 min at 8 threads, with a peak of 11.2 GB in its largest process. Its
+final databases are byte for byte those of the working build of 11dbb8e, from which runs/signoff.csv was
+recorded.
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
@@ -31,7 +34,7 @@ runs/signoff.csv for the release run to compare with. Partition figures are unch
 | read latency without contention | <= 12 cycles | 9 | 9 | testbench, +test=latency |
 | sustained rate, interleaved traffic | >= 3.95 requests per cycle | 3.999 | 3.999 | testbench, +test=workload |
 | scan chain lengths within one partition | within 10% | 1,280 to 1,281 (0.1%) | (none) | scan shift simulation |
-| cells at synthesis, against the planned size | 22,000 / 26,828 | 22,376 | 26,945 own | sign-off, size |
+| cells at synthesis, against the planned size | 22,000 / 26,828 | 22,376 | 26,945 own; 205,878 with the partitions | sign-off, size |
 | power at the workload (estimate, SRAM views typical only) | (none) | 25.1 mW | 216.4 mW | sign-off, power |
 | sign-off verdict, under the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run |
 
@@ -48,17 +51,19 @@ Closed:
 
 - Release 1.1: the ring node no longer returns a header taken for a packet that it did not write, and it
   forwards every word after the first first word. Directed runs (`ring_cut`, `ring_stray`, also in `ring`)
-  fail on the release 1.0 node and pass on the new one (run record Ring node faults). The interface and the
-  specification give the new ring timing, three `cfg_clk` cycles an engine, and what the master sees for a
-  cut packet.
+  fail on the release 1.0 node and pass on the new one (run record Ring node faults of release 1.0). The
+  interface and the specification give the new ring timing, three `cfg_clk` cycles an engine, and what the
+  master sees for a cut packet.
 - The top takes the change as a functional ECO on its release 1.0 database, which the base stages rebuild
   from the current RTL with the change taken back. Sign-off's frozen check keeps ports, pins, pin order,
   outline, clock tree and placement against that database, with no start cell moved. The partition's
   netlists, DEF, views and GDS equal release 1.0's, and release 1.0 still builds from its tag (run record
   Functional ECO of the top for the ring node).
-- Sign-off's runs on the working build passed every check at both levels, and the own checks passed: SLVT
-  count, floorplan and scan check, the four-state reset check, scan shift through every chain (the
-  `cfg_clk` chain now 178 flip-flops) and flat timing. Flat timing now reads the parasitics that sign-off
+- Both levels are signed off: one `make signoff RELEASE=1` from a clean checkout of f620c9f gave SIGNOFF
+  PASS at `mme_bank` (29 checks) and at `mme` (31 checks, the frozen check among them), with the recorded
+  figures matched, and the own checks passed on its databases: SLVT count, floorplan and scan check, the
+  four-state reset check, scan shift through every chain (the `cfg_clk` chain now 178 flip-flops) and flat
+  timing. The pending list is empty. Flat timing now reads the parasitics that sign-off
   extracted, says which it read, and judges the paths between registers; port paths are sign-off's, since
   their budgets count from the top's own registers (run records on flat timing).
 - The stages' reading of the shift constraints over the functional ones was compared with a clean reading:
@@ -67,6 +72,10 @@ Closed:
 - The testbench has 21 runs in twelve sign-off entries. The top's new mutant draw left one reachable
   survivor, a write held behind the wrong read, which the new run `write_release` now catches (the mutants
   record). Coverage 100% of lines and branches.
+- CI (`.ci/run`, which runs `make ci`) passes on a clean clone of f620c9f with an empty HOME in 14 minutes at
+  6 threads, with a peak of 2.1 GB (run record Release 1.1).
+- `make handoff` builds the hand-off views of both levels from the final databases (doc/integration.rst
+  lists them).
 - Earlier closures stand: the queue at depth 19 with one-hot pointers, the router's markers mended in the
   route and ECO stages, and the flow's timing correlated with sign-off's.
 
