@@ -6,7 +6,7 @@ cases through it and reported only faults that they could show. Every finding be
 Enfield-MME specification carries the fix. Findings R1 to R15 come from the review of the first plan, S1 to S3
 from a second review of the revised plan. O1 to O3 are faults that we found ourselves, by model checking and in
 the checks of the first RTL, and they are listed here in the same way. F1 to F3 were found after release 1.0,
-in the configuration ring node and the descriptor table (run record Ring node faults).
+in the configuration ring node and the descriptor table (run record Ring node faults of release 1.0).
 
 .. list-table::
    :header-rows: 1

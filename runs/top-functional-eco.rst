@@ -1,8 +1,8 @@
 Functional ECO of the top for the ring node
 ===========================================
 
-The ring node change (run record Ring node faults) reaches the top as a functional ECO on its routed
-database of release 1.0. The partition, its eight placements, the pins and the outline stay as they are.
+The ring node change (run record Ring node faults of release 1.0) reaches the top as a functional ECO on its
+routed database of release 1.0. The partition, its eight placements, the pins and the outline stay as they are.
 
 Start database
 --------------
