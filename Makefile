@@ -32,7 +32,7 @@ signoff-early: $(BUILD)/mme_bank/place/place.def $(mme_SYNTH_NETLIST) ## sign-of
 RELEASE ?=
 SIGNOFF_RUN_ARGS = $(SIGNOFF_ARGS) $(if $(filter 1,$(RELEASE)),--release)
 signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib ## every level to GDS, the whole sign-off of each, then the own checks
-	$(MAKE) bumps frozen-except
+	$(MAKE) bumps
 	status=0; \
 	signoff run signoff/mme_bank.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	signoff run signoff/mme.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
@@ -40,8 +40,7 @@ signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib #
 	exit $$status
 
 # OWN CHECKS ON THE FINAL DATABASES
-# The chain lists come from placement, where the chains are stitched, and for the top from the functional
-# ECO, which stitched its new flip-flops into the cfg_clk chain. The netlists are the final stages'.
+# The chain lists come from placement, where the chains are stitched; the netlists are the ECO stage's.
 FINAL_CHECKS := $(BUILD)/checks/final
 FLAT_THREADS ?= 2
 
@@ -53,7 +52,7 @@ final-checks: ## own checks on the final databases: SLVT count, floorplan, reset
 	$(MAKE) reset-check
 	mkdir -p $(FINAL_CHECKS)/mme_bank $(FINAL_CHECKS)/mme
 	cp $(FINAL_DIR_mme_bank)/mme_bank.v $(BUILD)/mme_bank/place/chains.txt $(FINAL_CHECKS)/mme_bank/
-	cp $(FINAL_DIR_mme)/mme.v $(BUILD)/mme/functional/chains.txt $(FINAL_CHECKS)/mme/
+	cp $(FINAL_DIR_mme)/mme.v $(BUILD)/mme/place/chains.txt $(FINAL_CHECKS)/mme/
 	$(MAKE) scan-check SCAN_BANK_STAGE=$(FINAL_CHECKS)/mme_bank SCAN_TOP_STAGE=$(FINAL_CHECKS)/mme
 	$(MAKE) flat-timing FLAT_BANK_STAGE=$(FINAL_DIR_mme_bank) FLAT_TOP_STAGE=$(FINAL_DIR_mme) FLAT_PARASITICS=signoff FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) FLAT_SESSION_THREADS=$(FLAT_THREADS)
 
@@ -62,14 +61,6 @@ final-checks: ## own checks on the final databases: SLVT count, floorplan, reset
 .PHONY: bumps
 bumps: $(FINAL_DIR_mme)/eco.odb ## bump positions of the top as sign-off's power sources
 	$(PYTHON) scripts/bumps.py --def $(FINAL_DIR_mme)/mme.def --out signoff/mme_bumps.toml
-
-# FROZEN CHECK
-# The top's functional ECO removes the changed logic's cells, which the frozen placement and clock tree count
-# as changes. Their names come from the start and final DEF, and the script fails if a start cell moved.
-.PHONY: frozen-except
-frozen-except: $(FINAL_DIR_mme)/eco.odb ## frozen-check exceptions of the top from its start and final DEF
-	$(PYTHON) scripts/frozen_except.py --start $(BUILD)/mme/eco/mme.def --final $(FINAL_DIR_mme)/mme.def \
-		--changed 'u_cfg_node.*' --out signoff/mme_frozen.toml
 
 # CONTINUOUS INTEGRATION
 ci: ## the test command: function checks, partition placed, equivalence, early checks, floorplan check

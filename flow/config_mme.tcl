@@ -57,6 +57,42 @@ set place(density) 0.65
 set place(max_fanout) 24
 set scan(chains) 8
 
+# SPARE CELLS
+# One group of each kind within spares(reach) of every standard cell, for metal-only changes: columns
+# over the head, a line along the middle of the spine, and a finer grid where the units that change most
+# often placed their registers. The logic is LVT, since a spare drives a longer wire than the cell it
+# replaces; flip-flops, clock gate and ties are RVT, as the design's own.
+set spares(prefix) spare_
+set spares(group) {
+  nand2      NAND2x1_ASAP7_75t_L  2
+  nor2       NOR2x1_ASAP7_75t_L   2
+  inv_small  INVx1_ASAP7_75t_L    1
+  inv_large  INVx4_ASAP7_75t_L    1
+  buf_small  BUFx2_ASAP7_75t_L    1
+  buf_large  BUFx8_ASAP7_75t_L    1
+  aoi22      AOI22x1_ASAP7_75t_L  1
+  oai22      OAI22x1_ASAP7_75t_L  1
+  xor2       XOR2xp5_ASAP7_75t_L  1
+  mux2       AO22x1_ASAP7_75t_L   1
+  flop       DFFHQNx1_ASAP7_75t_R 1
+  scan_flop  SDFHx1_ASAP7_75t_R   1
+  clock_gate ICGx1_ASAP7_75t_R    1
+  tie_high   TIEHIx1_ASAP7_75t_R  1
+  tie_low    TIELOx1_ASAP7_75t_R  2
+}
+set spares(free) {flop scan_flop clock_gate}    ;# kinds without dont_touch
+set spares(tie) tie_low                        ;# the kind that holds the group's inputs
+set spares(row_width) 3.0                      ;# um, longest row of a group
+set spares(pitch) 30                          ;# um, head rows and spine line
+set spares(head_columns) 2
+set spares(dense_pitch) 15                    ;# um, over the units below
+set spares(dense_units) {u_cfg_node u_desc_table u_issue u_return}
+set spares(reach) 30                          ;# um, Manhattan, from a cell to the nearest group
+set spares(macro_margin) 0.54                 ;# um, the partitions' halo
+# Spine hot spots of the release 1.1 congestion map, rows with over 50 tiles at 90% of their tracks or
+# more: the partitions' pin rows along both edges of the spine. A clean build has no map of its own.
+set spares(hot_spots) {{35.316 106.38 499.284 108.9} {35.316 123.7 499.284 127.98}}
+
 # CLOCK TREE
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L

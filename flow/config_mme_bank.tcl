@@ -31,6 +31,36 @@ set place(density) 0.62
 set place(max_fanout) 24
 set scan(chains) 4
 
+# SPARE CELLS
+# One group of each kind within spares(reach) of every standard cell, for metal-only changes. The logic
+# is LVT, since a spare drives a longer wire than the cell it replaces; flip-flops, clock gate and ties
+# are RVT, as the design's own.
+set spares(prefix) spare_
+set spares(group) {
+  nand2      NAND2x1_ASAP7_75t_L  2
+  nor2       NOR2x1_ASAP7_75t_L   2
+  inv_small  INVx1_ASAP7_75t_L    1
+  inv_large  INVx4_ASAP7_75t_L    1
+  buf_small  BUFx2_ASAP7_75t_L    1
+  buf_large  BUFx8_ASAP7_75t_L    1
+  aoi22      AOI22x1_ASAP7_75t_L  1
+  oai22      OAI22x1_ASAP7_75t_L  1
+  xor2       XOR2xp5_ASAP7_75t_L  1
+  mux2       AO22x1_ASAP7_75t_L   1
+  flop       DFFHQNx1_ASAP7_75t_R 1
+  scan_flop  SDFHx1_ASAP7_75t_R   1
+  clock_gate ICGx1_ASAP7_75t_R    1
+  tie_high   TIEHIx1_ASAP7_75t_R  1
+  tie_low    TIELOx1_ASAP7_75t_R  2
+}
+set spares(free) {flop scan_flop clock_gate}    ;# kinds without dont_touch
+set spares(tie) tie_low                        ;# the kind that holds the group's inputs
+set spares(row_width) 3.0                      ;# um, longest row of a group
+set spares(pitch) 25                          ;# um, square grid of groups over the core
+set spares(reach) 30                          ;# um, Manhattan, from a cell to the nearest group
+set spares(macro_margin) 3.0                  ;# um, SRAM halo and the hold buffers' band beside its pins
+set spares(hot_spots) {}
+
 # CLOCK TREE
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L

@@ -132,20 +132,9 @@ repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_hold $cts(hold_margin)
 
-# Port delays go first, because a port that one mode constrains may have no delay in the next
-proc read_mode_constraints {mode} {
-  foreach clock [all_clocks] {
-    unset_input_delay -clock $clock [all_inputs]
-    unset_output_delay -clock $clock [all_outputs]
-  }
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-}
-
 # SHIFT-MODE HOLD
-# The functional constraints hold scan_en at 0, so the scan paths get hold repair only here,
-# with the shift constraints read over them; the functional ones are read again afterwards.
+# The functional constraints hold scan_en at 0, so the scan paths get hold repair only here, under the
+# shift constraints; the functional ones are read again afterwards.
 read_mode_constraints shift
 estimate_parasitics -placement
 report_to shift.rpt report_worst_slack -min

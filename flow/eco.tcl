@@ -244,21 +244,14 @@ set_max_transition 272 [current_design]
 set violators [limit_violators]
 
 # The functional constraints hold scan_en at 0, so its tree toward the partitions shows its slew only
-# under the shift constraints (sign-off read 388 ps there). Port delays go first, because a port that
-# one mode constrains may have no delay in the next.
-proc read_mode_constraints {mode} {
-  foreach clock [all_clocks] {
-    unset_input_delay -clock $clock [all_inputs]
-    unset_output_delay -clock $clock [all_outputs]
-  }
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
+# under the shift constraints (sign-off read 388 ps there).
+proc read_stage_mode {mode} {
+  read_mode_constraints $mode
   set_max_transition 272 [current_design]
 }
-read_mode_constraints shift
+read_stage_mode shift
 lappend violators {*}[limit_violators]
-read_mode_constraints func
+read_stage_mode func
 set violators [lsort -unique $violators]
 set repair_nets {}
 foreach pin $violators {
@@ -275,10 +268,11 @@ if {[llength $repair_nets]} {
   set_dont_touch $held
   unset_dont_touch [get_nets $repair_nets]
   repair_design
-  read_mode_constraints shift
+  read_stage_mode shift
   repair_design
-  read_mode_constraints func
+  read_stage_mode func
   unset_dont_touch $held
+  hold_spares
 }
 
 # PLACEMENT OF THE CHANGED CELLS

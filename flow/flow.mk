@@ -7,11 +7,11 @@ PYTHON_EXE ?= python3
 CELLS_TCL := $(BUILD)/setup/cells.tcl
 
 NETLIST_mme_bank := $(BUILD)/mme_bank/synth/mme_bank.v
-NETLIST_mme := $(BUILD)/mme/base/synth/mme.v
+NETLIST_mme := $(BUILD)/mme/synth/mme.v
 
-# Final database of each level. The top's is the timing ECO after the functional ECO on release 1.0.
+# Final database of each level, the ECO stage's
 FINAL_DIR_mme_bank := $(BUILD)/mme_bank/eco
-FINAL_DIR_mme := $(BUILD)/mme/final
+FINAL_DIR_mme := $(BUILD)/mme/eco
 SDC_mme_bank ?= constraints/mme_bank.sdc
 SDC_mme ?= constraints/mme.sdc
 
@@ -27,7 +27,7 @@ $(CELLS_TCL): $(BUILD)/setup/cells.mk
 STRAP_LEVEL_mme_bank := 5
 STRAP_LEVEL_mme := 10
 
-COMMON_INPUTS = $(FLOW)/load.tcl $(FLOW)/config_$(1).tcl $(CELLS_TCL) $(SDC_$(1)) $(BLOCK_FILES_$(1)) $(PNR_HOOKS)
+COMMON_INPUTS = $(FLOW)/load.tcl $(FLOW)/modes.tcl $(FLOW)/config_$(1).tcl $(CELLS_TCL) $(SDC_$(1)) $(BLOCK_FILES_$(1)) $(PNR_HOOKS)
 
 # Rewrites a stamp only when the hash of the inputs differs, so make sees no change otherwise
 define write_stamp
@@ -62,7 +62,7 @@ endef
 define level_rules
 $(eval $(call stage_rules,$(1),floorplan,,$(FLOW)/scan.tcl))
 $(eval $(call stage_rules,$(1),pdn,floorplan,))
-$(eval $(call stage_rules,$(1),place,pdn,$(FLOW)/scan.tcl))
+$(eval $(call stage_rules,$(1),place,pdn,$(FLOW)/scan.tcl $(FLOW)/spares.tcl))
 $(eval $(call stage_rules,$(1),cts,place,$(FLOW)/clock.tcl))
 $(eval $(call stage_rules,$(1),route,cts,$(FLOW)/clock.tcl))
 $(eval $(call stage_rules,$(1),eco,route,$(FLOW)/clock.tcl))
@@ -89,59 +89,6 @@ endef
 
 $(eval $(call level_rules,mme_bank))
 $(eval $(call level_rules,mme))
-
-# FUNCTIONAL ECO OF THE TOP
-# The top of release 1.0 is the start. Its RTL is the current one with the change in ECO_PATCH taken back,
-# and its stages above, from the floorplan to the timing ECO, are those of that release. The functional
-# stage swaps the changed cones in from a synthesis of the current RTL, and the timing ECO runs again.
-ECO_PATCH := eco/ring_node.patch
-BASE_DIR := $(BUILD)/mme/base
-BASE_FILES := $(addprefix $(BASE_DIR)/,$(call design_files,mme))
-
-$(BASE_DIR)/rtl.sha: $(call design_files,mme) $(ECO_PATCH) FORCE
-	$(write_stamp)
-
-$(BASE_FILES) &: $(BASE_DIR)/rtl.sha
-	rm -rf $(BASE_DIR)/rtl && mkdir -p $(BASE_DIR)/rtl
-	cp $(call design_files,mme) $(BASE_DIR)/rtl/
-	patch --reverse --strip 1 --directory $(BASE_DIR) --no-backup-if-mismatch --quiet < $(ECO_PATCH)
-
-$(eval $(call synth_level,mme,$(BANK_VIEW),$(BASE_DIR)/synth,$(BASE_FILES),$(BASE_FILES)))
-
-# The changed module is the ring node: its registers, and the ring inputs that only it reads
-$(BUILD)/mme/functional/patch.tcl: $(BUILD)/mme/eco/eco.odb $(NETLIST_mme) $(mme_SYNTH_NETLIST) \
-		$(FLOW)/functional_patch.py $(BLOCK_VIEWS)/mme_bank.lef
-	@mkdir -p $(@D)
-	$(PYTHON) $(FLOW)/functional_patch.py --routed $(BUILD)/mme/eco/mme.v --before $(NETLIST_mme) \
-		--after $(mme_SYNTH_NETLIST) --lef $(SETUP_CELL_LEF) $(SETUP_MACRO_LEF) $(BLOCK_VIEWS)/mme_bank.lef \
-		--registers 'u_cfg_node.*' --inputs 'ring_in_*' --chain-port cfg_scan_in --out $@ --report $(@D)/patch.rpt
-
-$(BUILD)/mme/functional/inputs.sha: $(BUILD)/mme/eco/eco.odb $(BUILD)/mme/functional/patch.tcl \
-		$(FLOW)/functional.tcl $(FLOW)/scan.tcl $(call COMMON_INPUTS,mme) FORCE
-	$(write_stamp)
-
-$(BUILD)/mme/functional/functional.odb: $(BUILD)/mme/functional/inputs.sha
-	$(call run_stage,mme,functional,$(BUILD)/mme/eco/eco.odb)
-
-$(BUILD)/mme/final/inputs.sha: $(BUILD)/mme/functional/functional.odb $(FLOW)/eco.tcl $(FLOW)/clock.tcl \
-		$(call COMMON_INPUTS,mme) FORCE
-	$(write_stamp)
-
-# The timing ECO's script, run on the functional ECO's database
-$(BUILD)/mme/final/eco.odb: $(BUILD)/mme/final/inputs.sha
-	$(call run_stage,mme,eco,$(BUILD)/mme/functional/functional.odb)
-
-# The south end of the head, where the functional ECO placed the new ring node
-$(BUILD)/mme/picture/functional.png: $(BUILD)/mme/final/eco.odb $(FLOW)/picture.tcl
-	@mkdir -p $(@D)
-	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(BUILD)/mme/final/mme.def STRAP_LEVEL=$(STRAP_LEVEL_mme) \
-		AREA="0 0 40 30" HIGHLIGHT="eco_* u_cfg_node.*" WIDTH=640 IMAGE=$(abspath $@) $(BLOCK_ENV_mme) \
-		$(OPENROAD) -gui -no_init $(FLOW)/picture.tcl > $(@D)/functional.log 2>&1
-
-.PHONY: functional-mme final-mme picture-functional-mme
-picture-functional-mme: $(BUILD)/mme/picture/functional.png ## picture of the head's south end after the functional ECO
-functional-mme: $(BUILD)/mme/functional/functional.odb ## functional ECO of the top on the release 1.0 database
-final-mme: $(BUILD)/mme/final/eco.odb ## timing ECO of the top after the functional ECO
 
 # ABSTRACT
 # One session a corner, so that each view keeps its own corner's delays
@@ -197,9 +144,3 @@ check-floorplan-top: $(BUILD)/mme/place/place.odb ## placed top against its floo
 place-bank: place-mme_bank ## partition through placement, the stage CI reaches
 layout-bank: layout-mme_bank abstract-mme_bank ## partition to GDS, abstract and views
 layout-top: layout-mme ## top to GDS, with the partition's views
-
-# The patch is the RTL change against release 1.0, written from the repository's history
-.PHONY: eco-patch
-eco-patch: ## write the functional ECO's RTL patch against the tag v1.0
-	{ echo "Generated by make eco-patch: the RTL change of release 1.1 against release 1.0. The base stage of the top takes it back."; \
-	  git diff v1.0 -- rtl/; } > $(ECO_PATCH)

@@ -7,6 +7,7 @@ file mkdir $stage_dir
 
 source $::env(CELLS_TCL)
 source $flow_dir/config_$level.tcl
+source $flow_dir/modes.tcl
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
   set floorplan(outline) $::env(OUTLINE)
 }
@@ -69,7 +70,32 @@ proc load_stage {odb {tree_built 0}} {
   }
   set_wire_values
   set_dont_use [get_lib_cells -quiet [concat $::setup(dont_use_layout) $::setup(hold_cells)]]
+  hold_spares
   run_hook after_load
+}
+
+# SPARE CELLS
+# Spare gates and their tie nets are held by dont_touch out of repair, buffer removal and the sweep of
+# dead logic. Spare flip-flops and the clock gate stay free of it, because the tree builder stops on a
+# dont_touch register.
+proc hold_spares {} {
+  set free {}
+  foreach {kind master count} $::spares(group) {
+    if {$kind in $::spares(free)} {
+      lappend free $master
+    }
+  }
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match "$::spares(prefix)*" [$inst getName]] && [[$inst getMaster] getName] ni $free} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match "$::spares(prefix)*" [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
 }
 
 # Hold-delay cells serve hold repair alone; as plain buffers they slowed setup paths

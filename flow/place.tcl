@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 load_stage $::env(STAGE_INPUT)
 set block [ord::get_db_block]
@@ -59,6 +60,9 @@ if {$level eq "mme_bank"} {
   lappend chains [list cfg_scan_in $order]
 }
 write_chains $stage_dir/chains.txt $chains
+
+# SPARE CELLS
+insert_spares
 
 # PORT BUFFERS
 # Every switching port gets its own buffer beside the pin, as the top and sign-off expect

@@ -117,10 +117,11 @@ proc link_chain {source insts} {
   return $previous
 }
 
+# Spare flip-flops are never stitched
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+    if {[string match "SDFH*" [[$inst getMaster] getName]] && ![string match "$::spares(prefix)*" [$inst getName]]} {
       lappend flops $inst
     }
   }

@@ -86,15 +86,10 @@ proc read_parasitics {} {
 }
 
 # CONSTRAINTS
-# Each stage's own procedure, word for word. The ECO stage adds its tighter slew limit.
-proc read_mode_constraints {mode} {
-  foreach clock [all_clocks] {
-    unset_input_delay -clock $clock [all_inputs]
-    unset_output_delay -clock $clock [all_outputs]
-  }
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
+# The stages' own procedure. The ECO stage adds its tighter slew limit.
+source [file join [file dirname [file normalize [info script]]] .. flow modes.tcl]
+proc read_stage_mode {mode} {
+  read_mode_constraints $mode
   if {$::sequence eq "eco"} {
     set_max_transition 272 [current_design]
   }
@@ -115,7 +110,7 @@ if {$state eq "stages"} {
   if {$sequence eq "eco"} {
     set_max_transition 272 [current_design]
   }
-  read_mode_constraints shift
+  read_stage_mode shift
   if {$sequence eq "cts"} {
     read_parasitics
   }

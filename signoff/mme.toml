@@ -1,17 +1,10 @@
-include = ["signoff/mme.limits.toml", "signoff/mme_bumps.toml", "signoff/mme_frozen.toml"]
+include = ["signoff/mme.limits.toml", "signoff/mme_bumps.toml"]
 design = "designs/mme.json"
 
 [files]
 synth = "build/mme/synth/mme.v"
-def = "build/mme/final/mme.def"
+def = "build/mme/eco/mme.def"
 gds = "build/mme/gds/mme.gds"
-
-# Release 1.1 is a functional ECO of the routed top of release 1.0, rebuilt by the base stages. The
-# exceptions, the changed module and the cells taken out with it, are in the generated file included above.
-[frozen]
-start = "build/mme/eco/mme.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ring node is patched: a cut packet's header left taken with nothing written, and a word after a complete packet was dropped"
 
 [[mode]]
 name = "func"

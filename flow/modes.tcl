@@ -1,0 +1,19 @@
+# MODE CONSTRAINTS
+# A mode is read from a clean state. Port delays, the exceptions that start or end at a port or a register,
+# the clocks with every exception that names them, and case analysis on the ports go first. Read over the
+# functional mode with only the port delays gone, shift kept the functional exceptions on the reset pins.
+proc read_mode_constraints {mode} {
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+  }
+  unset_path_exceptions -from [all_inputs]
+  unset_path_exceptions -from [all_registers]
+  unset_path_exceptions -to [all_outputs]
+  unset_path_exceptions -to [all_registers]
+  delete_clock -all
+  unset_case_analysis [all_inputs]
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
