@@ -93,3 +93,31 @@ mode-switch-top-cts:
 	$(PYTHON) scripts/mode_switch.py --level mme --stage $(MODE_SWITCH_TOP_CTS_STAGE) --sequence cts \
 		--views $(MODE_SWITCH_VIEWS) --cells $(MODE_SWITCH_CELLS) --sdc $(MODE_SWITCH_SDC_mme) \
 		--out $(MODE_SWITCH_OUT)/mme_cts --tool $(PNR) --threads 1
+
+# SPARE CELLS
+# The final mode holds the final database's spares to the plan and to the placed database: same place and
+# orientation, FIXED, inputs on their own tie nets, outputs open, none in a chain. Each bad input
+# (tests/cases/spares_bank_*.txt, spares_top_*.txt) edits a copy of the placed DEF or chains, or a final DEF
+# made from them, and must fail with the lines it names; the unedited copy must pass. Nothing is built here,
+# so a missing database fails the check.
+SPARES_CELLS ?= $(BUILD)/setup/cells.tcl
+SPARES_BANK_PLACE ?= $(BUILD)/mme_bank/place
+SPARES_TOP_PLACE ?= $(BUILD)/mme/place
+SPARES_BANK_FINAL ?= $(FINAL_DIR_mme_bank)
+SPARES_TOP_FINAL ?= $(FINAL_DIR_mme)
+SPARES_BANK_ARGS = --level mme_bank --config flow/config_mme_bank.tcl --cells $(SPARES_CELLS)
+SPARES_TOP_ARGS = --level mme --config flow/config_mme.tcl --cells $(SPARES_CELLS) --lef $(BLOCK_VIEWS)/mme_bank.lef
+
+.PHONY: check-spares check-spares-top check-floorplan-bad-inputs check-floorplan-bad-inputs-top
+
+check-spares: ## spare cells of the partition's final database against its placement
+	$(PYTHON) scripts/check_floorplan.py $(SPARES_BANK_ARGS) --stage $(SPARES_BANK_PLACE) --final $(SPARES_BANK_FINAL)
+
+check-spares-top: ## spare cells of the top's final database against its placement
+	$(PYTHON) scripts/check_floorplan.py $(SPARES_TOP_ARGS) --stage $(SPARES_TOP_PLACE) --final $(SPARES_TOP_FINAL)
+
+check-floorplan-bad-inputs: ## floorplan check on the partition's placement with each spare-cell fault
+	$(PYTHON) scripts/check_floorplan.py $(SPARES_BANK_ARGS) --stage $(SPARES_BANK_PLACE) --bad-inputs
+
+check-floorplan-bad-inputs-top: ## floorplan check on the top's placement with a group moved into a channel or hot spot
+	$(PYTHON) scripts/check_floorplan.py $(SPARES_TOP_ARGS) --stage $(SPARES_TOP_PLACE) --bad-inputs
