@@ -45,10 +45,10 @@ FINAL_CHECKS := $(BUILD)/checks/final
 FLAT_THREADS ?= 2
 
 .PHONY: final-checks
-final-checks: ## own checks on the final databases: SLVT count, floorplan, reset, scan shift, flat timing
+final-checks: ## own checks on the final databases: SLVT count, floorplan and spares, reset, scan shift, flat timing
 	$(PYTHON) scripts/count_slvt.py $(FINAL_DIR_mme_bank)/mme_bank.v $(FINAL_DIR_mme_bank)/mme_bank.def
 	$(PYTHON) scripts/count_slvt.py $(FINAL_DIR_mme)/mme.v $(FINAL_DIR_mme)/mme.def
-	$(MAKE) check-floorplan check-floorplan-top
+	$(MAKE) check-floorplan check-floorplan-top check-spares check-spares-top check-floorplan-bad-inputs-top
 	$(MAKE) reset-check
 	mkdir -p $(FINAL_CHECKS)/mme_bank $(FINAL_CHECKS)/mme
 	cp $(FINAL_DIR_mme_bank)/mme_bank.v $(BUILD)/mme_bank/place/chains.txt $(FINAL_CHECKS)/mme_bank/
@@ -63,12 +63,12 @@ bumps: $(FINAL_DIR_mme)/eco.odb ## bump positions of the top as sign-off's power
 	$(PYTHON) scripts/bumps.py --def $(FINAL_DIR_mme)/mme.def --out signoff/mme_bumps.toml
 
 # CONTINUOUS INTEGRATION
-ci: ## the test command: function checks, partition placed, equivalence, early checks, floorplan check
+ci: ## the test command: function checks, partition placed, equivalence, early checks, floorplan and spare checks with their bad inputs
 	$(MAKE) signoff-function
 	$(MAKE) place-mme_bank
 	$(MAKE) equiv-bank-placed
 	$(MAKE) signoff-early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-floorplan-bad-inputs
 
 .PHONY: help
 help:

@@ -90,6 +90,17 @@ endef
 $(eval $(call level_rules,mme_bank))
 $(eval $(call level_rules,mme))
 
+# SPARE CELLS AT THE TOP
+# The south half of the head and the mouth of the spine, with the spare cells marked
+$(BUILD)/mme/picture/spares.png: $(FINAL_DIR_mme)/eco.odb $(FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(FINAL_DIR_mme)/mme.def STRAP_LEVEL=$(STRAP_LEVEL_mme) \
+		AREA="0 0 100 130" HIGHLIGHT="spare_*" WIDTH=640 IMAGE=$(abspath $@) $(BLOCK_ENV_mme) \
+		$(OPENROAD) -gui -no_init $(FLOW)/picture.tcl > $(@D)/spares.log 2>&1
+
+.PHONY: picture-spares-mme
+picture-spares-mme: $(BUILD)/mme/picture/spares.png ## picture of the head's south half with the spare cells marked
+
 # ABSTRACT
 # One session a corner, so that each view keeps its own corner's delays
 $(BUILD)/mme_bank/views/inputs.sha: $(FINAL_DIR_mme_bank)/eco.odb $(FLOW)/abstract.tcl \

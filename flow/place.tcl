@@ -68,14 +68,15 @@ insert_spares
 # Every switching port gets its own buffer beside the pin, as the top and sign-off expect
 buffer_ports -inputs -outputs
 
-# At the top the port buffers join the head region with the logic behind the pins. Left out of it,
+# At the top the port buffers join the head region with the logic behind the pins, which the supply ports
+# do not reach: through them every buffer, the spare cells too, would have joined it. Left out of it,
 # they were placed just east of the region, in the mouth of the spine, and their wires back to the
 # west edge overfilled it (5,360 tracks of overflow). Added after the timed placement, they could only
 # be legalized into the full head by moving its cells 24 um on average.
 set head [$block findGroup head]
 if {$head ne "NULL"} {
   foreach bterm [$block getBTerms] {
-    if {[$bterm getNet] eq "NULL"} {
+    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     foreach iterm [[$bterm getNet] getITerms] {

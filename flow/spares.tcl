@@ -225,15 +225,30 @@ proc make_group {index spot rows} {
     }
   }
 
-  set xs {}
-  set ys {}
+  # Each group is fenced by a region of its own, exactly its box. Outside any group, the spares made the
+  # tree builder's legalization scatter the top's clock buffers: 163 ps of skew and twice the wire.
+  set x0s {}
+  set y0s {}
+  set x1s {}
+  set y1s {}
   foreach inst $made {
     set box [$inst getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend x0s [$box xMin]
+    lappend y0s [$box yMin]
+    lappend x1s [$box xMax]
+    lappend y1s [$box yMax]
   }
-  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set box [list [tcl::mathfunc::min {*}$x0s] [tcl::mathfunc::min {*}$y0s] \
+    [tcl::mathfunc::max {*}$x1s] [tcl::mathfunc::max {*}$y1s]]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $made {
+    $group addInst $inst
+  }
+  lassign $box x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
 
 proc manhattan {a b} {
@@ -248,11 +263,11 @@ proc nearest_group {point centres} {
   return $best
 }
 
-# Places groups at the given points in turn, each where it fits nearest; points that a group already
-# covers within the given distance are passed over
+# Places groups at the given points in turn, each where it fits nearest; points outside the areas and
+# points that a group already covers within the given distance are passed over
 proc place_groups {points rows areas keepouts within} {
   foreach point $points {
-    if {[nearest_group $point $::spare_centres] <= $within} {
+    if {![inside_any [list {*}$point {*}$point] $areas] || [nearest_group $point $::spare_centres] <= $within} {
       continue
     }
     set spot [find_spot {*}$point $rows $areas $keepouts]
@@ -378,6 +393,15 @@ proc insert_spares {} {
         set spine_y0 [expr {max($spine_y0, $y1 + $margin)}]
       } else {
         set spine_y1 [expr {min($spine_y1, $y0 - $margin)}]
+      }
+    }
+    # The head region's box at the mouth of the spine holds the lane registers at the region's full
+    # density; groups there pushed 30 of its cells out of the region
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {[$box xMin] >= $head_x1} {
+          lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
       }
     }
     set head [list $core_x0 $core_y0 $head_x1 $core_y1]

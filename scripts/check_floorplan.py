@@ -363,6 +363,19 @@ def check_spares(design, settings, library, chains, level, check):
     centres = {group: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for group, box in boxes.items()}
 
     # DISTANCE
+    # At the top the plain channels hold no spares by plan, so the repair buffers that placement leaves
+    # there are counted apart and not held to the reach
+    channel = None
+    if level == "mme":
+        banks = [cell_box(sizes, *c[1:5]) for c in design["components"] if c[1] in library["partitions"]]
+        middle = (design["die"][1] + design["die"][3]) / 2
+        south = [box[3] for box in banks if box[3] < middle]
+        north = [box[1] for box in banks if box[1] > middle]
+        if not south or not north:
+            raise Unreadable("no partitions in two rows for the spine")
+        channel = (min(box[0] for box in banks), max(south), min(north))
+    in_channels = []
+
     # Groups are binned by the reach, so a group in reach of a cell lies in its bin or a neighbouring one
     bins = {}
     for x, y in centres.values():
@@ -376,6 +389,9 @@ def check_spares(design, settings, library, chains, level, check):
         cells += 1
         box = cell_box(sizes, master, x, y, orient)
         cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        if channel and cx > channel[0] and (cy < channel[1] or cy > channel[2]):
+            in_channels.append(name)
+            continue
         near = [abs(cx - gx) + abs(cy - gy) for i in (-1, 0, 1) for j in (-1, 0, 1)
                 for gx, gy in bins.get((int(cx // reach) + i, int(cy // reach) + j), [])]
         distance = min(near, default=float("inf"))
@@ -383,8 +399,10 @@ def check_spares(design, settings, library, chains, level, check):
             distance = min((abs(cx - gx) + abs(cy - gy) for gx, gy in centres.values()), default=float("inf"))
             beyond.append(name)
         worst = max(worst, (distance, name))
-    check.expect(cells > 0 and not beyond, f"{cells} standard cells within {reach:g} um of a group, "
+    check.expect(cells > 0 and not beyond, f"{cells - len(in_channels)} standard cells within {reach:g} um of a group, "
                  f"worst {worst[0]:.2f} um ({worst[1]})" + listed("beyond", beyond))
+    if channel:
+        print(f"note: {len(in_channels)} cells in the plain channels, not held to the reach" + listed("cells", in_channels))
 
     # TIE-OFFS AND OPEN OUTPUTS
     pin_net = {}
