@@ -166,7 +166,11 @@ proc size_choices {inst} {
 }
 
 # STARTING POINT
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick when
+# they are read, so they are read again on the extraction, as sign-off reads them. Picked on the stage's
+# estimates, the partition's hold at lane3_step[6] read 6.5 ps here and -1.8 ps at sign-off.
 read_extraction start
+read_mode_constraints func
 report_to start.rpt report_worst_slack -max
 report_to start.rpt report_worst_slack -min
 report_to start.rpt report_tns
