@@ -167,8 +167,7 @@ proc size_choices {inst} {
 
 # STARTING POINT
 # The port budgets count from the register nearest the mean clock arrival, which the constraints pick when
-# they are read, so they are read again on the extraction, as sign-off reads them. Picked on the stage's
-# estimates, the partition's hold at lane3_step[6] read 6.5 ps here and -1.8 ps at sign-off.
+# they are read, so they are read again on the extraction, as sign-off reads them.
 read_extraction start
 read_mode_constraints func
 report_to start.rpt report_worst_slack -max
@@ -196,11 +195,11 @@ global_route -start_incremental
 # Sign-off allows 5% of the period between a port register's clock and the mean of all registers.
 # We aim at four fifths of that. Each round tries every other size of each buffer and gate on the
 # worst register's clock path and keeps the one that brings the worst offset down most without
-# costing setup or hold slack.
+# costing setup slack or taking hold below the repair's margin.
 set period [get_property [get_clocks clk] period]
 set skew_target [expr {0.8 * 0.05 * $period}]
 set setup_floor [expr {min(0.0, [worst_slack -max])}]
-set hold_floor [expr {min(0.0, [worst_slack -min])}]
+set hold_floor [expr {min($route(hold_margin), [worst_slack -min])}]
 for {set round 0} {$round < 8} {incr round} {
   lassign [port_skew $port_pins] worst pin corner
   puts [format "Port skew: %.1f ps at %s (%s), aim %.1f ps" $worst $pin $corner $skew_target]
@@ -277,6 +276,12 @@ if {[llength $repair_nets]} {
   read_stage_mode func
   unset_dont_touch $held
   hold_spares
+}
+
+# The limit repair sizes and buffers nets on the way to port registers, so hold is repaired once more where
+# it now misses the margin. In the partition the ECO had left +0.5 ps at lane_step[30], -1.8 ps at sign-off.
+if {[worst_slack -min] < $route(hold_margin)} {
+  repair_hold $route(hold_margin)
 }
 
 # PLACEMENT OF THE CHANGED CELLS
