@@ -109,6 +109,10 @@ set cts(cap_margin) 10
 # ROUTING
 set route(setup_margin) 0
 set route(hold_margin) 12                  ;# ps; sign-off reads hold into the partitions 9.5 ps shorter at FF
+# Sign-off clocked the partitions through the trunk 13 ps later at FF than this flow on the first release 1.2
+# layout, and missed hold into u_bank4 by 8.3 ps where the flow read +8.9 ps
+set route(partition_hold_margin) 22        ;# ps, paths into the partitions
+set route(scan_enable_slew_margin) 45      ;# percent; sign-off read scan_en branches up to 58% slower
 # The repair of slew and load after global routing buffered 19,000 nets of the spine here, and
 # detailed routing then no longer converged
 set route(repair_design) 0

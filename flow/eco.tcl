@@ -5,6 +5,12 @@ load_stage $::env(STAGE_INPUT) 1
 set_routing_layers -signal $layers(signal) -clock $layers(clock)
 set block [ord::get_db_block]
 
+# Each mode is read from a clean state, with the tighter slew limit of the limit repair below
+proc read_stage_mode {mode} {
+  read_mode_constraints $mode
+  set_max_transition 272 [current_design]
+}
+
 proc read_extraction {name} {
   extract_parasitics -ext_model_file $::setup(platform)/rcx_patterns.rules
   write_spef $::stage_dir/$name.spef
@@ -238,6 +244,26 @@ if {[worst_slack -min] < $route(hold_margin)} {
   repair_hold $route(hold_margin)
 }
 
+# Paths into the partitions get a margin of their own where the level sets one. Every other end is taken
+# out of hold for this repair alone, and the functional constraints are read again after it.
+proc repair_partition_inputs {} {
+  if {![info exists ::route(partition_hold_margin)]} {
+    return
+  }
+  set others [all_outputs]
+  foreach pin [all_registers -data_pins] {
+    if {![string match "u_bank*" [get_full_name $pin]]} {
+      lappend others $pin
+    }
+  }
+  set_false_path -hold -to $others
+  if {[worst_slack -min] < $::route(partition_hold_margin)} {
+    repair_hold $::route(partition_hold_margin)
+  }
+  read_stage_mode func
+}
+repair_partition_inputs
+
 # SLEW AND LOAD
 # Only the nets that miss a limit are repaired. Repair of every net after routing buffered about
 # 19,000 of the top's spine nets, and detailed routing then no longer converged, so every other
@@ -248,10 +274,6 @@ set violators [limit_violators]
 
 # The functional constraints hold scan_en at 0, so its tree toward the partitions shows its slew only
 # under the shift constraints (sign-off read 388 ps there).
-proc read_stage_mode {mode} {
-  read_mode_constraints $mode
-  set_max_transition 272 [current_design]
-}
 read_stage_mode shift
 lappend violators {*}[limit_violators]
 read_stage_mode func
@@ -278,11 +300,53 @@ if {[llength $repair_nets]} {
   hold_spares
 }
 
+# SCAN ENABLE TREE
+# Where the level sets a margin, the nets of the scan_en tree are repaired with that share of the slew limit
+# in hand, every other net held. Sign-off's timer read the long branches to the partitions far slower than
+# the stage does on the same extraction (407 against 258 ps at one buffer's input).
+proc scan_enable_nets {} {
+  set nets [list [get_nets -of_objects [get_ports scan_en]]]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set name [get_full_name $net]
+    if {$name in $found} {
+      continue
+    }
+    lappend found $name
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+      if {[llength $cell] && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          if {[llength [set next [get_nets -quiet -of_objects $output]]]} {
+            lappend nets $next
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+if {[info exists route(scan_enable_slew_margin)]} {
+  set tree_nets [scan_enable_nets]
+  puts "Scan enable tree: [llength $tree_nets] nets repaired with $route(scan_enable_slew_margin)% of the slew limit in hand"
+  set held [get_nets *]
+  set_dont_touch $held
+  unset_dont_touch [get_nets $tree_nets]
+  read_stage_mode shift
+  repair_design -slew_margin $route(scan_enable_slew_margin)
+  read_stage_mode func
+  unset_dont_touch $held
+  hold_spares
+}
+
 # The limit repair sizes and buffers nets on the way to port registers, so hold is repaired once more where
 # it now misses the margin. In the partition the ECO had left +0.5 ps at lane_step[30], -1.8 ps at sign-off.
 if {[worst_slack -min] < $route(hold_margin)} {
   repair_hold $route(hold_margin)
 }
+repair_partition_inputs
 
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their size stay where they are, so that only new and resized cells move.
