@@ -245,7 +245,8 @@ if {[worst_slack -min] < $route(hold_margin)} {
 }
 
 # Paths into the partitions get a margin of their own where the level sets one. Every other end is taken
-# out of hold for this repair alone, and the functional constraints are read again after it.
+# out of hold for this repair alone; the clean reading of a mode does not reach exceptions on pins, so that
+# one is taken back by name.
 proc repair_partition_inputs {} {
   if {![info exists ::route(partition_hold_margin)]} {
     return
@@ -260,6 +261,7 @@ proc repair_partition_inputs {} {
   if {[worst_slack -min] < $::route(partition_hold_margin)} {
     repair_hold $::route(partition_hold_margin)
   }
+  unset_path_exceptions -hold -to $others
   read_stage_mode func
 }
 repair_partition_inputs
