@@ -182,6 +182,23 @@ proc try_spot {x ys rows widest height areas keepouts} {
   return $placed
 }
 
+# The group of the first region, other than the spares' own, one of whose boxes holds the box
+proc enclosing_group {box} {
+  lassign $box x0 y0 x1 y1
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    if {[string match "$::spares(prefix)*" [$region getName]]} {
+      continue
+    }
+    foreach boundary [$region getBoundaries] {
+      if {$x0 >= [$boundary xMin] && $y0 >= [$boundary yMin] && $x1 <= [$boundary xMax] && $y1 <= [$boundary yMax]} {
+        return [$block findGroup [$region getName]]
+      }
+    }
+  }
+  return "NULL"
+}
+
 # GROUP
 # Makes one group at a spot found by find_spot; returns its centre
 proc make_group {index spot rows} {
@@ -225,8 +242,10 @@ proc make_group {index spot rows} {
     }
   }
 
-  # Each group is fenced by a region of its own, exactly its box. Outside any group, the spares made the
-  # tree builder's legalization scatter the top's clock buffers: 163 ps of skew and twice the wire.
+  # Each group belongs to a group of the database: to the region that holds its box, such as the top's
+  # head, or else to a region of its own, exactly its box. Outside any group, the spares made the tree
+  # builder's legalization scatter the top's clock buffers (163 ps of skew and twice the wire), and sign-off
+  # reads a region as a fence that no other cell may enter.
   set x0s {}
   set y0s {}
   set x1s {}
@@ -240,10 +259,13 @@ proc make_group {index spot rows} {
   }
   set box [list [tcl::mathfunc::min {*}$x0s] [tcl::mathfunc::min {*}$y0s] \
     [tcl::mathfunc::max {*}$x1s] [tcl::mathfunc::max {*}$y1s]]
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}$box
-  $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region $name]
+  set group [enclosing_group $box]
+  if {$group eq "NULL"} {
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+  }
   foreach inst $made {
     $group addInst $inst
   }
