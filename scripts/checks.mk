@@ -61,11 +61,13 @@ flat-timing: ## flat setup and hold of the top with all eight partitions
 		$(if $(FLAT_CORE_PERIOD),--core-period $(FLAT_CORE_PERIOD))
 
 # MODE SWITCH
-# The clock tree and ECO stages read the shift constraints over the functional ones, after unsetting port
-# delays only. Each level's database is timed that way and in a session with the shift constraints alone,
-# in the program that runs the stages. The check fails where the two differ in what a stage acts on: limit
-# violators and the scan_en tree (ECO stage), and hold endpoints under the clock tree stage's margin. Every
-# other difference is listed. The clock tree stage's database is timed on placement estimates, as there.
+# The clock tree and ECO stages switch between the functional and shift constraints within one session, each
+# read from a clean state (flow/modes.tcl). Each level's database is timed that way and in a session with the
+# shift constraints alone, in the program that runs the stages. The check fails where the two differ in what
+# a stage acts on: limit violators and the scan_en tree (ECO stage), and hold endpoints under the clock tree
+# stage's margin. Every other difference is listed. The clock tree stage's database is timed on placement
+# estimates, as there. tests/cases/mme_bank_scan_pins_multicycle.sdc, a functional exception on pins, which
+# the clean reading does not reach, is the bad input.
 MODE_SWITCH_BANK_STAGE ?= $(FINAL_DIR_mme_bank)
 MODE_SWITCH_TOP_STAGE ?= $(FINAL_DIR_mme)
 MODE_SWITCH_TOP_CTS_STAGE ?= $(BUILD)/mme/cts
@@ -77,7 +79,7 @@ MODE_SWITCH_SDC_mme ?= constraints/mme.sdc
 
 .PHONY: mode-switch mode-switch-bank mode-switch-top mode-switch-top-cts
 
-mode-switch: mode-switch-bank mode-switch-top mode-switch-top-cts ## shift read over functional constraints against shift alone, both levels
+mode-switch: mode-switch-bank mode-switch-top mode-switch-top-cts ## the stages' shift reading against shift alone, both levels
 
 mode-switch-bank:
 	$(PYTHON) scripts/mode_switch.py --level mme_bank --stage $(MODE_SWITCH_BANK_STAGE) --sequence eco \
