@@ -276,3 +276,70 @@ kept in the repository.
      - None needed.
      - no fetch index above 18 in the four queue runs and in conflict, workload, random, ordered and
        bank_limits. Equivalence at depth 19 in run record Queue depth 19.
+
+Release 1.2 plan
+----------------
+
+Release 1.2 lays out both levels afresh from the RTL of release 1.1, with spare cells for metal-only ECOs
+(Enfield-MME specification, section Spare cells). The review of its plan found the faults P1 to P5, and the
+specification, the flow's settings or the integration notes carry each fix. P6 was found in the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A new base moves the main figures by more than 2%, so the release run's record check fails against the
+       figures recorded for release 1.1. Recording them in that run changes the commit after it was built, so
+       the recorded commit never ran clean, and no file can name its own commit.
+     - serious
+     - As in release 1.1, the figures and the README are recorded from a working build whose final databases
+       the release run reproduces, and the release record, committed after the tag, names the tagged commit.
+     - the release run's record check against the recorded figures
+   * - P2
+     - Every group holds an ``SDFHx1`` with its clock pin on a tie net. A stitcher that takes every scan
+       flip-flop puts it into a chain, which then cannot shift, and the floorplan check, which counts every
+       placed scan flip-flop against the chains, finds one more for each group and fails.
+     - serious
+     - Spares are made after the chains are stitched. The stitcher skips the prefix ``spare_`` and stops on
+       any other scan flip-flop without a clock, and the floorplan check counts the scan flip-flops without
+       the spares.
+     - the floorplan check and the spare check, in CI and in the release run, seen to fail on a spare scan
+       flip-flop stitched into a chain (``spares_bank_chain_stitched``)
+   * - P3
+     - dont_touch on every spare keeps repair and the sweep of dead logic away from them, but the tree builder
+       stops on a dont_touch flip-flop, so the clock tree stage of either level fails on the first spare
+       flip-flop or clock gate.
+     - serious
+     - dont_touch holds the spare gates and the tie nets only. The spare flip-flops and the clock gate stay
+       free of it, and the spare check confirms after the final stage that each is in place and unconnected.
+     - the spare check on the final databases, seen to fail on a spare flip-flop moved or with its clock pin
+       on ``clk`` (``spares_bank_final_moved``, ``spares_bank_final_clock``)
+   * - P4
+     - A new layout builds new clock trees at both levels. Pins stay where they were, but the mean clock
+       arrival at the port registers and the partition's insertion delay move, and a chip balanced to the
+       arrivals of release 1.1 then skews the paths across the engine's boundary.
+     - serious
+     - Pin shapes, layers and order are unchanged. The Enfield-MME integration notes, section Clocks, give
+       the new mean arrivals and insertion delays and ask the chip to rebalance.
+     - the integration notes' table of arrivals, taken from the release run's views
+   * - P5
+     - The spine's hot spots were to come from the congestion map, but that map is drawn from the placed
+       database, which already holds the spares, and a clean build has no earlier map to take them from.
+     - minor
+     - The hot spots, the partitions' pin rows along both edges of the spine in the congestion map of release
+       1.1, are fixed keep-outs in the flow's settings.
+     - the spare check's region rule, seen to fail on a group moved into a hot spot
+       (``spares_top_hot_spot``, ``spares_bank_hot_spot``)
+   * - P6
+     - Found in the first layout, not by the review. Spares that belong to no group made the tree builder's
+       legalization scatter the top's clock buffers: ``clk`` skew 163 ps and 38.5 mm of clock wire against
+       25 ps and 15.7 mm with the spares taken out, and 1,435 routing markers after the ECO.
+     - serious
+     - Each group of spares is a region and group of its own, exactly its box.
+     - the top's clock tree figures in run record Release 1.2 base with spare cells

@@ -6,32 +6,37 @@ The engine is handed over as one hard block, ``mme``, which holds eight placemen
 needs to place, power, clock, time, reset and test the block. Ports, bit layouts and cycle timing are in the
 Enfield-MME interface document.
 
-Figures of the partition come from the whole sign-off runs of the databases of commit 8a76033 (run record
-Depth-19 sign-off), or from those databases themselves, and figures marked as own checks from the own checks
-on the same databases. Release 1.1 left the partition's databases as they were. Figures of the top that the
-functional ECO of release 1.1 moved (wire lengths, drop and power, ``cfg_clk`` arrival and skew, the
-configuration scan chain) come from sign-off's runs of the release 1.1 top (run record Functional ECO of the
-top for the ring node). The other figures of the top did not move.
+Figures of both levels come from the whole sign-off runs of the working build of commit eb942a7 (run record
+Release 1.2 base with spare cells), or from that build's final databases and views, and figures marked as own
+checks from the own checks on the same databases. The release run of ``make signoff RELEASE=1`` from a clean
+checkout of the release commit, tagged v1.2 (run record Release 1.2), builds the same databases again and signs
+off both levels under the release bars. Figures given for release 1.1 come from its release run from the tag
+v1.1 (run record Release 1.1), and those for release 1.0 from the release run of the tag v1.0 (run record
+Release 1.0).
 
-Both levels are signed off by the release run of ``make signoff RELEASE=1`` from a clean checkout of the
-release commit, tagged v1.1 (run record Release 1.1), which gave SIGNOFF PASS at ``mme_bank`` and ``mme``
-under the release bars.
-
-Changes in release 1.1
+Changes in release 1.2
 ----------------------
 
-Release 1.1 changes only the configuration ring node, as a functional ECO on the routed top of release 1.0
-(run record Functional ECO of the top for the ring node).
+Release 1.2 lays out both levels afresh from the RTL of release 1.1, so the ring node change of release 1.1 is
+now part of the base layout, and both levels carry spare cells for metal-only changes (Enfield-MME
+specification, section Spare cells). Function, clocks, outlines, pins and every target are those of release 1.1
+(run record Release 1.2 base with spare cells).
 
-- Each engine holds every ring word for two more ``cfg_clk`` cycles, so a word leaves three cycles after it
-  arrives. A header for this engine leaves taken only when its word 2 follows, and taken now means that the
-  descriptor is written. A packet cut before word 2 comes back missed. A word that belongs to no packet is
-  forwarded, where release 1.0 dropped it. The packet format is unchanged.
-- The ``cfg_clk`` scan chain holds 178 flip-flops instead of 149, and passes the data unchanged. The core chains
-  are unchanged.
-- Pins, pin order and outline are those of release 1.0, which sign-off's frozen check confirms against the
-  release 1.0 layout. The partition is not touched: its netlists, DEF, abstract and timing views equal those of
-  release 1.0 byte for byte, and its GDS equals it in content (only the time stamps differ).
+- Pin shapes, layers and order are unchanged. The top's 818 pins and its die in the routed DEF equal those of
+  the release 1.1 run, and the partition's abstract has the same size and the same 762 pins, shapes and
+  layers.
+- The clock trees are new, so the mean clock arrival at the top's registers and the partition's insertion delay
+  moved (section Clocks). The chip must balance its port registers to the new figures. The tables there give
+  the arrivals and insertion delays of release 1.1 beside the new ones.
+- The partition holds 17 groups of spare cells (306 cells), the top 46 groups (828 cells). A group holds two
+  NAND2, two NOR2, two inverters, two buffers, AOI22, OAI22, XOR2, AO22 (a multiplexer with the inverter on its
+  select), a flip-flop without scan, a scan flip-flop, a clock gate, a tie-high and two tie-low cells. The
+  groups lie on a grid in the partition's core and over the top's head and the middle of its spine, so that
+  every standard cell has a group within 30 um. Each spare is FIXED and named ``spare_gNNN_KIND_K``, its inputs
+  are tied low by its own group's tie-low cells and its outputs are open. A metal-only change cuts a spare's
+  input from its tie net and wires it in with the metal and via layers alone. A spare flip-flop takes its clock
+  from the nearest leaf of the clock tree and, to join a chain, ``scan_en`` from the nearest branch and its
+  place in the nearest chain of its clock.
 - The hand-off holds the same files as before.
 
 Outline and placement
@@ -57,12 +62,14 @@ Outline and placement
 
 The west head is 35 um wide, the spine between the two rows is 21.6 um high and the channels between the
 columns are 4.32 um wide, as the Enfield-MME specification derives in section Floorplan. Both outlines are the
-ones frozen with the RTL (Enfield-MME specification, section RTL freeze).
+ones frozen with the RTL (Enfield-MME specification, section RTL freeze). The outlines, the places of the
+partitions and the pin plan below are those of release 1.1, as the comparison in section Changes in release
+1.2 shows.
 
 The block uses every metal layer over its whole outline, signals up to M7 and its own supply mesh on M8 and M9,
 so the chip places nothing inside it and routes nothing over it. The block contains only RVT and LVT cells and
-needs no SLVT mask. The own checks found no SLVT cell among the 127,452 kit cell instances of the top or the
-66,500 of the partition, in netlist and DEF alike.
+needs no SLVT mask. The own checks found no SLVT cell among the 130,100 kit cell instances of the top or the
+67,547 of the partition, in netlist and DEF alike.
 
 Pin plan
 ~~~~~~~~
@@ -134,12 +141,12 @@ Blockages and routing layers
      - blockages
      - seen from the level above
    * - ``mme_bank``
-     - M2 to M5 (M2 36.9 mm, M3 67.3, M4 63.4, M5 49.2)
+     - M2 to M5 (M2 37.4 mm, M3 66.8, M4 62.1, M5 48.5)
      - SRAM halos of 1.0 um on the pin side and 0.54 um elsewhere, and a soft band of 2 um beside the pins
        that only hold buffers may use
      - its abstract closes M1 to M5 over the whole outline, so the top crosses it on M6 and M7
    * - ``mme``
-     - M2 to M7 (M2 175.7 mm, M3 117.4, M4 167.0, M5 78.1, M6 189.3, M7 81.0)
+     - M2 to M7 (M2 173.0 mm, M3 119.1, M4 170.7, M5 73.1, M6 198.7, M7 91.0)
      - a placement halo of 0.54 um round each partition
      - closed on M1 to M9
 
@@ -167,8 +174,8 @@ The block has one supply, VDD (0.7 V nominal), and VSS. Its supply pins are the 
 
 The bumps follow the 40 um array that the Enfield-MME specification derives in section Bump pitch, each moved
 onto the nearest M9 strap of its rail. ``make bumps`` writes them from the routed top as sign-off's power sources.
-Sign-off of the top took its supplies at these 72 VDD and 60 VSS points. The generator, run again on the DEF of
-the depth-19 top, gives exactly the same positions.
+Sign-off of the top took its supplies at these 72 VDD and 60 VSS points. The generator, run again on the routed
+top of release 1.2, gives exactly the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -202,12 +209,12 @@ drop ahead of the bumps is the chip's.
      - power at the workload
    * - ``mme_bank``
      - 0.5%
-     - 0.21% (1.50 mV)
+     - 0.24% (1.71 mV)
      - 25.1 mW
    * - ``mme``
      - 1.5%
-     - 1.21% (8.45 mV)
-     - 216.4 mW, partitions included
+     - 1.21% (8.47 mV)
+     - 217.0 mW, partitions included
 
 In sign-off's power each SRAM counts with the power that its typical-only timing view gives at the workload,
 about 2.3 mW, and the specification's budget of 3 mW on top (about 5.3 mW in all, 21.2 mW for the four SRAMs
@@ -221,59 +228,106 @@ itself. The block has no generated clock, and its clock gates pass the clock whi
 
 The port budgets count from the mean clock arrival at the block's registers. The table gives that arrival,
 measured from the block's clock pins with the functional constraints (the scan shift figures are the same).
+Release 1.2 has new clock trees, so the table gives the arrivals of release 1.1 beside the new ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 12 20 20 20
 
    * - mean arrival at the registers
+     - release
      - slow (SS, 0.63 V, 100 C)
      - typical
      - fast
    * - ``mme``, ``clk``
+     - 1.2
+     - 488.8 ps
+     - 356.5 ps
+     - 280.0 ps
+   * -
+     - 1.1
      - 499.8 ps
      - 364.1 ps
      - 285.5 ps
    * - ``mme``, ``cfg_clk``
+     - 1.2
+     - 110.2 ps
+     - 78.5 ps
+     - 61.2 ps
+   * -
+     - 1.1
      - 117.6 ps
      - 84.3 ps
      - 65.9 ps
    * - ``mme_bank`` alone, ``clk``
+     - 1.2
+     - 223.4 ps
+     - 163.0 ps
+     - 129.0 ps
+   * -
+     - 1.1
      - 224.0 ps
      - 163.0 ps
      - 129.0 ps
 
 The chip gets the whole budget of a port when its own registers on that port are clocked at the block's mean
-arrival, so it balances them to the figures above. Sign-off read 53.5 ps of clock skew over the top's registers
-(25.8 ps in release 1.0). The ring node's new flip-flops, on ``cfg_clk`` leaves that fed clock gates before,
-are clocked up to 41.4 ps before the ``cfg_clk`` mean at the slow corner, against a limit of 125 ps (5% of the
-period) for a port register.
+arrival. At the slow corner the mean of ``clk`` is now 11.0 ps earlier and that of ``cfg_clk`` 7.4 ps earlier
+than in release 1.1. A chip that balanced its port registers to release 1.1 must balance them again to the
+release 1.2 figures above.
+
+Sign-off read 22.5 ps of clock skew over the top's registers, against 25.8 ps in release 1.0 and 53.5 ps in
+release 1.1. At the slow corner every port register of ``clk`` is clocked within 10.4 ps of its mean and every
+port register of ``cfg_clk`` within 2.7 ps, against limits of 62.5 ps and 125 ps (5% of each period). Release
+1.1 read 12.3 ps on ``clk`` and 41.4 ps on ``cfg_clk``, where the flip-flops that its functional ECO added to
+the ring node were clocked early, and release 1.0 read 12.3 ps and 2.2 ps.
 
 The partition's timing views give its clock insertion as a table over the slew at its ``clk`` pin. At a slew of
 0 ps:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 12 20 20 20
 
    * - ``mme_bank`` view, ``clk``
+     - release
      - slow
      - typical
      - fast
-   * - earliest (the SRAMs' clock pins)
+   * - earliest
+     - 1.2
+     - 179.9 ps
+     - 136.2 ps
+     - 110.1 ps
+   * -
+     - 1.1
      - 133.7 ps
      - 107.8 ps
      - 93.4 ps
    * - latest (a flip-flop)
+     - 1.2
+     - 239.8 ps
+     - 177.9 ps
+     - 142.9 ps
+   * -
+     - 1.1
      - 260.2 ps
      - 198.4 ps
      - 163.9 ps
 
-A top that holds the partition balances its own registers to the partition's insertion, as the specification
-says in section Clocks. In ``mme`` the clock reaches the eight partitions' ``clk`` pins at 323.3 to 369.6 ps at
-the slow corner and 217.1 to 249.3 ps at the fast corner, in the flow's own timing reading of the same top
-(``make correlation``). Sign-off's reports clock ``u_bank3`` 6.4 ps later at both corners (329.7 and 223.5 ps,
-early arrival).
+The earliest pin is an SRAM's clock pin, except at the fast corner of release 1.2, where the latency report
+written with the view puts a queue flip-flop first. The new tree reaches the SRAMs later and the latest
+flip-flop earlier, so the spread at the slow corner shrank from 126.5 ps to 59.9 ps. A top that holds the
+partition balances its own registers to the partition's insertion, as the specification says in section
+Clocks, and must balance them again to the release 1.2 figures.
+
+Sign-off's timing reports of ``mme`` show the clock arrival at the partitions' ``clk`` pins on the paths that
+start or end in a partition. At the slow corner ``u_bank7/clk`` is clocked at 356.3 ps (late arrival, the
+worst setup path out of a partition). At the fast corner ``u_bank3/clk`` and ``u_bank7/clk`` are clocked at
+217.5 ps and ``u_bank2/clk`` at 222.0 ps (early arrival, the setup paths from the scan inputs), and
+``u_bank4/clk`` at 253.4 ps (late arrival, the worst hold path into a partition). The flow's timer, reading
+sign-off's extraction of the same top, clocks all eight ``clk`` pins at 356.3 to 366.8 ps at the slow corner
+(late arrival) and at 217.5 to 225.5 ps at the fast corner (early arrival). Release 1.1 read 323.3 to 369.6 ps
+and 217.1 to 249.3 ps (``make correlation``).
 
 In scan shift the tester drives both clocks at 100 MHz (10 ns), with ``scan_en`` and ``test_mode`` at 1.
 
@@ -355,10 +409,13 @@ partition's registers, with the same driver and load.
      -
 
 In ``shift`` every partition port has 2 ns. Flat timing checks the joined paths across the partition's pins. On
-the top with all eight partitions and their parasitics it gave +30.3 ps of setup at the slow corner and +2.7 ps
-of hold at the fast corner in ``func`` (own checks on the same databases, ``make flat-timing``). Both worst paths
-run from or to a top port. The worst register paths into a partition have +93.4 ps of setup and +18.3 ps of
-hold, and those out of a partition have +82.9 ps and +106.6 ps.
+the top with all eight partitions and their parasitics it gave +49.0 ps of setup at the slow corner and +5.8 ps
+of hold at the fast corner in ``func`` (own checks on the same databases, ``make flat-timing``). The worst setup
+path lies within the top, and the worst hold path runs from the top into a partition. The worst register paths
+into a partition have +73.7 ps of setup and +5.8 ps of hold, and those out of a partition have +66.7 ps
+and +130.8 ps. Paths from and to the top's ports are reported apart, because in the flat reading their
+budgets count from the mean arrival of every register, the partitions' included. They have +20.5 ps of
+setup, from ``scan_in[7]`` into ``u_bank7``, and +9.2 ps of hold, at ``req2_ready``.
 
 Resets
 ------
@@ -387,7 +444,7 @@ two cycles after the core reset, and a core reset of 12 cycles) left no control 
 (``req<c>_ready``, ``ret<c>_valid``, ``ring_out_valid``, the descriptor valid bits and the table's write strobe),
 and descriptor writes, requests and reads then ran as usual. The sequence that releases the core first failed
 as it must, with the write strobe unknown and 368 unknown samples of the descriptor valid bits. This was the RTL
-run of the own checks on the same databases, on the RTL of commit 8a76033. The same check on the synthesized
+run of the own checks on the same databases, on the RTL of commit eb942a7. The same check on the synthesized
 netlist (``make reset-check-netlist``) was not part of it.
 
 Scan
@@ -418,12 +475,12 @@ tester drives the resets directly.
      - ``clk``
      - 1,280 or 1,281
 
-Core chain ``k`` runs through the four chains of ``u_bank<k>`` in series (5,122 flip-flops) and 810 or 811 of the
-top's own (811 in chains 3 and 7). The scan shift simulation (``make scan-check``, own checks on the same
-databases) shifted a pattern through every chain of both levels. It also found the polarity of each chain, which
-changes with every layout: the top's chains 3 and 7 inverted the data, and the other core chains and the
-configuration chain passed it unchanged (in release 1.0 the configuration chain inverted it). In the partition
-alone, chains 1 and 3 inverted it.
+Core chain ``k`` runs through the four chains of ``u_bank<k>`` in series (5,122 flip-flops) and 810 or 811 of
+the top's own (811 in chains 3 and 7). The spare flip-flops are in no chain, so the lengths are those of release
+1.1. The scan shift simulation (``make scan-check``, own checks on the same databases) shifted a pattern through
+every chain of both levels. It also found the polarity of each chain, which changes with every layout: the top's
+chains 3 and 7 inverted the data, and the other core chains and the configuration chain passed it unchanged (in
+release 1.0 the configuration chain inverted it). In the partition alone, chains 1 and 3 inverted it.
 
 Configuration ring
 ------------------

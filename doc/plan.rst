@@ -478,9 +478,9 @@ if they no longer give the frozen outline.
 
 After release 1.0 the configuration ring node changed (section Configuration ring). It is the only RTL change
 since the freeze, made because directed runs showed a cut packet leaving taken without a write and a word
-after a complete packet being dropped (run record Ring node faults of release 1.0). The top takes it as a
-functional ECO on its routed database of release 1.0, with pins, outline and partitions unchanged, and the
-partition is not touched.
+after a complete packet being dropped (run record Ring node faults of release 1.0). Release 1.1 took it into
+the top as a functional ECO on its routed database of release 1.0. Release 1.2 lays both levels out afresh
+from this RTL, with spare cells (section Spare cells), inside the same outlines and with the same pins.
 
 Sizes to be measured
 ~~~~~~~~~~~~~~~~~~~~
@@ -505,13 +505,14 @@ cells and a 1.25 ns clock.
    * - top cells, banks as black boxes
      - 24,000 (16,000 in the requirements)
      - 26,828 (synthesis at ``QUEUE_DEPTH`` = 19, with the partition's slow view), 26,945 with the ring node
-       of release 1.1
+       of release 1.1, 27,386 in release 1.2 with the new partition's view
    * - ``QUEUE_DEPTH``
      - 16
      - 19
    * - all cells, both levels
      - 192,000 as placed (requirements)
-     - 205,761 at synthesis, 266,039 as placed in the final databases (release run of 5163479)
+     - 206,319 at synthesis, 276,123 as placed in the final databases, 3,276 spare cells included (working
+       build of eb942a7)
    * - partition utilization
      - 56%
      - first placement
@@ -606,6 +607,271 @@ Floorplan
   the partitions on M6 and M7. M8 and M9 carry only power.
 - The south row is mirrored, so its pins, grid and scan order are checked in both orientations.
 
+Spare cells
+-----------
+
+Release 1.2 lays out both levels afresh from the RTL of release 1.1, so the ring node change is part of the
+base layout. Release 1.1 had made it as a functional ECO on the top, which added 207 cells and removed 162
+(run record Functional ECO of the top for the ring node). Both levels of release 1.2 also carry groups of
+spare cells, so that a later fix of a few gates can be made as a metal-only ECO.
+
+Mix
+~~~
+
+A group holds 18 cells on 2.333 um2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - cell
+     - count
+     - Vt
+     - use
+   * - ``NAND2x1``
+     - 2
+     - LVT
+     - any function from a few gates
+   * - ``NOR2x1``
+     - 2
+     - LVT
+     - any function from a few gates
+   * - ``INVx1``
+     - 1
+     - LVT
+     - a weak inverter, also the select of the multiplexer below
+   * - ``INVx4``
+     - 1
+     - LVT
+     - a strong inverter
+   * - ``BUFx2``
+     - 1
+     - LVT
+     - a local fix
+   * - ``BUFx8``
+     - 1
+     - LVT
+     - a new long wire or a larger fanout
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - LVT
+     - an and-or select or an enable in one stage
+   * - ``XOR2xp5``
+     - 1
+     - LVT
+     - compare and parity
+   * - ``AO22x1``
+     - 1
+     - LVT
+     - a two-input multiplexer, with the ``INVx1`` on its select, since the library has no multiplexer cell
+   * - ``DFFHQNx1``
+     - 1
+     - RVT
+     - a flip-flop without scan, for a pipeline stage where no chain can be reached
+   * - ``SDFHx1``
+     - 1
+     - RVT
+     - a scan flip-flop, the usual choice
+   * - ``ICGx1``
+     - 1
+     - RVT
+     - a clock gate for a new enable
+   * - ``TIEHIx1``
+     - 1
+     - RVT
+     - a spare constant one
+   * - ``TIELOx1``
+     - 2
+     - RVT
+     - hold the group's inputs low
+
+The logic is LVT because a spare drives a longer wire than the cell that it replaces. At SS the rising output
+of a ``NAND2x1`` slows by 5.1 ps per fF of load in LVT and by 6.4 ps per fF in RVT (the kit's SS libraries).
+The flip-flops, the clock gate and the ties are RVT, as most of the design's flip-flops are, so a spare
+flip-flop has the clock-to-output delay and the hold of its neighbours.
+
+Size
+~~~~
+
+Spares usually take 1 to 2% of a block's standard-cell area. The final databases of release 1.1 give the
+standard-cell area (logic cells only, with taps, fill and decap left out):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - standard-cell area
+     - cells as placed
+   * - ``mme_bank``
+     - 3,847 um2
+     - 28,057
+   * - ``mme``
+     - 5,858 um2
+     - 41,652
+
+One group of 2.333 um2 is 0.061% of the partition's standard-cell area and 0.040% of the top's. The band of
+1 to 2% is therefore 16 to 33 groups in the partition and 25 to 50 groups at the top. A group adds 0.020
+points to the partition's utilization (core of 111.46 x 103.68 um) and 0.002 points to the top's. The number
+of groups follows from their reach (section Placement of the groups below), and the layout gives it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 26 26
+
+   * - level
+     - groups
+     - spare area
+     - share of standard-cell area
+     - utilization
+   * - ``mme_bank``
+     - 17 (306 cells)
+     - 39.7 um2
+     - 1.02% of 3,890 um2
+     - 0.34 points
+   * - ``mme``
+     - 46 (828 cells)
+     - 107.3 um2
+     - 1.82% of 5,902 um2
+     - 0.09 points
+
+The figures are those of the final databases of the working build of commit eb942a7 (run record Release 1.2
+base with spare cells), whose standard-cell area, without the spares, is given beside the share. The partition
+carries 204 spare gates, 34 flip-flops and 17 clock gates, and the top 552 gates, 92 flip-flops and 46 clock
+gates.
+
+A group covers a change of up to 12 gates, 2 flip-flops and 1 clock gate near it, and a larger change takes
+cells from the neighbouring groups. The ring node patch of release 1.1 needed 115 gates and 71 flip-flops at
+the top, which is more than spares usually cover. Its flip-flops alone would come from 36 groups, and on an even
+15 um grid, the top's finest, at most 13 groups lie within 30 um of one point. A change of that size is beyond a
+metal-only ECO in one place, and we would make it as a functional ECO or in a new layout.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare that is wired in metal alone at a Manhattan distance D from the logic that it joins adds a detour of
+about D out and D back. We take the kit's estimate for signal wires, 0.173 fF and 32 ohm per um, with the SS
+libraries. The driver of the spare's input (an RVT cell of size x1, 6.4 ps/fF) and the spare (LVT, 5.1 ps/fF)
+each charge 0.173 D fF, which costs (6.4 + 5.1) x 0.173 = 1.99 ps per um of D. Each leg also adds its Elmore
+delay, 0.5 r c D^2 = 2.77e-3 ps/um2 x D^2. With about 15 ps for the spare itself, the added delay is
+15 + 2.0 D + 0.0055 D^2 ps, which is about 80 ps at D = 30 um.
+
+A typical register path keeps far more. The routed databases of release 1.1, timed at SS with the flow's
+extraction, have this register-path setup slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - median
+     - 25th percentile
+   * - ``mme_bank``
+     - 922 ps
+     - 255 ps
+   * - ``mme``
+     - 470 ps
+     - 390 ps
+
+We therefore set the reach to 30 um (``spares(reach)``), and a spare wired in metal alone still meets the
+1.25 ns cycle on a typical path. The groups lie on these grids:
+
+- In the partition, a square grid of 25 um pitch covers the core, so no point inside the grid is more than
+  25 um from a group. Groups keep 3 um from every SRAM, which covers its halo and the band of hold buffers
+  beside its pins, and stay out of the soft blockages.
+- At the top, two columns of groups run along the 35 um head at 30 um pitch (no point of the head more than
+  about 24 um from a group), and one line of groups at 30 um pitch runs along the middle of the 21.6 um spine
+  (at most 15 + 10.8 = 25.8 um).
+- At the top, a 15 um grid covers the box between the 10th and 90th percentile of the registers of the units
+  that change most often, as the first placement puts them. These are the ring node (``u_cfg_node``), the
+  descriptor table (``u_desc_table``), the issue logic (``u_issue``) and the return stage (``u_return``).
+- Any point of the head and the spine that no group then reaches within 30 um gets a group of its own.
+
+No group is placed in the plain channels, over a partition or an SRAM or in its keep-out, in the head region's
+box at the mouth of the spine, where the lane registers stand at the region's full density, or in the spine's hot
+spots. In the congestion map of the release 1.1 top, the hot spots are the partitions' pin rows along both
+edges of the spine (y = 106.38 to 108.9 um and 123.7 to 127.98 um), where each row of tiles had over 50 tiles
+at 90% or more of their tracks. The middle of the spine peaked at 94% in a few tiles around x = 200 to 240 um,
+and its mean stayed below 55%. The hot spots are fixed regions in the flow's settings, because a clean build
+has no earlier map.
+
+.. figure:: spares.png
+   :width: 60%
+
+   The south half of the top's head and the west end of the spine, with the spare cells marked in green
+   (``make picture-spares-mme`` on the working build of commit eb942a7).
+
+Insertion
+~~~~~~~~~
+
+- Spares are made in the placement stage after the scan chains are stitched, under the name prefix
+  ``spare_``, and placed FIXED. Each group is a region and group of its own, exactly its box. Spares that
+  belonged to no group made the tree builder scatter the top's clock buffers (design review, P6).
+- Every input is tied low by the group's own ``TIELOx1`` cells, which share the inputs in turn, so no tie drives
+  more than 18 pins. Every output is left open. A spare flip-flop or clock gate has its clock pin on a tie net,
+  so it is never a sink of the clock tree while unused.
+- dont_touch holds the spare gates and the tie nets out of timing repair, buffer removal and the sweep of dead
+  logic. The spare flip-flops and the clock gate stay free of it, because the tree builder stops on a
+  dont_touch flip-flop. The spare check confirms after the final stage that every spare is in place and
+  unconnected.
+- The stitcher skips the prefix and stops on any other scan flip-flop without a clock. The floorplan check
+  counts the scan flip-flops against the chains without the spares. Spares are in no chain, so the chains of
+  section DFT are unchanged.
+
+In a metal-only change, a spare flip-flop gets its clock and ``scan_en`` by wire alone. Its CLK is cut from
+the tie net and joined to the nearest leaf net of the clock tree, the output of a leaf buffer within the
+group's reach. The SE of a scan flip-flop is joined to the nearest branch of ``scan_en``, and its SI and the
+SI of the next flip-flop are linked again to put it into the nearest chain of its clock. One more flip-flop
+keeps the chain lengths within 10% of each other (1,282 against 1,280 in the partition). A scan flip-flop
+used outside the chains leaves SE and SI tied. A spare clock gate is joined to the clock tree and
+``scan_en`` in the same way.
+
+Checks
+~~~~~~
+
+Spares are in the netlist and the layout of both levels, and each check treats them as below. The whole
+sign-off of the working build of commit eb942a7 passed every one of these checks at both levels with the
+spares in place and no entry for them in the sign-off configuration (run record Release 1.2 base with spare
+cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - treatment of the spares
+   * - structure
+     - Every spare input is tied and an open output is no net, so the final netlist has no unread input or
+       undriven net for them.
+   * - equiv, rtl
+     - Spare flip-flops are never clocked and drive nothing, so they match no register and change no output.
+       The sign-off command's notes on closing (section ECOs) say that spares need no entry.
+   * - crossings
+     - A spare has no clock, so it makes no crossing.
+   * - constrained
+     - check_setup does not count a register clock pin held by a tie cell as unclocked.
+   * - placement
+     - Each group is a member of a region: sign-off reads a region as a fence that no other cell may enter.
+   * - gatesim
+     - Spares are in the final netlist with constant inputs, and their outputs reach nothing.
+   * - lvs, drc
+     - Spares are cells of the layout and the netlist like any other.
+   * - power, ir
+     - Their leakage counts in the power figure and the drop.
+   * - scan shift (own)
+     - Spares are in no chain, and the chain lists are those of placement.
+   * - four-state reset check (own)
+     - It runs the RTL, where spares do not exist.
+   * - flat timing (own)
+     - Spare clock pins are constant, so spares start and end no path.
+   * - SLVT count (own)
+     - Spares are counted with every other cell, and they are RVT and LVT only.
+   * - floorplan and spare checks (own)
+     - They hold the spares to this section at placement and after the final stage.
+
+Spares count in the cell counts and in the utilization of each level. The README gives their count and area
+apart.
+
 Power
 -----
 
@@ -652,9 +918,9 @@ Clocks
 
 - ``clk`` enters on the west edge at the spine. A balanced trunk runs along the spine on M6 with double width
   and spacing and taps at the four columns. Each tap feeds the north and south partitions' ``clk`` pins. The
-  top's own flip-flops all sit in the west head and at the mouth of the spine, so no tap has any. We keep the trunk symmetric for the reasons given in the article "ARM
-  MPMC扫描测试架构与时钟域平衡技术解析" (ARM MPMC scan test architecture and clock-domain balancing),
-  section 1.2.
+  top's own flip-flops all sit in the west head and at the mouth of the spine, so no tap has any. We keep the
+  trunk symmetric for the reasons given in the article "ARM MPMC scan test architecture and clock-domain
+  balancing" (published in Chinese), section 1.2.
 - Each partition builds its own tree. Its SRAMs hang on the register tree, so their clock does not arrive
   early against the flops that drive their inputs.
 - The top's tree is balanced to the insertion delay in the partition's timing view, so flip-flops on both sides
