@@ -269,3 +269,23 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - 11,767 and 117,139 um2 die
      - release-1.1
+   * - 26
+     - both, first layouts with spare cells, commits b75fe10 to 79781ab
+     - detailed route; top ECO with 1,435 markers, then sign-off failing partition hold, top hold, slew and placement
+     - top +10.9 to +86.1 (flow)
+     - 0
+     - bank -1.8, top -8.3 (sign-off)
+     - 0
+     - 1,435 to 0
+     - top clk skew 163.3 ps with spares in no group, 24.8 ps in groups
+     - release-1.2-base
+   * - 27
+     - both, new base with spare cells, working build of eb942a7
+     - whole sign-off with ``--record``; SIGNOFF PASS at both levels
+     - bank +43.3, top +49.0 (sign-off)
+     - 0
+     - bank +7.5, top +6.3 (sign-off)
+     - 0
+     - 0
+     - 17 and 46 spare groups; 58.7% and 86.3%
+     - release-1.2-base

@@ -11,73 +11,69 @@ requests per cycle. The block is built in ASAP7 with RVT and LVT cells only, at 
 
 ## Targets and results
 
-Release 1.1 changes the configuration ring node, which reaches the top as a functional ECO on the routed
-top of release 1.0 (run record Functional ECO of the top for the ring node). The partition is unchanged.
-Figures are from the release run of `make signoff RELEASE=1` from a clean checkout of commit f620c9f, tagged
-v1.1 (run record Release 1.1 in runs/), which gave SIGNOFF PASS at both levels under the release bars, the
-frozen check included. It took 1 h 18 min at 8 threads, with a peak of 11.2 GB in its largest process. Its
-final databases are byte for byte those of the working build of 11dbb8e, from which runs/signoff.csv was
-recorded.
+Release 1.2 lays out both levels afresh from the RTL of release 1.1, so the ring node change of release 1.1
+is in the base layout, and gives both levels spare cells for metal-only changes (the specification, section
+Spare cells). Function, clocks, outlines, pins and targets are those of release 1.1. Figures are from the
+whole sign-off of the working build of commit eb942a7 (run record Release 1.2 base with spare cells in
+runs/), which gave SIGNOFF PASS at both levels and recorded runs/signoff.csv.
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
-| core clock, setup slack at SS with 5% OCV | 800 MHz, slack >= 0 | +38.2 ps | +55.2 ps | sign-off, slack |
-| hold slack at FF (and SS, TT) | >= 0 | +6.1 ps | +9.9 ps | sign-off, slack |
+| core clock, setup slack at SS with 5% OCV | 800 MHz, slack >= 0 | +43.3 ps | +49.0 ps | sign-off, slack |
+| hold slack at FF (and SS, TT) | >= 0 | +7.5 ps | +6.3 ps | sign-off, slack |
 | configuration clock | 400 MHz | (none) | met, in the same check | sign-off, slack |
 | uncertainty, port budgets, 5% derates | 35/10 ps, 500/560/1,250 ps | met | met | sign-off, sdc |
 | SLVT instances | 0 | 0 | 0 | own SLVT count on the final netlists and DEFs |
 | outline frozen at RTL freeze (goal) | 12,000 / 119,500 um2 | 112.32 x 104.76 um, 11,767 um2 | 499.824 x 234.36 um, 117,139 um2 | sign-off, goals |
-| partition utilization | 56% | 57.9% | (none) | sign-off, placement |
+| partition utilization | 56% | 58.7% (spares 0.34 points) | (none) | sign-off, placement |
 | plain channels between partitions | <= 10 um | (none) | 4.32 um | floorplan check |
-| static IR drop per rail (0.5% partition, 1.5% top) | 2% in all | 0.21% | 1.21% | sign-off, ir |
-| top frozen against release 1.0 (ports, pins, pin order, outline, clock tree, placement) | unchanged | (none) | 231 cells added, 162 removed, 0 moved, 737 nets rerouted | sign-off, frozen |
+| static IR drop per rail (0.5% partition, 1.5% top) | 2% in all | 0.24% | 1.21% | sign-off, ir |
+| spare cells, every standard cell within 30 um of a group | 1 to 2% of the standard-cell area | 17 groups, 306 cells, 1.02% | 46 groups, 828 cells, 1.82% | floorplan and spare checks |
 | read latency without contention | <= 12 cycles | 9 | 9 | testbench, +test=latency |
 | sustained rate, interleaved traffic | >= 3.95 requests per cycle | 3.999 | 3.999 | testbench, +test=workload |
 | scan chain lengths within one partition | within 10% | 1,280 to 1,281 (0.1%) | (none) | scan shift simulation |
-| cells at synthesis, against the planned size | 22,000 / 26,828 | 22,376 | 26,945 own; 205,878 with the partitions | sign-off, size |
-| power at the workload (estimate, SRAM views typical only) | (none) | 25.1 mW | 216.4 mW | sign-off, power |
-| sign-off verdict, under the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run |
+| cells at synthesis, against the planned size | 22,000 / 26,828 | 22,376 | 27,386 own; 206,319 with the partitions | sign-off, size |
+| power at the workload (estimate, SRAM views typical only) | (none) | 25.1 mW | 217.0 mW | sign-off, power |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | whole sign-off |
 
 The planned sizes are the specification's: 22,000 cells for the partition at depth 19, and 26,828 for the top,
 the measured figure that replaced the requirements' 16,000 (the specification's size table gives each unit).
 The limits' ceilings are 44,000 and 32,000 cells, and sign-off's size check allows 1.5 times those. The
-requirements' 192,000 cells as placed compare with 266,108 in the final databases (41,652 in the top and
-28,057 in each partition), which also hold the clock trees, repeaters, hold buffers and taps. Release 1.0
-had 26,828 cells at synthesis and 266,039 placed.
+requirements' 192,000 cells as placed compare with 276,123 in the final databases (43,539 in the
+top and 29,073 in each partition, spare cells included), which also hold the clock trees, repeaters, hold
+buffers and taps. The spare cells are 306 in each partition and 828 in the top, 3,276 in all.
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.1: the ring node no longer returns a header taken for a packet that it did not write, and it
-  forwards every word after the first first word. Directed runs (`ring_cut`, `ring_stray`, also in `ring`)
-  fail on the release 1.0 node and pass on the new one (run record Ring node faults of release 1.0). The
-  interface and the specification give the new ring timing, three `cfg_clk` cycles an engine, and what the
-  master sees for a cut packet.
-- The top takes the change as a functional ECO on its release 1.0 database, which the base stages rebuild
-  from the current RTL with the change taken back. Sign-off's frozen check keeps ports, pins, pin order,
-  outline, clock tree and placement against that database, with no start cell moved. The partition's
-  netlists, DEF, views and GDS equal release 1.0's, and release 1.0 still builds from its tag (run record
-  Functional ECO of the top for the ring node).
-- Both levels are signed off: one `make signoff RELEASE=1` from a clean checkout of f620c9f gave SIGNOFF
-  PASS at `mme_bank` (29 checks) and at `mme` (31 checks, the frozen check among them), with the recorded
-  figures matched, and the own checks passed on its databases: SLVT count, floorplan and scan check, the
-  four-state reset check, scan shift through every chain (the `cfg_clk` chain now 178 flip-flops) and flat
-  timing. The pending list is empty. Flat timing now reads the parasitics that sign-off
-  extracted, says which it read, and judges the paths between registers; port paths are sign-off's, since
-  their budgets count from the top's own registers (run records on flat timing).
-- The stages' reading of the shift constraints over the functional ones was compared with a clean reading:
-  what the stages act on (limit violators, hold endpoints under the repair margin, the `scan_en` tree) is the
-  same in both (`make mode-switch`).
-- The testbench has 21 runs in twelve sign-off entries. The top's new mutant draw left one reachable
-  survivor, a write held behind the wrong read, which the new run `write_release` now catches (the mutants
-  record). Coverage 100% of lines and branches.
-- CI (`.ci/run`, which runs `make ci`) passes on a clean clone of f620c9f with an empty HOME in 14 minutes at
-  6 threads, with a peak of 2.1 GB (run record Release 1.1).
-- `make handoff` builds the hand-off views of both levels from the final databases (doc/integration.rst
-  lists them).
-- Earlier closures stand: the queue at depth 19 with one-hot pointers, the router's markers mended in the
-  route and ECO stages, and the flow's timing correlated with sign-off's.
+- Release 1.2: both levels are laid out afresh from the release 1.1 RTL. `make layout` builds them from the
+  current RTL; the base stages, the functional ECO, its patch and its frozen configuration stay at the tag
+  v1.1, which still builds: a clone at v1.1 ran `make layout` at 4 threads in 9 min 21 s and gave the top's
+  and the partition's final DEF of its release run byte for byte.
+- Spare cells: groups of 18 (NAND2, NOR2, inverters and buffers of two strengths, AOI22, OAI22, XOR2, AO22 as
+  the multiplexer, a flip-flop with and one without scan, a clock gate, tie cells) on a grid over each level's
+  standard-cell area, every standard cell within 30 um of a group, none in a channel, keep-out or hot spot
+  of the spine. The floorplan check holds them to the plan at placement and the spare check on the final
+  databases, and both are seen to fail on their bad inputs in tests/cases/.
+- Pins, pin shapes, layers and order and both outlines are those of release 1.1, compared pin by pin. The
+  clock trees are new: the integration notes give the new mean arrivals and the partition's insertion beside
+  release 1.1's and ask the chip to rebalance its port registers. Sign-off reads 22.5 ps of clock skew over the top's registers (release 1.0 25.8 ps, release 1.1 53.5 ps) and port registers within 10.4 ps of the mean (41.4 and 12.3 ps before).
+- Each stage reads each mode's constraints from a clean state, and `make mode-switch` shows no difference
+  on both levels' final databases and the top's clock-tree database (a functional exception on pins, which the
+  clean reading does not reach, is its bad input).
+- The ECO stage keeps hold at its margin through its own sizing and limit repair, repairs the paths into the
+  partitions to 22 ps and the `scan_en` tree with 45% of the slew limit in hand at the top, where sign-off
+  clocks the partitions through the trunk 13 ps later at FF and reads long `scan_en` branches slower than the
+  flow (run record Release 1.2 base with spare cells).
+- The own checks pass on the working build's databases: no SLVT cell among 130,100 kit cell instances of the top
+  and 67,547 of the partition, the floorplan and spare checks at placement and on the final databases (worst
+  distance to a group 25.03 um in the partition and 28.62 um at the top), the four-state reset check (8 of 8),
+  scan shift through the 4 partition chains and the 9 top chains, and flat timing (+49.0 ps setup, +5.8 ps hold
+  on register paths). The pending list is empty.
+- CI (`.ci/run`, which runs `make ci`) passes on a clean clone with an empty HOME. A clean clone of 79781ab, the flow as released but for the head's spare groups, passed in 14 min 56 s at 6 threads with a peak of 2.1 GB.
+- Earlier closures stand: the ring node of release 1.1, the queue at depth 19 with one-hot pointers, the
+  router's markers mended in the route and ECO stages, and the flow's timing correlated with sign-off's.
 
 Open:
 
@@ -86,11 +82,15 @@ Open:
   descriptor, which the four-state reset check shows.
 - The SRAM has only a typical timing view, derated in every corner, and an abstract, so timing, power and
   drop figures that rest on it are estimates.
+- A change of the size of the 1.1 ring node patch (115 gates, 71 flip-flops) is beyond the spares near one
+  place; the spares serve fixes of a few gates and flip-flops. No metal-only change has been made on this
+  base yet, so the procedure in the specification has not been run.
 - Known weaknesses: the engine never holds more than 18 of the 19 queue entries, so no testbench run fills
   the queue. Mutants of the reset terms of entry clock gates and of an inverted gate clock survive and are
   judged unreachable, and a write released early by a wrong read index is not sent on purpose by any run (the
-  mutants record). The functional ECO names the changed module by hand. The Murphi models leave out resets,
-  the ring, descriptor rewrites and more than two clusters, so the new ring rule has no model check.
+  mutants record). The flow's timer reads long wires' slew and the trunk's clock at the partitions more
+  optimistically than sign-off's, which the ECO's margins cover rather than cure. The Murphi models leave
+  out resets, the ring, descriptor rewrites and more than two clusters.
 
 ## Using it
 
@@ -101,14 +101,14 @@ both levels and is a tool the project needs; only its SIGNOFF PASS counts as sig
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off's design, bench, mutant and coverage checks at both levels, the partition through placement, equivalence of the placed partition with its RTL, sign-off's early checks of both levels, the floorplan check |
+| `make ci` | the test command that CI runs: sign-off's design, bench, mutant and coverage checks at both levels, the partition through placement, equivalence of the placed partition with its RTL, sign-off's early checks of both levels, the floorplan and spare checks with their bad inputs |
 | `make bench` | every testbench run in Verilator (`make bench-sim` in the four-state simulator) |
-| `make layout` | both levels to GDS, with pictures and the partition's abstract and timing views; the top as the release 1.0 base, the functional ECO of the ring node and a final timing ECO |
-| `make eco-patch` | writes eco/ring_node.patch, the RTL change against the tag v1.0, which the base stages take back |
-| `make frozen-except` | writes signoff/mme_frozen.toml, the cells that the functional ECO took out, for sign-off's frozen check |
+| `make layout` | both levels to GDS from the RTL, spare cells included, with pictures and the partition's abstract and timing views |
+| `make check-spares check-spares-top` | the spare cells of each level's final database against the plan and against their placement |
+| `make picture-spares-mme` | the south half of the top's head with the spare cells marked |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks (`RELEASE=1` applies the release bars) |
 | `make reset-check scan-check flat-timing` | the own checks: four-state reset simulation, scan shift through every chain, flat timing of the top with all partition copies |
-| `make mode-switch` | the stages' shift reading against a clean one, on both levels' final databases |
+| `make mode-switch` | the stages' shift reading against a session with the shift constraints alone, on both levels' final databases |
 | `make handoff` | GDS, netlists, DEF, SPEF at three corners, each mode's constraints with the budgets as numbers, the partition's LEF and Liberty views, the set-up script and lists, and a manifest, in build/handoff |
 | `make correlation` | the flow's timing reading of both final databases, for comparison with sign-off's |
 | `make congestion-mme` | the routing demand map of the placed top |
