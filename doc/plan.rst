@@ -928,6 +928,11 @@ Clocks
   The timing views are written in one session per corner.
 - ``cfg_clk`` has a small tree in the south end of the head.
 - In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+- The ECO stage repairs hold to 5 ps in the partition and 12 ps at the top, where sign-off read hold into the
+  partitions 9.5 ps shorter at FF than the flow (run record Flow and sign-off timing correlation). Paths into the
+  partitions get 22 ps, because on the first layout of release 1.2 sign-off clocked the partitions through the
+  trunk 13 ps later at FF than the flow and missed hold into ``u_bank4`` by 8.3 ps where the flow read +8.9 ps
+  (run record Release 1.2 base with spare cells).
 
 DFT
 ---
@@ -940,8 +945,9 @@ DFT
 - Each partition has N = 4 chains whose lengths lie within 10% of each other (section 3.1 of the same article
   keeps the same bound). Its 5,122 flip-flops give four chains of 1,280 or 1,281.
 - The top has K = 8 core chains. Chain ``k`` enters ``u_bank<k>``, runs through its four chains in series and
-  leaves on ``scan_out[k]``, with about 783 of the top's own ``clk`` flip-flops stitched in, an eighth of them.
-  The 149 ``cfg_clk`` flip-flops form one chain from ``cfg_scan_in`` to ``cfg_scan_out``.
+  leaves on ``scan_out[k]``, with about 810 of the top's own ``clk`` flip-flops stitched in, an eighth of them.
+  The 178 ``cfg_clk`` flip-flops form one chain from ``cfg_scan_in`` to ``cfg_scan_out``. Spare flip-flops are in
+  no chain.
 - The reset synchronizers are bypassed in ``test_mode``, so in ``shift`` the resets are timed as tester inputs
   with 2 ns, and the reset crossing bounds apply in ``func`` only.
 

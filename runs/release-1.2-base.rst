@@ -83,11 +83,16 @@ sign-off's.
      - 40.8 ps
      - 53.5 ps (25.8 in 1.0)
      - 22.5 ps
-   * - port registers from the mean, worst
+   * - port registers from the ``clk`` mean, worst (limit 62.5 ps)
      - 51.8 ps
      - 32.0 ps
-     - 41.4 ps, ``cfg_clk`` (12.3 in 1.0)
+     - 12.3 ps (12.3 in 1.0)
      - 10.4 ps
+   * - port registers from the ``cfg_clk`` mean, worst (limit 125 ps)
+     - (none)
+     - (none)
+     - 41.4 ps (2.2 in 1.0)
+     - 2.7 ps
    * - mean ``clk`` arrival at the registers, SS and FF
      - 224.0, 129.0 ps
      - 223.4, 129.0 ps

@@ -289,3 +289,13 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - 17 and 46 spare groups; 58.7% and 86.3%
      - release-1.2-base
+   * - 28
+     - both, release run of cb76da6 from a clean checkout
+     - sign-off under the release bars; SIGNOFF PASS at both levels
+     - bank +43.3, top +49.0
+     - 0
+     - bank +7.5, top +6.3
+     - 0
+     - 0
+     - 11,767 and 117,139 um2 die; databases equal to row 27's
+     - release-1.2

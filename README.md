@@ -15,7 +15,10 @@ Release 1.2 lays out both levels afresh from the RTL of release 1.1, so the ring
 is in the base layout, and gives both levels spare cells for metal-only changes (the specification, section
 Spare cells). Function, clocks, outlines, pins and targets are those of release 1.1. Figures are from the
 whole sign-off of the working build of commit eb942a7 (run record Release 1.2 base with spare cells in
-runs/), which gave SIGNOFF PASS at both levels and recorded runs/signoff.csv.
+runs/), which gave SIGNOFF PASS at both levels and recorded runs/signoff.csv. The release run of `make signoff
+RELEASE=1` from a clean checkout of commit cb76da6, tagged v1.2 (run record Release 1.2), built the same
+databases byte for byte and gave SIGNOFF PASS at both levels under the release bars, the record check and the
+own checks included, in 1 h 17 min at 8 threads with a peak of 10.4 GB.
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
@@ -34,7 +37,7 @@ runs/), which gave SIGNOFF PASS at both levels and recorded runs/signoff.csv.
 | scan chain lengths within one partition | within 10% | 1,280 to 1,281 (0.1%) | (none) | scan shift simulation |
 | cells at synthesis, against the planned size | 22,000 / 26,828 | 22,376 | 27,386 own; 206,319 with the partitions | sign-off, size |
 | power at the workload (estimate, SRAM views typical only) | (none) | 25.1 mW | 217.0 mW | sign-off, power |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | whole sign-off |
+| sign-off verdict, under the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run |
 
 The planned sizes are the specification's: 22,000 cells for the partition at depth 19, and 26,828 for the top,
 the measured figure that replaced the requirements' 16,000 (the specification's size table gives each unit).
@@ -58,7 +61,9 @@ Closed:
   databases, and both are seen to fail on their bad inputs in tests/cases/.
 - Pins, pin shapes, layers and order and both outlines are those of release 1.1, compared pin by pin. The
   clock trees are new: the integration notes give the new mean arrivals and the partition's insertion beside
-  release 1.1's and ask the chip to rebalance its port registers. Sign-off reads 22.5 ps of clock skew over the top's registers (release 1.0 25.8 ps, release 1.1 53.5 ps) and port registers within 10.4 ps of the mean (41.4 and 12.3 ps before).
+  release 1.1's and ask the chip to rebalance its port registers. Sign-off reads 22.5 ps of clock
+  skew over the top's registers (release 1.0 25.8 ps, release 1.1 53.5 ps), and the top's port registers
+  lie within 10.4 ps of the `clk` mean and 2.7 ps of the `cfg_clk` mean (release 1.1 12.3 and 41.4 ps).
 - Each stage reads each mode's constraints from a clean state, and `make mode-switch` shows no difference
   on both levels' final databases and the top's clock-tree database (a functional exception on pins, which the
   clean reading does not reach, is its bad input).
@@ -71,7 +76,10 @@ Closed:
   distance to a group 25.03 um in the partition and 28.62 um at the top), the four-state reset check (8 of 8),
   scan shift through the 4 partition chains and the 9 top chains, and flat timing (+49.0 ps setup, +5.8 ps hold
   on register paths). The pending list is empty.
-- CI (`.ci/run`, which runs `make ci`) passes on a clean clone with an empty HOME. A clean clone of 79781ab, the flow as released but for the head's spare groups, passed in 14 min 56 s at 6 threads with a peak of 2.1 GB.
+- CI (`.ci/run`, which runs `make ci`) passes on a clean clone of cb76da6 with an empty HOME in 13 min 58 s
+  at 6 threads, with a peak of 2.1 GB, while the release run shared the machine (run record Release 1.2).
+- `make handoff` builds the hand-off views of both levels from the final databases: 37 files, 827 MB in the
+  release checkout (doc/integration.rst lists them).
 - Earlier closures stand: the ring node of release 1.1, the queue at depth 19 with one-hot pointers, the
   router's markers mended in the route and ECO stages, and the flow's timing correlated with sign-off's.
 
