@@ -341,5 +341,7 @@ specification, the flow's settings or the integration notes carry each fix. P6 w
        legalization scatter the top's clock buffers: ``clk`` skew 163 ps and 38.5 mm of clock wire against
        25 ps and 15.7 mm with the spares taken out, and 1,435 routing markers after the ECO.
      - serious
-     - Each group of spares is a region and group of its own, exactly its box.
+     - Each group of spares belongs to a region: the head's where it lies in the top's head, else one of its
+       own, exactly its box. Sign-off reads a region as a fence, so the head's groups could not have regions
+       of their own inside it.
      - the top's clock tree figures in run record Release 1.2 base with spare cells

@@ -805,8 +805,10 @@ Insertion
 ~~~~~~~~~
 
 - Spares are made in the placement stage after the scan chains are stitched, under the name prefix
-  ``spare_``, and placed FIXED. Each group is a region and group of its own, exactly its box. Spares that
-  belonged to no group made the tree builder scatter the top's clock buffers (design review, P6).
+  ``spare_``, and placed FIXED. Each group belongs to a region: the head's where it lies in the top's head,
+  else one of its own, exactly its box. Spares that belonged to no group made the tree builder scatter the
+  top's clock buffers, and sign-off reads a region as a fence that no other cell may enter (design review,
+  P6).
 - Every input is tied low by the group's own ``TIELOx1`` cells, which share the inputs in turn, so no tie drives
   more than 18 pins. Every output is left open. A spare flip-flop or clock gate has its clock pin on a tie net,
   so it is never a sink of the clock tree while unused.
