@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import contextlib
+import csv
 import fnmatch
 import io
 import re
@@ -170,6 +171,39 @@ def read_chains(path):
     return chains
 
 
+def read_table(path, columns):
+    # rows of a committed CSV table with exactly these columns, none empty
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != columns:
+            raise Unreadable(f"{path}: header {header}, {columns} expected")
+        rows = [row for row in reader if row]
+    bad = [row for row in rows if len(row) != len(columns) or not all(field.strip() for field in row)]
+    if bad or not rows:
+        raise Unreadable(f"{path}: {len(rows)} rows" + listed("unreadable", [",".join(row) for row in bad]))
+    return rows
+
+
+def read_patch(patch_path, spares_path):
+    # The patch as {(instance, pin): net} with DEF escapes removed, and the spares table as {spare: role}
+    patch = {}
+    for instance, pin, net in read_table(patch_path, ["instance", "pin", "net"]):
+        if (instance, pin) in patch:
+            raise Unreadable(f"{patch_path}: {instance} {pin} given twice")
+        patch[instance, pin] = net
+    roles = {}
+    for spare, role in read_table(spares_path, ["spare", "role"]):
+        if spare in roles:
+            raise Unreadable(f"{spares_path}: {spare} given twice")
+        roles[spare] = role
+    return {"pins": patch, "roles": roles}
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
 class Check:
     def __init__(self):
         self.failures = 0
@@ -241,7 +275,7 @@ def check_partition(design, settings, sizes, chains, check):
     check_chains(design, settings, chains, check)
 
 
-def check_chains(design, settings, chains, check, separate=()):
+def check_chains(design, settings, chains, check, separate=(), stitched=()):
     # Chains of another clock domain are counted apart and not balanced against the core's
     count = int(settings["scan(chains)"])
     core = {name: len(members) for name, members in chains.items() if name not in separate}
@@ -254,11 +288,13 @@ def check_chains(design, settings, chains, check, separate=()):
         spread = (longest - shortest) / longest if longest else 1.0
         check.expect(spread <= 0.10, f"chain lengths {shortest} to {longest}, spread {100 * spread:.1f}% of 10% allowed")
 
-    # The spare scan flip-flops are in no chain
+    # The spare scan flip-flops are in no chain, unless the patch stitches them in
     prefix = settings["spares(prefix)"]
     flops = sum(1 for c in design["components"] if c[1].startswith("SDFH") and not c[0].startswith(prefix))
     total = sum(len(members) for members in chains.values())
-    check.expect(flops == total, f"{total} flip-flops in chains, {flops} scan flip-flops placed besides the spares")
+    added = f" and {len(stitched)} stitched by the patch" if stitched else ""
+    check.expect(flops + len(stitched) == total,
+                 f"{total} flip-flops in chains, {flops} scan flip-flops placed besides the spares{added}")
 
 
 def check_top(design, settings, sizes, chains, check):
@@ -315,7 +351,7 @@ def listed(label, names):
     return f" ({len(names)} {label}: {shown})"
 
 
-def check_spares(design, settings, library, chains, level, check):
+def check_spares(design, settings, library, chains, level, check, patch=None):
     prefix = settings["spares(prefix)"]
     tie = settings["spares(tie)"]
     reach = float(settings["spares(reach)"])
@@ -416,10 +452,13 @@ def check_spares(design, settings, library, chains, level, check):
     tie_pins = [pin for pin, (direction, _) in library["pins"][plan[tie][0]].items() if direction == "OUTPUT"]
     unfed, driven, clocked = [], [], []
     clock_pins = 0
+
+    # Pins that the patch names are held to it instead
+    patched = set(patch["pins"]) if patch else set()
     for name, (group, kind) in sorted(kinds.items()):
         for pin, (direction, use) in library["pins"][spares[name][1]].items():
             net = pin_net.get((name, pin))
-            if use in ("POWER", "GROUND"):
+            if use in ("POWER", "GROUND") or (name, pin) in patched:
                 continue
             if kind == tie and direction == "OUTPUT":
                 if net not in (None, f"{name}_net"):
@@ -449,9 +488,21 @@ def check_spares(design, settings, library, chains, level, check):
     check.expect(not clocked, f"{clock_pins} spare clock pins on their group's tie nets, none in the clock tree"
                  + listed("not", clocked))
 
+    # A spare in use that the patch does not name is a change outside the patch
+    if patch:
+        users = {pin.split("/")[0] for pin in unfed + driven}
+        unnamed = sorted(name for name in users if name not in {instance for instance, _ in patched})
+        check.expect(not unnamed, "every spare in use named by the patch" + listed("not named", unnamed))
+
     # CHAINS
+    # A spare scan flip-flop whose scan input the patch connects must be in the chain list, and no other
+    stitched = {instance for instance, pin in patched if instance in spares and pin == "SI"}
     chained = [member for members in chains.values() for member in members if member.startswith(prefix)]
-    check.expect(not chained, "no spare in the scan chains" + listed("found", chained))
+    check.expect(not set(chained) - stitched, "no spare in the scan chains" + (" but those stitched by the patch"
+                 if patch else "") + listed("found", set(chained) - stitched))
+    if patch:
+        check.expect(stitched <= set(chained), "every spare that the patch stitches in the chain list"
+                     + listed("missing", stitched - set(chained)))
 
     # KEEP-OUTS
     keepouts = []
@@ -498,10 +549,72 @@ def check_final(placed, final, prefix, check):
                  "orientation in the final DEF" + listed("moved or gone", moved) + listed("new", new))
 
 
-def run(args, stage, final, overrides):
+def check_patch(placed, final, settings, library, patch, check):
+    prefix = settings["spares(prefix)"]
+    components = {plain(c[0]): c for c in final["components"]}
+    before = {plain(c[0]): c for c in placed["components"]}
+    homes = {}
+    for net, pins in final["nets"].items():
+        for inst, pin in pins:
+            homes.setdefault((plain(inst), pin), []).append(plain(net))
+
+    # USED SPARES
+    used = sorted({instance for instance, _ in patch["pins"] if instance.startswith(prefix)})
+    unplaced = [name for name in used if name not in components]
+    check.expect(not unplaced, f"{len(used)} spares of the patch placed" + listed("not", unplaced))
+    for name in used:
+        if name in unplaced:
+            continue
+        match = re.fullmatch(rf"({re.escape(prefix)}g\d+)_(\w+)_\d+", name)
+        group, kind = match.groups() if match else ("no group", "no kind")
+        master = components[name][1]
+        pins = library["pins"].get(master, {})
+        nets = ", ".join(f"{pin} {'/'.join(homes.get((name, pin), ['open']))}" for pin, (_, use) in pins.items()
+                         if use not in ("POWER", "GROUND"))
+        print(f"used: {name} {kind} of {group} ({master}): {nets}; {patch['roles'].get(name, 'no role')}")
+
+    # Both tables name the same spares
+    roles = set(patch["roles"])
+    check.expect(set(used) == roles, f"{len(used)} spares of the patch, each listed in the spares table and the reverse"
+                 + listed("not in the spares table", set(used) - roles)
+                 + listed("in the spares table only", roles - set(used)))
+
+    # PINS ON THEIR NETS
+    # Every pin the patch names sits on its net and no other; a pin that left its old net is on one net only
+    wrong = []
+    for (instance, pin), net in sorted(patch["pins"].items()):
+        found = homes.get((instance, pin), [])
+        if found != [net]:
+            wrong.append(f"{instance}/{pin} on {' and '.join(found) or 'no net'}, {net} expected")
+    check.expect(not wrong, f"{len(patch['pins'])} pins of the patch on their nets" + listed("not", wrong))
+
+    # New nets hold the patch's pins alone
+    new = sorted({net for net in patch["pins"].values() if net.startswith("eco_")})
+    old = sorted(net for net in new if net in {plain(name) for name in placed["nets"]})
+    check.expect(not old, f"{len(new)} new nets of the patch absent from the placed DEF" + listed("present", old))
+    nets = {plain(name): {(plain(inst), pin) for inst, pin in pins} for name, pins in final["nets"].items()}
+    other = []
+    for net in new:
+        expected = {key for key, value in patch["pins"].items() if value == net}
+        extra = nets.get(net, set()) - expected
+        other += [f"{net} {inst}/{pin}" for inst, pin in sorted(extra)]
+    check.expect(not other, f"{len(new)} new nets hold the pins of the patch alone" + listed("other pins", other))
+    stray = sorted(net for net in nets if net.startswith("eco_") and net not in new)
+    check.expect(not stray, "no new net outside the patch" + listed("found", stray))
+
+    # Used spares stay FIXED where they were placed
+    moved = [name for name in used if name in components and (name not in before or components[name][5] != "FIXED"
+             or components[name][2:5] != before[name][2:5])]
+    check.expect(not moved, f"{len(used)} spares of the patch FIXED at their placed place and orientation"
+                 + listed("moved or not FIXED", moved))
+
+
+def run(args, stage, final, overrides, chain_list=None, tables=None):
     check = Check()
-    needed = [stage / "place.def", stage / "chains.txt", Path(args.config), Path(args.cells)]
+    chain_list = chain_list or stage / "chains.txt"
+    needed = [stage / "place.def", chain_list, Path(args.config), Path(args.cells)]
     needed += [final / f"{args.level}.def"] if final else []
+    needed += tables or []
     for path in needed:
         if not path.exists():
             print(f"FAIL: {path} is missing")
@@ -512,7 +625,8 @@ def run(args, stage, final, overrides):
         macros = read_sizes(setup["macro_lef"] + args.lef)
         settings = {**read_settings(args.config), **overrides}
         placed = read_def(stage / "place.def")
-        chains = read_chains(stage / "chains.txt")
+        chains = read_chains(chain_list)
+        patch = read_patch(*tables) if tables else None
         spare_masters = set(settings["spares(group)"].split())
         library = {"sizes": {**cells, **macros}, "cells": set(cells), "macros": set(macros),
                    "partitions": set(read_sizes(args.lef)), "pins": read_pins(setup["cell_lef"], spare_masters),
@@ -525,9 +639,14 @@ def run(args, stage, final, overrides):
             check_spares(placed, settings, library, chains, args.level, check)
         else:
             design = read_def(final / f"{args.level}.def")
-            check_chains(design, settings, chains, check, separate=("cfg_scan_in",) if args.level == "mme" else ())
-            check_spares(design, settings, library, chains, args.level, check)
-            check_final(placed, design, settings["spares(prefix)"], check)
+            prefix = settings["spares(prefix)"]
+            stitched = {name for name, pin in patch["pins"] if name.startswith(prefix) and pin == "SI"} if patch else ()
+            check_chains(design, settings, chains, check, separate=("cfg_scan_in",) if args.level == "mme" else (),
+                         stitched=stitched)
+            check_spares(design, settings, library, chains, args.level, check, patch)
+            check_final(placed, design, prefix, check)
+            if patch:
+                check_patch(placed, design, settings, library, patch, check)
     except Unreadable as error:
         check.expect(False, str(error))
     except KeyError as error:
@@ -542,7 +661,8 @@ def run(args, stage, final, overrides):
 
 # BAD INPUTS
 # Each case edits copies of place.def and chains.txt, or a final DEF copied from place.def, and names text
-# that its failures must show.
+# that its failures must show. With the patch, the cases (spares_eco_*.txt) edit copies of the final DEF, its
+# chain list and the spares table instead.
 
 def edit_def(text, word, words):
     if word not in ("move", "status", "delete", "connect") or word == "move" and words[1] not in ("by", "to"):
@@ -584,12 +704,19 @@ def edit_def(text, word, words):
 def run_case(args, lines, folder):
     stage = Path(args.stage)
     placed = (stage / "place.def").read_text()
-    chains = (stage / "chains.txt").read_text()
-    edited = placed
-    mode, expected, overrides = "place", [], {}
+    placed_chains = (stage / "chains.txt").read_text()
+    chains = placed_chains
+    mode, expected, overrides = "eco" if args.patch else "place", [], {}
+    if mode == "eco":
+        edited = (Path(args.final) / f"{args.level}.def").read_text()
+        chains = final_chains(args).read_text()
+        patch = Path(args.patch).read_text()
+        roles = Path(args.patch_spares).read_text()
+    else:
+        edited = placed
     for line in lines:
         word, _, rest = line.strip().partition(" ")
-        if word == "mode" and rest in ("place", "final"):
+        if word == "mode" and rest in ("place", "final", "eco") and (rest == "eco") == (mode == "eco"):
             mode = rest
         elif word == "expect":
             expected.append(rest)
@@ -602,26 +729,51 @@ def run_case(args, lines, folder):
             if not header:
                 raise Unreadable(f"chain {name}: no such chain")
             chains = chains[:header.start()] + f"chain {name} {int(header.group(1)) + 1}\n  {member}" + chains[header.end():]
+        elif word == "chains" and rest == "placement" and mode == "eco":
+            chains = placed_chains
+        elif word == "unlist" and mode == "eco":
+            kept = [row for row in roles.splitlines(keepends=True) if row.split(",")[0] != rest]
+            if len(kept) == len(roles.splitlines()):
+                raise Unreadable(f"unlist {rest}: not in the spares table")
+            roles = "".join(kept)
         elif word and not word.startswith("#"):
             edited = edit_def(edited, word, rest.split())
 
     (folder / "place").mkdir(exist_ok=True)
     (folder / "final").mkdir(exist_ok=True)
     (folder / "place" / "place.def").write_text(edited if mode == "place" else placed)
-    (folder / "place" / "chains.txt").write_text(chains)
+    (folder / "place" / "chains.txt").write_text(placed_chains if mode == "eco" else chains)
     (folder / "final" / f"{args.level}.def").write_text(edited)
+    tables, chain_list = None, None
+    if mode == "eco":
+        chain_list = folder / "final" / "chains.txt"
+        chain_list.write_text(chains)
+        tables = [folder / "final" / "patch.csv", folder / "final" / "patch_spares.csv"]
+        tables[0].write_text(patch)
+        tables[1].write_text(roles)
     output = io.StringIO()
     with contextlib.redirect_stdout(output):
-        failures = run(args, folder / "place", folder / "final" if mode == "final" else None, overrides)
+        failures = run(args, folder / "place", folder / "final" if mode != "place" else None, overrides, chain_list,
+                       tables)
     return failures, [line for line in output.getvalue().splitlines() if line.startswith("FAIL")], expected
 
 
+def final_chains(args):
+    # The ECO stage writes its own chain list beside its DEF
+    if args.chains:
+        return Path(args.chains)
+    return Path(args.final) / "chains.txt" if args.patch else Path(args.stage) / "chains.txt"
+
+
 def bad_inputs(args):
-    # The unedited input must pass in both modes, and each case must fail with every text it expects
+    # The unedited input must pass (in both modes without the patch), and each case must fail with every text
+    # it expects
     check = Check()
-    cases = sorted(CASES.glob(CASE_NAMES[args.level]))
-    check.expect(len(cases) > 0, f"{len(cases)} cases {CASE_NAMES[args.level]}")
-    runs = [("unedited", []), ("unedited as the final DEF", ["mode final"])]
+    pattern = "spares_eco_*.txt" if args.patch else CASE_NAMES[args.level]
+    cases = sorted(CASES.glob(pattern))
+    check.expect(len(cases) > 0, f"{len(cases)} cases {pattern}")
+    runs = [("unedited final DEF of the patch", [])] if args.patch else \
+        [("unedited", []), ("unedited as the final DEF", ["mode final"])]
     runs += [(case.stem, case.read_text().splitlines()) for case in cases]
     with tempfile.TemporaryDirectory() as folder:
         for name, lines in runs:
@@ -650,11 +802,19 @@ def main():
     parser.add_argument("--cells", required=True, help="cells.tcl of the set-up")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as the partition's abstract")
     parser.add_argument("--final", help="final stage folder with LEVEL.def, whose spares are checked against place.def")
+    parser.add_argument("--patch", help="metal-only patch as instance,pin,net rows, which the used spares must follow")
+    parser.add_argument("--patch-spares", help="the patch's spares as spare,role rows")
+    parser.add_argument("--chains", help="chain list of the final DEF (default: chains.txt of the final folder with "
+                        "--patch, else of the stage)")
     parser.add_argument("--bad-inputs", action="store_true", help="run the spare cases of tests/cases on copies")
     args = parser.parse_args()
+    if bool(args.patch) != bool(args.patch_spares) or (args.patch or args.chains) and not args.final:
+        parser.error("--patch and --patch-spares go together, and with --chains need --final")
     if args.bad_inputs:
         return 1 if bad_inputs(args) else 0
-    return 1 if run(args, Path(args.stage), Path(args.final) if args.final else None, {}) else 0
+    tables = [Path(args.patch), Path(args.patch_spares)] if args.patch else None
+    chain_list = final_chains(args) if args.final else None
+    return 1 if run(args, Path(args.stage), Path(args.final) if args.final else None, {}, chain_list, tables) else 0
 
 
 if __name__ == "__main__":
