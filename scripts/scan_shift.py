@@ -165,12 +165,19 @@ class Tracer:
 
 
 def read_chain_report(path):
+    # lengths and members of each chain, scan input side first, without the names' escapes
     lengths = {}
+    members = {}
+    name = None
     for line in path.read_text().splitlines():
         match = re.match(r"chain (\S+) (\d+)", line)
         if match:
-            lengths[match.group(1)] = int(match.group(2))
-    return lengths
+            name = match.group(1)
+            lengths[name] = int(match.group(2))
+            members[name] = []
+        elif line.strip() and name:
+            members[name].append(line.strip().replace("\\", ""))
+    return lengths, members
 
 
 # TESTBENCH
@@ -231,18 +238,24 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--macro-model", required=True)
     parser.add_argument("--out", type=Path, default=Path("build/checks/scan"))
+    parser.add_argument("--bank-chains", type=Path, help="the partition's chain list (default: the bank stage's)")
+    parser.add_argument("--top-chains", type=Path, help="the top's chain list (default: chains.txt of the top stage)")
+    parser.add_argument("--bad-top-chains", type=Path, help="a chain list of the top that the netlist must fail")
     parser.add_argument("--bad-inputs", action="store_true", help="also show that a cut link fails")
     args = parser.parse_args()
 
     bank_netlist = args.bank_stage / "mme_bank.v"
-    bank_report = args.bank_stage / "chains.txt"
+    args.bank_chains = args.bank_chains or args.bank_stage / "chains.txt"
+    bank_report = args.bank_chains
     needed = [bank_netlist, bank_report]
     if args.level == "mme":
         if args.top_stage is None:
             sys.exit("scan check: the top needs --top-stage")
         top_netlist = args.top_stage / "mme.v"
-        top_report = args.top_stage / "chains.txt"
-        needed += [top_netlist, top_report]
+        args.top_chains = args.top_chains or args.top_stage / "chains.txt"
+        needed += [top_netlist, args.top_chains] + ([args.bad_top_chains] if args.bad_top_chains else [])
+    elif args.bad_top_chains:
+        sys.exit("scan check: --bad-top-chains needs the top")
     missing = [str(path) for path in needed if not path.exists()]
     if missing:
         sys.exit(f"scan check: no stitched netlist or chain list yet: {', '.join(missing)}")
@@ -283,6 +296,17 @@ def main():
             if bad_code == 0:
                 code = 1
 
+    # A stale chain list of the top, such as placement's after the ECO stitched a spare in, must fail
+    if args.bad_top_chains:
+        bad_folder = args.out / f"{args.level}_bad_chains"
+        bad_folder.mkdir(parents=True, exist_ok=True)
+        bad_results = []
+        bad_code = check(args, bad_folder, bank_netlist, bad_results, top_chains=args.bad_top_chains)
+        seen = "; ".join(f"{name}: {detail}" for name, verdict, detail in bad_results if verdict == "FAIL")
+        results.append((f"bad: chain list {args.bad_top_chains}", "fails" if bad_code else "PASSED", seen))
+        if bad_code == 0:
+            code = 1
+
     width = max(len(result[0]) for result in results)
     for name, verdict, detail in results:
         print(f"{name:<{width}}  {verdict:<6}  {detail}")
@@ -291,27 +315,30 @@ def main():
     return 1 if failed or code else 0
 
 
-def check(args, folder, bank_netlist, results, trace_optional=False):
+def check(args, folder, bank_netlist, results, trace_optional=False, top_chains=None):
     modules = read_netlist(bank_netlist)
-    bank_lengths = read_chain_report(args.bank_stage / "chains.txt")
+    bank_lengths, bank_members = read_chain_report(args.bank_chains)
     sources = list(args.models) + [args.macro_model, str(bank_netlist)]
     if args.level == "mme":
         modules.update(read_netlist(args.top_stage / "mme.v"))
-        top_lengths = read_chain_report(args.top_stage / "chains.txt")
+        top_lengths, top_members = read_chain_report(top_chains or args.top_chains)
         sources.append(str(args.top_stage / "mme.v"))
     top = modules[args.level]
     tracer = Tracer(modules, args.level)
 
     # CHAINS
+    # Each chain also names the level's own flip-flops in their order; at the top the partitions' lie between
     chains = []
     if args.level == "mme_bank":
-        pairs = [(f"scan_in[{k}]", f"scan_out[{k}]", "clk", bank_lengths[f"scan_in[{k}]"]) for k in range(4)]
+        pairs = [(f"scan_in[{k}]", f"scan_out[{k}]", "clk", bank_lengths[f"scan_in[{k}]"],
+                  bank_members[f"scan_in[{k}]"]) for k in range(4)]
     else:
         bank_total = sum(bank_lengths[f"scan_in[{k}]"] for k in range(4))
-        pairs = [(f"scan_in[{k}]", f"scan_out[{k}]", "clk", bank_total + top_lengths[f"scan_out[{k}]"]) for k in range(8)]
-        pairs.append(("cfg_scan_in", "cfg_scan_out", "cfg_clk", top_lengths["cfg_scan_in"]))
+        pairs = [(f"scan_in[{k}]", f"scan_out[{k}]", "clk", bank_total + top_lengths[f"scan_out[{k}]"],
+                  top_members[f"scan_out[{k}]"]) for k in range(8)]
+        pairs.append(("cfg_scan_in", "cfg_scan_out", "cfg_clk", top_lengths["cfg_scan_in"], top_members["cfg_scan_in"]))
     code = 0
-    for scan_in, scan_out, clock, expected in pairs:
+    for scan_in, scan_out, clock, expected, members in pairs:
         try:
             source, flops, inversions = tracer.trace(args.level, scan_out)
         except ValueError as error:
@@ -325,6 +352,14 @@ def check(args, folder, bank_netlist, results, trace_optional=False):
                 results.append((f"{args.level} {scan_out} trace", "FAIL",
                                 f"from {source}, {len(flops)} flip-flops, chain list says {expected} from {scan_in}"))
                 code = 1
+        elif [flop for flop in reversed(flops) if "/" not in flop] != members:
+            own = [flop for flop in reversed(flops) if "/" not in flop]
+            first = next((k for k, pair in enumerate(zip(own, members)) if pair[0] != pair[1]),
+                         min(len(own), len(members)))
+            results.append((f"{args.level} {scan_out} order", "FAIL",
+                            f"own flip-flop {first + 1} of {len(own)} is {(own + ['none'])[first]}, the chain list has "
+                            f"{(members + ['none'])[first]}"))
+            code = 1
         chains.append({"in": scan_in, "out": scan_out, "clock": clock, "length": expected,
                        "inversions": inversions if flops else expected})
 
