@@ -4,21 +4,36 @@
 CHECKS_DIR := $(BUILD)/checks
 CHECK_RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v
 
-.PHONY: reset-check reset-check-netlist scan-check scan-check-bank scan-check-top
+# RESET CHECK
+# The top of release 1.3 (release 1.2 with the crossing's patch, from make eco-rtl) through the power-up
+# sequences and a configuration reset alone around a header's load. Release 1.2 (rtl/ or its netlist) is the
+# bad input: it must fail every sequence that breaks its power-up order rule. Netlists are not built here,
+# so a missing one fails the check; the ECO stage's final netlist is the default.
+RESET_OUT ?= $(CHECKS_DIR)/reset
+RESET_NETLIST ?= $(BUILD)/mme/metal_eco/mme.v
+RESET_BANK_NETLIST ?= $(BUILD)/mme_bank/eco/mme_bank.v
+RESET_BASE_NETLIST ?= $(BUILD)/mme/eco/mme.v
+RESET_SEEDS ?= 1 2 3 4 5 6
+RESET_ARGS = --build $(BUILD) --out $(RESET_OUT) --rtl-models $(CHECK_RTL_MODELS)
 
-reset-check: ## four-state reset simulation of the top RTL, with its bad inputs
-	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py --view rtl --out $(CHECKS_DIR)/reset \
-		--rtl-models $(CHECK_RTL_MODELS) --bad-inputs
+.PHONY: reset-check reset-check-netlist reset-check-two-state
 
-# The synthesized netlists run with the kit's cell models; the flip-flops of both levels are kit cells.
-reset-check-netlist: $(mme_SYNTH_NETLIST) $(mme_bank_SYNTH_NETLIST) ## four-state reset simulation of the synthesized top
-	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py --view netlist --out $(CHECKS_DIR)/reset \
-		--netlist $(mme_SYNTH_NETLIST) --bank-netlist $(mme_bank_SYNTH_NETLIST) \
-		--models $(SETUP_MODELS) --rtl-models $(CHECK_RTL_MODELS)
+reset-check: $(ECO_RTL_STAMP) ## four-state reset simulation of the patched top RTL, release 1.2 and other bad inputs
+	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py --view rtl $(RESET_ARGS) --bad-inputs
 
+reset-check-netlist: $(SETUP_STAMP) ## four-state reset simulation of the top's netlist (RESET_NETLIST), release 1.2's as bad input
+	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py --view netlist $(RESET_ARGS) --netlist $(RESET_NETLIST) \
+		--bank-netlist $(RESET_BANK_NETLIST) --base-netlist $(RESET_BASE_NETLIST) --models $(SETUP_MODELS)
+
+reset-check-two-state: $(ECO_RTL_STAMP) ## power-up sequences from random register values, one run per seed (RESET_SEEDS)
+	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py $(RESET_ARGS) --two-state $(RESET_SEEDS)
+
+# SCAN SHIFT
 # Chains are taken from the placed netlists and checked against the chain lists that placement writes
 SCAN_BANK_STAGE ?= $(BUILD)/mme_bank/place
 SCAN_TOP_STAGE ?= $(BUILD)/mme/place
+
+.PHONY: scan-check scan-check-bank scan-check-top
 
 scan-check: scan-check-bank scan-check-top ## scan shift through every chain of both levels
 

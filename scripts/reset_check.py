@@ -10,27 +10,54 @@ BENCH = Path("tests/cases/reset_check_tb.sv")
 BENCH_TOP = "reset_check_tb"
 MEMORIES = 32
 
-# RESET SEQUENCES
-# Lengths in cycles of each domain's own clock. At power-up the core reset must be held until four cfg_clk
-# and four clk cycles after the configuration reset was asserted (the integration notes).
-SEQUENCES = [
-    ("both_long", {"core_reset_cycles": 16, "cfg_reset_cycles": 8, "cfg_reset_start": 0}),
-    ("both_shortest", {"core_reset_cycles": 4, "cfg_reset_cycles": 4, "cfg_reset_start": 0}),
-    ("cfg_short_then_core", {"core_reset_cycles": 16, "cfg_reset_cycles": 1, "cfg_reset_start": 0}),
-    ("cfg_inside_core", {"core_reset_cycles": 16, "cfg_reset_cycles": 4, "cfg_reset_start": 2}),
-    ("cfg_with_core_shortest", {"core_reset_cycles": 12, "cfg_reset_cycles": 4, "cfg_reset_start": 0}),
+# The ring node's output register is reset synchronously from the second plain flop after the reset
+# synchronizer, which asserts without a clock. Its valid and first bits are known from the third rising
+# cfg_clk edge after cfg_rst_n falls.
+RING_KNOWN_EDGE = 3
+
+# Edges of both clocks coincide at this phase (cfg_clk is half the rate of clk)
+SHARED_EDGE_PHASE = 0.625
+
+# POWER-UP SEQUENCES
+# Lengths in cycles of each domain's own clock. Each entry gives the domains whose outputs must be sampled
+# and whether it breaks the release 1.2 order rule (rst_n held until four cfg_clk and four clk cycles after
+# cfg_rst_n is asserted). The first five are the sequences of that rule.
+POWER_UP = [
+    ("both_long", {"core_reset_cycles": 16, "cfg_reset_cycles": 8}, ("clk", "cfg_clk"), False),
+    ("both_shortest", {"core_reset_cycles": 4, "cfg_reset_cycles": 4}, ("clk", "cfg_clk"), False),
+    ("cfg_short_then_core", {"core_reset_cycles": 16, "cfg_reset_cycles": 1}, ("clk", "cfg_clk"), False),
+    ("cfg_inside_core", {"core_reset_cycles": 16, "cfg_reset_cycles": 4, "cfg_reset_start": 2},
+     ("clk", "cfg_clk"), False),
+    ("cfg_with_core_shortest", {"core_reset_cycles": 12, "cfg_reset_cycles": 4}, ("clk", "cfg_clk"), False),
+    ("core_first_cfg_clk_stopped", {"core_reset_cycles": 8, "cfg_clk_stopped": 1}, ("clk",), True),
+    ("core_first_cfg_clk_after_1", {"core_reset_cycles": 8, "cfg_reset_cycles": 4, "cfg_clk_start": 1},
+     ("clk", "cfg_clk"), True),
+    ("core_first_cfg_clk_after_4", {"core_reset_cycles": 8, "cfg_reset_cycles": 4, "cfg_clk_start": 4},
+     ("clk", "cfg_clk"), True),
+    ("core_first_cfg_clk_after_20", {"core_reset_cycles": 8, "cfg_reset_cycles": 4, "cfg_clk_start": 20},
+     ("clk", "cfg_clk"), True),
+    ("core_first_cfg_clk_after_400", {"core_reset_cycles": 4, "cfg_reset_cycles": 6, "cfg_clk_start": 400},
+     ("clk", "cfg_clk"), True),
+    ("both_on_one_edge", {"core_reset_cycles": 8, "cfg_reset_cycles": 4, "same_edge": 1,
+                          "cfg_phase": SHARED_EDGE_PHASE}, ("clk", "cfg_clk"), False),
 ]
 
-# Outside the power-up rule: the core leaves reset before the configuration reset reaches the crossing, so a
-# request flop that was never reset can write the table. The check must show it.
-OUT_OF_ORDER = ("cfg_late_core_first", {"core_reset_cycles": 6, "cfg_reset_cycles": 4, "cfg_reset_start": 2})
+# IN OPERATION
+# A configuration reset alone, falling just after each clk edge from two before to two after the edge at
+# which a header's word 2 is loaded. Edges are shared, so edge 0 is the load edge itself. At six edges
+# before, the reset reaches the node in time to lose the header, which is then sent again.
+CUTS = [(f"cfg_reset_at_load_edge{offset:+d}", {"cut": 1, "cut_offset": offset, "cfg_phase": SHARED_EDGE_PHASE},
+         ("clk", "cfg_clk"), False) for offset in (-6, -2, -1, 0, 1, 2)]
+
+SEQUENCES = POWER_UP + CUTS
 
 # The return head's valid register loses its reset in this copy
-REMOVED_RESET = ("rtl/mme_return.sv", "        valid_q <= 1'b0;\n", "        valid_q <= valid_q;\n")
+REMOVED_RESET = ("mme_return.sv", "        valid_q <= 1'b0;\n", "        valid_q <= valid_q;\n")
 
 
-def design_files(level):
-    return json.loads(Path(f"designs/{level}.json").read_text())["files"]
+def design_files(design, build):
+    files = json.loads(Path(design).read_text())["files"]
+    return [Path(build) / name[len("build/"):] if name.startswith("build/") else Path(name) for name in files]
 
 
 def rtl_probes():
@@ -38,131 +65,256 @@ def rtl_probes():
         'localparam string PROBE_VIEW = "rtl";',
         'localparam string PROBE_DESC_WRITE = "u_cfg_cdc.desc_write";',
         "wire probe_desc_write = dut.u_cfg_cdc.desc_write;",
+        "wire probe_core_reset = dut.core_reset;",
         f"wire [{MEMORIES - 1}:0] probe_desc_valid;",
+        f"wire [{MEMORIES - 1}:0] probe_entry_enable;",
         f"for (genvar m = 0; m < {MEMORIES}; m++) begin : g_probe",
         "  assign probe_desc_valid[m] = dut.u_desc_table.g_entry[m].valid_q;",
+        "  assign probe_entry_enable[m] = dut.u_desc_table.g_entry[m].entry_enable;",
         "end",
     ]
     return "\n".join(lines) + "\n"
 
 
-# Synthesis keeps register names, so each valid bit is found by its flip-flop; the write strobe is a
-# plain net there and is left out.
+def netlist_instances(text, pattern):
+    found = {}
+    for match in re.finditer(rf"^\s*(\w+)\s+\\?({pattern})\s*\((.*?)\);", text, re.M | re.S):
+        found[match.group(2)] = (match.group(1), match.group(3))
+    return found
+
+
+# A register's value from its flip-flop, whichever output the netlist uses
+def register_value(name, pins):
+    if re.search(r"\.QN\s*\(", pins):
+        return f"~dut.\\{name} .QN"
+    if re.search(r"\.Q\s*\(", pins):
+        return f"dut.\\{name} .Q"
+    sys.exit(f"reset check: flip-flop {name} has neither Q nor QN connected")
+
+
+# Synthesis and layout keep register and clock gate names, so each valid bit is found by its flip-flop and
+# each entry's write by its clock gate's enable. The write strobe itself is a plain net there.
 def netlist_probes(netlist):
     text = netlist.read_text()
-    found = {}
-    for match in re.finditer(r"^\s*(\w+)\s+\\(u_desc_table\.g_entry\[(\d+)\]\.valid_q\S*)\s*\(", text, re.M):
-        cell, name, index = match.group(1), match.group(2), int(match.group(3))
-        found[index] = (cell, name)
-    if sorted(found) != list(range(MEMORIES)):
-        sys.exit(f"reset check: {netlist} has descriptor valid flip-flops {sorted(found)}, not all {MEMORIES}")
+    valid = {}
+    for name, (cell, pins) in netlist_instances(text, r"u_desc_table\.g_entry\[\d+\]\.valid_q\S*").items():
+        valid[int(re.search(r"\[(\d+)\]", name).group(1))] = register_value(name, pins)
+    gates = {}
+    for name, (cell, pins) in netlist_instances(text, r"u_desc_table\.g_entry\[\d+\]\.u_gate\.u_icg").items():
+        gates[int(re.search(r"\[(\d+)\]", name).group(1))] = f"dut.\\{name} .ENA"
+    core_reset = netlist_instances(text, r"core_rst_n_q2\S*")
+    if sorted(valid) != list(range(MEMORIES)) or sorted(gates) != list(range(MEMORIES)) or len(core_reset) != 1:
+        sys.exit(f"reset check: {netlist} has valid flip-flops {sorted(valid)}, entry clock gates {sorted(gates)} "
+                 f"and core reset flip-flops {sorted(core_reset)}, not {MEMORIES}, {MEMORIES} and one")
+    name, (cell, pins) = next(iter(core_reset.items()))
     lines = [
         'localparam string PROBE_VIEW = "netlist";',
         'localparam string PROBE_DESC_WRITE = "descriptor write strobe (not in the netlist)";',
         "wire probe_desc_write = 1'b0;",
+        f"wire probe_core_reset = ~({register_value(name, pins)});",
         f"wire [{MEMORIES - 1}:0] probe_desc_valid;",
+        f"wire [{MEMORIES - 1}:0] probe_entry_enable;",
     ]
     for index in range(MEMORIES):
-        cell, name = found[index]
-        output = "QN" if "QN" in cell else "Q"
-        invert = "~" if output == "QN" else ""
-        lines.append(f"assign probe_desc_valid[{index}] = {invert}dut.\\{name} .{output};")
+        lines.append(f"assign probe_desc_valid[{index}] = {valid[index]};")
+        lines.append(f"assign probe_entry_enable[{index}] = {gates[index]};")
     return "\n".join(lines) + "\n"
 
 
-def write_setup(folder, sources, probes):
+# Taps, fillers and decaps have no function and no model in the kit's Verilog
+def physical_cells(folder, netlists):
+    cells = set()
+    for netlist in netlists:
+        cells |= set(re.findall(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*)\s", netlist.read_text(), re.M))
+    path = folder / "physical_cells.v"
+    path.write_text("".join(f"module {cell};\nendmodule\n" for cell in sorted(cells)))
+    return path
+
+
+class Design:
+    def __init__(self, label, folder, sources, probes, gates):
+        self.label = label
+        self.folder = folder
+        self.gates = gates
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "reset_probes.svh").write_text(probes)
+        (folder / "files.f").write_text("\n".join(str(source) for source in sources + [BENCH]) + "\n")
+        missing = [str(source) for source in sources if not Path(source).exists()]
+        if missing:
+            sys.exit(f"reset check: {label} is missing {' '.join(missing)}")
+
+
+def rtl_design(label, folder, files, models):
+    return Design(label, folder, files + models, rtl_probes(), False)
+
+
+def netlist_design(label, folder, netlist, bank_netlist, models, macros):
+    for path in (netlist, bank_netlist):
+        if not path.exists():
+            sys.exit(f"reset check: {label} netlist {path} does not exist")
     folder.mkdir(parents=True, exist_ok=True)
-    (folder / "reset_probes.svh").write_text(probes)
-    (folder / "files.f").write_text("\n".join(str(source) for source in sources + [BENCH]) + "\n")
+    stubs = physical_cells(folder, [netlist, bank_netlist])
+    sources = [stubs] + models + macros + [bank_netlist, netlist]
+    return Design(label, folder, sources, netlist_probes(netlist), True)
 
 
-def run(folder, name, plusargs, gates):
+# RUN ONE SEQUENCE
+def run(design, name, plusargs, domains, seed=None):
     command = ["tools/sim_run.sh"]
-    if gates:
+    if design.gates:
         command.append("--gates")
-    command += [str(folder / "files.f"), BENCH_TOP, f"+incdir+{folder}"]
-    command += [f"+{key}={value}" for key, value in plusargs.items()]
-    log = folder / f"{name}.log"
+    if seed is not None:
+        command += ["--random-start", str(seed), "mme"]
+    command += [str(design.folder / "files.f"), BENCH_TOP, f"+incdir+{design.folder}"]
+    settings = dict(plusargs, ring_known_edge=plusargs.get("ring_known_edge", RING_KNOWN_EDGE),
+                    expect_ring_samples=int("cfg_clk" in domains))
+    command += [f"+{key}={value}" for key, value in settings.items()]
+    log = design.folder / (f"{name}.log" if seed is None else f"{name}_seed{seed}.log")
     with log.open("w") as handle:
         handle.write(" ".join(command) + "\n")
         handle.flush()
-        code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode
+        try:
+            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=600).returncode
+        except subprocess.TimeoutExpired:
+            code = "time-out"
     text = log.read_text()
     passed = code == 0 and "RESET CHECK PASS" in text and "RESET CHECK FAIL" not in text
-    counts = re.findall(r"^unknown samples of (.+): (\d+)$", text, re.M)
-    first = re.search(r"^UNKNOWN .*$", text, re.M)
-    detail = ", ".join(f"{signal} {count}" for signal, count in counts)
-    if not passed and not detail:
-        detail = f"exit {code}, see {log}"
+
+    # DETAIL
+    samples = re.search(r"^samples: clk (\d+), cfg_clk (\d+)$", text, re.M)
+    counts = re.search(r"^descriptor writes (\d+), headers taken (\d+), descriptors sent (\d+)", text, re.M)
+    if not samples or not counts:
+        passed = False
+        return passed, f"exit {code}, no result, see {log}", ""
+    detail = (f"samples clk {samples.group(1)}, cfg_clk {samples.group(2)} (stated: {' '.join(domains)}); "
+              f"writes {counts.group(1)}, taken {counts.group(2)}, sent {counts.group(3)}")
+    unknown = re.findall(r"^unknown samples of (.+): (\d+)$", text, re.M)
+    if unknown:
+        detail += "; unknown " + ", ".join(f"{signal} {count}" for signal, count in unknown)
+    cut = re.search(r"^memory 12 across the configuration reset: taken (\d+), written (\d+)$", text, re.M)
+    if cut:
+        detail += f"; across the reset taken {cut.group(1)}, written {cut.group(2)}"
+    first = re.search(r"^(UNKNOWN|ERROR) .*$", text, re.M)
     return passed, detail, first.group(0) if first else ""
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--view", choices=["rtl", "netlist"], default="rtl")
-    parser.add_argument("--netlist", type=Path, help="top netlist")
-    parser.add_argument("--bank-netlist", type=Path, help="bank partition netlist")
-    parser.add_argument("--models", nargs="*", default=[], help="cell models for a netlist")
-    parser.add_argument("--rtl-models", nargs="*", default=[], help="models of the kit cells and macros in the RTL")
-    parser.add_argument("--out", type=Path, default=Path("build/checks/reset"))
-    parser.add_argument("--bad-inputs", action="store_true", help="also show that the check fails on bad inputs")
-    args = parser.parse_args()
-
+# A sequence on a design that breaks its order rule is the bad input: it must fail
+def run_sequences(design, sequences, expect_failure=lambda broken: False, seed=None):
     results = []
-    rtl_sources = [Path(name) for name in design_files("mme")] + [Path(name) for name in args.rtl_models]
+    for name, plusargs, domains, broken in sequences:
+        passed, detail, first = run(design, name, plusargs, domains, seed)
+        label = f"{design.label} {name}" + (f" seed {seed}" if seed is not None else "")
+        if expect_failure(broken):
+            results.append((label, "fails" if not passed else "PASSED", not passed, detail, first, "bad input"))
+        else:
+            results.append((label, "pass" if passed else "FAIL", passed, detail, first, ""))
+    return results
 
-    # DESIGN UNDER TEST
-    if args.view == "rtl":
-        folder = args.out / "rtl"
-        write_setup(folder, rtl_sources, rtl_probes())
-        gates = False
-    else:
-        if not (args.netlist and args.bank_netlist and args.netlist.exists() and args.bank_netlist.exists()):
-            sys.exit("reset check: the netlist view needs --netlist and --bank-netlist that exist")
-        folder = args.out / "netlist"
-        macros = [Path(name) for name in args.rtl_models if "fakeram" in name]
-        sources = [Path(name) for name in args.models] + macros + [args.bank_netlist, args.netlist]
-        write_setup(folder, sources, netlist_probes(args.netlist))
-        gates = True
 
-    for name, plusargs in SEQUENCES:
-        passed, detail, first = run(folder, name, plusargs, gates)
-        results.append((f"{args.view} {name}", "pass" if passed else "FAIL", passed, detail, first))
-
-    # BAD INPUTS
-    # Each must fail, or the check itself is broken.
-    if args.bad_inputs:
-        passed, detail, first = run(folder, "bad_unknown_input", dict(SEQUENCES[0][1], unknown_input=1), gates)
-        results.append(("bad: req2_valid held at X", "fails" if not passed else "PASSED", not passed, detail, first))
-
-        name, plusargs = OUT_OF_ORDER
-        passed, detail, first = run(folder, name, plusargs, gates)
-        results.append((f"bad: {name}, core reset released first", "fails" if not passed else "PASSED",
-                        not passed, detail, first))
-
-        bad_folder = args.out / "bad_rtl"
-        path, old, new = REMOVED_RESET
-        text = Path(path).read_text()
-        if text.count(old) != 1:
-            sys.exit(f"reset check: cannot find the reset to remove in {path}")
-        bad_folder.mkdir(parents=True, exist_ok=True)
-        copy = bad_folder / Path(path).name
-        copy.write_text(text.replace(old, new))
-        sources = [copy if source == Path(path) else source for source in rtl_sources]
-        write_setup(bad_folder, sources, rtl_probes())
-        passed, detail, first = run(bad_folder, "bad_reset_removed", SEQUENCES[0][1], False)
-        results.append((f"bad: {path} return valid without reset", "fails" if not passed else "PASSED",
-                        not passed, detail, first))
-
-    # SUMMARY
+def print_results(results):
     width = max(len(result[0]) for result in results)
-    for name, verdict, _, detail, first in results:
-        print(f"{name:<{width}}  {verdict:<6}  {detail}")
+    for label, verdict, _, detail, first, note in results:
+        print(f"{label:<{width}}  {verdict:<6}  {detail}" + (f" [{note}]" if note else ""))
         if first and verdict in ("FAIL", "fails"):
             print(f"{'':<{width}}          {first}")
     failed = [result for result in results if not result[2]]
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--view", choices=["rtl", "netlist"], default="rtl")
+    parser.add_argument("--design", default="designs/mme_eco.json", help="design description of the patched top")
+    parser.add_argument("--base-design", default="designs/mme.json", help="release 1.2 design description")
+    parser.add_argument("--build", type=Path, default=Path("build"), help="folder that build/ in a description means")
+    parser.add_argument("--netlist", type=Path, help="top netlist")
+    parser.add_argument("--bank-netlist", type=Path, help="bank partition netlist")
+    parser.add_argument("--base-netlist", type=Path, help="release 1.2 top netlist, the bad input")
+    parser.add_argument("--models", type=Path, nargs="*", default=[], help="cell models for a netlist")
+    parser.add_argument("--rtl-models", type=Path, nargs="*", default=[], help="models of kit cells and macros")
+    parser.add_argument("--out", type=Path, default=Path("build/checks/reset"))
+    parser.add_argument("--bad-inputs", action="store_true", help="also show that the check fails on bad inputs")
+    parser.add_argument("--two-state", type=int, nargs="*", metavar="SEED",
+                        help="power-up sequences from random flip-flop values, one run per seed")
+    args = parser.parse_args()
+
+    results = []
+    base_breaks = lambda broken: broken
+
+    # TWO-STATE RUNS
+    # Random values in every flip-flop stand for a power-up state. Unknowns cannot show, so the runs rest on
+    # the count of descriptor writes against headers taken. Release 1.2 must pass the sequences within its
+    # order rule, may pass or fail the others, and must fail at least one of them.
+    if args.two_state:
+        patched = rtl_design("rtl", args.out / "two_state" / "rtl", design_files(args.design, args.build),
+                             args.rtl_models)
+        base = rtl_design("release 1.2 rtl", args.out / "two_state" / "base_rtl",
+                          design_files(args.base_design, args.build), args.rtl_models)
+        base_broken = []
+        for seed in args.two_state:
+            results += run_sequences(patched, POWER_UP, seed=seed)
+            for result, sequence in zip(run_sequences(base, POWER_UP, seed=seed), POWER_UP):
+                label, verdict, passed, detail, first, _ = result
+                if sequence[3]:
+                    base_broken.append(passed)
+                    results.append((label, "pass" if passed else "fails", True, detail, first,
+                                    "breaks the release 1.2 rule, either outcome"))
+                else:
+                    results.append(result)
+        failures = base_broken.count(False)
+        results.append(("release 1.2 rtl, core released first, any seed", "fails" if failures else "PASSED",
+                        failures > 0, f"{failures} of {len(base_broken)} runs fail", "", "bad input"))
+        return print_results(results)
+
+    # DESIGN UNDER TEST
+    if args.view == "rtl":
+        patched = rtl_design("rtl", args.out / "rtl", design_files(args.design, args.build), args.rtl_models)
+        base = rtl_design("release 1.2 rtl", args.out / "base_rtl", design_files(args.base_design, args.build),
+                          args.rtl_models)
+    else:
+        if not (args.netlist and args.bank_netlist and args.base_netlist):
+            sys.exit("reset check: the netlist view needs --netlist, --bank-netlist and --base-netlist")
+        macros = [path for path in args.rtl_models if "fakeram" in path.name]
+        patched = netlist_design("netlist", args.out / "netlist", args.netlist, args.bank_netlist, args.models,
+                                 macros)
+        base = netlist_design("release 1.2 netlist", args.out / "base_netlist", args.base_netlist,
+                              args.bank_netlist, args.models, macros)
+
+    results += run_sequences(patched, SEQUENCES)
+
+    # BAD INPUTS
+    # Release 1.2 must fail every sequence that breaks its order rule and pass the others.
+    results += run_sequences(base, SEQUENCES, expect_failure=base_breaks)
+
+    if args.bad_inputs:
+        name, plusargs, domains, _ = SEQUENCES[0]
+        passed, detail, first = run(patched, "bad_unknown_input", dict(plusargs, unknown_input=1), domains)
+        results.append(("bad: req2_valid held at X", "fails" if not passed else "PASSED", not passed, detail, first,
+                        "bad input"))
+
+        passed, detail, first = run(patched, "bad_ring_edge", dict(plusargs, ring_known_edge=RING_KNOWN_EDGE - 1),
+                                    domains)
+        results.append((f"bad: ring outputs sampled from cfg_clk edge {RING_KNOWN_EDGE - 1}",
+                        "fails" if not passed else "PASSED", not passed, detail, first, "bad input"))
+
+        file_name, old, new = REMOVED_RESET
+        files = design_files(args.design, args.build)
+        path = next(source for source in files if source.name == file_name)
+        text = path.read_text()
+        if text.count(old) != 1:
+            sys.exit(f"reset check: cannot find the reset to remove in {path}")
+        folder = args.out / "bad_rtl"
+        folder.mkdir(parents=True, exist_ok=True)
+        copy = folder / file_name
+        copy.write_text(text.replace(old, new))
+        bad = rtl_design("bad rtl", folder, [copy if source == path else source for source in files],
+                         args.rtl_models)
+        passed, detail, first = run(bad, "bad_reset_removed", plusargs, domains)
+        results.append((f"bad: {file_name} return valid without reset", "fails" if not passed else "PASSED",
+                        not passed, detail, first, "bad input"))
+
+    return print_results(results)
 
 
 if __name__ == "__main__":

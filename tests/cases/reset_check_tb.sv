@@ -3,25 +3,32 @@
 module reset_check_tb;
 
   // SETTINGS
-  // Reset lengths are counted in cycles of the domain's own clock from time zero. A configuration reset
-  // that starts late leaves that domain unreset until then, which is the case the check exists for.
+  // Reset lengths are counted in cycles of the domain's own clock. rst_n is asserted from power-on.
   int core_reset_cycles = 16;
   int cfg_reset_cycles = 8;
-  int cfg_reset_start = 0;        // configuration clock cycles before the configuration reset is asserted
+  int cfg_reset_start = 0;        // cfg_clk cycles before cfg_rst_n falls, 0 asserts it from power-on
+  int cfg_clk_start = -1;         // clk cycles after rst_n rises at which cfg_clk starts, -1 from power-on
+  int cfg_clk_stopped = 0;        // cfg_clk never starts
+  int same_edge = 0;              // both resets released just after one edge of both clocks
+  int ring_known_edge = 3;        // first cfg_clk edge after cfg_rst_n falls at which ring outputs are known
+  int expect_ring_samples = 1;
+  int cut_offset = 0;             // clk edge of the configuration reset against a header's load edge
+  int cut = 0;                    // a configuration reset alone at cut_offset, in operation
   int idle_cycles = 200;
   int traffic = 1;
   int unknown_input = 0;          // 1 holds req2_valid at X, a bad input that must fail the check
+  real cfg_phase = 0.37;          // asynchronous clocks, so the edges never coincide
   int errors = 0;
 
   localparam real CLK_NS = 1.25;
   localparam real CFG_CLK_NS = 2.5;
-  localparam real CFG_PHASE_NS = 0.37;   // asynchronous clocks, so the edges never coincide
+  localparam int MEMORIES = 32;
 
   // PORTS
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        cfg_clk = 1'b0;
-  logic        cfg_rst_n = 1'b1;
+  logic        cfg_rst_n;
   logic        req0_valid, req1_valid, req2_valid, req3_valid;
   logic        req0_ready, req1_ready, req2_ready, req3_ready;
   logic [7:0]  req0_step, req1_step, req2_step, req3_step;
@@ -55,89 +62,183 @@ module reset_check_tb;
   `include "reset_probes.svh"
 
   // CLOCKS
+  event core_released;
+  bit core_out_of_reset = 1'b0;
+  bit cfg_clock_running = 1'b0;
+
   always #(CLK_NS / 2) clk = ~clk;
 
   initial begin
-    #(CFG_PHASE_NS);
-    forever #(CFG_CLK_NS / 2) cfg_clk = ~cfg_clk;
+    void'($value$plusargs("cfg_clk_start=%d", cfg_clk_start));
+    void'($value$plusargs("cfg_clk_stopped=%d", cfg_clk_stopped));
+    void'($value$plusargs("cfg_phase=%f", cfg_phase));
+    if (cfg_clk_stopped == 0) begin
+      if (cfg_clk_start >= 0) begin
+        wait (core_out_of_reset);
+        repeat (cfg_clk_start) @(posedge clk);
+      end
+      #(cfg_phase);
+      cfg_clock_running = 1'b1;
+      forever #(CFG_CLK_NS / 2) cfg_clk = ~cfg_clk;
+    end
   end
 
-  // CHECKS
-  // Each domain is checked from six of its cycles after its reset pin first falls until the end.
-  int core_cycle = 0;
-  int cfg_cycle = 0;
+  // SAMPLING
+  // Core outputs are sampled from the sixth clk edge of the core reset, or from the first edge after it
+  // ends if that comes sooner. Ring outputs are sampled from the stated cfg_clk edge after cfg_rst_n falls.
+  // Both are read at the falling edge, when every register of the domain has settled.
+  int core_edges = 0;
+  int cfg_edges_since_fall = 0;
+  bit cfg_fall_seen = 1'b0;
   bit core_checking = 1'b0;
-  bit cfg_checking = 1'b0;
-  int core_reset_seen = -1;
-  int cfg_reset_seen = -1;
-  bit traffic_seen = 1'b0;
-  bit resets_done = 1'b0;
+  bit ring_checking = 1'b0;
+  int core_samples = 0;
+  int ring_samples = 0;
+  real cfg_last_rise = -1.0;
 
   always @(posedge clk) begin
-    core_cycle <= core_cycle + 1;
-    if (!rst_n && core_reset_seen < 0) core_reset_seen = core_cycle;
-    if (core_reset_seen >= 0 && core_cycle >= core_reset_seen + 6) core_checking = 1'b1;
+    core_edges++;
+    if (core_edges >= 6 || core_out_of_reset) core_checking = 1'b1;
   end
 
   always @(posedge cfg_clk) begin
-    cfg_cycle <= cfg_cycle + 1;
-    if (!cfg_rst_n && cfg_reset_seen < 0) cfg_reset_seen = cfg_cycle;
-    if (cfg_reset_seen >= 0 && cfg_cycle >= cfg_reset_seen + 6) cfg_checking = 1'b1;
+    cfg_last_rise = $realtime;
+    if (cfg_fall_seen) cfg_edges_since_fall++;
+    if (cfg_fall_seen && cfg_edges_since_fall >= ring_known_edge) ring_checking = 1'b1;
   end
+
+  always @(negedge cfg_rst_n) cfg_fall_seen = 1'b1;
 
   int unknown_count[string];
 
   // The first three samples of each signal are printed, the rest only counted
-  task automatic report_unknown(string name, logic [63:0] value, string domain, int cycle);
+  task automatic report_unknown(string name, logic [63:0] value, string domain);
     errors++;
     if (!unknown_count.exists(name)) unknown_count[name] = 0;
     unknown_count[name]++;
     if (unknown_count[name] <= 3) begin
-      $display("UNKNOWN %s = %0b at %0.3f ns, %s cycle %0d, rst_n %b cfg_rst_n %b", name, value, $realtime, domain,
-               cycle, rst_n, cfg_rst_n);
+      $display("UNKNOWN %s = %0b at %0.3f ns, %s, rst_n %b cfg_rst_n %b", name, value, $realtime, domain, rst_n,
+               cfg_rst_n);
     end
   endtask
 
   always @(negedge clk) begin
     if (core_checking) begin
-      if ($isunknown(req0_ready)) report_unknown("req0_ready", req0_ready, "clk", core_cycle);
-      if ($isunknown(req1_ready)) report_unknown("req1_ready", req1_ready, "clk", core_cycle);
-      if ($isunknown(req2_ready)) report_unknown("req2_ready", req2_ready, "clk", core_cycle);
-      if ($isunknown(req3_ready)) report_unknown("req3_ready", req3_ready, "clk", core_cycle);
-      if ($isunknown(ret0_valid)) report_unknown("ret0_valid", ret0_valid, "clk", core_cycle);
-      if ($isunknown(ret1_valid)) report_unknown("ret1_valid", ret1_valid, "clk", core_cycle);
-      if ($isunknown(ret2_valid)) report_unknown("ret2_valid", ret2_valid, "clk", core_cycle);
-      if ($isunknown(ret3_valid)) report_unknown("ret3_valid", ret3_valid, "clk", core_cycle);
-      if ($isunknown(ret0_status)) report_unknown("ret0_status", ret0_status, "clk", core_cycle);
-      if ($isunknown(ret1_status)) report_unknown("ret1_status", ret1_status, "clk", core_cycle);
-      if ($isunknown(ret2_status)) report_unknown("ret2_status", ret2_status, "clk", core_cycle);
-      if ($isunknown(ret3_status)) report_unknown("ret3_status", ret3_status, "clk", core_cycle);
-      if ($isunknown(probe_desc_write)) report_unknown(PROBE_DESC_WRITE, probe_desc_write, "clk", core_cycle);
-      if ($isunknown(probe_desc_valid)) report_unknown("descriptor valid bits", probe_desc_valid, "clk", core_cycle);
+      core_samples++;
+      if ($isunknown(req0_ready)) report_unknown("req0_ready", req0_ready, "clk");
+      if ($isunknown(req1_ready)) report_unknown("req1_ready", req1_ready, "clk");
+      if ($isunknown(req2_ready)) report_unknown("req2_ready", req2_ready, "clk");
+      if ($isunknown(req3_ready)) report_unknown("req3_ready", req3_ready, "clk");
+      if ($isunknown(ret0_valid)) report_unknown("ret0_valid", ret0_valid, "clk");
+      if ($isunknown(ret1_valid)) report_unknown("ret1_valid", ret1_valid, "clk");
+      if ($isunknown(ret2_valid)) report_unknown("ret2_valid", ret2_valid, "clk");
+      if ($isunknown(ret3_valid)) report_unknown("ret3_valid", ret3_valid, "clk");
+      if ($isunknown(ret0_status)) report_unknown("ret0_status", ret0_status, "clk");
+      if ($isunknown(ret1_status)) report_unknown("ret1_status", ret1_status, "clk");
+      if ($isunknown(ret2_status)) report_unknown("ret2_status", ret2_status, "clk");
+      if ($isunknown(ret3_status)) report_unknown("ret3_status", ret3_status, "clk");
+      if ($isunknown(probe_desc_write)) report_unknown(PROBE_DESC_WRITE, probe_desc_write, "clk");
+      if ($isunknown(probe_entry_enable)) report_unknown("table entry write enables", probe_entry_enable, "clk");
+      if ($isunknown(probe_desc_valid)) report_unknown("descriptor valid bits", probe_desc_valid, "clk");
     end
   end
 
   always @(negedge cfg_clk) begin
-    if (cfg_checking) begin
-      if ($isunknown(ring_out_valid)) report_unknown("ring_out_valid", ring_out_valid, "cfg_clk", cfg_cycle);
-      if ($isunknown(ring_out_first)) report_unknown("ring_out_first", ring_out_first, "cfg_clk", cfg_cycle);
+    if (ring_checking) begin
+      ring_samples++;
+      if ($isunknown(ring_out_valid)) report_unknown("ring_out_valid", ring_out_valid, "cfg_clk");
+      if ($isunknown(ring_out_first)) report_unknown("ring_out_first", ring_out_first, "cfg_clk");
+      if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) report_unknown("ring_out_data", ring_out_data, "cfg_clk");
     end
+  end
+
+  // DESCRIPTOR WRITES
+  // Counted at the falling edge from the entries' clock gate enables, which take the write at the next
+  // rising edge. The enables include the core reset, so only edges after it are counted. Before the reset
+  // has reached the table a random start can show a write, which the reset then clears.
+  int writes = 0;
+  int written[MEMORIES];
+
+  always @(negedge clk) begin
+    if (core_out_of_reset && probe_core_reset === 1'b0) begin
+      for (int m = 0; m < MEMORIES; m++) begin
+        if (probe_entry_enable[m] === 1'b1) begin
+          writes++;
+          written[m]++;
+          $display("descriptor write to memory %0d at %0.3f ns", m, $realtime);
+        end
+      end
+    end
+  end
+
+  // RING OUTPUT
+  // A header for this engine leaves taken (hop count 0, taken set) exactly when the descriptor is to be
+  // written, or missed (hop count 63, taken clear).
+  int taken[MEMORIES];
+  int taken_total = 0;
+  int missed[MEMORIES];
+  int forwarded_other = 0;
+
+  always @(negedge cfg_clk) begin
+    if (ring_out_valid === 1'b1 && ring_out_first === 1'b1 && !$isunknown(ring_out_data)
+        && ring_out_data[24:21] == 4'd0) begin
+      if (ring_out_data[25] === 1'b1) begin
+        taken[ring_out_data[20:16]]++;
+        taken_total++;
+        $display("header for memory %0d taken at %0.3f ns", ring_out_data[20:16], $realtime);
+      end else if (ring_out_data[31:26] === 6'd63) begin
+        missed[ring_out_data[20:16]]++;
+        $display("header for memory %0d missed at %0.3f ns", ring_out_data[20:16], $realtime);
+      end else if (ring_out_data[31:26] !== 6'd0) begin
+        forwarded_other++;
+      end
+    end
+  end
+
+  // RETURNS
+  int returns = 0;
+  logic [63:0] return_data[4][MEMORIES];
+  logic [1:0] return_status[4][MEMORIES];
+
+  always @(negedge clk) begin
+    if (ret0_valid === 1'b1) begin returns++; return_data[0][ret0_mem] = ret0_data; return_status[0][ret0_mem] = ret0_status; end
+    if (ret1_valid === 1'b1) begin returns++; return_data[1][ret1_mem] = ret1_data; return_status[1][ret1_mem] = ret1_status; end
   end
 
   // RESETS
   task automatic core_reset_sequence();
     repeat (core_reset_cycles) @(posedge clk);
     #0.2 rst_n = 1'b1;
+    core_out_of_reset = 1'b1;
   endtask
 
   task automatic cfg_reset_sequence();
-    repeat (cfg_reset_start) @(posedge cfg_clk);
-    #0.2 cfg_rst_n = 1'b0;
+    if (cfg_clk_stopped != 0) return;
+    if (cfg_reset_start > 0) begin
+      repeat (cfg_reset_start) @(posedge cfg_clk);
+      #0.2 cfg_rst_n = 1'b0;
+    end
     repeat (cfg_reset_cycles) @(posedge cfg_clk);
     #0.2 cfg_rst_n = 1'b1;
   endtask
 
-  // STIMULUS
+  // Both released 0.2 ns after the first edge that both clocks share once each reset has had its cycles
+  task automatic same_edge_sequence();
+    repeat (core_reset_cycles) @(posedge clk);
+    wait (cfg_clock_running);
+    repeat (cfg_reset_cycles) @(posedge cfg_clk);
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while ($realtime - 0.1 - cfg_last_rise > 0.001);
+    #0.1;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    core_out_of_reset = 1'b1;
+    $display("both resets released at %0.3f ns, after the edge at %0.3f ns", $realtime, cfg_last_rise);
+  endtask
+
+  // RING MASTER
   task automatic ring_word(bit first, bit [31:0] data);
     @(posedge cfg_clk);
     #0.2;
@@ -156,14 +257,52 @@ module reset_check_tb;
     end
   endtask
 
-  // Header: hop [31:26], taken [25], command [24:21], index [20:16], valid, mode, ilog, nports_m1, base_bank
-  task automatic ring_packet(int hop, int index, int depth);
-    ring_word(1'b1, {6'(hop), 1'b0, 4'd0, 5'(index), 1'b1, 1'b0, 2'd0, 3'd0, 3'd0, 6'd0});
+  function automatic bit [31:0] header(int hop, int index);
+    // hop [31:26], taken [25], command [24:21], index [20:16], valid, mode, ilog, nports_m1, base_bank
+    return {6'(hop), 1'b0, 4'd0, 5'(index), 1'b1, 1'b0, 2'd0, 3'd0, 3'd0, 6'd0};
+  endfunction
+
+  // With cut set, the configuration reset falls 0.2 ns after the clk edge cut_offset cycles from the edge
+  // at which word 2 is loaded, and is held for six cfg_clk cycles. Word 0 is taken at the next cfg_clk edge
+  // and word 2, the load, at the third.
+  task automatic ring_packet(int hop, int index, int depth, bit with_cut = 1'b0);
+    @(posedge cfg_clk);
+    if (with_cut) begin
+      fork
+        begin
+          real load_edge = $realtime + 3 * CFG_CLK_NS;
+          #(3 * CFG_CLK_NS + cut_offset * CLK_NS + 0.2);
+          cfg_rst_n = 1'b0;
+          $display("configuration reset at %0.3f ns, clk edge %0d from the load edge at %0.3f ns", $realtime,
+                   cut_offset, load_edge);
+          repeat (6) @(posedge cfg_clk);
+          #0.2 cfg_rst_n = 1'b1;
+        end
+      join_none
+    end
+    #0.2;
+    ring_in_valid = 1'b1;
+    ring_in_first = 1'b1;
+    ring_in_data = header(hop, index);
     ring_word(1'b0, {8'd0, 14'(depth), 10'd0});
     ring_word(1'b0, 32'd0);
     ring_idle(1);
   endtask
 
+  // A header for this engine is sent again until it leaves taken, as the ring's master does
+  task automatic send_descriptor(int index, int depth);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int taken_before = taken[index];
+      ring_packet(0, index, depth);
+      ring_idle(8);
+      if (taken[index] > taken_before) return;
+      ring_idle(12);
+    end
+    errors++;
+    $display("ERROR descriptor for memory %0d never taken", index);
+  endtask
+
+  // REQUESTS
   task automatic request(int cluster, int op, int mem, int step, int addr);
     @(posedge clk);
     #0.2;
@@ -177,6 +316,20 @@ module reset_check_tb;
     req0_valid = 1'b0;
     req1_valid = 1'b0;
   endtask
+
+  task automatic expect_return(int port, int mem, logic [1:0] status, logic [63:0] data);
+    if (return_status[port][mem] !== status || (status == 2'd0 && return_data[port][mem] !== data)) begin
+      errors++;
+      $display("ERROR return on port %0d for memory %0d: status %b data %h, expected status %b", port, mem,
+               return_status[port][mem], return_data[port][mem], status);
+    end
+  endtask
+
+  // MAIN
+  bit resets_done = 1'b0;
+  int descriptors_sent = 0;
+  int cut_taken = 0;
+  int cut_written = 0;
 
   initial begin
     req0_valid = 1'b0; req1_valid = 1'b0; req2_valid = 1'b0; req3_valid = 1'b0;
@@ -193,24 +346,45 @@ module reset_check_tb;
     test_mode = 1'b0;
     scan_in = '0;
     cfg_scan_in = 1'b0;
+    foreach (written[m]) begin written[m] = 0; taken[m] = 0; missed[m] = 0; end
 
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("cfg_reset_cycles=%d", cfg_reset_cycles));
     void'($value$plusargs("cfg_reset_start=%d", cfg_reset_start));
+    void'($value$plusargs("same_edge=%d", same_edge));
+    void'($value$plusargs("ring_known_edge=%d", ring_known_edge));
+    void'($value$plusargs("expect_ring_samples=%d", expect_ring_samples));
+    void'($value$plusargs("cut=%d", cut));
+    void'($value$plusargs("cut_offset=%d", cut_offset));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($value$plusargs("traffic=%d", traffic));
     void'($value$plusargs("unknown_input=%d", unknown_input));
-    $display("core reset %0d cycles, configuration reset %0d cycles from cycle %0d, probes %s",
-             core_reset_cycles, cfg_reset_cycles, cfg_reset_start, PROBE_VIEW);
+
+    // The synchronizers' models clear on the falling edge of the pin, where the cells act on its level, so
+    // both resets fall 10 ps after power-on. From a random start, with no edge, a synchronizer whose clock
+    // has not started would keep its random value.
+    cfg_rst_n = 1'b1;
+    #0.01;
+    rst_n = 1'b0;
+    if (cfg_reset_start == 0) cfg_rst_n = 1'b0;
+    $display("core reset %0d cycles, configuration reset %0d cycles from cycle %0d, cfg_clk %s, probes %s",
+             core_reset_cycles, cfg_reset_cycles, cfg_reset_start,
+             cfg_clk_stopped != 0 ? "stopped" : cfg_clk_start < 0 ? "from power-on" : $sformatf(
+             "from %0d clk cycles after the core reset", cfg_clk_start), PROBE_VIEW);
+    $display("ring outputs sampled from cfg_clk edge %0d after cfg_rst_n falls", ring_known_edge);
 
     if (unknown_input != 0) req2_valid = 1'bx;
 
     fork
       begin
-        fork
-          core_reset_sequence();
-          cfg_reset_sequence();
-        join
+        if (same_edge != 0) begin
+          same_edge_sequence();
+        end else begin
+          fork
+            core_reset_sequence();
+            cfg_reset_sequence();
+          join
+        end
         resets_done = 1'b1;
       end
     join_none
@@ -219,26 +393,85 @@ module reset_check_tb;
     wait (resets_done);
     repeat (idle_cycles) @(posedge clk);
 
-    // RING AND REQUEST TRAFFIC
-    // A packet for a later engine, a descriptor write to memory 5, then a write and a read of that
-    // memory and a read of an invalid memory, which returns an error.
-    if (traffic != 0) begin
+    // RING TRAFFIC
+    // A packet for a later engine, then descriptor writes to memories 5 and 6. With cut set, memory 12's
+    // packet meets a configuration reset alone, and is sent again if it was not taken.
+    if (traffic != 0 && cfg_clk_stopped == 0) begin
       ring_packet(3, 7, 64);
-      ring_packet(0, 5, 64);
-      ring_packet(0, 6, 32);
+      ring_idle(4);
+      send_descriptor(5, 64);
+      send_descriptor(6, 32);
+      descriptors_sent = 2;
       ring_idle(40);
+
+      if (cut != 0) begin
+        ring_packet(0, 12, 16, 1'b1);
+        ring_idle(40);
+        cut_taken = taken[12];
+        cut_written = written[12];
+        $display("memory 12 across the configuration reset: taken %0d, written %0d", cut_taken, cut_written);
+        if (cut_taken != cut_written) begin
+          errors++;
+          $display("ERROR memory 12 taken %0d times and written %0d times across the configuration reset",
+                   cut_taken, cut_written);
+        end
+        if (cut_taken == 0) send_descriptor(12, 16);
+        descriptors_sent++;
+        ring_idle(40);
+      end
+    end
+
+    // REQUESTS
+    // A write and a read of memory 5, and a read of memory 9, which no packet wrote
+    if (traffic != 0) begin
       req0_wdata = 64'h0123_4567_89AB_CDEF;
-      request(0, 2, 5, 1, 3);
+      if (descriptors_sent > 0) request(0, 2, 5, 1, 3);
       request(0, 1, 5, 2, 3);
       request(1, 1, 9, 1, 0);
       repeat (60) @(posedge clk);
-      traffic_seen = 1'b1;
+      expect_return(0, 5, descriptors_sent > 0 ? 2'd0 : 2'd1, 64'h0123_4567_89AB_CDEF);
+      expect_return(1, 9, 2'd1, 64'd0);
+    end
+
+    // DESCRIPTORS AGAINST PACKETS
+    // Every descriptor write must come from a header that left taken, and every memory written must be
+    // valid, with no other.
+    for (int m = 0; m < MEMORIES; m++) begin
+      if (written[m] != taken[m]) begin
+        errors++;
+        $display("ERROR memory %0d written %0d times, taken %0d times", m, written[m], taken[m]);
+      end
+      if (probe_desc_valid[m] !== (written[m] > 0)) begin
+        errors++;
+        $display("ERROR memory %0d valid bit %b after %0d writes", m, probe_desc_valid[m], written[m]);
+      end
+    end
+    if (traffic != 0 && taken_total != descriptors_sent) begin
+      errors++;
+      $display("ERROR %0d headers taken for %0d descriptors sent", taken_total, descriptors_sent);
+    end
+    $display("descriptor writes %0d, headers taken %0d, descriptors sent %0d, returns %0d", writes, taken_total,
+             descriptors_sent, returns);
+
+    // SAMPLES BY DOMAIN
+    $display("samples: clk %0d, cfg_clk %0d", core_samples, ring_samples);
+    if (core_samples == 0) begin
+      errors++;
+      $display("ERROR no sample of the core's outputs");
+    end
+    if (expect_ring_samples != 0 && ring_samples == 0) begin
+      errors++;
+      $display("ERROR no sample of the ring outputs");
+    end
+    if (expect_ring_samples == 0 && ring_samples != 0) begin
+      errors++;
+      $display("ERROR ring outputs sampled in a sequence that states none");
     end
 
     if (errors != 0) begin
       foreach (unknown_count[name]) $display("unknown samples of %s: %0d", name, unknown_count[name]);
-      $display("RESET CHECK FAIL: %0d unknown samples", errors);
-      $error("unknown control outputs after reset");
+      $display("RESET CHECK FAIL: %0d errors", errors);
+      $error("reset check failed");
     end else begin
       $display("RESET CHECK PASS");
     end
@@ -247,18 +480,10 @@ module reset_check_tb;
 
   // A watchdog, since a port left in reset would hang the request task
   initial begin
-    #(20000);
+    #(60000);
     $display("RESET CHECK FAIL: watchdog");
     $error("watchdog");
     $finish;
   end
-
-  // Counts of return pulses, for the log
-  int returns = 0;
-  always @(posedge clk) begin
-    if (ret0_valid === 1'b1 || ret1_valid === 1'b1) returns <= returns + 1;
-  end
-
-  final $display("returns seen %0d", returns);
 
 endmodule
