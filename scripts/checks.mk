@@ -16,7 +16,7 @@ RESET_BASE_NETLIST ?= $(BUILD)/mme/eco/mme.v
 RESET_SEEDS ?= 1 2 3 4 5 6
 RESET_ARGS = --build $(BUILD) --out $(RESET_OUT) --rtl-models $(CHECK_RTL_MODELS)
 
-.PHONY: reset-check reset-check-netlist reset-check-two-state
+.PHONY: reset-check reset-check-netlist reset-check-two-state reset-check-mutants
 
 reset-check: $(ECO_RTL_STAMP) ## four-state reset simulation of the patched top RTL, release 1.2 and other bad inputs
 	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py --view rtl $(RESET_ARGS) --bad-inputs
@@ -27,6 +27,9 @@ reset-check-netlist: $(SETUP_STAMP) ## four-state reset simulation of the top's 
 
 reset-check-two-state: $(ECO_RTL_STAMP) ## power-up sequences from random register values, one run per seed (RESET_SEEDS)
 	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py $(RESET_ARGS) --two-state $(RESET_SEEDS)
+
+reset-check-mutants: $(ECO_RTL_STAMP) ## reset check on each mutant of the patched crossing
+	THREADS=$(THREADS) $(PYTHON) scripts/reset_mutants.py $(RESET_ARGS)
 
 # SCAN SHIFT
 # Chains are taken from the placed netlists and checked against the chain lists that placement writes

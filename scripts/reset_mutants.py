@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import reset_check  # noqa: E402
+
+CROSSING = "mme_cfg_cdc.sv"
+
+WRITE_ALLOWED = "  assign write_allowed = ~rst & (write_enable | cfg_running_seen);\n"
+WRITE_ENABLE = "    write_enable <= write_allowed;\n"
+RUNNING_INPUT = "    .data_in  (cfg_rst_n_sync),\n"
+ACK = "      ack <= request_seen & write_allowed;\n"
+STROBE = "  assign desc_write = request_seen & write_allowed & ~ack;\n"
+RUNNING_SYNC = """  mme_sync #(.WIDTH(1)) u_cfg_running_sync (
+    .clk      (clk),
+    .data_in  (cfg_rst_n_sync),
+    .data_out (cfg_running_seen)
+  );
+"""
+
+# MUTANTS OF THE PATCH'S NEW LINES
+# Name, text in the patched crossing, its replacement, and for a mutant that no simulation can tell apart
+# the reason it is expected to survive.
+MUTANTS = [
+    ("mask_follows_running", WRITE_ALLOWED, "  assign write_allowed = ~rst & cfg_running_seen;\n", None),
+    ("mask_core_reset_only", WRITE_ALLOWED, "  assign write_allowed = ~rst;\n", None),
+    ("running_inverted", WRITE_ALLOWED, "  assign write_allowed = ~rst & (write_enable | ~cfg_running_seen);\n", None),
+    ("enable_and_running", WRITE_ALLOWED, "  assign write_allowed = ~rst & write_enable & cfg_running_seen;\n", None),
+    ("mask_without_core_reset", WRITE_ALLOWED, "  assign write_allowed = write_enable | cfg_running_seen;\n", None),
+    ("enable_stuck_high", WRITE_ENABLE, "    write_enable <= 1'b1;\n", None),
+    ("enable_stuck_low", WRITE_ENABLE, "    write_enable <= 1'b0;\n", None),
+    ("enable_follows_running", WRITE_ENABLE, "    write_enable <= cfg_running_seen;\n", None),
+    ("enable_set_by_core_alone", WRITE_ENABLE, "    write_enable <= ~rst;\n", None),
+    ("running_input_inverted", RUNNING_INPUT, "    .data_in  (~cfg_rst_n_sync),\n", None),
+    ("running_from_clocked_reset", RUNNING_INPUT, "    .data_in  (~cfg_rst),\n", None),
+    ("running_one_stage", RUNNING_SYNC,
+     "  always_ff @(posedge clk) begin\n    cfg_running_seen <= cfg_rst_n_sync;\n  end\n",
+     "one flip-flop less changes only the guard against metastability, which zero-delay simulation does not "
+     "model; the clock-domain crossing check of sign-off sees a single-flop crossing"),
+    ("ack_ungated", ACK, "      ack <= request_seen;\n",
+     "the acknowledge differs only while a request is seen with writes masked, which needs a configuration "
+     "reset at the end of a core reset; the request is then cleared by the configuration reset either way "
+     "and neither version writes it, so no port shows the difference"),
+    ("strobe_ungated", STROBE, "  assign desc_write = request_seen & ~ack & ~rst;\n", None),
+    ("strobe_without_ack", STROBE, "  assign desc_write = request_seen & write_allowed;\n", None),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", default="designs/mme_eco.json", help="design description of the patched top")
+    parser.add_argument("--build", type=Path, default=Path("build"), help="folder that build/ in a description means")
+    parser.add_argument("--rtl-models", type=Path, nargs="*", default=[], help="models of kit cells and macros")
+    parser.add_argument("--out", type=Path, default=Path("build/checks/reset"))
+    parser.add_argument("--seeds", type=int, nargs="*", default=[1, 2, 3],
+                        help="random starts tried on a mutant that the four-state runs leave alive")
+    args = parser.parse_args()
+
+    files = reset_check.design_files(args.design, args.build)
+    crossing = next((source for source in files if source.name == CROSSING), None)
+    if crossing is None or not crossing.exists():
+        sys.exit(f"reset mutants: no patched {CROSSING} in {args.design} under {args.build}")
+    original = crossing.read_text()
+
+    # Each mutant runs the four-state sequences until one fails, then the random starts
+    def attempt(name, text):
+        folder = args.out / "mutants" / name
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / CROSSING).write_text(text)
+        sources = [folder / CROSSING if source == crossing else source for source in files]
+        design = reset_check.rtl_design(f"mutant {name}", folder, sources, args.rtl_models)
+        runs = [(sequence, None) for sequence in reset_check.SEQUENCES]
+        runs += [(sequence, seed) for seed in args.seeds for sequence in reset_check.POWER_UP]
+        for (sequence, plusargs, domains, _), seed in runs:
+            passed, detail, first = reset_check.run(design, sequence, plusargs, domains, seed)
+            if not passed:
+                where = sequence + (f" seed {seed}" if seed is not None else "")
+                return where, first or detail
+        return None, ""
+
+    results = []
+
+    # UNMUTATED COPY
+    # It must pass everything, or a kill would mean nothing.
+    killer, reason = attempt("unmutated", original)
+    results.append(("unmutated crossing", "pass" if killer is None else "FAIL", killer is None,
+                    f"fails {killer}: {reason}" if killer else "every sequence passes", "", ""))
+
+    for name, old, new, survivor_reason in MUTANTS:
+        if original.count(old) != 1:
+            results.append((f"mutant {name}", "FAIL", False, f"its line is not found once in {crossing}", "", ""))
+            continue
+        killer, reason = attempt(name, original.replace(old, new))
+        if killer:
+            results.append((f"mutant {name}", "killed", True, f"by {killer}: {reason}", "", ""))
+        elif survivor_reason:
+            results.append((f"mutant {name}", "lives", True, f"expected: {survivor_reason}", "", ""))
+        else:
+            results.append((f"mutant {name}", "LIVES", False, "no sequence fails", "", ""))
+
+    return reset_check.print_results(results)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
