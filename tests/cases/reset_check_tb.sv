@@ -62,7 +62,6 @@ module reset_check_tb;
   `include "reset_probes.svh"
 
   // CLOCKS
-  event core_released;
   bit core_out_of_reset = 1'b0;
   bit cfg_clock_running = 1'b0;
 
