@@ -345,3 +345,174 @@ specification, the flow's settings or the integration notes carry each fix. P6 w
        own, exactly its box. Sign-off reads a region as a fence, so the head's groups could not have regions
        of their own inside it.
      - the top's clock tree figures in run record Release 1.2 base with spare cells
+
+Release 1.3 plan
+----------------
+
+Release 1.3 removes the power-up order of the two resets by a metal-only change of the release 1.2 top on its
+spare cells, made from an RTL patch of the crossing, and the review of its plan found E1 to E5. One reader then
+worked the patch through the crossing, node and reset RTL cycle by cycle and compared its spare connections with
+the base netlist, which they match gate for gate. Nothing was run for that reading, whose findings are T1 to T10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The simplest fix blocks the table write while the core sees the configuration side in reset. A
+       configuration reset alone that falls just before a header's load edge still lets the header leave
+       taken, but the block closes at the ``clk`` edge at which the synchronized request rises. The acknowledge
+       follows, nothing is written, and the master never sends a header again that it saw taken. The bench's
+       cut transfers accept either outcome and never compare it with the header.
+     - serious
+     - Writes are enabled by a flip-flop that is set once the configuration side is seen out of reset and
+       cleared only by the core reset, so a configuration reset alone never closes it. The requirement keeps
+       taken means written at a configuration reset alone.
+     - the four-state reset check, ``make reset-check`` on the patched RTL with cases from two ``clk`` edges
+       before to two after the load edge, each matching headers taken against table writes,
+       ``make reset-check-netlist`` on the final ECO netlist, and the mutant whose block follows the
+       configuration reset in ``make reset-check-mutants``
+   * - E2
+     - ``cfg_clk`` starts 20 core cycles after the core leaves reset. The ring node's output register has a
+       synchronous reset, so the ring outputs stay unknown until the third ``cfg_clk`` edge, and no spare can
+       clear a flip-flop that gets no clock. A check that samples the ring outputs on ``cfg_clk`` edges takes
+       no sample while the clock is stopped, and passes.
+     - moderate
+     - Known outputs are required for each domain, the core's once the core has left reset and the ring's from
+       the third ``cfg_clk`` edge after ``cfg_rst_n`` falls. The check samples each domain on its own clock and
+       fails when it took no sample.
+     - the four-state reset check, ``make reset-check`` on the patched RTL with the release 1.2 RTL as its bad
+       input, with ``cfg_clk`` stopped and starting 1, 4, 20 and 400 ``clk`` cycles after the core reset, and
+       ``make reset-check-netlist`` on the final ECO netlist
+   * - E3
+     - Sign-off takes the locked limits of a configuration's own name, and only ``mme`` and ``mme_bank`` are
+       locked, so a configuration of its own for the ECO top fails the lock. A second configuration named
+       ``mme`` would share the first one's build folder, which every run empties.
+     - serious
+     - As in release 1.1, the top's configuration is the ECO top's. Its [frozen] table starts from the release
+       1.2 top as make rebuilds it, which is shown equal to the release 1.2 run's. The clock tree is kept, and
+       the new sinks are listed as exceptions.
+     - sign-off at ``mme`` with ``signoff/mme.toml`` as the ECO top's configuration, and its [frozen] start
+       the rebuilt release 1.2 top, shown equal by ``make check-base``
+   * - E4
+     - The ECO puts a spare scan flip-flop into a chain, so the shift simulation traces one flip-flop more than
+       placement's chain list holds, and fails.
+     - moderate
+     - The ECO stage writes its own chain list, and the final checks read it. Placement's list is the bad
+       input.
+     - the scan shift check on the ECO stage's chain list, with the placement list as its bad input
+   * - E5
+     - Stripping and rerouting every net whose pins changed would move the wires of the clock leaf that gains
+       sinks, the tie nets and the write strobe, which run on M5 to M7, so the upper masks would change. Routed
+       again on M1 to M4 alone, the leaf's new wire and load would move the clock at all of its sinks, and no
+       cell may be resized to correct it.
+     - serious
+     - Each touched net keeps its wires, and only the new branch is routed, on the lowest layers that reach.
+       The run record gives the layers changed on each net and the clock arrival at the leaf's sinks before
+       and after.
+     - the [frozen] check of sign-off at ``mme`` with its layers list (V0, V4 to M9, V9, Pad), and the ECO run
+       record's layers per net and clock arrivals at the leaf's sinks
+   * - T1
+     - The patch adds a crossing from the configuration reset synchronizer's output, on ``cfg_clk``, into the
+       first stage of a new synchronizer on ``clk``, but the constraints are unchanged. Every other crossing is
+       bounded to one core period and released for hold, and no clock group is used, so this path is timed as
+       a synchronous one. Its hold check sets a ``cfg_clk`` launch against a ``clk`` leaf that the tree delays
+       far more, and metal cannot add delay. In ``shift`` the pin reaches the same flip-flop through the
+       ``test_mode`` mux, and the hold release there names only the synchronizers' own stages.
+     - serious
+     - The ECO's constraints bound the new crossing like the others and release it for hold in ``func``, and
+       release the pin's path to it in ``shift``. Named from the synchronizer's second stage to ``clk``, one
+       line matches both the patched synthesis and the spare flip-flop.
+     - sign-off at ``mme``, whose timing in ``func`` and ``shift`` times the path. No check fails on a
+       crossing that is left unbounded but happens to meet hold.
+   * - T2
+     - The configuration reset is released first while ``clk`` has not started, which the new rule allows.
+       ``core_running`` and ``ack`` keep their power-up values, so ``core_ready`` can read 1 and the node can
+       take a header while the core has never been reset. Once ``clk`` starts, the core reset needs two edges
+       to pass its plain flip-flops. At those edges a random ``ack`` can rise and clear the request, and a write
+       can reach the table that the reset then clears. The header left taken and nothing is written.
+     - moderate
+     - The rule lets only ``cfg_clk`` start late. ``clk`` runs from power-up, or at least from before
+       ``cfg_rst_n`` is released, as the integration notes already ask for both clocks.
+     - Not covered. No sequence of the reset check starts ``clk`` late.
+   * - T3
+     - The cases of E1 place the configuration reset from two ``clk`` edges before to two after the load edge,
+       and at six before. A reset that falls three or four edges before still lets the header leave taken, but
+       reaches the request flop one ``cfg_clk`` cycle after the load, so the request lasts a single
+       ``cfg_clk`` cycle. That is the tightest case of taken means written, and the one that rests on the clock
+       ratio (T4). At five edges before, the header is lost as at six and sent again.
+     - moderate
+     - Cases at three, four and five edges before the load edge.
+     - Not covered by the present cases. ``make reset-check`` and ``make reset-check-netlist`` cover it once
+       the cases are added.
+   * - T4
+     - The fix holds with ``cfg_clk`` at half the ``clk`` rate, as specified, and two margins rest on the
+       ratio. At power-up the request is cleared at the third ``cfg_clk`` edge and the reset synchronizer's
+       output rises at the sixth at the earliest, so their copies in ``clk`` are three ``cfg_clk`` cycles apart.
+       That holds for a ``cfg_clk`` up to about 1.5 times the ``clk`` rate. At a configuration reset alone the
+       shortest request (T3) lasts one ``cfg_clk`` period, which the core catches only if that period exceeds a
+       ``clk`` period and the flip-flop's setup and hold window. Neither condition is written down.
+     - minor
+     - The specification states that ``cfg_clk`` must be slower than ``clk``, and why.
+     - Not covered. The reset check runs the specified periods only.
+   * - T5
+     - The core is already out of reset, and ``cfg_rst_n`` is held for one ``cfg_clk`` cycle after
+       ``cfg_clk`` starts. The request is cleared at the third edge, and the reset synchronizer's output rises at
+       the same edge. Both reach ``clk`` together, so a late sample of the request can meet an open write for
+       one edge with its power-up value. The four cycles of the new rule give three ``cfg_clk`` cycles of
+       margin. A one-cycle configuration reset was allowed before, because the core was still held.
+     - minor
+     - The four cycles of ``cfg_rst_n`` after ``cfg_clk`` starts are stated as a minimum, with this reason.
+     - Not covered. The reset check's one-cycle sequence holds the core, and no sequence releases a short
+       configuration reset after the core.
+   * - T6
+     - The new synchronizer is a plain spare flip-flop and a spare scan flip-flop with SE and SI tied, joined
+       by an inverter. Neither is in a chain, while both stages of every other two-flop synchronizer are scan
+       flip-flops in a chain. The consensus term of the ``test_mode`` mux also brings the raw ``cfg_rst_n``
+       into the first stage. The inverter costs little resolution time, because the input moves only at a
+       reset.
+     - minor
+     - The specification's DFT section names the two flip-flops outside the chains. The crossing check must
+       read the inverter and the mux as part of a synchronizer.
+     - the crossings of sign-off at ``mme``. The two flip-flops without scan are covered by none.
+   * - T7
+     - Metal cannot repair the new links' timing. The write strobe gains the ``AO22`` in front of its
+       ``NOR2``. The spare in the chain sits on a ``clk`` leaf between two flip-flops of entry 3 on their gated
+       leaf, so the hold of both scan hops, in ``shift`` and in ``func``, rests on the skew between the two
+       leaves.
+     - minor
+     - None in the patch. A failing path takes another spare or another place in the chain.
+     - sign-off at ``mme``, timing in ``func`` and ``shift``, and the scan shift check on the ECO stage's chain
+       list
+   * - T8
+     - A core reset that ends while the configuration side is seen in reset leaves writes blocked until the
+       configuration reset ends. A header taken before both resets and still pending is then lost, because
+       the configuration reset clears the request. Release 1.2 lost it too in most timings, but the documents
+       describe each reset alone only.
+     - minor
+     - The specification says that a pending write may be lost when the two resets overlap, and that the
+       master loads the memories again after a core reset in any case.
+     - Not covered. No case overlaps the two resets in operation.
+   * - T9
+     - In the first two ``clk`` edges after ``clk`` starts, the core reset has not yet passed its two plain
+       flip-flops, so the reset and the write strobe can take any value and a random write can reach the
+       table. The core reset clears it at the third edge, as in release 1.2. No descriptor that the ring did not
+       send survives, but the requirement holds only from that edge on, which is not stated.
+     - minor
+     - The requirement counts writes from the third ``clk`` edge after ``clk`` starts.
+     - ``make reset-check-two-state``, which counts writes only once the core reset has reached the table.
+       The statement itself is covered by none.
+   * - T10
+     - The documents still give the old rule and its reason, in the interface's Resets at the ports, the
+       specification's Resets, the integration notes' Resets and row O2 above. The specification's Resets also
+       says that a configuration reset alone applies only a write that the core has already seen, where every
+       header returned as taken must be written. Its DFT section says full scan.
+     - moderate
+     - Each text states the new rule, the outputs known in each domain (E2) and the conditions of T2, T4, T5
+       and T9.
+     - Not covered by a check.
