@@ -84,12 +84,14 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 
-# $(1) level, $(2) reference options, $(3) clocks, $(4) extra job lines, $(5) netlist, $(6) result folder
+# $(1) level, $(2) reference options, $(3) clocks, $(4) extra job lines, $(5) netlist, $(6) result folder,
+# $(7) reference sources and their prerequisite, where they are not the level's design files, $(8) scan
+# outputs besides scan_out, which a stitched netlist drives
 define equiv_level
-$(6)/result.txt: $(5)
+$(6)/result.txt: $(5) $(word 2,$(7))
 	rm -rf $$(@D) && mkdir -p $$(@D)/in
-	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(2) --remove-port scan_out -o $$(@D)/in/ref.v $$(call design_files,$(1)) > $$(@D)/ref.log 2>&1
-	$(PYTHON) tools/drop_ports.py --top $(1) --port scan_out $$< $$(@D)/in/$(1).v
+	$(SYNTH) ref --top $(1) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) $(2) $(foreach port,scan_out $(8),--remove-port $(port)) -o $$(@D)/in/ref.v $(if $(7),$$($(word 1,$(7))),$$(call design_files,$(1))) > $$(@D)/ref.log 2>&1
+	$(PYTHON) tools/drop_ports.py --top $(1) $(foreach port,scan_out $(8),--port $(port)) $$< $$(@D)/in/$(1).v
 	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
