@@ -6,9 +6,9 @@ CHECK_RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v
 
 # RESET CHECK
 # The top of release 1.3 (release 1.2 with the crossing's patch, from make eco-rtl) through the power-up
-# sequences and a configuration reset alone around a header's load. Release 1.2 (rtl/ or its netlist) is the
-# bad input: it must fail every sequence that breaks its power-up order rule. Netlists are not built here,
-# so a missing one fails the check; the ECO stage's final netlist is the default.
+# sequences, either domain released first, and a configuration reset alone around a header's load. Release
+# 1.2 (rtl/ or its netlist) is the bad input: it must fail every sequence so marked in scripts/reset_check.py.
+# Netlists are not built here, so a missing one fails the check; the ECO stage's final netlist is the default.
 RESET_OUT ?= $(CHECKS_DIR)/reset
 RESET_NETLIST ?= $(BUILD)/mme/metal_eco/mme.v
 RESET_BANK_NETLIST ?= $(BUILD)/mme_bank/eco/mme_bank.v

@@ -18,10 +18,28 @@ RING_KNOWN_EDGE = 3
 # Edges of both clocks coincide at this phase (cfg_clk is half the rate of clk)
 SHARED_EDGE_PHASE = 0.625
 
+# POWER-UP SEQUENCES, CONFIGURATION SIDE FIRST
+# The configuration side released first while clk is stopped, with clk starting a number of cfg_clk cycles
+# later or never. Headers for this engine are sent from the configuration side's release until the core's.
+# With clk stopped the core never leaves reset, so only the ring outputs are stated. Release 1.2 passes when
+# clk starts 1 or 4 cycles late, because its core reset then clears core_running before the crossing's busy
+# cycles after the configuration reset end.
+CFG_FIRST = [
+    ("cfg_first_clk_stopped", {"cfg_reset_cycles": 4, "clk_stopped": 1}, ("cfg_clk",), True),
+    ("cfg_first_clk_after_1", {"core_reset_cycles": 32, "cfg_reset_cycles": 4, "clk_start": 1},
+     ("clk", "cfg_clk"), False),
+    ("cfg_first_clk_after_4", {"core_reset_cycles": 32, "cfg_reset_cycles": 4, "clk_start": 4},
+     ("clk", "cfg_clk"), False),
+    ("cfg_first_clk_after_20", {"core_reset_cycles": 8, "cfg_reset_cycles": 4, "clk_start": 20},
+     ("clk", "cfg_clk"), True),
+    ("cfg_first_clk_after_200", {"core_reset_cycles": 4, "cfg_reset_cycles": 6, "clk_start": 200},
+     ("clk", "cfg_clk"), True),
+]
+
 # POWER-UP SEQUENCES
 # Lengths in cycles of each domain's own clock. Each entry gives the domains whose outputs must be sampled
-# and whether it breaks the release 1.2 order rule (rst_n held until four cfg_clk and four clk cycles after
-# cfg_rst_n is asserted). The first five are the sequences of that rule.
+# and whether release 1.2 must fail it. The first five and both_on_one_edge keep the release 1.2 order rule
+# (rst_n held until four cfg_clk and four clk cycles after cfg_rst_n is asserted), and the others break it.
 POWER_UP = [
     ("both_long", {"core_reset_cycles": 16, "cfg_reset_cycles": 8}, ("clk", "cfg_clk"), False),
     ("both_shortest", {"core_reset_cycles": 4, "cfg_reset_cycles": 4}, ("clk", "cfg_clk"), False),
@@ -40,14 +58,15 @@ POWER_UP = [
      ("clk", "cfg_clk"), True),
     ("both_on_one_edge", {"core_reset_cycles": 8, "cfg_reset_cycles": 4, "same_edge": 1,
                           "cfg_phase": SHARED_EDGE_PHASE}, ("clk", "cfg_clk"), False),
-]
+] + CFG_FIRST
 
 # IN OPERATION
-# A configuration reset alone, falling just after each clk edge from two before to two after the edge at
-# which a header's word 2 is loaded. Edges are shared, so edge 0 is the load edge itself. At six edges
-# before, the reset reaches the node in time to lose the header, which is then sent again.
+# A configuration reset alone, falling just after each clk edge from six before to two after the edge at
+# which a header's word 2 is loaded. Edges are shared, so edge 0 is the load edge itself. At three and four
+# edges before, the header still leaves taken but its request lasts a single cfg_clk cycle. At five and six
+# the reset reaches the node in time to lose the header, which is then sent again.
 CUTS = [(f"cfg_reset_at_load_edge{offset:+d}", {"cut": 1, "cut_offset": offset, "cfg_phase": SHARED_EDGE_PHASE},
-         ("clk", "cfg_clk"), False) for offset in (-6, -2, -1, 0, 1, 2)]
+         ("clk", "cfg_clk"), False) for offset in (-6, -5, -4, -3, -2, -1, 0, 1, 2)]
 
 SEQUENCES = POWER_UP + CUTS
 
@@ -167,7 +186,7 @@ def run(design, name, plusargs, domains, seed=None):
         command += ["--random-start", str(seed), "mme"]
     command += [str(design.folder / "files.f"), BENCH_TOP, f"+incdir+{design.folder}"]
     settings = dict(plusargs, ring_known_edge=plusargs.get("ring_known_edge", RING_KNOWN_EDGE),
-                    expect_ring_samples=int("cfg_clk" in domains))
+                    expect_ring_samples=int("cfg_clk" in domains), expect_core_samples=int("clk" in domains))
     command += [f"+{key}={value}" for key, value in settings.items()]
     log = design.folder / (f"{name}.log" if seed is None else f"{name}_seed{seed}.log")
     with log.open("w") as handle:
@@ -191,6 +210,9 @@ def run(design, name, plusargs, domains, seed=None):
     unknown = re.findall(r"^unknown samples of (.+): (\d+)$", text, re.M)
     if unknown:
         detail += "; unknown " + ", ".join(f"{signal} {count}" for signal, count in unknown)
+    early = re.search(r"^headers in the core reset (\d+), (\d+) of them once", text, re.M)
+    if early:
+        detail += f"; headers in the core reset {early.group(1)} ({early.group(2)} after the busy cycles)"
     cut = re.search(r"^memory 12 across the configuration reset: taken (\d+), written (\d+)$", text, re.M)
     if cut:
         detail += f"; across the reset taken {cut.group(1)}, written {cut.group(2)}"
@@ -244,27 +266,30 @@ def main():
 
     # TWO-STATE RUNS
     # Random values in every flip-flop stand for a power-up state. Unknowns cannot show, so the runs rest on
-    # the count of descriptor writes against headers taken. Release 1.2 must pass the sequences within its
-    # order rule, may pass or fail the others, and must fail at least one of them.
+    # the count of descriptor writes against headers taken, and on the headers that meet the core reset.
+    # Release 1.2 must pass the sequences that it passes in four states, may pass or fail those that it fails
+    # there, and must fail at least one run with each domain released first.
     if args.two_state:
         patched = rtl_design("rtl", args.out / "two_state" / "rtl", design_files(args.design, args.build),
                              args.rtl_models)
         base = rtl_design("release 1.2 rtl", args.out / "two_state" / "base_rtl",
                           design_files(args.base_design, args.build), args.rtl_models)
-        base_broken = []
+        groups = {"core released first": [], "configuration side released first": []}
         for seed in args.two_state:
             results += run_sequences(patched, POWER_UP, seed=seed)
             for result, sequence in zip(run_sequences(base, POWER_UP, seed=seed), POWER_UP):
                 label, verdict, passed, detail, first, _ = result
                 if sequence[3]:
-                    base_broken.append(passed)
+                    group = "configuration side released first" if sequence in CFG_FIRST else "core released first"
+                    groups[group].append(passed)
                     results.append((label, "pass" if passed else "fails", True, detail, first,
                                     "breaks the release 1.2 rule, either outcome"))
                 else:
                     results.append(result)
-        failures = base_broken.count(False)
-        results.append(("release 1.2 rtl, core released first, any seed", "fails" if failures else "PASSED",
-                        failures > 0, f"{failures} of {len(base_broken)} runs fail", "", "bad input"))
+        for group, outcomes in groups.items():
+            failures = outcomes.count(False)
+            results.append((f"release 1.2 rtl, {group}, any seed", "fails" if failures else "PASSED",
+                            failures > 0, f"{failures} of {len(outcomes)} runs fail", "", "bad input"))
         return print_results(results)
 
     # DESIGN UNDER TEST
@@ -284,7 +309,7 @@ def main():
     results += run_sequences(patched, SEQUENCES)
 
     # BAD INPUTS
-    # Release 1.2 must fail every sequence that breaks its order rule and pass the others.
+    # Release 1.2 must fail every sequence so marked and pass the others.
     results += run_sequences(base, SEQUENCES, expect_failure=base_breaks)
 
     if args.bad_inputs:

@@ -9,9 +9,12 @@ module reset_check_tb;
   int cfg_reset_start = 0;        // cfg_clk cycles before cfg_rst_n falls, 0 asserts it from power-on
   int cfg_clk_start = -1;         // clk cycles after rst_n rises at which cfg_clk starts, -1 from power-on
   int cfg_clk_stopped = 0;        // cfg_clk never starts
+  int clk_start = -1;             // cfg_clk cycles after cfg_rst_n rises at which clk starts, -1 from power-on
+  int clk_stopped = 0;            // clk never starts
   int same_edge = 0;              // both resets released just after one edge of both clocks
   int ring_known_edge = 3;        // first cfg_clk edge after cfg_rst_n falls at which ring outputs are known
   int expect_ring_samples = 1;
+  int expect_core_samples = 1;
   int cut_offset = 0;             // clk edge of the configuration reset against a header's load edge
   int cut = 0;                    // a configuration reset alone at cut_offset, in operation
   int idle_cycles = 200;
@@ -23,6 +26,9 @@ module reset_check_tb;
   localparam real CLK_NS = 1.25;
   localparam real CFG_CLK_NS = 2.5;
   localparam int MEMORIES = 32;
+  localparam int EARLY_FIRST = 16;  // memories of the headers sent while the core is in reset
+  localparam int EARLY_MAX = 8;
+  localparam int NODE_READY_EDGE = 12;  // first cfg_clk edge after cfg_rst_n rises at which a header can be taken
 
   // PORTS
   logic        clk = 1'b0;
@@ -63,9 +69,23 @@ module reset_check_tb;
 
   // CLOCKS
   bit core_out_of_reset = 1'b0;
+  bit cfg_out_of_reset = 1'b0;
   bit cfg_clock_running = 1'b0;
 
-  always #(CLK_NS / 2) clk = ~clk;
+  // A late clk starts 0.3 ns after a cfg_clk edge, so the edges of the two clocks never coincide
+  initial begin
+    void'($value$plusargs("clk_start=%d", clk_start));
+    void'($value$plusargs("clk_stopped=%d", clk_stopped));
+    if (clk_stopped == 0) begin
+      if (clk_start >= 0) begin
+        wait (cfg_out_of_reset);
+        repeat (clk_start) @(posedge cfg_clk);
+        #0.3;
+        $display("clk starts at %0.3f ns, %0d cfg_clk cycles after cfg_rst_n rises", $realtime, clk_start);
+      end
+      forever #(CLK_NS / 2) clk = ~clk;
+    end
+  end
 
   initial begin
     void'($value$plusargs("cfg_clk_start=%d", cfg_clk_start));
@@ -194,6 +214,25 @@ module reset_check_tb;
     end
   end
 
+  // HEADERS WHILE THE CORE IS IN RESET
+  // The node judges a header at the cfg_clk edge after it is put on the ring. One that meets rst_n low there
+  // must leave missed, since the core has never been ready. Before NODE_READY_EDGE the crossing still counts
+  // as busy after the configuration reset and misses every header, so only later ones test the core's state.
+  bit early_sent[MEMORIES];
+  bit early_in_reset[MEMORIES];
+  bit early_node_ready[MEMORIES];
+  int cfg_edges_since_release = 0;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_out_of_reset) cfg_edges_since_release++;
+    if (ring_in_valid === 1'b1 && ring_in_first === 1'b1 && ring_in_data[31:26] == 6'd0
+        && ring_in_data[20:16] >= EARLY_FIRST && ring_in_data[20:16] < EARLY_FIRST + EARLY_MAX) begin
+      early_sent[ring_in_data[20:16]] = 1'b1;
+      early_in_reset[ring_in_data[20:16]] = !core_out_of_reset;
+      early_node_ready[ring_in_data[20:16]] = cfg_edges_since_release >= NODE_READY_EDGE;
+    end
+  end
+
   // RETURNS
   int returns = 0;
   logic [63:0] return_data[4][MEMORIES];
@@ -219,6 +258,7 @@ module reset_check_tb;
     end
     repeat (cfg_reset_cycles) @(posedge cfg_clk);
     #0.2 cfg_rst_n = 1'b1;
+    cfg_out_of_reset = 1'b1;
   endtask
 
   // Both released 0.2 ns after the first edge that both clocks share once each reset has had its cycles
@@ -234,6 +274,7 @@ module reset_check_tb;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     core_out_of_reset = 1'b1;
+    cfg_out_of_reset = 1'b1;
     $display("both resets released at %0.3f ns, after the edge at %0.3f ns", $realtime, cfg_last_rise);
   endtask
 
@@ -288,13 +329,16 @@ module reset_check_tb;
     ring_idle(1);
   endtask
 
-  // A header for this engine is sent again until it leaves taken, as the ring's master does
+  // A header for this engine is sent again until it leaves taken, as the ring's master does. It is sent
+  // long after both resets, so a miss is an error too.
   task automatic send_descriptor(int index, int depth);
     for (int attempt = 0; attempt < 8; attempt++) begin
       int taken_before = taken[index];
       ring_packet(0, index, depth);
       ring_idle(8);
       if (taken[index] > taken_before) return;
+      errors++;
+      $display("ERROR header for memory %0d missed after both resets, attempt %0d", index, attempt + 1);
       ring_idle(12);
     end
     errors++;
@@ -314,6 +358,17 @@ module reset_check_tb;
     #0.2;
     req0_valid = 1'b0;
     req1_valid = 1'b0;
+  endtask
+
+  // Packets while the core is in reset, each for a memory of its own, until the core leaves reset. The node
+  // itself leaves reset four cfg_clk edges after cfg_rst_n rises, and the first header reaches it at the
+  // fifth.
+  task automatic early_packets(int count);
+    ring_idle(3);
+    for (int k = 0; k < count && !core_out_of_reset; k++) begin
+      ring_packet(0, EARLY_FIRST + k, 16);
+    end
+    ring_idle(8);
   endtask
 
   task automatic expect_return(int port, int mem, logic [1:0] status, logic [63:0] data);
@@ -353,6 +408,7 @@ module reset_check_tb;
     void'($value$plusargs("same_edge=%d", same_edge));
     void'($value$plusargs("ring_known_edge=%d", ring_known_edge));
     void'($value$plusargs("expect_ring_samples=%d", expect_ring_samples));
+    void'($value$plusargs("expect_core_samples=%d", expect_core_samples));
     void'($value$plusargs("cut=%d", cut));
     void'($value$plusargs("cut_offset=%d", cut_offset));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
@@ -370,6 +426,11 @@ module reset_check_tb;
              core_reset_cycles, cfg_reset_cycles, cfg_reset_start,
              cfg_clk_stopped != 0 ? "stopped" : cfg_clk_start < 0 ? "from power-on" : $sformatf(
              "from %0d clk cycles after the core reset", cfg_clk_start), PROBE_VIEW);
+    if (clk_stopped != 0) begin
+      $display("clk stopped throughout, so the core never leaves reset and its outputs are not sampled");
+    end else if (clk_start >= 0) begin
+      $display("clk from %0d cfg_clk cycles after the configuration reset", clk_start);
+    end
     $display("ring outputs sampled from cfg_clk edge %0d after cfg_rst_n falls", ring_known_edge);
 
     if (unknown_input != 0) req2_valid = 1'bx;
@@ -388,14 +449,23 @@ module reset_check_tb;
       end
     join_none
 
+    // RING TRAFFIC IN THE CORE RESET
+    // With the configuration side released first, packets are sent from its release until the core's.
+    if (clk_start >= 0 || clk_stopped != 0) begin
+      wait (cfg_out_of_reset);
+      early_packets(clk_stopped != 0 ? 4 : EARLY_MAX);
+    end
+
     // IDLE AFTER RESET
-    wait (resets_done);
-    repeat (idle_cycles) @(posedge clk);
+    if (clk_stopped == 0) begin
+      wait (resets_done);
+      repeat (idle_cycles) @(posedge clk);
+    end
 
     // RING TRAFFIC
     // A packet for a later engine, then descriptor writes to memories 5 and 6. With cut set, memory 12's
     // packet meets a configuration reset alone, and is sent again if it was not taken.
-    if (traffic != 0 && cfg_clk_stopped == 0) begin
+    if (traffic != 0 && cfg_clk_stopped == 0 && clk_stopped == 0) begin
       ring_packet(3, 7, 64);
       ring_idle(4);
       send_descriptor(5, 64);
@@ -422,7 +492,7 @@ module reset_check_tb;
 
     // REQUESTS
     // A write and a read of memory 5, and a read of memory 9, which no packet wrote
-    if (traffic != 0) begin
+    if (traffic != 0 && clk_stopped == 0) begin
       req0_wdata = 64'h0123_4567_89AB_CDEF;
       if (descriptors_sent > 0) request(0, 2, 5, 1, 3);
       request(0, 1, 5, 2, 3);
@@ -432,15 +502,44 @@ module reset_check_tb;
       expect_return(1, 9, 2'd1, 64'd0);
     end
 
+    // HEADERS IN THE CORE RESET AGAINST THE RING OUTPUT
+    // A header that reached the node just after rst_n rose may leave either way, and is then a descriptor
+    // sent like the others.
+    if (clk_start >= 0 || clk_stopped != 0) begin
+      int in_reset;
+      int node_ready;
+      in_reset = 0;
+      node_ready = 0;
+      for (int m = EARLY_FIRST; m < EARLY_FIRST + EARLY_MAX; m++) begin
+        if (early_sent[m] && early_in_reset[m]) begin
+          in_reset++;
+          if (early_node_ready[m]) node_ready++;
+          if (taken[m] != 0 || missed[m] != 1) begin
+            errors++;
+            $display("ERROR header for memory %0d reached the node in the core reset and left taken %0d, missed %0d",
+                     m, taken[m], missed[m]);
+          end
+        end else if (early_sent[m]) begin
+          descriptors_sent += taken[m];
+        end
+      end
+      $display("headers in the core reset %0d, %0d of them once the crossing was no longer busy", in_reset,
+               node_ready);
+      if (node_ready == 0) begin
+        errors++;
+        $display("ERROR no header reached the node in the core reset once the crossing was no longer busy");
+      end
+    end
+
     // DESCRIPTORS AGAINST PACKETS
     // Every descriptor write must come from a header that left taken, and every memory written must be
-    // valid, with no other.
+    // valid, with no other. With clk stopped the table has never been reset and is not read.
     for (int m = 0; m < MEMORIES; m++) begin
       if (written[m] != taken[m]) begin
         errors++;
         $display("ERROR memory %0d written %0d times, taken %0d times", m, written[m], taken[m]);
       end
-      if (probe_desc_valid[m] !== (written[m] > 0)) begin
+      if (clk_stopped == 0 && probe_desc_valid[m] !== (written[m] > 0)) begin
         errors++;
         $display("ERROR memory %0d valid bit %b after %0d writes", m, probe_desc_valid[m], written[m]);
       end
@@ -454,9 +553,13 @@ module reset_check_tb;
 
     // SAMPLES BY DOMAIN
     $display("samples: clk %0d, cfg_clk %0d", core_samples, ring_samples);
-    if (core_samples == 0) begin
+    if (expect_core_samples != 0 && core_samples == 0) begin
       errors++;
       $display("ERROR no sample of the core's outputs");
+    end
+    if (expect_core_samples == 0 && core_samples != 0) begin
+      errors++;
+      $display("ERROR core outputs sampled in a sequence that states none");
     end
     if (expect_ring_samples != 0 && ring_samples == 0) begin
       errors++;
