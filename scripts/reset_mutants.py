@@ -19,6 +19,14 @@ RUNNING_SYNC = """  mme_sync #(.WIDTH(1)) u_cfg_running_sync (
     .data_out (cfg_running_seen)
   );
 """
+CORE_READY = "  assign core_ready = core_running_seen & core_released_seen;\n"
+RELEASED_INPUT = "    .data_in  (core_rst_n_sync),\n"
+RELEASED_SYNC = """  mme_sync #(.WIDTH(1)) u_core_released_sync (
+    .clk      (cfg_clk),
+    .data_in  (core_rst_n_sync),
+    .data_out (core_released_seen)
+  );
+"""
 
 # MUTANTS OF THE PATCH'S NEW LINES
 # Name, text in the patched crossing, its replacement, and for a mutant that no simulation can tell apart
@@ -45,6 +53,17 @@ MUTANTS = [
      "and neither version writes it, so no port shows the difference"),
     ("strobe_ungated", STROBE, "  assign desc_write = request_seen & ~ack & ~rst;\n", None),
     ("strobe_without_ack", STROBE, "  assign desc_write = request_seen & write_allowed;\n", None),
+    ("ready_without_released", CORE_READY, "  assign core_ready = core_running_seen;\n", None),
+    ("ready_either", CORE_READY, "  assign core_ready = core_running_seen | core_released_seen;\n", None),
+    ("released_from_cfg_reset", RELEASED_INPUT, "    .data_in  (cfg_rst_n_sync),\n", None),
+    ("released_from_clocked_reset", RELEASED_INPUT, "    .data_in  (~rst),\n", None),
+    ("released_input_inverted", RELEASED_INPUT, "    .data_in  (~core_rst_n_sync),\n", None),
+    ("released_one_stage", RELEASED_SYNC,
+     "  always_ff @(posedge cfg_clk) begin\n    core_released_seen <= core_rst_n_sync;\n  end\n",
+     "one flip-flop less removes only the guard against metastability and lets the node see a core reset or "
+     "release one cfg_clk edge sooner; the release is still gated by core_running_seen, which comes later, "
+     "and at a core reset a header at that one edge is either taken and written once the reset ends or "
+     "missed and sent again, both allowed, so no port shows the difference"),
 ]
 
 
