@@ -8,9 +8,16 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 SETUP_LISTS := cells_rvt cells_lvt dont_use_synth dont_use_layout hold_cells xp_cells fill_cells
 
+# The top is release 1.3's metal-only ECO: its synthesized netlist is the patched RTL's, and its constraints
+# add the ECO's crossings to the base's, which they read
+HANDOFF_SYNTH_mme_bank := $(BUILD)/mme_bank/synth/mme_bank.v
+HANDOFF_SYNTH_mme := $(ECO_SYNTH_NETLIST)
+HANDOFF_SDC_mme_bank := $(SDC_mme_bank)
+HANDOFF_SDC_mme := $(SDC_mme) constraints/mme_eco.sdc
+
 level_files = $(1)/$(1).gds $(1)/$(1).v $(1)/$(1)_power.v $(1)/$(1).synth.v $(1)/$(1).def \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc) $(1)/source/$(1).sdc
+	$(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc) $(foreach sdc,$(HANDOFF_SDC_$(1)),$(1)/source/$(notdir $(sdc)))
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level))) \
 	mme_bank/mme_bank.lef $(foreach corner,$(HANDOFF_CORNERS),mme_bank/mme_bank_$(corner).lib) \
 	setup/setup.py setup/setup.json setup/cells.tcl setup/cells.mk $(foreach list,$(SETUP_LISTS),setup/$(list).txt)
@@ -21,9 +28,9 @@ define copy_level
 	cp $(BUILD)/$(1)/gds/$(1).gds $(HANDOFF)/$(1)/
 	cp $(FINAL_DIR_$(1))/$(1).v $(FINAL_DIR_$(1))/$(1)_power.v $(HANDOFF)/$(1)/
 	cp $(FINAL_DIR_$(1))/$(1).def $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/synth/$(1).v $(HANDOFF)/$(1)/$(1).synth.v
+	cp $(HANDOFF_SYNTH_$(1)) $(HANDOFF)/$(1)/$(1).synth.v
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_DIR_$(1))/$(1)_$(corner).spef) $(HANDOFF)/$(1)/
-	cp $(SDC_$(1)) $(HANDOFF)/$(1)/source/$(1).sdc
+	cp $(HANDOFF_SDC_$(1)) $(HANDOFF)/$(1)/source/
 
 endef
 
@@ -34,7 +41,7 @@ define write_constraints
 	@echo "handoff: $(1) $(2) constraints"
 	@LEVEL=$(1) MODE=$(2) BUILD_DIR=$(BUILD) STAGE_DIR=$(HANDOFF_LOGS) \
 		STAGE_INPUT=$(FINAL_DIR_$(1))/eco.odb CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) \
-		SDC=$(SDC_$(1)) SDC_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc $(BLOCK_ENV_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
+		SDC=$(lastword $(HANDOFF_SDC_$(1))) SDC_OUT=$(HANDOFF)/$(1)/$(1).$(2).sdc $(BLOCK_ENV_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
 		$(PNR) -exit $(FLOW)/handoff_sdc.tcl > $(HANDOFF_LOGS)/write_$(1)_$(2).log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_LOGS)/write_$(1)_$(2).log; echo "handoff: writing $(1) $(2) failed"; exit 1; }
 	@LEVEL=$(1) MODE=$(2) HANDOFF=$(HANDOFF) $(OPENROAD) -exit -no_init $(FLOW)/handoff_sdc_read.tcl \
@@ -44,7 +51,7 @@ define write_constraints
 endef
 
 .PHONY: handoff handoff-views
-handoff: layout ## hand-off views of both levels in build/handoff
+handoff: layout $(ECO_SYNTH_NETLIST) ## hand-off views of both levels in build/handoff
 	$(MAKE) handoff-views
 
 # Collects the hand-off from the databases as they stand and rebuilds none of them
