@@ -12,7 +12,36 @@ checks from the own checks on the same databases. The release run of ``make sign
 checkout of the release commit, tagged v1.2 (run record Release 1.2), builds the same databases again and signs
 off both levels under the release bars. Figures given for release 1.1 come from its release run from the tag
 v1.1 (run record Release 1.1), and those for release 1.0 from the release run of the tag v1.0 (run record
-Release 1.0).
+Release 1.0). Figures of the release 1.3 change come from run record Release 1.3 metal-only ECO.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 removes the power-up order of the two resets (section Resets). The configuration crossing gains a
+synchronizer of each reset state into the other clock and a write enable, made as a metal-only ECO on the
+routed release 1.2 top with its spare cells (Enfield-MME specification, sections Resets and Spare cells). The
+partition is that of release 1.2.
+
+- Pins, their shapes, layers and order, the outline and every target are those of release 1.2. No cell is
+  added, removed, resized or moved, and only the masks of M1 to M4 and V1 to V3 change.
+- The top's final netlist holds the change, and its synthesized netlist in the hand-off is that of the
+  patched RTL. The top's constraints are ``constraints/mme_eco.sdc``, which reads ``constraints/mme.sdc`` and
+  bounds the two new crossings, and the constraints written from the final database include them. A chip that
+  times the block from its own copy of the constraints must add these bounds, or it times the new crossings as
+  synchronous paths.
+- Ten spare cells of the top's groups 2, 3 and 5 are used: two ``DFFHQNx1``, three ``SDFHx1``, three ``INVx1``
+  and two ``AO22x1``. They are no longer free for a later change. The specification, section Spares used by
+  release 1.3, lists them with their roles.
+- Five spare flip-flops are new sinks of the clock leaves ``clknet_leaf_90_clk`` and
+  ``clknet_leaf_0_cfg_clk``, so the clock arrival at every sink of those two leaves moved by a few ps. The
+  arrivals at the registers in section Clocks are those of release 1.2, and the run record Release 1.3
+  metal-only ECO gives the arrivals at the two leaves' sinks before and after.
+
+  .. figure-pending: clock arrival at the sinks of the two leaves, before and after, slow and fast corners
+
+- Chain ``scan_out[0]`` holds one more flip-flop, the write enable, and the four flip-flops of the two new
+  synchronizers are in no chain (section Scan).
+- The hand-off holds the same files, and the top's source constraints are now two files.
 
 Changes in release 1.2
 ----------------------
@@ -420,39 +449,59 @@ setup, from ``scan_in[7]`` into ``u_bank7``, and +9.2 ps of hold, at ``req2_read
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Release is synchronized inside the block, and both
-clocks must run while their resets are held, because the logic behind the synchronizers is reset synchronously.
-Hold each reset for at least four cycles of its own clock.
+``rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Release is synchronized inside the block. The
+logic behind the synchronizers is reset synchronously, so each reset must be held while its own clock runs.
+At power-up:
+
+- Assert both resets from power-on. One power-on reset may drive both pins.
+- Hold each reset for at least four cycles of its own clock after that clock starts.
+- Release them in any order and at any distance. Either clock may start after the other domain has left
+  reset.
+- Keep ``cfg_clk`` slower than ``clk``, as the specified 400 and 800 MHz are.
+
+Up to release 1.2, ``rst_n`` had to stay asserted until four ``cfg_clk`` cycles and four ``clk`` cycles after
+``cfg_rst_n`` was asserted. Release 1.3 removes that rule, and no descriptor is written that the ring did not
+send. With ``clk`` late, the ring runs and the engine forwards the packets for it as missed until its core is
+out of reset, so the master retries them. With ``cfg_clk`` late, the core serves requests, and a read of a
+memory not yet written returns ERROR. The ring outputs are unknown in a four-state simulation until the third
+rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, so they stay unknown while ``cfg_clk`` is stopped.
+
+In operation, either reset may come alone:
 
 - A core reset alone stops requests (``req<c>_ready`` is 0), loses every request and read in flight and
   invalidates every descriptor, so the ring master loads the memories again after it. The ring keeps running,
-  and packets for this engine are returned as missed meanwhile.
+  and packets for this engine are returned as missed meanwhile. A descriptor write still pending in the
+  crossing is lost if the core reset ends while the configuration side is in reset.
 - A configuration reset alone stops the node (``ring_out_valid`` is 0) and loses the ring words that arrive
   while it lasts, which the master sends again after its time-out. Requests and descriptors are not touched.
 
 The specification gives the whole behaviour in section Resets, and the interface document gives the cycle
 counts at the pins in section Resets at the ports.
 
-At power-up, hold ``rst_n`` until four ``cfg_clk`` cycles and four ``clk`` cycles after ``cfg_rst_n`` was
-asserted. Until the configuration reset reaches it, the crossing's request flop holds an unknown value, and a
-core already out of reset can write a random descriptor. The rule does not apply to a reset of either domain
-alone in operation.
+The reset check runs the top through power-up sequences in a four-state simulation, and samples each
+domain from its own point (the core once it has left reset, the ring from the third ``cfg_clk`` edge after
+``cfg_rst_n`` falls). A domain that should be sampled and took no sample fails. Descriptor writes are counted
+against the headers returned taken. The sequences release either domain first, with the other clock stopped or
+starting 1 to 400 cycles late, release both on one shared edge, and hold both resets long or at their
+shortest. A configuration reset alone falls from six ``clk`` edges before to two after a header's load edge.
+Release 1.2's design is the bad input, and it must fail each sequence that the check marks as breaking it.
+The targets are:
 
-``make reset-check`` shows this in a four-state simulation of the top RTL. Five power-up sequences within the
-rule (both resets long, both at four cycles, a one-cycle configuration reset, a configuration reset that starts
-two cycles after the core reset, and a core reset of 12 cycles) left no control output unknown after reset
-(``req<c>_ready``, ``ret<c>_valid``, ``ring_out_valid``, the descriptor valid bits and the table's write strobe),
-and descriptor writes, requests and reads then ran as usual. The sequence that releases the core first failed
-as it must, with the write strobe unknown and 368 unknown samples of the descriptor valid bits. This was the RTL
-run of the own checks on the same databases, on the RTL of commit eb942a7. The same check on the synthesized
-netlist (``make reset-check-netlist``) was not part of it.
+- ``make reset-check``, on the patched top RTL, with release 1.2's RTL and a few other faults as bad inputs
+- ``make reset-check-netlist``, on the top's final netlist, with release 1.2's as the bad input
+- ``make reset-check-two-state``, the power-up sequences from random register values, one run for each seed
+- ``make reset-check-mutants``, on each mutant of the patch's new lines, until one sequence fails
+
+The run record Release 1.3 metal-only ECO gives the outcome of each target.
+
+.. figure-pending: outcome of the four reset check targets on release 1.3
 
 Scan
 ----
 
-Scan is full, with chains cut by clock domain. ``scan_en`` and ``test_mode`` are 1 throughout scan test and 0 in
-function. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses both reset synchronizers, so the
-tester drives the resets directly.
+Scan is full except for four flip-flops of release 1.3 (below), with chains cut by clock domain. ``scan_en``
+and ``test_mode`` are 1 throughout scan test and 0 in function. ``scan_en`` also opens every clock gate, and
+``test_mode`` bypasses both reset synchronizers, so the tester drives the resets directly.
 
 .. list-table::
    :header-rows: 1
@@ -476,11 +525,23 @@ tester drives the resets directly.
      - 1,280 or 1,281
 
 Core chain ``k`` runs through the four chains of ``u_bank<k>`` in series (5,122 flip-flops) and 810 or 811 of
-the top's own (811 in chains 3 and 7). The spare flip-flops are in no chain, so the lengths are those of release
-1.1. The scan shift simulation (``make scan-check``, own checks on the same databases) shifted a pattern through
-every chain of both levels. It also found the polarity of each chain, which changes with every layout: the top's
-chains 3 and 7 inverted the data, and the other core chains and the configuration chain passed it unchanged (in
-release 1.0 the configuration chain inverted it). In the partition alone, chains 1 and 3 inverted it.
+the top's own (811 in chains 3 and 7, and since release 1.3 in chain 0). Release 1.3 stitches one spare scan
+flip-flop, the crossing's write enable, into chain 0 ahead of ``u_desc_table.g_entry[3].fields_q[35]``. Its
+two new synchronizers are four flip-flops in no chain, which the tester can neither load nor observe. The other
+spare flip-flops are in no chain.
+
+In release 1.2 the scan shift simulation (``make scan-check``, own checks on the same databases) shifted a
+pattern through every chain of both levels. It also found the polarity of each chain, which changes with every
+layout: the top's chains 3 and 7 inverted the data, and the other core chains and the configuration chain
+passed it unchanged (in release 1.0 the configuration chain inverted it). In the partition alone, chains 1 and
+3 inverted it.
+
+For release 1.3 the same simulation reads the chain list that the ECO stage writes, and placement's list, one
+flip-flop short in chain 0, is its bad input. The write enable passes the chain on through its inverted
+output, which adds one inversion to chain 0. The run record Release 1.3 metal-only ECO gives the polarity of
+each chain of the release 1.3 top.
+
+.. figure-pending: polarity of each chain of the release 1.3 top from the scan shift simulation
 
 Configuration ring
 ------------------
@@ -529,15 +590,15 @@ MANIFEST.txt lists every file with its size and checksum, and the commit with th
    * - ``LEVEL.gds``
      - merged GDS, the top's with the partition's inside
    * - ``LEVEL.v``, ``LEVEL_power.v``, ``LEVEL.synth.v``
-     - final netlist, the same with supply pins, synthesized netlist
+     - final netlist, the same with supply pins, synthesized netlist (the top's from the patched RTL)
    * - ``LEVEL.def``
      - final DEF
    * - ``LEVEL_slow.spef``, ``_typical``, ``_fast``
      - parasitics of each corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of each mode, written from the final database
-   * - ``source/LEVEL.sdc``
-     - the source constraints of both modes
+   * - ``source/LEVEL.sdc``, ``source/mme_eco.sdc``
+     - the source constraints of both modes. The top's are ``mme_eco.sdc``, which reads ``mme.sdc``.
    * - ``mme_bank.lef``, ``mme_bank_slow.lib``, ``_typical``, ``_fast``
      - the partition's abstract and timing views
    * - ``setup/``

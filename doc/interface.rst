@@ -538,18 +538,52 @@ Resets at the ports
   returned are lost, and ``ret<c>_valid`` stays 0 until new reads return.
 - After the rise of ``rst_n``, ``req<c>_ready`` rises after the fourth rising edge (the fifth if the rise is
   close to an edge), and a transfer can complete at the next edge.
+- From the fall of ``rst_n``, the node counts the core as in reset after the second rising ``cfg_clk`` edge
+  (the third if the fall is close to an edge), whether ``clk`` runs or not, and a packet for this engine is
+  forwarded as missed from then on.
 - ``ring_out_valid`` is 0 while ``cfg_rst_n`` holds the node and in the first three ``cfg_clk`` cycles after.
 - For seven ``cfg_clk`` cycles after the configuration reset ends, the crossing counts as busy, and a packet for
   this engine is forwarded as missed.
 - The end of a core reset reaches the node about one ``clk`` cycle and two to three ``cfg_clk`` cycles late. A
   packet for this engine in the first ``cfg_clk`` cycle after the core reset ends is forwarded as missed.
+- A core reset that ends while the core still sees the configuration side in reset leaves descriptor writes
+  disabled until it sees the configuration side out of reset, about two ``clk`` edges after the configuration
+  reset synchronizer releases.
 - With ``test_mode`` at 1 the synchronizers are bypassed and the same counts start from the pin.
 
 A reset of either domain alone, in operation, behaves as stated above and in the specification, section
-Resets. At power-up one order is required: ``rst_n`` must stay asserted until four ``cfg_clk`` cycles and four
-``clk`` cycles after ``cfg_rst_n`` was asserted. Until the configuration reset reaches it, the crossing's request
-flop holds its power-up value, and a core already out of reset can then write a random descriptor into the
-table.
+Resets. At power-up the resets need no order. The integrator must keep three rules:
+
+- Both resets are asserted from power-on. One power-on reset may drive both pins.
+- Each reset is held for at least four cycles of its own clock after that clock starts.
+- ``cfg_clk`` is slower than ``clk``.
+
+The resets may then be released in any order and at any distance, and either clock may start after the other
+domain has left reset. No descriptor is written that the ring did not send, counting from the third ``clk``
+edge after ``clk`` starts. While ``clk`` has not started, the node takes no header and forwards every packet
+for this engine as missed. While ``cfg_clk`` has not started, the core serves requests, and a read of a memory
+that was never written returns ERROR.
+
+In a four-state simulation the outputs of each domain are known from a point of its own:
+
+- ``req<c>_ready`` and ``ret<c>_valid`` once the core has left reset, whatever ``cfg_clk`` does
+- ``ring_out_valid`` and ``ring_out_first`` from the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls,
+  and ``ring_out_data`` whenever ``ring_out_valid`` is 1. They stay unknown while ``cfg_clk`` is stopped.
+
+Release 1.2 required ``rst_n`` to stay asserted until four ``cfg_clk`` cycles and four ``clk`` cycles after
+``cfg_rst_n`` was asserted. Release 1.3 drops that rule, and these rows of section Where requests meet change:
+
+- packet for this engine while the core is in reset. The node now sees a core reset two ``cfg_clk`` edges
+  after ``rst_n`` falls, from the core reset synchronizer, where release 1.2 saw it only once the reset had
+  reached the crossing and the core's running state had crossed back. The window at the start of the reset in
+  which a header may still be taken is therefore shorter.
+- configuration reset alone, in mid-traffic. The row now states the outcome by the header, which is what the
+  master sees. Only the core reset clears the new write enable, so a configuration reset alone never blocks
+  the write of a header that has left taken.
+- core and configuration resets that overlap, a new row. A transfer pending from before both resets is not
+  written when the core reset ends while the configuration side is still seen in reset, because the
+  configuration reset drops its request. Release 1.2 could write it.
+- power-up, and either clock started late, new rows, for the rule above.
 
 Where requests meet
 -------------------
@@ -612,8 +646,22 @@ outcome unless the table says that the order is free.
      - see the specification, section Resets. All requests and reads in flight are lost, every descriptor is
        invalid after it, and a transfer already in the crossing is applied after it ends.
    * - configuration reset alone, in mid-traffic
-     - requests and returns go on unchanged. A descriptor write already seen by the core is applied whole,
-       any other not at all.
+     - requests and returns go on unchanged. The descriptor of every header that has left the node taken is
+       written whole, and no other.
+   * - core and configuration resets that overlap
+     - a transfer pending from before both resets is applied after the core reset ends only if the core then
+       sees the configuration side out of reset. Otherwise the configuration reset drops the request, and the
+       descriptor is not written, even if its header has left taken. The core reset has invalidated every
+       descriptor, and the master loads the memories again after it.
+   * - power-up, resets released in either order
+     - no descriptor is written that the ring did not send. The core writes nothing until it has seen the
+       configuration side out of reset, and the node takes no header until it has seen the core out of reset.
+   * - ``clk`` started after the configuration side has left reset
+     - the ring runs, and every packet for this engine is forwarded as missed until the end of the core reset
+       has reached the node. The master retries.
+   * - ``cfg_clk`` started after the core has left reset
+     - the core serves requests, and a read of a memory not yet written returns ERROR through bank ``c``. The
+       ring outputs are unknown until the third rising ``cfg_clk`` edge after the clock starts.
    * - first request after the core reset ends
      - accepted at the first edge with ``ready`` at 1 and handled as usual. A read of a memory that was not
        written since the reset returns ERROR through bank ``c``.
@@ -624,8 +672,9 @@ outcome unless the table says that the order is free.
    * - packet for this engine while a transfer is in progress or the crossing is busy
      - forwarded as missed (hop count 63, taken clear), and the master retries
    * - packet for this engine while the core is in reset
-     - forwarded as missed. Near the start of the core reset it may be taken instead, and it is then applied
-       after the reset ends.
+     - forwarded as missed from the second rising ``cfg_clk`` edge after ``rst_n`` falls, whether ``clk`` runs
+       or not. A header that the node decides before that edge may be taken instead, and it is then applied
+       after the reset ends, unless the resets overlap as above.
    * - packet for this engine in the first ``cfg_clk`` cycle after the core reset ends
      - forwarded as missed, since the end of the reset has not yet reached the node, and the master retries
    * - words arriving while the configuration reset holds the node

@@ -217,6 +217,9 @@ still forwarded as missed. In ``func`` every crossing path is bounded by ``set_m
 -ignore_clock_latency`` and released for hold with ``set_false_path -hold``. No clock group or blanket false
 path is used.
 
+Since release 1.3 each side also samples the other domain's reset synchronizer, so that neither the order of
+the resets nor a late clock lets a power-up value reach the table (section Resets).
+
 Resets
 ------
 
@@ -235,13 +238,14 @@ A core reset alone:
 - clears the skid buffers, the pipeline, the scoreboard, the credits (to full), the step lists, the banks'
   queues and return buffers, and the descriptor valid bits
 - loses every request and read in flight
-- leaves the ring running, with packets for this engine marked missed while the core is in reset
+- leaves the ring running, with packets for this engine marked missed from the second ``cfg_clk`` edge after
+  ``rst_n`` falls until the end of the reset has reached the node
 - leaves a transfer already in the crossing pending, and the core applies it after the reset ends
 
 A configuration reset alone:
 
 - clears the node and the configuration side of the crossing, and drops the request
-- applies a write that the core has already seen whole, and any other not at all
+- writes the descriptor of every header that has left the node taken, whole, and no other
 - loses the words that arrive while it lasts, and the master retries them after its time-out
 - leaves the core serving requests with its descriptors unchanged
 
@@ -249,11 +253,77 @@ Each reset ends at the edge that clears its second plain flop. A request can com
 first word that arrives in the first ``cfg_clk`` cycle after the configuration reset is handled as a header, but
 one for this engine is missed until the crossing's seven-cycle wait (section Crossing) has passed.
 
-A reset of either domain alone, in operation, behaves as above. At power-up the order matters, because the
-crossing's request flop holds an unknown value until the configuration reset reaches it. If the core leaves
-reset before that, the core can write a random descriptor. The core reset must therefore be held until four
-``cfg_clk`` cycles and four ``clk`` cycles after the configuration reset was asserted, as the Enfield-MME
-interface states in section Resets at the ports.
+A reset of either domain alone, in operation, behaves as above.
+
+Power-up
+~~~~~~~~
+
+Release 1.2 required the core reset to be held until four ``cfg_clk`` cycles and four ``clk`` cycles after
+the configuration reset was asserted, because the crossing's request flop holds its power-up value until the
+configuration reset reaches it, and a core already out of reset could write it into the table. Release 1.3
+removes that order. The rule at power-up is now:
+
+- Both resets are asserted from power-on.
+- Each is held for at least four cycles of its own clock after that clock starts.
+- They are released in any order and at any distance, and either clock may start after the other domain has
+  left reset.
+
+Then no descriptor is written that the ring did not send. Writes count from the third ``clk`` edge after
+``clk`` starts. At the first two edges the core reset has not yet passed its two plain flops, so a random write
+can reach the table, and the core reset clears the valid bits at the third edge.
+
+The four cycles of ``cfg_rst_n`` are a minimum with a margin. The request flop is cleared at the third
+``cfg_clk`` edge, and the configuration reset synchronizer releases at the sixth at the earliest, so their
+copies in ``clk`` are three ``cfg_clk`` cycles apart. With a reset of one cycle both would change at the third
+edge, and a late sample of the request could meet an open write.
+
+``cfg_clk`` must be slower than ``clk``. A configuration reset that falls three or four ``clk`` edges before a
+header's load edge still lets the header leave taken, but its request then lasts a single ``cfg_clk`` cycle.
+The core catches it only if that cycle is longer than a ``clk`` cycle plus the setup and hold window of the
+synchronizer's flip-flop.
+
+In a four-state simulation, the outputs of each domain are known from a point of its own:
+
+- The core's control outputs (``req<c>_ready``, ``ret<c>_valid``, the descriptor valid bits and the table's
+  write strobe) are known once the core has left reset, whatever ``cfg_clk`` does.
+- The ring outputs (``ring_out_valid`` and ``ring_out_first``, and ``ring_out_data`` while ``ring_out_valid``
+  is 1) are known from the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls. The reset synchronizer
+  asserts without a clock, its two plain flops take the reset at the first and second edge, and the node's
+  output register is cleared at the third. While ``cfg_clk`` is stopped they stay unknown, because that
+  register has a synchronous reset.
+
+Reset states across the domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 brings each reset synchronizer's output into the other clock through a two-flop synchronizer. Both
+outputs assert without a clock, so at power-up each copy shows the other domain in reset after two edges of
+its own clock, even while the other clock is stopped.
+
+- ``u_cfg_cdc.u_cfg_running_sync`` samples the configuration reset synchronizer's output in ``clk``. The write
+  enable ``u_cfg_cdc.write_enable`` is set once this copy shows the configuration side out of reset after a
+  core reset, and only the core reset clears it. The enable gates the crossing's acknowledge and the table's
+  write strobe. A request that power-up left in a flop that ``cfg_clk`` has not yet cleared is therefore never
+  written. A configuration reset alone never clears the enable, so a header that has left taken is still
+  written.
+- ``u_cfg_cdc.u_core_released_sync`` samples the core reset synchronizer's output in ``cfg_clk``. The node
+  sees the core ready only when both the core's running state (through ``u_core_sync``) and this copy say so.
+  With ``clk`` not yet started the node therefore takes no header, and forwards every one for this engine as
+  missed.
+
+Two outcomes at the pins differ from release 1.2:
+
+- A core reset marks the node's headers missed from two ``cfg_clk`` edges after ``rst_n`` falls. Release 1.2
+  waited until the core reset had reached the crossing and the running state had crossed back. The end of a
+  core reset reaches the node as before, because the running state rises later than the synchronizer's copy.
+- A core reset that ends while the configuration side is still seen in reset leaves writes disabled until the
+  configuration side is seen out of reset. A transfer pending from before both resets is then not written,
+  because the configuration reset drops its request, where release 1.2 could write it. Its header may have
+  left taken. The core reset has invalidated every descriptor, and the master loads the memories again after
+  a core reset in any case.
+
+In the layout each synchronizer is made of spare cells, and its two stages are joined by an ``INVx1``,
+because the spare ``DFFHQNx1`` has only an inverted output. The inverter costs little resolution time, since
+the input moves only at a reset. Sections Spare cells and Clocks give the cells used and the crossings' bounds.
 
 Pipeline and read latency
 -------------------------
@@ -476,11 +546,17 @@ it, as a width and height in the layout settings of each level:
 The top's floorplan places head, partitions, spine and channels from the partition's abstract and stops
 if they no longer give the frozen outline.
 
-After release 1.0 the configuration ring node changed (section Configuration ring). It is the only RTL change
-since the freeze, made because directed runs showed a cut packet leaving taken without a write and a word
-after a complete packet being dropped (run record Ring node faults of release 1.0). Release 1.1 took it into
-the top as a functional ECO on its routed database of release 1.0. Release 1.2 lays both levels out afresh
-from this RTL, with spare cells (section Spare cells), inside the same outlines and with the same pins.
+After release 1.0 the configuration ring node changed (section Configuration ring). Until release 1.3 it was
+the only RTL change since the freeze, made because directed runs showed a cut packet leaving taken without a
+write and a word after a complete packet being dropped (run record Ring node faults of release 1.0). Release
+1.1 took it into the top as a functional ECO on its routed database of release 1.0. Release 1.2 lays both
+levels out afresh from this RTL, with spare cells (section Spare cells), inside the same outlines and with
+the same pins.
+
+Release 1.3 changes the configuration crossing so that the resets need no order at power-up (section Resets).
+The RTL of release 1.2 stays as it is, so that make rebuilds the release 1.2 databases, and the change is a
+patch (``eco/cfg_reset_order.patch``) that make applies to a copy. The top takes it as a metal-only ECO on its
+routed release 1.2 database (section Spare cells).
 
 Sizes to be measured
 ~~~~~~~~~~~~~~~~~~~~
@@ -613,7 +689,8 @@ Spare cells
 Release 1.2 lays out both levels afresh from the RTL of release 1.1, so the ring node change is part of the
 base layout. Release 1.1 had made it as a functional ECO on the top, which added 207 cells and removed 162
 (run record Functional ECO of the top for the ring node). Both levels of release 1.2 also carry groups of
-spare cells, so that a later fix of a few gates can be made as a metal-only ECO.
+spare cells, so that a later fix of a few gates can be made as a metal-only ECO. Release 1.3 is the first such
+fix (section Spares used by release 1.3).
 
 Mix
 ~~~
@@ -874,6 +951,141 @@ cells).
 Spares count in the cell counts and in the utilization of each level. The README gives their count and area
 apart.
 
+Spares used by release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 wires ten spares of the top's groups 2, 3 and 5 into the configuration crossing (section Resets).
+``eco/cfg_reset_order.csv`` names every pin that moves and the net that it joins, and
+``eco/cfg_reset_order_spares.csv`` gives the role of each spare. The spares were chosen by their distance to
+the logic that they join.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 12 54
+
+   * - group
+     - spare
+     - cell
+     - role
+   * - 3
+     - ``spare_g003_flop_0``
+     - ``DFFHQNx1``
+     - first stage of ``u_cfg_running_sync``, on ``clknet_leaf_90_clk``
+   * - 3
+     - ``spare_g003_inv_small_0``
+     - ``INVx1``
+     - between the stages
+   * - 3
+     - ``spare_g003_scan_flop_0``
+     - ``SDFHx1``
+     - second stage, used as a plain flip-flop with SE and SI tied, on ``clknet_leaf_90_clk``
+   * - 3
+     - ``spare_g003_mux2_0``
+     - ``AO22x1``
+     - write blocked, by the core reset or by the write enable low while the configuration reset is seen
+   * - 5
+     - ``spare_g005_inv_small_0``
+     - ``INVx1``
+     - write allowed, into the write enable
+   * - 5
+     - ``spare_g005_scan_flop_0``
+     - ``SDFHx1``
+     - write enable, on ``clknet_leaf_90_clk``, in chain ``scan_out[0]`` ahead of
+       ``u_desc_table.g_entry[3].fields_q[35]``
+   * - 2
+     - ``spare_g002_flop_0``
+     - ``DFFHQNx1``
+     - first stage of ``u_core_released_sync``, on ``clknet_leaf_0_cfg_clk``
+   * - 2
+     - ``spare_g002_inv_small_0``
+     - ``INVx1``
+     - between the stages
+   * - 2
+     - ``spare_g002_scan_flop_0``
+     - ``SDFHx1``
+     - second stage, used as a plain flip-flop with SE and SI tied, on ``clknet_leaf_0_cfg_clk``
+   * - 2
+     - ``spare_g002_mux2_0``
+     - ``AO22x1``
+     - core not ready, when the core's running state is not seen or the core reset is seen
+
+The change takes five flip-flops from three groups, which a group's two could not cover. Every pin that the
+table does not name stays on its tie net. The other cells of groups 2, 3 and 5 and every other group stay
+free.
+
+``make metal-eco`` runs the change on the routed release 1.2 top, which make rebuilds from its own RTL and
+scripts. ``make check-base`` compares that rebuilt base with the release 1.2 run's databases by checksum,
+apart from the stage. The stage works in these steps:
+
+- It patches the base DEF from the table. The wire of every pin that leaves a net is taken back to the first
+  joint or to a pin that stays, on M1 to M4 only, and a way up to M5 or higher stays as it is.
+- A scratch session routes only the change, on M2 to M4 with the pins on M1. Every other wire in a window
+  around the change is held as special wiring, so the router can neither move nor reroute it.
+- The routed branches are spliced into each net's kept wire at an anchor, a stretch of M2 to M4 clear of vias
+  and joints. No existing wire is moved or routed again, and a new net takes its routed wire whole.
+- ``check_wiring`` looks for opens, dead ends and rings in the metal, and the router's rule check runs over
+  the whole die.
+- Base and result are extracted as the other stages do and timed in ``func`` and ``shift``. The stage also
+  writes the clock arrival at every sink of the two leaves that gain sinks, before and after.
+- The stage writes its own chain list, with the write enable in chain ``scan_out[0]``, and the final checks
+  read it.
+
+The change touches the masks of M1 to M4 and V1 to V3 only. V0 and V4 to Pad are held to the base by the
+[frozen] layers check of sign-off. The run record Release 1.3 metal-only ECO gives the layers changed on each
+net, the timing of base and result and the clock arrivals at the two leaves.
+
+.. figure-pending: setup and hold WNS of base and result in func and shift, and the layers changed on each net
+
+Used spares are treated by each check as below. Unused spares are treated as in section Checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - treatment of the used spares
+   * - structure
+     - Every input that the table names is on a net of the change, every other input stays on its tie net,
+       and the unused outputs stay open.
+   * - equiv, rtl
+     - The final netlist is proved equal to the patched RTL, with the partition as a black box
+       (``make equiv-eco``). The used flip-flops match the new registers named in the table above.
+   * - crossings
+     - The two synchronizers are new crossings (section Clocks). The check must read the ``INVx1`` between
+       their stages as part of the synchronizer.
+   * - constrained
+     - The used flip-flops are clocked from the two leaves, and the new crossings have their bounds in the
+       ECO's constraints.
+   * - placement, frozen
+     - No cell is added, removed, resized or moved. The [frozen] check holds the layers above, the pins, the
+       outline and the clock tree to the rebuilt base, with the five used flip-flops as new sinks of the tree.
+   * - gatesim
+     - The final netlist holds the change, so the testbench runs the patched design.
+   * - lvs, drc
+     - The used spares are cells like any other, and their new wire is on M1 to M4 and V1 to V3.
+   * - power, ir
+     - Their leakage counts as before.
+   * - scan shift (own)
+     - It reads the ECO stage's chain list, in which chain ``scan_out[0]`` holds the write enable. Placement's
+       list, one flip-flop short in that chain, is its bad input.
+   * - four-state reset check (own)
+     - It runs the patched RTL and the final ECO netlist, where the used spares are the new logic, with
+       release 1.2 as the bad input.
+   * - flat timing (own)
+     - The used flip-flops start and end paths like any other. The flat reading takes the base constraints,
+       which lack the bounds of the new crossings, so it times them as synchronous paths.
+   * - SLVT count (own)
+     - Unchanged, since no cell is added.
+   * - spare check (own)
+     - Given the two tables, it holds the final DEF to them. Every pin of the table must sit on its net, a new
+       net may hold the table's pins alone, a spare in use that the table does not name fails, both tables
+       must name the same spares, and only a spare scan flip-flop whose SI the table connects may be in the
+       chain list, which must then hold it. Six bad inputs are copies of the final DEF with one such fault.
+
+The run record Release 1.3 metal-only ECO gives the outcome of each check on the release 1.3 top.
+
+.. figure-pending: verdict of each check above on the release 1.3 top
+
 Power
 -----
 
@@ -935,13 +1147,26 @@ Clocks
   partitions get 22 ps, because on the first layout of release 1.2 sign-off clocked the partitions through the
   trunk 13 ps later at FF than the flow and missed hold into ``u_bank4`` by 8.3 ps where the flow read +8.9 ps
   (run record Release 1.2 base with spare cells).
+- Release 1.3 adds two crossings, each reset synchronizer's output into the other clock's new synchronizer
+  (section Resets). The ECO's constraints (``constraints/mme_eco.sdc``, which read the base's) name them from
+  the synchronizer's second stage to the other clock, so one line matches both the patched synthesis and the
+  spare flip-flop. In ``func`` each is bounded to one core period (1,250 ps, ``-ignore_clock_latency``) like
+  the other crossings and released for hold, because the source moves only at a reset and has no hold relation
+  to the capturing clock. Timed as a synchronous path, the crossing into ``clk`` would set a ``cfg_clk`` launch
+  against a ``clk`` leaf that the tree delays far more, and metal cannot add delay to meet its hold.
+- In ``shift``, ``test_mode`` passes the reset pins around their synchronizers to the same first stages. The
+  hold of the paths from the pins and from the synchronizers' states into the other clock is released there,
+  because nothing that shift reads depends on them.
+- Five spare flip-flops of release 1.3 are new sinks of two leaves, ``clknet_leaf_90_clk`` and
+  ``clknet_leaf_0_cfg_clk``. The tree is not touched, so the added load and wire move the clock at every sink
+  of those leaves. The run record Release 1.3 metal-only ECO gives the arrivals before and after.
 
 DFT
 ---
 
-- Full scan. Flip-flops are swapped for ``SDFHx*`` after the floorplan and stitched by position after global
-  placement. Clock gates are ``ICGx1`` through ``mme_clock_gate``, with SE on ``scan_en``, so every gate passes
-  the clock in shift.
+- Full scan, except four flip-flops of release 1.3 (below). Flip-flops are swapped for ``SDFHx*`` after the
+  floorplan and stitched by position after global placement. Clock gates are ``ICGx1`` through
+  ``mme_clock_gate``, with SE on ``scan_en``, so every gate passes the clock in shift.
 - Chains are cut by clock domain and never mix ``clk`` and ``cfg_clk``, as in the article named above,
   section 1.1. No chain ends on a synchronizer's first stage.
 - Each partition has N = 4 chains whose lengths lie within 10% of each other (section 3.1 of the same article
@@ -949,9 +1174,19 @@ DFT
 - The top has K = 8 core chains. Chain ``k`` enters ``u_bank<k>``, runs through its four chains in series and
   leaves on ``scan_out[k]``, with about 810 of the top's own ``clk`` flip-flops stitched in, an eighth of them.
   The 178 ``cfg_clk`` flip-flops form one chain from ``cfg_scan_in`` to ``cfg_scan_out``. Spare flip-flops are in
-  no chain.
+  no chain unless a change puts them in one.
+- Release 1.3 adds five spare flip-flops to the top (section Spares used by release 1.3). The write enable is
+  a scan flip-flop, stitched into chain ``scan_out[0]`` ahead of ``u_desc_table.g_entry[3].fields_q[35]``, so
+  that chain is one flip-flop longer. Its scan hops run between ``clknet_leaf_90_clk`` and the gated leaf of
+  entry 3, so their hold rests on the skew between the two leaves.
+- The four flip-flops of the two new synchronizers are in no chain. In this change a synchronizer's first stage
+  may neither end a chain nor sit inside one, and the state of all four is not observable in shift, where
+  ``test_mode`` passes the reset pins around their synchronizers to the first stages. They are 4 of the top's
+  about 6,670 flip-flops. The first stages are ``DFFHQNx1`` cells without scan, and the second stages are
+  ``SDFHx1`` cells with SE and SI tied.
 - The reset synchronizers are bypassed in ``test_mode``, so in ``shift`` the resets are timed as tester inputs
-  with 2 ns, and the reset crossing bounds apply in ``func`` only.
+  with 2 ns, and the reset crossing bounds apply in ``func`` only. The same holds for the two crossings of
+  release 1.3 (section Clocks).
 
 Model checking
 --------------
