@@ -88,3 +88,14 @@ $(eval $(call equiv_level,mme,--blackbox mme_bank,clk cfg_clk,"control_rule: off
 
 .PHONY: equiv-eco
 equiv-eco: $(BUILD)/mme/equiv_eco/result.txt ## prove the metal ECO's netlist equal to the patched RTL, partition boxed
+
+# PICTURE
+# The head's south-west corner, where the change lies, with the spare cells that it uses marked
+$(BUILD)/mme/picture/eco.png: $(METAL_ECO_DIR)/eco.odb $(FLOW)/picture.tcl $(METAL_ECO_SPARES)
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen CELLS_TCL=$(CELLS_TCL) DEF=$(METAL_ECO_DIR)/mme.def STRAP_LEVEL=$(STRAP_LEVEL_mme) \
+		AREA="0 0 40 40" HIGHLIGHT="$$(tail -n +2 $(METAL_ECO_SPARES) | cut -d, -f1 | tr '\n' ' ')" WIDTH=640 \
+		IMAGE=$(abspath $@) $(BLOCK_ENV_mme) $(OPENROAD) -gui -no_init $(FLOW)/picture.tcl > $(@D)/eco.log 2>&1
+
+.PHONY: picture-eco-mme
+picture-eco-mme: $(BUILD)/mme/picture/eco.png ## picture of the change's corner of the head with the used spare cells marked

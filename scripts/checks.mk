@@ -68,6 +68,8 @@ FLAT_CELLS ?= $(BUILD)/setup/cells.tcl
 FLAT_OUT ?= $(CHECKS_DIR)/flat
 FLAT_SESSION_THREADS ?= 1
 FLAT_CORE_PERIOD ?=
+# The top's constraints with release 1.3's crossings, which read the base's
+FLAT_SDC ?= constraints/mme_eco.sdc
 
 .PHONY: flat-timing
 
@@ -75,7 +77,7 @@ flat-timing: ## flat setup and hold of the top with all eight partitions
 	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --out $(FLAT_OUT) --cells $(FLAT_CELLS) \
 		--top-stage $(FLAT_TOP_STAGE) --bank-stage $(FLAT_BANK_STAGE) --threads $(FLAT_SESSION_THREADS) \
 		--parasitics $(FLAT_PARASITICS) --top-signoff-dir $(FLAT_SIGNOFF_DIR_mme) \
-		--bank-signoff-dir $(FLAT_SIGNOFF_DIR_mme_bank) \
+		--bank-signoff-dir $(FLAT_SIGNOFF_DIR_mme_bank) --sdc $(FLAT_SDC) \
 		$(if $(FLAT_CORE_PERIOD),--core-period $(FLAT_CORE_PERIOD))
 
 # MODE SWITCH
