@@ -152,8 +152,10 @@ in the configuration ring node and the descriptor table (run record Ring node fa
        unknown descriptor.
      - minor
      - The core reset must be held until four ``cfg_clk`` and four ``clk`` cycles after the configuration reset
-       was asserted, as the Enfield-MME integration notes state in section Resets.
-     - the four-state reset check, which also runs the failing order and shows the unknown write
+       was asserted, as the Enfield-MME integration notes state in section Resets. Release 1.3 lifts this
+       rule (section Release 1.3 plan below).
+     - the four-state reset check, which also runs the failing order and shows the unknown write; since
+       release 1.3 it runs every release order on the patched top and keeps release 1.2 as its bad input
    * - O3
      - A configuration reset cuts a request that the core has already seen. Its acknowledge reaches the node a
        few cycles after the reset, when the node has taken a new write and raised the request again, and clears
@@ -376,7 +378,7 @@ the base netlist, which they match gate for gate. Nothing was run for that readi
      - the four-state reset check, ``make reset-check`` on the patched RTL with cases from two ``clk`` edges
        before to two after the load edge, each matching headers taken against table writes,
        ``make reset-check-netlist`` on the final ECO netlist, and the mutant whose block follows the
-       configuration reset in ``make reset-check-mutants``
+       configuration reset in ``make reset-check-mutants`` (killed at four edges before the load edge)
    * - E2
      - ``cfg_clk`` starts 20 core cycles after the core leaves reset. The ring node's output register has a
        synchronous reset, so the ring outputs stay unknown until the third ``cfg_clk`` edge, and no spare can
@@ -428,8 +430,10 @@ the base netlist, which they match gate for gate. Nothing was run for that readi
      - The ECO's constraints bound the new crossing like the others and release it for hold in ``func``, and
        release the pin's path to it in ``shift``. Named from the synchronizer's second stage to ``clk``, one
        line matches both the patched synthesis and the spare flip-flop.
-     - sign-off at ``mme``, whose timing in ``func`` and ``shift`` times the path. No check fails on a
-       crossing that is left unbounded but happens to meet hold.
+     - sign-off at ``mme``, whose timing in ``func`` and ``shift`` times the path, and its crossings check.
+       The ECO stage's first run, before the bounds, read the hold of this path at -360 ps in ``func`` and
+       -336 ps in ``shift`` (run record Release 1.3 metal-only ECO). No check fails on a crossing that is
+       left unbounded but happens to meet hold.
    * - T2
      - The configuration reset is released first while ``clk`` has not started, which the new rule allows.
        ``core_running`` and ``ack`` keep their power-up values, so ``core_ready`` can read 1 and the node can
@@ -437,9 +441,13 @@ the base netlist, which they match gate for gate. Nothing was run for that readi
        to pass its plain flip-flops. At those edges a random ``ack`` can rise and clear the request, and a write
        can reach the table that the reset then clears. The header left taken and nothing is written.
      - moderate
-     - The rule lets only ``cfg_clk`` start late. ``clk`` runs from power-up, or at least from before
-       ``cfg_rst_n`` is released, as the integration notes already ask for both clocks.
-     - Not covered. No sequence of the reset check starts ``clk`` late.
+     - The patch gains a second synchronizer, of the core reset synchronizer's output into ``cfg_clk``, which
+       asserts without ``clk``, and the node sees the core ready only when that copy and the core's running
+       state both say so. With ``clk`` stopped the node takes no header, so either clock may start late.
+     - the reset check's sequences with the configuration side released first and ``clk`` stopped or starting
+       1, 4, 20 and 200 ``cfg_clk`` cycles later, in four and two states. Release 1.2 fails the stopped, 20 and
+       200 cases, and in two states shows this very fault (a header taken in reset and never written after a
+       random acknowledge). The mutants without the new term are killed.
    * - T3
      - The cases of E1 place the configuration reset from two ``clk`` edges before to two after the load edge,
        and at six before. A reset that falls three or four edges before still lets the header leave taken, but
@@ -448,8 +456,9 @@ the base netlist, which they match gate for gate. Nothing was run for that readi
        ratio (T4). At five edges before, the header is lost as at six and sent again.
      - moderate
      - Cases at three, four and five edges before the load edge.
-     - Not covered by the present cases. ``make reset-check`` and ``make reset-check-netlist`` cover it once
-       the cases are added.
+     - ``make reset-check`` and ``make reset-check-netlist``, with cases at three, four and five edges before
+       the load edge: at three and four the header leaves taken and is written, at five it is lost and sent
+       again.
    * - T4
      - The fix holds with ``cfg_clk`` at half the ``clk`` rate, as specified, and two margins rest on the
        ratio. At power-up the request is cleared at the third ``cfg_clk`` edge and the reset synchronizer's
@@ -472,14 +481,14 @@ the base netlist, which they match gate for gate. Nothing was run for that readi
        configuration reset after the core.
    * - T6
      - The new synchronizer is a plain spare flip-flop and a spare scan flip-flop with SE and SI tied, joined
-       by an inverter. Neither is in a chain, while both stages of every other two-flop synchronizer are scan
-       flip-flops in a chain. The consensus term of the ``test_mode`` mux also brings the raw ``cfg_rst_n``
+       by an inverter, and so is the second one that T2 brought. None of the four is in a chain, while both
+       stages of every other two-flop synchronizer are scan flip-flops in a chain. The consensus term of the ``test_mode`` mux also brings the raw ``cfg_rst_n``
        into the first stage. The inverter costs little resolution time, because the input moves only at a
        reset.
      - minor
      - The specification's DFT section names the two flip-flops outside the chains. The crossing check must
        read the inverter and the mux as part of a synchronizer.
-     - the crossings of sign-off at ``mme``. The two flip-flops without scan are covered by none.
+     - the crossings of sign-off at ``mme``. The four flip-flops without scan are covered by none.
    * - T7
      - Metal cannot repair the new links' timing. The write strobe gains the ``AO22`` in front of its
        ``NOR2``. The spare in the chain sits on a ``clk`` leaf between two flip-flops of entry 3 on their gated
@@ -487,8 +496,8 @@ the base netlist, which they match gate for gate. Nothing was run for that readi
        leaves.
      - minor
      - None in the patch. A failing path takes another spare or another place in the chain.
-     - sign-off at ``mme``, timing in ``func`` and ``shift``, and the scan shift check on the ECO stage's chain
-       list
+     - sign-off at ``mme``, timing in ``func`` and ``shift`` (both hops meet hold), and the scan shift check on
+       the ECO stage's chain list
    * - T8
      - A core reset that ends while the configuration side is seen in reset leaves writes blocked until the
        configuration reset ends. A header taken before both resets and still pending is then lost, because
@@ -515,4 +524,5 @@ the base netlist, which they match gate for gate. Nothing was run for that readi
      - moderate
      - Each text states the new rule, the outputs known in each domain (E2) and the conditions of T2, T4, T5
        and T9.
-     - Not covered by a check.
+     - Not covered by a check. The specification, the interface document and the integration notes state the
+       new rule, and row O2 is superseded by it.
