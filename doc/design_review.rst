@@ -432,7 +432,7 @@ the base netlist, which they match gate for gate. Nothing was run for that readi
        line matches both the patched synthesis and the spare flip-flop.
      - sign-off at ``mme``, whose timing in ``func`` and ``shift`` times the path, and its crossings check.
        The ECO stage's first run, before the bounds, read the hold of this path at -360 ps in ``func`` and
-       -336 ps in ``shift`` (run record Release 1.3 metal-only ECO). No check fails on a crossing that is
+       -378 ps in ``shift`` (run record Release 1.3 metal-only ECO). No check fails on a crossing that is
        left unbounded but happens to meet hold.
    * - T2
      - The configuration reset is released first while ``clk`` has not started, which the new rule allows.
