@@ -79,7 +79,34 @@ def design_files(design, build):
     return [Path(build) / name[len("build/"):] if name.startswith("build/") else Path(name) for name in files]
 
 
-def rtl_probes():
+# CROSSING ASSERTIONS
+# Bound by the nets around each synchronizer, which a mutant without the instance still has. Release 1.2
+# has no such synchronizers and the netlist keeps none of these nets by name, so both leave them out.
+CROSSING_PROBES = [
+    "localparam bit PROBE_CROSSING = 1'b1;",
+    'localparam string PROBE_CROSSING_NOTE = "";',
+    "wire [1:0] probe_sync_clock = {dut.u_cfg_cdc.cfg_clk, dut.u_cfg_cdc.clk};",
+    "wire [1:0] probe_sync_input = {dut.u_cfg_cdc.core_rst_n_sync, dut.u_cfg_cdc.cfg_rst_n_sync};",
+    "wire [1:0] probe_sync_output = {dut.u_cfg_cdc.core_released_seen, dut.u_cfg_cdc.cfg_running_seen};",
+    "wire probe_ack = dut.u_cfg_cdc.ack;",
+]
+
+
+CROSSING_ON_RTL = "crossing assertions: on the patched RTL, left out of release 1.2, which has no such synchronizers"
+
+
+def no_crossing_probes(reason):
+    return [
+        "localparam bit PROBE_CROSSING = 1'b0;",
+        f'localparam string PROBE_CROSSING_NOTE = "{reason}";',
+        "wire [1:0] probe_sync_clock = 2'b00;",
+        "wire [1:0] probe_sync_input = 2'b00;",
+        "wire [1:0] probe_sync_output = 2'b00;",
+        "wire probe_ack = 1'b0;",
+    ]
+
+
+def rtl_probes(crossing):
     lines = [
         'localparam string PROBE_VIEW = "rtl";',
         'localparam string PROBE_DESC_WRITE = "u_cfg_cdc.desc_write";',
@@ -92,6 +119,7 @@ def rtl_probes():
         "  assign probe_entry_enable[m] = dut.u_desc_table.g_entry[m].entry_enable;",
         "end",
     ]
+    lines += CROSSING_PROBES if crossing else no_crossing_probes("release 1.2 has no such synchronizers")
     return "\n".join(lines) + "\n"
 
 
@@ -134,6 +162,7 @@ def netlist_probes(netlist):
         f"wire [{MEMORIES - 1}:0] probe_desc_valid;",
         f"wire [{MEMORIES - 1}:0] probe_entry_enable;",
     ]
+    lines += no_crossing_probes("the netlist view keeps none of the crossing's nets by name")
     for index in range(MEMORIES):
         lines.append(f"assign probe_desc_valid[{index}] = {valid[index]};")
         lines.append(f"assign probe_entry_enable[{index}] = {gates[index]};")
@@ -163,8 +192,8 @@ class Design:
             sys.exit(f"reset check: {label} is missing {' '.join(missing)}")
 
 
-def rtl_design(label, folder, files, models):
-    return Design(label, folder, files + models, rtl_probes(), False)
+def rtl_design(label, folder, files, models, crossing):
+    return Design(label, folder, files + models, rtl_probes(crossing), False)
 
 
 def netlist_design(label, folder, netlist, bank_netlist, models, macros):
@@ -202,7 +231,8 @@ def run(design, name, plusargs, domains, seed=None):
     # DETAIL
     samples = re.search(r"^samples: clk (\d+), cfg_clk (\d+)$", text, re.M)
     counts = re.search(r"^descriptor writes (\d+), headers taken (\d+), descriptors sent (\d+)", text, re.M)
-    if not samples or not counts:
+    crossing = re.search(r"^crossing assertions: (.+)$", text, re.M)
+    if not samples or not counts or not crossing:
         passed = False
         return passed, f"exit {code}, no result, see {log}", ""
     detail = (f"samples clk {samples.group(1)}, cfg_clk {samples.group(2)} (stated: {' '.join(domains)}); "
@@ -216,6 +246,7 @@ def run(design, name, plusargs, domains, seed=None):
     cut = re.search(r"^memory 12 across the configuration reset: taken (\d+), written (\d+)$", text, re.M)
     if cut:
         detail += f"; across the reset taken {cut.group(1)}, written {cut.group(2)}"
+    detail += f"; crossing assertions {crossing.group(1)}"
     first = re.search(r"^(UNKNOWN|ERROR) .*$", text, re.M)
     return passed, detail, first.group(0) if first else ""
 
@@ -271,9 +302,10 @@ def main():
     # there, and must fail at least one run with each domain released first.
     if args.two_state:
         patched = rtl_design("rtl", args.out / "two_state" / "rtl", design_files(args.design, args.build),
-                             args.rtl_models)
+                             args.rtl_models, True)
         base = rtl_design("release 1.2 rtl", args.out / "two_state" / "base_rtl",
-                          design_files(args.base_design, args.build), args.rtl_models)
+                          design_files(args.base_design, args.build), args.rtl_models, False)
+        print(CROSSING_ON_RTL)
         groups = {"core released first": [], "configuration side released first": []}
         for seed in args.two_state:
             results += run_sequences(patched, POWER_UP, seed=seed)
@@ -294,9 +326,9 @@ def main():
 
     # DESIGN UNDER TEST
     if args.view == "rtl":
-        patched = rtl_design("rtl", args.out / "rtl", design_files(args.design, args.build), args.rtl_models)
+        patched = rtl_design("rtl", args.out / "rtl", design_files(args.design, args.build), args.rtl_models, True)
         base = rtl_design("release 1.2 rtl", args.out / "base_rtl", design_files(args.base_design, args.build),
-                          args.rtl_models)
+                          args.rtl_models, False)
     else:
         if not (args.netlist and args.bank_netlist and args.base_netlist):
             sys.exit("reset check: the netlist view needs --netlist, --bank-netlist and --base-netlist")
@@ -306,6 +338,10 @@ def main():
         base = netlist_design("release 1.2 netlist", args.out / "base_netlist", args.base_netlist,
                               args.bank_netlist, args.models, macros)
 
+    if args.view == "rtl":
+        print(CROSSING_ON_RTL)
+    else:
+        print("crossing assertions: left out of the netlist view, which keeps none of the crossing's nets by name")
     results += run_sequences(patched, SEQUENCES)
 
     # BAD INPUTS
@@ -334,7 +370,7 @@ def main():
         copy = folder / file_name
         copy.write_text(text.replace(old, new))
         bad = rtl_design("bad rtl", folder, [copy if source == path else source for source in files],
-                         args.rtl_models)
+                         args.rtl_models, True)
         passed, detail, first = run(bad, "bad_reset_removed", plusargs, domains)
         results.append((f"bad: {file_name} return valid without reset", "fails" if not passed else "PASSED",
                         not passed, detail, first, "bad input"))

@@ -29,41 +29,32 @@ RELEASED_SYNC = """  mme_sync #(.WIDTH(1)) u_core_released_sync (
 """
 
 # MUTANTS OF THE PATCH'S NEW LINES
-# Name, text in the patched crossing, its replacement, and for a mutant that no simulation can tell apart
-# the reason it is expected to survive.
+# Name, text in the patched crossing and its replacement. A synchronizer one stage short and the ungated
+# acknowledge show at no port, so only the bench's crossing assertions kill them.
 MUTANTS = [
-    ("mask_follows_running", WRITE_ALLOWED, "  assign write_allowed = ~rst & cfg_running_seen;\n", None),
-    ("mask_core_reset_only", WRITE_ALLOWED, "  assign write_allowed = ~rst;\n", None),
-    ("running_inverted", WRITE_ALLOWED, "  assign write_allowed = ~rst & (write_enable | ~cfg_running_seen);\n", None),
-    ("enable_and_running", WRITE_ALLOWED, "  assign write_allowed = ~rst & write_enable & cfg_running_seen;\n", None),
-    ("mask_without_core_reset", WRITE_ALLOWED, "  assign write_allowed = write_enable | cfg_running_seen;\n", None),
-    ("enable_stuck_high", WRITE_ENABLE, "    write_enable <= 1'b1;\n", None),
-    ("enable_stuck_low", WRITE_ENABLE, "    write_enable <= 1'b0;\n", None),
-    ("enable_follows_running", WRITE_ENABLE, "    write_enable <= cfg_running_seen;\n", None),
-    ("enable_set_by_core_alone", WRITE_ENABLE, "    write_enable <= ~rst;\n", None),
-    ("running_input_inverted", RUNNING_INPUT, "    .data_in  (~cfg_rst_n_sync),\n", None),
-    ("running_from_clocked_reset", RUNNING_INPUT, "    .data_in  (~cfg_rst),\n", None),
+    ("mask_follows_running", WRITE_ALLOWED, "  assign write_allowed = ~rst & cfg_running_seen;\n"),
+    ("mask_core_reset_only", WRITE_ALLOWED, "  assign write_allowed = ~rst;\n"),
+    ("running_inverted", WRITE_ALLOWED, "  assign write_allowed = ~rst & (write_enable | ~cfg_running_seen);\n"),
+    ("enable_and_running", WRITE_ALLOWED, "  assign write_allowed = ~rst & write_enable & cfg_running_seen;\n"),
+    ("mask_without_core_reset", WRITE_ALLOWED, "  assign write_allowed = write_enable | cfg_running_seen;\n"),
+    ("enable_stuck_high", WRITE_ENABLE, "    write_enable <= 1'b1;\n"),
+    ("enable_stuck_low", WRITE_ENABLE, "    write_enable <= 1'b0;\n"),
+    ("enable_follows_running", WRITE_ENABLE, "    write_enable <= cfg_running_seen;\n"),
+    ("enable_set_by_core_alone", WRITE_ENABLE, "    write_enable <= ~rst;\n"),
+    ("running_input_inverted", RUNNING_INPUT, "    .data_in  (~cfg_rst_n_sync),\n"),
+    ("running_from_clocked_reset", RUNNING_INPUT, "    .data_in  (~cfg_rst),\n"),
     ("running_one_stage", RUNNING_SYNC,
-     "  always_ff @(posedge clk) begin\n    cfg_running_seen <= cfg_rst_n_sync;\n  end\n",
-     "one flip-flop less changes only the guard against metastability, which zero-delay simulation does not "
-     "model; the clock-domain crossing check of sign-off sees a single-flop crossing"),
-    ("ack_ungated", ACK, "      ack <= request_seen;\n",
-     "the acknowledge differs only while a request is seen with writes masked, which needs a configuration "
-     "reset at the end of a core reset; the request is then cleared by the configuration reset either way "
-     "and neither version writes it, so no port shows the difference"),
-    ("strobe_ungated", STROBE, "  assign desc_write = request_seen & ~ack & ~rst;\n", None),
-    ("strobe_without_ack", STROBE, "  assign desc_write = request_seen & write_allowed;\n", None),
-    ("ready_without_released", CORE_READY, "  assign core_ready = core_running_seen;\n", None),
-    ("ready_either", CORE_READY, "  assign core_ready = core_running_seen | core_released_seen;\n", None),
-    ("released_from_cfg_reset", RELEASED_INPUT, "    .data_in  (cfg_rst_n_sync),\n", None),
-    ("released_from_clocked_reset", RELEASED_INPUT, "    .data_in  (~rst),\n", None),
-    ("released_input_inverted", RELEASED_INPUT, "    .data_in  (~core_rst_n_sync),\n", None),
+     "  always_ff @(posedge clk) begin\n    cfg_running_seen <= cfg_rst_n_sync;\n  end\n"),
+    ("ack_ungated", ACK, "      ack <= request_seen;\n"),
+    ("strobe_ungated", STROBE, "  assign desc_write = request_seen & ~ack & ~rst;\n"),
+    ("strobe_without_ack", STROBE, "  assign desc_write = request_seen & write_allowed;\n"),
+    ("ready_without_released", CORE_READY, "  assign core_ready = core_running_seen;\n"),
+    ("ready_either", CORE_READY, "  assign core_ready = core_running_seen | core_released_seen;\n"),
+    ("released_from_cfg_reset", RELEASED_INPUT, "    .data_in  (cfg_rst_n_sync),\n"),
+    ("released_from_clocked_reset", RELEASED_INPUT, "    .data_in  (~rst),\n"),
+    ("released_input_inverted", RELEASED_INPUT, "    .data_in  (~core_rst_n_sync),\n"),
     ("released_one_stage", RELEASED_SYNC,
-     "  always_ff @(posedge cfg_clk) begin\n    core_released_seen <= core_rst_n_sync;\n  end\n",
-     "one flip-flop less removes only the guard against metastability and lets the node see a core reset or "
-     "release one cfg_clk edge sooner; the release is still gated by core_running_seen, which comes later, "
-     "and at a core reset a header at that one edge is either taken and written once the reset ends or "
-     "missed and sent again, both allowed, so no port shows the difference"),
+     "  always_ff @(posedge cfg_clk) begin\n    core_released_seen <= core_rst_n_sync;\n  end\n"),
 ]
 
 
@@ -89,7 +80,7 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
         (folder / CROSSING).write_text(text)
         sources = [folder / CROSSING if source == crossing else source for source in files]
-        design = reset_check.rtl_design(f"mutant {name}", folder, sources, args.rtl_models)
+        design = reset_check.rtl_design(f"mutant {name}", folder, sources, args.rtl_models, True)
         runs = [(sequence, None) for sequence in reset_check.SEQUENCES]
         runs += [(sequence, seed) for seed in args.seeds for sequence in reset_check.POWER_UP]
         for (sequence, plusargs, domains, _), seed in runs:
@@ -107,15 +98,13 @@ def main():
     results.append(("unmutated crossing", "pass" if killer is None else "FAIL", killer is None,
                     f"fails {killer}: {reason}" if killer else "every sequence passes", "", ""))
 
-    for name, old, new, survivor_reason in MUTANTS:
+    for name, old, new in MUTANTS:
         if original.count(old) != 1:
             results.append((f"mutant {name}", "FAIL", False, f"its line is not found once in {crossing}", "", ""))
             continue
         killer, reason = attempt(name, original.replace(old, new))
         if killer:
             results.append((f"mutant {name}", "killed", True, f"by {killer}: {reason}", "", ""))
-        elif survivor_reason:
-            results.append((f"mutant {name}", "lives", True, f"expected: {survivor_reason}", "", ""))
         else:
             results.append((f"mutant {name}", "LIVES", False, "no sequence fails", "", ""))
 

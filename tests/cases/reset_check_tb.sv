@@ -190,6 +190,67 @@ module reset_check_tb;
     end
   end
 
+  // CROSSING ASSERTIONS
+  // Taken from the probes, and left out where the view has no such points. Each synchronizer's output
+  // must equal its input as sampled two rising edges of its own clock before, which a synchronizer one
+  // stage short breaks at every change of its input. The acknowledge may rise only at the clk edge that
+  // takes a descriptor write strobe, so it never acknowledges a request that was not written. An
+  // acknowledge that turns unknown counts as a rise, since in silicon it may be one.
+  localparam int SYNCHRONIZERS = 2;
+  int sync_edges[SYNCHRONIZERS] = '{0, 0};
+  int sync_errors[SYNCHRONIZERS] = '{0, 0};
+
+  for (genvar s = 0; s < SYNCHRONIZERS; s++) begin : g_sync_check
+    localparam string NAME = s == 0 ? "u_cfg_cdc.u_cfg_running_sync" : "u_cfg_cdc.u_core_released_sync";
+    localparam string CLOCK = s == 0 ? "clk" : "cfg_clk";
+    logic input_last;
+    logic input_before;
+
+    always @(posedge probe_sync_clock[s]) begin
+      if (PROBE_CROSSING) begin
+        if (sync_edges[s] >= 2 && probe_sync_output[s] !== input_before) begin
+          errors++;
+          sync_errors[s]++;
+          if (sync_errors[s] <= 3) begin
+            $display("ERROR %s output %b before the %s edge at %0.3f ns, its input was %b two edges earlier",
+                     NAME, probe_sync_output[s], CLOCK, $realtime, input_before);
+          end
+        end
+        input_before = input_last;
+        input_last = probe_sync_input[s];
+        sync_edges[s]++;
+      end
+    end
+  end
+
+  int ack_edges = 0;
+  int ack_rises = 0;
+  int ack_errors = 0;
+  logic ack_before;
+  logic write_before;
+  real ack_edge_time;
+
+  always @(posedge probe_sync_clock[0]) begin
+    if (PROBE_CROSSING) begin
+      if (ack_edges >= 1 && ack_before === 1'b0 && probe_ack !== 1'b0) begin
+        if (write_before === 1'b1) begin
+          ack_rises++;
+        end else begin
+          errors++;
+          ack_errors++;
+          if (ack_errors <= 3) begin
+            $display("ERROR u_cfg_cdc acknowledge rose to %b at the clk edge at %0.3f ns with desc_write %b",
+                     probe_ack, ack_edge_time, write_before);
+          end
+        end
+      end
+      ack_before = probe_ack;
+      write_before = probe_desc_write;
+      ack_edge_time = $realtime;
+      ack_edges++;
+    end
+  end
+
   // RING OUTPUT
   // A header for this engine leaves taken (hop count 0, taken set) exactly when the descriptor is to be
   // written, or missed (hop count 63, taken clear).
@@ -550,6 +611,18 @@ module reset_check_tb;
     end
     $display("descriptor writes %0d, headers taken %0d, descriptors sent %0d, returns %0d", writes, taken_total,
              descriptors_sent, returns);
+
+    // CROSSING ASSERTIONS RUN
+    if (PROBE_CROSSING) begin
+      $display("crossing assertions: synchronizer edges clk %0d, cfg_clk %0d; acknowledges %0d", sync_edges[0],
+               sync_edges[1], ack_rises);
+      if ((expect_core_samples != 0 && sync_edges[0] < 3) || (expect_ring_samples != 0 && sync_edges[1] < 3)) begin
+        errors++;
+        $display("ERROR crossing assertions saw too few edges of a running clock");
+      end
+    end else begin
+      $display("crossing assertions: left out, %s", PROBE_CROSSING_NOTE);
+    end
 
     // SAMPLES BY DOMAIN
     $display("samples: clk %0d, cfg_clk %0d", core_samples, ring_samples);
