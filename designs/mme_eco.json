@@ -52,7 +52,7 @@
   "model": null,
   "macros": ["mme_bank", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/mme.sdc"]},
+  "flow": {"config": null, "sdc": ["constraints/mme_eco.sdc"]},
   "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
