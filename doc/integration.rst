@@ -37,7 +37,9 @@ partition is that of release 1.2.
   arrivals at the registers in section Clocks are those of release 1.2, and the run record Release 1.3
   metal-only ECO gives the arrivals at the two leaves' sinks before and after.
 
-  .. figure-pending: clock arrival at the sinks of the two leaves, before and after, slow and fast corners
+  In the working build of 6bf78f2, on the stage's extraction, the 25 sinks of ``clknet_leaf_90_clk`` arrive
+  3.7 to 4.4 ps later at the slow corner (527.0 to 528.9 ps before) and 1.6 to 2.1 ps later at the fast one,
+  and the 21 sinks of ``clknet_leaf_0_cfg_clk`` 0.7 to 1.0 ps and 0.3 to 0.5 ps later.
 
 - Chain ``scan_out[0]`` holds one more flip-flop, the write enable, and the four flip-flops of the two new
   synchronizers are in no chain (section Scan).
@@ -484,6 +486,8 @@ domain from its own point (the core once it has left reset, the ring from the th
 against the headers returned taken. The sequences release either domain first, with the other clock stopped or
 starting 1 to 400 cycles late, release both on one shared edge, and hold both resets long or at their
 shortest. A configuration reset alone falls from six ``clk`` edges before to two after a header's load edge.
+On the patched RTL white-box assertions also hold each new synchronizer to two edges of its clock and the
+acknowledge to a write.
 Release 1.2's design is the bad input, and it must fail each sequence that the check marks as breaking it.
 The targets are:
 
@@ -494,7 +498,11 @@ The targets are:
 
 The run record Release 1.3 metal-only ECO gives the outcome of each target.
 
-.. figure-pending: outcome of the four reset check targets on release 1.3
+In the working build of 6bf78f2 the patched RTL and the ECO netlist passed all 25 sequences. Release 1.2's RTL
+and netlist failed every sequence that releases the core first, and, with the configuration side first, those
+with ``clk`` stopped or starting 20 or 200 ``cfg_clk`` cycles late. From random starts (seeds 1 to 6) the
+patched RTL passed all 96 runs, and release 1.2 failed 8 of 30 core-first and 9 of 18 configuration-first runs.
+All 21 mutants of the patch's lines were killed.
 
 Scan
 ----
@@ -541,7 +549,8 @@ flip-flop short in chain 0, is its bad input. The write enable passes the chain 
 output, which adds one inversion to chain 0. The run record Release 1.3 metal-only ECO gives the polarity of
 each chain of the release 1.3 top.
 
-.. figure-pending: polarity of each chain of the release 1.3 top from the scan shift simulation
+In the working build of 6bf78f2 the top's chains 0, 3 and 7 inverted the data, and chains 1, 2, 4, 5 and 6 and
+the configuration chain passed it unchanged; chain 0 shifted 5,933 flip-flops, the partitions' included.
 
 Configuration ring
 ------------------

@@ -1034,7 +1034,10 @@ The change touches the masks of M1 to M4 and V1 to V3 only. V0 and V4 to Pad are
 [frozen] layers check of sign-off. The run record Release 1.3 metal-only ECO gives the layers changed on each
 net, the timing of base and result and the clock arrivals at the two leaves.
 
-.. figure-pending: setup and hold WNS of base and result in func and shift, and the layers changed on each net
+On the stage's own extraction, the working build of 6bf78f2 read setup +28.6 ps before and after in
+``func`` and +227.8 ps in ``shift``, and hold +11.3 ps before and +7.2 ps after in ``func`` (+10.8 and +7.2 ps
+in ``shift``). 24 nets changed: wire came off M1 to M4 and V1 to V3 on the nets that lost pins, and the
+branches and new nets were routed on M2 to M4 with vias down to the pins.
 
 Used spares are treated by each check as below. Unused spares are treated as in section Checks.
 
@@ -1072,8 +1075,8 @@ Used spares are treated by each check as below. Unused spares are treated as in 
      - It runs the patched RTL and the final ECO netlist, where the used spares are the new logic, with
        release 1.2 as the bad input.
    * - flat timing (own)
-     - The used flip-flops start and end paths like any other. The flat reading takes the base constraints,
-       which lack the bounds of the new crossings, so it times them as synchronous paths.
+     - The used flip-flops start and end paths like any other. The flat reading takes the ECO's constraints,
+       with the bounds of the new crossings.
    * - SLVT count (own)
      - Unchanged, since no cell is added.
    * - spare check (own)
@@ -1082,9 +1085,8 @@ Used spares are treated by each check as below. Unused spares are treated as in 
        must name the same spares, and only a spare scan flip-flop whose SI the table connects may be in the
        chain list, which must then hold it. Six bad inputs are copies of the final DEF with one such fault.
 
-The run record Release 1.3 metal-only ECO gives the outcome of each check on the release 1.3 top.
-
-.. figure-pending: verdict of each check above on the release 1.3 top
+The run record Release 1.3 metal-only ECO gives the outcome of each check on the release 1.3 top. In the
+working build of 6bf78f2 every one of them passed, sign-off's at both levels included.
 
 Power
 -----
