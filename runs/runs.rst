@@ -299,3 +299,23 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - 11,767 and 117,139 um2 die; databases equal to row 27's
      - release-1.2
+   * - 29
+     - top, metal-only ECO on the rebuilt release 1.2 top, commits e9cac85 to ec9e7b0 (working tree)
+     - metal ECO stage; hold of the unbounded new crossing, then the T2 synchronizer
+     - +28.6 (flow)
+     - 0
+     - -360.3 in ``func``, -378.1 in ``shift`` (flow), then +7.2
+     - 0
+     - 0
+     - 10 spares used, 0 cells changed
+     - release-1.3-eco
+   * - 30
+     - both, release 1.3, working build of 6bf78f2
+     - whole sign-off with ``--record``; SIGNOFF PASS at both levels, [frozen] at the top
+     - bank +43.3, top +49.0 (sign-off)
+     - 0
+     - bank +7.5, top +6.2 (sign-off)
+     - 0
+     - 0
+     - 24 nets changed, M1 to M4 and V1 to V3
+     - release-1.3-eco

@@ -4,16 +4,16 @@ mme,bench_requests_per_cycle,3.999
 mme,cell_area_um2,6009.72
 mme,core_area_um2,116347
 mme,die_area_um2,117139
-mme,excepted_endpoints,9648
-mme,exceptions,13
-mme,hold_slack_ns,0.006268
+mme,excepted_endpoints,9658
+mme,exceptions,19
+mme,hold_slack_ns,0.006239
 mme,max_delays_ns,1.25
 mme,period_ns,1.25
-mme,power_mw,216.957
+mme,power_mw,216.963
 mme,setup_slack_ns,0.048963
-mme,synth_cells,27386
-mme,timed_endpoints,34246
-mme,wire_length_um,825528
+mme,synth_cells,27041
+mme,timed_endpoints,34258
+mme,wire_length_um,825657
 mme_bank,bench_read_latency_cycles,9
 mme_bank,bench_requests_per_cycle,3.999
 mme_bank,cell_area_um2,3929.6
