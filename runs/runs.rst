@@ -319,3 +319,13 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - 24 nets changed, M1 to M4 and V1 to V3
      - release-1.3-eco
+   * - 31
+     - both, release run of d581bd3 from a clean checkout
+     - sign-off under the release bars; SIGNOFF PASS at both levels, [frozen] at the top
+     - bank +43.3, top +49.0
+     - 0
+     - bank +7.5, top +6.2
+     - 0
+     - 0
+     - databases equal to row 30's; base equal to release 1.2's
+     - release-1.3

@@ -17,7 +17,9 @@ The partition and the base top are release 1.2's, rebuilt byte for byte; the cha
 V3 of the top and no cell. Function at the pins, clocks, outlines, pins and targets are those of release 1.2.
 Figures are from the whole sign-off of the working build of commit 6bf78f2, which gave SIGNOFF PASS at both
 levels and recorded runs/signoff.csv. The release run of `make signoff RELEASE=1` from a clean
-checkout of the tagged release commit follows; its run record names that commit.
+checkout of commit d581bd3, tagged v1.3 (run record Release 1.3), built the same databases byte for byte and
+gave SIGNOFF PASS at both levels under the release bars, [frozen], the record check and the own checks
+included, in 1 h 26 min at 8 threads with a peak of 11.2 GB.
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
@@ -37,7 +39,7 @@ checkout of the tagged release commit follows; its run record names that commit.
 | scan chain lengths within one partition | within 10% | 1,280 to 1,281 (0.1%) | (none) | scan shift simulation |
 | cells at synthesis, against the planned size | 22,000 / 26,828 | 22,376 | 27,041 own (patched RTL) | sign-off, size |
 | power at the workload (estimate, SRAM views typical only) | (none) | 25.1 mW | 217.0 mW | sign-off, power |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | working build of 6bf78f2 |
+| sign-off verdict, under the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run of d581bd3 |
 
 The planned sizes are the specification's: 22,000 cells for the partition at depth 19, and 26,828 for the top,
 the measured figure that replaced the requirements' 16,000 (the specification's size table gives each unit).
@@ -74,8 +76,11 @@ Closed:
   late, configuration resets around a header's load edge), its two-state run from random starts and its 21
   mutants (all killed), scan shift by the ECO stage's chain list (placement's list fails as it should), and
   flat timing (+49.0 ps setup, +5.8 ps hold on register paths). The pending list is empty.
-- CI (`.ci/run`, which runs `make ci`) passes on a clean clone of 5862c8b with an empty HOME in 16 min 1 s at 6
-  threads, while a whole sign-off shared the machine.
+- CI (`.ci/run`, which runs `make ci`) passes on a clean clone of d581bd3 with an empty HOME in 15 min 29 s at
+  6 threads, while the release run shared the machine (run record Release 1.3).
+- `make handoff` builds the hand-off views of both levels from the final databases: 38 files, 829 MB in the
+  release checkout, the partition's equal to release 1.2's (its GDS in content), the top's constraints now
+  two files (doc/integration.rst lists them).
 - Earlier closures stand: spare cells on both levels (release 1.2), the ring node of release 1.1, the queue at
   depth 19 with one-hot pointers, the router's markers mended in the route and ECO stages, and the flow's
   timing correlated with sign-off's.
