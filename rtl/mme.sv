@@ -149,6 +149,8 @@ module mme
     .cfg_rst (cfg_reset),
     .clk (clk),
     .rst (core_reset),
+    .cfg_rst_n_sync (cfg_rst_n_sync),
+    .core_rst_n_sync (core_rst_n_sync),
     .scan_en (scan_en),
     .load (load),
     .load_index (load_index),
