@@ -20,20 +20,20 @@ include flow/correlation.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: signoff-function signoff-early signoff ci
-signoff-function: $(ECO_RTL_STAMP) ## sign-off's design, bench, mutant and coverage checks at both levels
+signoff-function: ## sign-off's design, bench, mutant and coverage checks at both levels
 	signoff run signoff/mme_bank.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_mme_bank
 	signoff run signoff/mme.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function_mme
 
-signoff-early: $(BUILD)/mme_bank/place/place.def $(ECO_SYNTH_NETLIST) ## sign-off's constraint checks on the placed partition and the synthesized patched top
+signoff-early: $(BUILD)/mme_bank/place/place.def $(mme_SYNTH_NETLIST) ## sign-off's constraint checks on the placed partition and the synthesized top
 	signoff run signoff/mme_bank.toml -j $(THREADS) --early $(BUILD)/mme_bank/place/place.def --out $(SIGNOFF_OUT)/early_mme_bank
-	signoff run signoff/mme.toml -j $(THREADS) --early $(ECO_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early_mme
+	signoff run signoff/mme.toml -j $(THREADS) --early $(mme_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/early_mme
 
 # The whole sign-off of both levels, then the own checks on the final databases. Every part runs, and the
 # target fails at the end if any part failed. SIGNOFF_ARGS=--record renews runs/signoff.csv after a change
 # that moves the figures. RELEASE=1 applies the release bars, under which an open item fails.
 RELEASE ?=
 SIGNOFF_RUN_ARGS = $(SIGNOFF_ARGS) $(if $(filter 1,$(RELEASE)),--release)
-signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib $(ECO_SYNTH_NETLIST) ## every level to GDS, the whole sign-off of each, then the own checks
+signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib ## every level to GDS, the whole sign-off of each, then the own checks
 	$(MAKE) bumps
 	status=0; \
 	signoff run signoff/mme_bank.toml -j $(THREADS) $(SIGNOFF_RUN_ARGS) || status=1; \
@@ -42,23 +42,22 @@ signoff: layout abstract-mme_bank $(BUILD)/mme_bank/views/mme_bank_typical.lib $
 	exit $$status
 
 # OWN CHECKS ON THE FINAL DATABASES
-# The partition's chain list comes from placement, where the chains are stitched, the top's from the
-# metal-only ECO, which stitches a spare flip-flop (placement's list is that check's bad input); the
-# netlists are the final stages'. The top's spares are held to the ECO's patch tables.
+# The chain lists come from placement, where the chains are stitched; the netlists are the ECO stage's.
 FINAL_CHECKS := $(BUILD)/checks/final
 FLAT_THREADS ?= 2
 
 .PHONY: final-checks
-final-checks: ## own checks on the final databases: base, SLVT count, floorplan and spares, reset, scan shift, flat timing
-	$(MAKE) check-base equiv-eco
+final-checks: ## own checks on the final databases: SLVT count, floorplan and spares, pins, reset, scan shift, mode switch, flat timing
 	$(PYTHON) scripts/count_slvt.py $(FINAL_DIR_mme_bank)/mme_bank.v $(FINAL_DIR_mme_bank)/mme_bank.def
 	$(PYTHON) scripts/count_slvt.py $(FINAL_DIR_mme)/mme.v $(FINAL_DIR_mme)/mme.def
-	$(MAKE) check-floorplan check-floorplan-top check-spares check-spares-eco check-floorplan-bad-inputs-top check-spares-eco-bad-inputs
+	$(MAKE) check-floorplan check-floorplan-top check-spares check-spares-top check-floorplan-bad-inputs check-floorplan-bad-inputs-top
+	$(MAKE) check-pins check-pins-bad-input
 	$(MAKE) reset-check reset-check-netlist reset-check-two-state reset-check-mutants
-	mkdir -p $(FINAL_CHECKS)/mme_bank
+	mkdir -p $(FINAL_CHECKS)/mme_bank $(FINAL_CHECKS)/mme
 	cp $(FINAL_DIR_mme_bank)/mme_bank.v $(BUILD)/mme_bank/place/chains.txt $(FINAL_CHECKS)/mme_bank/
-	$(MAKE) scan-check-bank SCAN_BANK_STAGE=$(FINAL_CHECKS)/mme_bank
-	$(MAKE) scan-check-eco
+	cp $(FINAL_DIR_mme)/mme.v $(BUILD)/mme/place/chains.txt $(FINAL_CHECKS)/mme/
+	$(MAKE) scan-check SCAN_BANK_STAGE=$(FINAL_CHECKS)/mme_bank SCAN_TOP_STAGE=$(FINAL_CHECKS)/mme
+	$(MAKE) mode-switch
 	$(MAKE) flat-timing FLAT_BANK_STAGE=$(FINAL_DIR_mme_bank) FLAT_TOP_STAGE=$(FINAL_DIR_mme) FLAT_PARASITICS=signoff FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) FLAT_SESSION_THREADS=$(FLAT_THREADS)
 
 # SUPPLY BUMPS

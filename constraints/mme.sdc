@@ -9,7 +9,7 @@ if {$mode eq "shift"} {
     set core_period 10000
     set cfg_period 10000
 } else {
-    set core_period 1250
+    set core_period 1111
     set cfg_period 2500
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -29,7 +29,7 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # Functional mode: the tester holds scan_en and test_mode low. Their own paths are timed in shift,
-    # where they change; at 800 MHz they would otherwise need the spine and a partition tree in 750 ps.
+    # where they change; at 900 MHz they would otherwise need the spine and a partition tree in 611 ps.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: the reset synchronizers are in the path.
     set_case_analysis 0 [get_ports test_mode]
@@ -108,7 +108,7 @@ if {$mode eq "shift"} {
     # The reset pins are asynchronous to both clocks and enter only through mme_reset_sync, whose release
     # is synchronous. Their paths are bounded to one core period with no hold check; in shift the
     # synchronizers are bypassed and the pins are timed as tester inputs instead.
-    set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+    set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
     # Asynchronous reset pins: no hold relation to either clock.
     set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 }
@@ -123,16 +123,38 @@ set held_word [get_cells {u_cfg_cdc.held_*}]
 # The held word and the request leave the configuration domain on the same edge. Both are bounded to
 # one core period, so the word has settled at the table before the request, two synchronizer stages
 # later, can write it.
-set_max_delay 1250 -ignore_clock_latency -from $request_source -to $request_capture
+set_max_delay 1111 -ignore_clock_latency -from $request_source -to $request_capture
 # Request into the core synchronizer: asynchronous, no hold relation.
 set_false_path -hold -from $request_source -to $request_capture
 
 # The acknowledge and the core's running state cross into cfg_clk through two-flop synchronizers.
-set_max_delay 1250 -ignore_clock_latency -from $core_source -to $core_capture
+set_max_delay 1111 -ignore_clock_latency -from $core_source -to $core_capture
 # Acknowledge and core state into the configuration synchronizers: asynchronous, no hold relation.
 set_false_path -hold -from $core_source -to $core_capture
 
 # The held descriptor is read only while the synchronized request is high.
-set_max_delay 1250 -ignore_clock_latency -from $held_word -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from $held_word -to [get_clocks clk]
 # Held descriptor into the table: stable whenever the qualified write samples it.
 set_false_path -hold -from $held_word -to [get_clocks clk]
+
+# RESET STATES ACROSS THE DOMAINS
+# Each reset synchronizer's state enters the other clock through a two-flop synchronizer: the
+# configuration reset's into clk, which enables the crossing's writes, and the core reset's into cfg_clk,
+# which tells the node whether the core is ready. Like the other crossings they are bounded to one core
+# period. In shift, test_mode passes the reset pins around their synchronizers to the same first stages,
+# which no chain reads there.
+set cfg_reset_state [get_cells {u_cfg_reset_sync.stage2*}]
+set core_reset_state [get_cells {u_core_reset_sync.stage2*}]
+if {$mode eq "shift"} {
+    # Reset pins and states into the other domain's first stage: nothing that shift reads depends on them.
+    set_false_path -hold -from [concat $cfg_reset_state [get_ports cfg_rst_n]] -to [get_clocks clk]
+    # The same for the core reset into cfg_clk.
+    set_false_path -hold -from [concat $core_reset_state [get_ports rst_n]] -to [get_clocks cfg_clk]
+} else {
+    set_max_delay 1111 -ignore_clock_latency -from $cfg_reset_state -to [get_clocks clk]
+    # Configuration reset state into the clk synchronizer: asynchronous, no hold relation.
+    set_false_path -hold -from $cfg_reset_state -to [get_clocks clk]
+    set_max_delay 1111 -ignore_clock_latency -from $core_reset_state -to [get_clocks cfg_clk]
+    # Core reset state into the cfg_clk synchronizer: asynchronous, no hold relation.
+    set_false_path -hold -from $core_reset_state -to [get_clocks cfg_clk]
+}

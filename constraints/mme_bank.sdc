@@ -7,7 +7,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 1250
+    set core_period 1111
 }
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -60,20 +60,20 @@ if {$mode eq "shift"} {
     # REQUEST LANES AND RESET
     # Launched by the top's lane and reset registers at the west end of the spine and carried up to
     # 460 um to this partition. They land in the partition's input registers beside the pins.
-    set_input_delay {*}$outside -max 750 [concat $lanes_in $reset_in]
+    set_input_delay {*}$outside -max 667 [concat $lanes_in $reset_in]
     set_input_delay {*}$outside -min 0 [concat $lanes_in $reset_in]
 
     # RETURN LOOP
     # The column logic compares each offer with the port's current step from the west head and answers
     # with take in the same cycle, so offers leave from registers early and take arrives late.
-    set_output_delay {*}$outside -max 900 $offers_out
+    set_output_delay {*}$outside -max 800 $offers_out
     set_output_delay {*}$outside -min 0 $offers_out
-    set_input_delay {*}$outside -max 800 $take_in
+    set_input_delay {*}$outside -max 711 $take_in
     set_input_delay {*}$outside -min 0 $take_in
 
     # QUEUE CREDIT
     # A registered pulse that the top carries back along the spine to a register at the west head.
-    set_output_delay {*}$outside -max 750 $credit_out
+    set_output_delay {*}$outside -max 667 $credit_out
     set_output_delay {*}$outside -min 0 $credit_out
 
     # TEST PORTS

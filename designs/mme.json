@@ -20,7 +20,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
     {"port": "cfg_clk", "period_ns": 2.5, "target_ns": 2.5}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -1,8 +1,10 @@
-# RELEASE 1.3: METAL-ONLY ECO ON THE RELEASE 1.2 TOP
-# The base (rtl/) is release 1.2 and builds as it did. The change to the configuration crossing stays a
-# patch, applied to a copy of the RTL, which the ECO top is synthesized from, proved against and signed off
-# with (designs/mme_eco.json).
-ECO_PATCH := eco/cfg_reset_order.patch
+# METAL-ONLY ECO ON THE ROUTED TOP
+# The procedure of release 1.3, kept for a later change on the current base. The base (rtl/) builds as it
+# is; a change stays a patch (ECO_PATCH), applied to a copy of the RTL, which the ECO top is synthesized
+# from and proved against. Its tables (METAL_ECO_TABLE, METAL_ECO_SPARES) name the pins that move and the
+# spares that take the change. The release 1.3 patch and tables belong to the release 1.2 base and stay at
+# tag v1.3; this release has none, so these targets stop until they are given.
+ECO_PATCH ?=
 ECO_RTL := $(BUILD)/eco_rtl
 ECO_RTL_STAMP := $(ECO_RTL)/applied.sha256
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_RTL)/rtl/%,$(call design_files,mme))
@@ -11,12 +13,13 @@ $(ECO_RTL)/inputs.sha256: FORCE
 	$(call content_stamp,$(ECO_PATCH) $(wildcard rtl/*.sv),true)
 
 $(ECO_RTL_STAMP): $(ECO_RTL)/inputs.sha256
+	@test -n "$(ECO_PATCH)" || { echo "eco: no ECO_PATCH is given"; exit 1; }
 	rm -rf $(ECO_RTL)/rtl && mkdir -p $(ECO_RTL) && cp -r rtl $(ECO_RTL)/rtl
 	patch -p1 -s -d $(ECO_RTL) < $(ECO_PATCH)
 	cd $(ECO_RTL) && sha256sum rtl/*.sv > $(abspath $@)
 
 .PHONY: eco-rtl
-eco-rtl: $(ECO_RTL_STAMP) ## the RTL of the ECO top: release 1.2 with the crossing's patch applied
+eco-rtl: $(ECO_RTL_STAMP) ## the RTL of the ECO top: rtl/ with ECO_PATCH applied
 
 # The patched RTL synthesized as the base is, with the same script and partition view: the reference that
 # the ECO netlist is proved equal to, and sign-off's files.synth
@@ -32,16 +35,16 @@ bench-eco: $(ECO_RTL_STAMP) ## every testbench run in Verilator on the patched R
 	$(MAKE) bench BENCH_DIR=$(BUILD)/bench_eco BENCH_RTL="$(ECO_RTL_FILES)"
 
 # METAL-ONLY ECO STAGE
-# Starts from the base's routed top (build/mme/eco), which stays as release 1.2 built it. The table names
+# Starts from the base's routed top (build/mme/eco), which stays as the base stages built it. The table names
 # every pin that moves and the net it joins; the spares were chosen by distance to the logic they join.
 # Steps: the DEF patch with the wire of leaving pins taken back to the first joint, a scratch session
 # that routes only the change on M2 to M4 with every other wire held, the splice of that wire into the
 # patched DEF, then timing of the base and of the result on the stages' extraction.
-METAL_ECO_TABLE := eco/cfg_reset_order.csv
-METAL_ECO_SPARES := eco/cfg_reset_order_spares.csv
+METAL_ECO_TABLE ?=
+METAL_ECO_SPARES ?=
 METAL_ECO_DIR := $(BUILD)/mme/metal_eco
 METAL_ECO_BASE := $(BUILD)/mme/eco
-METAL_ECO_SDC := constraints/mme_eco.sdc
+METAL_ECO_SDC := constraints/mme.sdc
 METAL_ECO_ENV = LEVEL=mme BUILD_DIR=$(BUILD) STAGE_DIR=$(METAL_ECO_DIR) CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) \
 	SDC=$(METAL_ECO_SDC) $(BLOCK_ENV_mme) PNR_HOOKS=$(PNR_HOOKS)
 
@@ -50,6 +53,7 @@ $(METAL_ECO_DIR)/inputs.sha: $(METAL_ECO_BASE)/eco.odb $(METAL_ECO_TABLE) $(META
 	$(write_stamp)
 
 $(METAL_ECO_DIR)/eco.odb: $(METAL_ECO_DIR)/inputs.sha
+	@test -n "$(METAL_ECO_TABLE)" -a -n "$(METAL_ECO_SPARES)" || { echo "eco: METAL_ECO_TABLE and METAL_ECO_SPARES are not given"; exit 1; }
 	@echo "layout: mme metal-only ECO"
 	@rm -rf $(METAL_ECO_DIR)/work && mkdir -p $(METAL_ECO_DIR)/work
 	$(PYTHON) $(FLOW)/metal_eco.py patch --def $(METAL_ECO_BASE)/mme.def --table $(METAL_ECO_TABLE) \
@@ -72,14 +76,7 @@ $(METAL_ECO_DIR)/eco.odb: $(METAL_ECO_DIR)/inputs.sha
 	@cat $(METAL_ECO_DIR)/summary_start_func.txt $(METAL_ECO_DIR)/summary_final_func.txt
 
 .PHONY: metal-eco
-metal-eco: $(METAL_ECO_DIR)/eco.odb ## the metal-only ECO on the routed release 1.2 top
-
-# BASE AGAINST RELEASE 1.2
-# eco/release-1.2-base.sha256 holds the checksums of the release 1.2 run's databases, written by sha256sum
-# in that run's build folder. The base that this build makes must equal them byte for byte.
-.PHONY: check-base
-check-base: ## the rebuilt base (partition and release 1.2 top) against the release 1.2 run, byte for byte
-	sha256sum --check --strict eco/release-1.2-base.sha256
+metal-eco: $(METAL_ECO_DIR)/eco.odb ## the metal-only ECO on the routed top (METAL_ECO_TABLE, METAL_ECO_SPARES)
 
 # EQUIVALENCE OF THE ECO NETLIST
 # The final netlist, spares wired, against the patched RTL, the partition boxed

@@ -9,9 +9,9 @@ CELLS_TCL := $(BUILD)/setup/cells.tcl
 NETLIST_mme_bank := $(BUILD)/mme_bank/synth/mme_bank.v
 NETLIST_mme := $(BUILD)/mme/synth/mme.v
 
-# Final database of each level: the partition's ECO stage, the top's metal-only ECO on its release 1.2 base
+# Final database of each level, the ECO stage's
 FINAL_DIR_mme_bank := $(BUILD)/mme_bank/eco
-FINAL_DIR_mme := $(BUILD)/mme/metal_eco
+FINAL_DIR_mme := $(BUILD)/mme/eco
 SDC_mme_bank ?= constraints/mme_bank.sdc
 SDC_mme ?= constraints/mme.sdc
 

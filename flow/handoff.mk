@@ -8,12 +8,10 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 SETUP_LISTS := cells_rvt cells_lvt dont_use_synth dont_use_layout hold_cells xp_cells fill_cells
 
-# The top is release 1.3's metal-only ECO: its synthesized netlist is the patched RTL's, and its constraints
-# add the ECO's crossings to the base's, which they read
 HANDOFF_SYNTH_mme_bank := $(BUILD)/mme_bank/synth/mme_bank.v
-HANDOFF_SYNTH_mme := $(ECO_SYNTH_NETLIST)
+HANDOFF_SYNTH_mme := $(BUILD)/mme/synth/mme.v
 HANDOFF_SDC_mme_bank := $(SDC_mme_bank)
-HANDOFF_SDC_mme := $(SDC_mme) constraints/mme_eco.sdc
+HANDOFF_SDC_mme := $(SDC_mme)
 
 level_files = $(1)/$(1).gds $(1)/$(1).v $(1)/$(1)_power.v $(1)/$(1).synth.v $(1)/$(1).def \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef) \
@@ -51,7 +49,7 @@ define write_constraints
 endef
 
 .PHONY: handoff handoff-views
-handoff: layout $(ECO_SYNTH_NETLIST) ## hand-off views of both levels in build/handoff
+handoff: layout ## hand-off views of both levels in build/handoff
 	$(MAKE) handoff-views
 
 # Collects the hand-off from the databases as they stand and rebuilds none of them

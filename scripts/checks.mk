@@ -68,8 +68,7 @@ FLAT_CELLS ?= $(BUILD)/setup/cells.tcl
 FLAT_OUT ?= $(CHECKS_DIR)/flat
 FLAT_SESSION_THREADS ?= 1
 FLAT_CORE_PERIOD ?=
-# The top's constraints with release 1.3's crossings, which read the base's
-FLAT_SDC ?= constraints/mme_eco.sdc
+FLAT_SDC ?= constraints/mme.sdc
 
 .PHONY: flat-timing
 

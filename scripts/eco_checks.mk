@@ -1,13 +1,13 @@
-# RELEASE 1.3 TOP
-# The metal-only ECO stitches a spare scan flip-flop into chain scan_out[0], so the checks read the chain list
-# that the ECO stage writes beside its DEF. Placement's list, one flip-flop short in that chain, is the scan
-# check's bad input. Nothing is built here, so a missing database fails the checks.
+# METAL-ONLY ECO TOP
+# A metal-only ECO can stitch a spare scan flip-flop into a chain, so the checks read the chain list that the
+# ECO stage writes beside its DEF; placement's list is then the scan check's bad input. The spares are held to
+# the ECO's tables. Nothing is built here, so a missing database or table fails the checks.
 ECO_FINAL_DIR ?= $(BUILD)/mme/metal_eco
 ECO_TOP_PLACE ?= $(BUILD)/mme/place
 ECO_BANK_FINAL ?= $(FINAL_DIR_mme_bank)
 ECO_BANK_CHAINS ?= $(BUILD)/mme_bank/place/chains.txt
-ECO_PATCH_TABLE ?= eco/cfg_reset_order.csv
-ECO_SPARES_TABLE ?= eco/cfg_reset_order_spares.csv
+ECO_PATCH_TABLE ?= $(METAL_ECO_TABLE)
+ECO_SPARES_TABLE ?= $(METAL_ECO_SPARES)
 ECO_CELLS ?= $(BUILD)/setup/cells.tcl
 ECO_SCAN_OUT ?= $(BUILD)/checks/scan_eco
 ECO_SPARES_ARGS = --level mme --config flow/config_mme.tcl --cells $(ECO_CELLS) --lef $(BLOCK_VIEWS)/mme_bank.lef \

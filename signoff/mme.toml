@@ -1,45 +1,23 @@
 include = ["signoff/mme.limits.toml", "signoff/mme_bumps.toml"]
-design = "designs/mme_eco.json"
+design = "designs/mme.json"
 
 [files]
-synth = "build/mme/eco_synth/mme.v"
-def = "build/mme/metal_eco/mme.def"
+synth = "build/mme/synth/mme.v"
+def = "build/mme/eco/mme.def"
 gds = "build/mme/gds/mme.gds"
 
-# Release 1.3 is a metal-only change of the routed release 1.2 top, which the base stages rebuild byte for
-# byte. Spare cells take the change; no cell is added, removed, resized or moved, and the wire stays on M1
-# to M4 and the vias between them. Five spare flip-flops become sinks: three of clknet_leaf_90_clk, two of
-# clknet_leaf_0_cfg_clk.
-[frozen]
-start = "build/mme/eco/mme.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V0", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["spare_g003_flop_0", "spare_g003_scan_flop_0", "spare_g005_scan_flop_0", "spare_g002_flop_0", "spare_g002_scan_flop_0"]
-reason = "the configuration crossing no longer needs the core reset held after the configuration reset at power-up; the change is made in metal on the spare cells, five spare flip-flops being new sinks of two clock leaves"
-
+# The 900 MHz speed grade: the limits give the longest period allowed
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+figure = "period_ns"
+max = 1.111
 
 [[mode]]
 name = "func"
-sdc = ["constraints/mme_eco.sdc"]
+sdc = ["constraints/mme.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mme_eco.sdc"]
+sdc = ["constraints/mme.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

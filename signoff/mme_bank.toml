@@ -6,6 +6,11 @@ synth = "build/mme_bank/synth/mme_bank.v"
 def = "build/mme_bank/eco/mme_bank.def"
 gds = "build/mme_bank/gds/mme_bank.gds"
 
+# The 900 MHz speed grade: the limits give the longest period allowed
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mme_bank.sdc"]
@@ -21,22 +26,22 @@ name = "fakeram_256x64"
 [[timing.port]]
 name = ["lane*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.75]
+input_ns = [0.0, 0.667]
 
 [[timing.port]]
 name = ["take*"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.711]
 
 [[timing.port]]
 name = ["offer*"]
 modes = ["func"]
-output_ns = [0.0, 0.9]
+output_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = ["credit_queue"]
 modes = ["func"]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.667]
 
 [[timing.port]]
 name = ["scan_*"]
