@@ -19,5 +19,5 @@ read_rtl -top $unit {*}$sources
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-synthesize -period 1250
+synthesize -period 1111
 report_cell_usage > $out/cells.rpt
