@@ -142,3 +142,20 @@ check-floorplan-bad-inputs: ## floorplan check on the partition's placement with
 
 check-floorplan-bad-inputs-top: ## floorplan check on the top's placement with a group moved into a channel or hot spot
 	$(PYTHON) scripts/check_floorplan.py $(SPARES_TOP_ARGS) --stage $(SPARES_TOP_PLACE) --bad-inputs
+
+# PINS AGAINST RELEASE 1.3
+# The chip floorplan takes the top as it took release 1.3's, so the top's pins (set, direction, layer, place,
+# shape and order along each edge) and its die area must equal those of eco/release-1.3-top-pins.csv, which
+# scripts/pin_table.py wrote from release 1.3's final top DEF. Nothing is built here, so a missing DEF fails.
+# Each bad input (tests/cases/pins_*.txt) edits a DEF written from the table and must fail with the lines it
+# names; the unedited one must pass.
+PINS_TABLE ?= eco/release-1.3-top-pins.csv
+PINS_DEF ?= $(FINAL_DIR_mme)/mme.def
+
+.PHONY: check-pins check-pins-bad-input
+
+check-pins: ## the top's pins and die area (PINS_DEF) against release 1.3's
+	$(PYTHON) scripts/pin_table.py check --table $(PINS_TABLE) --def $(PINS_DEF)
+
+check-pins-bad-input: ## pin check on each edit of tests/cases/pins_*.txt, which must fail
+	$(PYTHON) scripts/pin_table.py bad-inputs --table $(PINS_TABLE)
