@@ -89,6 +89,8 @@ set spares(dense_pitch) 15                    ;# um, over the units below
 set spares(dense_units) {u_cfg_node u_desc_table u_issue u_return}
 set spares(reach) 30                          ;# um, Manhattan, from a cell to the nearest group
 set spares(macro_margin) 0.54                 ;# um, the partitions' halo
+set spares(share_min) 1.0                     ;# %, spare area over the other standard cells
+set spares(share_max) 2.0                     ;# %, held on the final database
 # Spine hot spots of the release 1.1 congestion map, rows with over 50 tiles at 90% of their tracks or
 # more: the partitions' pin rows along both edges of the spine. A clean build has no map of its own.
 set spares(hot_spots) {{35.316 106.38 499.284 108.9} {35.316 123.7 499.284 127.98}}

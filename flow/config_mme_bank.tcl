@@ -59,6 +59,8 @@ set spares(row_width) 3.0                      ;# um, longest row of a group
 set spares(pitch) 25                          ;# um, square grid of groups over the core
 set spares(reach) 30                          ;# um, Manhattan, from a cell to the nearest group
 set spares(macro_margin) 3.0                  ;# um, SRAM halo and the hold buffers' band beside its pins
+set spares(share_min) 1.0                     ;# %, spare area over the other standard cells
+set spares(share_max) 2.0                     ;# %, held on the final database
 set spares(hot_spots) {}
 
 # CLOCK TREE

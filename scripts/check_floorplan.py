@@ -540,6 +540,32 @@ def check_spares(design, settings, library, chains, level, check, patch=None):
     check.expect(not loose, "every spare FIXED" + listed("not", loose))
 
 
+def check_share(design, settings, library, final, check):
+    # Spare area over the area of the other standard cells, taps, fill and decap left out, as the
+    # specification states the share. Clock and hold buffers come after placement and the share only falls
+    # then, so a placed database is held to the lower bound alone.
+    prefix = settings["spares(prefix)"]
+    low = float(settings["spares(share_min)"])
+    high = float(settings["spares(share_max)"])
+    sizes = library["sizes"]
+    spare = other = 0.0
+    for name, master, *_ in design["components"]:
+        if master not in library["cells"] or master in library["ignored"]:
+            continue
+        if name.startswith(prefix):
+            spare += sizes[master][0] * sizes[master][1]
+        else:
+            other += sizes[master][0] * sizes[master][1]
+    share = 100.0 * spare / other if other else float("inf")
+    figures = f"spare share {share:.2f}% ({spare:.1f} um2 of spares, {other:.1f} um2 of other standard cells)"
+    if final:
+        check.expect(low <= share <= high, f"{figures}, {low:g} to {high:g}% allowed")
+        return
+    check.expect(share >= low, f"{figures}, at least {low:g}% allowed at placement")
+    if share > high:
+        print(f"note: the placed share is over {high:g}%, a bound held on the final database only")
+
+
 def check_final(placed, final, prefix, check):
     before = {c[0]: c[2:5] for c in placed["components"] if c[0].startswith(prefix)}
     after = {c[0]: c[2:5] for c in final["components"] if c[0].startswith(prefix)}
@@ -609,7 +635,7 @@ def check_patch(placed, final, settings, library, patch, check):
                  + listed("moved or not FIXED", moved))
 
 
-def run(args, stage, final, overrides, chain_list=None, tables=None):
+def run(args, stage, final, overrides, chain_list=None, tables=None, placed_final=False):
     check = Check()
     chain_list = chain_list or stage / "chains.txt"
     needed = [stage / "place.def", chain_list, Path(args.config), Path(args.cells)]
@@ -637,6 +663,7 @@ def run(args, stage, final, overrides, chain_list=None, tables=None):
             else:
                 check_top(placed, settings, library["sizes"], chains, check)
             check_spares(placed, settings, library, chains, args.level, check)
+            check_share(placed, settings, library, False, check)
         else:
             design = read_def(final / f"{args.level}.def")
             prefix = settings["spares(prefix)"]
@@ -644,6 +671,7 @@ def run(args, stage, final, overrides, chain_list=None, tables=None):
             check_chains(design, settings, chains, check, separate=("cfg_scan_in",) if args.level == "mme" else (),
                          stitched=stitched)
             check_spares(design, settings, library, chains, args.level, check, patch)
+            check_share(design, settings, library, not placed_final, check)
             check_final(placed, design, prefix, check)
             if patch:
                 check_patch(placed, design, settings, library, patch, check)
@@ -753,8 +781,9 @@ def run_case(args, lines, folder):
         tables[1].write_text(roles)
     output = io.StringIO()
     with contextlib.redirect_stdout(output):
+        # A final DEF made from place.def has the placed share
         failures = run(args, folder / "place", folder / "final" if mode != "place" else None, overrides, chain_list,
-                       tables)
+                       tables, placed_final=mode == "final")
     return failures, [line for line in output.getvalue().splitlines() if line.startswith("FAIL")], expected
 
 
