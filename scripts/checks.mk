@@ -5,30 +5,51 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v
 
 # RESET CHECK
-# The top of release 1.3 (release 1.2 with the crossing's patch, from make eco-rtl) through the power-up
-# sequences, either domain released first, and a configuration reset alone around a header's load. Release
-# 1.2 (rtl/ or its netlist) is the bad input: it must fail every sequence so marked in scripts/reset_check.py.
-# Netlists are not built here, so a missing one fails the check; the ECO stage's final netlist is the default.
+# The top's RTL through the power-up sequences, either domain released first, and a configuration reset
+# alone around a header's load. Release 1.2's crossing is the bad input: a copy of rtl/ with
+# tests/cases/cfg_cdc_release_1.2.patch applied, or that copy synthesized, must fail every sequence so marked
+# in scripts/reset_check.py. The good netlists are not built here, so a missing one fails the check; the
+# final ones of the working build are the default.
 RESET_OUT ?= $(CHECKS_DIR)/reset
-RESET_NETLIST ?= $(BUILD)/mme/metal_eco/mme.v
+RESET_NETLIST ?= $(BUILD)/mme/eco/mme.v
 RESET_BANK_NETLIST ?= $(BUILD)/mme_bank/eco/mme_bank.v
-RESET_BASE_NETLIST ?= $(BUILD)/mme/eco/mme.v
 RESET_SEEDS ?= 1 2 3 4 5 6
 RESET_ARGS = --build $(BUILD) --out $(RESET_OUT) --rtl-models $(CHECK_RTL_MODELS)
 
+# RELEASE 1.2 CROSSING
+# Copied again only when the patch or the content of rtl/ changes
+RESET_OLD_PATCH := tests/cases/cfg_cdc_release_1.2.patch
+RESET_OLD_RTL := $(BUILD)/reset_rtl_release_1.2
+RESET_OLD_STAMP := $(RESET_OLD_RTL)/applied.sha256
+RESET_OLD_FILES = $(patsubst rtl/%,$(RESET_OLD_RTL)/rtl/%,$(call design_files,mme))
+RESET_OLD_NETLIST := $(BUILD)/mme/synth_release_1.2/mme.v
+
+$(RESET_OLD_RTL)/inputs.sha256: FORCE
+	$(call content_stamp,$(RESET_OLD_PATCH) $(wildcard rtl/*.sv),true)
+
+$(RESET_OLD_STAMP): $(RESET_OLD_RTL)/inputs.sha256
+	rm -rf $(RESET_OLD_RTL)/rtl && mkdir -p $(RESET_OLD_RTL) && cp -r rtl $(RESET_OLD_RTL)/rtl
+	patch -p1 -s -d $(RESET_OLD_RTL) < $(RESET_OLD_PATCH)
+	cd $(RESET_OLD_RTL) && sha256sum rtl/*.sv > $(abspath $@)
+
+# Synthesized as the top is, with the same script and partition view
+$(eval $(call synth_level,mme,$(BANK_VIEW),$(BUILD)/mme/synth_release_1.2,$(RESET_OLD_FILES),$(RESET_OLD_STAMP)))
+
 .PHONY: reset-check reset-check-netlist reset-check-two-state reset-check-mutants
 
-reset-check: $(ECO_RTL_STAMP) ## four-state reset simulation of the patched top RTL, release 1.2 and other bad inputs
-	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py --view rtl $(RESET_ARGS) --bad-inputs
+reset-check: $(RESET_OLD_STAMP) ## four-state reset simulation of the top RTL, release 1.2's crossing and other bad inputs
+	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py --view rtl $(RESET_ARGS) --release-1.2-rtl $(RESET_OLD_RTL) \
+		--bad-inputs
 
-reset-check-netlist: $(SETUP_STAMP) ## four-state reset simulation of the top's netlist (RESET_NETLIST), release 1.2's as bad input
+reset-check-netlist: $(SETUP_STAMP) $(RESET_OLD_NETLIST) ## four-state reset simulation of the top's netlist (RESET_NETLIST), release 1.2's crossing synthesized as bad input
 	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py --view netlist $(RESET_ARGS) --netlist $(RESET_NETLIST) \
-		--bank-netlist $(RESET_BANK_NETLIST) --base-netlist $(RESET_BASE_NETLIST) --models $(SETUP_MODELS)
+		--bank-netlist $(RESET_BANK_NETLIST) --release-1.2-netlist $(RESET_OLD_NETLIST) --models $(SETUP_MODELS)
 
-reset-check-two-state: $(ECO_RTL_STAMP) ## power-up sequences from random register values, one run per seed (RESET_SEEDS)
-	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py $(RESET_ARGS) --two-state $(RESET_SEEDS)
+reset-check-two-state: $(RESET_OLD_STAMP) ## power-up sequences from random register values, one run per seed (RESET_SEEDS)
+	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py $(RESET_ARGS) --release-1.2-rtl $(RESET_OLD_RTL) \
+		--two-state $(RESET_SEEDS)
 
-reset-check-mutants: $(ECO_RTL_STAMP) ## reset check on each mutant of the patched crossing
+reset-check-mutants: ## reset check on each mutant of the crossing's reset-order lines
 	THREADS=$(THREADS) $(PYTHON) scripts/reset_mutants.py $(RESET_ARGS)
 
 # SCAN SHIFT

@@ -15,20 +15,22 @@ MEMORIES = 32
 # cfg_clk edge after cfg_rst_n falls.
 RING_KNOWN_EDGE = 3
 
-# Edges of both clocks coincide at this phase (cfg_clk is half the rate of clk)
-SHARED_EDGE_PHASE = 0.625
+# At 1.111 and 2.5 ns the rises of the two clocks meet once in 2500 clk cycles. This phase puts one on
+# the 18th clk rise, the first after both_on_one_edge's resets have had their cycles.
+SHARED_EDGE_PHASE = 0.6925
 
 # POWER-UP SEQUENCES, CONFIGURATION SIDE FIRST
 # The configuration side released first while clk is stopped, with clk starting a number of cfg_clk cycles
 # later or never. Headers for this engine are sent from the configuration side's release until the core's.
 # With clk stopped the core never leaves reset, so only the ring outputs are stated. Release 1.2 passes when
 # clk starts 1 or 4 cycles late, because its core reset then clears core_running before the crossing's busy
-# cycles after the configuration reset end.
+# cycles after the configuration reset end. A core reset of 36 clk cycles lasts 16 cfg_clk cycles, past
+# those busy cycles.
 CFG_FIRST = [
     ("cfg_first_clk_stopped", {"cfg_reset_cycles": 4, "clk_stopped": 1}, ("cfg_clk",), True),
-    ("cfg_first_clk_after_1", {"core_reset_cycles": 32, "cfg_reset_cycles": 4, "clk_start": 1},
+    ("cfg_first_clk_after_1", {"core_reset_cycles": 36, "cfg_reset_cycles": 4, "clk_start": 1},
      ("clk", "cfg_clk"), False),
-    ("cfg_first_clk_after_4", {"core_reset_cycles": 32, "cfg_reset_cycles": 4, "clk_start": 4},
+    ("cfg_first_clk_after_4", {"core_reset_cycles": 36, "cfg_reset_cycles": 4, "clk_start": 4},
      ("clk", "cfg_clk"), False),
     ("cfg_first_clk_after_20", {"core_reset_cycles": 8, "cfg_reset_cycles": 4, "clk_start": 20},
      ("clk", "cfg_clk"), True),
@@ -40,13 +42,17 @@ CFG_FIRST = [
 # Lengths in cycles of each domain's own clock. Each entry gives the domains whose outputs must be sampled
 # and whether release 1.2 must fail it. The first five and both_on_one_edge keep the release 1.2 order rule
 # (rst_n held until four cfg_clk and four clk cycles after cfg_rst_n is asserted), and the others break it.
+# both_shortest keeps only the rule's intent: the core's own reset flip-flops hold it until the cleared
+# request has crossed into clk, which at 1.111 ns happens at the very clk edge that ends the core reset.
+# Core resets of 18 clk cycles last as long as 8 cfg_clk cycles, and 13 is the fewest that keeps the rule
+# after a configuration reset of 4.
 POWER_UP = [
-    ("both_long", {"core_reset_cycles": 16, "cfg_reset_cycles": 8}, ("clk", "cfg_clk"), False),
+    ("both_long", {"core_reset_cycles": 18, "cfg_reset_cycles": 8}, ("clk", "cfg_clk"), False),
     ("both_shortest", {"core_reset_cycles": 4, "cfg_reset_cycles": 4}, ("clk", "cfg_clk"), False),
-    ("cfg_short_then_core", {"core_reset_cycles": 16, "cfg_reset_cycles": 1}, ("clk", "cfg_clk"), False),
-    ("cfg_inside_core", {"core_reset_cycles": 16, "cfg_reset_cycles": 4, "cfg_reset_start": 2},
+    ("cfg_short_then_core", {"core_reset_cycles": 18, "cfg_reset_cycles": 1}, ("clk", "cfg_clk"), False),
+    ("cfg_inside_core", {"core_reset_cycles": 18, "cfg_reset_cycles": 4, "cfg_reset_start": 2},
      ("clk", "cfg_clk"), False),
-    ("cfg_with_core_shortest", {"core_reset_cycles": 12, "cfg_reset_cycles": 4}, ("clk", "cfg_clk"), False),
+    ("cfg_with_core_shortest", {"core_reset_cycles": 13, "cfg_reset_cycles": 4}, ("clk", "cfg_clk"), False),
     ("core_first_cfg_clk_stopped", {"core_reset_cycles": 8, "cfg_clk_stopped": 1}, ("clk",), True),
     ("core_first_cfg_clk_after_1", {"core_reset_cycles": 8, "cfg_reset_cycles": 4, "cfg_clk_start": 1},
      ("clk", "cfg_clk"), True),
@@ -61,12 +67,16 @@ POWER_UP = [
 ] + CFG_FIRST
 
 # IN OPERATION
-# A configuration reset alone, falling just after each clk edge from six before to two after the edge at
-# which a header's word 2 is loaded. Edges are shared, so edge 0 is the load edge itself. At three and four
-# edges before, the header still leaves taken but its request lasts a single cfg_clk cycle. At five and six
-# the reset reaches the node in time to lose the header, which is then sent again.
-CUTS = [(f"cfg_reset_at_load_edge{offset:+d}", {"cut": 1, "cut_offset": offset, "cfg_phase": SHARED_EDGE_PHASE},
-         ("clk", "cfg_clk"), False) for offset in (-6, -5, -4, -3, -2, -1, 0, 1, 2)]
+# A configuration reset alone, falling 0.2 ns after each clk edge from seven before to two after clk edge 0,
+# the last at or before the cfg_clk edge at which a header's word 2 is loaded. Seven clk edges reach back
+# past the cfg_clk edge before the header reaches the node, and two reach one cfg_clk cycle past the load.
+# Since cfg_clk's edges fall at four places in the clk period, each clk edge is run with the load edge in
+# each quarter of it. A reset before the cfg_clk edge that takes the header, two before the load edge, loses
+# the header, which is then sent again. One in the next cfg_clk cycle still lets it leave taken, but its
+# request lasts a single cfg_clk cycle.
+CUTS = [(f"cfg_reset_at_load_edge{offset:+d}_quarter{quarter}",
+         {"cut": 1, "cut_offset": offset, "load_quarter": quarter}, ("clk", "cfg_clk"), False)
+        for offset in range(-7, 3) for quarter in range(4)]
 
 SEQUENCES = POWER_UP + CUTS
 
@@ -77,6 +87,11 @@ REMOVED_RESET = ("mme_return.sv", "        valid_q <= 1'b0;\n", "        valid_q
 def design_files(design, build):
     files = json.loads(Path(design).read_text())["files"]
     return [Path(build) / name[len("build/"):] if name.startswith("build/") else Path(name) for name in files]
+
+
+# The same files in a copy of the RTL, such as the one with release 1.2's crossing
+def copied_files(files, folder):
+    return [folder / source if source.parts[0] == "rtl" else source for source in files]
 
 
 # CROSSING ASSERTIONS
@@ -92,7 +107,7 @@ CROSSING_PROBES = [
 ]
 
 
-CROSSING_ON_RTL = "crossing assertions: on the patched RTL, left out of release 1.2, which has no such synchronizers"
+CROSSING_ON_RTL = "crossing assertions: on the RTL, left out of release 1.2, which has no such synchronizers"
 
 
 def no_crossing_probes(reason):
@@ -199,7 +214,7 @@ def rtl_design(label, folder, files, models, crossing):
 def netlist_design(label, folder, netlist, bank_netlist, models, macros):
     for path in (netlist, bank_netlist):
         if not path.exists():
-            sys.exit(f"reset check: {label} netlist {path} does not exist")
+            sys.exit(f"reset check: {path}, the {label}, does not exist")
     folder.mkdir(parents=True, exist_ok=True)
     stubs = physical_cells(folder, [netlist, bank_netlist])
     sources = [stubs] + models + macros + [bank_netlist, netlist]
@@ -278,12 +293,14 @@ def print_results(results):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--view", choices=["rtl", "netlist"], default="rtl")
-    parser.add_argument("--design", default="designs/mme_eco.json", help="design description of the patched top")
-    parser.add_argument("--base-design", default="designs/mme.json", help="release 1.2 design description")
+    parser.add_argument("--design", default="designs/mme.json", help="design description of the top")
     parser.add_argument("--build", type=Path, default=Path("build"), help="folder that build/ in a description means")
+    parser.add_argument("--release-1.2-rtl", dest="old_rtl", type=Path,
+                        help="copy of the RTL with release 1.2's crossing, the bad input")
     parser.add_argument("--netlist", type=Path, help="top netlist")
     parser.add_argument("--bank-netlist", type=Path, help="bank partition netlist")
-    parser.add_argument("--base-netlist", type=Path, help="release 1.2 top netlist, the bad input")
+    parser.add_argument("--release-1.2-netlist", dest="old_netlist", type=Path,
+                        help="top netlist with release 1.2's crossing, the bad input")
     parser.add_argument("--models", type=Path, nargs="*", default=[], help="cell models for a netlist")
     parser.add_argument("--rtl-models", type=Path, nargs="*", default=[], help="models of kit cells and macros")
     parser.add_argument("--out", type=Path, default=Path("build/checks/reset"))
@@ -293,7 +310,10 @@ def main():
     args = parser.parse_args()
 
     results = []
-    base_breaks = lambda broken: broken
+    old_breaks = lambda broken: broken
+    files = design_files(args.design, args.build)
+    if (args.two_state or args.view == "rtl") and not args.old_rtl:
+        sys.exit("reset check: the RTL runs need --release-1.2-rtl")
 
     # TWO-STATE RUNS
     # Random values in every flip-flop stand for a power-up state. Unknowns cannot show, so the runs rest on
@@ -301,15 +321,14 @@ def main():
     # Release 1.2 must pass the sequences that it passes in four states, may pass or fail those that it fails
     # there, and must fail at least one run with each domain released first.
     if args.two_state:
-        patched = rtl_design("rtl", args.out / "two_state" / "rtl", design_files(args.design, args.build),
-                             args.rtl_models, True)
-        base = rtl_design("release 1.2 rtl", args.out / "two_state" / "base_rtl",
-                          design_files(args.base_design, args.build), args.rtl_models, False)
+        design = rtl_design("rtl", args.out / "two_state" / "rtl", files, args.rtl_models, True)
+        old = rtl_design("release 1.2 rtl", args.out / "two_state" / "release_1.2_rtl",
+                         copied_files(files, args.old_rtl), args.rtl_models, False)
         print(CROSSING_ON_RTL)
         groups = {"core released first": [], "configuration side released first": []}
         for seed in args.two_state:
-            results += run_sequences(patched, POWER_UP, seed=seed)
-            for result, sequence in zip(run_sequences(base, POWER_UP, seed=seed), POWER_UP):
+            results += run_sequences(design, POWER_UP, seed=seed)
+            for result, sequence in zip(run_sequences(old, POWER_UP, seed=seed), POWER_UP):
                 label, verdict, passed, detail, first, _ = result
                 if sequence[3]:
                     group = "configuration side released first" if sequence in CFG_FIRST else "core released first"
@@ -326,49 +345,48 @@ def main():
 
     # DESIGN UNDER TEST
     if args.view == "rtl":
-        patched = rtl_design("rtl", args.out / "rtl", design_files(args.design, args.build), args.rtl_models, True)
-        base = rtl_design("release 1.2 rtl", args.out / "base_rtl", design_files(args.base_design, args.build),
-                          args.rtl_models, False)
+        design = rtl_design("rtl", args.out / "rtl", files, args.rtl_models, True)
+        old = rtl_design("release 1.2 rtl", args.out / "release_1.2_rtl", copied_files(files, args.old_rtl),
+                         args.rtl_models, False)
     else:
-        if not (args.netlist and args.bank_netlist and args.base_netlist):
-            sys.exit("reset check: the netlist view needs --netlist, --bank-netlist and --base-netlist")
+        if not (args.netlist and args.bank_netlist and args.old_netlist):
+            sys.exit("reset check: the netlist view needs --netlist, --bank-netlist and --release-1.2-netlist")
         macros = [path for path in args.rtl_models if "fakeram" in path.name]
-        patched = netlist_design("netlist", args.out / "netlist", args.netlist, args.bank_netlist, args.models,
-                                 macros)
-        base = netlist_design("release 1.2 netlist", args.out / "base_netlist", args.base_netlist,
-                              args.bank_netlist, args.models, macros)
+        design = netlist_design("netlist", args.out / "netlist", args.netlist, args.bank_netlist, args.models,
+                                macros)
+        old = netlist_design("release 1.2 netlist", args.out / "release_1.2_netlist", args.old_netlist,
+                             args.bank_netlist, args.models, macros)
 
     if args.view == "rtl":
         print(CROSSING_ON_RTL)
     else:
         print("crossing assertions: left out of the netlist view, which keeps none of the crossing's nets by name")
-    results += run_sequences(patched, SEQUENCES)
+    results += run_sequences(design, SEQUENCES)
 
     # BAD INPUTS
     # Release 1.2 must fail every sequence so marked and pass the others.
-    results += run_sequences(base, SEQUENCES, expect_failure=base_breaks)
+    results += run_sequences(old, SEQUENCES, expect_failure=old_breaks)
 
     if args.bad_inputs:
         name, plusargs, domains, _ = SEQUENCES[0]
-        passed, detail, first = run(patched, "bad_unknown_input", dict(plusargs, unknown_input=1), domains)
+        passed, detail, first = run(design, "bad_unknown_input", dict(plusargs, unknown_input=1), domains)
         results.append(("bad: req2_valid held at X", "fails" if not passed else "PASSED", not passed, detail, first,
                         "bad input"))
 
-        passed, detail, first = run(patched, "bad_ring_edge", dict(plusargs, ring_known_edge=RING_KNOWN_EDGE - 1),
+        passed, detail, first = run(design, "bad_ring_edge", dict(plusargs, ring_known_edge=RING_KNOWN_EDGE - 1),
                                     domains)
         results.append((f"bad: ring outputs sampled from cfg_clk edge {RING_KNOWN_EDGE - 1}",
                         "fails" if not passed else "PASSED", not passed, detail, first, "bad input"))
 
-        file_name, old, new = REMOVED_RESET
-        files = design_files(args.design, args.build)
+        file_name, removed, kept = REMOVED_RESET
         path = next(source for source in files if source.name == file_name)
         text = path.read_text()
-        if text.count(old) != 1:
+        if text.count(removed) != 1:
             sys.exit(f"reset check: cannot find the reset to remove in {path}")
         folder = args.out / "bad_rtl"
         folder.mkdir(parents=True, exist_ok=True)
         copy = folder / file_name
-        copy.write_text(text.replace(old, new))
+        copy.write_text(text.replace(removed, kept))
         bad = rtl_design("bad rtl", folder, [copy if source == path else source for source in files],
                          args.rtl_models, True)
         passed, detail, first = run(bad, "bad_reset_removed", plusargs, domains)

@@ -28,9 +28,10 @@ RELEASED_SYNC = """  mme_sync #(.WIDTH(1)) u_core_released_sync (
   );
 """
 
-# MUTANTS OF THE PATCH'S NEW LINES
-# Name, text in the patched crossing and its replacement. A synchronizer one stage short and the ungated
-# acknowledge show at no port, so only the bench's crossing assertions kill them.
+# MUTANTS OF THE RESET-ORDER LINES
+# Name, text in the crossing and its replacement, each on the lines that order the two resets (the two
+# synchronizers of the reset states, the write enable and core_ready). A synchronizer one stage short and
+# the ungated acknowledge show at no port, so only the bench's crossing assertions kill them.
 MUTANTS = [
     ("mask_follows_running", WRITE_ALLOWED, "  assign write_allowed = ~rst & cfg_running_seen;\n"),
     ("mask_core_reset_only", WRITE_ALLOWED, "  assign write_allowed = ~rst;\n"),
@@ -60,7 +61,7 @@ MUTANTS = [
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", default="designs/mme_eco.json", help="design description of the patched top")
+    parser.add_argument("--design", default="designs/mme.json", help="design description of the top")
     parser.add_argument("--build", type=Path, default=Path("build"), help="folder that build/ in a description means")
     parser.add_argument("--rtl-models", type=Path, nargs="*", default=[], help="models of kit cells and macros")
     parser.add_argument("--out", type=Path, default=Path("build/checks/reset"))
@@ -71,7 +72,7 @@ def main():
     files = reset_check.design_files(args.design, args.build)
     crossing = next((source for source in files if source.name == CROSSING), None)
     if crossing is None or not crossing.exists():
-        sys.exit(f"reset mutants: no patched {CROSSING} in {args.design} under {args.build}")
+        sys.exit(f"reset mutants: no {CROSSING} in {args.design} under {args.build}")
     original = crossing.read_text()
 
     # Each mutant runs the four-state sequences until one fails, then the random starts

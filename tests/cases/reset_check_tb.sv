@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module reset_check_tb;
 
@@ -17,13 +17,14 @@ module reset_check_tb;
   int expect_core_samples = 1;
   int cut_offset = 0;             // clk edge of the configuration reset against a header's load edge
   int cut = 0;                    // a configuration reset alone at cut_offset, in operation
+  int load_quarter = 0;           // quarter of the clk period after clk edge 0 in which the load edge falls
   int idle_cycles = 200;
   int traffic = 1;
   int unknown_input = 0;          // 1 holds req2_valid at X, a bad input that must fail the check
-  real cfg_phase = 0.37;          // asynchronous clocks, so the edges never coincide
+  real cfg_phase = 0.24;          // cfg_clk rises at least 0.1 ns from clk rises, see CLOCKS
   int errors = 0;
 
-  localparam real CLK_NS = 1.25;
+  localparam real CLK_NS = 1.111;  // its half period needs the 100 fs step
   localparam real CFG_CLK_NS = 2.5;
   localparam int MEMORIES = 32;
   localparam int EARLY_FIRST = 16;  // memories of the headers sent while the core is in reset
@@ -72,7 +73,11 @@ module reset_check_tb;
   bit cfg_out_of_reset = 1'b0;
   bit cfg_clock_running = 1'b0;
 
-  // A late clk starts 0.3 ns after a cfg_clk edge, so the edges of the two clocks never coincide
+  // A cfg_clk rise falls at one of four places in the clk period (2.25 clk cycles to one of cfg_clk), and
+  // the four drift by 1 ps every 10 ns, since nine clk cycles last 9.999 ns. They start at least 0.1 ns from
+  // a clk rise and reach one after about 1.7 us, so outside the shared-edge sequence a rise within 10 ps of
+  // the other clock's is an error. A late clk starts 0.178 ns after a cfg_clk edge, which gives the same
+  // four places.
   initial begin
     void'($value$plusargs("clk_start=%d", clk_start));
     void'($value$plusargs("clk_stopped=%d", clk_stopped));
@@ -80,7 +85,7 @@ module reset_check_tb;
       if (clk_start >= 0) begin
         wait (cfg_out_of_reset);
         repeat (clk_start) @(posedge cfg_clk);
-        #0.3;
+        #0.178;
         $display("clk starts at %0.3f ns, %0d cfg_clk cycles after cfg_rst_n rises", $realtime, clk_start);
       end
       forever #(CLK_NS / 2) clk = ~clk;
@@ -114,14 +119,29 @@ module reset_check_tb;
   int core_samples = 0;
   int ring_samples = 0;
   real cfg_last_rise = -1.0;
+  real clk_last_rise = -1.0;
+  int close_edges = 0;
+
+  task automatic close_edge(string late, real gap);
+    if (same_edge == 0) begin
+      errors++;
+      close_edges++;
+      if (close_edges <= 3) begin
+        $display("ERROR %s rises %0.4f ns after the other clock at %0.4f ns", late, gap, $realtime);
+      end
+    end
+  endtask
 
   always @(posedge clk) begin
+    clk_last_rise = $realtime;
+    if ($realtime - cfg_last_rise < 0.01) close_edge("clk", $realtime - cfg_last_rise);
     core_edges++;
     if (core_edges >= 6 || core_out_of_reset) core_checking = 1'b1;
   end
 
   always @(posedge cfg_clk) begin
     cfg_last_rise = $realtime;
+    if ($realtime - clk_last_rise < 0.01) close_edge("cfg_clk", $realtime - clk_last_rise);
     if (cfg_fall_seen) cfg_edges_since_fall++;
     if (cfg_fall_seen && cfg_edges_since_fall >= ring_known_edge) ring_checking = 1'b1;
   end
@@ -322,15 +342,23 @@ module reset_check_tb;
     cfg_out_of_reset = 1'b1;
   endtask
 
-  // Both released 0.2 ns after the first edge that both clocks share once each reset has had its cycles
+  // Both released 0.2 ns after the first edge that both clocks share once each reset has had its cycles.
+  // The rises meet once in 2500 clk cycles, so cfg_phase must put one within the next nine clk edges.
   task automatic same_edge_sequence();
+    int searched = 0;
     repeat (core_reset_cycles) @(posedge clk);
     wait (cfg_clock_running);
     repeat (cfg_reset_cycles) @(posedge cfg_clk);
     do begin
       @(posedge clk);
       #0.1;
-    end while ($realtime - 0.1 - cfg_last_rise > 0.001);
+      searched++;
+      if (searched > 9) begin
+        $display("RESET CHECK FAIL: no edge shared by both clocks at %0.3f ns", $realtime);
+        $error("no shared edge");
+        $finish;
+      end
+    end while ($realtime - 0.1 - cfg_last_rise > 0.001 || $realtime - 0.1 - cfg_last_rise < -0.001);
     #0.1;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -358,29 +386,53 @@ module reset_check_tb;
     end
   endtask
 
+  // Successive cfg_clk edges step about a quarter of a clk period, so one of four packet starts suits
+  task automatic cut_reset();
+    real load_edge;
+    real lag;
+    real fall;
+    real cfg_gap;
+    for (int wait_cycles = 0; wait_cycles <= 8; wait_cycles++) begin
+      load_edge = cfg_last_rise + 4 * CFG_CLK_NS;
+      lag = load_edge - clk_last_rise;
+      lag = lag - CLK_NS * $floor(lag / CLK_NS);
+      if (int'($floor(lag / (CLK_NS / 4))) == load_quarter) break;
+      ring_idle(1);
+    end
+    fall = load_edge - lag + cut_offset * CLK_NS + 0.2;
+    cfg_gap = fall - cfg_last_rise;
+    cfg_gap = cfg_gap - CFG_CLK_NS * $floor(cfg_gap / CFG_CLK_NS);
+    if (int'($floor(lag / (CLK_NS / 4))) != load_quarter || fall <= $realtime || cfg_gap < 0.01
+        || cfg_gap > CFG_CLK_NS - 0.01) begin
+      errors++;
+      $display("ERROR configuration reset not placed: load edge %0.3f ns after clk edge 0, fall at %0.3f ns", lag,
+               fall);
+      return;
+    end
+    fork
+      begin
+        #(fall - $realtime);
+        cfg_rst_n = 1'b0;
+        $display("configuration reset at %0.3f ns, clk edge %0d from the load edge at %0.3f ns, %0.3f ns after edge 0",
+                 $realtime, cut_offset, load_edge, lag);
+        repeat (6) @(posedge cfg_clk);
+        #0.2 cfg_rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
   function automatic bit [31:0] header(int hop, int index);
     // hop [31:26], taken [25], command [24:21], index [20:16], valid, mode, ilog, nports_m1, base_bank
     return {6'(hop), 1'b0, 4'd0, 5'(index), 1'b1, 1'b0, 2'd0, 3'd0, 3'd0, 6'd0};
   endfunction
 
-  // With cut set, the configuration reset falls 0.2 ns after the clk edge cut_offset cycles from the edge
-  // at which word 2 is loaded, and is held for six cfg_clk cycles. Word 0 is taken at the next cfg_clk edge
-  // and word 2, the load, at the third.
+  // Word 0 is taken at the next cfg_clk edge and word 2, the load, at the third. With cut set, the packet
+  // waits until its load edge falls in quarter load_quarter of the clk period after a clk edge, edge 0.
+  // The configuration reset then falls 0.2 ns after clk edge cut_offset and is held for six cfg_clk
+  // cycles. Called 0.2 ns after a cfg_clk edge.
   task automatic ring_packet(int hop, int index, int depth, bit with_cut = 1'b0);
+    if (with_cut) cut_reset();
     @(posedge cfg_clk);
-    if (with_cut) begin
-      fork
-        begin
-          real load_edge = $realtime + 3 * CFG_CLK_NS;
-          #(3 * CFG_CLK_NS + cut_offset * CLK_NS + 0.2);
-          cfg_rst_n = 1'b0;
-          $display("configuration reset at %0.3f ns, clk edge %0d from the load edge at %0.3f ns", $realtime,
-                   cut_offset, load_edge);
-          repeat (6) @(posedge cfg_clk);
-          #0.2 cfg_rst_n = 1'b1;
-        end
-      join_none
-    end
     #0.2;
     ring_in_valid = 1'b1;
     ring_in_first = 1'b1;
@@ -472,6 +524,7 @@ module reset_check_tb;
     void'($value$plusargs("expect_core_samples=%d", expect_core_samples));
     void'($value$plusargs("cut=%d", cut));
     void'($value$plusargs("cut_offset=%d", cut_offset));
+    void'($value$plusargs("load_quarter=%d", load_quarter));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($value$plusargs("traffic=%d", traffic));
     void'($value$plusargs("unknown_input=%d", unknown_input));
