@@ -119,6 +119,11 @@ set route(scan_enable_slew_margin) 45      ;# percent; sign-off read scan_en bra
 # detailed routing then no longer converged
 set route(repair_design) 0
 
+# LEAKAGE RECOVERY
+set leakage(setup_margin) 15               ;# ps, slow corner, room for the ECO stage's changes
+set leakage(hold_margin) 12                ;# ps, the routing stage's hold margin
+set leakage(max_transition) 272            ;# ps, the ECO stage's slew limit
+
 # LAYERS
 set layers(signal) M2-M7
 set layers(clock) M3-M7

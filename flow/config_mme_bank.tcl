@@ -78,6 +78,11 @@ set route(repair_design) 1
 set route(slew_margin) 15                  ;# percent of each limit
 set route(cap_margin) 10
 
+# LEAKAGE RECOVERY
+set leakage(setup_margin) 15               ;# ps, slow corner, room for the ECO stage's changes
+set leakage(hold_margin) 5                 ;# ps, the routing stage's hold margin
+set leakage(max_transition) 272            ;# ps, the ECO stage's slew limit
+
 # LAYERS
 set layers(signal) M2-M5
 set layers(clock) M3-M5
