@@ -6,69 +6,92 @@ The engine is handed over as one hard block, ``mme``, which holds eight placemen
 needs to place, power, clock, time, reset and test the block. Ports, bit layouts and cycle timing are in the
 Enfield-MME interface document.
 
-Figures of both levels come from the whole sign-off runs of the working build of commit eb942a7 (run record
-Release 1.2 base with spare cells), or from that build's final databases and views, and figures marked as own
-checks from the own checks on the same databases. The release run of ``make signoff RELEASE=1`` from a clean
-checkout of the release commit, tagged v1.2 (run record Release 1.2), builds the same databases again and signs
-off both levels under the release bars. Figures given for release 1.1 come from its release run from the tag
-v1.1 (run record Release 1.1), and those for release 1.0 from the release run of the tag v1.0 (run record
-Release 1.0). Figures of the release 1.3 change come from run record Release 1.3 metal-only ECO.
+Figures of release 2.0 come from the whole sign-off runs of its release build (run record
+@@record_release_2_0@@), from that build's final databases and views, and, where marked as own checks, from
+the own checks on the same databases. Figures of earlier releases name their run records. Release 1.3's come
+from run record Release 1.3 metal-only ECO, release 1.2's from the working build of commit eb942a7 (run record
+Release 1.2 base with spare cells), release 1.1's from its release run (run record Release 1.1) and release
+1.0's from run record Release 1.0.
 
-Changes in release 1.3
-----------------------
+Release 2.0 against release 1.3
+-------------------------------
 
-Release 1.3 removes the power-up order of the two resets (section Resets). The configuration crossing gains a
-synchronizer of each reset state into the other clock and a write enable, made as a metal-only ECO on the
-routed release 1.2 top with its spare cells (Enfield-MME specification, sections Resets and Spare cells). The
-partition is that of release 1.2.
+Release 2.0 is a 900 MHz speed grade of the engine and a drop-in for the 800 MHz engine of release 1.3. Both
+levels are laid out afresh from the RTL of release 1.3, which the repository's RTL now holds, so function,
+ports and the cycle behaviour at every pin are unchanged (Enfield-MME specification, section Speed grade
+900 MHz). Release 1.3 stays buildable from its tag v1.3.
 
-- Pins, their shapes, layers and order, the outline and every target are those of release 1.2. No cell is
-  added, removed, resized or moved, and only the masks of M1 to M4 and V1 to V3 change.
-- The top's final netlist holds the change, and its synthesized netlist in the hand-off is that of the
-  patched RTL. The top's constraints are ``constraints/mme_eco.sdc``, which reads ``constraints/mme.sdc`` and
-  bounds the two new crossings, and the constraints written from the final database include them. A chip that
-  times the block from its own copy of the constraints must add these bounds, or it times the new crossings as
-  synchronous paths.
-- Ten spare cells of the top's groups 2, 3 and 5 are used: two ``DFFHQNx1``, three ``SDFHx1``, three ``INVx1``
-  and two ``AO22x1``. They are no longer free for a later change. The specification, section Spares used by
-  release 1.3, lists them with their roles.
-- Five spare flip-flops are new sinks of the clock leaves ``clknet_leaf_90_clk`` and
-  ``clknet_leaf_0_cfg_clk``, so the clock arrival at every sink of those two leaves moved by a few ps. The
-  arrivals at the registers in section Clocks are those of release 1.2, and the run record Release 1.3
-  metal-only ECO gives the arrivals at the two leaves' sinks before and after.
+- ``clk`` runs at 900 MHz (1.111 ns) and ``cfg_clk`` at 400 MHz as before. The port budgets are the same
+  absolute times, so the block keeps 139 ps less of each ``clk`` path that crosses its edge (section Port
+  budgets).
+- Pins, their shapes, layers and order along each edge, and the die area are those of release 1.3.
+  ``make check-pins`` holds the final top DEF to a table written from the final top DEF of release 1.3 (tag
+  v1.3, 818 pins in 1,422 shapes), and fails on any difference. On the release build it gave
+  @@check_pins_2_0@@. The outlines are unchanged, 112.32 x 104.76 um for the partition and 499.824 x 234.36 um
+  for the top.
+- The partition's abstract and timing views are written at 1.111 ns from its constraints, and its port
+  budgets are derived again for that period (section Port budgets). A top that holds the partition must meet
+  the new budgets.
+- Both levels have new clock trees. The top's trunk now has repeaters at most 80 um apart. The mean clock
+  arrival at the top's registers and the partition's insertion delay moved, and the chip must balance its port
+  registers to the new figures (section Clocks).
+- Power and static drop are those of 900 MHz (section Power). Sign-off counts each SRAM at the specification's
+  3 mW, its figure for 800 MHz, and we give the drop with the SRAMs scaled to 900 MHz beside it.
+- Each core scan chain starts at a flip-flop in the head, near its ``scan_in`` pin, which then feeds the
+  partition's chain (section Scan).
+- No spare cell is in use. The partition's groups lie on a finer grid than in release 1.3, and the partition
+  holds @@bank_spare_groups@@ groups and the top @@top_spare_groups@@ (section Changes in release 1.2 gives
+  their content).
+- A leakage recovery stage swaps LVT logic with slack to its RVT twin, so the block carries fewer LVT cells
+  than its timing alone would leave.
+- The hand-off holds the same files as in release 1.2. The top's source constraints are ``mme.sdc`` alone
+  again, and the top's synthesized netlist is that of the RTL.
 
-  In the working build of 6bf78f2, on the stage's extraction, the 25 sinks of ``clknet_leaf_90_clk`` arrive
-  3.7 to 4.4 ps later at the slow corner (527.0 to 528.9 ps before) and 1.6 to 2.1 ps later at the fast one,
-  and the 21 sinks of ``clknet_leaf_0_cfg_clk`` 0.7 to 1.0 ps and 0.3 to 0.5 ps later.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
-- Chain ``scan_out[0]`` holds one more flip-flop, the write enable, and the four flip-flops of the two new
-  synchronizers are in no chain (section Scan).
-- The hand-off holds the same files, and the top's source constraints are now two files.
+   * - figure
+     - release 1.3
+     - release 2.0
+   * - setup slack at SS, ``mme_bank`` and ``mme``
+     - +43.3 ps and +49.0 ps
+     - @@bank_setup_signoff@@ ps and @@top_setup_signoff@@ ps
+   * - hold slack, ``mme_bank`` and ``mme``
+     - +7.5 ps and +6.2 ps
+     - @@bank_hold_signoff@@ ps and @@top_hold_signoff@@ ps
+   * - power at the workload, ``mme_bank`` and ``mme``
+     - 25.1 mW and 217.0 mW
+     - @@bank_power@@ mW and @@top_power@@ mW
+   * - static drop, ``mme_bank`` and ``mme``
+     - 0.24% and 1.21%
+     - @@bank_ir_drop@@ and @@top_ir_drop@@
+
+The release 1.3 figures are those of the sign-off of its working build of commit 6bf78f2, which its release
+run rebuilt byte for byte (run record Release 1.3).
+
+Release 1.3 removed the power-up order of the two resets. It made the change as a metal-only ECO on the routed
+release 1.2 top with ten of its spare cells, and its top took its constraints from two files. The run record
+Release 1.3 metal-only ECO gives its spares, layers, timing and clock arrivals.
 
 Changes in release 1.2
 ----------------------
 
-Release 1.2 lays out both levels afresh from the RTL of release 1.1, so the ring node change of release 1.1 is
-now part of the base layout, and both levels carry spare cells for metal-only changes (Enfield-MME
-specification, section Spare cells). Function, clocks, outlines, pins and every target are those of release 1.1
-(run record Release 1.2 base with spare cells).
+Release 1.2 laid out both levels afresh from the RTL of release 1.1, so the ring node change of release 1.1
+became part of the base layout, and both levels gained spare cells for metal-only changes (Enfield-MME
+specification, section Spare cells). Function, clocks, outlines, pins and every target were those of release
+1.1 (run record Release 1.2 base with spare cells). The top's 818 pins and its die equalled those of release
+1.1, and the partition's abstract kept its size and its 762 pins, shapes and layers.
 
-- Pin shapes, layers and order are unchanged. The top's 818 pins and its die in the routed DEF equal those of
-  the release 1.1 run, and the partition's abstract has the same size and the same 762 pins, shapes and
-  layers.
-- The clock trees are new, so the mean clock arrival at the top's registers and the partition's insertion delay
-  moved (section Clocks). The chip must balance its port registers to the new figures. The tables there give
-  the arrivals and insertion delays of release 1.1 beside the new ones.
-- The partition holds 17 groups of spare cells (306 cells), the top 46 groups (828 cells). A group holds two
-  NAND2, two NOR2, two inverters, two buffers, AOI22, OAI22, XOR2, AO22 (a multiplexer with the inverter on its
-  select), a flip-flop without scan, a scan flip-flop, a clock gate, a tie-high and two tie-low cells. The
-  groups lie on a grid in the partition's core and over the top's head and the middle of its spine, so that
-  every standard cell has a group within 30 um. Each spare is FIXED and named ``spare_gNNN_KIND_K``, its inputs
-  are tied low by its own group's tie-low cells and its outputs are open. A metal-only change cuts a spare's
-  input from its tie net and wires it in with the metal and via layers alone. A spare flip-flop takes its clock
-  from the nearest leaf of the clock tree and, to join a chain, ``scan_en`` from the nearest branch and its
-  place in the nearest chain of its clock.
-- The hand-off holds the same files as before.
+Every release since carries the same spare groups. A group holds two NAND2, two NOR2, two inverters, two
+buffers, AOI22, OAI22, XOR2, AO22 (a multiplexer with the inverter on its select), a flip-flop without scan, a
+scan flip-flop, a clock gate, a tie-high and two tie-low cells. The groups lie on a grid in the partition's
+core and over the top's head and the middle of its spine, so that every standard cell has a group within
+30 um. Each spare is FIXED and named ``spare_gNNN_KIND_K``, its inputs are tied low by its own group's tie-low
+cells and its outputs are open. A metal-only change cuts a spare's input from its tie net and wires it in with
+the metal and via layers alone. A spare flip-flop takes its clock from the nearest leaf of the clock tree and,
+to join a chain, ``scan_en`` from the nearest branch and its place in the nearest chain of its clock. Release
+1.2 had 17 groups in the partition and 46 at the top.
 
 Outline and placement
 ---------------------
@@ -94,13 +117,13 @@ Outline and placement
 The west head is 35 um wide, the spine between the two rows is 21.6 um high and the channels between the
 columns are 4.32 um wide, as the Enfield-MME specification derives in section Floorplan. Both outlines are the
 ones frozen with the RTL (Enfield-MME specification, section RTL freeze). The outlines, the places of the
-partitions and the pin plan below are those of release 1.1, as the comparison in section Changes in release
-1.2 shows.
+partitions and the pin plan below are those of release 1.1, which every later release keeps (sections Release
+2.0 against release 1.3 and Changes in release 1.2).
 
 The block uses every metal layer over its whole outline, signals up to M7 and its own supply mesh on M8 and M9,
 so the chip places nothing inside it and routes nothing over it. The block contains only RVT and LVT cells and
-needs no SLVT mask. The own checks found no SLVT cell among the 130,100 kit cell instances of the top or the
-67,547 of the partition, in netlist and DEF alike.
+needs no SLVT mask. The own checks found no SLVT cell among the @@top_kit_cells@@ kit cell instances of the top
+or the @@bank_kit_cells@@ of the partition, in netlist and DEF alike.
 
 Pin plan
 ~~~~~~~~
@@ -172,12 +195,12 @@ Blockages and routing layers
      - blockages
      - seen from the level above
    * - ``mme_bank``
-     - M2 to M5 (M2 37.4 mm, M3 66.8, M4 62.1, M5 48.5)
+     - M2 to M5 (@@bank_wire_by_layer@@)
      - SRAM halos of 1.0 um on the pin side and 0.54 um elsewhere, and a soft band of 2 um beside the pins
        that only hold buffers may use
      - its abstract closes M1 to M5 over the whole outline, so the top crosses it on M6 and M7
    * - ``mme``
-     - M2 to M7 (M2 173.0 mm, M3 119.1, M4 170.7, M5 73.1, M6 198.7, M7 91.0)
+     - M2 to M7 (@@top_wire_by_layer@@)
      - a placement halo of 0.54 um round each partition
      - closed on M1 to M9
 
@@ -228,38 +251,54 @@ top of release 1.2, gives exactly the same positions.
 If the chip's bump array differs, we derive the grid again from the specification, section Power.
 
 The static IR-drop limit of 2% per rail (14 mV) is shared out between the levels, because their drops add. The
-drop ahead of the bumps is the chip's.
+drop ahead of the bumps is the chip's. Sign-off counts each SRAM at the specification's 3 mW, its figure for
+800 MHz. At 900 MHz we take 3.375 mW. Static drop is linear in the currents, so the drop with the SRAMs scaled
+is the sign-off drop times (1 + 0.125 s), where s is the SRAMs' share of the level's power in sign-off's
+power report. That is our own estimate, which assumes that the drop at the worst node splits as the power
+does. The sign-off drop times 1.125 scales every current and bounds it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 12 10 18 14 18 14 14
 
    * - level
      - share
-     - static drop
+     - static drop, sign-off
      - power at the workload
+     - SRAMs' share of the power
+     - drop, SRAMs at 3.375 mW (estimate)
+     - bound, drop x 1.125
    * - ``mme_bank``
      - 0.5%
-     - 0.24% (1.71 mV)
-     - 25.1 mW
+     - @@bank_ir_drop@@ (@@bank_ir_drop_mv@@ mV)
+     - @@bank_power@@ mW
+     - @@bank_sram_power_share@@
+     - @@bank_ir_drop_900@@
+     - @@bank_ir_drop_bound@@
    * - ``mme``
      - 1.5%
-     - 1.21% (8.47 mV)
-     - 217.0 mW, partitions included
+     - @@top_ir_drop@@ (@@top_ir_drop_mv@@ mV)
+     - @@top_power@@ mW, partitions included
+     - @@top_sram_power_share@@
+     - @@top_ir_drop_900@@
+     - @@top_ir_drop_bound@@
 
 In sign-off's power each SRAM counts with the power that its typical-only timing view gives at the workload,
-about 2.3 mW, and the specification's budget of 3 mW on top (about 5.3 mW in all, 21.2 mW for the four SRAMs
-of a partition). The power figures are taken from the testbench's sustained workload and are estimates.
+@@sram_view_power@@ mW, and the specification's budget of 3 mW on top. The power figures are taken from the
+testbench's sustained workload at 1.111 ns and are estimates. Release 1.3 read 0.24% (1.71 mV) and 1.21%
+(8.47 mV) of drop and 25.1 mW and 217.0 mW at 800 MHz.
 
 Clocks
 ------
 
-``clk`` runs at 800 MHz and ``cfg_clk`` at 400 MHz. They may be unrelated, since the block crosses between them
-itself. The block has no generated clock, and its clock gates pass the clock while ``scan_en`` is 1.
+``clk`` runs at 900 MHz (1.111 ns) and ``cfg_clk`` at 400 MHz. They may be unrelated, since the block crosses
+between them itself. The block has no generated clock, and its clock gates pass the clock while ``scan_en``
+is 1.
 
 The port budgets count from the mean clock arrival at the block's registers. The table gives that arrival,
 measured from the block's clock pins with the functional constraints (the scan shift figures are the same).
-Release 1.2 has new clock trees, so the table gives the arrivals of release 1.1 beside the new ones.
+Release 2.0 has new clock trees, so the table gives the arrivals of release 1.3 beside the new ones. Release
+1.3 kept the trees of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -271,46 +310,44 @@ Release 1.2 has new clock trees, so the table gives the arrivals of release 1.1 
      - typical
      - fast
    * - ``mme``, ``clk``
-     - 1.2
+     - 2.0
+     - @@top_clk_arrival_slow@@ ps
+     - @@top_clk_arrival_typical@@ ps
+     - @@top_clk_arrival_fast@@ ps
+   * -
+     - 1.3
      - 488.8 ps
      - 356.5 ps
      - 280.0 ps
-   * -
-     - 1.1
-     - 499.8 ps
-     - 364.1 ps
-     - 285.5 ps
    * - ``mme``, ``cfg_clk``
-     - 1.2
+     - 2.0
+     - @@top_cfg_arrival_slow@@ ps
+     - @@top_cfg_arrival_typical@@ ps
+     - @@top_cfg_arrival_fast@@ ps
+   * -
+     - 1.3
      - 110.2 ps
      - 78.5 ps
      - 61.2 ps
-   * -
-     - 1.1
-     - 117.6 ps
-     - 84.3 ps
-     - 65.9 ps
    * - ``mme_bank`` alone, ``clk``
-     - 1.2
-     - 223.4 ps
-     - 163.0 ps
-     - 129.0 ps
+     - 2.0
+     - @@bank_clk_arrival_slow@@ ps
+     - @@bank_clk_arrival_typical@@ ps
+     - @@bank_clk_arrival_fast@@ ps
    * -
-     - 1.1
-     - 224.0 ps
+     - 1.3
+     - 223.4 ps
      - 163.0 ps
      - 129.0 ps
 
 The chip gets the whole budget of a port when its own registers on that port are clocked at the block's mean
-arrival. At the slow corner the mean of ``clk`` is now 11.0 ps earlier and that of ``cfg_clk`` 7.4 ps earlier
-than in release 1.1. A chip that balanced its port registers to release 1.1 must balance them again to the
-release 1.2 figures above.
+arrival. A chip that balanced its port registers to release 1.3 must balance them again to the release 2.0
+figures above.
 
-Sign-off read 22.5 ps of clock skew over the top's registers, against 25.8 ps in release 1.0 and 53.5 ps in
-release 1.1. At the slow corner every port register of ``clk`` is clocked within 10.4 ps of its mean and every
-port register of ``cfg_clk`` within 2.7 ps, against limits of 62.5 ps and 125 ps (5% of each period). Release
-1.1 read 12.3 ps on ``clk`` and 41.4 ps on ``cfg_clk``, where the flip-flops that its functional ECO added to
-the ring node were clocked early, and release 1.0 read 12.3 ps and 2.2 ps.
+Sign-off read @@top_clock_skew@@ ps of clock skew over the top's registers, against 23.6 ps in release 1.3. At
+the slow corner every port register of ``clk`` is clocked within @@top_port_offset_clk@@ ps of its mean and
+every port register of ``cfg_clk`` within @@top_port_offset_cfg@@ ps, against limits of 55.6 ps and 125 ps (5%
+of each period). Release 1.3 read 10.7 ps on ``clk`` against a limit of 62.5 ps.
 
 The partition's timing views give its clock insertion as a table over the slew at its ``clk`` pin. At a slew of
 0 ps:
@@ -325,49 +362,46 @@ The partition's timing views give its clock insertion as a table over the slew a
      - typical
      - fast
    * - earliest
-     - 1.2
+     - 2.0
+     - @@bank_insertion_earliest_slow@@ ps
+     - @@bank_insertion_earliest_typical@@ ps
+     - @@bank_insertion_earliest_fast@@ ps
+   * -
+     - 1.3
      - 179.9 ps
      - 136.2 ps
      - 110.1 ps
-   * -
-     - 1.1
-     - 133.7 ps
-     - 107.8 ps
-     - 93.4 ps
    * - latest (a flip-flop)
-     - 1.2
+     - 2.0
+     - @@bank_insertion_latest_slow@@ ps
+     - @@bank_insertion_latest_typical@@ ps
+     - @@bank_insertion_latest_fast@@ ps
+   * -
+     - 1.3
      - 239.8 ps
      - 177.9 ps
      - 142.9 ps
-   * -
-     - 1.1
-     - 260.2 ps
-     - 198.4 ps
-     - 163.9 ps
 
-The earliest pin is an SRAM's clock pin, except at the fast corner of release 1.2, where the latency report
-written with the view puts a queue flip-flop first. The new tree reaches the SRAMs later and the latest
-flip-flop earlier, so the spread at the slow corner shrank from 126.5 ps to 59.9 ps. A top that holds the
-partition balances its own registers to the partition's insertion, as the specification says in section
-Clocks, and must balance them again to the release 1.2 figures.
+A top that holds the partition balances its own registers to the partition's insertion, as the specification
+says in section Clocks, and must balance them again to the release 2.0 figures.
 
 Sign-off's timing reports of ``mme`` show the clock arrival at the partitions' ``clk`` pins on the paths that
-start or end in a partition. At the slow corner ``u_bank7/clk`` is clocked at 356.3 ps (late arrival, the
-worst setup path out of a partition). At the fast corner ``u_bank3/clk`` and ``u_bank7/clk`` are clocked at
-217.5 ps and ``u_bank2/clk`` at 222.0 ps (early arrival, the setup paths from the scan inputs), and
-``u_bank4/clk`` at 253.4 ps (late arrival, the worst hold path into a partition). The flow's timer, reading
-sign-off's extraction of the same top, clocks all eight ``clk`` pins at 356.3 to 366.8 ps at the slow corner
-(late arrival) and at 217.5 to 225.5 ps at the fast corner (early arrival). Release 1.1 read 323.3 to 369.6 ps
-and 217.1 to 249.3 ps (``make correlation``).
+start or end in a partition. In release 2.0 they read @@bank_pin_arrival_slow@@ ps at the slow corner (late
+arrival) and @@bank_pin_arrival_fast@@ ps at the fast corner (early arrival). The trunk has repeaters every
+80 um or less, because sign-off's extraction puts a long wire's load further out than the flow's and, without
+them, clocked ``u_bank0`` 22 ps later at FF than the flow in the trial layout (Enfield-MME specification,
+section Speed grade 900 MHz). In release 1.3 sign-off clocked ``u_bank7/clk`` at 356.3 ps at the slow corner
+and ``u_bank4/clk`` at 253.4 ps at the fast one on the worst hold path into a partition.
 
 In scan shift the tester drives both clocks at 100 MHz (10 ns), with ``scan_en`` and ``test_mode`` at 1.
 
 Port budgets
 ------------
 
-The top's budgets are the specification's. The chip keeps the budget outside the block, and the block keeps the
-rest of the cycle less 35 ps of setup uncertainty. Minimum delays are 0 on both sides. Every input is driven by
-``BUFx4_ASAP7_75t_R`` and every port loads 5 fF.
+The top's budgets are the specification's, the same absolute times at 900 MHz as at 800 MHz. The chip keeps the
+budget outside the block, and the block keeps the rest of the cycle less 35 ps of setup uncertainty, which at
+1.111 ns is 139 ps less than in release 1.3 on every ``clk`` port. Minimum delays are 0 on both sides. Every
+input is driven by ``BUFx4_ASAP7_75t_R`` and every port loads 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -379,74 +413,97 @@ rest of the cycle less 35 ps of setup uncertainty. Minimum delays are 0 on both 
      - clock
    * - ``req<c>_*`` inputs
      - 500 ps
-     - 715 ps
+     - 576 ps
      - ``clk``
    * - ``req<c>_ready``, ``ret<c>_*``
      - 560 ps
-     - 655 ps
+     - 516 ps
      - ``clk``
    * - ``ring_in_*``, ``ring_out_*``
      - 1,250 ps
      - 1,215 ps
      - ``cfg_clk``
-   * - scan and test inputs
+   * - ``scan_in[k]``
      - 500 ps
-     - 715 ps
-     - both
-   * - scan outputs
+     - 576 ps
+     - ``clk``
+   * - ``scan_out[k]``
      - 560 ps
-     - 655 ps
-     - own chain's
+     - 516 ps
+     - ``clk``
+   * - ``cfg_scan_in``
+     - 500 ps
+     - 1,965 ps
+     - ``cfg_clk``
+   * - ``cfg_scan_out``
+     - 560 ps
+     - 1,905 ps
+     - ``cfg_clk``
 
-In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis, so their budgets apply in ``shift``,
-where every port has 2 ns of the 10 ns period. ``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the block
-their paths to the synchronizers are bounded to 1,250 ps, and in ``shift`` they are timed as tester inputs.
+``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func`` and at 1 in ``shift``, so their
+budgets time no path. In ``shift`` every port has 2 ns of the 10 ns period. ``scan_in[k]`` enters a flip-flop
+in the head next to its pin, and that flip-flop feeds the partition's chain through a register path of a whole
+period. ``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the block their paths to the synchronizers are
+bounded to one core period, 1,111 ps, and in ``shift`` they are timed as tester inputs.
 
-A new top that holds the partition must meet the partition's budgets, which the specification derives in
-section Partition port budgets from the spine and the return loop. They count from the mean clock arrival at the
-partition's registers, with the same driver and load.
+A new top that holds the partition must meet the partition's budgets, which the specification derives at
+1.111 ns in section Speed grade 900 MHz from the spine and the return loop. They count from the mean clock
+arrival at the partition's registers, with the same driver and load.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 22 26
+   :widths: 24 18 14 14 30
 
    * - ``mme_bank`` ports in ``func``
      - budget, the top's
      - the partition's
+     - release 1.3
      - the top must
-   * - ``lane<k>_*``, ``rst_n``
+   * - ``lane<k>_*``
+     - input 667 ps
+     - 409 ps
      - input 750 ps
-     - 465 ps
+     - reach the pin from its register
+   * - ``rst_n``
+     - input 600 ps
+     - 476 ps
+     - input 750 ps
      - reach the pin from its register
    * - ``take<p>``
+     - input 711 ps
+     - 365 ps
      - input 800 ps
-     - 415 ps
      - reach the pin from its register
    * - ``offer<p>_*``
+     - output 800 ps
+     - 276 ps
      - output 900 ps
-     - 315 ps
      - take the offer from the pin to its register
    * - ``credit_queue``
+     - output 667 ps
+     - 409 ps
      - output 750 ps
-     - 465 ps
      - take the pulse to its register
    * - ``scan_en``, ``scan_in``
      - input 500 ps
-     - 715 ps
+     - 576 ps
+     - input 500 ps
      -
    * - ``scan_out``
      - output 560 ps
-     - 655 ps
+     - 516 ps
+     - output 560 ps
      -
 
 In ``shift`` every partition port has 2 ns. Flat timing checks the joined paths across the partition's pins. On
-the top with all eight partitions and their parasitics it gave +49.0 ps of setup at the slow corner and +5.8 ps
-of hold at the fast corner in ``func`` (own checks on the same databases, ``make flat-timing``). The worst setup
-path lies within the top, and the worst hold path runs from the top into a partition. The worst register paths
-into a partition have +73.7 ps of setup and +5.8 ps of hold, and those out of a partition have +66.7 ps
-and +130.8 ps. Paths from and to the top's ports are reported apart, because in the flat reading their
-budgets count from the mean arrival of every register, the partitions' included. They have +20.5 ps of
-setup, from ``scan_in[7]`` into ``u_bank7``, and +9.2 ps of hold, at ``req2_ready``.
+the top with all eight partitions and their parasitics it gave @@flat_setup_slow@@ ps of setup at the slow
+corner and @@flat_hold_fast@@ ps of hold at the fast corner in ``func`` (own checks on the same databases,
+``make flat-timing``). The worst register paths into a partition have @@flat_into_bank_setup@@ ps of setup and
+@@flat_into_bank_hold@@ ps of hold, and those out of a partition have @@flat_out_of_bank_setup@@ ps and
+@@flat_out_of_bank_hold@@ ps. Paths from and to the top's ports are reported apart, because in the flat reading
+their budgets count from the mean arrival of every register, the partitions' included. They have
+@@flat_ports_setup@@ ps of setup and @@flat_ports_hold@@ ps of hold. Release 1.3 read +49.0 ps and +5.8 ps, and
++20.5 ps of setup on the ports, from ``scan_in[7]`` into ``u_bank7``.
 
 Resets
 ------
@@ -459,14 +516,16 @@ At power-up:
 - Hold each reset for at least four cycles of its own clock after that clock starts.
 - Release them in any order and at any distance. Either clock may start after the other domain has left
   reset.
-- Keep ``cfg_clk`` slower than ``clk``, as the specified 400 and 800 MHz are.
+- Keep ``cfg_clk`` slower than ``clk``, as 400 and 900 MHz are. Its cycle is then 2.25 ``clk``
+  cycles, against 2 at 800 MHz.
 
 Up to release 1.2, ``rst_n`` had to stay asserted until four ``cfg_clk`` cycles and four ``clk`` cycles after
-``cfg_rst_n`` was asserted. Release 1.3 removes that rule, and no descriptor is written that the ring did not
-send. With ``clk`` late, the ring runs and the engine forwards the packets for it as missed until its core is
-out of reset, so the master retries them. With ``cfg_clk`` late, the core serves requests, and a read of a
-memory not yet written returns ERROR. The ring outputs are unknown in a four-state simulation until the third
-rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, so they stay unknown while ``cfg_clk`` is stopped.
+``cfg_rst_n`` was asserted. Release 1.3 removed that rule, release 2.0 keeps its behaviour, and no descriptor is
+written that the ring did not send. With ``clk`` late, the ring runs and the engine forwards the packets for it
+as missed until its core is out of reset, so the master retries them. With ``cfg_clk`` late, the core serves
+requests, and a read of a memory not yet written returns ERROR. The ring outputs are unknown in a four-state
+simulation until the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls, so they stay unknown while
+``cfg_clk`` is stopped.
 
 In operation, either reset may come alone:
 
@@ -485,31 +544,33 @@ domain from its own point (the core once it has left reset, the ring from the th
 ``cfg_rst_n`` falls). A domain that should be sampled and took no sample fails. Descriptor writes are counted
 against the headers returned taken. The sequences release either domain first, with the other clock stopped or
 starting 1 to 400 cycles late, release both on one shared edge, and hold both resets long or at their
-shortest. A configuration reset alone falls from six ``clk`` edges before to two after a header's load edge.
-On the patched RTL white-box assertions also hold each new synchronizer to two edges of its clock and the
-acknowledge to a write.
-Release 1.2's design is the bad input, and it must fail each sequence that the check marks as breaking it.
-The targets are:
+shortest. A configuration reset alone falls from seven ``clk`` edges before to two after a header's load edge,
+with the load edge in each quarter of the ``clk`` period (40 cases). The check runs ``clk`` at 1.111 ns against
+``cfg_clk`` at 2.5 ns, whose rising edges line up once every 2,500 ``clk`` cycles. On the RTL white-box
+assertions also hold each synchronizer of the reset states to two edges of its clock and the acknowledge to a
+write. Release 1.2's crossing, a copy of the RTL with ``tests/cases/cfg_cdc_release_1.2.patch`` applied, is the
+bad input, and it must fail each sequence that the check marks as breaking it. The targets are:
 
-- ``make reset-check``, on the patched top RTL, with release 1.2's RTL and a few other faults as bad inputs
-- ``make reset-check-netlist``, on the top's final netlist, with release 1.2's as the bad input
+- ``make reset-check``, on the top's RTL, with release 1.2's crossing and a few other faults as bad inputs
+- ``make reset-check-netlist``, on the top's final netlist, with release 1.2's crossing synthesized as the bad
+  input
 - ``make reset-check-two-state``, the power-up sequences from random register values, one run for each seed
-- ``make reset-check-mutants``, on each mutant of the patch's new lines, until one sequence fails
+- ``make reset-check-mutants``, on each mutant of the crossing's reset-order lines, until one sequence fails
 
-The run record Release 1.3 metal-only ECO gives the outcome of each target.
-
-In the working build of 6bf78f2 the patched RTL and the ECO netlist passed all 25 sequences. Release 1.2's RTL
-and netlist failed every sequence that releases the core first, and, with the configuration side first, those
-with ``clk`` stopped or starting 20 or 200 ``cfg_clk`` cycles late. From random starts (seeds 1 to 6) the
-patched RTL passed all 96 runs, and release 1.2 failed 8 of 30 core-first and 9 of 18 configuration-first runs.
-All 21 mutants of the patch's lines were killed.
+In the reset check of commit a347902 the RTL passed all 56 sequences, and release 1.2's crossing failed the 8
+that it must fail, in RTL and as a synthesized netlist. Those are every sequence that releases the core first
+and, with the configuration side first, those with ``clk`` stopped or starting 20 or 200 ``cfg_clk`` cycles
+late. From random starts (seeds 1 to 6) the RTL passed all 96 runs, and release 1.2 failed 8 of 30 core-first
+and 9 of 18 configuration-first runs. All 21 mutants were killed. On the final netlists of the release build
+the check gave @@reset_check_netlist_2_0@@.
 
 Scan
 ----
 
-Scan is full except for four flip-flops of release 1.3 (below), with chains cut by clock domain. ``scan_en``
-and ``test_mode`` are 1 throughout scan test and 0 in function. ``scan_en`` also opens every clock gate, and
-``test_mode`` bypasses both reset synchronizers, so the tester drives the resets directly.
+Scan is full except for the four flip-flops of the two reset synchronizers, which have an asynchronous reset
+and no scan twin. Chains are cut by clock domain. ``scan_en`` and ``test_mode`` are 1 throughout scan test and 0
+in function. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses both reset synchronizers, so the
+tester drives the resets directly.
 
 .. list-table::
    :header-rows: 1
@@ -522,55 +583,45 @@ and ``test_mode`` are 1 throughout scan test and 0 in function. ``scan_en`` also
    * - 8 of ``mme``
      - ``scan_in[k]`` to ``scan_out[k]``
      - ``clk``
-     - 5,932 or 5,933
+     - @@core_chain_lengths@@
    * - 1 of ``mme``
      - ``cfg_scan_in`` to ``cfg_scan_out``
      - ``cfg_clk``
-     - 178 (149 in release 1.0)
+     - 180, the 178 of releases 1.2 and 1.3 and the two stages of ``u_cfg_cdc.u_core_released_sync``
    * - 4 of ``mme_bank``
      - ``scan_in[j]`` to ``scan_out[j]``
      - ``clk``
      - 1,280 or 1,281
 
-Core chain ``k`` runs through the four chains of ``u_bank<k>`` in series (5,122 flip-flops) and 810 or 811 of
-the top's own (811 in chains 3 and 7, and since release 1.3 in chain 0). Release 1.3 stitches one spare scan
-flip-flop, the crossing's write enable, into chain 0 ahead of ``u_desc_table.g_entry[3].fields_q[35]``. Its
-two new synchronizers are four flip-flops in no chain, which the tester can neither load nor observe. The other
-spare flip-flops are in no chain.
+Core chain ``k`` starts at the top's flip-flop nearest the ``scan_in[k]`` pin in the head, runs from it through
+the four chains of ``u_bank<k>`` in series (5,122 flip-flops) and then through about 810 of the top's own. Up
+to release 1.3 the pin fed the partition directly. The crossing's synchronizers of the reset states and its
+write enable are scan flip-flops in the chains like the others. In release 1.3 they were spares, and the four
+synchronizer flip-flops were in no chain. No spare flip-flop is in a chain.
 
-In release 1.2 the scan shift simulation (``make scan-check``, own checks on the same databases) shifted a
-pattern through every chain of both levels. It also found the polarity of each chain, which changes with every
-layout: the top's chains 3 and 7 inverted the data, and the other core chains and the configuration chain
-passed it unchanged (in release 1.0 the configuration chain inverted it). In the partition alone, chains 1 and
-3 inverted it.
-
-For release 1.3 the same simulation reads the chain list that the ECO stage writes, and placement's list, one
-flip-flop short in chain 0, is its bad input. The write enable passes the chain on through its inverted
-output, which adds one inversion to chain 0. The run record Release 1.3 metal-only ECO gives the polarity of
-each chain of the release 1.3 top.
-
-In the working build of 6bf78f2 the top's chains 0, 3 and 7 inverted the data, and chains 1, 2, 4, 5 and 6 and
-the configuration chain passed it unchanged; chain 0 shifted 5,933 flip-flops, the partitions' included.
+The scan shift simulation (``make scan-check``, own checks on the same databases) shifts a pattern through
+every chain of both levels. It also finds the polarity of each chain, which changes with every layout. In
+release 2.0 the top's chains @@inverting_core_chains@@ invert the data, and the configuration chain
+@@cfg_chain_polarity@@. In the partition alone, chains @@inverting_bank_chains@@ invert it. In release 1.3 the
+top's chains 0, 3 and 7 inverted the data (run record Release 1.3 metal-only ECO).
 
 Configuration ring
 ------------------
 
-- ``ring_out_*`` of one engine drives ``ring_in_*`` of the next. Each engine adds three ``cfg_clk`` cycles to
-  the ring (one in release 1.0).
-- A descriptor write is a packet of three words on consecutive cycles, with ``ring_in_first`` on the first
-  word only. Framing comes from that signal alone. The bit layout of the header and the two data words is in
-  the interface document, section Ring packet.
-- The master sets the header's hop count to the number of engines that the packet passes before its target, 0
-  for the first engine after the master. Hop counts run from 0 to 62, and 63 marks a missed packet.
-- When the header comes round, taken set means that the descriptor is written, and hop count 63 means that the
-  engine was busy or that the packet was cut before its word 2, so the master sends the packet again. Words
-  that belong to no packet pass every engine unchanged. An engine also reports missed for seven ``cfg_clk`` cycles after its configuration
-  reset ends and in the first ``cfg_clk`` cycle after its core reset ends, so retries right after a reset are
-  normal. A packet that does not come round within the master's time-out was lost in an engine under
-  configuration reset and is sent again too. The time-out must exceed the ring's length in cycles, three for
-  each engine.
-- The ring ports have 1,250 ps budgets on both sides, which leaves the wire between two engines the ``cfg_clk``
-  period less the two engines' own port paths.
+- ``ring_out_*`` of one engine drives ``ring_in_*`` of the next. Each engine adds three ``cfg_clk`` cycles to the
+  ring (one in release 1.0). - A descriptor write is a packet of three words on consecutive cycles, with
+  ``ring_in_first`` on the first word only. Framing comes from that signal alone. The bit layout of the header
+  and the two data words is in the interface document, section Ring packet. - The master sets the header's hop
+  count to the number of engines that the packet passes before its target, 0 for the first engine after the
+  master. Hop counts run from 0 to 62, and 63 marks a missed packet. - When the header comes round, taken set
+  means that the descriptor is written, and hop count 63 means that the engine was busy or that the packet was
+  cut before its word 2, so the master sends the packet again. Words that belong to no packet pass every engine
+  unchanged. An engine also reports missed for seven ``cfg_clk`` cycles after its configuration reset ends and in
+  the first ``cfg_clk`` cycle after its core reset ends, so retries right after a reset are normal. A packet that
+  does not come round within the master's time-out was lost in an engine under configuration reset and is sent
+  again too. The time-out must exceed the ring's length in cycles, three for each engine. - The ring ports have
+  1,250 ps budgets on both sides, which leaves the wire between two engines the ``cfg_clk`` period less the two
+  engines' own port paths.
 
 What the figures rest on
 ------------------------
@@ -578,7 +629,8 @@ What the figures rest on
 The SRAM ``fakeram_256x64`` comes with an abstract and a timing view at the typical corner only. Sign-off and
 the flow time it with that view at every corner, derated by 10% early and late, and count 3 mW for its power.
 Every figure that depends on the SRAM is therefore an estimate: the partition's timing, its timing views and so
-the top's timing, the power and the static drop. The merged GDS holds each SRAM as an empty cell of that name,
+the top's timing, the power and the static drop. The static drop at 900 MHz with the SRAMs scaled (section
+Power) is our own estimate on top of that. The merged GDS holds each SRAM as an empty cell of that name,
 which the chip replaces with the memory's layout.
 
 The top's sign-off reads the partitions through their abstract and timing views. The flat timing above checks
@@ -599,15 +651,16 @@ MANIFEST.txt lists every file with its size and checksum, and the commit with th
    * - ``LEVEL.gds``
      - merged GDS, the top's with the partition's inside
    * - ``LEVEL.v``, ``LEVEL_power.v``, ``LEVEL.synth.v``
-     - final netlist, the same with supply pins, synthesized netlist (the top's from the patched RTL)
+     - final netlist, the same with supply pins, synthesized netlist of the RTL
    * - ``LEVEL.def``
      - final DEF
    * - ``LEVEL_slow.spef``, ``_typical``, ``_fast``
      - parasitics of each corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of each mode, written from the final database
-   * - ``source/LEVEL.sdc``, ``source/mme_eco.sdc``
-     - the source constraints of both modes. The top's are ``mme_eco.sdc``, which reads ``mme.sdc``.
+   * - ``source/LEVEL.sdc``
+     - the source constraints of both modes, one file for each level. Release 1.3's top had two, and release
+       2.0's is ``mme.sdc`` alone again, with every crossing bound in it.
    * - ``mme_bank.lef``, ``mme_bank_slow.lib``, ``_typical``, ``_fast``
      - the partition's abstract and timing views
    * - ``setup/``

@@ -21,7 +21,7 @@ Top ports
      - in
      - 1
      -
-     - core clock, 800 MHz
+     - core clock, 900 MHz (1.111 ns)
    * - ``rst_n``
      - in
      - 1
@@ -175,10 +175,15 @@ mem, port, status), the ring ports in the order of the table, ``scan_en``, ``tes
 register.
 
 Port budgets in ``func`` are 500 ps input delay on ``req<c>_*``, 560 ps output delay on ``ret<c>_*`` and
-``req<c>_ready``, 1,250 ps on the ring ports, and 500 ps input and 560 ps output delay on the test ports. In
-``func``, ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and they are timed in ``shift``, where they
-change. In ``shift`` every port has 2 ns. Every port is driven by ``BUFx4_ASAP7_75t_R`` and every output loads
-5 fF.
+``req<c>_ready``, 1,250 ps on the ring ports, and 500 ps input and 560 ps output delay on the test ports. They
+are the same absolute times at 900 MHz as at 800 MHz. ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis in ``func`` and at 1 in ``shift``. In ``shift`` every port has 2 ns. Every port is driven by
+``BUFx4_ASAP7_75t_R`` and every output loads 5 fF.
+
+Release 2.0 changes only the period of ``clk``, from 1.25 ns to 1.111 ns. It holds the RTL of release 1.3
+unchanged, so every port, its order and the cycle behaviour at every pin are those of release 1.3. The testbench holds
+every read without contention to exactly 9 cycles, and its sustained workload measures 3.999 requests per
+cycle (sign-off of release 1.3, working build of 6bf78f2).
 
 Requests and returns
 --------------------
@@ -556,7 +561,7 @@ Resets. At power-up the resets need no order. The integrator must keep three rul
 
 - Both resets are asserted from power-on. One power-on reset may drive both pins.
 - Each reset is held for at least four cycles of its own clock after that clock starts.
-- ``cfg_clk`` is slower than ``clk``.
+- ``cfg_clk`` is slower than ``clk``. At 400 and 900 MHz its cycle is 2.25 ``clk`` cycles.
 
 The resets may then be released in any order and at any distance, and either clock may start after the other
 domain has left reset. No descriptor is written that the ring did not send, counting from the third ``clk``
@@ -570,20 +575,18 @@ In a four-state simulation the outputs of each domain are known from a point of 
 - ``ring_out_valid`` and ``ring_out_first`` from the third rising ``cfg_clk`` edge after ``cfg_rst_n`` falls,
   and ``ring_out_data`` whenever ``ring_out_valid`` is 1. They stay unknown while ``cfg_clk`` is stopped.
 
-Release 1.2 required ``rst_n`` to stay asserted until four ``cfg_clk`` cycles and four ``clk`` cycles after
-``cfg_rst_n`` was asserted. Release 1.3 drops that rule, and these rows of section Where requests meet change:
+Every count in this section is in cycles of the clock that it names, so none depends on the ratio of the two
+clocks. A configuration reset alone that falls in the ``cfg_clk`` cycle after a header for this engine entered
+the node still lets the header leave taken, and its request to the core then lasts a single ``cfg_clk``
+cycle, which is 2.25 ``clk`` cycles at 400 and 900 MHz. The core's synchronizer catches it only if it lasts
+longer than a ``clk`` cycle and the flip-flop's setup and hold window, which is why ``cfg_clk`` must be the
+slower clock.
 
-- packet for this engine while the core is in reset. The node now sees a core reset two ``cfg_clk`` edges
-  after ``rst_n`` falls, from the core reset synchronizer, where release 1.2 saw it only once the reset had
-  reached the crossing and the core's running state had crossed back. The window at the start of the reset in
-  which a header may still be taken is therefore shorter.
-- configuration reset alone, in mid-traffic. The row now states the outcome by the header, which is what the
-  master sees. Only the core reset clears the new write enable, so a configuration reset alone never blocks
-  the write of a header that has left taken.
-- core and configuration resets that overlap, a new row. A transfer pending from before both resets is not
-  written when the core reset ends while the configuration side is still seen in reset, because the
-  configuration reset drops its request. Release 1.2 could write it.
-- power-up, and either clock started late, new rows, for the rule above.
+Release 1.2 required ``rst_n`` to stay asserted until four ``cfg_clk`` cycles and four ``clk`` cycles after
+``cfg_rst_n`` was asserted. Release 1.3 dropped that rule, and release 2.0 keeps its behaviour. Against release
+1.2, the node sees a core reset two ``cfg_clk`` edges after ``rst_n`` falls, a configuration reset alone never
+blocks the write of a header that has left taken, and a transfer pending from before two overlapping resets
+is not written when the core reset ends while the configuration side is still seen in reset.
 
 Where requests meet
 -------------------

@@ -4,7 +4,8 @@ Enfield-MME specification
 Enfield-MME is the design-memory model engine of the emulator compute chip. Four processor clusters send it
 requests for up to 32 user memories. The engine maps every request onto eight bank partitions of four SRAMs
 each, keeps each memory's declared port order within an emulation step, and returns read data to the clusters
-in step order. It is built in ASAP7 with RVT and LVT cells only and runs at 800 MHz.
+in step order. It is built in ASAP7 with RVT and LVT cells only. Release 2.0 runs at 900 MHz, and release
+1.3 is the 800 MHz grade of the same RTL (section Speed grade 900 MHz).
 
 The top level ``mme`` holds the request ports, the descriptor table, the issue logic, the return path and the
 configuration ring node. The bank partition ``mme_bank`` is hardened once and placed eight times
@@ -213,12 +214,13 @@ taken in the meantime. A packet for this engine in that window is forwarded as m
 The node also needs to know whether the core is in reset, so the core reset state is brought into ``cfg_clk``
 through another ``mme_sync``. The release reaches the node about one ``clk`` cycle and two to three ``cfg_clk``
 cycles after the core reset ends, so a packet for this engine in the first ``cfg_clk`` cycle after the end is
-still forwarded as missed. In ``func`` every crossing path is bounded by ``set_max_delay 1.25
--ignore_clock_latency`` and released for hold with ``set_false_path -hold``. No clock group or blanket false
-path is used.
+still forwarded as missed. In ``func`` every crossing path is bounded to one core period by
+``set_max_delay`` with ``-ignore_clock_latency`` (1,111 ps since release 2.0, 1,250 ps before) and released for
+hold with ``set_false_path -hold``. No clock group or blanket false path is used.
 
 Since release 1.3 each side also samples the other domain's reset synchronizer, so that neither the order of
-the resets nor a late clock lets a power-up value reach the table (section Resets).
+the resets nor a late clock lets a power-up value reach the table (section Resets). Release 1.3 made this
+change as a patch and a metal-only ECO. Release 2.0 holds it in the RTL itself.
 
 Resets
 ------
@@ -277,10 +279,12 @@ The four cycles of ``cfg_rst_n`` are a minimum with a margin. The request flop i
 copies in ``clk`` are three ``cfg_clk`` cycles apart. With a reset of one cycle both would change at the third
 edge, and a late sample of the request could meet an open write.
 
-``cfg_clk`` must be slower than ``clk``. A configuration reset that falls three or four ``clk`` edges before a
-header's load edge still lets the header leave taken, but its request then lasts a single ``cfg_clk`` cycle.
-The core catches it only if that cycle is longer than a ``clk`` cycle plus the setup and hold window of the
-synchronizer's flip-flop.
+``cfg_clk`` must be slower than ``clk``. A header enters the node at one ``cfg_clk`` edge, and its word 2 is
+loaded two edges later. A configuration reset that falls in the ``cfg_clk`` cycle after the header entered still
+lets the header leave taken, but its request then lasts a single ``cfg_clk`` cycle. The core catches it only if
+that cycle is longer than a ``clk`` cycle plus the setup and hold window of the synchronizer's flip-flop. At 400
+and 900 MHz the cycle is 2.25 ``clk`` cycles, against 2 at 800 MHz. A configuration reset that falls before the
+header entered loses the header, and the master sends it again.
 
 In a four-state simulation, the outputs of each domain are known from a point of its own:
 
@@ -321,9 +325,10 @@ Two outcomes at the pins differ from release 1.2:
   left taken. The core reset has invalidated every descriptor, and the master loads the memories again after
   a core reset in any case.
 
-In the layout each synchronizer is made of spare cells, and its two stages are joined by an ``INVx1``,
-because the spare ``DFFHQNx1`` has only an inverted output. The inverter costs little resolution time, since
-the input moves only at a reset. Sections Spare cells and Clocks give the cells used and the crossings' bounds.
+Both synchronizers are ``mme_sync`` instances in the RTL (``u_cfg_cdc.u_cfg_running_sync`` and
+``u_cfg_cdc.u_core_released_sync``), synthesized and scanned like the other synchronizers. In the release 1.3
+layout they were made of spare cells, with an ``INVx1`` between the two stages. Section Clocks gives the
+crossings' bounds.
 
 Pipeline and read latency
 -------------------------
@@ -367,12 +372,12 @@ Pipeline and read latency
      - ``mme_return``
 
 Every stage ends in a register. A read accepted at edge 0 is on ``ret<c>_*`` after edge 9, so the latency
-without contention is 9 cycles against the limit of 12. The three cycles of margin cover a register on the
-request spine or in the bank, should the layout need one. The return loop gets no register, because one there
-costs a cycle at every step change of every port, which the rate of 3.95 requests per cycle cannot afford. We
-estimate that loop at 0.9 to 1.17 ns at SS, so it gets LVT cells and M6 and M7, its slack is checked at the
-first placement, and if it fails the return lanes are redesigned (for example with the lane ends in the middle
-of the spine).
+without contention is 9 cycles against the limit of 12. The testbench holds every uncontended read to exactly
+9 cycles, so a register added on the request spine or in the bank fails it, and the latency is fixed at 9
+cycles in every release. The return loop gets no register, because one there costs a cycle at every step
+change of every port, which the rate of 3.95 requests per cycle cannot afford. We estimated that loop at 0.9
+to 1.17 ns at SS, so it gets LVT cells and M6 and M7. It closed in one cycle by layout at 1.25 ns, and in
+the trial layout at 1.111 ns as well (section Speed grade 900 MHz).
 
 The issue loop (edges 2 to 3) is one cycle by design. Its scoreboard is read one stage early and the same
 cycle's grants are bypassed into it, so the loop itself is order compare, priority, credit check and update. It
@@ -478,7 +483,8 @@ Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets count from the mean clock arrival at the registers. The inside column is what the partition keeps
-of the 1,250 ps cycle after the budget and 35 ps of setup uncertainty.
+of the 1,250 ps cycle after the budget and 35 ps of setup uncertainty. These are the budgets of releases 1.0 to
+1.3. Release 2.0 derives them again at 1.111 ns (section Speed grade 900 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +523,9 @@ of the 1,250 ps cycle after the budget and 35 ps of setup uncertainty.
      - 655 ps
      - as at the top's test ports
 
-Minimum delays are 0 on both sides, and flat timing checks the joined paths. In ``func``, ``scan_en`` is held at
-0 by case analysis (at the top ``test_mode`` as well), so its budget only matters in ``shift``, where it changes
-and is timed. In ``shift`` every partition port has 2 ns, as at the top.
+Minimum delays are 0 on both sides, and flat timing checks the joined paths. ``scan_en`` (at the top
+``test_mode`` as well) is held at 0 by case analysis in ``func`` and at 1 in ``shift``, so its budget times no
+path. In ``shift`` every partition port has 2 ns, as at the top.
 
 RTL freeze
 ~~~~~~~~~~
@@ -549,14 +555,18 @@ if they no longer give the frozen outline.
 After release 1.0 the configuration ring node changed (section Configuration ring). Until release 1.3 it was
 the only RTL change since the freeze, made because directed runs showed a cut packet leaving taken without a
 write and a word after a complete packet being dropped (run record Ring node faults of release 1.0). Release
-1.1 took it into the top as a functional ECO on its routed database of release 1.0. Release 1.2 lays both
+1.1 took it into the top as a functional ECO on its routed database of release 1.0. Release 1.2 laid both
 levels out afresh from this RTL, with spare cells (section Spare cells), inside the same outlines and with
 the same pins.
 
-Release 1.3 changes the configuration crossing so that the resets need no order at power-up (section Resets).
-The RTL of release 1.2 stays as it is, so that make rebuilds the release 1.2 databases, and the change is a
-patch (``eco/cfg_reset_order.patch``) that make applies to a copy. The top takes it as a metal-only ECO on its
-routed release 1.2 database (section Spare cells).
+Release 1.3 changed the configuration crossing so that the resets need no order at power-up (section Resets).
+It left the RTL of release 1.2 as it was and made the change as a patch, which the top took as a metal-only
+ECO on its routed release 1.2 database. Release 1.3 stays buildable from its tag v1.3.
+
+Release 2.0 merges that patch into ``rtl/`` (``mme.sv`` and ``mme_cfg_cdc.sv``) and lays both levels out afresh
+from it at 900 MHz, inside the same outlines and with the same pins (section Speed grade 900 MHz). The trial
+layout closed without any other RTL change. ``tests/cases/cfg_cdc_release_1.2.patch`` turns a copy of ``rtl/``
+back into release 1.2's crossing, which is the reset check's bad input.
 
 Sizes to be measured
 ~~~~~~~~~~~~~~~~~~~~
@@ -618,17 +628,17 @@ these counts:
    * - 20
      - 23,119
 
-Depth 19 comes nearest the planned 22,000 cells, and we took it first. The equivalence checker then
-proved the depth-16 netlist equal to its RTL in 5 s but left depth 19 undecided after 16 minutes. The first
-queue kept five copies of each tail modulo the depth, and its entry multiplexers were undefined for the binary
-indices past the last entry. We set the depth to 16 for a time. With one-hot pointers (section Bank
-partition) and multiplexers that fetch zero past the last entry, the partition at depth 19 is proved equal to
-its RTL in 6 s, and the queue is at 19 again. The one-hot queue costs about 2% more cells than the first one, measured at depth
-16 (19,941 against 19,567 cells).
+Depth 19 comes nearest the planned 22,000 cells, and we took it first. The equivalence checker then proved the
+depth-16 netlist equal to its RTL in 5 s but left depth 19 undecided after 16 minutes. The first queue kept five
+copies of each tail modulo the depth, and its entry multiplexers were undefined for the binary indices past the
+last entry. We set the depth to 16 for a time. With one-hot pointers (section Bank partition) and multiplexers
+that fetch zero past the last entry, the partition at depth 19 is proved equal to its RTL in 6 s, and the queue
+is at 19 again. The one-hot queue costs about 2% more cells than the first one, measured at depth 16 (19,941
+against 19,567 cells).
 
 The top's 26,828 cells stay under its limit of 32,000 but exceed the 24,000 for which the west head was sized,
 so the head's placed density is checked at each placement. The requirements' 16,000 named no units. Each
-unit synthesized alone at the core period (``make synth-units`` on commit 8a76033) gives:
+unit synthesized alone at the core period of the time, 1.25 ns (``make synth-units`` on commit 8a76033), gives:
 
 .. list-table::
    :header-rows: 1
@@ -689,8 +699,9 @@ Spare cells
 Release 1.2 lays out both levels afresh from the RTL of release 1.1, so the ring node change is part of the
 base layout. Release 1.1 had made it as a functional ECO on the top, which added 207 cells and removed 162
 (run record Functional ECO of the top for the ring node). Both levels of release 1.2 also carry groups of
-spare cells, so that a later fix of a few gates can be made as a metal-only ECO. Release 1.3 is the first such
-fix (section Spares used by release 1.3).
+spare cells, so that a later fix of a few gates can be made as a metal-only ECO. Release 1.3 was the first such
+fix (section Metal-only changes). Release 2.0 lays both levels out afresh with new groups, none of them in use,
+and sizes them for its own area (section Speed grade 900 MHz).
 
 Mix
 ~~~
@@ -851,11 +862,12 @@ extraction, have this register-path setup slack:
      - 390 ps
 
 We therefore set the reach to 30 um (``spares(reach)``), and a spare wired in metal alone still meets the
-1.25 ns cycle on a typical path. The groups lie on these grids:
+1.25 ns cycle on a typical path. Section Speed grade 900 MHz derives the reach again at 1.111 ns. The groups lie
+on these grids:
 
-- In the partition, a square grid of 25 um pitch covers the core, so no point inside the grid is more than
-  25 um from a group. Groups keep 3 um from every SRAM, which covers its halo and the band of hold buffers
-  beside its pins, and stay out of the soft blockages.
+- In the partition, a square grid covers the core, so no point inside the grid is further from a group than
+  the grid's pitch, 25 um up to release 1.3. Groups keep 3 um from every SRAM, which covers its halo and the
+  band of hold buffers beside its pins, and stay out of the soft blockages.
 - At the top, two columns of groups run along the 35 um head at 30 um pitch (no point of the head more than
   about 24 um from a group), and one line of groups at 30 um pitch runs along the middle of the 21.6 um spine
   (at most 15 + 10.8 = 25.8 um).
@@ -946,76 +958,22 @@ cells).
    * - SLVT count (own)
      - Spares are counted with every other cell, and they are RVT and LVT only.
    * - floorplan and spare checks (own)
-     - They hold the spares to this section at placement and after the final stage.
+     - They hold the spares to this section at placement and after the final stage, and their area to 1 to 2%
+       of the other standard cells' (section Speed grade 900 MHz).
+   * - leakage recovery (flow)
+     - Every spare keeps its cell and threshold, because a spare sits on no timed path and a swap by slack
+       alone would take every one.
 
 Spares count in the cell counts and in the utilization of each level. The README gives their count and area
 apart.
 
-Spares used by release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
 
-Release 1.3 wires ten spares of the top's groups 2, 3 and 5 into the configuration crossing (section Resets).
-``eco/cfg_reset_order.csv`` names every pin that moves and the net that it joins, and
-``eco/cfg_reset_order_spares.csv`` gives the role of each spare. The spares were chosen by their distance to
-the logic that they join.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 26 12 54
-
-   * - group
-     - spare
-     - cell
-     - role
-   * - 3
-     - ``spare_g003_flop_0``
-     - ``DFFHQNx1``
-     - first stage of ``u_cfg_running_sync``, on ``clknet_leaf_90_clk``
-   * - 3
-     - ``spare_g003_inv_small_0``
-     - ``INVx1``
-     - between the stages
-   * - 3
-     - ``spare_g003_scan_flop_0``
-     - ``SDFHx1``
-     - second stage, used as a plain flip-flop with SE and SI tied, on ``clknet_leaf_90_clk``
-   * - 3
-     - ``spare_g003_mux2_0``
-     - ``AO22x1``
-     - write blocked, by the core reset or by the write enable low while the configuration reset is seen
-   * - 5
-     - ``spare_g005_inv_small_0``
-     - ``INVx1``
-     - write allowed, into the write enable
-   * - 5
-     - ``spare_g005_scan_flop_0``
-     - ``SDFHx1``
-     - write enable, on ``clknet_leaf_90_clk``, in chain ``scan_out[0]`` ahead of
-       ``u_desc_table.g_entry[3].fields_q[35]``
-   * - 2
-     - ``spare_g002_flop_0``
-     - ``DFFHQNx1``
-     - first stage of ``u_core_released_sync``, on ``clknet_leaf_0_cfg_clk``
-   * - 2
-     - ``spare_g002_inv_small_0``
-     - ``INVx1``
-     - between the stages
-   * - 2
-     - ``spare_g002_scan_flop_0``
-     - ``SDFHx1``
-     - second stage, used as a plain flip-flop with SE and SI tied, on ``clknet_leaf_0_cfg_clk``
-   * - 2
-     - ``spare_g002_mux2_0``
-     - ``AO22x1``
-     - core not ready, when the core's running state is not seen or the core reset is seen
-
-The change takes five flip-flops from three groups, which a group's two could not cover. Every pin that the
-table does not name stays on its tie net. The other cells of groups 2, 3 and 5 and every other group stay
-free.
-
-``make metal-eco`` runs the change on the routed release 1.2 top, which make rebuilds from its own RTL and
-scripts. ``make check-base`` compares that rebuilt base with the release 1.2 run's databases by checksum,
-apart from the stage. The stage works in these steps:
+A metal-only change starts from the base's routed top, which make rebuilds from ``rtl/`` and the stage scripts.
+The change is a patch of the RTL that make applies to a copy (``ECO_PATCH``), and two tables name every pin
+that moves with the net that it joins (``METAL_ECO_TABLE``) and the role of each spare used
+(``METAL_ECO_SPARES``). ``make metal-eco`` works in these steps:
 
 - It patches the base DEF from the table. The wire of every pin that leaves a net is taken back to the first
   joint or to a pin that stays, on M1 to M4 only, and a way up to M5 or higher stays as it is.
@@ -1023,70 +981,18 @@ apart from the stage. The stage works in these steps:
   around the change is held as special wiring, so the router can neither move nor reroute it.
 - The routed branches are spliced into each net's kept wire at an anchor, a stretch of M2 to M4 clear of vias
   and joints. No existing wire is moved or routed again, and a new net takes its routed wire whole.
-- ``check_wiring`` looks for opens, dead ends and rings in the metal, and the router's rule check runs over
-  the whole die.
-- Base and result are extracted as the other stages do and timed in ``func`` and ``shift``. The stage also
-  writes the clock arrival at every sink of the two leaves that gain sinks, before and after.
-- The stage writes its own chain list, with the write enable in chain ``scan_out[0]``, and the final checks
-  read it.
+- Base and result are extracted as the other stages do and timed in ``func`` and ``shift``.
+- The stage writes its own chain list, which the final checks read when a spare scan flip-flop joins a chain.
 
-The change touches the masks of M1 to M4 and V1 to V3 only. V0 and V4 to Pad are held to the base by the
-[frozen] layers check of sign-off. The run record Release 1.3 metal-only ECO gives the layers changed on each
-net, the timing of base and result and the clock arrivals at the two leaves.
+The final netlist is proved equal to the patched RTL with the partition as a black box (``make equiv-eco``),
+the spare check holds the used spares to the two tables, and the scan shift check reads the stage's chain list
+with placement's as its bad input. The stage stops when no patch or table is given.
 
-On the stage's own extraction, the working build of 6bf78f2 read setup +28.6 ps before and after in
-``func`` and +227.8 ps in ``shift``, and hold +11.3 ps before and +7.2 ps after in ``func`` (+10.8 and +7.2 ps
-in ``shift``). 24 nets changed: wire came off M1 to M4 and V1 to V3 on the nets that lost pins, and the
-branches and new nets were routed on M2 to M4 with vias down to the pins.
-
-Used spares are treated by each check as below. Unused spares are treated as in section Checks.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - check
-     - treatment of the used spares
-   * - structure
-     - Every input that the table names is on a net of the change, every other input stays on its tie net,
-       and the unused outputs stay open.
-   * - equiv, rtl
-     - The final netlist is proved equal to the patched RTL, with the partition as a black box
-       (``make equiv-eco``). The used flip-flops match the new registers named in the table above.
-   * - crossings
-     - The two synchronizers are new crossings (section Clocks). The check must read the ``INVx1`` between
-       their stages as part of the synchronizer.
-   * - constrained
-     - The used flip-flops are clocked from the two leaves, and the new crossings have their bounds in the
-       ECO's constraints.
-   * - placement, frozen
-     - No cell is added, removed, resized or moved. The [frozen] check holds the layers above, the pins, the
-       outline and the clock tree to the rebuilt base, with the five used flip-flops as new sinks of the tree.
-   * - gatesim
-     - The final netlist holds the change, so the testbench runs the patched design.
-   * - lvs, drc
-     - The used spares are cells like any other, and their new wire is on M1 to M4 and V1 to V3.
-   * - power, ir
-     - Their leakage counts as before.
-   * - scan shift (own)
-     - It reads the ECO stage's chain list, in which chain ``scan_out[0]`` holds the write enable. Placement's
-       list, one flip-flop short in that chain, is its bad input.
-   * - four-state reset check (own)
-     - It runs the patched RTL and the final ECO netlist, where the used spares are the new logic, with
-       release 1.2 as the bad input.
-   * - flat timing (own)
-     - The used flip-flops start and end paths like any other. The flat reading takes the ECO's constraints,
-       with the bounds of the new crossings.
-   * - SLVT count (own)
-     - Unchanged, since no cell is added.
-   * - spare check (own)
-     - Given the two tables, it holds the final DEF to them. Every pin of the table must sit on its net, a new
-       net may hold the table's pins alone, a spare in use that the table does not name fails, both tables
-       must name the same spares, and only a spare scan flip-flop whose SI the table connects may be in the
-       chain list, which must then hold it. Six bad inputs are copies of the final DEF with one such fault.
-
-The run record Release 1.3 metal-only ECO gives the outcome of each check on the release 1.3 top. In the
-working build of 6bf78f2 every one of them passed, sign-off's at both levels included.
+Release 1.3 used this procedure on the routed release 1.2 top. It wired ten spares of the top's groups 2, 3
+and 5 into the configuration crossing (section Resets) and changed the masks of M1 to M4 and V1 to V3 only.
+Its patch, its tables and the checks of its base stay at tag v1.3, and the run record Release 1.3 metal-only
+ECO gives the spares by role, the layers changed on each net, the timing and the outcome of each check.
+Release 2.0 has no metal-only change, and every spare of both levels is free.
 
 Power
 -----
@@ -1097,7 +1003,8 @@ The static IR-drop limit of 2% per rail (14 mV of 0.7 V) is shared out, because 
 - 1.5% at the top, from the bumps to the partition pins and the top's cells
 
 The partition grid has M1 and M2 rails and M5 straps (0.12 um every 5.4 um) that also cross the SRAMs' M4
-supply pins. The straps are the partition's supply pins. Each SRAM counts 3 mW.
+supply pins. The straps are the partition's supply pins. Each SRAM counts 3 mW, the specification's figure
+for 800 MHz. Section Speed grade 900 MHz gives our estimate of the drop at 900 MHz.
 
 The top grid is an M8 and M9 mesh (1.6 um straps every 6.4 um per rail) with M6 and M7 straps down to the
 partitions' M5 pins and the top's rows:
@@ -1132,11 +1039,12 @@ it.
 Clocks
 ------
 
-- ``clk`` enters on the west edge at the spine. A balanced trunk runs along the spine on M6 with double width
-  and spacing and taps at the four columns. Each tap feeds the north and south partitions' ``clk`` pins. The
-  top's own flip-flops all sit in the west head and at the mouth of the spine, so no tap has any. We keep the
-  trunk symmetric for the reasons given in the article "ARM MPMC scan test architecture and clock-domain
-  balancing" (published in Chinese), section 1.2.
+- ``clk`` enters on the west edge at the spine. A balanced trunk runs along the spine on M6 with double width and
+  spacing and taps at the four columns. Each tap feeds the north and south partitions' ``clk`` pins. Since
+  release 2.0, repeaters cut the trunk's long runs into pieces of at most 80 um (``cts(trunk_segment)``, section
+  Speed grade 900 MHz). The top's own flip-flops all sit in the west head and at the mouth of the spine, so no
+  tap has any. We keep the trunk symmetric for the reasons given in the article "ARM MPMC scan test architecture
+  and clock-domain balancing" (published in Chinese), section 1.2.
 - Each partition builds its own tree. Its SRAMs hang on the register tree, so their clock does not arrive
   early against the flops that drive their inputs.
 - The top's tree is balanced to the insertion delay in the partition's timing view, so flip-flops on both sides
@@ -1144,51 +1052,537 @@ Clocks
   The timing views are written in one session per corner.
 - ``cfg_clk`` has a small tree in the south end of the head.
 - In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
-- The ECO stage repairs hold to 5 ps in the partition and 12 ps at the top, where sign-off read hold into the
-  partitions 9.5 ps shorter at FF than the flow (run record Flow and sign-off timing correlation). Paths into the
-  partitions get 22 ps, because on the first layout of release 1.2 sign-off clocked the partitions through the
-  trunk 13 ps later at FF than the flow and missed hold into ``u_bank4`` by 8.3 ps where the flow read +8.9 ps
-  (run record Release 1.2 base with spare cells).
-- Release 1.3 adds two crossings, each reset synchronizer's output into the other clock's new synchronizer
-  (section Resets). The ECO's constraints (``constraints/mme_eco.sdc``, which read the base's) name them from
-  the synchronizer's second stage to the other clock, so one line matches both the patched synthesis and the
-  spare flip-flop. In ``func`` each is bounded to one core period (1,250 ps, ``-ignore_clock_latency``) like
-  the other crossings and released for hold, because the source moves only at a reset and has no hold relation
-  to the capturing clock. Timed as a synchronous path, the crossing into ``clk`` would set a ``cfg_clk`` launch
-  against a ``clk`` leaf that the tree delays far more, and metal cannot add delay to meet its hold.
+- The route and ECO stages repair hold to a margin over zero that covers the flow's reading against sign-off's,
+  with a larger one on paths into the partitions. Release 1.3 used 5 ps in the partition, 12 ps at the top and
+  22 ps into the partitions, because on the first layout of release 1.2 sign-off clocked the partitions through
+  the trunk 13 ps later at FF than the flow and missed hold into ``u_bank4`` by 8.3 ps where the flow read
+  +8.9 ps (run record Release 1.2 base with spare cells). Section Speed grade 900 MHz gives the margins of
+  release 2.0.
+- Two crossings bring each reset synchronizer's output into the other clock's synchronizer (section Resets).
+  The constraints name them from the synchronizer's second stage to the other clock. In ``func`` each is
+  bounded to one core period with ``-ignore_clock_latency`` like the other crossings and released for hold,
+  because the source moves only at a reset and has no hold relation to the capturing clock. Timed as a
+  synchronous path, the crossing into ``clk`` would set a ``cfg_clk`` launch against a ``clk`` leaf that the
+  tree delays far more.
 - In ``shift``, ``test_mode`` passes the reset pins around their synchronizers to the same first stages. The
   hold of the paths from the pins and from the synchronizers' states into the other clock is released there,
   because nothing that shift reads depends on them.
-- Five spare flip-flops of release 1.3 are new sinks of two leaves, ``clknet_leaf_90_clk`` and
-  ``clknet_leaf_0_cfg_clk``. The tree is not touched, so the added load and wire move the clock at every sink
-  of those leaves. The run record Release 1.3 metal-only ECO gives the arrivals before and after.
 
 DFT
 ---
 
-- Full scan, except four flip-flops of release 1.3 (below). Flip-flops are swapped for ``SDFHx*`` after the
-  floorplan and stitched by position after global placement. Clock gates are ``ICGx1`` through
-  ``mme_clock_gate``, with SE on ``scan_en``, so every gate passes the clock in shift.
+- Full scan, except the four flip-flops of the two reset synchronizers, which have an asynchronous reset and no
+  scan twin. Flip-flops are swapped for ``SDFHx*`` after the floorplan and stitched by position after global
+  placement. Clock gates are ``ICGx1`` through ``mme_clock_gate``, with SE on ``scan_en``, so every gate passes
+  the clock in shift.
 - Chains are cut by clock domain and never mix ``clk`` and ``cfg_clk``, as in the article named above,
   section 1.1. No chain ends on a synchronizer's first stage.
 - Each partition has N = 4 chains whose lengths lie within 10% of each other (section 3.1 of the same article
   keeps the same bound). Its 5,122 flip-flops give four chains of 1,280 or 1,281.
-- The top has K = 8 core chains. Chain ``k`` enters ``u_bank<k>``, runs through its four chains in series and
+- The top has K = 8 core chains. Since release 2.0, chain ``k`` starts at the head's flip-flop nearest
+  ``scan_in[k]`` (section Speed grade 900 MHz), enters ``u_bank<k>``, runs through its four chains in series and
   leaves on ``scan_out[k]``, with about 810 of the top's own ``clk`` flip-flops stitched in, an eighth of them.
-  The 178 ``cfg_clk`` flip-flops form one chain from ``cfg_scan_in`` to ``cfg_scan_out``. Spare flip-flops are in
+  The ``cfg_clk`` flip-flops form one chain from ``cfg_scan_in`` to ``cfg_scan_out``. It holds 180 since release
+  2.0, the 178 of release 1.2 and the two stages of ``u_cfg_cdc.u_core_released_sync``. Spare flip-flops are in
   no chain unless a change puts them in one.
-- Release 1.3 adds five spare flip-flops to the top (section Spares used by release 1.3). The write enable is
-  a scan flip-flop, stitched into chain ``scan_out[0]`` ahead of ``u_desc_table.g_entry[3].fields_q[35]``, so
-  that chain is one flip-flop longer. Its scan hops run between ``clknet_leaf_90_clk`` and the gated leaf of
-  entry 3, so their hold rests on the skew between the two leaves.
-- The four flip-flops of the two new synchronizers are in no chain. In this change a synchronizer's first stage
-  may neither end a chain nor sit inside one, and the state of all four is not observable in shift, where
-  ``test_mode`` passes the reset pins around their synchronizers to the first stages. They are 4 of the top's
-  about 6,670 flip-flops. The first stages are ``DFFHQNx1`` cells without scan, and the second stages are
-  ``SDFHx1`` cells with SE and SI tied.
+- In release 1.3 the crossing's five new flip-flops were spares. The write enable joined chain ``scan_out[0]``,
+  and the four synchronizer flip-flops were in no chain. Release 2.0 synthesizes them from ``rtl/``, so they
+  are scan flip-flops in the chains like the others.
 - The reset synchronizers are bypassed in ``test_mode``, so in ``shift`` the resets are timed as tester inputs
-  with 2 ns, and the reset crossing bounds apply in ``func`` only. The same holds for the two crossings of
-  release 1.3 (section Clocks).
+  with 2 ns, and the reset crossing bounds apply in ``func`` only. The same holds for the two crossings of the
+  reset states (section Clocks).
+
+Speed grade 900 MHz
+-------------------
+
+Release 2.0 is a 900 MHz speed grade of the engine and a drop-in for the 800 MHz engine of release 1.3. Both
+levels are laid out afresh from the RTL of release 1.3, which ``rtl/`` now holds, inside the same outlines and
+with the same pins. Function and the cycle behaviour at every pin are those of release 1.3. Release 1.3 stays
+buildable from its tag v1.3.
+
+No pipeline register is added. The testbench holds every uncontended read to exactly 9 cycles, and the return
+lanes are part of the return loop, so a register in either place fails the testbench or the rate (design review
+G1). The trial layout of commit c236544 closed by layout alone, with no RTL change beyond the merge. Trial
+figures in this section come from that layout unless they name another run, and the final figures of the
+release build are given in the Enfield-MME integration notes.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.3
+     - release 2.0
+   * - core clock ``clk``
+     - 800 MHz (1.25 ns)
+     - 900 MHz (1.111 ns, 1111 ps in the constraints)
+   * - configuration clock ``cfg_clk``
+     - 400 MHz (2.5 ns)
+     - 400 MHz (2.5 ns)
+   * - scan shift, both clocks
+     - 100 MHz
+     - 100 MHz
+   * - setup
+     - SS, 0.63 V, 100 C, 5% OCV
+     - SS, 0.63 V, 100 C, 5% OCV
+   * - hold
+     - FF, SS and TT
+     - FF, SS and TT
+   * - uncertainty, setup and hold
+     - 35 ps and 10 ps
+     - 35 ps and 10 ps
+   * - crossing bounds, one core period
+     - 1,250 ps
+     - 1,111 ps
+   * - port budgets
+     - 500, 560 and 1,250 ps
+     - the same absolute times
+
+The specification's limits give the longest period that they allow, 1.25 ns. The sign-off configuration of
+each level therefore holds the period with a goal of its own, ``period_ns`` at most 1.111.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets stay the absolute times that the specification gives, so the block's part of each cycle is
+139 ps shorter. The table gives what the block keeps after the budget and 35 ps of setup uncertainty, before
+OCV. The 5% late derate then takes a twentieth of each path's own delay from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 16 16
+
+   * - ports
+     - budget, outside the block
+     - inside at 1.25 ns
+     - inside at 1.111 ns
+     - clock
+   * - ``req<c>_*`` inputs
+     - input 500 ps
+     - 715 ps
+     - 576 ps
+     - ``clk``
+   * - ``req<c>_ready``, ``ret<c>_*``
+     - output 560 ps
+     - 655 ps
+     - 516 ps
+     - ``clk``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 1,250 ps
+     - 1,215 ps
+     - 1,215 ps
+     - ``cfg_clk``
+
+Test ports
+~~~~~~~~~~
+
+The test ports keep the specification's budgets in ``func``, 500 ps of input and 560 ps of output delay. In
+``shift`` every port has 2 ns of the 10 ns period. Each port is budgeted as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 40 28
+
+   * - port
+     - clock
+     - ``func``
+     - ``shift``
+   * - ``scan_in[k]``
+     - ``clk``
+     - input 500 ps, 576 ps inside, into the head flip-flop nearest the pin
+     - input 2 ns
+   * - ``scan_out[k]``
+     - ``clk``
+     - output 560 ps, 516 ps inside, from the last top flip-flop of chain ``k``
+     - output 2 ns
+   * - ``scan_en``
+     - both
+     - held at 0 by case analysis
+     - held at 1 by case analysis
+   * - ``test_mode``
+     - both
+     - held at 0 by case analysis
+     - held at 1 by case analysis
+   * - ``cfg_scan_in``
+     - ``cfg_clk``
+     - input 500 ps, 1,965 ps inside, into the configuration chain at the south end of the head
+     - input 2 ns
+   * - ``cfg_scan_out``
+     - ``cfg_clk``
+     - output 560 ps, 1,905 ps inside, from the configuration chain's last flip-flop
+     - output 2 ns
+
+``scan_en`` and ``test_mode`` change only in test, and each mode holds them by case analysis, so no mode
+times their paths. Their slew and load are checked like those of any net. Timed in ``func`` at 900 MHz,
+``scan_en`` would have to cross the spine and a partition's tree in 611 ps (design review G9).
+
+Up to release 1.3, ``scan_in[k]`` ran from its pin on the south edge of the head straight across the spine into
+the first chain flip-flop of ``u_bank<k>``, up to about 450 um. Sign-off read that port path at +79.4 ps on the
+release 1.0 databases (run record Flat timing on sign-off's parasitics), and flat timing at +20.5 ps on those of
+release 1.2 (run record Release 1.2 base with spare cells). With 139 ps less it fails (design review G2).
+
+Since release 2.0 each core chain starts at the head's flip-flop nearest its ``scan_in`` pin, never a
+synchronizer's first stage. The placement stage picks it when it stitches the chains (``flow/place.tcl``,
+section HEAD FLIP-FLOPS). That flip-flop feeds the scan input of ``u_bank<k>`` through a register path of a
+whole period, which ``func`` times with ``scan_en`` held at 0 and ``shift`` at the 10 ns period. Its output
+also drives its own logic, and the repair of slew and load that follows the stitching buffers the new wire
+like any other long net. ``scan_out[k]`` leaves from the last top flip-flop of chain ``k``. That is the end of
+the chain's share of the top's flip-flops, ordered from south to north, so it lies further from the pins the
+higher ``k`` is (design review G7). ``cfg_scan_in`` and ``cfg_scan_out`` stay with the configuration chain in the
+south end of the head, beside their pins.
+
+Partition port budgets at 1.111 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the trial the partition's budgets were scaled to the period. We then derived them again from the top's
+paths, with the trial's slack of each class at SS on both sides of the pin. The partition's side is timed
+against its budget and the top's side against the rest of the cycle (flow timing by path class). Every class
+kept slack on both sides, but the reset had only +3.4 ps inside the partition, where it fans out to the
+queue's pointers, and about +154 ps at the top. So 67 ps of its budget moved to the partition. By the trial's
+figures that leaves the top's side about 87 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 10 16 10 30
+
+   * - ports
+     - budget at 1.25 ns
+     - inside
+     - budget at 1.111 ns
+     - inside
+     - trial slack, partition and top
+   * - ``lane<k>_*``
+     - input 750 ps
+     - 465 ps
+     - input 667 ps
+     - 409 ps
+     - +136 ps and +136 ps
+   * - ``rst_n``
+     - input 750 ps
+     - 465 ps
+     - input 600 ps
+     - 476 ps
+     - +3.4 ps and +154 ps, at 667 ps
+   * - ``take<p>``
+     - input 800 ps
+     - 415 ps
+     - input 711 ps
+     - 365 ps
+     - +33 ps and +39 ps
+   * - ``offer<p>_*``
+     - output 900 ps
+     - 315 ps
+     - output 800 ps
+     - 276 ps
+     - +60 ps and +55 ps
+   * - ``credit_queue``
+     - output 750 ps
+     - 465 ps
+     - output 667 ps
+     - 409 ps
+     - +141 ps and +192 ps
+   * - ``scan_en``, ``scan_in``
+     - input 500 ps
+     - 715 ps
+     - input 500 ps
+     - 576 ps
+     -
+   * - ``scan_out``
+     - output 560 ps
+     - 655 ps
+     - output 560 ps
+     - 516 ps
+     -
+
+The budgets stand in ``constraints/mme_bank.sdc`` and in the partition's sign-off configuration, and the
+abstract stage writes the partition's timing views from the former.
+
+Loops across the spine
+~~~~~~~~~~~~~~~~~~~~~~
+
+Three loops must close in one cycle, and none of them gets a register:
+
+- The issue loop (edges 2 to 3) lies in the head. It is the order compare, the priority, the credit check and
+  the update, with the scoreboard read one stage earlier and the cycle's grants bypassed into it. It holds the
+  top's worst path, from the issue loop into a request port's score register. Sign-off read it at +7.2 ps in
+  the trial layout.
+- The return loop starts at the banks' offer registers and at each port's current step in the head, which
+  crosses about 430 um of spine to the columns. Each column compares the offers of its two banks with the
+  current step, applies the east-first priority, drives ``take`` back into the bank in the same cycle and puts
+  the result on the lane to the head. The bank's offer registers take the next result at the next edge, and
+  the head's lane register moves the current step on. The offers leave registers early (276 ps inside), and
+  ``take`` arrives late (365 ps inside). The trial kept +33 and +39 ps on ``take`` and +60 and +55 ps on the
+  offers.
+- The credit return carries each bank's registered ``credit_queue`` pulse up to 460 um along the spine to the
+  credit register at the head, which the issue loop reads in the next cycle. The trial kept +141 and +192 ps.
+
+Files that hold the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period stands in more files than the constraints, and they change together (design review G3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - what it holds
+   * - ``constraints/mme.sdc``
+     - ``core_period`` 1111, and the crossing bounds of one core period (``set_max_delay 1111``) on the reset
+       pins, the request, the acknowledge and core state, the held word and both reset-state crossings
+   * - ``constraints/mme_bank.sdc``
+     - ``core_period`` 1111 and the partition's port budgets
+   * - ``designs/mme.json``, ``designs/mme_bank.json``
+     - ``period_ns`` and ``target_ns`` 1.111 of ``clk``. Sign-off runs the testbench's workload at that period
+       and holds the power check to it.
+   * - ``signoff/mme.toml``, ``signoff/mme_bank.toml``
+     - the goal ``period_ns`` at most 1.111, and the partition's port budgets
+   * - ``tests/cases/reset_check_tb.sv``
+     - ``CLK_NS`` 1.111 with a time step of 100 fs, because 0.5555 ns would round to 0.556 ns at 1 ps
+   * - ``scripts/reset_check.py``
+     - the values that followed from the 2:1 ratio, which are the shared-edge phase of 0.6925 ns, core resets of
+       18, 13 and 36 ``clk`` cycles and the sweep of a configuration reset around a header's load edge
+   * - ``tools/synth_units.tcl``
+     - unit synthesis at 1111 ps
+   * - the partition's timing views
+     - written by the abstract stage from ``constraints/mme_bank.sdc``
+
+The testbench's make include (``tb/bench.mk``) is locked with the testbench and keeps its own default of
+1.25 ns for local runs. Sign-off passes ``+period_ns`` from the design files. The testbench's checks are in
+cycles.
+
+At 400 and 900 MHz the rising edges of the two clocks line up exactly once every 2,500 ``clk`` cycles. The
+reset check's shared-edge phase puts that edge just after the resets of its sequence with both releases on
+one edge. The sweep of a configuration reset alone runs ``clk`` edges -7 to +2 around a header's load edge,
+with the load edge in each quarter of the ``clk`` period (40 cases). The reset check of commit a347902 gave
+these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - run
+     - result
+   * - RTL, four states
+     - 56 of 56 sequences pass
+   * - release 1.2's crossing, RTL and synthesized netlist
+     - fails the 8 marked sequences, the five released core first and those released configuration side
+       first with ``clk`` stopped, 20 and 200 cycles late
+   * - RTL, two states, seeds 1 to 6
+     - 96 of 96 runs pass
+   * - mutants of the crossing
+     - 21 of 21 killed
+
+Threshold voltage and leakage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block uses RVT and LVT cells only. Synthesis and the flow's repairs choose freely between the two, and at
+1.111 ns they left 29.5% of the top's logic area in LVT in the trial layout's routed database. Most of those
+cells sit on paths with slack to spare, as the trial's recovery below shows. The leakage recovery stage
+(``flow/leakage.tcl``) runs between the routing stage and the ECO stage. The ECO stage is the last repair
+stage, so its hold, slew and port-skew repairs see the final cells.
+
+The stage swaps LVT cells to their RVT twins of the same footprint on timed data paths of ``func``. These keep
+their threshold:
+
+- spares, whose logic is LVT by this specification (section Spare cells, Mix) and sits on no timed path, so a
+  swap by slack alone would take every one
+- the clock network from each clock source to the register clock pins, through the clock gates and the top's
+  trunk. A change there would move the insertion at the partition pins with no tree built again.
+- registers, whose clock pins load the tree
+- dont_touch cells, cells that case analysis holds in either mode, macros, fill, taps and ties
+
+Swaps go in rounds. A round swaps every candidate whose worst setup slack at SS clears the level's setup margin
+by a guard, which starts at a quarter of the period and halves each round down to 1 ps, then 0. The cells with
+the most slack thus go first, and later rounds see their delay. After each round the stage times ``func`` at
+both corners on the routed database's own extraction. Every end that met a margin at the start must still
+meet it, one that missed it must not lose slack, and no pin may newly break a slew or load limit. Behind each
+failure swaps are taken back. On a setup path the swapped cells with the longest delays go first, until a
+quarter of their delay covers the shortfall, and on a hold path every swapped cell goes. A cell taken back
+stays LVT. ``shift`` is then checked the same way, in up to four passes with ``func``, and the stage fails if
+the modes still take swaps back. It writes its database, DEF, netlist and extraction, a report with the
+counts by class and the rounds, the list of swaps and a summary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - setting
+     - ``mme_bank``
+     - ``mme``
+     - reason
+   * - ``leakage(setup_margin)``
+     - 30 ps
+     - 15 ps
+     - room for the ECO stage's changes at SS, more in the partition, where the SRAMs hold most of the
+       leakage
+   * - ``leakage(hold_margin)``
+     - the routing stage's
+     - the routing stage's
+     - the margin that the ECO stage repairs to
+   * - ``leakage(max_transition)``
+     - 272 ps
+     - 272 ps
+     - the ECO stage's slew limit
+
+The stage of commit e2162de ran on the routed databases of the trial layout with a setup margin of 15 ps at
+both levels. Leakage is that of the standard cells at the slow corner, and timing is the stage's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - figure
+     - ``mme_bank``
+     - ``mme``
+   * - LVT logic cells
+     - 1,006 to 135
+     - 11,357 to 3,216
+   * - LVT share of logic area
+     - 2.22% to 0.36%
+     - 29.5% to 10.1%
+   * - standard-cell leakage
+     - 60.5 to 55.6 uW (-8.1%)
+     - 320.8 to 166.9 uW (-48%)
+   * - setup at SS
+     - +33.6 to +15.1 ps
+     - -12.4 to -12.3 ps
+   * - hold
+     - +6.4 ps, unchanged
+     - -1.6 ps, unchanged
+   * - run time
+     - 10 s
+     - 19 s
+
+The release build's figures are @@bank_lvt_cells_final@@ and @@top_lvt_cells_final@@ LVT logic cells,
+@@bank_lvt_share_final@@ and @@top_lvt_share_final@@ of logic area, and @@bank_leakage_final@@ and
+@@top_leakage_final@@ uW of standard-cell leakage at SS (run record @@record_release_2_0@@).
+
+Margins
+~~~~~~~
+
+The flow closes setup to 0 ps in the clock tree and routing stages and hold to a margin over zero that covers
+the difference between its reading and sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 18 32
+
+   * - setting
+     - ``mme_bank``
+     - ``mme``
+     - use
+   * - ``cts(hold_margin)``
+     - 5 ps
+     - 5 ps
+     - hold after the clock tree
+   * - ``route(hold_margin)``
+     - @@bank_route_hold_margin@@ ps
+     - @@top_route_hold_margin@@ ps
+     - hold after routing and in the ECO stage
+   * - ``route(partition_hold_margin)``
+     -
+     - @@top_partition_hold_margin@@ ps
+     - paths into the partitions, which carry the correlation gap below
+   * - ``route(skew_setup_floor)``
+     - 20 ps
+     - 20 ps
+     - least setup slack that clock sizing for port skew may leave
+
+On the trial top, whose trunk had no repeaters, the flow's own extraction read hold into the partitions at FF at
++24.5 ps, where sign-off read -2.4 ps. The flow's timer on sign-off's parasitics read exactly -2.4 ps, so the gap
+lies in the extraction and not in the timer. The total resistance and capacitance of the clock trunk's nets agree
+within 0.5%, but sign-off's extraction models each long wire with far fewer nodes (27 against 78 on the root's
+net) and so puts its load further out:
+
+- Elmore delay from the trunk's root to its split, 113.1 ps in sign-off's extraction against 94.4 ps in the
+  flow's
+- from the split to the west branch, 37.6 ps against 30.1 ps
+- the trunk's arrival at ``u_bank0/clk`` at FF, 265.3 ps against 243.0 ps
+
+On setup the flow read the top's worst path, from the issue loop into a request port's score register,
+20 ps slower than sign-off (-12.6 against +7.2 ps). These figures come from sign-off's timing (``signoff run
+--only timing``) and the flow's correlation readings on the databases of the trial layout.
+
+The lumping error of a piece of wire grows with the square of its length. Repeaters therefore cut the trunk's
+long runs into pieces of at most 80 um (``cts(trunk_segment)``, ``flow/clock.tcl``). The gap that remains is
+measured again on the release build, where the flow read @@hold_gap_partitions_ff@@ ps more hold slack into
+the partitions at FF than sign-off, and the hold margin into the partitions covers it. The timer's own sign-off aim
+(``timing(signoff_aim)``) adds crosstalk on long wires, and on the trial it read the spine's paths 200 to
+550 ps worse than sign-off, whose timer has no crosstalk. The flow does not use it.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification budgets 3 mW for each SRAM, which is its figure for 800 MHz, and sign-off's ir check counts
+that. At 900 MHz we take 3.375 mW, scaled with the rate. Static drop is linear in the currents, so scaling the
+SRAMs' share of a level's power by 1.125 gives the drop times (1 + 0.125 s), where s is the SRAMs' share of the
+level's power. That figure assumes that the drop at the worst node splits as the power does, so it is our own
+estimate. The drop times 1.125, which scales every current, is its upper bound. The Enfield-MME integration
+notes give both beside sign-off's drop (design review G8).
+
+The bump pitch still holds. The estimate of section Bump pitch gives, at 900 MHz, 32 SRAMs at 3.375 mW and
+about 112 mW for the cells, which is about 220 mW or 2.0 W/mm2, the density that the pitch was sized for.
+
+Spare cells at 900 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spares follow section Spare cells, with the partition's grid below, and none is in use. The floorplan and spare
+check holds each level's spare area to 1 to 2% of the area of its other standard cells (``spares(share_min)``
+and ``spares(share_max)``), with taps, fill and decap left out. A placed database is held to the lower bound
+only, because clock and hold buffers come later and the share only falls. The final database is held to both.
+``tests/cases/spares_bank_share_low.txt`` (four groups deleted, 0.84%) and ``spares_top_share_low.txt``
+(30 groups deleted, 0.75%) are its bad inputs, and both fail.
+
+In the trial layout the partition read 1.01%, with 17 groups on its 25 um grid, just over the floor (design
+review G5). The group count therefore follows the standard-cell area at 900 MHz, through a finer pitch of the
+partition's grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 32
+
+   * - level
+     - grid
+     - groups
+     - spare area
+     - share of standard-cell area
+   * - ``mme_bank``
+     - @@bank_spare_pitch@@ um
+     - @@bank_spare_groups@@
+     - @@bank_spare_area@@ um2
+     - @@bank_spare_share@@ of @@bank_std_cell_area@@ um2
+   * - ``mme``
+     - 30 um over the head and the spine, 15 um over the busiest units
+     - @@top_spare_groups@@
+     - @@top_spare_area@@ um2
+     - @@top_spare_share@@ of @@top_std_cell_area@@ um2
+
+The reach follows as at 1.25 ns (section Placement of the groups). A spare wired in metal alone at a distance D
+adds about 15 + 2.0 D + 0.0055 D^2 ps at SS, about 80 ps at D = 30 um. These are figures of the kit's cells and
+wires, so they do not change with the period. A register path whose delays stay the same keeps 139 ps less of
+a 1.111 ns cycle than of a 1.25 ns one. The routed databases of the release build, timed at SS with the
+flow's extraction, have this register-path setup slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level
+     - median
+     - 25th percentile
+   * - ``mme_bank``
+     - @@bank_register_slack_median@@ ps
+     - @@bank_register_slack_p25@@ ps
+   * - ``mme``
+     - @@top_register_slack_median@@ ps
+     - @@top_register_slack_p25@@ ps
+
+The reach of 30 um (``spares(reach)``) holds while the 25th percentile stays above the 80 ps that a spare
+adds at that distance. A spare wired in metal alone then still meets the 1.111 ns cycle on a typical path.
 
 Model checking
 --------------
