@@ -59,8 +59,11 @@ if {$mode eq "shift"} {
 } else {
     # REQUEST LANES AND RESET
     # Launched by the top's lane and reset registers at the west end of the spine and carried up to
-    # 460 um to this partition. They land in the partition's input registers beside the pins.
-    set_input_delay {*}$outside -max 667 [concat $lanes_in $reset_in]
+    # 460 um to this partition. The lanes land in the partition's input registers beside the pins. The
+    # reset fans out to the queue's pointers, and the top's side of it had 150 ps in hand at 1.111 ns
+    # where the partition's had 3, so its budget gives the partition 67 ps more.
+    set_input_delay {*}$outside -max 667 $lanes_in
+    set_input_delay {*}$outside -max 600 $reset_in
     set_input_delay {*}$outside -min 0 [concat $lanes_in $reset_in]
 
     # RETURN LOOP

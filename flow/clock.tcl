@@ -11,10 +11,26 @@ proc add_buffer {cell loads x y name} {
   return [get_full_name $inst]
 }
 
+# Repeaters on a run of the trunk from from_x to the load pin at to_x, each piece at most
+# cts(trunk_segment) long; returns the pin that the run's driver connects to
+proc repeat_run {load from_x to_x y name} {
+  set pieces [expr {int(ceil(abs($to_x - $from_x) / $::cts(trunk_segment)))}]
+  set repeaters {}
+  for {set k [expr {$pieces - 1}]} {$k >= 1} {incr k -1} {
+    set x [expr {$from_x + ($to_x - $from_x) * $k / double($pieces)}]
+    set repeater [add_buffer $::cts(trunk_buffer) [list $load] $x $y $name]
+    lappend repeaters $repeater
+    set load $repeater/A
+  }
+  return [list $load $repeaters]
+}
+
 # CLOCK TRUNK
 # From the clock pin at the west end of the spine a trunk runs east to its middle and splits twice,
 # west and east, then into the four column taps, so that every tap sees the same delay. Each tap
-# drives the clock pins of its column's north and south partitions.
+# drives the clock pins of its column's north and south partitions. Sign-off's extraction puts a long
+# wire's load further out than the stages' does, and read the 230 um run from the root to the split
+# 19 ps later at the fast corner, so the runs are cut by repeaters into pieces of cts(trunk_segment).
 proc build_trunk {pins} {
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm clk] getNet]
@@ -39,17 +55,21 @@ proc build_trunk {pins} {
   set west [add_buffer $::cts(branch_buffer) [lrange $taps 0 1] $west_x $y clk_trunk_west]
   set east [add_buffer $::cts(branch_buffer) [lrange $taps 2 3] $east_x $y clk_trunk_east]
   set split_x [expr {($west_x + $east_x) / 2}]
-  set split [add_buffer $::cts(trunk_buffer) [list $west/A $east/A] $split_x $y clk_trunk_split]
+  lassign [repeat_run $west/A $split_x $west_x $y clk_trunk_repeater] west_in west_repeaters
+  lassign [repeat_run $east/A $split_x $east_x $y clk_trunk_repeater] east_in east_repeaters
+  set split [add_buffer $::cts(trunk_buffer) [list $west_in $east_in] $split_x $y clk_trunk_split]
   lassign [inst_box u_bank0] head_x1
-  set root [add_buffer $::cts(trunk_buffer) [list $split/A] $head_x1 $y clk_trunk_root]
+  lassign [repeat_run $split/A $head_x1 $split_x $y clk_trunk_repeater] root_in root_repeaters
+  set root [add_buffer $::cts(trunk_buffer) [list $root_in] $head_x1 $y clk_trunk_root]
 
   # The long runs get double width and spacing
   create_ndr -name clock_trunk -width *2 -spacing *2
-  foreach name [list $root $split $west $east] {
+  set drivers [concat [list $root $split $west $east] $root_repeaters $west_repeaters $east_repeaters]
+  foreach name $drivers {
     set net [[[$block findInst $name] findITerm Y] getNet]
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
-  puts "Clock trunk: $root, $split, $west, $east, [join $taps {, }]"
+  puts "Clock trunk: [join $drivers {, }], [join $taps {, }]"
   return $root
 }
 

@@ -102,6 +102,7 @@ set cts(trunk_buffer) BUFx16f_ASAP7_75t_L
 set cts(branch_buffer) BUFx12_ASAP7_75t_L
 set cts(tap_buffer) BUFx8_ASAP7_75t_L
 set cts(delay_buffer) BUFx4_ASAP7_75t_L
+set cts(trunk_segment) 80                 ;# um, longest piece of a trunk run between repeaters
 set cts(balance_tolerance) 10              ;# ps, top against partition registers' mean arrival
 set cts(setup_margin) 0
 set cts(hold_margin) 5
@@ -110,6 +111,7 @@ set cts(cap_margin) 10
 
 # ROUTING
 set route(setup_margin) 0
+set route(skew_setup_floor) 20            ;# ps, least setup slack that clock sizing for port skew may leave
 set route(hold_margin) 12                  ;# ps; sign-off reads hold into the partitions 9.5 ps shorter at FF
 # Sign-off clocked the partitions through the trunk 13 ps later at FF than this flow on the first release 1.2
 # layout, and missed hold into u_bank4 by 8.3 ps where the flow read +8.9 ps

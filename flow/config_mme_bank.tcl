@@ -31,6 +31,12 @@ set place(density) 0.62
 set place(max_fanout) 24
 set scan(chains) 4
 
+# REPAIR
+# Percent of area that setup repair may spend for 1% of the period, in place of the stock 1.2. At the top
+# the same price had global-route repair add 8,700 buffers along the spine, which detailed routing could no
+# longer fit, so the top keeps the stock price.
+set repair(area_per_period) 10
+
 # SPARE CELLS
 # One group of each kind within spares(reach) of every standard cell, for metal-only changes. The logic
 # is LVT, since a spare drives a longer wire than the cell it replaces; flip-flops, clock gate and ties
@@ -73,13 +79,14 @@ set cts(cap_margin) 10
 
 # ROUTING
 set route(setup_margin) 0
+set route(skew_setup_floor) 20            ;# ps, least setup slack that clock sizing for port skew may leave
 set route(hold_margin) 5
 set route(repair_design) 1
 set route(slew_margin) 15                  ;# percent of each limit
 set route(cap_margin) 10
 
 # LEAKAGE RECOVERY
-set leakage(setup_margin) 15               ;# ps, slow corner, room for the ECO stage's changes
+set leakage(setup_margin) 30               ;# ps, slow corner; the SRAMs hold most of the leakage here
 set leakage(hold_margin) 5                 ;# ps, the routing stage's hold margin
 set leakage(max_transition) 272            ;# ps, the ECO stage's slew limit
 

@@ -200,11 +200,12 @@ global_route -start_incremental
 # CLOCK ARRIVAL AT PORT REGISTERS
 # Sign-off allows 5% of the period between a port register's clock and the mean of all registers.
 # We aim at four fifths of that. Each round tries every other size of each buffer and gate on the
-# worst register's clock path and keeps the one that brings the worst offset down most without
-# costing setup slack or taking hold below the repair's margin.
+# worst register's clock path and keeps the one that brings the worst offset down most without taking
+# setup below the level's floor (or the start, if lower) or hold below the repair's margin. At 1.111 ns a
+# floor of 0 let the partition's sizes spend 30 ps of setup slack for 6 ps of offset.
 set period [get_property [get_clocks clk] period]
 set skew_target [expr {0.8 * 0.05 * $period}]
-set setup_floor [expr {min(0.0, [worst_slack -max])}]
+set setup_floor [expr {min($route(skew_setup_floor), [worst_slack -max])}]
 set hold_floor [expr {min($route(hold_margin), [worst_slack -min])}]
 for {set round 0} {$round < 8} {incr round} {
   lassign [port_skew $port_pins] worst pin corner

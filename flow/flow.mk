@@ -65,7 +65,8 @@ $(eval $(call stage_rules,$(1),pdn,floorplan,))
 $(eval $(call stage_rules,$(1),place,pdn,$(FLOW)/scan.tcl $(FLOW)/spares.tcl))
 $(eval $(call stage_rules,$(1),cts,place,$(FLOW)/clock.tcl))
 $(eval $(call stage_rules,$(1),route,cts,$(FLOW)/clock.tcl))
-$(eval $(call stage_rules,$(1),eco,route,$(FLOW)/clock.tcl))
+$(eval $(call stage_rules,$(1),leakage,route,))
+$(eval $(call stage_rules,$(1),eco,leakage,$(FLOW)/clock.tcl))
 
 # PICTURE
 $(BUILD)/$(1)/picture/$(1).png: $(FINAL_DIR_$(1))/eco.odb $(FLOW)/picture.tcl
@@ -151,7 +152,23 @@ check-floorplan-top: $(BUILD)/mme/place/place.odb ## placed top against its floo
 		--config $(FLOW)/config_mme.tcl --cells $(CELLS_TCL) --lef $(BLOCK_VIEWS)/mme_bank.lef
 
 # Stage targets of both levels: floorplan-LEVEL, pdn-LEVEL, place-LEVEL, cts-LEVEL, route-LEVEL,
-# eco-LEVEL, gds-LEVEL and picture-LEVEL, with LEVEL mme_bank or mme
+# leakage-LEVEL, eco-LEVEL, gds-LEVEL and picture-LEVEL, with LEVEL mme_bank or mme
 place-bank: place-mme_bank ## partition through placement, the stage CI reaches
 layout-bank: layout-mme_bank abstract-mme_bank ## partition to GDS, abstract and views
 layout-top: layout-mme ## top to GDS, with the partition's views
+
+# PATH CLASSES
+# Worst setup path of each class of a level on one stage's database (CLASS_STAGE, default place), at the
+# slow corner, with the table in build/LEVEL/classes_STAGE[_NAME]/path_classes.txt. CLASS_SPEF reads another
+# extraction, such as sign-off's; TIMING_AIM=0 or 1 overrides the level's timing(signoff_aim).
+CLASS_STAGE ?= place
+CLASS_NAME ?=
+CLASS_DIR = $(BUILD)/$*/classes_$(CLASS_STAGE)$(if $(CLASS_NAME),_$(CLASS_NAME))
+path-classes-%: FORCE ## worst setup path by class of level % at stage CLASS_STAGE
+	@mkdir -p $(CLASS_DIR)
+	@LEVEL=$* BUILD_DIR=$(BUILD) STAGE_DIR=$(CLASS_DIR) CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(CLASS_SPEF) \
+		STAGE_INPUT=$(BUILD)/$*/$(CLASS_STAGE)/$(CLASS_STAGE).odb CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) \
+		SDC=$(SDC_$*) $(BLOCK_ENV_$*) PNR_HOOKS=$(PNR_HOOKS) TIMING_AIM=$(TIMING_AIM) \
+		$(PNR) -exit $(FLOW)/path_classes.tcl > $(CLASS_DIR)/path_classes.log 2>&1 \
+		|| { tail -n 20 $(CLASS_DIR)/path_classes.log; exit 1; }
+	@cat $(CLASS_DIR)/path_classes.txt

@@ -11,6 +11,9 @@ source $flow_dir/modes.tcl
 if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
   set floorplan(outline) $::env(OUTLINE)
 }
+if {[info exists ::env(TIMING_AIM)] && $::env(TIMING_AIM) ne ""} {
+  set timing(signoff_aim) $::env(TIMING_AIM)
+}
 set_thread_count $::env(THREADS)
 
 # Tool-specific settings live outside the flow and are optional

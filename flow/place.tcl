@@ -14,6 +14,45 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+proc pin_center {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nearest flip-flop to a point that is no synchronizer's first stage
+proc nearest_flop {insts point clocks} {
+  lassign $point px py
+  set best ""
+  set best_distance inf
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance && ![first_sync_stage $inst $clocks]} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no flip-flop for a chain head"
+  }
+  return $best
+}
+
+# The partition's scan input that a top scan input port drives, its only load
+proc partition_scan_input {port} {
+  set loads {}
+  foreach iterm [[port_net $port] getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [[port_net $port] getITerms]] != 1} {
+    error "$port does not drive exactly one partition pin"
+  }
+  return [lindex $loads 0]
+}
+
 # FIRST PLACEMENT
 # Wire length alone, so that the scan chains can be ordered by location
 global_placement -density $place(density)
@@ -43,8 +82,23 @@ if {$level eq "mme_bank"} {
     incr k
   }
 } else {
-  # The top's own flip-flops follow each partition's last chain, one share a chain
+  # HEAD FLIP-FLOPS
+  # scan_in[k] would otherwise run straight across the spine into partition k's first chain, a port path of
+  # up to 450 um under the 500 ps input budget. Each core chain starts instead at the head's flip-flop
+  # nearest its pin, which then feeds the partition through a register path of a whole period.
   set order [snake_order $core_flops $band]
+  set heads {}
+  for {set k 0} {$k < $scan(chains)} {incr k} {
+    set head [nearest_flop $order [pin_center "scan_in\[$k\]"] $clocks]
+    set order [lsearch -all -inline -not -exact $order $head]
+    lappend heads $head
+    set partition_pin [partition_scan_input "scan_in\[$k\]"]
+    $partition_pin disconnect
+    link_chain [port_net "scan_in\[$k\]"] [list $head]
+    $partition_pin connect [output_net $head]
+  }
+
+  # The top's other flip-flops follow each partition's last chain, one share a chain
   set total [llength $order]
   for {set k 0} {$k < $scan(chains)} {incr k} {
     set share [lrange $order [expr {($total * $k) / $scan(chains)}] [expr {($total * ($k + 1)) / $scan(chains) - 1}]]
@@ -52,7 +106,7 @@ if {$level eq "mme_bank"} {
     set from_partition [port_net "scan_out\[$k\]"]
     set last [link_chain $from_partition $share]
     drive_port "scan_out\[$k\]" $last
-    lappend chains [list "scan_out\[$k\]" $share]
+    lappend chains [list "scan_out\[$k\]" [concat [list [lindex $heads $k]] $share]]
   }
   set order [keep_sync_inside [snake_order $config_flops $band] $clocks]
   set last [link_chain [port_net cfg_scan_in] $order]

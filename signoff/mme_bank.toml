@@ -24,9 +24,14 @@ name = "fakeram_256x64"
 
 # Port budgets of the partition, derived from the top's spine and return loop
 [[timing.port]]
-name = ["lane*", "rst_n"]
+name = ["lane*"]
 modes = ["func"]
 input_ns = [0.0, 0.667]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["take*"]
