@@ -57,6 +57,15 @@ set place(density) 0.65
 set place(max_fanout) 24
 set scan(chains) 8
 
+# TIMING GUARD BANDS
+# Sign-off's extraction read the return loop's paths from the far partitions' offers to the return registers
+# 15 ps slower than the stages' on the same layout (attempt 1), while the head's own paths read 19 ps faster.
+# The return registers get that gap and 5 ps more as setup uncertainty in the stages alone.
+set timing(setup_uncertainty) 35
+set timing(setup_guard) {
+  u_return.g_port*.result_q*/CLK 20
+}
+
 # SPARE CELLS
 # One group of each kind within spares(reach) of every standard cell, for metal-only changes: columns
 # over the head, a line along the middle of the spine, and a finer grid where the units that change most

@@ -118,6 +118,7 @@ foreach pin $sram_pins {
 # Port budgets follow the tree, so the constraints are read again once it is built
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+apply_guard_bands
 set_propagated_clock [all_clocks]
 if {[llength $partition_pins]} {
   balance_trunk placement

@@ -15,5 +15,6 @@ proc read_mode_constraints {mode} {
   unset_case_analysis [all_inputs]
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(SDC)
+  apply_guard_bands
   set_propagated_clock [all_clocks]
 }
