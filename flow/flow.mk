@@ -172,3 +172,17 @@ path-classes-%: FORCE ## worst setup path by class of level % at stage CLASS_STA
 		$(PNR) -exit $(FLOW)/path_classes.tcl > $(CLASS_DIR)/path_classes.log 2>&1 \
 		|| { tail -n 20 $(CLASS_DIR)/path_classes.log; exit 1; }
 	@cat $(CLASS_DIR)/path_classes.txt
+
+# LVT SHARE AND LEAKAGE
+# LVT cells and standard-cell leakage at SS of a level's final database, in build/LEVEL/vt_NAME/vt_report.txt.
+# VT_DIR may name another build's final folder of the same level, to compare releases.
+VT_DIR ?=
+VT_NAME ?= final
+vt-report-%: FORCE ## LVT share and leakage of level % (VT_DIR: a final folder, default this build's)
+	@mkdir -p $(BUILD)/$*/vt_$(VT_NAME)
+	@LEVEL=$* BUILD_DIR=$(BUILD) STAGE_DIR=$(BUILD)/$*/vt_$(VT_NAME) CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) \
+		VT_ODB=$(or $(VT_DIR),$(FINAL_DIR_$*))/eco.odb VT_SPEF=$(or $(VT_DIR),$(FINAL_DIR_$*))/$*_slow.spef \
+		SDC=$(SDC_$*) $(BLOCK_ENV_$*) PNR_HOOKS=$(PNR_HOOKS) \
+		$(PNR) -exit $(FLOW)/vt_report.tcl > $(BUILD)/$*/vt_$(VT_NAME)/vt_report.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$*/vt_$(VT_NAME)/vt_report.log; exit 1; }
+	@cat $(BUILD)/$*/vt_$(VT_NAME)/vt_report.txt
