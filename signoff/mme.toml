@@ -29,10 +29,10 @@ gds = "build/mme_bank/gds/mme_bank.gds"
 lib = { slow = "build/mme_bank/views/mme_bank_slow.lib", typical = "build/mme_bank/views/mme_bank_typical.lib", fast = "build/mme_bank/views/mme_bank_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_bank*/scan_in[0]" = 0 }
 ports = ["scan_in*", "scan_out*", "cfg_scan_in", "cfg_scan_out"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement; each core chain k starts at the head flip-flop nearest its scan_in[k] pin, so the first scan input of partition k, which the RTL ties to the port, is rewired to that flip-flop's output: a scan input that the partition reads only with scan_en at 1 (the partition's own equiv holds scan_en at 0 with its scan inputs as inserted ports)"
 
 [[crossing]]
 scheme = "reset"
