@@ -186,3 +186,14 @@ vt-report-%: FORCE ## LVT share and leakage of level % (VT_DIR: a final folder, 
 		$(PNR) -exit $(FLOW)/vt_report.tcl > $(BUILD)/$*/vt_$(VT_NAME)/vt_report.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/$*/vt_$(VT_NAME)/vt_report.log; exit 1; }
 	@cat $(BUILD)/$*/vt_$(VT_NAME)/vt_report.txt
+
+# REGISTER-PATH SLACK
+# Setup slack distribution at the registers' data pins of a level's final database, at SS with its own
+# extraction, in build/LEVEL/register_slack/register_slack.txt
+register-slack-%: FORCE ## setup slack quantiles of level %'s register paths on its final database
+	@mkdir -p $(BUILD)/$*/register_slack
+	@LEVEL=$* BUILD_DIR=$(BUILD) STAGE_DIR=$(BUILD)/$*/register_slack STAGE_INPUT=$(FINAL_DIR_$*)/eco.odb \
+		CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) SDC=$(SDC_$*) $(BLOCK_ENV_$*) PNR_HOOKS=$(PNR_HOOKS) \
+		$(PNR) -exit $(FLOW)/register_slack.tcl > $(BUILD)/$*/register_slack/register_slack.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$*/register_slack/register_slack.log; exit 1; }
+	@cat $(BUILD)/$*/register_slack/register_slack.txt
