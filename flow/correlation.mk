@@ -19,7 +19,7 @@ correlation-$(1)-$(2)-$(3)-$(4):
 		STAGE_INPUT=$(FINAL_DIR_$(1))/eco.odb CELLS_TCL=$(CELLS_TCL) \
 		THREADS=$(THREADS) SDC=$(SDC_$(1)) $(BLOCK_ENV_$(1)) PNR_HOOKS=$(PNR_HOOKS) \
 		CORRELATION_VIAS=$(if $(filter lef,$(2)),lef,kit) CORRELATION_MODE=$(3) \
-		CORRELATION_CORNER=$(filter-out both,$(4)) CORRELATION_SPEF=$(call correlation_spef,$(2),$(1)) \
+		CORRELATION_CORNER=$(filter-out both,$(4)) CORRELATION_SPEF=$$(call correlation_spef,$(2),$(1)) \
 		$(PNR) -exit $(FLOW)/correlation.tcl > $(CORRELATION_DIR)/$(1)/$(2)-$(3)-$(4)/correlation.log 2>&1 \
 		|| { tail -n 20 $(CORRELATION_DIR)/$(1)/$(2)-$(3)-$(4)/correlation.log; exit 1; }
 endef
