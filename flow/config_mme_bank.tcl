@@ -62,7 +62,7 @@ set spares(group) {
 set spares(free) {flop scan_flop clock_gate}    ;# kinds without dont_touch
 set spares(tie) tie_low                        ;# the kind that holds the group's inputs
 set spares(row_width) 3.0                      ;# um, longest row of a group
-set spares(pitch) 22                          ;# um, square grid: 25 groups, 1.5% of the standard-cell area at 900 MHz
+set spares(pitch) 22                          ;# um, square grid: 21 groups, 1.34% of the standard-cell area placed at 900 MHz
 set spares(reach) 30                          ;# um, Manhattan, from a cell to the nearest group
 set spares(macro_margin) 3.0                  ;# um, SRAM halo and the hold buffers' band beside its pins
 set spares(share_min) 1.0                     ;# %, spare area over the other standard cells

@@ -62,23 +62,6 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer $::layers(clock_rc)
 }
 
-# GUARD BANDS
-# The stages' extraction reads some classes of path faster than sign-off's does on the same layout. Their
-# capture registers get the measured gap as extra setup uncertainty in the stages alone, so that repair
-# closes them against it; sign-off reads the constraints as they are.
-proc apply_guard_bands {} {
-  if {![info exists ::timing(setup_guard)]} {
-    return
-  }
-  foreach {pattern guard} $::timing(setup_guard) {
-    set pins [get_pins -quiet $pattern]
-    if {![llength $pins]} {
-      error "setup guard band $pattern matches no pin"
-    }
-    set_clock_uncertainty -setup [expr {$::timing(setup_uncertainty) + $guard}] $pins
-  }
-}
-
 # Behind the tree the constraints count port budgets from the built clock
 proc load_stage {odb {tree_built 0}} {
   read_libraries

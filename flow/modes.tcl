@@ -18,3 +18,20 @@ proc read_mode_constraints {mode} {
   apply_guard_bands
   set_propagated_clock [all_clocks]
 }
+
+# GUARD BANDS
+# The stages' extraction reads some classes of path faster than sign-off's does on the same layout. Their
+# capture registers get the measured gap as extra setup uncertainty in the stages alone, so that repair
+# closes them against it; sign-off reads the constraints as they are.
+proc apply_guard_bands {} {
+  if {![info exists ::timing(setup_guard)]} {
+    return
+  }
+  foreach {pattern guard} $::timing(setup_guard) {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} {
+      error "setup guard band $pattern matches no pin"
+    }
+    set_clock_uncertainty -setup [expr {$::timing(setup_uncertainty) + $guard}] $pins
+  }
+}
