@@ -531,9 +531,10 @@ Release 2.0 plan
 ----------------
 
 Release 2.0 lays out both levels afresh from the RTL of release 1.3 at 900 MHz (Enfield-MME specification,
-section Speed grade 900 MHz). The review of its plan found G1 to G5, and the specification, the flow's
-settings or the checks carry each fix. G6 was found in the trial layout of commit c236544, and G7 to G9 while
-the documents of the release were written. A run still to come is named by a marker.
+section Speed grade 900 MHz). The review of its plan found G1 to G5 (its findings F1 to F5, in that order),
+and the specification, the flow's settings or the checks carry each fix. G6 was found in the trial layout of
+commit c236544, and G7 to G9 while the documents of the release were written. Release 2.0 changes no RTL,
+so no review of an RTL change adds a row.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +555,7 @@ the documents of the release were written. A run still to come is named by a mar
        port budgets are derived again at 1.111 ns.
      - the testbench's +test=latency and +test=workload on the RTL of release 2.0 and on the synthesized and
        final netlists of both levels, in sign-off's bench and gatesim checks (run record
-       @@record_release_2_0@@)
+       Release 2.0)
    * - G2
      - ``scan_in[7]`` enters on the south edge of the head and runs across the spine to the first chain
        flip-flop of ``u_bank7``, up to about 450 um, under an input delay of 500 ps that stays absolute. Flat
@@ -563,18 +564,20 @@ the documents of the release were written. A run still to come is named by a mar
      - serious
      - Every test port is budgeted on its own. Each core chain starts at the head's flip-flop nearest its
        ``scan_in`` pin, which feeds the partition through a register path of a whole period.
-     - sign-off's port timing in ``func`` at ``mme``, where the ``scan_in`` paths read @@scan_in_port_setup@@ ps,
-       and flat timing at 1.111 ns (``make flat-timing``), both in run record @@record_release_2_0@@
+     - sign-off's port timing in ``func`` at ``mme``, which passed, where the flow's timer on sign-off's
+       parasitics (``make path-classes-mme``, which reproduces sign-off's slack) read the ``scan_in`` paths at
+       +224.4 ps, and flat timing at 1.111 ns (``make flat-timing``), both in run record
+       Release 2.0
    * - G3
      - The period stands in more files than the constraints. With the two constraint files alone changed,
        sign-off would run the testbench's workload and hold the power check at 1.25 ns, the partition's views
        and unit synthesis would stay at 1.25 ns, and the reset check would run the 2:1 ratio, whose shared
        edge and reset lengths do not fit 1.111 ns. The limits allow 1.25 ns, so sign-off would still pass.
-     - moderate
+     - serious
      - One list of the files that hold the period, changed together. Each level's sign-off configuration
        holds ``period_ns`` to at most 1.111 with a goal.
      - sign-off's power and ir checks, which run at the design files' period, and the period goals at both
-       levels (run record @@record_release_2_0@@). The reset check at the 2.25 ratio passed all 56 sequences
+       levels (run record Release 2.0). The reset check at the 2.25 ratio passed all 56 sequences
        on the RTL, and release 1.2's crossing failed its 8 (commit a347902).
    * - G4
      - Leakage recovery by slack alone. Spares are LVT by the specification and sit on no timed path, so every
@@ -587,18 +590,18 @@ the documents of the release were written. A run still to come is named by a mar
        repair stage.
      - the spare check, which holds every spare to its cell, sign-off's hold and clock checks at both levels,
        and the stage's report, which counts the LVT cells among spares and clock cells before and after (run
-       record @@record_release_2_0@@)
+       record Release 2.0)
    * - G5
      - In the trial layout the partition's spares took 1.01% of its standard-cell area, 17 groups on the 25 um
        grid, just over the floor of 1%. Any growth of the standard-cell area at 1.111 ns takes the share under
        the floor, and no check held it.
-     - moderate
+     - serious
      - The floorplan and spare check holds each level's spare area to 1 to 2% of its other standard cells,
        placed databases to the lower bound and final ones to both. The partition's group count follows its
        900 MHz area through a finer grid.
-     - ``make check-spares`` and ``make check-spares-top`` on the release build (@@bank_spare_share@@ and
-       @@top_spare_share@@), and the bad inputs ``spares_bank_share_low`` (0.84%) and ``spares_top_share_low``
-       (0.75%), which fail
+     - ``make check-spares`` and ``make check-spares-top`` on the release build (1.26% and
+       1.73%), and the bad inputs ``spares_bank_share_low`` (0.96%) and ``spares_top_share_low``
+       (0.66%), which fail
    * - G6
      - Found in the trial layout, not by the review. The flow's extraction read hold into the partitions at FF
        at +24.5 ps, over its margin of 22 ps, where sign-off read -2.4 ps. Sign-off's extraction models the
@@ -608,17 +611,18 @@ the documents of the release were written. A run still to come is named by a mar
      - Repeaters cut the trunk's long runs into pieces of at most 80 um. The hold margin into the partitions is
        set from the gap measured again on the release build.
      - sign-off's hold at FF at ``mme`` and the flow's correlation reading (``make correlation``) on the
-       release build, where the gap is @@hold_gap_partitions_ff@@ ps against a margin of
-       @@top_partition_hold_margin@@ ps (run record @@record_release_2_0@@)
+       release build, where the gap is 13.2 ps against a margin of
+       22 ps (run record Release 2.0)
    * - G7
      - ``scan_out[7]`` leaves from the last flip-flop of its chain's share of the top's flip-flops. The chain
        order runs from south to north, so that flip-flop lies at the north end of the head, up to about 230 um
        from the pin on the south edge, and the output delay of 560 ps leaves the path 516 ps.
      - minor
-     - None yet. The specification states where each chain ends. If the path fails, the chain's last
-       flip-flop is taken nearest the pin, as its first is.
-     - sign-off's port timing in ``func`` at ``mme``, where the ``scan_out`` paths read
-       @@scan_out_port_setup@@ ps (run record @@record_release_2_0@@)
+     - None needed at 1.111 ns, since the path passed with margin. The specification states where each chain
+       ends. If the path fails in a later layout, the chain's last flip-flop is taken nearest the pin, as its
+       first is.
+     - sign-off's port timing in ``func`` at ``mme``, which passed, where the flow's timer on sign-off's
+       parasitics read the ``scan_out`` paths at +97.6 ps (run record Release 2.0)
    * - G8
      - Sign-off's ir check counts each SRAM at the specification's 3 mW, its figure for 800 MHz. At 900 MHz
        the SRAMs draw about an eighth more, which the check does not see.

@@ -7,7 +7,7 @@ needs to place, power, clock, time, reset and test the block. Ports, bit layouts
 Enfield-MME interface document.
 
 Figures of release 2.0 come from the whole sign-off runs of its release build (run record
-@@record_release_2_0@@), from that build's final databases and views, and, where marked as own checks, from
+Release 2.0), from that build's final databases and views, and, where marked as own checks, from
 the own checks on the same databases. Figures of earlier releases name their run records. Release 1.3's come
 from run record Release 1.3 metal-only ECO, release 1.2's from the working build of commit eb942a7 (run record
 Release 1.2 base with spare cells), release 1.1's from its release run (run record Release 1.1) and release
@@ -26,9 +26,10 @@ ports and the cycle behaviour at every pin are unchanged (Enfield-MME specificat
   budgets).
 - Pins, their shapes, layers and order along each edge, and the die area are those of release 1.3.
   ``make check-pins`` holds the final top DEF to a table written from the final top DEF of release 1.3 (tag
-  v1.3, 818 pins in 1,422 shapes), and fails on any difference. On the release build it gave
-  @@check_pins_2_0@@. The outlines are unchanged, 112.32 x 104.76 um for the partition and 499.824 x 234.36 um
-  for the top.
+  v1.3, 818 pins in 1,422 shapes), and fails on any difference. On the release build it found all 818 pins
+  equal to the table in set, direction, use, layer, position, orientation and shape, the 726 signal pins of
+  the west edge and the 90 of the south edge in the table's order, and the die area equal. The outlines are
+  unchanged, 112.32 x 104.76 um for the partition and 499.824 x 234.36 um for the top.
 - The partition's abstract and timing views are written at 1.111 ns from its constraints, and its port
   budgets are derived again for that period (section Port budgets). A top that holds the partition must meet
   the new budgets.
@@ -40,7 +41,7 @@ ports and the cycle behaviour at every pin are unchanged (Enfield-MME specificat
 - Each core scan chain starts at a flip-flop in the head, near its ``scan_in`` pin, which then feeds the
   partition's chain (section Scan).
 - No spare cell is in use. The partition's groups lie on a finer grid than in release 1.3, and the partition
-  holds @@bank_spare_groups@@ groups and the top @@top_spare_groups@@ (section Changes in release 1.2 gives
+  holds 21 groups and the top 44 (section Changes in release 1.2 gives
   their content).
 - A leakage recovery stage swaps LVT logic with slack to its RVT twin, so the block carries fewer LVT cells
   than its timing alone would leave.
@@ -56,16 +57,16 @@ ports and the cycle behaviour at every pin are unchanged (Enfield-MME specificat
      - release 2.0
    * - setup slack at SS, ``mme_bank`` and ``mme``
      - +43.3 ps and +49.0 ps
-     - @@bank_setup_signoff@@ ps and @@top_setup_signoff@@ ps
+     - +26.2 ps and +4.4 ps
    * - hold slack, ``mme_bank`` and ``mme``
      - +7.5 ps and +6.2 ps
-     - @@bank_hold_signoff@@ ps and @@top_hold_signoff@@ ps
+     - +7.0 ps and +10.9 ps
    * - power at the workload, ``mme_bank`` and ``mme``
      - 25.1 mW and 217.0 mW
-     - @@bank_power@@ mW and @@top_power@@ mW
+     - 26.6 mW and 230.6 mW
    * - static drop, ``mme_bank`` and ``mme``
      - 0.24% and 1.21%
-     - @@bank_ir_drop@@ and @@top_ir_drop@@
+     - 0.18% and 1.28%
 
 The release 1.3 figures are those of the sign-off of its working build of commit 6bf78f2, which its release
 run rebuilt byte for byte (run record Release 1.3).
@@ -122,8 +123,8 @@ partitions and the pin plan below are those of release 1.1, which every later re
 
 The block uses every metal layer over its whole outline, signals up to M7 and its own supply mesh on M8 and M9,
 so the chip places nothing inside it and routes nothing over it. The block contains only RVT and LVT cells and
-needs no SLVT mask. The own checks found no SLVT cell among the @@top_kit_cells@@ kit cell instances of the top
-or the @@bank_kit_cells@@ of the partition, in netlist and DEF alike.
+needs no SLVT mask. The own checks found no SLVT cell among the 127,087 kit cell instances of the top
+or the 67,451 of the partition, in netlist and DEF alike.
 
 Pin plan
 ~~~~~~~~
@@ -195,12 +196,12 @@ Blockages and routing layers
      - blockages
      - seen from the level above
    * - ``mme_bank``
-     - M2 to M5 (@@bank_wire_by_layer@@)
+     - M2 to M5 (M2 36.5 mm, M3 67.0, M4 64.7, M5 51.5)
      - SRAM halos of 1.0 um on the pin side and 0.54 um elsewhere, and a soft band of 2 um beside the pins
        that only hold buffers may use
      - its abstract closes M1 to M5 over the whole outline, so the top crosses it on M6 and M7
    * - ``mme``
-     - M2 to M7 (@@top_wire_by_layer@@)
+     - M2 to M7 (M2 155.9 mm, M3 113.1, M4 175.5, M5 77.7, M6 207.2, M7 98.5)
      - a placement halo of 0.54 um round each partition
      - closed on M1 to M9
 
@@ -270,21 +271,21 @@ does. The sign-off drop times 1.125 scales every current and bounds it.
      - bound, drop x 1.125
    * - ``mme_bank``
      - 0.5%
-     - @@bank_ir_drop@@ (@@bank_ir_drop_mv@@ mV)
-     - @@bank_power@@ mW
-     - @@bank_sram_power_share@@
-     - @@bank_ir_drop_900@@
-     - @@bank_ir_drop_bound@@
+     - 0.18% (1.28 mV)
+     - 26.6 mW
+     - 83.4%
+     - 0.20% (1.42 mV)
+     - 0.21% (1.44 mV)
    * - ``mme``
      - 1.5%
-     - @@top_ir_drop@@ (@@top_ir_drop_mv@@ mV)
-     - @@top_power@@ mW, partitions included
-     - @@top_sram_power_share@@
-     - @@top_ir_drop_900@@
-     - @@top_ir_drop_bound@@
+     - 1.28% (8.98 mV)
+     - 230.6 mW, partitions included
+     - 77.1%
+     - 1.41% (9.84 mV)
+     - 1.44% (10.10 mV)
 
 In sign-off's power each SRAM counts with the power that its typical-only timing view gives at the workload,
-@@sram_view_power@@ mW, and the specification's budget of 3 mW on top. The power figures are taken from the
+2.55 to 2.56 mW, and the specification's budget of 3 mW on top. The power figures are taken from the
 testbench's sustained workload at 1.111 ns and are estimates. Release 1.3 read 0.24% (1.71 mV) and 1.21%
 (8.47 mV) of drop and 25.1 mW and 217.0 mW at 800 MHz.
 
@@ -311,9 +312,9 @@ Release 2.0 has new clock trees, so the table gives the arrivals of release 1.3 
      - fast
    * - ``mme``, ``clk``
      - 2.0
-     - @@top_clk_arrival_slow@@ ps
-     - @@top_clk_arrival_typical@@ ps
-     - @@top_clk_arrival_fast@@ ps
+     - 505.6 ps
+     - 368.5 ps
+     - 289.5 ps
    * -
      - 1.3
      - 488.8 ps
@@ -321,9 +322,9 @@ Release 2.0 has new clock trees, so the table gives the arrivals of release 1.3 
      - 280.0 ps
    * - ``mme``, ``cfg_clk``
      - 2.0
-     - @@top_cfg_arrival_slow@@ ps
-     - @@top_cfg_arrival_typical@@ ps
-     - @@top_cfg_arrival_fast@@ ps
+     - 93.1 ps
+     - 66.1 ps
+     - 51.3 ps
    * -
      - 1.3
      - 110.2 ps
@@ -331,9 +332,9 @@ Release 2.0 has new clock trees, so the table gives the arrivals of release 1.3 
      - 61.2 ps
    * - ``mme_bank`` alone, ``clk``
      - 2.0
-     - @@bank_clk_arrival_slow@@ ps
-     - @@bank_clk_arrival_typical@@ ps
-     - @@bank_clk_arrival_fast@@ ps
+     - 221.9 ps
+     - 161.9 ps
+     - 128.2 ps
    * -
      - 1.3
      - 223.4 ps
@@ -344,9 +345,9 @@ The chip gets the whole budget of a port when its own registers on that port are
 arrival. A chip that balanced its port registers to release 1.3 must balance them again to the release 2.0
 figures above.
 
-Sign-off read @@top_clock_skew@@ ps of clock skew over the top's registers, against 23.6 ps in release 1.3. At
-the slow corner every port register of ``clk`` is clocked within @@top_port_offset_clk@@ ps of its mean and
-every port register of ``cfg_clk`` within @@top_port_offset_cfg@@ ps, against limits of 55.6 ps and 125 ps (5%
+Sign-off read 26.8 ps of clock skew over the top's registers, against 23.6 ps in release 1.3. At
+the slow corner every port register of ``clk`` is clocked within 13.9 ps of its mean and
+every port register of ``cfg_clk`` within 5.9 ps, against limits of 55.6 ps and 125 ps (5%
 of each period). Release 1.3 read 10.7 ps on ``clk`` against a limit of 62.5 ps.
 
 The partition's timing views give its clock insertion as a table over the slew at its ``clk`` pin. At a slew of
@@ -363,9 +364,9 @@ The partition's timing views give its clock insertion as a table over the slew a
      - fast
    * - earliest
      - 2.0
-     - @@bank_insertion_earliest_slow@@ ps
-     - @@bank_insertion_earliest_typical@@ ps
-     - @@bank_insertion_earliest_fast@@ ps
+     - 179.1 ps
+     - 135.0 ps
+     - 109.9 ps
    * -
      - 1.3
      - 179.9 ps
@@ -373,9 +374,9 @@ The partition's timing views give its clock insertion as a table over the slew a
      - 110.1 ps
    * - latest (a flip-flop)
      - 2.0
-     - @@bank_insertion_latest_slow@@ ps
-     - @@bank_insertion_latest_typical@@ ps
-     - @@bank_insertion_latest_fast@@ ps
+     - 241.2 ps
+     - 177.1 ps
+     - 141.2 ps
    * -
      - 1.3
      - 239.8 ps
@@ -386,8 +387,11 @@ A top that holds the partition balances its own registers to the partition's ins
 says in section Clocks, and must balance them again to the release 2.0 figures.
 
 Sign-off's timing reports of ``mme`` show the clock arrival at the partitions' ``clk`` pins on the paths that
-start or end in a partition. In release 2.0 they read @@bank_pin_arrival_slow@@ ps at the slow corner (late
-arrival) and @@bank_pin_arrival_fast@@ ps at the fast corner (early arrival). The trunk has repeaters every
+start or end in a partition. In release 2.0 the eight pins are clocked at 307.2 ps (``u_bank7``) to 356.9 ps
+(``u_bank5``) at the slow corner and at 193.2 to 224.9 ps at the fast corner, read by the flow's timer on
+sign-off's parasitics (``make correlation``, which reproduces sign-off's slack), against a mean arrival at the
+top's own registers of 505.6 and 289.5 ps; the partitions' own insertion (below) brings their registers to
+that mean. The trunk has repeaters every
 80 um or less, because sign-off's extraction puts a long wire's load further out than the flow's and, without
 them, clocked ``u_bank0`` 22 ps later at FF than the flow in the trial layout (Enfield-MME specification,
 section Speed grade 900 MHz). In release 1.3 sign-off clocked ``u_bank7/clk`` at 356.3 ps at the slow corner
@@ -496,13 +500,13 @@ arrival at the partition's registers, with the same driver and load.
      -
 
 In ``shift`` every partition port has 2 ns. Flat timing checks the joined paths across the partition's pins. On
-the top with all eight partitions and their parasitics it gave @@flat_setup_slow@@ ps of setup at the slow
-corner and @@flat_hold_fast@@ ps of hold at the fast corner in ``func`` (own checks on the same databases,
-``make flat-timing``). The worst register paths into a partition have @@flat_into_bank_setup@@ ps of setup and
-@@flat_into_bank_hold@@ ps of hold, and those out of a partition have @@flat_out_of_bank_setup@@ ps and
-@@flat_out_of_bank_hold@@ ps. Paths from and to the top's ports are reported apart, because in the flat reading
+the top with all eight partitions and their parasitics it gave +4.8 ps of setup at the slow
+corner and +7.1 ps of hold at the fast corner in ``func`` (own checks on the same databases,
+``make flat-timing``). The worst register paths into a partition have +4.8 ps of setup and
++35.5 ps of hold, and those out of a partition have +22.0 ps and
++67.8 ps. Paths from and to the top's ports are reported apart, because in the flat reading
 their budgets count from the mean arrival of every register, the partitions' included. They have
-@@flat_ports_setup@@ ps of setup and @@flat_ports_hold@@ ps of hold. Release 1.3 read +49.0 ps and +5.8 ps, and
++59.0 ps of setup and +12.4 ps of hold. Release 1.3 read +49.0 ps and +5.8 ps, and
 +20.5 ps of setup on the ports, from ``scan_in[7]`` into ``u_bank7``.
 
 Resets
@@ -561,8 +565,8 @@ In the reset check of commit a347902 the RTL passed all 56 sequences, and releas
 that it must fail, in RTL and as a synthesized netlist. Those are every sequence that releases the core first
 and, with the configuration side first, those with ``clk`` stopped or starting 20 or 200 ``cfg_clk`` cycles
 late. From random starts (seeds 1 to 6) the RTL passed all 96 runs, and release 1.2 failed 8 of 30 core-first
-and 9 of 18 configuration-first runs. All 21 mutants were killed. On the final netlists of the release build
-the check gave @@reset_check_netlist_2_0@@.
+and 9 of 18 configuration-first runs. All 21 mutants were killed. On the release build the final top netlist
+passed all 56 sequences, and release 1.2's crossing, synthesized, failed its 8 there too.
 
 Scan
 ----
@@ -583,7 +587,7 @@ tester drives the resets directly.
    * - 8 of ``mme``
      - ``scan_in[k]`` to ``scan_out[k]``
      - ``clk``
-     - @@core_chain_lengths@@
+     - 5,932 or 5,933: 810 or 811 of the top's and the partition's 5,122
    * - 1 of ``mme``
      - ``cfg_scan_in`` to ``cfg_scan_out``
      - ``cfg_clk``
@@ -601,8 +605,8 @@ synchronizer flip-flops were in no chain. No spare flip-flop is in a chain.
 
 The scan shift simulation (``make scan-check``, own checks on the same databases) shifts a pattern through
 every chain of both levels. It also finds the polarity of each chain, which changes with every layout. In
-release 2.0 the top's chains @@inverting_core_chains@@ invert the data, and the configuration chain
-@@cfg_chain_polarity@@. In the partition alone, chains @@inverting_bank_chains@@ invert it. In release 1.3 the
+release 2.0 the top's chains 1, 3, 4, 6 and 7 invert the data, and the configuration chain
+passes it unchanged. In the partition alone, chains 1 and 3 invert it. In release 1.3 the
 top's chains 0, 3 and 7 inverted the data (run record Release 1.3 metal-only ECO).
 
 Configuration ring

@@ -1457,9 +1457,8 @@ both levels. Leakage is that of the standard cells at the slow corner, and timin
      - 10 s
      - 19 s
 
-The release build's figures are @@bank_lvt_cells_final@@ and @@top_lvt_cells_final@@ LVT logic cells,
-@@bank_lvt_share_final@@ and @@top_lvt_share_final@@ of logic area, and @@bank_leakage_final@@ and
-@@top_leakage_final@@ uW of standard-cell leakage at SS (run record @@record_release_2_0@@).
+On the release build the stage left 568 and 2,955 LVT logic cells, 1.70% and 9.42% of logic area, and 59.6
+and 165.3 uW of standard-cell leakage at SS (run record Release 2.0 leakage recovery).
 
 Margins
 ~~~~~~~
@@ -1480,12 +1479,12 @@ the difference between its reading and sign-off's.
      - 5 ps
      - hold after the clock tree
    * - ``route(hold_margin)``
-     - @@bank_route_hold_margin@@ ps
-     - @@top_route_hold_margin@@ ps
+     - 5 ps
+     - 12 ps
      - hold after routing and in the ECO stage
    * - ``route(partition_hold_margin)``
      -
-     - @@top_partition_hold_margin@@ ps
+     - 22 ps
      - paths into the partitions, which carry the correlation gap below
    * - ``route(skew_setup_floor)``
      - 20 ps
@@ -1509,10 +1508,10 @@ On setup the flow read the top's worst path, from the issue loop into a request 
 
 The lumping error of a piece of wire grows with the square of its length. Repeaters therefore cut the trunk's
 long runs into pieces of at most 80 um (``cts(trunk_segment)``, ``flow/clock.tcl``). The gap that remains is
-measured again on the release build, where the flow read @@hold_gap_partitions_ff@@ ps more hold slack into
-the partitions at FF than sign-off, and the hold margin into the partitions covers it. The timer's own sign-off aim
-(``timing(signoff_aim)``) adds crosstalk on long wires, and on the trial it read the spine's paths 200 to
-550 ps worse than sign-off, whose timer has no crosstalk. The flow does not use it.
+measured again on the release build, where the flow read 13.2 ps more hold slack into the partitions at FF
+than sign-off (+50.4 against +37.2 ps), and the hold margin of 22 ps into the partitions covers it. The
+timer's own sign-off aim (``timing(signoff_aim)``) adds crosstalk on long wires, and on the trial it read the
+spine's paths 200 to 550 ps worse than sign-off, whose timer has no crosstalk. The flow does not use it.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -1534,8 +1533,8 @@ Spares follow section Spare cells, with the partition's grid below, and none is 
 check holds each level's spare area to 1 to 2% of the area of its other standard cells (``spares(share_min)``
 and ``spares(share_max)``), with taps, fill and decap left out. A placed database is held to the lower bound
 only, because clock and hold buffers come later and the share only falls. The final database is held to both.
-``tests/cases/spares_bank_share_low.txt`` (four groups deleted, 0.84%) and ``spares_top_share_low.txt``
-(30 groups deleted, 0.75%) are its bad inputs, and both fail.
+``tests/cases/spares_bank_share_low.txt`` (six groups deleted, 0.96%) and ``spares_top_share_low.txt``
+(30 groups deleted, 0.66%) are its bad inputs, and both fail.
 
 In the trial layout the partition read 1.01%, with 17 groups on its 25 um grid, just over the floor (design
 review G5). The group count therefore follows the standard-cell area at 900 MHz, through a finer pitch of the
@@ -1551,15 +1550,15 @@ partition's grid.
      - spare area
      - share of standard-cell area
    * - ``mme_bank``
-     - @@bank_spare_pitch@@ um
-     - @@bank_spare_groups@@
-     - @@bank_spare_area@@ um2
-     - @@bank_spare_share@@ of @@bank_std_cell_area@@ um2
+     - 22 um
+     - 21
+     - 49.0 um2
+     - 1.26% of 3,884.2 um2
    * - ``mme``
      - 30 um over the head and the spine, 15 um over the busiest units
-     - @@top_spare_groups@@
-     - @@top_spare_area@@ um2
-     - @@top_spare_share@@ of @@top_std_cell_area@@ um2
+     - 44
+     - 102.6 um2
+     - 1.73% of 5,926.9 um2
 
 The reach follows as at 1.25 ns (section Placement of the groups). A spare wired in metal alone at a distance D
 adds about 15 + 2.0 D + 0.0055 D^2 ps at SS, about 80 ps at D = 30 um. These are figures of the kit's cells and
@@ -1575,11 +1574,11 @@ flow's extraction, have this register-path setup slack:
      - median
      - 25th percentile
    * - ``mme_bank``
-     - @@bank_register_slack_median@@ ps
-     - @@bank_register_slack_p25@@ ps
+     - 172.6 ps
+     - 114.7 ps
    * - ``mme``
-     - @@top_register_slack_median@@ ps
-     - @@top_register_slack_p25@@ ps
+     - 348.6 ps
+     - 233.2 ps
 
 The reach of 30 um (``spares(reach)``) holds while the 25th percentile stays above the 80 ps that a spare
 adds at that distance. A spare wired in metal alone then still meets the 1.111 ns cycle on a typical path.
