@@ -329,3 +329,56 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - databases equal to row 30's; base equal to release 1.2's
      - release-1.3
+   * - 32
+     - both, release 2.0 trial at 1.111 ns on the release 1.3 floorplan, commit c236544
+     - detailed route and ECO stage; ``signoff run --only timing``
+     - bank +3.5, top -12.6 (flow); bank +5.0, top +7.2 (sign-off)
+     - top -46.2 (flow)
+     - bank +5.6, top +11.3 (flow); bank +4.3, top -2.4 (sign-off)
+     - not recorded
+     - not recorded
+     - bank 22,448 cells, top 27,277 at synthesis
+     - release-2.0-trial
+   * - 33
+     - both, attempt 1: chain-head flip-flops, trunk repeaters, leakage stage, skew floor, partition reset
+       budget, repair price 10 at both levels
+     - partition to sign-off timing; top detailed route stopped with about 150,000 markers
+     - bank +26.3 (flow), +30.8 (sign-off)
+     - \-
+     - bank +7.8 (sign-off)
+     - \-
+     - top about 150,000 markers (8,717 buffers on the spine)
+     - \-
+     - release-2.0-closure
+   * - 34
+     - top, attempt 1b: stock repair price at the top, commit b1f2e77
+     - ECO stage; ``signoff run --only timing``
+     - -7.6 (flow), -0.7 (sign-off)
+     - \-
+     - +11.8 (flow), +10.9 (sign-off)
+     - not recorded
+     - not recorded
+     - \-
+     - release-2.0-closure
+   * - 35
+     - both, attempt 2: guard band on the return registers, partition spares on 22 um, commits d8b9401 and
+       55e2eac
+     - ECO stage; ``signoff run --only timing``
+     - bank +26.6, top -4.5 (flow); bank +26.2, top +4.4 (sign-off)
+     - top -6.2 (flow)
+     - bank +5.9, top +11.5 (flow); bank +7.0, top +10.9 (sign-off)
+     - not recorded
+     - not recorded
+     - bank 58.7%; top LVT logic 28.8% to 9.4% of logic area by the leakage stage
+     - release-2.0-closure
+   * - 36
+     - both, working build of attempt 2 (commit 55e2eac), whole sign-off with ``--record``
+     - SIGNOFF PASS at ``mme_bank``; at ``mme`` equiv and rtl failed on the 8 rewired first scan inputs of the
+       partitions, which commit 9f35f82 holds; ``--only equiv`` and ``--only rtl`` then passed
+     - bank +26.2, top +4.4 (sign-off)
+     - 0
+     - bank +7.0, top +10.9 (sign-off)
+     - not recorded
+     - 0
+     - top 230.6 mW, drop 1.28%
+     - release-2.0
