@@ -103,7 +103,8 @@ equal release 1.3's, run record Release 2.0), and 2.0's from the working build o
 At 900 MHz the partition holds 104 fewer LVT cells than release 1.3 but more LVT area, since its repair
 upsized the cells that stayed LVT, and its leakage rose by 7%; its SRAMs' leakage is not in these figures.
 The top holds less than a third of release 1.3's LVT cells and 57% of its standard-cell leakage: release 1.3
-had no recovery stage. Power at the workload, from sign-off, is in run record Release 2.0.
+had no recovery stage. Power at the workload, from sign-off, is 26.6 mW for the partition and 230.6 mW for the
+top, against release 1.3's 25.1 and 217.0 mW at 800 MHz (run record Release 2.0).
 
 What was not done
 -----------------

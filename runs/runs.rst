@@ -382,3 +382,23 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - top 230.6 mW, drop 1.28%
      - release-2.0
+   * - 37
+     - both, release run of cf791bf (tag v2.0) from a clean checkout
+     - sign-off under the release bars; SIGNOFF PASS at both levels, own checks pass
+     - bank +26.2, top +4.4
+     - 0
+     - bank +7.0, top +10.9
+     - not recorded
+     - 0
+     - databases equal to row 36's byte for byte
+     - release-2.0
+   * - 38
+     - both, release 1.3 from a clean clone at tag v1.3
+     - ``make layout`` at 4 threads, 12 min 4 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - metal-only ECO DEF and netlist equal release 1.3's; base equal to release 1.2's ten files
+     - release-2.0

@@ -24,7 +24,11 @@ databases. Its databases equal byte for byte those that `make layout` builds fro
 whose changes since 55e2eac move no cell or wire (run record Release 2.0). That sign-off passed at `mme_bank`;
 at `mme` it failed equiv and rtl on the 8 first scan inputs of the partitions, which the layout rewires to the
 new chain-head flip-flops, and passed both on the same databases once the configuration held those inputs with
-`scan_en` (commit 9f35f82). The release run is recorded in run record Release 2.0.
+`scan_en` (commit 9f35f82). The release run of `make signoff RELEASE=1` from a clean checkout of commit
+cf791bf, tagged v2.0, with an empty build folder, built the same databases byte for byte (GDS equal in
+content) and gave SIGNOFF PASS at both levels under the release bars, the period goals and the record check
+included, and the own checks passed, in 1 h 53 min at 8 threads with a peak of 10.2 GB (run record Release
+2.0).
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
@@ -45,7 +49,7 @@ new chain-head flip-flops, and passed both on the same databases once the config
 | cells at synthesis, against the planned size | 22,000 / 26,828 | 22,450 | 27,075 | sign-off, size |
 | power at the workload (estimate, SRAM views typical only) | (none) | 26.6 mW | 230.6 mW | sign-off, power |
 | LVT cells, standard-cell leakage at SS | LVT only where a path needs it | 936 (3.95% of area), 59.6 uW | 3,380 (11.26% of area), 165.5 uW | own count, `make vt-report-LEVEL` |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (working build) | equiv and rtl failed, then passed with `--only` (working build) | sign-off, working build |
+| sign-off verdict, under the release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run of cf791bf (tag v2.0) |
 
 Against release 1.3 (800 MHz): setup +43.3 and +49.0 ps, hold +7.5 and +6.2 ps, power 25.1 and 217.0 mW,
 drop 0.24% and 1.21%, and 1,040 and 11,007 LVT cells with 55.8 and 287.9 uW of standard-cell leakage (the
@@ -82,7 +86,9 @@ Closed:
   metal-only ECO DEF and netlist equal release 1.3's byte for byte (the SHA-256 that run record Release 1.3
   gives), and `make check-base` found its base equal to the ten files of the release 1.2 run (run record
   Release 2.0).
-- CI (`.ci/run`, which runs `make ci`) on a clean clone: to be run on the release commit.
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 2c45d7a with an empty HOME in 16 min 57 s at
+  6 threads, while the release layout shared the machine; the commits since change documents and records
+  only.
 - Earlier closures stand: spare cells on both levels (release 1.2) with the metal-only ECO stage kept as the
   procedure for a later change (release 1.3), the ring node of release 1.1, the queue at depth 19 with
   one-hot pointers, and the router's markers mended in the route and ECO stages.
