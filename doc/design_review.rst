@@ -590,7 +590,7 @@ so no review of an RTL change adds a row.
        repair stage.
      - the spare check, which holds every spare to its cell, sign-off's hold and clock checks at both levels,
        and the stage's report, which counts the LVT cells among spares and clock cells before and after (run
-       record Release 2.0)
+       record Release 2.0 leakage recovery: 252 and 528 spare cells and 368 and 423 clock cells keep LVT)
    * - G5
      - In the trial layout the partition's spares took 1.01% of its standard-cell area, 17 groups on the 25 um
        grid, just over the floor of 1%. Any growth of the standard-cell area at 1.111 ns takes the share under

@@ -197,7 +197,8 @@ Hand-off
 --------
 
 ``make handoff-views`` in the release checkout, after the release run, wrote 37 files, 828 MB, in 1 min 21 s,
-with a manifest that names commit cf791bf and a clean tree: both levels' GDS, final and power netlists, synthesized netlists,
-DEF, SPEF at three corners, each mode's constraints with the budgets as numbers and the source constraints,
-the partition's LEF and its three Liberty views at 1.111 ns, and the set-up script and lists. The top's source
+with a manifest that names commit cf791bf and a clean tree: both levels' GDS, final and power netlists,
+synthesized netlists, DEF, SPEF at three corners, each mode's constraints with the budgets as numbers and the
+source constraints, the partition's LEF and its three Liberty views at 1.111 ns, and the set-up script and
+lists. The top's source
 constraints are ``mme.sdc`` alone again, one file fewer than in release 1.3.

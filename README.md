@@ -86,9 +86,9 @@ Closed:
   metal-only ECO DEF and netlist equal release 1.3's byte for byte (the SHA-256 that run record Release 1.3
   gives), and `make check-base` found its base equal to the ten files of the release 1.2 run (run record
   Release 2.0).
-- CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 2c45d7a with an empty HOME in 16 min 57 s at
-  6 threads, while the release layout shared the machine; the commits since change documents and records
-  only.
+- CI (`.ci/run`, which runs `make ci`) passed on a clean clone of 8738dd9 with an empty HOME, alone on the
+  machine, in 20 min 22 s at 6 threads with a peak of 2.2 GB (exit 0); a clone of 2c45d7a passed in 16 min
+  57 s while the release layout shared the machine. Later commits change documents only.
 - Earlier closures stand: spare cells on both levels (release 1.2) with the metal-only ECO stage kept as the
   procedure for a later change (release 1.3), the ring node of release 1.1, the queue at depth 19 with
   one-hot pointers, and the router's markers mended in the route and ECO stages.
