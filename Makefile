@@ -14,6 +14,7 @@ include scripts/checks.mk
 include scripts/eco_checks.mk
 include flow/handoff.mk
 include flow/correlation.mk
+include scripts/power_breakdown.mk
 
 # SIGN-OFF
 # Each partial run gets a folder of its own, since a run empties its folder first.
