@@ -14,6 +14,16 @@ set_propagated_clock [all_clocks]
 read_spef -corner $corner $routed_dir/${level}_$corner.spef
 
 report_to view_$corner.rpt report_clock_latency
+
+# The registers' mean arrival is the figure that the top, and the chip, balance to
+source $flow_dir/clock.tcl
+check_sram_clocks
+file delete $stage_dir/sram_clock_$corner.rpt
+lassign [report_sram_clock_arrival $corner sram_clock_$corner.rpt] earliest mean latest
+set channel [open $stage_dir/register_arrival_$corner.txt w]
+puts $channel [format "mean %.2f ps\nearliest %.2f ps\nlatest %.2f ps" $mean $earliest $latest]
+close $channel
+
 write_timing_model -corner $corner -library_name ${level}_$corner -cell_name $level $stage_dir/${level}_$corner.lib
 
 # The abstract closes every layer that the partition uses, so the top crosses it on M6 and M7 only

@@ -75,18 +75,18 @@ proc build_trunk {pins} {
 
 # Mean of the earliest and latest clock tree delay inside the partition, at the lowest input slew of
 # its view's tables
-proc partition_insertion {lib} {
-  set text [read [set channel [open $lib]]]
+# The partition's registers' mean clock arrival at one corner, which its flow writes beside its views.
+# The views' shortest and longest clock paths take in the SRAMs' gated clocks, which need not lie
+# among the registers', so their mean is not used.
+proc partition_insertion {corner} {
+  set path [file join [file dirname $::env(BLOCK_LIB_SLOW)] register_arrival_$corner.txt]
+  set channel [open $path]
+  set text [read $channel]
   close $channel
-  set times {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(\w+\) \{\s*values\("([-0-9.e]+)}]
-    if {![regexp $pattern $text -> first]} {
-      error "no $type in $lib"
-    }
-    lappend times $first
+  if {![regexp {^mean ([-0-9.]+)\s} $text -> mean]} {
+    error "no mean arrival in $path"
   }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+  return $mean
 }
 
 proc clock_arrival {pin corner} {
@@ -115,7 +115,7 @@ proc balance_trunk {estimate} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm clk] getNet]
-  set insertion [partition_insertion $::env(BLOCK_LIB_SLOW)]
+  set insertion [partition_insertion slow]
   set pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -161,4 +161,93 @@ proc balance_trunk {estimate} {
     }
   }
   return $gap
+}
+
+# SRAM CLOCKS
+# Every SRAM clock pin hangs on a clock buffer of its own, fed by the SRAM's gate alone, whose clock
+# input is on the register tree
+proc check_sram_clocks {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match "fakeram*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set net [[$inst findITerm clk] getNet]
+    set buffer [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$buffer eq "NULL" || [[[$buffer getInst] getMaster] getName] ne $::cts(sram_clock_buffer)
+        || [llength [$net getITerms]] != 2} {
+      error "$name/clk is not on a $::cts(sram_clock_buffer) of its own"
+    }
+    set gated [[[$buffer getInst] findITerm A] getNet]
+    set gate [expr {$gated eq "NULL" ? "NULL" : [$gated getFirstOutput]}]
+    if {$gate eq "NULL" || [[[$gate getInst] getMaster] getName] ne $::setup(clock_gate)
+        || [llength [$gated getITerms]] != 2} {
+      error "the clock buffer of $name is not fed by a $::setup(clock_gate) gate of its own"
+    }
+    set tree [[[$gate getInst] findITerm CLK] getNet]
+    if {$tree eq "NULL" || [$tree getSigType] ne "CLOCK"} {
+      error "the gate of $name is not on the clock tree"
+    }
+    incr count
+  }
+  if {$count != 4} {
+    error "expected four SRAM clocks, found $count"
+  }
+  puts "SRAM clocks: $count gated, each on its own buffer"
+}
+
+# Clock arrival at every register's clock pin at one corner, SRAMs apart
+proc register_arrivals {corner} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+    if {![string match "fakeram*" $master] && ![catch {clock_arrival [get_full_name $pin] $corner} arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no register clock arrival at $corner"
+  }
+  return $arrivals
+}
+
+proc mean_register_arrival {corner} {
+  set arrivals [register_arrivals $corner]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# The SRAMs' clock arrival against the registers' earliest, mean and latest at one corner. An SRAM
+# clocked far from the registers costs hold at its inputs or time on its read path.
+proc report_sram_clock_arrival {corner file} {
+  set registers [register_arrivals $corner]
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "fakeram*" [[$inst getMaster] getName]]} {
+      lappend srams [$inst getName]/clk
+    }
+  }
+  if {[llength $srams] != 4} {
+    error "SRAM clock arrival: [llength $srams] SRAMs"
+  }
+  set earliest [tcl::mathfunc::min {*}$registers]
+  set latest [tcl::mathfunc::max {*}$registers]
+  set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
+  set channel [open $::stage_dir/$file a]
+  puts $channel [format "%s registers %d earliest %.1f mean %.1f latest %.1f ps" \
+    $corner [llength $registers] $earliest $mean $latest]
+  set outside {}
+  foreach pin $srams {
+    set arrival [clock_arrival $pin $corner]
+    puts $channel [format "%s %s %.1f ps, %+.1f from the mean" $corner $pin $arrival [expr {$arrival - $mean}]]
+    if {abs($arrival - $mean) > $::cts(sram_clock_window)} {
+      lappend outside $pin
+    }
+  }
+  close $channel
+  if {[llength $outside]} {
+    error "SRAM clock more than $::cts(sram_clock_window) ps from the registers' mean at $corner: $outside"
+  }
+  return [list $earliest $mean $latest]
 }

@@ -76,6 +76,12 @@ set cts(setup_margin) 0
 set cts(hold_margin) 5                     ;# ps, for the flat-timing difference at the top
 set cts(slew_margin) 20                    ;# percent of each limit
 set cts(cap_margin) 10
+set cts(sram_clock_buffer) BUFx8_ASAP7_75t_R ;# 38 ps of slew into the macro's clock pin at TT
+set cts(sram_buffer_offset) 1.6            ;# um from the SRAM clock pin, past the halo
+set cts(sram_gate_offset) 1.2              ;# um from the buffer
+set cts(sram_tap_reach) 50                ;# um, Manhattan, from a gate to the tree buffer that feeds it
+set cts(sram_tap_trials) 40               ;# nearest tree buffers tried for each gate
+set cts(sram_clock_window) 30             ;# ps, an SRAM clock from the registers' mean, at every corner
 
 # ROUTING
 set route(setup_margin) 0

@@ -17,7 +17,8 @@ SDC_mme ?= constraints/mme.sdc
 
 # The top reads the partition through its abstract and one timing view a corner
 BLOCK_VIEWS := $(BUILD)/mme_bank/views
-BLOCK_FILES_mme := $(BLOCK_VIEWS)/mme_bank.lef $(BLOCK_VIEWS)/mme_bank_slow.lib $(BLOCK_VIEWS)/mme_bank_fast.lib
+BLOCK_FILES_mme := $(BLOCK_VIEWS)/mme_bank.lef $(BLOCK_VIEWS)/mme_bank_slow.lib $(BLOCK_VIEWS)/mme_bank_fast.lib \
+	$(BLOCK_VIEWS)/register_arrival_slow.txt
 BLOCK_ENV_mme := BLOCK_LEF=$(BLOCK_VIEWS)/mme_bank.lef \
 	BLOCK_LIB_SLOW=$(BLOCK_VIEWS)/mme_bank_slow.lib BLOCK_LIB_FAST=$(BLOCK_VIEWS)/mme_bank_fast.lib
 
@@ -116,6 +117,8 @@ $(BUILD)/mme_bank/views/mme_bank_%.lib: $(BUILD)/mme_bank/views/inputs.sha
 		|| { tail -n 40 $(@D)/abstract_$*.log; exit 1; }
 
 $(BUILD)/mme_bank/views/mme_bank.lef: $(BUILD)/mme_bank/views/mme_bank_slow.lib
+$(BUILD)/mme_bank/views/register_arrival_%.txt: $(BUILD)/mme_bank/views/mme_bank_%.lib
+	@test -s $@
 
 # CONGESTION MAP
 # Routing demand of the placed top, estimated from each net's pins, drawn outside the partitions

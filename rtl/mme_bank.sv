@@ -220,10 +220,20 @@ module mme_bank
   );
 
   // SRAMS
-  // Row bits 9:8 select the SRAM and bits 7:0 the word.
+  // Row bits 9:8 select the SRAM and bits 7:0 the word. Each SRAM is clocked only in the cycles
+  // that its registered enable is set, so rd_out holds its last word between enables.
   for (genvar s = 0; s < SRAMS_PER_BANK; s++) begin : g_sram
-    mme_sram u_sram (
+    logic sram_clk;
+
+    mme_clock_gate u_gate (
       .clk (clk),
+      .enable (sram_enable[s]),
+      .scan_en (scan_en),
+      .gated_clk (sram_clk)
+    );
+
+    mme_sram u_sram (
+      .clk (sram_clk),
       .enable (sram_enable[s]),
       .write (sram_write[s]),
       .address (sram_address[s]),

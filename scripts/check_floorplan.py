@@ -275,6 +275,41 @@ def check_partition(design, settings, sizes, chains, check):
     check_chains(design, settings, chains, check)
 
 
+def check_sram_clocks(design, settings, sizes, gate_master, check, final):
+    # Each SRAM's clock comes from a gate of its own, and after the tree from a clock buffer of its own
+    # beside the macro's pin edge, which that gate alone feeds from beside the buffer
+    cells = {name: (master, x, y) for name, master, x, y, *_ in design["components"]}
+    net_of = {pin: net for net, pins in design["nets"].items() for pin in pins}
+
+    def sole_driver(name, pin, master, output):
+        others = [other for other in design["nets"].get(net_of.get((name, pin)), []) if other != (name, pin)]
+        if len(others) == 1 and others[0][1] == output and cells.get(others[0][0], ("",))[0] == master:
+            return others[0][0]
+        return None
+
+    buffer_master = settings["cts(sram_clock_buffer)"]
+    reach = float(settings["cts(sram_buffer_offset)"]) + float(settings["cts(sram_gate_offset)"]) + 2.0
+    width, height = sizes.get("fakeram_256x64", (0.0, 0.0))
+    for name, (master, x, y) in cells.items():
+        if master != "fakeram_256x64":
+            continue
+        if not final:
+            gate = sole_driver(name, "clk", gate_master, "GCLK")
+            check.expect(gate is not None, f"{name} has a clock gate of its own ({gate_master})")
+            continue
+        buffer = sole_driver(name, "clk", buffer_master, "Y")
+        check.expect(buffer is not None, f"{name} has a clock buffer of its own ({buffer_master})")
+        gate = buffer and sole_driver(buffer, "A", gate_master, "GCLK")
+        check.expect(gate is not None, f"the clock buffer of {name} has a clock gate of its own ({gate_master})")
+        if not gate:
+            continue
+        for cell in (buffer, gate):
+            cell_x, cell_y = cells[cell][1:]
+            edge = min(abs(cell_x - x), abs(cell_x - x - width))
+            near = edge <= reach and y - reach <= cell_y <= y + height + reach
+            check.expect(near, f"{cell} is within {reach:.1f} um of the pin edge of {name}")
+
+
 def check_chains(design, settings, chains, check, separate=(), stitched=()):
     # Chains of another clock domain are counted apart and not balanced against the core's
     count = int(settings["scan(chains)"])
@@ -660,6 +695,7 @@ def run(args, stage, final, overrides, chain_list=None, tables=None, placed_fina
         if final is None:
             if args.level == "mme_bank":
                 check_partition(placed, settings, library["sizes"], chains, check)
+                check_sram_clocks(placed, settings, library["sizes"], setup["clock_gate"][0], check, False)
             else:
                 check_top(placed, settings, library["sizes"], chains, check)
             check_spares(placed, settings, library, chains, args.level, check)
@@ -673,6 +709,9 @@ def run(args, stage, final, overrides, chain_list=None, tables=None, placed_fina
             check_spares(design, settings, library, chains, args.level, check, patch)
             check_share(design, settings, library, not placed_final, check)
             check_final(placed, design, prefix, check)
+            if args.level == "mme_bank":
+                check_sram_clocks(design, settings, library["sizes"], setup["clock_gate"][0], check,
+                                  not placed_final)
             if patch:
                 check_patch(placed, design, settings, library, patch, check)
     except Unreadable as error:
