@@ -11,6 +11,11 @@ gds = "build/mme/gds/mme.gds"
 figure = "period_ns"
 max = 1.111
 
+# Power at the workload: 75% of release 2.0's 230.6 mW
+[[goal]]
+figure = "power_mw"
+max = 172.9
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mme.sdc"]

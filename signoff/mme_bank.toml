@@ -11,6 +11,11 @@ gds = "build/mme_bank/gds/mme_bank.gds"
 figure = "period_ns"
 max = 1.111
 
+# Power at the workload: the top's 172.9 mW, less the top's own 17.6 mW, over eight partitions
+[[goal]]
+figure = "power_mw"
+max = 19.4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mme_bank.sdc"]
