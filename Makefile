@@ -15,6 +15,7 @@ include scripts/eco_checks.mk
 include flow/handoff.mk
 include flow/correlation.mk
 include scripts/power_breakdown.mk
+include scripts/sram_read.mk
 
 # SIGN-OFF
 # Each partial run gets a folder of its own, since a run empties its folder first.
