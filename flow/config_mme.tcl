@@ -121,6 +121,7 @@ set cts(cap_margin) 10
 # ROUTING
 set route(setup_margin) 0
 set route(skew_setup_floor) 20            ;# ps, least setup slack that clock sizing for port skew may leave
+set route(eco_setup_margin) 2             ;# ps, setup repair on the extraction, guard bands included
 set route(hold_margin) 12                  ;# ps; sign-off reads hold into the partitions 9.5 ps shorter at FF
 # Sign-off clocked the partitions through the trunk 13 ps later at FF than this flow on the first release 1.2
 # layout, and missed hold into u_bank4 by 8.3 ps where the flow read +8.9 ps

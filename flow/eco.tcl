@@ -236,6 +236,16 @@ for {set round 0} {$round < 8} {incr round} {
   replace_cell $inst $choice
 }
 
+# SETUP
+# Repair ahead of detailed routing times the top's return and take paths on global-route estimates, some
+# 60 ps worse than the extraction reads them, and stops short of its target there, so a few ends can still
+# miss on the extraction. Where the level sets a margin, they are repaired here on the extraction, a few
+# cells at a time and with no cell moved, so that the routing changes stay small. Hold is repaired after.
+if {[info exists route(eco_setup_margin)] && [worst_slack -max] < $route(eco_setup_margin)} {
+  repair_timing -setup -setup_margin $route(eco_setup_margin) -few_cells -skip_cell_moves -skip_remap
+  report_to start.rpt report_worst_slack -max
+}
+
 # HOLD
 # The margin covers the extraction's difference to sign-off's at the fast corner: sign-off reads the clk
 # trunk 6 to 9 ps later at the partitions' clk pins and the worst hold path into them 9.5 ps shorter
