@@ -240,7 +240,12 @@ proc report_sram_clock_arrival {corner file} {
   set outside {}
   foreach pin $srams {
     set arrival [clock_arrival $pin $corner]
-    puts $channel [format "%s %s %.1f ps, %+.1f from the mean" $corner $pin $arrival [expr {$arrival - $mean}]]
+    set buffer [[[[[ord::get_db_block] findITerm $pin] getNet] getFirstOutput] getInst]
+    set gate [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    set delay [expr {$arrival - [clock_arrival [$gate getName]/CLK $corner]}]
+    set slew [get_property [get_pins $pin] slew_max_rise]
+    puts $channel [format "%s %s %.1f ps, %+.1f from the mean, gate and buffer %.1f ps, slew %.1f ps" \
+      $corner $pin $arrival [expr {$arrival - $mean}] $delay $slew]
     if {abs($arrival - $mean) > $::cts(sram_clock_window)} {
       lappend outside $pin
     }
