@@ -132,7 +132,7 @@ set route(scan_enable_slew_margin) 45      ;# percent; sign-off read scan_en bra
 set route(repair_design) 0
 
 # LEAKAGE RECOVERY
-set leakage(setup_margin) 15               ;# ps, slow corner, room for the ECO stage's changes
+set leakage(setup_margin) 4                ;# ps, slow corner; the ECO stage repairs setup on the extraction after it
 set leakage(hold_margin) 12                ;# ps, the routing stage's hold margin
 set leakage(max_transition) 272            ;# ps, the ECO stage's slew limit
 
