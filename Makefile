@@ -11,6 +11,7 @@ include flow/eco.mk
 include tb/bench.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/idle_power.mk
 include scripts/eco_checks.mk
 include flow/handoff.mk
 include flow/correlation.mk
