@@ -69,6 +69,11 @@ set spares(share_min) 1.0                     ;# %, spare area over the other st
 set spares(share_max) 2.0                     ;# %, held on the final database
 set spares(hot_spots) {}
 
+# TIMING
+# The offers leave the partition with 22 to 90 ps in hand against the specification's 800 ps, so the
+# stages took no care of them, and each ps they lose is lost by the top's return and take paths
+set timing(output_budget) {offer* 840}     ;# ps, 40 over the specification's budget
+
 # CLOCK TREE
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts(root_buffer) BUFx12_ASAP7_75t_L

@@ -24,6 +24,17 @@ proc read_mode_constraints {mode} {
 # capture registers get the measured gap as extra setup uncertainty in the stages alone, so that repair
 # closes them against it; sign-off reads the constraints as they are.
 proc apply_guard_bands {} {
+  # Output budgets that the stages hold tighter than the specification's, in the functional mode only
+  set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+  if {[info exists ::timing(output_budget)] && $mode eq "func"} {
+    foreach {pattern budget} $::timing(output_budget) {
+      set ports [get_ports -quiet $pattern]
+      if {![llength $ports]} {
+        error "output budget $pattern matches no port"
+      }
+      set_output_delay {*}[at_mean_arrival clk] -max $budget $ports
+    }
+  }
   if {![info exists ::timing(setup_guard)]} {
     return
   }
