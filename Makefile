@@ -50,7 +50,7 @@ FINAL_CHECKS := $(BUILD)/checks/final
 FLAT_THREADS ?= 2
 
 .PHONY: final-checks
-final-checks: ## own checks on the final databases: SLVT count, floorplan and spares, pins, reset, scan shift, mode switch, flat timing
+final-checks: ## own checks on the final databases: SLVT count, floorplan and spares, pins, reset, scan shift, mode switch, flat timing, SRAM read rule, idle power
 	$(PYTHON) scripts/count_slvt.py $(FINAL_DIR_mme_bank)/mme_bank.v $(FINAL_DIR_mme_bank)/mme_bank.def
 	$(PYTHON) scripts/count_slvt.py $(FINAL_DIR_mme)/mme.v $(FINAL_DIR_mme)/mme.def
 	$(MAKE) check-floorplan check-floorplan-top check-spares check-spares-top check-floorplan-bad-inputs check-floorplan-bad-inputs-top
@@ -62,6 +62,8 @@ final-checks: ## own checks on the final databases: SLVT count, floorplan and sp
 	$(MAKE) scan-check SCAN_BANK_STAGE=$(FINAL_CHECKS)/mme_bank SCAN_TOP_STAGE=$(FINAL_CHECKS)/mme
 	$(MAKE) mode-switch
 	$(MAKE) flat-timing FLAT_BANK_STAGE=$(FINAL_DIR_mme_bank) FLAT_TOP_STAGE=$(FINAL_DIR_mme) FLAT_PARASITICS=signoff FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) FLAT_SESSION_THREADS=$(FLAT_THREADS)
+	$(MAKE) sram-read-rule sram-read-rule-mutant
+	$(MAKE) idle-power-mme
 
 # SUPPLY BUMPS
 # The top's power sources for sign-off, placed on its M9 straps from the routed DEF
