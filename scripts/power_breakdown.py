@@ -19,8 +19,8 @@ GROUPS = [
     ("SRAMs", "cell fakeram_*", lambda name, cell: cell.startswith("fakeram_")),
     ("partitions", "cell mme_bank", lambda name, cell: cell == "mme_bank"),
     ("spares", "spare_*", lambda name, cell: name.startswith("spare_")),
-    ("clock network", "clkbuf_*, clk_trunk_*, clk_tap*, clk_head_delay*, cell ICG*",
-     lambda name, cell: re.match(r"(clkbuf_|clk_trunk_|clk_tap\d|clk_head_delay\d)", name) is not None
+    ("clock network", "clkbuf_*, clk_trunk_*, clk_tap*, clk_head_delay*, sram_clock_buffer*, cell ICG*",
+     lambda name, cell: re.match(r"(clkbuf_|clk_trunk_|clk_tap\d|clk_head_delay\d|sram_clock_buffer\d)", name) is not None
      or cell.startswith("ICG")),
     ("queue", "u_queue.*", lambda name, cell: name.startswith("u_queue.")),
     ("RMW", "u_rmw.*", lambda name, cell: name.startswith("u_rmw.")),
