@@ -638,3 +638,110 @@ so no review of an RTL change adds a row.
      - The documents now say so. The nets' slew and load are checked, and the top repairs the ``scan_en`` tree
        for slew with a margin of its own.
      - Not covered by a timing check. Sign-off's slew and load checks cover the nets.
+
+Release 2.1 plan
+----------------
+
+Release 2.1 lays out both levels of the 900 MHz grade afresh with a clock gate in front of each SRAM, to take
+power at the workload down by at least a quarter (Enfield-MME specification, section Power at 900 MHz). One
+reviewer read the plan against the requirements, the limits, the testbench, the RTL, the flow, the sign-off
+configurations and the cells' views, and found H1 to H6. The plan was fixed before work began. H7 to H10 are
+the changes that closure added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The clock gate wrapper holds ICGx1. Into the macro's 25 fF clock pin it gives about 230 ps of slew at
+       TT and 360 to 385 ps at SS, where sign-off allows 60 ps on a clock pin at typical and the view 227 ps.
+       No stage repairs a clock net.
+     - serious
+     - The gate stays the wrapper's ICGx1, which the testbench's own cell models cover, and the tree stage puts
+       a BUFx8 clock buffer beside each SRAM clock pin behind it. Slew at the pin 28 ps at TT and 43 ps at SS.
+       The floorplan check holds each SRAM's gate at placement and its gate and buffer on the final DEF. A
+       spare group holds both cells, so a metal-only change can replace them.
+     - sign-off's clocks and electrical checks at ``mme_bank``, the views' SRAM clock reports, and the
+       floorplan check with its bad input ``spares_bank_sram_ungated`` (run record Release 2.1)
+   * - H2
+     - The tree stage takes every SRAM clock pin off its net and joins it to a leaf buffer's input. With a
+       gate in the RTL each gate is left without a load, the SRAMs are clocked ungated again, and equivalence
+       fails on the macro clock inputs. Dropping the step alone puts the SRAM clock a gate behind the
+       registers, on 296 SRAM inputs that already need hold buffers.
+     - serious
+     - The stage keeps each SRAM clock pin on its own gate and buffer and fails if one is not. The gate's clock
+       input stays off the net while the tree is built and then joins the tree buffer input within 50 um that
+       clocks its SRAM nearest the registers' mean, every choice measured.
+     - sign-off's equiv and power at ``mme_bank``, the stage's own check, and the views' SRAM clock reports at
+       three corners (run record Release 2.1)
+   * - H3
+     - The partition's views take their earliest and latest clock paths over every clock pin, the SRAMs'
+       included, and the top balances its trunk to their mean. A late SRAM clock moves that mean by about
+       35 ps, and the take into ``u_bank4`` at +4.4 ps goes to about -31 ps. A chip balancing to the
+       integration notes is skewed the same way.
+     - serious
+     - The partition's flow writes the registers' mean clock arrival a corner beside its views, and the top's
+       trunk balances to it. The integration notes give that figure for the chip. The SRAM clocks are held
+       within 30 ps of the registers' mean at every corner by the views' stage.
+     - the top's sign-off timing and flat timing, and the integration notes' insertion table (run record
+       Release 2.1)
+   * - H4
+     - The top counts its own 17.6 mW and eight partitions at their own run's power, so a top at 172.9 mW needs
+       partitions at 19.4 mW, not 19.9. The workload places every memory in rows 0 to 223, so SRAM 0 of each
+       bank is enabled about one cycle in two and SRAMs 1 to 3 never.
+     - moderate
+     - The top's goal is 172.9 mW and the partition's 19.4 mW, the top's own cells may not rise, and each
+       SRAM's enable rate is measured. Every power figure is an estimate on the typical-only view.
+     - the power goals in both sign-off configurations (run record Release 2.1) and the breakdown (run record
+       Release 2.1 power breakdown)
+   * - H5
+     - The RMW unit loads ``result_data`` every cycle and the return buffer shows it on its offers while no
+       result is valid, so an assertion that nothing reads ``rd_out`` outside the cycle after an enable
+       either fires at once or catches nothing.
+     - moderate
+     - The rule is one of use: a word from ``rd_out`` reaches ``result_data`` with ``result_valid`` set, or a
+       partial write's merge, only in the cycle after its SRAM's enable. The interface states that offer data
+       is undefined while its valid is low.
+     - ``make sram-read-rule`` on the RTL under all 19 testbench runs, and ``make sram-read-rule-mutant``, whose
+       two mutants fail it
+   * - H6
+     - The partition's views carry no power, so the top's idle figure would count each ``u_bank`` at zero, and
+       the partition's own figure leaves out the 3 mW per SRAM that sign-off adds.
+     - moderate
+     - The top's idle figure is its own cells plus eight times the partition's, and each figure is given with
+       and without the 3 mW per SRAM.
+     - ``make idle-power-mme`` (run record Release 2.1)
+   * - H7
+     - Found in closure. The top's repair before detailed routing times the return and take paths on
+       global-route estimates some 60 ps worse than the extraction and stops short. Sign-off read -3.1 ps on
+       an offer from ``u_bank3`` into a return register of the first 2.1 top.
+     - serious
+     - The ECO stage repairs setup on the extraction, a few cells at a time and with no cell moved, ahead of
+       its hold repair.
+     - sign-off's slack at ``mme`` (run record Release 2.1)
+   * - H8
+     - Found in closure. The top's leakage recovery kept 15 ps of setup in hand for the ECO's later changes,
+       and left the top's standard-cell leakage at SS at 187.4 uW against release 2.0's 165.5 uW.
+     - moderate
+     - The stage keeps 4 ps, since the ECO stage now repairs setup after it.
+     - ``make vt-report-mme`` against a build of v2.0 (run record Release 2.1)
+   * - H9
+     - Found in closure. The offers left the partition with 22 to 90 ps in hand against their 800 ps budget,
+       so no stage held them, and the first 2.1 partition's offer arcs came out up to 403 ps at SS against
+       382 ps in release 2.0. The top paid for it with LVT cells on the return paths.
+     - moderate
+     - The partition's stages time the offers against 840 ps. Sign-off reads the specification's 800 ps.
+     - the partition's views and sign-off at both levels (run record Release 2.1)
+   * - H10
+     - Found in closure. The take into the partition nearest the head was the top's worst path in release
+       2.0. Column 0 takes an offer only when no column further east took for the port, so its take waits on
+       every other column's offer, and ``u_bank0`` and ``u_bank4`` sit at the end of that chain.
+     - minor
+     - None. The chain is the return order of the specification, and a change of it would change the cycle
+       behaviour at the return ports. On the 2.1 top the flow reads the takes of column 0 at +6.0 ps and more.
+     - sign-off's slack at ``mme`` (run record Release 2.1)

@@ -6,12 +6,89 @@ The engine is handed over as one hard block, ``mme``, which holds eight placemen
 needs to place, power, clock, time, reset and test the block. Ports, bit layouts and cycle timing are in the
 Enfield-MME interface document.
 
-Figures of release 2.0 come from the whole sign-off runs of its release build (run record
-Release 2.0), from that build's final databases and views, and, where marked as own checks, from
-the own checks on the same databases. Figures of earlier releases name their run records. Release 1.3's come
+Figures of release 2.1 come from the whole sign-off of its working build of commit 5cbd90a, which its release
+run rebuilt (run record Release 2.1), from that build's final databases and views, and, where marked as own
+checks, from the own checks on the same databases. Sections below that give only release 2.0's figures say so.
+Figures of release 2.0 come from the whole sign-off runs of its release build (run record Release 2.0).
+Figures of earlier releases name their run records. Release 1.3's come
 from run record Release 1.3 metal-only ECO, release 1.2's from the working build of commit eb942a7 (run record
 Release 1.2 base with spare cells), release 1.1's from its release run (run record Release 1.1) and release
 1.0's from run record Release 1.0.
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.1 is a new base of both levels of the 900 MHz grade with a clock gate in front of each SRAM, which
+takes power at the workload down by 31% at the top (230.6 to 159.2 mW) and 33% at the partition (26.6 to 17.7 mW) (Enfield-MME specification, section Power at 900 MHz). It
+is a drop-in for release 2.0: function, ports and the cycle behaviour at every pin are unchanged, and so are
+the period, the port budgets and the spare plan. Release 2.0 stays buildable from its tag v2.0.
+
+- Pins, their shapes, layers and order along each edge, and the die area are those of release 1.3 and 2.0.
+  ``make check-pins`` found all 818 pins of the release build equal to the table written from release 1.3's
+  final top DEF, and the die area equal. The outlines are unchanged, 112.32 x 104.76 um for the partition and
+  499.824 x 234.36 um for the top.
+- Each SRAM of the partition is clocked through its own gate and a clock buffer beside its clock pin, only in
+  the cycles in which it is enabled. ``offer<p>_data`` of the partition holds the last word read while
+  ``offer<p>_valid`` is low, where release 2.0 drove an unknown word. It is undefined then, and the top's
+  return pins drive 0 while no data is valid, as before.
+- The partition's views are new. Their earliest and latest clock paths now end at registers, and the chip
+  balances to the registers' mean arrival that the partition's flow writes beside the views (section Clocks).
+- The partition's offers leave earlier: at SS their clock-to-output arcs are at most 351 ps, against
+  403 ps in the first 2.1 layout and 382 ps in release 2.0, because its stages time them against 840 ps where
+  the budget is 800 ps.
+- Both levels have new clock trees and a new trunk balance. The top's ECO stage repairs setup on the
+  extraction, and its leakage recovery keeps 4 ps of setup where it kept 15 ps.
+- Spares as in release 2.0, none in use: 21 groups (378 cells, 1.28% of the standard-cell area) in the partition and 46 groups (828 cells, 1.84%)
+  at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup slack at SS, ``mme_bank`` and ``mme``
+     - +26.2 ps and +4.4 ps
+     - +30.8 ps and +2.2 ps
+   * - hold slack, ``mme_bank`` and ``mme``
+     - +7.0 ps and +10.9 ps
+     - +7.4 ps and +10.7 ps
+   * - power at the workload, ``mme_bank`` and ``mme``
+     - 26.6 mW and 230.6 mW
+     - 17.7 mW and 159.2 mW
+   * - the partition's four SRAMs from their own view
+     - 10.21 mW
+     - 1.52 mW
+   * - standard cells' own power, ``mme_bank`` and ``mme``
+     - 4.41 mW and 17.62 mW
+     - 4.20 mW and 17.43 mW
+   * - clock network (sign-off's clock power), ``mme_bank`` and ``mme``'s own cells
+     - 0.91 mW and 2.44 mW
+     - 0.91 mW and 2.44 mW
+   * - idle power without and with 3 mW per SRAM, ``mme_bank``
+     - 11.98 mW and 23.98 mW
+     - 2.29 mW and 14.29 mW
+   * - idle power without and with 3 mW per SRAM, ``mme`` with its partitions
+     - 100.14 mW and 196.14 mW
+     - 22.58 mW and 118.58 mW
+   * - standard-cell leakage at SS, ``mme_bank`` and ``mme``
+     - 59.6 uW and 165.5 uW
+     - 57.7 uW and 158.7 uW
+   * - static drop, ``mme_bank`` and ``mme``
+     - 0.18% (1.28 mV) and 1.28% (8.98 mV)
+     - 0.18% (1.24 mV) and 0.92% (6.47 mV)
+   * - drop with the SRAMs at 3.375 mW (estimate), ``mme_bank`` and ``mme``
+     - 0.20% and 1.41%
+     - 0.19% (1.36 mV) and 1.00% (7.02 mV)
+   * - registers' mean clock arrival at SS: ``mme`` (``clk``), ``mme_bank`` alone
+     - 505.6 ps and 221.9 ps
+     - 498.6 ps and 216.6 ps
+
+Power figures rest on the SRAM's typical-only view and are estimates. Idle power is our own figure (make
+idle-power-mme), its window 2,000 core cycles after configuration with both clocks running and no request.
+The release 2.0 figures are those of its working build, which its release run rebuilt byte for byte (run
+record Release 2.0).
 
 Release 2.0 against release 1.3
 -------------------------------
@@ -271,23 +348,25 @@ does. The sign-off drop times 1.125 scales every current and bounds it.
      - bound, drop x 1.125
    * - ``mme_bank``
      - 0.5%
-     - 0.18% (1.28 mV)
-     - 26.6 mW
-     - 83.4%
-     - 0.20% (1.42 mV)
-     - 0.21% (1.44 mV)
+     - 0.18% (1.24 mV)
+     - 17.7 mW
+     - 76.3%
+     - 0.19% (1.36 mV)
+     - 0.20% (1.39 mV)
    * - ``mme``
      - 1.5%
-     - 1.28% (8.98 mV)
-     - 230.6 mW, partitions included
-     - 77.1%
-     - 1.41% (9.84 mV)
-     - 1.44% (10.10 mV)
+     - 0.92% (6.47 mV)
+     - 159.2 mW, partitions included
+     - 67.9%
+     - 1.00% (7.02 mV)
+     - 1.04% (7.27 mV)
 
-In sign-off's power each SRAM counts with the power that its typical-only timing view gives at the workload,
-2.55 to 2.56 mW, and the specification's budget of 3 mW on top. The power figures are taken from the
-testbench's sustained workload at 1.111 ns and are estimates. Release 1.3 read 0.24% (1.71 mV) and 1.21%
-(8.47 mV) of drop and 25.1 mW and 217.0 mW at 800 MHz.
+These are release 2.1's figures. In sign-off's power each SRAM counts with the power that its typical-only
+view gives at the workload, 1.13 mW for SRAM 0 and 0.13 mW for each idle SRAM, and the specification's budget
+of 3 mW on top. The power figures are taken from the testbench's sustained workload at 1.111 ns and are
+estimates. Release 2.0 read 0.18% (1.28 mV) and 1.28% (8.98 mV) of drop at 26.6 mW and 230.6 mW, with
+0.20% and 1.41% with the SRAMs scaled, and release 1.3 read 0.24% (1.71 mV) and 1.21% (8.47 mV) at 25.1 mW
+and 217.0 mW at 800 MHz.
 
 Clocks
 ------
@@ -298,8 +377,8 @@ is 1.
 
 The port budgets count from the mean clock arrival at the block's registers. The table gives that arrival,
 measured from the block's clock pins with the functional constraints (the scan shift figures are the same).
-Release 2.0 has new clock trees, so the table gives the arrivals of release 1.3 beside the new ones. Release
-1.3 kept the trees of release 1.2.
+Releases 2.0 and 2.1 have new clock trees, so the table gives the arrivals of release 1.3 beside the new ones.
+Release 1.3 kept the trees of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +390,11 @@ Release 2.0 has new clock trees, so the table gives the arrivals of release 1.3 
      - typical
      - fast
    * - ``mme``, ``clk``
+     - 2.1
+     - 498.6 ps
+     - 363.2 ps
+     - 285.3 ps
+   * -
      - 2.0
      - 505.6 ps
      - 368.5 ps
@@ -321,6 +405,11 @@ Release 2.0 has new clock trees, so the table gives the arrivals of release 1.3 
      - 356.5 ps
      - 280.0 ps
    * - ``mme``, ``cfg_clk``
+     - 2.1
+     - 88.8 ps
+     - 63.0 ps
+     - 49.0 ps
+   * -
      - 2.0
      - 93.1 ps
      - 66.1 ps
@@ -331,6 +420,11 @@ Release 2.0 has new clock trees, so the table gives the arrivals of release 1.3 
      - 78.5 ps
      - 61.2 ps
    * - ``mme_bank`` alone, ``clk``
+     - 2.1
+     - 216.6 ps
+     - 157.7 ps
+     - 124.8 ps
+   * -
      - 2.0
      - 221.9 ps
      - 161.9 ps
@@ -342,16 +436,21 @@ Release 2.0 has new clock trees, so the table gives the arrivals of release 1.3 
      - 129.0 ps
 
 The chip gets the whole budget of a port when its own registers on that port are clocked at the block's mean
-arrival. A chip that balanced its port registers to release 1.3 must balance them again to the release 2.0
+arrival. A chip that balanced its port registers to release 1.3 or 2.0 must balance them again to the release 2.1
 figures above.
 
-Sign-off read 26.8 ps of clock skew over the top's registers, against 23.6 ps in release 1.3. At
-the slow corner every port register of ``clk`` is clocked within 13.9 ps of its mean and
-every port register of ``cfg_clk`` within 5.9 ps, against limits of 55.6 ps and 125 ps (5%
-of each period). Release 1.3 read 10.7 ps on ``clk`` against a limit of 62.5 ps.
+Sign-off read 34.1 ps of clock skew over the top's registers in release 2.1, against 26.8 ps in release 2.0
+and 23.6 ps in release 1.3. In release 2.1 every port register is clocked within 14.5 ps of its clock's mean,
+the worst over both clocks and all corners, against limits of 55.6 ps for ``clk`` and 125 ps for ``cfg_clk``
+(5% of each period). Release 2.0 read 13.9 ps on ``clk`` and 5.9 ps on ``cfg_clk``, release 1.3 10.7 ps on
+``clk`` against a limit of 62.5 ps.
 
-The partition's timing views give its clock insertion as a table over the slew at its ``clk`` pin. At a slew of
-0 ps:
+The partition's timing views give its clock insertion as a table over the slew at its ``clk`` pin. Since release
+2.1 both paths end at registers, and a top that holds the partition balances to the registers' mean arrival
+that the partition's flow writes beside the views (``register_arrival_CORNER.txt`` in the hand-off's views):
+195.2 ps at slow, 144.5 ps at typical and 115.6 ps at fast, as the flow's extraction reads it. The SRAM clocks
+lie within 8.5 ps of that mean at every corner (Enfield-MME specification, section Power at 900 MHz). At a
+slew of 0 ps the views give:
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +461,12 @@ The partition's timing views give its clock insertion as a table over the slew a
      - slow
      - typical
      - fast
-   * - earliest
+   * - earliest (a flip-flop)
+     - 2.1
+     - 173.3 ps
+     - 129.6 ps
+     - 104.7 ps
+   * -
      - 2.0
      - 179.1 ps
      - 135.0 ps
@@ -373,6 +477,11 @@ The partition's timing views give its clock insertion as a table over the slew a
      - 136.2 ps
      - 110.1 ps
    * - latest (a flip-flop)
+     - 2.1
+     - 215.4 ps
+     - 160.6 ps
+     - 129.8 ps
+   * -
      - 2.0
      - 241.2 ps
      - 177.1 ps
@@ -383,8 +492,9 @@ The partition's timing views give its clock insertion as a table over the slew a
      - 177.9 ps
      - 142.9 ps
 
-A top that holds the partition balances its own registers to the partition's insertion, as the specification
-says in section Clocks, and must balance them again to the release 2.0 figures.
+In release 2.0 an SRAM clock pin (``g_sram[3]``) set the earliest path. A top that holds the partition
+balances its own registers to the partition's registers' mean, and must balance them again to the release 2.1
+figures.
 
 Sign-off's timing reports of ``mme`` show the clock arrival at the partitions' ``clk`` pins on the paths that
 start or end in a partition. In release 2.0 the eight pins are clocked at 307.2 ps (``u_bank7``) to 356.9 ps

@@ -509,6 +509,10 @@ Offer and take
   any, is offered from the cycle after that edge.
 - Up to four takes, one per port, may come in one cycle. The bank never refuses a result, because the top
   reserved the buffer entry at issue.
+- ``offer<p>_step``, ``_data``, ``_mem``, ``_mport`` and ``_status`` are undefined while ``offer<p>_valid`` is
+  low. Since release 2.1 each SRAM is clocked only in its enabled cycles, so the data lines then hold the
+  word that some SRAM last read, where release 2.0 showed an unknown word. The top's return pins drive 0
+  while their valid is low, as before.
 
 Registers seen at the ports
 ---------------------------

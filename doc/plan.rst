@@ -1583,6 +1583,244 @@ flow's extraction, have this register-path setup slack:
 The reach of 30 um (``spares(reach)``) holds while the 25th percentile stays above the 80 ps that a spare
 adds at that distance. A spare wired in metal alone then still meets the 1.111 ns cycle on a typical path.
 
+Power at 900 MHz
+----------------
+
+Release 2.1 is a new base of both levels of the 900 MHz grade that takes power at the workload down by at
+least a quarter. It is a drop-in for release 2.0: the same function and cycle behaviour at every pin, the same
+outlines and top-level pins, 1.111 ns at both levels, RVT and LVT cells only, and spares as in release 2.0.
+Release 2.0 stays buildable from its tag v2.0, and release 1.3 from v1.3. Every power figure here rests on the
+SRAM's typical-only view and is an estimate.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off counts each partition at its own run's power and adds the specification's 3 mW to every SRAM,
+whatever its activity. In release 2.0 the partition drew 26.6 mW at the workload, of which the four SRAMs
+22.2 mW (12 mW of the specification's budget and 10.2 mW from their own view), and the top 230.6 mW, of which
+the eight partitions 213.0 mW and the top's own cells 17.6 mW (run record Release 2.1: power breakdown).
+
+Every SRAM's clock pin was fed straight from the partition's tree. The view charges 1.345 pJ on each clock edge
+whatever ``ce_in`` is, 2.42 mW at 900 MHz, so an idle SRAM drew as much as a busy one. At the workload SRAM 0
+of each bank is enabled in 40.7% of cycles and SRAMs 1 to 3 never, because the workload places every memory
+in rows 0 to 223.
+
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock pin is fed by its own clock gate (``g_sram[s].u_gate``, the ``mme_clock_gate`` wrapper),
+enabled by that SRAM's registered enable ``sram_enable[s]`` of the RMW unit, which also drives ``ce_in``. Its
+test enable is ``scan_en``, as for every other gate, so the SRAMs are clocked in every shift cycle. At most one
+of a bank's SRAMs is enabled in a cycle, and the read and the write of a read-modify-write each enable it.
+
+The wrapper's ICGx1 would give about 230 ps of slew into the macro's 25 fF clock pin at TT, against sign-off's
+60 ps, and no stage repairs a clock net. The tree stage therefore puts a BUFx8 clock buffer
+(``cts(sram_clock_buffer)``) beside each SRAM clock pin, behind the gate, and the gate beside the buffer. A
+spare group holds an ICGx1 and a BUFx8, so a metal-only change can replace a failed gate or buffer from one
+group, although the spare buffer is LVT.
+
+The tree stage keeps each gate's clock input off the net while the tree is built, so that no macro tree
+forms, and then hangs it on the input net of a tree buffer within 50 um. Each candidate net is tried, and the
+gate keeps the one that clocks its SRAM nearest the registers' mean clock arrival at SS. The stage fails if an
+SRAM clock pin is not behind a gate and buffer of its own. The views' stage records, at each corner, the
+SRAMs' clock arrival against the registers' earliest, mean and latest, the delay of gate and buffer and the
+slew at the pin, and fails if an SRAM is clocked more than 30 ps from the registers' mean.
+
+The partition's views' stage on the release build's final database, with the final extraction (arrivals
+from the partition's clock pin, the mean of early and late):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - figure
+     - slow (SS)
+     - typical
+     - fast (FF)
+   * - registers: earliest, mean, latest
+     - 179.2, 195.2, 209.3 ps
+     - 133.6, 144.5, 156.7 ps
+     - 107.6, 115.6, 126.9 ps
+   * - SRAM clocks 0 to 3
+     - 201.0, 193.0, 195.6, 190.2 ps
+     - 146.1, 140.0, 141.8, 137.2 ps
+     - 114.7, 109.9, 111.3, 107.1 ps
+   * - from the registers' mean
+     - -5.0 to +5.8 ps
+     - -7.3 to +1.6 ps
+     - -8.5 to -0.9 ps
+   * - gate and buffer, clock input to SRAM pin
+     - 84.0 to 91.0 ps
+     - 56.8 to 61.9 ps
+     - 41.3 to 44.8 ps
+   * - slew at the SRAM clock pin
+     - 43.1 to 43.4 ps
+     - 28.0 to 28.3 ps
+     - 20.2 to 20.5 ps
+
+The slew stays well inside sign-off's 60 ps on a clock pin at typical and the view's 227 ps at SS. Every SRAM
+clock lies within the registers' range but for SRAM 3 at FF, 0.5 ps before the earliest register.
+
+The gate's enable comes straight from the register ``sram_enable[s]`` and is timed by the ICG cell's own
+setup and hold checks. On the release build's final partition the flow's timer reads 736 to 763 ps of setup at
+SS and 99 to 112 ps of hold at FF at the four gates' enable pins. The hold
+repair at the SRAM inputs costs less than in release 2.0: 151 hold cells stand in front of the 296 SRAM inputs
+of the final partition (0.51 an input), against 400 (1.35 an input) in release 2.0, and the first placed trial
+of commit 64407b5 inserted 1,067 hold buffers in the tree stage against 1,214 in release 2.0.
+
+The read word between enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the gate, ``rd_out`` holds the word of the SRAM's last enabled cycle, where the release 2.0 model went to
+X on a clock edge with ``ce_in`` low. ``result_data`` loads every cycle and the return buffer shows it on its
+offers while no result is valid, so the rule is one of use: a word from ``rd_out`` reaches ``result_data`` with
+``result_valid`` set, or the merge of a partial write, only in the cycle after its SRAM's enable.
+``tests/sram_read`` holds the rule with assertions bound into every bank under all the testbench's runs
+(``make sram-read-rule``). Two mutants, the result one cycle late and the word of the next access's SRAM, fail
+it (``make sram-read-rule-mutant``). ``offer<p>_data`` is undefined while ``offer<p>_valid`` is low.
+
+Insertion at the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views' earliest and latest clock paths take in the SRAM clock pins. The top's trunk, and the chip,
+therefore balance to the registers' mean clock arrival that the partition's flow writes beside its views
+(``register_arrival_CORNER.txt``), not to the mean of the views' two paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - ``mme_bank``, ``clk``
+     - release
+     - slow
+     - typical
+     - fast
+   * - registers' mean arrival, the figure to balance to
+     - 2.1
+     - 195.2 ps
+     - 144.5 ps
+     - 115.6 ps
+   * - views' earliest path, at a slew of 0
+     - 2.1
+     - 173.3 ps
+     - 129.6 ps
+     - 104.7 ps
+   * -
+     - 2.0
+     - 179.1 ps
+     - 135.0 ps
+     - 109.9 ps
+   * - views' latest path, at a slew of 0
+     - 2.1
+     - 215.4 ps
+     - 160.6 ps
+     - 129.8 ps
+   * -
+     - 2.0
+     - 241.2 ps
+     - 177.1 ps
+     - 141.2 ps
+
+In release 2.0 an SRAM clock pin set the views' earliest path (``g_sram[3]``), one tree buffer ahead of its
+neighbours. In release 2.1 both paths end at registers: the earliest at ``u_retbuf.head_sequence[15]`` and the
+latest at an SRAM input register of the RMW unit (``u_rmw.g_sram_inputs[1].held_address[3]`` at SS). The
+views' paths carry the 5% derates, the registers' mean does not.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - release 2.0
+     - release 2.1 at most
+     - release 2.1
+   * - top, power at the workload (goal ``power_mw``)
+     - 230.6 mW
+     - 172.9 mW (75%)
+     - 159.2 mW
+   * - partition, power at the workload (goal ``power_mw``)
+     - 26.6 mW
+     - 19.4 mW
+     - 17.7 mW
+   * - top's own cells, the top's standard cells' own power
+     - 17.62 mW
+     - 17.62 mW
+     - 17.43 mW
+   * - partition's standard cells' own power
+     - 4.41 mW
+     - 4.41 mW
+     - 4.20 mW
+   * - standard-cell leakage at SS, partition and top
+     - 59.6 uW and 165.5 uW
+     - the same
+     - 57.7 uW and 158.7 uW
+   * - each SRAM's enable rate at the workload
+     - 40.7%, 0, 0, 0
+     - measured
+     - 40.7%, 0, 0, 0
+
+Release 2.1's figures are sign-off's on the working build of commit 5cbd90a, and the leakage is ``make
+vt-report-LEVEL`` on the same databases against a build of v2.0 (run record Release 2.1). The top's own cells and each partition add up to the top's figure, so the partition's goal is the top's
+172.9 mW less its own 17.6 mW, over eight. Both goals stand in each level's sign-off configuration beside the
+period goal. The 3 mW per SRAM stays in, and the workload is not changed. Everything else holds as in section
+Speed grade 900 MHz, unrelaxed.
+
+Idle power
+~~~~~~~~~~
+
+After configuration, with both clocks running, no request and the ring quiet, each final netlist runs a short
+idle window (2,000 core cycles) in the simulator, and the flow's power engine reads its activity at TT with
+sign-off's typical extraction (``make idle-power-LEVEL``). The partition's views carry no power, so the top's
+figure is its own cells plus eight times the partition's. There is no target.
+
+.. list-table:: Idle power at TT, 2,000 core cycles after configuration (own figure, estimate)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - partition, without the 3 mW per SRAM
+     - 11.98 mW
+     - 2.29 mW
+   * - partition, with 4 x 3 mW
+     - 23.98 mW
+     - 14.29 mW
+   * - top's own cells (partitions at zero, no SRAM)
+     - 4.27 mW
+     - 4.28 mW
+   * - top, own cells plus eight partitions, without the 3 mW per SRAM
+     - 100.14 mW
+     - 22.58 mW
+   * - top, with 32 x 3 mW
+     - 196.14 mW
+     - 118.58 mW
+
+In release 2.0 all four SRAMs of a partition saw every clock edge in idle and drew 10.2 mW from their view. In
+release 2.1 none sees an edge, and the four draw their leakage alone, 0.52 mW. The figure of release 2.0 comes
+from its release build, that of release 2.1 from the working build of commit 5cbd90a.
+
+Changes beyond the gating
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No other RTL change was made. The breakdown shows one more candidate of over 1%: the partition's lane
+registers load every cycle and take 0.70 mW at the workload, 0.61 mW of it internal power, where a lane is
+valid in about one cycle in ten. A gate on them would save about 0.5 mW a partition. The gating of the SRAMs
+alone meets the targets with room, so we left the lanes for a later release rather than change the request
+path's RTL again. At the top, the lanes take 1.06 mW, under 1% of its power.
+
+Closure added three flow changes, each with its measured effect in run record Release 2.1:
+
+- the ECO stage repairs setup on the extraction, where the repair ahead of detailed routing stops short on
+  global-route estimates (design review H7)
+- the top's leakage recovery keeps 4 ps of setup in hand, where it kept 15 ps for the ECO's later changes
+  (design review H8)
+- the partition's stages time the offers against 840 ps, where the specification gives 800 ps, so that they
+  leave the partition early (design review H9)
+
 Model checking
 --------------
 

@@ -402,3 +402,73 @@ fast corner. A dash means the stage did not reach that figure.
      - \-
      - metal-only ECO DEF and netlist equal release 1.3's; base equal to release 1.2's ten files
      - release-2.0
+   * - 39
+     - partition, SRAM clock gates and their buffers, first layout (commit 64407b5)
+     - sign-off timing, power and drop
+     - +30.5 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 17.67 mW at the workload
+     - release-2.1
+   * - 40
+     - top, first 2.1 layout on row 39's views
+     - sign-off timing: one end misses
+     - -12.0 (flow), -3.1 (sign-off)
+     - \-
+     - +11.9
+     - 0
+     - 0
+     - leakage at SS 187.4 uW
+     - release-2.1
+   * - 41
+     - top, setup repair in the ECO stage (commit 5a42945)
+     - sign-off timing, power and drop pass
+     - +3.4 (flow)
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 17.58 mW own cells, leakage 187.4 uW
+     - release-2.1
+   * - 42
+     - top, leakage stage keeps 4 ps (commit 2f3acff)
+     - ECO
+     - +2.7 (flow)
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - leakage at SS 174.0 uW
+     - release-2.1
+   * - 43
+     - both, the partition's offers timed against 840 ps (commit bb1d0a4)
+     - ECO, views
+     - bank +29.5, top +0.6 (flow)
+     - 0
+     - bank +7.8, top +11.8
+     - 0
+     - 0
+     - leakage 57.7 and 158.7 uW
+     - release-2.1
+   * - 44
+     - both, working build of row 43 (commit 5cbd90a), whole sign-off with ``--record``
+     - SIGNOFF PASS at both levels, goals met
+     - bank +30.8, top +2.2 (sign-off)
+     - 0
+     - bank +7.4, top +10.7 (sign-off)
+     - not recorded
+     - 0
+     - power 17.7 and 159.2 mW
+     - release-2.1
+   * - 45
+     - both, release 2.0 from a clean clone at tag v2.0
+     - ``make layout`` at 8 threads, 15 min 25 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - databases equal to release 2.0's release run byte for byte, GDS equal in content
+     - release-2.1
