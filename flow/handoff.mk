@@ -18,6 +18,7 @@ level_files = $(1)/$(1).gds $(1)/$(1).v $(1)/$(1)_power.v $(1)/$(1).synth.v $(1)
 	$(foreach mode,$(HANDOFF_MODES),$(1)/$(1).$(mode).sdc) $(foreach sdc,$(HANDOFF_SDC_$(1)),$(1)/source/$(notdir $(sdc)))
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level))) \
 	mme_bank/mme_bank.lef $(foreach corner,$(HANDOFF_CORNERS),mme_bank/mme_bank_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),mme_bank/register_arrival_$(corner).txt) \
 	setup/setup.py setup/setup.json setup/cells.tcl setup/cells.mk $(foreach list,$(SETUP_LISTS),setup/$(list).txt)
 
 # Copies one level's layout, netlists, parasitics and source constraints; cp fails on any missing file
@@ -59,5 +60,6 @@ handoff-views: ## hand-off from the built databases, without layout as a prerequ
 	cp $(foreach list,$(SETUP_LISTS),$(BUILD)/setup/$(list).txt) $(HANDOFF)/setup/
 	$(foreach level,$(HANDOFF_LEVELS),$(call copy_level,$(level)))
 	cp $(BLOCK_VIEWS)/mme_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK_VIEWS)/mme_bank_$(corner).lib) $(HANDOFF)/mme_bank/
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK_VIEWS)/register_arrival_$(corner).txt) $(HANDOFF)/mme_bank/
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call write_constraints,$(level),$(mode))))
 	$(PYTHON) $(FLOW)/handoff_manifest.py --handoff $(HANDOFF) $(HANDOFF_FILES)
