@@ -447,7 +447,8 @@ the worst over both clocks and all corners, against limits of 55.6 ps for ``clk`
 
 The partition's timing views give its clock insertion as a table over the slew at its ``clk`` pin. Since release
 2.1 both paths end at registers, and a top that holds the partition balances to the registers' mean arrival
-that the partition's flow writes beside the views (``register_arrival_CORNER.txt`` in the hand-off's views):
+that the partition's flow writes beside the views (``register_arrival_CORNER.txt``, in the hand-off since commit
+37cf156; the hand-off of the tagged release holds the views alone):
 195.2 ps at slow, 144.5 ps at typical and 115.6 ps at fast, as the flow's extraction reads it. The SRAM clocks
 lie within 8.5 ps of that mean at every corner (Enfield-MME specification, section Power at 900 MHz). At a
 slew of 0 ps the views give:
@@ -777,6 +778,9 @@ MANIFEST.txt lists every file with its size and checksum, and the commit with th
        2.0's is ``mme.sdc`` alone again, with every crossing bound in it.
    * - ``mme_bank.lef``, ``mme_bank_slow.lib``, ``_typical``, ``_fast``
      - the partition's abstract and timing views
+   * - ``mme_bank/register_arrival_slow.txt``, ``_typical``, ``_fast``
+     - the partition's registers' mean, earliest and latest clock arrival a corner, the figure to balance to
+       (from commit 37cf156 on)
    * - ``setup/``
      - the set-up script and its lists, as generated from the installed kit
 
