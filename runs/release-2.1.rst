@@ -226,4 +226,26 @@ the release 2.0 leakage against which release 2.1 is held: 59.6 uW (936 LVT cell
 Release run
 -----------
 
-To be run from a clean checkout of the release commit, tagged v2.1.
+``make signoff RELEASE=1 THREADS=8`` ran in a clean checkout of commit 1acca2d (tag v2.1) with an empty build
+folder, with CI sharing the machine for its first 20 minutes. It ended with exit 0 in 2 h 5 min 9 s (layout about
+10 min, the partition's sign-off about 17 min, the top's 67 min, the own checks about 32 min). The largest
+process reached 10.6 GB.
+
+- ``mme_bank``: SIGNOFF PASS under the release bars, 29 checks passed, goals 3 of 3 and the record check.
+- ``mme``: SIGNOFF PASS under the release bars, 30 checks passed, the record check 17 of 17.
+- Both synthesized netlists, both final DEFs and netlists, the partition's LEF, its three Liberty views and the
+  three files of the registers' mean arrival equal the working build's byte for byte, and both GDS files
+  equal them in content (``strmcmp``). Sign-off's figures equal the working build's: setup +30.8 and +2.2 ps,
+  hold +7.4 and +10.7 ps, power 17.72 and 159.16 mW, drop 0.177% and 0.924%.
+- The own checks passed with the working build's figures: SLVT 0, floorplan and spares (1.28% and 1.84%),
+  pins, reset check, scan shift, mode switch, flat timing (+6.8 and +7.4 ps), the SRAM read rule with its
+  mutants, idle power (2.29 and 22.58 mW).
+- ``make handoff-views`` in the same checkout: 37 files, 788 MB, the manifest naming 1acca2d with a clean
+  tree. From commit 37cf156 on the hand-off also holds the partition's three files of the registers' mean
+  clock arrival.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 1acca2d with an empty HOME, at 6 threads while the release run shared the
+machine: exit 0 in 20 min 21 s. A clone of 5cbd90a passed in 19 min 33 s beside the working build's sign-off.

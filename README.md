@@ -23,7 +23,11 @@ Three releases share one function at the pins, one outline and one set of top-le
 Figures are from the whole sign-off of the working build of commit 5cbd90a (`make signoff
 SIGNOFF_ARGS=--record`, 8 threads), which recorded runs/signoff.csv and passed at both levels, and from the own
 checks on the same databases (run record Release 2.1). Power figures rest on the SRAM's typical-only view and
-are estimates. The release run of `make signoff RELEASE=1` from a clean checkout of the release commit, tagged v2.1, is recorded in run record Release 2.1.
+are estimates. The release run of `make signoff RELEASE=1` from a clean checkout of commit
+1acca2d, tagged v2.1, with an empty build folder, built the same databases byte for byte (GDS equal in
+content) and gave SIGNOFF PASS at both levels under the release bars, the goals and the record check
+included, and the own checks passed, in 2 h 5 min at 8 threads with a peak of 10.6 GB (run record Release
+2.1). Later commits change documents and the hand-off's file list only.
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
@@ -45,7 +49,7 @@ are estimates. The release run of `make signoff RELEASE=1` from a clean checkout
 | read latency without contention | <= 12 cycles (the testbench holds 9) | 9 | 9 | testbench, +test=latency |
 | sustained rate, interleaved traffic | >= 3.95 requests per cycle | 3.999 | 3.999 | testbench, +test=workload |
 | scan chain lengths within one partition | within 10% | 1,280 to 1,281 (0.1%) | core chains 5,932 to 5,933 with the partition's | scan shift simulation |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | working build; release run in run record Release 2.1 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | working build and release run of 1acca2d (tag v2.1) |
 
 Against release 2.0 (working build of 55e2eac): setup +26.2 and +4.4 ps, hold +7.0 and +10.9 ps, power 26.6
 and 230.6 mW, drop 0.18% and 1.28%, idle power 11.98 mW and 100.14 mW without the 3 mW per SRAM (our own
@@ -83,8 +87,9 @@ Closed:
 - Release 2.0 rebuilt from its tag: a clone at v2.0 ran `make layout` at 8 threads, and its synthesized and
   final netlists, final DEFs, the partition's LEF and three Liberty views equal those of release 2.0's release
   run byte for byte, its GDS files equal in content (run record Release 2.1).
-- CI (`.ci/run`, which runs `make ci`): a clean clone of 5cbd90a with an empty HOME passed in 19 min 33 s at 6 threads while the working
-  build's sign-off shared the machine (exit 0).
+- CI (`.ci/run`, which runs `make ci`): a clean clone of 1acca2d with an empty HOME passed in 20 min 21 s at 6 threads while the release
+  run shared the machine (exit 0); a clone of 5cbd90a passed in 19 min 33 s beside the working build's
+  sign-off.
 - Earlier closures stand: the 900 MHz grade (release 2.0), spare cells on both levels (release 1.2) with the
   metal-only ECO stage kept as the procedure for a later change (release 1.3), the ring node of release 1.1,
   the queue at depth 19 with one-hot pointers.
