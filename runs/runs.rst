@@ -472,3 +472,13 @@ fast corner. A dash means the stage did not reach that figure.
      - \-
      - databases equal to release 2.0's release run byte for byte, GDS equal in content
      - release-2.1
+   * - 46
+     - both, release run of 1acca2d (tag v2.1) from a clean checkout
+     - sign-off under the release bars; SIGNOFF PASS at both levels, own checks pass
+     - bank +30.8, top +2.2
+     - 0
+     - bank +7.4, top +10.7
+     - not recorded
+     - 0
+     - databases equal to row 44's byte for byte
+     - release-2.1
