@@ -50,7 +50,7 @@ FINAL_CHECKS := $(BUILD)/checks/final
 FLAT_THREADS ?= 2
 
 .PHONY: final-checks
-final-checks: ## own checks on the final databases: SLVT count, floorplan and spares, pins, reset, scan shift, mode switch, flat timing, SRAM read rule, idle power
+final-checks: ## own checks on the final databases: SLVT count, floorplan and spares, pins, reset, scan shift, mode switch, flat timing, SRAM read rule, idle power, view arcs, scan_en in shift
 	$(PYTHON) scripts/count_slvt.py $(FINAL_DIR_mme_bank)/mme_bank.v $(FINAL_DIR_mme_bank)/mme_bank.def
 	$(PYTHON) scripts/count_slvt.py $(FINAL_DIR_mme)/mme.v $(FINAL_DIR_mme)/mme.def
 	$(MAKE) check-floorplan check-floorplan-top check-spares check-spares-top check-floorplan-bad-inputs check-floorplan-bad-inputs-top
@@ -64,6 +64,8 @@ final-checks: ## own checks on the final databases: SLVT count, floorplan and sp
 	$(MAKE) flat-timing FLAT_BANK_STAGE=$(FINAL_DIR_mme_bank) FLAT_TOP_STAGE=$(FINAL_DIR_mme) FLAT_PARASITICS=signoff FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) FLAT_SESSION_THREADS=$(FLAT_THREADS)
 	$(MAKE) sram-read-rule sram-read-rule-mutant
 	$(MAKE) idle-power-mme
+	$(MAKE) view-arcs view-arcs-bad-input
+	$(MAKE) scan-enable-mme_bank scan-enable-mme
 
 # SUPPLY BUMPS
 # The top's power sources for sign-off, placed on its M9 straps from the routed DEF

@@ -22,14 +22,14 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # TEST MODE
+# Shift leaves scan_en free: its change before and after each capture at the shift clock is timed to every
+# scan flip-flop's select, every clock gate's test enable and each partition's scan_en pin. test_mode is
+# held in both modes, because the tester sets it for a whole test with the clocks stopped.
 if {$mode eq "shift"} {
-    # Shift mode: every flip-flop takes its scan input.
-    set_case_analysis 1 [get_ports scan_en]
     # Shift mode: the reset synchronizers pass the reset pins straight through.
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # Functional mode: the tester holds scan_en and test_mode low. Their own paths are timed in shift,
-    # where they change; at 900 MHz they would otherwise need the spine and a partition tree in 611 ps.
+    # Functional mode: the tester holds scan_en low; at 900 MHz its tree would not fit in a core period.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: the reset synchronizers are in the path.
     set_case_analysis 0 [get_ports test_mode]
@@ -60,7 +60,9 @@ set cfg_test_out [get_ports {cfg_scan_out}]
 
 if {$mode eq "shift"} {
     # SHIFT: 2 NS EVERYWHERE
-    # The reset pins are tester inputs here, since test_mode bypasses their synchronizers.
+    # scan_en's budget for the chip's test logic: it may change up to 2 ns after each domain's mean clock
+    # arrival and must hold until it, with setup at SS and hold at FF, SS and TT. The reset pins are tester
+    # inputs here, since test_mode bypasses their synchronizers.
     set_input_delay {*}$core_outside -max 2000 [concat $request_in $core_test_in [get_ports rst_n]]
     set_input_delay {*}$core_outside -min 0 [concat $request_in $core_test_in [get_ports rst_n]]
     set_output_delay {*}$core_outside -max 2000 [concat $request_out $return_out $core_test_out]
@@ -72,6 +74,15 @@ if {$mode eq "shift"} {
     set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports {scan_en test_mode}]
     set_output_delay {*}$cfg_outside -max 2000 [concat $ring_out $cfg_test_out]
     set_output_delay {*}$cfg_outside -min 0 [concat $ring_out $cfg_test_out]
+
+    # SCAN ENABLE BY DOMAIN
+    # scan_en carries both clocks, and each domain's scan enables are held to that domain's reference. A
+    # change timed at cfg_clk's reference is not hold-checked at clk's scan enables, nor the reverse: the
+    # references lie 236 to 410 ps apart, and the tester meets each domain's budget on its own. The setup
+    # of both launches stays timed at the shift period.
+    set_false_path -hold -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+    # The same for a change timed at clk's reference into cfg_clk's scan enables.
+    set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
 
     # RESET SYNCHRONIZERS IN SHIFT
     # test_mode passes each reset pin around its synchronizer, so the synchronizer's flip-flops hold nothing
@@ -93,6 +104,7 @@ if {$mode eq "shift"} {
 
     # TEST PORTS
     # scan_en and test_mode reach clock gates and reset muxes of both domains, so they carry both clocks.
+    # Both are held here by case analysis, so these budgets time no path.
     set_input_delay {*}$core_outside -max 500 $core_test_in
     set_input_delay {*}$core_outside -min 0 $core_test_in
     set_input_delay {*}$cfg_outside -max 500 -add_delay [get_ports {scan_en test_mode}]
@@ -111,6 +123,13 @@ if {$mode eq "shift"} {
     set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
     # Asynchronous reset pins: no hold relation to either clock.
     set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+    # PARTITION SCAN INPUTS
+    # A partition reads its scan inputs only with its scan_en pin at 1, which this mode holds at 0 at every
+    # partition. The views' check arcs on scan_in carry no condition, so the case analysis alone would leave
+    # the head's chain into scan_in[0] and each scan_out into the next scan_in timed at the core period. The
+    # partition's equivalence with scan_en held at 0 and its scan inputs free shows that nothing reads them.
+    set_false_path -to [get_pins {u_bank*/scan_in*}]
 }
 
 # CONFIGURATION CROSSING
@@ -141,20 +160,24 @@ set_false_path -hold -from $held_word -to [get_clocks clk]
 # Each reset synchronizer's state enters the other clock through a two-flop synchronizer: the
 # configuration reset's into clk, which enables the crossing's writes, and the core reset's into cfg_clk,
 # which tells the node whether the core is ready. Like the other crossings they are bounded to one core
-# period. In shift, test_mode passes the reset pins around their synchronizers to the same first stages,
-# which no chain reads there.
+# period, in both modes.
 set cfg_reset_state [get_cells {u_cfg_reset_sync.stage2*}]
 set core_reset_state [get_cells {u_core_reset_sync.stage2*}]
+set cfg_state_capture [get_cells {u_cfg_cdc.u_cfg_running_sync.meta*}]
+set core_state_capture [get_cells {u_cfg_cdc.u_core_released_sync.meta*}]
+set_max_delay 1111 -ignore_clock_latency -from $cfg_reset_state -to $cfg_state_capture
+# Configuration reset state into the clk synchronizer: asynchronous, no hold relation.
+set_false_path -hold -from $cfg_reset_state -to $cfg_state_capture
+set_max_delay 1111 -ignore_clock_latency -from $core_reset_state -to $core_state_capture
+# Core reset state into the cfg_clk synchronizer: asynchronous, no hold relation.
+set_false_path -hold -from $core_reset_state -to $core_state_capture
+
 if {$mode eq "shift"} {
-    # Reset pins and states into the other domain's first stage: nothing that shift reads depends on them.
-    set_false_path -hold -from [concat $cfg_reset_state [get_ports cfg_rst_n]] -to [get_clocks clk]
-    # The same for the core reset into cfg_clk.
-    set_false_path -hold -from [concat $core_reset_state [get_ports rst_n]] -to [get_clocks cfg_clk]
-} else {
-    set_max_delay 1111 -ignore_clock_latency -from $cfg_reset_state -to [get_clocks clk]
-    # Configuration reset state into the clk synchronizer: asynchronous, no hold relation.
-    set_false_path -hold -from $cfg_reset_state -to [get_clocks clk]
-    set_max_delay 1111 -ignore_clock_latency -from $core_reset_state -to [get_clocks cfg_clk]
-    # Core reset state into the cfg_clk synchronizer: asynchronous, no hold relation.
-    set_false_path -hold -from $core_reset_state -to [get_clocks cfg_clk]
+    # In shift, test_mode passes each reset pin around its synchronizer to the other domain's first stage,
+    # which captures at the shift clock. The pin is a tester input timed against its own clock, so its setup
+    # there is checked at the shift period; like the state it replaces, it has no hold relation to the
+    # other clock, whose reference lies 236 to 410 ps away.
+    set_false_path -hold -from [get_ports cfg_rst_n] -to $cfg_state_capture
+    # The same for the core reset pin into the cfg_clk synchronizer.
+    set_false_path -hold -from [get_ports rst_n] -to $core_state_capture
 }

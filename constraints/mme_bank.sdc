@@ -22,11 +22,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # TEST MODE
-if {$mode eq "shift"} {
-    # Shift mode: every flip-flop takes its scan input.
-    set_case_analysis 1 [get_ports scan_en]
-} else {
-    # Functional mode: scan_en is held low by the tester and timed in shift, where it changes.
+# Shift leaves scan_en free, so its change before and after each capture at the shift clock is timed from
+# the port to every scan flip-flop's select and every clock gate's test enable. The timing views are
+# written with it free as well, so that one view a corner carries the arcs of both modes.
+if {$mode eq "func" && ![info exists ::env(SDC_FOR_VIEWS)]} {
+    # Functional mode: the tester holds scan_en low.
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -52,6 +52,9 @@ set test_in [get_ports {scan_en scan_in*}]
 set test_out [get_ports {scan_out*}]
 
 if {$mode eq "shift"} {
+    # SHIFT: 2 NS EVERYWHERE
+    # scan_en's budget for the chip's test logic: it may change up to 2 ns after the mean clock arrival
+    # and must hold until it, with setup at SS and hold at FF, SS and TT.
     set_input_delay {*}$outside -max 2000 [concat $lanes_in $reset_in $take_in $test_in]
     set_input_delay {*}$outside -min 0 [concat $lanes_in $reset_in $take_in $test_in]
     set_output_delay {*}$outside -max 2000 [concat $offers_out $credit_out $test_out]

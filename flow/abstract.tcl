@@ -7,9 +7,15 @@ read_db $::env(STAGE_INPUT)
 set routed_dir [file dirname $::env(STAGE_INPUT)]
 
 # Views are written without the port drivers, which write_timing_model would count into every arc
+# and with scan_en free, so that each view carries the arcs of both modes
 set ::env(SDC_FOR_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# Views with scan_en held, written elsewhere for comparison only
+if {[info exists ::env(VIEW_SCAN_EN)]} {
+  set_case_analysis $::env(VIEW_SCAN_EN) [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $routed_dir/${level}_$corner.spef
 

@@ -235,8 +235,9 @@ repair_timing -setup -setup_margin $cts(setup_margin)
 repair_hold $cts(hold_margin)
 
 # SHIFT-MODE HOLD
-# The functional constraints hold scan_en at 0, so the scan paths get hold repair only here, under the
-# shift constraints; the functional ones are read again afterwards.
+# The functional constraints hold scan_en at 0, so its paths to the scan selects and clock gates get hold
+# repair only under the shift constraints: here, and at the top again in the ECO stage on its tree. The
+# functional constraints are read again afterwards.
 read_mode_constraints shift
 estimate_parasitics -placement
 report_to shift.rpt report_worst_slack -min

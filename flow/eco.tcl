@@ -349,6 +349,13 @@ if {[info exists route(scan_enable_slew_margin)]} {
   unset_dont_touch [get_nets $tree_nets]
   read_stage_mode shift
   repair_design -slew_margin $route(scan_enable_slew_margin)
+
+  # Shift times scan_en's hold from the mean clock arrival, and the head's registers behind the request
+  # ports' gates are clocked up to 50 ps after it at FF, which the tree's repaired branches no longer cover.
+  # Hold is repaired here on the tree's nets alone, every other net still held.
+  if {[worst_slack -min] < $route(hold_margin)} {
+    repair_hold $route(hold_margin)
+  }
   read_stage_mode func
   unset_dont_touch $held
   hold_spares

@@ -116,6 +116,15 @@ $(BUILD)/mme_bank/views/mme_bank_%.lib: $(BUILD)/mme_bank/views/inputs.sha
 		$(PNR) -exit $(FLOW)/abstract.tcl > $(@D)/abstract_$*.log 2>&1 \
 		|| { tail -n 40 $(@D)/abstract_$*.log; exit 1; }
 
+# The same database's views with scan_en held at 0, kept apart and used only to compare the arcs
+$(BUILD)/mme_bank/views_held/mme_bank_%.lib: $(BUILD)/mme_bank/views/inputs.sha
+	@mkdir -p $(@D)
+	@echo "layout: mme_bank view $* with scan_en held"
+	@LEVEL=mme_bank BUILD_DIR=$(BUILD) STAGE_DIR=$(@D) STAGE_INPUT=$(FINAL_DIR_mme_bank)/eco.odb \
+		CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) SDC=$(SDC_mme_bank) CORNER=$* VIEW_SCAN_EN=0 PNR_HOOKS=$(PNR_HOOKS) \
+		$(PNR) -exit $(FLOW)/abstract.tcl > $(@D)/abstract_$*.log 2>&1 \
+		|| { tail -n 40 $(@D)/abstract_$*.log; exit 1; }
+
 $(BUILD)/mme_bank/views/mme_bank.lef: $(BUILD)/mme_bank/views/mme_bank_slow.lib
 $(BUILD)/mme_bank/views/register_arrival_%.txt: $(BUILD)/mme_bank/views/mme_bank_%.lib
 	@test -s $@
@@ -189,6 +198,27 @@ vt-report-%: FORCE ## LVT share and leakage of level % (VT_DIR: a final folder, 
 		$(PNR) -exit $(FLOW)/vt_report.tcl > $(BUILD)/$*/vt_$(VT_NAME)/vt_report.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/$*/vt_$(VT_NAME)/vt_report.log; exit 1; }
 	@cat $(BUILD)/$*/vt_$(VT_NAME)/vt_report.txt
+
+# SCAN ENABLE IN SHIFT
+# scan_en's worst setup and hold by capture clock and the cells of its tree, on a level's final database, one
+# corner a session, on sign-off's parasitics of that level (SE_SIGNOFF_DIR_LEVEL/parasitics) or, with
+# SE_PARASITICS=flow, the stage's own, in build/LEVEL/scan_enable/
+SE_PARASITICS ?= signoff
+SE_SIGNOFF_DIR ?= $(BUILD)/signoff
+SE_SIGNOFF_DIR_mme ?= $(SE_SIGNOFF_DIR)/mme
+SE_SIGNOFF_DIR_mme_bank ?= $(SE_SIGNOFF_DIR)/mme_bank
+se_spef = $(if $(filter flow,$(SE_PARASITICS)),$(FINAL_DIR_$(1))/$(1)_$(2).spef,$(SE_SIGNOFF_DIR_$(1))/parasitics/$(3).spef)
+
+scan-enable-%: FORCE ## scan_en's worst setup and hold in shift and its tree's cells, level %, three corners
+	@mkdir -p $(BUILD)/$*/scan_enable
+	@for pair in slow:SS typical:TT fast:FF; do corner=$${pair%%:*}; name=$${pair##*:}; \
+		spef=$(call se_spef,$*,$$corner,$$name); \
+		LEVEL=$* BUILD_DIR=$(BUILD) STAGE_DIR=$(BUILD)/$*/scan_enable CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) \
+		SE_ODB=$(FINAL_DIR_$*)/eco.odb SE_SPEF=$$spef CORNER=$$corner SDC=$(SDC_$*) $(BLOCK_ENV_$*) \
+		$(if $(filter mme,$*),BLOCK_LIB_TYPICAL=$(BLOCK_VIEWS)/mme_bank_typical.lib) PNR_HOOKS=$(PNR_HOOKS) \
+		$(PNR) -exit $(FLOW)/scan_enable.tcl > $(BUILD)/$*/scan_enable/scan_enable_$$corner.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$*/scan_enable/scan_enable_$$corner.log; exit 1; }; \
+		cat $(BUILD)/$*/scan_enable/scan_enable_$$corner.txt; done
 
 # REGISTER-PATH SLACK
 # Setup slack distribution at the registers' data pins of a level's final database, at SS with its own

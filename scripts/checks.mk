@@ -180,3 +180,39 @@ check-pins: ## the top's pins and die area (PINS_DEF) against release 1.3's
 
 check-pins-bad-input: ## pin check on each edit of tests/cases/pins_*.txt, which must fail
 	$(PYTHON) scripts/pin_table.py bad-inputs --table $(PINS_TABLE)
+
+# VIEW ARCS
+# The partition's views are written with scan_en free, so that one view a corner serves both modes. The
+# functional arcs of each corner's view must equal those of the same database's view with scan_en held at 0;
+# the arc table of each view is written beside it. A pair of small views with one functional value moved is
+# the bad input.
+VIEW_ARCS_OUT ?= $(CHECKS_DIR)/view_arcs
+VIEW_CORNERS := slow typical fast
+
+.PHONY: view-arcs view-arcs-bad-input view-arcs-against
+view-arcs: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/mme_bank/views/mme_bank_$(corner).lib $(BUILD)/mme_bank/views_held/mme_bank_$(corner).lib) ## functional arcs of the views equal with scan_en free and held
+	@mkdir -p $(VIEW_ARCS_OUT)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+		$(PYTHON) scripts/view_arcs.py list $(BUILD)/mme_bank/views/mme_bank_$$corner.lib > $(VIEW_ARCS_OUT)/arcs_$$corner.tsv || status=1; \
+		$(PYTHON) scripts/view_arcs.py list $(BUILD)/mme_bank/views_held/mme_bank_$$corner.lib > $(VIEW_ARCS_OUT)/arcs_held_$$corner.tsv || status=1; \
+		echo "view arcs: $$corner"; \
+		$(PYTHON) scripts/view_arcs.py compare --free $(BUILD)/mme_bank/views/mme_bank_$$corner.lib \
+			--held $(BUILD)/mme_bank/views_held/mme_bank_$$corner.lib | tee $(VIEW_ARCS_OUT)/compare_$$corner.txt; \
+		test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
+
+view-arcs-bad-input: ## the comparison fails on a view whose functional arc moved
+	@if $(PYTHON) scripts/view_arcs.py compare --free tests/cases/view_arcs_free.lib --held tests/cases/view_arcs_held_moved.lib; then \
+		echo "view arcs: the moved arc was not found"; exit 1; \
+	else echo "view arcs: the moved arc fails, as it should"; fi
+
+# The worst value of each arc of this build's views against another build's (VIEW_OLD_DIR), for the record of
+# a layout change; it compares nothing and passes whatever moved
+VIEW_OLD_DIR ?=
+view-arcs-against: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/mme_bank/views/mme_bank_$(corner).lib) ## arcs of the views against those in VIEW_OLD_DIR
+	@test -n "$(VIEW_OLD_DIR)" || { echo "view arcs: VIEW_OLD_DIR is not set"; exit 1; }
+	@mkdir -p $(VIEW_ARCS_OUT)
+	@for corner in $(VIEW_CORNERS); do \
+		$(PYTHON) scripts/view_arcs.py against --new $(BUILD)/mme_bank/views/mme_bank_$$corner.lib \
+			--old $(VIEW_OLD_DIR)/mme_bank_$$corner.lib > $(VIEW_ARCS_OUT)/against_$$corner.tsv || exit 1; \
+		echo "view arcs against $(VIEW_OLD_DIR): $(VIEW_ARCS_OUT)/against_$$corner.tsv"; done

@@ -51,6 +51,9 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives the resets as timed inputs"
 
+# The entries without modes hold in shift too, where scan_en is free: the crossing search holds the inserted
+# scan enable at 0, so the scan selects in front of the first stages gate nothing there, and the chains,
+# which are cut by clock domain, are left to the scan shift simulation
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.request*"]
