@@ -656,10 +656,13 @@ outcome unless the table says that the order is free.
      - requests and returns go on unchanged. The descriptor of every header that has left the node taken is
        written whole, and no other.
    * - core and configuration resets that overlap
-     - a transfer pending from before both resets is applied after the core reset ends only if the core then
-       sees the configuration side out of reset. Otherwise the configuration reset drops the request, and the
-       descriptor is not written, even if its header has left taken. The core reset has invalidated every
-       descriptor, and the master loads the memories again after it.
+     - a transfer pending from before both resets is dropped, and its descriptor is not written, even if its
+       header has left taken. If the core reset ends first, the core still sees the configuration side in reset
+       and writes nothing. If the configuration reset ends first, it has already cleared the request while the
+       core could not write. Only a configuration reset that begins so late that the core still sees the
+       configuration side out of reset when its own reset ends leaves the request there to be written. Every descriptor is invalid after the core reset, and requests
+       are served from the first core cycle after it, whether the configuration reset has ended or not. The
+       master loads the memories again after a core reset.
    * - power-up, resets released in either order
      - no descriptor is written that the ring did not send. The core writes nothing until it has seen the
        configuration side out of reset, and the node takes no header until it has seen the core out of reset.

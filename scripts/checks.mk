@@ -5,8 +5,9 @@ CHECKS_DIR := $(BUILD)/checks
 CHECK_RTL_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v
 
 # RESET CHECK
-# The top's RTL through the power-up sequences, either domain released first, and a configuration reset
-# alone around a header's load. Release 1.2's crossing is the bad input: a copy of rtl/ with
+# The top's RTL through the power-up sequences, either domain released first, a configuration reset
+# alone around a header's load, and both resets overlapping in operation around a pending transfer, in
+# either order of release. Release 1.2's crossing is the bad input: a copy of rtl/ with
 # tests/cases/cfg_cdc_release_1.2.patch applied, or that copy synthesized, must fail every sequence so marked
 # in scripts/reset_check.py. The good netlists are not built here, so a missing one fails the check; the
 # final ones of the working build are the default.
@@ -49,7 +50,7 @@ reset-check-two-state: $(RESET_OLD_STAMP) ## power-up sequences from random regi
 	THREADS=$(THREADS) $(PYTHON) scripts/reset_check.py $(RESET_ARGS) --release-1.2-rtl $(RESET_OLD_RTL) \
 		--two-state $(RESET_SEEDS)
 
-reset-check-mutants: ## reset check on each mutant of the crossing's reset-order lines
+reset-check-mutants: ## reset check on each mutant of the crossing's reset-order lines and of the ports' reset
 	THREADS=$(THREADS) $(PYTHON) scripts/reset_mutants.py $(RESET_ARGS)
 
 # SCAN SHIFT

@@ -80,6 +80,29 @@ CUTS = [(f"cfg_reset_at_load_edge{offset:+d}_quarter{quarter}",
 
 SEQUENCES = POWER_UP + CUTS
 
+# OVERLAPPING RESETS IN OPERATION
+# Both resets meet a transfer for memory 12 whose header the node has taken and whose descriptor is not yet
+# written, with reads streaming on clusters 0 and 1. rst_n falls just after the cfg_clk edge at which the
+# header enters the node. cfg_rst_n falls with it, one clk cycle before rst_n rises (so that the request is
+# still seen when the core reset ends), or just after the load. The outcomes are those of the Enfield-MME
+# interface, section Where requests meet: the transfer is dropped in both orders. Released first, the core
+# still sees the configuration side in reset and writes nothing; released second, it finds the request
+# already cleared by the configuration reset. In both orders every descriptor is invalid after the core
+# reset, and the reads held at its end complete at the first edge after it. Release 1.2 is not run on them,
+# since no outcome is stated for it.
+OVERLAP_ORDERS = [
+    ("overlap_core_first_together", {"overlap": 1, "overlap_cfg_fall": 0, "overlap_core_cycles": 8,
+                                     "overlap_cfg_cycles": 8, "overlap_applied": 0}),
+    ("overlap_core_first_cfg_late", {"overlap": 1, "overlap_cfg_fall": 1, "overlap_core_cycles": 8,
+                                     "overlap_cfg_cycles": 8, "overlap_applied": 0}),
+    ("overlap_cfg_first_together", {"overlap": 2, "overlap_cfg_fall": 0, "overlap_core_cycles": 40,
+                                    "overlap_cfg_cycles": 6, "overlap_applied": 0}),
+    ("overlap_cfg_first_after_load", {"overlap": 2, "overlap_cfg_fall": 2, "overlap_core_cycles": 40,
+                                      "overlap_cfg_cycles": 6, "overlap_applied": 0}),
+]
+OVERLAPS = [(f"{name}_quarter{quarter}", dict(plusargs, load_quarter=quarter), ("clk", "cfg_clk"), False)
+            for name, plusargs in OVERLAP_ORDERS for quarter in range(4)]
+
 # The return head's valid register loses its reset in this copy
 REMOVED_RESET = ("mme_return.sv", "        valid_q <= 1'b0;\n", "        valid_q <= valid_q;\n")
 
@@ -261,6 +284,15 @@ def run(design, name, plusargs, domains, seed=None):
     cut = re.search(r"^memory 12 across the configuration reset: taken (\d+), written (\d+)$", text, re.M)
     if cut:
         detail += f"; across the reset taken {cut.group(1)}, written {cut.group(2)}"
+    if "overlap" in plusargs:
+        overlap = re.search(r"^memory 12 across both resets: taken (\d+), written (\d+), expected written (\d+)$",
+                            text, re.M)
+        release = re.search(r"^after clk edge 4 from the end of rst_n: ready (\w+), held reads (\w+), "
+                            r".* cfg_rst_n (\w)$", text, re.M)
+        if not overlap or not release:
+            return False, f"exit {code}, no result of the overlapping resets, see {log}", ""
+        detail += (f"; across both resets taken {overlap.group(1)}, written {overlap.group(2)} (stated "
+                   f"{overlap.group(3)}); ready {release.group(1)} after edge 4 with cfg_rst_n {release.group(3)}")
     detail += f"; crossing assertions {crossing.group(1)}"
     first = re.search(r"^(UNKNOWN|ERROR) .*$", text, re.M)
     return passed, detail, first.group(0) if first else ""
@@ -361,7 +393,7 @@ def main():
         print(CROSSING_ON_RTL)
     else:
         print("crossing assertions: left out of the netlist view, which keeps none of the crossing's nets by name")
-    results += run_sequences(design, SEQUENCES)
+    results += run_sequences(design, SEQUENCES + OVERLAPS)
 
     # BAD INPUTS
     # Release 1.2 must fail every sequence so marked and pass the others.

@@ -58,6 +58,13 @@ MUTANTS = [
      "  always_ff @(posedge cfg_clk) begin\n    core_released_seen <= core_rst_n_sync;\n  end\n"),
 ]
 
+# MUTANTS OF THE CORE RESET IN OPERATION
+# File, name, text and its replacement. The power-up sequences send their first request long after both
+# resets, so only the overlapping resets, which end a core reset under streaming reads, can see these.
+CORE_MUTANTS = [
+    ("mme_req_port.sv", "ready_late_after_reset", "      ready_q <= 1'b1;\n", "      ready_q <= 1'b0;\n"),
+]
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -70,42 +77,56 @@ def main():
     args = parser.parse_args()
 
     files = reset_check.design_files(args.design, args.build)
-    crossing = next((source for source in files if source.name == CROSSING), None)
-    if crossing is None or not crossing.exists():
-        sys.exit(f"reset mutants: no {CROSSING} in {args.design} under {args.build}")
-    original = crossing.read_text()
+    sources = {}
+    for file_name in [CROSSING] + [mutant[0] for mutant in CORE_MUTANTS]:
+        source = next((source for source in files if source.name == file_name), None)
+        if source is None or not source.exists():
+            sys.exit(f"reset mutants: no {file_name} in {args.design} under {args.build}")
+        sources[file_name] = source
+    runs = [(sequence, None) for sequence in reset_check.SEQUENCES + reset_check.OVERLAPS]
+    runs += [(sequence, seed) for seed in args.seeds for sequence in reset_check.POWER_UP]
 
-    # Each mutant runs the four-state sequences until one fails, then the random starts
-    def attempt(name, text):
+    # Each mutant runs the four-state sequences until one fails, then the random starts. The unmutated copy
+    # runs them all, and a sequence that it fails kills no mutant.
+    def attempt(name, file_name, text, skipped=(), until_failure=True):
         folder = args.out / "mutants" / name
         folder.mkdir(parents=True, exist_ok=True)
-        (folder / CROSSING).write_text(text)
-        sources = [folder / CROSSING if source == crossing else source for source in files]
-        design = reset_check.rtl_design(f"mutant {name}", folder, sources, args.rtl_models, True)
-        runs = [(sequence, None) for sequence in reset_check.SEQUENCES]
-        runs += [(sequence, seed) for seed in args.seeds for sequence in reset_check.POWER_UP]
+        (folder / file_name).write_text(text)
+        copy = [folder / file_name if source == sources[file_name] else source for source in files]
+        design = reset_check.rtl_design(f"mutant {name}", folder, copy, args.rtl_models, True)
+        failures = []
         for (sequence, plusargs, domains, _), seed in runs:
+            where = sequence + (f" seed {seed}" if seed is not None else "")
+            if where in skipped:
+                continue
             passed, detail, first = reset_check.run(design, sequence, plusargs, domains, seed)
             if not passed:
-                where = sequence + (f" seed {seed}" if seed is not None else "")
-                return where, first or detail
-        return None, ""
+                failures.append((where, first or detail))
+                if until_failure:
+                    break
+        return failures
 
     results = []
 
     # UNMUTATED COPY
-    # It must pass everything, or a kill would mean nothing.
-    killer, reason = attempt("unmutated", original)
-    results.append(("unmutated crossing", "pass" if killer is None else "FAIL", killer is None,
-                    f"fails {killer}: {reason}" if killer else "every sequence passes", "", ""))
+    failures = attempt("unmutated", CROSSING, sources[CROSSING].read_text(), until_failure=False)
+    skipped = {where for where, _ in failures}
+    detail = "every sequence passes"
+    if failures:
+        detail = (f"fails {len(failures)} sequences, which kill no mutant: {', '.join(sorted(skipped))}; first "
+                  f"{failures[0][0]}: {failures[0][1]}")
+    results.append(("unmutated design", "FAIL" if failures else "pass", not failures, detail, "", ""))
 
-    for name, old, new in MUTANTS:
+    mutants = [(CROSSING, name, old, new) for name, old, new in MUTANTS] + CORE_MUTANTS
+    for file_name, name, old, new in mutants:
+        original = sources[file_name].read_text()
         if original.count(old) != 1:
-            results.append((f"mutant {name}", "FAIL", False, f"its line is not found once in {crossing}", "", ""))
+            results.append((f"mutant {name}", "FAIL", False, f"its line is not found once in {sources[file_name]}",
+                            "", ""))
             continue
-        killer, reason = attempt(name, original.replace(old, new))
-        if killer:
-            results.append((f"mutant {name}", "killed", True, f"by {killer}: {reason}", "", ""))
+        failures = attempt(name, file_name, original.replace(old, new), skipped)
+        if failures:
+            results.append((f"mutant {name}", "killed", True, f"by {failures[0][0]}: {failures[0][1]}", "", ""))
         else:
             results.append((f"mutant {name}", "LIVES", False, "no sequence fails", "", ""))
 

@@ -18,6 +18,11 @@ module reset_check_tb;
   int cut_offset = 0;             // clk edge of the configuration reset against a header's load edge
   int cut = 0;                    // a configuration reset alone at cut_offset, in operation
   int load_quarter = 0;           // quarter of the clk period after clk edge 0 in which the load edge falls
+  int overlap = 0;                // both resets around memory 12's load, 1 core or 2 configuration released first
+  int overlap_cfg_fall = 0;       // 0 with rst_n, 1 one clk cycle before rst_n rises, 2 after the load edge
+  int overlap_core_cycles = 8;
+  int overlap_cfg_cycles = 8;
+  int overlap_applied = 0;        // memory 12's descriptor must be written after the core reset
   int idle_cycles = 200;
   int traffic = 1;
   int unknown_input = 0;          // 1 holds req2_valid at X, a bad input that must fail the check
@@ -387,11 +392,7 @@ module reset_check_tb;
   endtask
 
   // Successive cfg_clk edges step about a quarter of a clk period, so one of four packet starts suits
-  task automatic cut_reset();
-    real load_edge;
-    real lag;
-    real fall;
-    real cfg_gap;
+  task automatic place_load(output real load_edge, output real lag);
     for (int wait_cycles = 0; wait_cycles <= 8; wait_cycles++) begin
       load_edge = cfg_last_rise + 4 * CFG_CLK_NS;
       lag = load_edge - clk_last_rise;
@@ -399,6 +400,14 @@ module reset_check_tb;
       if (int'($floor(lag / (CLK_NS / 4))) == load_quarter) break;
       ring_idle(1);
     end
+  endtask
+
+  task automatic cut_reset();
+    real load_edge;
+    real lag;
+    real fall;
+    real cfg_gap;
+    place_load(load_edge, lag);
     fall = load_edge - lag + cut_offset * CLK_NS + 0.2;
     cfg_gap = fall - cfg_last_rise;
     cfg_gap = cfg_gap - CFG_CLK_NS * $floor(cfg_gap / CFG_CLK_NS);
@@ -421,6 +430,65 @@ module reset_check_tb;
     join_none
   endtask
 
+  // OVERLAPPING RESETS
+  // rst_n falls 0.2 ns after the cfg_clk edge at which the node takes memory 12's header, two edges before
+  // its load, and is held for overlap_core_cycles clk cycles. cfg_rst_n falls with it, 0.2 ns after the clk
+  // edge one cycle before rst_n rises, or 0.2 ns after the load edge, and is held for overlap_cfg_cycles
+  // cfg_clk cycles. The request can outlast the configuration reset's clearing only in the second case, so
+  // only there is it still seen by the core when the core reset ends.
+  bit overlap_core_released = 1'b0;
+  bit overlap_done = 1'b0;
+  real core_fall_at = -1.0;
+  real core_rise_at = -1.0;
+  real cfg_fall_at = -1.0;
+  real cfg_rise_at = -1.0;
+
+  task automatic overlap_resets();
+    real load_edge;
+    real lag;
+    place_load(load_edge, lag);
+    if (int'($floor(lag / (CLK_NS / 4))) != load_quarter) begin
+      errors++;
+      $display("ERROR overlapping resets not placed: load edge %0.3f ns after clk edge 0", lag);
+      overlap_core_released = 1'b1;
+      overlap_done = 1'b1;
+      return;
+    end
+    fork
+      begin
+        #(load_edge - 2 * CFG_CLK_NS + 0.2 - $realtime);
+        rst_n = 1'b0;
+        core_fall_at = $realtime;
+        $display("core reset at %0.3f ns, 0.2 ns after memory 12's header entered the node, load edge at %0.3f ns",
+                 $realtime, load_edge);
+        fork
+          begin
+            repeat (overlap_core_cycles) @(posedge clk);
+            #0.2 rst_n = 1'b1;
+            core_rise_at = $realtime;
+            overlap_core_released = 1'b1;
+          end
+          begin
+            if (overlap_cfg_fall == 1) begin
+              repeat (overlap_core_cycles - 1) @(posedge clk);
+              #0.2;
+            end else if (overlap_cfg_fall == 2) begin
+              #(load_edge + 0.2 - $realtime);
+            end
+            cfg_rst_n = 1'b0;
+            cfg_fall_at = $realtime;
+            repeat (overlap_cfg_cycles) @(posedge cfg_clk);
+            #0.2 cfg_rst_n = 1'b1;
+            cfg_rise_at = $realtime;
+          end
+        join
+        $display("core reset from %0.3f to %0.3f ns, configuration reset from %0.3f to %0.3f ns", core_fall_at,
+                 core_rise_at, cfg_fall_at, cfg_rise_at);
+        overlap_done = 1'b1;
+      end
+    join_none
+  endtask
+
   function automatic bit [31:0] header(int hop, int index);
     // hop [31:26], taken [25], command [24:21], index [20:16], valid, mode, ilog, nports_m1, base_bank
     return {6'(hop), 1'b0, 4'd0, 5'(index), 1'b1, 1'b0, 2'd0, 3'd0, 3'd0, 6'd0};
@@ -429,9 +497,11 @@ module reset_check_tb;
   // Word 0 is taken at the next cfg_clk edge and word 2, the load, at the third. With cut set, the packet
   // waits until its load edge falls in quarter load_quarter of the clk period after a clk edge, edge 0.
   // The configuration reset then falls 0.2 ns after clk edge cut_offset and is held for six cfg_clk
-  // cycles. Called 0.2 ns after a cfg_clk edge.
-  task automatic ring_packet(int hop, int index, int depth, bit with_cut = 1'b0);
+  // cycles. With overlap set, both resets are placed the same way, see OVERLAPPING RESETS. Called 0.2 ns
+  // after a cfg_clk edge.
+  task automatic ring_packet(int hop, int index, int depth, bit with_cut = 1'b0, bit with_overlap = 1'b0);
     if (with_cut) cut_reset();
+    if (with_overlap) overlap_resets();
     @(posedge cfg_clk);
     #0.2;
     ring_in_valid = 1'b1;
@@ -473,6 +543,109 @@ module reset_check_tb;
     req1_valid = 1'b0;
   endtask
 
+  // READ STREAMS
+  // Reads of word 3 on clusters 0 and 1, one step each, the next driven after every edge that takes one. A
+  // transfer completes at the rising edge after a falling edge with valid and ready both 1.
+  bit stream_stop = 1'b0;
+  int stream_step[2] = '{0, 0};
+  bit will_accept[2] = '{1'b0, 1'b0};
+
+  always @(negedge clk) begin
+    will_accept[0] = req0_valid === 1'b1 && req0_ready === 1'b1;
+    will_accept[1] = req1_valid === 1'b1 && req1_ready === 1'b1;
+  end
+
+  task automatic drive_read(int cluster, int mem, bit valid);
+    case (cluster)
+      0: begin req0_valid = valid; req0_op = 3'd1; req0_mem = 5'(mem); req0_step = 8'(stream_step[0]); req0_addr = 13'd3; end
+      1: begin req1_valid = valid; req1_op = 3'd1; req1_mem = 5'(mem); req1_step = 8'(stream_step[1]); req1_addr = 13'd3; end
+      default: ;
+    endcase
+  endtask
+
+  task automatic stream_reads(int cluster, int mem);
+    @(posedge clk);
+    #0.2;
+    drive_read(cluster, mem, 1'b1);
+    forever begin
+      @(posedge clk);
+      #0.2;
+      if (will_accept[cluster]) begin
+        stream_step[cluster]++;
+        if (stream_stop) begin
+          drive_read(cluster, mem, 1'b0);
+          return;
+        end
+        drive_read(cluster, mem, 1'b1);
+      end
+    end
+  endtask
+
+  // RETURNS ACROSS THE OVERLAP
+  // Reads in flight are lost from the third clk edge after rst_n falls, so no return may follow until the
+  // first read after the reset comes back. That read finds its memory invalid and returns ERROR.
+  int returns_before_reset[2] = '{0, 0};
+  int returns_after_reset[2] = '{0, 0};
+
+  task automatic stream_return(int port, logic [1:0] status, logic [63:0] data);
+    if (core_fall_at < 0.0) begin
+      if (status === 2'd0) returns_before_reset[port]++;
+    end else if (!overlap_core_released) begin
+      if ($realtime > core_fall_at + 3 * CLK_NS) begin
+        errors++;
+        $display("ERROR return on port %0d at %0.3f ns, within the core reset", port, $realtime);
+      end
+    end else begin
+      returns_after_reset[port]++;
+      if (returns_after_reset[port] == 1) begin
+        $display("first return on port %0d after the core reset at %0.3f ns: status %b data %h", port, $realtime,
+                 status, data);
+        if (status !== 2'd1 || data !== 64'd0) begin
+          errors++;
+          $display("ERROR first return on port %0d after the core reset has status %b, expected ERROR with zero data",
+                   port, status);
+        end
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (overlap != 0) begin
+      if (ret0_valid === 1'b1) stream_return(0, ret0_status, ret0_data);
+      if (ret1_valid === 1'b1) stream_return(1, ret1_status, ret1_data);
+    end
+  end
+
+  // FIRST CYCLES AFTER THE CORE RESET
+  // rst_n rises 0.2 ns after a clk edge, so every ready must rise right after the fourth edge and the reads
+  // held on clusters 0 and 1 must complete at the fifth, whatever the configuration reset does. Every
+  // descriptor is invalid then. Called when rst_n rises.
+  task automatic check_core_release();
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (edge_count < 4 && {req3_ready, req2_ready, req1_ready, req0_ready} !== 4'b0000) begin
+        errors++;
+        $display("ERROR ready %b after clk edge %0d from the end of rst_n", {req3_ready, req2_ready, req1_ready,
+                 req0_ready}, edge_count);
+      end
+    end
+    $display("after clk edge 4 from the end of rst_n: ready %b, held reads %b, valid bits %h, cfg_rst_n %b",
+             {req3_ready, req2_ready, req1_ready, req0_ready}, {req1_valid, req0_valid}, probe_desc_valid, cfg_rst_n);
+    if ({req3_ready, req2_ready, req1_ready, req0_ready} !== 4'b1111) begin
+      errors++;
+      $display("ERROR ready not 1 on every port after clk edge 4 from the end of rst_n");
+    end
+    if ({req1_valid, req0_valid} !== 2'b11) begin
+      errors++;
+      $display("ERROR no read held on clusters 0 and 1 at the end of the core reset");
+    end
+    if (probe_desc_valid !== '0) begin
+      errors++;
+      $display("ERROR descriptor valid bits %h after the core reset", probe_desc_valid);
+    end
+  endtask
+
   // Packets while the core is in reset, each for a memory of its own, until the core leaves reset. The node
   // itself leaves reset four cfg_clk edges after cfg_rst_n rises, and the first header reaches it at the
   // fifth.
@@ -497,6 +670,9 @@ module reset_check_tb;
   int descriptors_sent = 0;
   int cut_taken = 0;
   int cut_written = 0;
+  int step_base = 0;
+  int written_before_overlap[MEMORIES];
+  int dropped[MEMORIES];
 
   initial begin
     req0_valid = 1'b0; req1_valid = 1'b0; req2_valid = 1'b0; req3_valid = 1'b0;
@@ -513,7 +689,13 @@ module reset_check_tb;
     test_mode = 1'b0;
     scan_in = '0;
     cfg_scan_in = 1'b0;
-    foreach (written[m]) begin written[m] = 0; taken[m] = 0; missed[m] = 0; end
+    foreach (written[m]) begin
+      written[m] = 0;
+      taken[m] = 0;
+      missed[m] = 0;
+      written_before_overlap[m] = 0;
+      dropped[m] = 0;
+    end
 
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     void'($value$plusargs("cfg_reset_cycles=%d", cfg_reset_cycles));
@@ -525,6 +707,11 @@ module reset_check_tb;
     void'($value$plusargs("cut=%d", cut));
     void'($value$plusargs("cut_offset=%d", cut_offset));
     void'($value$plusargs("load_quarter=%d", load_quarter));
+    void'($value$plusargs("overlap=%d", overlap));
+    void'($value$plusargs("overlap_cfg_fall=%d", overlap_cfg_fall));
+    void'($value$plusargs("overlap_core_cycles=%d", overlap_core_cycles));
+    void'($value$plusargs("overlap_cfg_cycles=%d", overlap_cfg_cycles));
+    void'($value$plusargs("overlap_applied=%d", overlap_applied));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
     void'($value$plusargs("traffic=%d", traffic));
     void'($value$plusargs("unknown_input=%d", unknown_input));
@@ -602,15 +789,84 @@ module reset_check_tb;
         descriptors_sent++;
         ring_idle(40);
       end
+
+      // OVERLAPPING RESETS IN OPERATION
+      // Memory 12's header is taken just before both resets, with reads of memories 5 and 6 streaming on
+      // clusters 0 and 1. The master loads 5, 6 and a dropped 12 again once both resets have ended.
+      if (overlap != 0) begin
+        req0_wdata = 64'h0123_4567_89AB_CDEF;
+        req1_wdata = 64'h0FED_CBA9_8765_4321;
+        request(0, 2, 5, 1, 3);
+        request(1, 2, 6, 1, 3);
+        stream_step = '{2, 2};
+        fork
+          stream_reads(0, 5);
+          stream_reads(1, 6);
+        join_none
+        repeat (40) @(posedge clk);
+        ring_idle(1);
+        ring_packet(0, 12, 16, 1'b0, 1'b1);
+        descriptors_sent++;
+        foreach (written[m]) written_before_overlap[m] = written[m];
+        wait (overlap_core_released);
+        if (core_rise_at > 0.0) check_core_release();
+        wait (overlap_done);
+        ring_idle(40);
+        stream_stop = 1'b1;
+
+        // ORDER AND OUTCOME
+        // The core counts as seeing the configuration side out of reset at the end of its own reset when
+        // cfg_rst_n rose at least two cfg_clk and three clk cycles before that end, and as seeing it in
+        // reset when cfg_rst_n fell at least three clk cycles before it and rose after it.
+        if (overlap == 2 && cfg_rise_at + 2 * CFG_CLK_NS + 3 * CLK_NS > core_rise_at + 4 * CLK_NS) begin
+          errors++;
+          $display("ERROR configuration reset not released first: cfg_rst_n rises at %0.3f ns", cfg_rise_at);
+        end
+        if (overlap == 1 && (cfg_fall_at + 3 * CLK_NS > core_rise_at + 4 * CLK_NS
+                             || cfg_rise_at < core_rise_at + 4 * CLK_NS)) begin
+          errors++;
+          $display("ERROR core reset not released first inside the configuration reset: cfg_rst_n %0.3f to %0.3f ns",
+                   cfg_fall_at, cfg_rise_at);
+        end
+        $display("memory 12 across both resets: taken %0d, written %0d, expected written %0d", taken[12], written[12],
+                 overlap_applied);
+        if (taken[12] != 1) begin
+          errors++;
+          $display("ERROR memory 12's header left taken %0d times before both resets, expected once", taken[12]);
+        end
+        if (written[12] != overlap_applied) begin
+          errors++;
+          $display("ERROR memory 12 written %0d times after both resets, expected %0d", written[12], overlap_applied);
+        end
+        dropped[12] = 1 - overlap_applied;
+        $display("returns before the core reset %0d and %0d, after it %0d and %0d", returns_before_reset[0],
+                 returns_before_reset[1], returns_after_reset[0], returns_after_reset[1]);
+        if (returns_before_reset[0] == 0 || returns_before_reset[1] == 0 || returns_after_reset[0] == 0
+            || returns_after_reset[1] == 0) begin
+          errors++;
+          $display("ERROR reads on clusters 0 and 1 not returned both before and after the core reset");
+        end
+
+        repeat (40) @(posedge clk);
+        send_descriptor(5, 64);
+        send_descriptor(6, 32);
+        descriptors_sent += 2;
+        if (written[12] == 0) begin
+          send_descriptor(12, 16);
+          descriptors_sent++;
+        end
+        ring_idle(40);
+        step_base = stream_step[0] > stream_step[1] ? stream_step[0] : stream_step[1];
+      end
     end
 
     // REQUESTS
     // A write and a read of memory 5, and a read of memory 9, which no packet wrote
     if (traffic != 0 && clk_stopped == 0) begin
       req0_wdata = 64'h0123_4567_89AB_CDEF;
-      if (descriptors_sent > 0) request(0, 2, 5, 1, 3);
-      request(0, 1, 5, 2, 3);
-      request(1, 1, 9, 1, 0);
+      if (descriptors_sent > 0) request(0, 2, 5, step_base + 1, 3);
+      request(0, 1, 5, step_base + 2, 3);
+      request(1, 1, 9, step_base + 1, 0);
       repeat (60) @(posedge clk);
       expect_return(0, 5, descriptors_sent > 0 ? 2'd0 : 2'd1, 64'h0123_4567_89AB_CDEF);
       expect_return(1, 9, 2'd1, 64'd0);
@@ -646,14 +902,15 @@ module reset_check_tb;
     end
 
     // DESCRIPTORS AGAINST PACKETS
-    // Every descriptor write must come from a header that left taken, and every memory written must be
-    // valid, with no other. With clk stopped the table has never been reset and is not read.
+    // Every descriptor write must come from a header that left taken, and every memory written since the
+    // last core reset must be valid, with no other. With clk stopped the table has never been reset and is
+    // not read. A header taken before overlapping resets may be dropped as stated.
     for (int m = 0; m < MEMORIES; m++) begin
-      if (written[m] != taken[m]) begin
+      if (written[m] != taken[m] - dropped[m]) begin
         errors++;
         $display("ERROR memory %0d written %0d times, taken %0d times", m, written[m], taken[m]);
       end
-      if (clk_stopped == 0 && probe_desc_valid[m] !== (written[m] > 0)) begin
+      if (clk_stopped == 0 && probe_desc_valid[m] !== (written[m] > written_before_overlap[m])) begin
         errors++;
         $display("ERROR memory %0d valid bit %b after %0d writes", m, probe_desc_valid[m], written[m]);
       end
