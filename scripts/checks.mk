@@ -73,8 +73,11 @@ scan-check-top: ## scan shift through the top's chains and the partitions inside
 
 # FLAT TIMING
 # Both routed netlists with the partition linked as a module, every copy under its own extraction. The four
-# sessions (two modes, two corners) run side by side on one thread each. Register paths decide; paths from
-# and to the top's ports are listed apart, because linked flat their budgets count from another register.
+# sessions (two modes, two corners) run side by side on one thread each. Register and port paths decide.
+# Every port budget counts from the register nearest the mean clock arrival of the top's own registers, as
+# at sign-off, and the check fails where that reference can't be found. The bad inputs are
+# tests/cases/mme_request_budget_650.sdc, on which req3_valid misses setup at SS, and
+# tests/cases/mme_budgets_before_tree.sdc, whose budgets have no reference; either given as FLAT_SDC must fail.
 # FLAT_PARASITICS=signoff reads sign-off's extraction of each level (SS.spef and FF.spef under
 # FLAT_SIGNOFF_DIR_LEVEL/parasitics), which exists once sign-off has run on the ECO stage's DEF. A partial
 # sign-off run with --out has no level folder, so each level's folder can be given alone.
@@ -91,6 +94,8 @@ FLAT_OUT ?= $(CHECKS_DIR)/flat
 FLAT_SESSION_THREADS ?= 1
 FLAT_CORE_PERIOD ?=
 FLAT_SDC ?= constraints/mme.sdc
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
 
 .PHONY: flat-timing
 
@@ -98,8 +103,8 @@ flat-timing: ## flat setup and hold of the top with all eight partitions
 	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --out $(FLAT_OUT) --cells $(FLAT_CELLS) \
 		--top-stage $(FLAT_TOP_STAGE) --bank-stage $(FLAT_BANK_STAGE) --threads $(FLAT_SESSION_THREADS) \
 		--parasitics $(FLAT_PARASITICS) --top-signoff-dir $(FLAT_SIGNOFF_DIR_mme) \
-		--bank-signoff-dir $(FLAT_SIGNOFF_DIR_mme_bank) --sdc $(FLAT_SDC) \
-		$(if $(FLAT_CORE_PERIOD),--core-period $(FLAT_CORE_PERIOD))
+		--bank-signoff-dir $(FLAT_SIGNOFF_DIR_mme_bank) --sdc $(FLAT_SDC) --modes $(FLAT_MODES) \
+		--corners $(FLAT_CORNERS) $(if $(FLAT_CORE_PERIOD),--core-period $(FLAT_CORE_PERIOD))
 
 # MODE SWITCH
 # The clock tree and ECO stages switch between the functional and shift constraints within one session, each

@@ -138,6 +138,9 @@ def run_session(options, mode, corner, out, liberty_dir):
                 failures.append(value)
             else:
                 summary[key] = value
+    for key in summary:
+        if key.startswith("period_") and f"reference_{key[len('period_'):-len('_ps')]}_ps" not in summary:
+            failures.append(f"no budget reference for {key[len('period_'):-len('_ps')]}")
     if input_stamp(watched) != before:
         failures.append("an input changed during the run")
     if code != 0 and not failures:
@@ -191,8 +194,7 @@ def main():
         failed = failed or bool(failures)
 
     # PORT PATHS
-    print("port paths, not in the verdict: linked flat, their budgets count from the mean clock arrival of "
-          "every register, the partitions' included, where the top's constraints mean its own")
+    print("port paths")
     for mode, corner, seconds, summary, failures in results:
         check = CHECK[corner]
         worst = summary.get(f"port_wns_{check}_ps", "").split("\t")
@@ -201,7 +203,19 @@ def main():
             continue
         print(f"  {mode:6} {corner:6} {worst[0]:>8} ps  TNS {summary.get(f'port_tns_{check}_ps', '-'):>8}  "
               f"{worst[1]} -> {worst[2]}")
-        print(f"  {'':13} clk reference pin {summary.get('reference_clk', 'not recorded')}")
+
+    # Budget references, the top's own registers against every register linked flat
+    print("budget references: the pin's clock arrival, the mean over the top's own registers, the mean over "
+          "every register (ps)")
+    for mode, corner, seconds, summary, failures in results:
+        for clock in sorted(key[len("period_"):-len("_ps")] for key in summary if key.startswith("period_")):
+            figures = summary.get(f"reference_{clock}_ps", "").split("\t")
+            if len(figures) != 5:
+                print(f"  {mode:6} {corner:6} {clock:8} not computed")
+                continue
+            pin, own, own_count, every, every_count = figures
+            print(f"  {mode:6} {corner:6} {clock:8} {pin:>6}  {own:>6} ({own_count} registers)  "
+                  f"{every:>6} ({every_count})  {summary.get(f'reference_{clock}')}")
 
     # What each session read, as its own summary records it
     print(f"parasitics: {options.parasitics}")

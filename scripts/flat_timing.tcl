@@ -153,9 +153,93 @@ if {[info exists ::env(FLAT_CORE_PERIOD)] && $::env(FLAT_CORE_PERIOD) ne ""} {
     sdc_create_clock {*}$args
   }
 }
+
+# PORT BUDGET REFERENCE
+# The constraints count every port budget from the register nearest the mean clock arrival, which sign-off
+# takes over the top's own registers, because the partitions are blocks there. Linked flat, the helper's
+# mean would take in every partition register as well, which moves the reference by some 45 ps at SS. Its
+# at_mean_arrival is therefore replaced after each sourced file with one that ranks the top's own registers
+# only. The arrivals are measured by the helper itself, so the pin is chosen as at sign-off.
+proc top_reference {clock} {
+  set name [get_name [get_clocks $clock]]
+  set ::reference($name) ""
+  if {[info commands ::clock_arrival::measure] eq "" || [info commands ::clock_arrival::at_vertex] eq ""} {
+    fail "reference of $name cannot be computed: the constraints loaded no clock arrival helper"
+    return [list -clock $name]
+  }
+  lassign [::clock_arrival::measure $name] name pins means
+  if {![dict size $pins]} {
+    fail "reference of $name cannot be computed: the clock is not propagated or reaches no register"
+    return [list -clock $name]
+  }
+  set own {}
+  dict for {pin corners} $pins {
+    if {![regexp {^u_bank\d/} [get_full_name $pin]]} {
+      dict set own $pin $corners
+    }
+  }
+  if {![dict size $own]} {
+    fail "reference of $name cannot be computed: no clock arrival at any of the top's own registers"
+    return [list -clock $name]
+  }
+
+  # Mean of the top's own registers at each corner
+  set own_times {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict lappend own_times $corner $time
+    }
+  }
+  set own_means [dict map {corner values} $own_times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+
+  # Nearest rising register at every corner
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin [dict get $rising $name]]
+  }
+  if {![llength $ranked]} {
+    fail "reference of $name cannot be computed: every one of the top's registers is clocked inverted"
+    return [list -clock $name]
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin arrivals
+
+  set ::reference($name) $label
+  record reference_$name $label
+  # Pin, own mean and the mean over every register, in ps, with the register counts
+  dict for {corner values} $own_times {
+    record reference_${name}_ps [format "%.1f\t%.1f\t%d\t%.1f\t%d" [expr {[dict get $arrivals $corner] * 1e12}] \
+      [expr {[dict get $own_means $corner] * 1e12}] [llength $values] [expr {[dict get $means $corner] * 1e12}] \
+      [dict size $pins]]
+  }
+  return [list -clock $name -reference_pin $pin]
+}
+
+proc use_top_reference {args} {
+  proc ::at_mean_arrival {clock} {
+    top_reference $clock
+  }
+}
+
+use_top_reference
+trace add execution source leave use_top_reference
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+trace remove execution source leave use_top_reference
 set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  if {![info exists ::reference([get_name $clock])]} {
+    fail "no port budget of [get_name $clock] counts from the mean clock arrival"
+  }
+}
+if {[llength $failures]} {
+  finish
+}
 
 # The SRAM has a typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
@@ -165,9 +249,7 @@ foreach clock [all_clocks] {
 }
 
 # PORT PATHS
-# Every port budget counts from the register whose clock arrives nearest the mean arrival of all registers.
-# Linked flat, that mean takes in the partitions' registers, so the budgets stand on another register than
-# at the top alone. Paths from and to the top's ports get groups of their own and stay out of the verdict.
+# Paths from and to the top's ports get groups of their own, so that their figures stand apart
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -195,15 +277,8 @@ foreach clock [all_clocks] {
     finish
   }
 }
-if {[array exists ::clock_arrival::chosen]} {
-  foreach name [lsort [array names ::clock_arrival::chosen]] {
-    lassign [split $name ,] clock pin
-    record reference_$clock $pin
-  }
-}
 
 # SLACK
-# Register paths decide. Port paths are recorded beside them.
 set start [clock seconds]
 array set check_of {slow max fast min}
 set check $check_of($corner)
@@ -247,7 +322,10 @@ foreach delay {max min} {
   if {$worst ne "" && $worst < 0} {
     fail "[expr {$delay eq "max" ? "setup" : "hold"}] slack [format %.1f $worst] ps on a register path"
   }
-  record_slack port_ $delay $port_groups
+  set worst [record_slack port_ $delay $port_groups]
+  if {$worst ne "" && $worst < 0} {
+    fail "[expr {$delay eq "max" ? "setup" : "hold"}] slack [format %.1f $worst] ps on a port path"
+  }
 }
 record slack_s [expr {[clock seconds] - $start}]
 
@@ -330,7 +408,7 @@ report_checks -path_delay $check -path_group $register_groups -group_path_count 
   -fields {slew capacitance fanout} -digits 1 > $report_dir/worst_path.rpt
 set port_paths [sta::find_timing_paths -path_delay $check -path_group $port_groups -group_path_count 10 \
   -sort_by_slack]
-list_paths $paths "worst $check port paths, not in the verdict" [lrange $port_paths 0 9]
+list_paths $paths "worst $check port paths" [lrange $port_paths 0 9]
 report_checks -path_delay $check -path_group $port_groups -group_path_count 1 -digits 1 \
   > $report_dir/port_path.rpt
 
