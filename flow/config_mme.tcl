@@ -58,12 +58,14 @@ set place(max_fanout) 24
 set scan(chains) 8
 
 # TIMING GUARD BANDS
-# Sign-off's extraction read the return loop's paths from the far partitions' offers to the return registers
-# 15 ps slower than the stages' on the same layout (attempt 1), while the head's own paths read 19 ps faster.
-# The return registers get that gap and 5 ps more as setup uncertainty in the stages alone.
+# Sign-off's extraction reads the return loop's paths from the far partitions' offers to the return registers
+# slower than the stages' on the same layout: on release 2.1's top by 20.6 ps on average over the 20 worst
+# endpoints, 3.4 ps of spread, 29.0 ps at most. About 12 ps of it is the trunk's long runs, which sign-off
+# loads at their far end, and the rest the head's own long nets. The return registers get the mean and two
+# spreads as setup uncertainty in the stages alone.
 set timing(setup_uncertainty) 35
 set timing(setup_guard) {
-  u_return.g_port*.result_q*/CLK 20
+  u_return.g_port*.result_q*/CLK 28
 }
 
 # SPARE CELLS

@@ -172,13 +172,16 @@ layout-top: layout-mme ## top to GDS, with the partition's views
 # PATH CLASSES
 # Worst setup path of each class of a level on one stage's database (CLASS_STAGE, default place), at the
 # slow corner, with the table in build/LEVEL/classes_STAGE[_NAME]/path_classes.txt. CLASS_SPEF reads another
-# extraction, such as sign-off's; TIMING_AIM=0 or 1 overrides the level's timing(signoff_aim).
+# extraction, such as sign-off's; TIMING_AIM=0 or 1 overrides the level's timing(signoff_aim). CLASS_DELAY=min
+# reads hold at the fast corner, CLASS_GUARD=off drops the stages' setup guard bands, and CLASS_ENDPOINTS=N lists
+# the N worst endpoints of each class in path_classes_ends.txt.
 CLASS_STAGE ?= place
 CLASS_NAME ?=
 CLASS_DIR = $(BUILD)/$*/classes_$(CLASS_STAGE)$(if $(CLASS_NAME),_$(CLASS_NAME))
 path-classes-%: FORCE ## worst setup path by class of level % at stage CLASS_STAGE
 	@mkdir -p $(CLASS_DIR)
-	@LEVEL=$* BUILD_DIR=$(BUILD) STAGE_DIR=$(CLASS_DIR) CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(CLASS_SPEF) \
+	@LEVEL=$* BUILD_DIR=$(BUILD) STAGE_DIR=$(CLASS_DIR) CLASS_STAGE=$(CLASS_STAGE) CLASS_SPEF=$(CLASS_SPEF) CLASS_DELAY=$(CLASS_DELAY) \
+		CLASS_ENDPOINTS=$(CLASS_ENDPOINTS) CLASS_GUARD=$(CLASS_GUARD) \
 		STAGE_INPUT=$(BUILD)/$*/$(CLASS_STAGE)/$(CLASS_STAGE).odb CELLS_TCL=$(CELLS_TCL) THREADS=$(THREADS) \
 		SDC=$(SDC_$*) $(BLOCK_ENV_$*) PNR_HOOKS=$(PNR_HOOKS) TIMING_AIM=$(TIMING_AIM) \
 		$(PNR) -exit $(FLOW)/path_classes.tcl > $(CLASS_DIR)/path_classes.log 2>&1 \

@@ -1,16 +1,37 @@
 source [file join [file dirname [info script]] load.tcl]
 
 # Worst setup path of each class of the level, at the slow corner, on a stage's database: placement
-# estimates ahead of the tree, the stage's own extraction after routing, or the parasitics file CLASS_SPEF
+# estimates ahead of the tree, the stage's own extraction after routing, or the parasitics file CLASS_SPEF.
+# CLASS_DELAY=min reads hold at the fast corner instead.
+proc class_setting {name default} {
+  if {[info exists ::env(CLASS_$name)] && $::env(CLASS_$name) ne ""} {
+    return $::env(CLASS_$name)
+  }
+  return $default
+}
 set stage $::env(CLASS_STAGE)
+set delay [class_setting DELAY max]
+set endpoints [class_setting ENDPOINTS 1]
+set guard [class_setting GUARD on]
+if {$delay ni {max min}} {
+  error "CLASS_DELAY is $delay, not max or min"
+}
+set corner [expr {$delay eq "max" ? "slow" : "fast"}]
 set routed [expr {$stage in {route leakage eco}}]
 load_stage $::env(STAGE_INPUT) [expr {$stage ni {floorplan pdn place}}]
-if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
-  read_spef -corner slow $::env(CLASS_SPEF)
+if {[class_setting SPEF ""] ne ""} {
+  read_spef -corner $corner $::env(CLASS_SPEF)
 } elseif {$routed} {
-  read_spef -corner slow [file dirname $::env(STAGE_INPUT)]/${level}_slow.spef
+  read_spef -corner $corner [file dirname $::env(STAGE_INPUT)]/${level}_$corner.spef
 } else {
   estimate_parasitics -placement
+}
+
+# CLASS_GUARD=off gives the guarded registers the constraints' own setup uncertainty, as sign-off reads them
+if {$guard eq "off" && [info exists ::timing(setup_guard)]} {
+  foreach {pattern band} $::timing(setup_guard) {
+    set_clock_uncertainty -setup $::timing(setup_uncertainty) [get_pins $pattern]
+  }
 }
 
 proc cells {pattern} {
@@ -58,14 +79,19 @@ if {$level eq "mme"} {
 }
 
 # TABLE AND PATHS
+# path_classes_ends.txt lists the CLASS_ENDPOINTS worst endpoints of each class with their worst path
 set table [open $stage_dir/path_classes.txt w]
+set ends [open $stage_dir/path_classes_ends.txt w]
+puts $table "# $delay at $corner, guard bands $guard"
 puts $table [format "%-42s %10s  %s" class "slack_ps" "startpoint -> endpoint"]
 foreach {name options} $classes {
   if {[llength [lindex $options 1]] == 0} {
     close $table
+    close $ends
     error "class '$name' selects nothing"
   }
-  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$options]
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count $endpoints \
+    -endpoint_path_count 1 -sort_by_slack {*}$options]
   if {[llength $paths] == 0} {
     puts $table [format "%-42s %10s  %s" $name "-" "no timed path"]
     continue
@@ -74,7 +100,13 @@ foreach {name options} $classes {
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
   puts $table [format "%-42s %10.1f  %s -> %s" $name [get_property $path slack] $start $end]
-  report_to path_classes.rpt report_checks -path_delay max -fields {slew capacitance fanout} {*}$options
+  foreach other $paths {
+    puts $ends [format "%s\t%.1f\t%s\t%s" $name [get_property $other slack] \
+      [get_full_name [get_property $other startpoint]] [get_full_name [get_property $other endpoint]]]
+  }
+  report_to path_classes.rpt report_checks -path_delay $delay -scene $corner -fields {slew capacitance fanout net} \
+    -digits 2 {*}$options
 }
 close $table
+close $ends
 puts [exec cat $stage_dir/path_classes.txt]
