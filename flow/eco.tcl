@@ -257,14 +257,22 @@ if {[worst_slack -min] < $route(hold_margin)} {
 
 # Paths into the partitions get a margin of their own where the level sets one. Every other end is taken
 # out of hold for this repair alone; the clean reading of a mode does not reach exceptions on pins, so that
-# one is taken back by name.
-proc repair_partition_inputs {} {
+# one is taken back by name. The functional mode is read again at the end.
+proc repair_partition_inputs {{mode func} {pattern *}} {
   if {![info exists ::route(partition_hold_margin)]} {
     return
+  }
+  if {$mode ne "func"} {
+    read_stage_mode $mode
   }
   set others [all_outputs]
   foreach pin [all_registers -data_pins] {
     if {![string match "u_bank*" [get_full_name $pin]]} {
+      lappend others $pin
+    }
+  }
+  foreach pin [partition_inputs] {
+    if {![string match $pattern [get_full_name $pin]]} {
       lappend others $pin
     }
   }
@@ -367,6 +375,12 @@ if {[worst_slack -min] < $route(hold_margin)} {
   repair_hold $route(hold_margin)
 }
 repair_partition_inputs
+
+# The head's chain into each partition's scan_in[0] is timed in shift alone, since the views carry the scan
+# arcs for both modes and func takes them out. Sign-off read it 0.7 ps short at FF on the first layout. Only
+# the scan inputs are repaired here: with every partition input, the repair padded 319 lane paths that func
+# had already closed.
+repair_partition_inputs shift */scan_in*
 
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their size stay where they are, so that only new and resized cells move.

@@ -11,12 +11,25 @@ proc read_mode_constraints {mode} {
   unset_path_exceptions -from [all_registers]
   unset_path_exceptions -to [all_outputs]
   unset_path_exceptions -to [all_registers]
+  unset_path_exceptions -to [partition_inputs]
   delete_clock -all
   unset_case_analysis [all_inputs]
   set ::env(SIGNOFF_MODE) $mode
   read_sdc $::env(SDC)
   apply_guard_bands
   set_propagated_clock [all_clocks]
+}
+
+# Input pins of the hardened partitions, where the top's functional constraints end a false path that shift
+# must not keep
+proc partition_inputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins {*}[get_pins -quiet -filter "direction == input" -of_objects [get_cells [$inst getName]]]
+    }
+  }
+  return $pins
 }
 
 # GUARD BANDS
