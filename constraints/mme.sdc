@@ -161,23 +161,22 @@ set_false_path -hold -from $held_word -to [get_clocks clk]
 # configuration reset's into clk, which enables the crossing's writes, and the core reset's into cfg_clk,
 # which tells the node whether the core is ready. Like the other crossings they are bounded to one core
 # period, in both modes.
+# Each state reaches the other clock only at that synchronizer's first stage, so the other clock names it.
 set cfg_reset_state [get_cells {u_cfg_reset_sync.stage2*}]
 set core_reset_state [get_cells {u_core_reset_sync.stage2*}]
-set cfg_state_capture [get_cells {u_cfg_cdc.u_cfg_running_sync.meta*}]
-set core_state_capture [get_cells {u_cfg_cdc.u_core_released_sync.meta*}]
-set_max_delay 1111 -ignore_clock_latency -from $cfg_reset_state -to $cfg_state_capture
+set_max_delay 1111 -ignore_clock_latency -from $cfg_reset_state -to [get_clocks clk]
 # Configuration reset state into the clk synchronizer: asynchronous, no hold relation.
-set_false_path -hold -from $cfg_reset_state -to $cfg_state_capture
-set_max_delay 1111 -ignore_clock_latency -from $core_reset_state -to $core_state_capture
+set_false_path -hold -from $cfg_reset_state -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from $core_reset_state -to [get_clocks cfg_clk]
 # Core reset state into the cfg_clk synchronizer: asynchronous, no hold relation.
-set_false_path -hold -from $core_reset_state -to $core_state_capture
+set_false_path -hold -from $core_reset_state -to [get_clocks cfg_clk]
 
 if {$mode eq "shift"} {
     # In shift, test_mode passes each reset pin around its synchronizer to the other domain's first stage,
-    # which captures at the shift clock. The pin is a tester input timed against its own clock, so its setup
-    # there is checked at the shift period; like the state it replaces, it has no hold relation to the
-    # other clock, whose reference lies 236 to 410 ps away.
-    set_false_path -hold -from [get_ports cfg_rst_n] -to $cfg_state_capture
+    # which captures at the shift clock and is the pin's only endpoint in the other clock. The pin is a
+    # tester input timed against its own clock, so its setup there is checked at the shift period; like the
+    # state it replaces, it has no hold relation to the other clock, whose reference lies 236 to 410 ps away.
+    set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks clk]
     # The same for the core reset pin into the cfg_clk synchronizer.
-    set_false_path -hold -from [get_ports rst_n] -to $core_state_capture
+    set_false_path -hold -from [get_ports rst_n] -to [get_clocks cfg_clk]
 }
