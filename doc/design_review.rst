@@ -745,3 +745,103 @@ the changes that closure added.
      - None. The chain is the return order of the specification, and a change of it would change the cycle
        behaviour at the return ports. On the 2.1 top the flow reads the takes of column 0 at +6.0 ps and more.
      - sign-off's slack at ``mme`` (run record Release 2.1)
+
+Release 2.2 plan
+----------------
+
+Release 2.2 lays out both levels of the 900 MHz grade afresh from the RTL of release 2.1 with ``scan_en`` timed
+in ``shift``, the partition's views written for both modes, flat timing on sign-off's port reference,
+overlapping-reset cases in the reset check and the extraction gap measured again (Enfield-MME specification,
+section Test modes). Two reviewers read the plan against the requirements, the constraints, the flow, the
+sign-off configurations, the reset check and the documents, and found J1 to J9. The plan was fixed before
+work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - With the case analysis gone, ``scan_en`` carries a ``cfg_clk`` input delay beside the ``clk`` one in
+       ``shift``. A change timed at ``cfg_clk``'s reference (88.8 ps at SS, 49.0 ps at FF) would be
+       hold-checked at every ``clk`` scan enable (498.6 and 285.3 ps), some 236 to 410 ps short, and would
+       fill the top's tree with hold cells.
+     - serious
+     - Each domain's scan enables are timed from that domain's reference only, by two commented false paths
+       from one clock through the ``scan_en`` port to the other. The port keeps its hold check in each domain.
+     - sign-off's hold in ``shift`` at FF, SS and TT, and ``make scan-enable-mme`` (run record Release 2.2)
+   * - J2
+     - A Liberty view's check arcs carry no condition, so the top's case analysis on ``u_bank*/scan_en`` does
+       not remove the arcs of ``scan_in``. The top's ``func`` times the head's chain into
+       ``u_bank<k>/scan_in[0]`` and each ``scan_out[j]`` into ``scan_in[j+1]`` at 1.111 ns, paths that
+       ``func`` never uses. Release 2.1's views held these arcs already, and its ``func`` timed them with
+       +236 ps of setup.
+     - serious
+     - A commented false path in the top's ``func`` section to ``u_bank*/scan_in*``, with its proof: the
+       partition reads its scan inputs only with ``scan_en`` at 1, and its equivalence with ``scan_en`` held at
+       0 and the scan inputs free shows it. The top's ``func`` endpoints are compared with 2.1's.
+     - sign-off's timing, exceptions and equiv at ``mme`` (run record Release 2.2)
+   * - J3
+     - The plan expected the pending header dropped, the table kept and requests taken only after both
+       releases. The interface's row for overlapping resets says that every descriptor is invalid after a
+       core reset, that a pending transfer is applied only if the core then sees the configuration side out
+       of reset, and that requests are served from the first core cycle after the core reset. Correct RTL
+       would fail the cases.
+     - serious
+     - The cases take their outcomes from that row, for each order of release.
+     - ``make reset-check reset-check-netlist`` and the overlap mutant (run record Release 2.2)
+   * - J4
+     - The tree stage aims each SRAM gate at the registers' mean at SS only. Gate and buffer take 84 to 91 ps at
+       SS and 41 to 45 ps at FF, so the SRAM clocks land 3.5 to 6.7 ps earlier against the mean at FF, where
+       the earliest register lies 8.0 ps below it. A check of the registers' range would fail SRAM 3 of a
+       layout like 2.1's (107.1 against 107.6 ps).
+     - serious
+     - The 30 ps window stays. The open item is closed with its reason: every SRAM path is timed at every
+       corner, so an SRAM clock outside the registers' range costs slack that sign-off sees, not a check.
+     - the views' stage report and sign-off's timing at ``mme_bank`` (run record Release 2.2)
+   * - J5
+     - Both levels are laid out again, so every arc moves against 2.1 whatever ``scan_en`` does, and a
+       comparison of the new views with 2.1's could not pass.
+     - moderate
+     - Views of one 2.2 database written with ``scan_en`` free and held are compared, and their functional
+       arcs must be equal. 2.1 is compared separately, as a layout change, with no verdict.
+     - ``make view-arcs view-arcs-bad-input view-arcs-against`` (run record Release 2.2)
+   * - J6
+     - The crossing entries name no modes and are judged in ``shift`` too. With ``scan_en`` free, the
+       synchronizers' first stages, which are scan flip-flops, have a live select, and the functional paths
+       between the two clocks that the scan muxes blocked are live at 10 ns.
+     - moderate
+     - ``shift`` gets the crossing bounds of ``func`` for these paths. The entries stand for both modes,
+       because sign-off searches the crossings with the inserted scan enable held at 0. A trial run of the
+       crossing check in ``shift`` with the new constraints passed before the layout.
+     - sign-off's crossings and constrained checks in ``shift`` (run record Release 2.2)
+   * - J7
+     - ``shift`` releases the hold of the paths from ``cfg_rst_n`` and the configuration reset state into
+       ``clk``, and from ``rst_n`` and the core reset state into ``cfg_clk``, because "nothing that shift reads
+       depends on them". With the capture at the shift clock, the first synchronizer stages capture the
+       bypassed reset pins, and their hold at FF goes unchecked.
+     - moderate
+     - The release of hold is kept to the reset pins alone (the states' false paths of ``shift`` went), and
+       justified with the reason that applies in ``func``: each pin reaches the other clock only at that
+       synchronizer's first stage, and an asynchronous change into a first stage has no hold relation. The
+       reset states' bounds apply in both modes. Naming the first stages instead dropped the commands in the
+       synthesis of release 1.2's crossing, the reset check's bad input, which has no such synchronizers.
+     - sign-off's exceptions and constrained checks (run record Release 2.2)
+   * - J8
+     - The plan set the leakage recovery margin from the correlation residual. That margin protects the ECO's
+       later changes. Cutting it from 15 to 4 ps took the top from 187.4 to 174.0 uW, and a margin the size of
+       the 20 ps guard band would put the top's leakage back above release 2.0's 165.5 uW.
+     - moderate
+     - Only the return registers' guard band follows the residual. The leakage margin stays at 4 ps.
+     - ``make vt-report-mme`` against release 2.0's figure (run record Release 2.2)
+   * - J9
+     - The integration notes already said that ``scan_en`` and ``test_mode`` time no path, and only the SDC
+       comments claimed a timing in shift. A clone of main carries no tags, while the README named releases 1.3
+       and 2.0 by tag alone.
+     - moderate
+     - The SDC comments are corrected, and the README gives each release's commit beside its tag.
+     - the constraints and the README

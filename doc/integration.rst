@@ -6,14 +6,31 @@ The engine is handed over as one hard block, ``mme``, which holds eight placemen
 needs to place, power, clock, time, reset and test the block. Ports, bit layouts and cycle timing are in the
 Enfield-MME interface document.
 
-Figures of release 2.1 come from the whole sign-off of its working build of commit 5cbd90a, which its release
-run rebuilt (run record Release 2.1), from that build's final databases and views, and, where marked as own
-checks, from the own checks on the same databases. Sections below that give only release 2.0's figures say so.
+Figures of release 2.2 come from the whole sign-off of its working build of commit a2789e1, which its release
+run rebuilt (run record Release 2.2), from that build's final databases and views, and, where marked as own
+checks, from the own checks on the same databases. Figures of release 2.1 come from its working build of
+commit 5cbd90a (run record Release 2.1). Sections below that give only an earlier release's figures say so.
 Figures of release 2.0 come from the whole sign-off runs of its release build (run record Release 2.0).
 Figures of earlier releases name their run records. Release 1.3's come
 from run record Release 1.3 metal-only ECO, release 1.2's from the working build of commit eb942a7 (run record
 Release 1.2 base with spare cells), release 1.1's from its release run (run record Release 1.1) and release
 1.0's from run record Release 1.0.
+
+Release 2.2 against release 2.1
+-------------------------------
+
+Release 2.2 is a new base of both levels of the 900 MHz grade from release 2.1's RTL. It is a drop-in for
+release 2.1: function, ports, the cycle behaviour at every pin, the period, the port budgets, the outlines and
+the spare plan are unchanged.
+
+- ``scan_en`` is timed in ``shift`` (section Test-mode timing). The chip's test logic must meet its budget,
+  2,000 ps after each domain's mean arrival at the latest and the arrival itself at the earliest.
+- The partition's views carry ``scan_en``'s setup and hold arcs. A chip that uses the views must remove the
+  ``scan_in`` arcs in function, as the block's own constraints do.
+- Both levels have new layouts, trees and views. Setup is +32.4 and +8.3 ps at the partition and the top,
+  hold +6.7 and +10.3 ps; power at the workload 17.7 and 159.2 mW, leakage at SS 58.1 and 160.1 uW.
+- Pins, their shapes, layers and order, and the die area are release 1.3's (``make check-pins``, 818 pins).
+- Spares as before, none in use: 21 groups (1.27%) in the partition and 46 groups (1.84%) at the top.
 
 Release 2.1 against release 2.0
 -------------------------------
@@ -508,7 +525,8 @@ them, clocked ``u_bank0`` 22 ps later at FF than the flow in the trial layout (E
 section Speed grade 900 MHz). In release 1.3 sign-off clocked ``u_bank7/clk`` at 356.3 ps at the slow corner
 and ``u_bank4/clk`` at 253.4 ps at the fast one on the worst hold path into a partition.
 
-In scan shift the tester drives both clocks at 100 MHz (10 ns), with ``scan_en`` and ``test_mode`` at 1.
+In scan shift the tester drives both clocks at 100 MHz (10 ns) with ``test_mode`` at 1. ``scan_en`` is 1 while
+the chains shift and 0 for each capture, which is at the shift clock (section Test-mode timing).
 
 Port budgets
 ------------
@@ -555,8 +573,9 @@ input is driven by ``BUFx4_ASAP7_75t_R`` and every port loads 5 fF.
      - 1,905 ps
      - ``cfg_clk``
 
-``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func`` and at 1 in ``shift``, so their
-budgets time no path. In ``shift`` every port has 2 ns of the 10 ns period. ``scan_in[k]`` enters a flip-flop
+``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func``, so their budgets there time no path.
+In ``shift`` every port has 2 ns of the 10 ns period, ``scan_en`` included, and ``test_mode`` is held at 1
+(section Test-mode timing). ``scan_in[k]`` enters a flip-flop
 in the head next to its pin, and that flip-flop feeds the partition's chain through a register path of a whole
 period. ``rst_n`` and ``cfg_rst_n`` are asynchronous. Inside the block their paths to the synchronizers are
 bounded to one core period, 1,111 ps, and in ``shift`` they are timed as tester inputs.
@@ -610,15 +629,108 @@ arrival at the partition's registers, with the same driver and load.
      - output 560 ps
      -
 
-In ``shift`` every partition port has 2 ns. Flat timing checks the joined paths across the partition's pins. On
-the top with all eight partitions and their parasitics it gave +4.8 ps of setup at the slow
-corner and +7.1 ps of hold at the fast corner in ``func`` (own checks on the same databases,
-``make flat-timing``). The worst register paths into a partition have +4.8 ps of setup and
-+35.5 ps of hold, and those out of a partition have +22.0 ps and
-+67.8 ps. Paths from and to the top's ports are reported apart, because in the flat reading
-their budgets count from the mean arrival of every register, the partitions' included. They have
-+59.0 ps of setup and +12.4 ps of hold. Release 1.3 read +49.0 ps and +5.8 ps, and
-+20.5 ps of setup on the ports, from ``scan_in[7]`` into ``u_bank7``.
+In ``shift`` every partition port has 2 ns. Flat timing checks the joined paths across the partition's pins.
+Since release 2.2 it counts every port budget from the register nearest the mean clock arrival of the top's
+own registers, as the constraints do at sign-off (506.5 ps for ``clk`` at SS and 290.1 ps at FF on the 2.2
+databases, where the mean over every register, the partitions' included, is 552.0 and 341.6 ps), and port
+paths decide with register paths in both modes. On the top with all eight partitions and sign-off's
+parasitics of release 2.2 it gave, in ``func``, +10.4 ps of setup at SS and +6.7 ps of hold at FF on register
+paths and +75.4 ps and +11.0 ps on port paths, and in ``shift`` +114.0 ps and +6.7 ps on register paths and
++5,187.9 ps and +11.0 ps on port paths (own checks on the same databases, ``make flat-timing``). Release 2.1
+read +6.8 ps and +7.4 ps on register paths, and -5.0 ps of setup on ``req3_valid`` with the old reference,
+which is +41.4 ps on the top's own (run record Flat timing: port budgets against the top's own registers).
+
+Test-mode timing
+----------------
+
+Since release 2.2 each mode times the following, at SS for setup and at FF, SS and TT for hold. The capture
+is at the shift clock: the engine has no at-speed capture mode, so a chip that wants transition-fault test
+needs one of its own, with its own constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 42
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - ``test_mode``
+     - timed
+   * - ``func``
+     - ``clk`` 1.111 ns, ``cfg_clk`` 2.5 ns
+     - held at 0
+     - held at 0
+     - every functional path and port budget; not the scan enables and not the partitions' scan inputs
+   * - ``shift``
+     - both 10 ns
+     - 2 ns, 0 min
+     - held at 1
+     - every functional path at 10 ns, both states of every clock gate, ``scan_en`` to every scan select,
+       clock gate test enable and partition ``scan_en`` pin, the chains, the crossings as in ``func``, the
+       reset pins as tester inputs
+
+The chip's test logic must change ``scan_en`` no earlier than each domain's mean clock arrival at the block's
+registers and no later than 2,000 ps after it, in each domain where it matters: ``clk`` 498.6 ps at SS and
+285.3 ps at FF, ``cfg_clk`` 88.8 ps and 49.0 ps (section Clocks). Inside the block each domain's scan
+enables are hold-checked against their own domain's reference only, and the setup of both launches is timed.
+``test_mode`` is set for a whole test with the clocks stopped and is not timed.
+
+``scan_en`` in ``shift``, by capture clock, on sign-off's parasitics of the working build of the release
+(``make scan-enable-LEVEL``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, clock
+     - setup at SS
+     - hold at SS, TT, FF
+     - hold cells in its tree
+   * - ``mme_bank``, ``clk``
+     - +6,858.2 ps
+     - +52.0, +29.1, +12.5 ps
+     - 1 of 230 buffers and inverters, 5,187 sinks
+   * - ``mme``, ``clk``
+     - +5,159.0 ps (at ``u_bank7/scan_en``)
+     - +112.8, +66.6, +34.0 ps
+     - 5 of 612 buffers and inverters, 6,754 sinks
+   * - ``mme``, ``cfg_clk``
+     - +6,822.3 ps
+     - +58.1, +33.0, +16.7 ps
+     - (the same tree)
+
+On release 2.1's layouts the same constraints read -31.3 ps of hold at SS in the partition and -17.6 ps at
+FF at the top, because no stage repaired that path.
+
+The partition's views serve both modes, since sign-off takes one view a corner. They are written with
+``scan_en`` free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - arcs
+     - used by
+   * - ``lane<k>_*``, ``take<p>``, ``rst_n``
+     - setup and hold against ``clk``
+     - both modes
+   * - ``offer<p>_*``, ``credit_queue``
+     - clock to output
+     - both modes
+   * - ``scan_en``
+     - setup and hold against ``clk``
+     - ``shift``; ``func`` holds the pin at 0
+   * - ``scan_in[j]``
+     - setup and hold against ``clk``
+     - ``shift``; ``func`` removes them by a false path
+   * - ``scan_out[j]``
+     - clock to output
+     - ``shift``; ``func`` reads nothing from them
+
+The arcs on ``scan_in`` carry no condition, so a case analysis on ``u_bank*/scan_en`` does not remove them.
+A chip that keeps the partition's views must set the same false path to ``u_bank*/scan_in*`` in function,
+whose proof is the partition's equivalence with ``scan_en`` held at 0 and the scan inputs free. Written with
+``scan_en`` held at 0, the views have the same functional arcs at every corner (``make view-arcs``) and lack
+only those of ``scan_en``.
 
 Resets
 ------
@@ -683,8 +795,8 @@ Scan
 ----
 
 Scan is full except for the four flip-flops of the two reset synchronizers, which have an asynchronous reset
-and no scan twin. Chains are cut by clock domain. ``scan_en`` and ``test_mode`` are 1 throughout scan test and 0
-in function. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses both reset synchronizers, so the
+and no scan twin. Chains are cut by clock domain. ``test_mode`` is 1 throughout scan test and ``scan_en`` 1 while the
+chains shift, and both are 0 in function. ``scan_en`` also opens every clock gate, and ``test_mode`` bypasses both reset synchronizers, so the
 tester drives the resets directly.
 
 .. list-table::

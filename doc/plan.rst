@@ -524,8 +524,9 @@ of the 1,250 ps cycle after the budget and 35 ps of setup uncertainty. These are
      - as at the top's test ports
 
 Minimum delays are 0 on both sides, and flat timing checks the joined paths. ``scan_en`` (at the top
-``test_mode`` as well) is held at 0 by case analysis in ``func`` and at 1 in ``shift``, so its budget times no
-path. In ``shift`` every partition port has 2 ns, as at the top.
+``test_mode`` as well) is held at 0 by case analysis in ``func``, so its budget there times no path. In
+``shift`` every partition port has 2 ns, as at the top, and ``scan_en`` is timed to every scan flip-flop's
+select and clock gate's test enable (section Test modes).
 
 RTL freeze
 ~~~~~~~~~~
@@ -1051,7 +1052,8 @@ Clocks
   of the spine see the same mean arrival. The head's tree gets delay to match the trunk and the partition.
   The timing views are written in one session per corner.
 - ``cfg_clk`` has a small tree in the south end of the head.
-- In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+- In ``shift`` both clocks run at 100 MHz with ``test_mode`` at 1. ``scan_en`` is 1 while the chains shift and
+  falls for each capture, which is at the shift clock (section Test modes).
 - The route and ECO stages repair hold to a margin over zero that covers the flow's reading against sign-off's,
   with a larger one on paths into the partitions. Release 1.3 used 5 ps in the partition, 12 ps at the top and
   22 ps into the partitions, because on the first layout of release 1.2 sign-off clocked the partitions through
@@ -1064,9 +1066,11 @@ Clocks
   because the source moves only at a reset and has no hold relation to the capturing clock. Timed as a
   synchronous path, the crossing into ``clk`` would set a ``cfg_clk`` launch against a ``clk`` leaf that the
   tree delays far more.
-- In ``shift``, ``test_mode`` passes the reset pins around their synchronizers to the same first stages. The
-  hold of the paths from the pins and from the synchronizers' states into the other clock is released there,
-  because nothing that shift reads depends on them.
+- In ``shift``, ``test_mode`` passes the reset pins around their synchronizers to the same first stages, which
+  capture at the shift clock. Since release 2.2 the reset states' bounds hold in both modes, and in ``shift``
+  only the hold of each pin into the other clock's first stage is released, for the same reason as the state's
+  in ``func``. Release 2.1 released the hold of every path from the pins and the states into the other clock,
+  on the premise that ``scan_en`` was 1 throughout.
 
 DFT
 ---
@@ -1089,8 +1093,8 @@ DFT
   and the four synchronizer flip-flops were in no chain. Release 2.0 synthesizes them from ``rtl/``, so they
   are scan flip-flops in the chains like the others.
 - The reset synchronizers are bypassed in ``test_mode``, so in ``shift`` the resets are timed as tester inputs
-  with 2 ns, and the reset crossing bounds apply in ``func`` only. The same holds for the two crossings of the
-  reset states (section Clocks).
+  with 2 ns, and the reset pins' crossing bounds apply in ``func`` only. The two crossings of the reset states
+  are bounded in both modes (section Clocks).
 
 Speed grade 900 MHz
 -------------------
@@ -1201,7 +1205,7 @@ The test ports keep the specification's budgets in ``func``, 500 ps of input and
    * - ``scan_en``
      - both
      - held at 0 by case analysis
-     - held at 1 by case analysis
+     - input 2 ns, against each domain's own reference (section Test modes)
    * - ``test_mode``
      - both
      - held at 0 by case analysis
@@ -1215,9 +1219,9 @@ The test ports keep the specification's budgets in ``func``, 500 ps of input and
      - output 560 ps, 1,905 ps inside, from the configuration chain's last flip-flop
      - output 2 ns
 
-``scan_en`` and ``test_mode`` change only in test, and each mode holds them by case analysis, so no mode
-times their paths. Their slew and load are checked like those of any net. Timed in ``func`` at 900 MHz,
-``scan_en`` would have to cross the spine and a partition's tree in 611 ps (design review G9).
+``scan_en`` and ``test_mode`` change only in test. Up to release 2.1 each mode held both by case analysis,
+so no mode timed their paths (design review G9). Since release 2.2 ``shift`` times ``scan_en`` (section Test
+modes). Timed in ``func`` at 900 MHz, it would have to cross the spine and a partition's tree in 611 ps.
 
 Up to release 1.3, ``scan_in[k]`` ran from its pin on the south edge of the head straight across the spine into
 the first chain flip-flop of ``u_bank<k>``, up to about 450 um. Sign-off read that port path at +79.4 ps on the
@@ -1227,7 +1231,8 @@ release 1.2 (run record Release 1.2 base with spare cells). With 139 ps less it 
 Since release 2.0 each core chain starts at the head's flip-flop nearest its ``scan_in`` pin, never a
 synchronizer's first stage. The placement stage picks it when it stitches the chains (``flow/place.tcl``,
 section HEAD FLIP-FLOPS). That flip-flop feeds the scan input of ``u_bank<k>`` through a register path of a
-whole period, which ``func`` times with ``scan_en`` held at 0 and ``shift`` at the 10 ns period. Its output
+whole period, which ``shift`` times at the 10 ns period. Up to release 2.1 ``func`` timed it too, at 1.111 ns,
+and since release 2.2 a false path removes it there (section Test modes). Its output
 also drives its own logic, and the repair of slew and load that follows the stitching buffers the new wire
 like any other long net. ``scan_out[k]`` leaves from the last top flip-flop of chain ``k``. That is the end of
 the chain's share of the top's flip-flops, ordered from south to north, so it lies further from the pins the
@@ -1512,6 +1517,13 @@ measured again on the release build, where the flow read 13.2 ps more hold slack
 than sign-off (+50.4 against +37.2 ps), and the hold margin of 22 ps into the partitions covers it. The
 timer's own sign-off aim (``timing(signoff_aim)``) adds crosstalk on long wires, and on the trial it read the
 spine's paths 200 to 550 ps worse than sign-off, whose timer has no crosstalk. The flow does not use it.
+
+The return registers get extra setup uncertainty in the stages alone (``timing(setup_guard)``), because the
+flow reads the offers of the far partitions into them faster than sign-off. Release 2.2 sets it from the gap
+measured on release 2.1's top, the mean and two standard deviations over the 20 worst endpoints: 20.6 + 2 x
+3.4 ps, taken as 28 ps, where it was 20 ps. About 12 ps of that gap is the trunk again, the rest the head's own
+long nets. Halving the trunk's repeater spacing to 40 um cured most of it but added 50 to 77 ps of insertion and
+broke the takes, so it was not taken (run record Release 2.2: flow and sign-off correlation by path class).
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -1820,6 +1832,80 @@ Closure added three flow changes, each with its measured effect in run record Re
   (design review H8)
 - the partition's stages time the offers against 840 ps, where the specification gives 800 ps, so that they
   leave the partition early (design review H9)
+
+Test modes
+----------
+
+Release 2.2 times ``scan_en`` in ``shift`` and writes the partition's views for both modes. The function, the
+pins, the outline, the period and the RTL are those of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 42
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - ``test_mode``
+     - what is timed
+   * - ``func``
+     - ``clk`` 1.111 ns, ``cfg_clk`` 2.5 ns
+     - held at 0
+     - held at 0
+     - every functional path and port budget of the specification; the crossings bounded to 1,111 ps; not the
+       scan enables, and not the partitions' scan inputs
+   * - ``shift``
+     - both 10 ns
+     - timed, 2 ns
+     - held at 1
+     - every functional path at 10 ns, since the capture is at the shift clock; both states of every clock
+       gate; ``scan_en`` to every scan select, clock gate test enable and partition ``scan_en`` pin; the
+       chains; the crossings bounded as in ``func``; the reset pins as tester inputs
+
+- The capture is at the shift clock. The engine has no at-speed capture mode, so a chip that wants
+  transition-fault test needs one, with its own constraints.
+- ``test_mode`` is held in both modes, because the tester sets it for a whole test with the clocks stopped.
+- ``scan_en`` may change up to 2,000 ps after each domain's mean clock arrival at its registers and must hold
+  until that arrival (0 ps minimum), as every other port in ``shift``. It carries both clocks at the top. Each
+  domain's scan enables are hold-checked against their own domain's reference only: the references lie 236 to
+  410 ps apart (``clk`` 498.6 ps at SS and 285.3 ps at FF, ``cfg_clk`` 88.8 and 49.0 ps), and a change timed at
+  ``cfg_clk``'s would need that much delay at every ``clk`` scan enable. The setup of both launches stays
+  timed.
+- The head's registers behind the request ports' clock gates are clocked up to 50 ps after the mean at FF, so
+  ``scan_en`` needs hold cells on the branches that reach them. The top's ECO stage repairs that hold on the
+  tree's nets alone, after the tree's own slew repair, and the partition's stages under the shift constraints.
+- The head's chain into each partition's ``scan_in[0]`` is timed in ``shift`` alone. The ECO stage repairs its
+  hold there with the 22 ps margin of every path into the partitions.
+- In ``shift`` the reset states cross as in ``func`` (section Clocks), and each reset pin, passed around its
+  synchronizer by ``test_mode``, reaches the other domain's first stage with its hold released there and its
+  setup timed at the shift period.
+- Sign-off's crossing search holds the inserted scan enable at 0 in every mode, so the crossing entries of
+  ``func`` stand in ``shift``. The chains, which are cut by clock domain, are left to the scan shift
+  simulation.
+
+Views for both modes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes one view a corner, so the partition's views are written with ``scan_en`` free. Each carries
+the functional arcs, setup and hold on ``scan_en`` and on the four ``scan_in`` pins, and the clock-to-output
+arcs of the four ``scan_out`` pins. Release 2.1's views, written with ``scan_en`` held at 0, lacked only the
+``scan_en`` arcs. A view's check arcs carry no condition, so the top's case analysis on ``u_bank*/scan_en``
+does not remove the ``scan_in`` arcs in ``func``. A false path to ``u_bank*/scan_in*`` does. Its proof is the
+partition's equivalence with ``scan_en`` held at 0 and the scan inputs free: nothing reads them in function.
+Release 2.1's ``func`` timed the head's chain into ``scan_in[0]`` at 1.111 ns, with 236 ps in hand. The flow's
+mode switch clears exceptions that end on the partitions' pins, so the stages time those paths in ``shift``
+and repair their hold there.
+
+``make view-arcs`` writes the same database's views with ``scan_en`` held at 0 and requires equal functional
+arcs at every corner.
+
+Flat timing
+~~~~~~~~~~~
+
+Flat timing takes every port budget from the register nearest the mean clock arrival of the top's own
+registers, as the constraints do at sign-off, and its port paths decide in both modes. Up to release 2.1 the
+flat session took the mean over every register, the partitions' included, and listed the port paths apart
+(run record Flat timing: port budgets against the top's own registers).
 
 Model checking
 --------------
