@@ -22,6 +22,7 @@ DESCRIPTIONS = [
     ("*_slow.lib", "timing view of the partition, slow corner (SS, 0.63 V, 100 C)"),
     ("*_typical.lib", "timing view of the partition, typical corner"),
     ("*_fast.lib", "timing view of the partition, fast corner"),
+    ("*/register_arrival_*.txt", "mean, earliest and latest clock arrival at the partition's registers, one corner, the figure that a top balances to"),
     ("setup/setup.py", "set-up script that derives every list below from the installed kit"),
     ("setup/setup.json", "every list and kit file of the set-up, in one file"),
     ("setup/cells.tcl", "the same, as the layout scripts read it"),
