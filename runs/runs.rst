@@ -482,3 +482,73 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - databases equal to row 44's byte for byte
      - release-2.1
+   * - 47
+     - both, release 2.1 from a clean clone of 1acca2d; new constraints tried on it
+     - ``make layout`` 5 min; sign-off ``--only slack``
+     - bank +30.8, top +2.2 (sign-off)
+     - 0
+     - bank +7.4, top +10.7 (sign-off)
+     - not recorded
+     - 0
+     - release 2.1's figures; with the new constraints ``scan_en`` hold -31.3 (bank, SS) and -17.6 ps (top, FF)
+     - release-2.2-test-modes
+   * - 48
+     - top, trunk repeaters every 40 um (trial on 2.1's build)
+     - ECO stage, sign-off's extraction
+     - -6.1 (flow), take -0.6 (sign-off)
+     - -36.6
+     - +11.3
+     - not recorded
+     - 0
+     - offers' gap 9.0 ps mean, insertion +50 to 77 ps; not taken
+     - release-2.2-correlation
+   * - 49
+     - both, first 2.2 layout, ``scan_en`` free in shift
+     - sign-off ``--only slack`` at the top
+     - bank +32.4, top +7.1 (sign-off)
+     - 0
+     - top shift -17.1 (sign-off)
+     - not recorded
+     - 0
+     - ``scan_en`` hold at the head's late registers, 40 ends
+     - release-2.2-test-modes
+   * - 50
+     - top, ``scan_en`` hold repaired on its tree in the ECO stage
+     - sign-off slack, clocks, constrained, exceptions
+     - +7.1 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - not recorded
+     - 0
+     - 5 hold cells
+     - release-2.2-test-modes
+   * - 51
+     - top, guard band 28 ps; then the mode switch clears exceptions on partition pins and the ECO stage repairs shift hold into the scan inputs
+     - sign-off ``--only slack``
+     - +8.3 (sign-off)
+     - 0
+     - -0.7 into ``u_bank4/scan_in[0]``, then +10.3 (sign-off)
+     - not recorded
+     - 0
+     - 4 hold cells on the scan inputs (319 with every partition input)
+     - release-2.2-test-modes
+   * - 52
+     - both, working build of a2789e1
+     - whole sign-off with ``--record``; own checks
+     - bank +32.4, top +8.3 (sign-off)
+     - 0
+     - bank +6.7, top +10.3 (sign-off)
+     - not recorded
+     - 0
+     - power 17.7 and 159.2 mW; leakage 58.1 and 160.1 uW
+     - release-2.2
+   * - 53
+     - both, release run of 741da47 (tag v2.2) from a clean checkout
+     - sign-off under the release bars; SIGNOFF PASS at both levels, own checks pass
+     - bank +32.4, top +8.3
+     - 0
+     - bank +6.7, top +10.3
+     - not recorded
+     - 0
+     - databases equal to row 52's byte for byte
+     - release-2.2

@@ -7,113 +7,111 @@ declared port order within an emulation step, and read data returns to the clust
 requests per cycle. The block is built in ASAP7 with RVT and LVT cells only, as a top level `mme` that holds
 the hardened partition `mme_bank` eight times.
 
-Three releases share one function at the pins, one outline and one set of top-level pins:
+Four releases share one function at the pins, one outline and one set of top-level pins. A clone of main
+carries no tags, so each release is also named by its commit:
 
-- Release 2.1 (this commit's build): the 900 MHz grade (1.111 ns) with a clock gate in front of each SRAM,
-  laid out afresh at both levels as a drop-in for release 2.0, with 31% less power at the workload.
-- Release 2.0 (tag v2.0): the first 900 MHz grade. A clone at v2.0 still builds its databases byte for byte
-  (run record Release 2.1).
-- Release 1.3 (tag v1.3): the 800 MHz engine of the current chip. A clone at v1.3 built its databases byte for
-  byte in run record Release 2.0; any later change to it starts from that tag.
+- Release 2.2 (tag v2.2, commit 741da47; this build): the 900 MHz grade (1.111 ns) of release 2.1, laid out
+  afresh at both levels with `scan_en` timed in scan shift, the partition's timing views written for both
+  modes, flat timing on sign-off's port reference and the reset check extended to overlapping resets. It is a
+  drop-in for release 2.1.
+- Release 2.1 (tag v2.1, commit 1acca2d): the 900 MHz grade with a clock gate in front of each SRAM. A clone
+  of that commit rebuilt its databases and gave its sign-off timing figures again in run record Release 2.2.
+- Release 2.0 (tag v2.0, commit cf791bf): the first 900 MHz grade.
+- Release 1.3 (tag v1.3, commit d581bd3): the 800 MHz engine of the current chip. It keeps its constraints,
+  which hold `scan_en` by case analysis in both modes, so no mode of it times `scan_en`'s change between shift
+  and capture. A later change to it takes the constraints of release 2.2. Earlier tags: v1.2 (cb76da6), v1.1
+  (f620c9f), v1.0 (5163479).
 
-![Routed release 2.1 top level: west head, two rows of four partitions around the spine](doc/layout.png)
+![Routed release 2.2 top level: west head, two rows of four partitions around the spine](doc/layout.png)
 
 ## Targets and results
 
-Figures are from the whole sign-off of the working build of commit 5cbd90a (`make signoff
+Figures are from the whole sign-off of the working build of commit a2789e1 (`make signoff
 SIGNOFF_ARGS=--record`, 8 threads), which recorded runs/signoff.csv and passed at both levels, and from the own
-checks on the same databases (run record Release 2.1). Power figures rest on the SRAM's typical-only view and
-are estimates. The release run of `make signoff RELEASE=1` from a clean checkout of commit
-1acca2d, tagged v2.1, with an empty build folder, built the same databases byte for byte (GDS equal in
-content) and gave SIGNOFF PASS at both levels under the release bars, the goals and the record check
-included, and the own checks passed, in 2 h 5 min at 8 threads with a peak of 10.6 GB (run record Release
-2.1). Later commits change documents and the hand-off's file list only.
+checks on the same databases (run record Release 2.2). Commit 02dc643 changed only the form of four
+exceptions, and the build rebuilt with it gave the same netlists, DEFs, LEF and views byte for byte. Power
+figures rest on the SRAM's typical-only view and are estimates. The release run of `make signoff
+RELEASE=1` from a clean checkout of commit 741da47, tagged v2.2, with an empty build folder, built the same
+databases byte for byte (GDS equal in content) and gave SIGNOFF PASS at both levels under the release bars,
+the goals and the record check included, and the own checks passed with the same figures, in 1 h 11 min at 8
+threads with a largest process of 11.2 GB (run record Release 2.2). Later commits change documents, tools notes
+and the hand-off manifest's descriptions only.
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
-| core clock, setup slack at SS with 5% OCV | 900 MHz (goal `period_ns` at most 1.111), slack >= 0 | +30.8 ps | +2.2 ps | sign-off, slack and goals |
-| hold slack at FF (and SS, TT) | >= 0 | +7.4 ps | +10.7 ps | sign-off, slack |
+| core clock, setup slack at SS with 5% OCV | 900 MHz (goal `period_ns` at most 1.111), slack >= 0 | +32.4 ps | +8.3 ps | sign-off, slack and goals |
+| hold slack at FF (and SS, TT), both modes | >= 0 | +6.7 ps | +10.3 ps | sign-off, slack |
 | configuration clock, scan shift | 400 MHz, 100 MHz | (none), met | met, met | sign-off, slack |
+| `scan_en` in shift, setup at SS, hold at SS, TT, FF (own figure on sign-off's parasitics) | >= 0 | +6,858 ps; +52.0, +29.1, +12.5 ps | +5,159 ps; +58.1, +33.0, +16.7 ps (`cfg_clk`), +112.8, +66.6, +34.0 ps (`clk`) | `make scan-enable-LEVEL` |
 | uncertainty, port budgets, 5% derates | 35/10 ps, 500/560/1,250 ps | met | met | sign-off, sdc |
-| power at the workload (goal `power_mw`) | 19.4 mW (partition), 172.9 mW (top, 75% of release 2.0) | 17.7 mW | 159.2 mW | sign-off, power and goals |
-| standard cells' own power at the workload | release 2.0's: 4.41 mW, 17.62 mW | 4.20 mW | 17.43 mW | sign-off, `power_mw` less `macro_power_mw` |
-| standard-cell leakage at SS, LVT cells | release 2.0's: 59.6 uW, 165.5 uW | 57.7 uW, 707 (3.42% of area) | 158.7 uW, 2,974 (10.57% of area) | own count, `make vt-report-LEVEL` |
-| idle power after configuration (own figure, no target) | (none) | 2.29 mW (14.29 mW with 4 x 3 mW) | 22.58 mW (118.58 mW with 32 x 3 mW) | `make idle-power-mme` |
-| SLVT instances | 0 | 0 of 66,700 | 0 of 127,426 | own SLVT count on the final netlists and DEFs |
+| power at the workload (goal `power_mw`) | 19.4 mW (partition), 172.9 mW (top) | 17.7 mW | 159.2 mW | sign-off, power and goals |
+| standard-cell leakage at SS, LVT cells | release 2.0's: 59.6 uW, 165.5 uW | 58.1 uW, 695 (3.45% of area) | 160.1 uW, 3,123 (10.54% of area) | own count, `make vt-report-LEVEL` |
+| SLVT instances | 0 | 0 of 66,585 | 0 of 128,075 | own SLVT count on the final netlists and DEFs |
 | outline (goal) and top pins | release 1.3's | 112.32 x 104.76 um | 499.824 x 234.36 um; 818 pins equal to release 1.3's | sign-off, goals; own pin check |
-| partition utilization | 56% | 58.3% | (none) | sign-off, placement |
 | plain channels between partitions | <= 10 um | (none) | 4.32 um | floorplan check |
-| static IR drop per rail (0.5% partition, 1.5% top) | 2% in all | 0.18% (1.24 mV) | 0.92% (6.47 mV) | sign-off, ir |
-| static IR drop with the SRAMs at 3.375 mW (own estimate; bound) | 0.5%, 1.5% | 0.19%; 0.20% | 1.00%; 1.04% | own estimate from sign-off's drop and power |
-| spare cells, every standard cell within 30 um of a group | 1 to 2% of the standard-cell area | 21 groups, 378 cells, 1.28% | 46 groups, 828 cells, 1.84%; none in use | floorplan and spare checks |
+| static IR drop per rail (0.5% partition, 1.5% top) | 2% in all | 0.18% (1.24 mV) | 0.92% (6.45 mV) | sign-off, ir |
+| static IR drop with the SRAMs at 3.375 mW (own estimate; bound) | 0.5%, 1.5% | 0.19%; 0.20% | 1.02%; 1.04% | own estimate from sign-off's drop and power |
+| spare cells, every standard cell within 30 um of a group | 1 to 2% of the standard-cell area | 21 groups, 378 cells, 1.27% | 46 groups, 828 cells, 1.84%; none in use | floorplan and spare checks |
 | read latency without contention | <= 12 cycles (the testbench holds 9) | 9 | 9 | testbench, +test=latency |
 | sustained rate, interleaved traffic | >= 3.95 requests per cycle | 3.999 | 3.999 | testbench, +test=workload |
 | scan chain lengths within one partition | within 10% | 1,280 to 1,281 (0.1%) | core chains 5,932 to 5,933 with the partition's | scan shift simulation |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | working build and release run of 1acca2d (tag v2.1) |
+| flat timing of the top with all partitions, register and port paths, both modes | >= 0 | (none) | registers +10.4 ps setup, +6.7 ps hold; ports +75.4 and +11.0 ps in `func`, +5,188 and +11.0 ps in `shift` | `make flat-timing` on sign-off's parasitics |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | working build and release run of 741da47 (tag v2.2) |
 
-Against release 2.0 (working build of 55e2eac): setup +26.2 and +4.4 ps, hold +7.0 and +10.9 ps, power 26.6
-and 230.6 mW, drop 0.18% and 1.28%, idle power 11.98 mW and 100.14 mW without the 3 mW per SRAM (our own
-figure on its release build). Each partition's SRAMs now draw 1.52 mW at the workload from their own view
-against 10.21 mW: SRAM 0 is enabled in 40.7% of the cycles and SRAMs 1 to 3 never. The integration notes give
-2.1 against 2.0 in full.
+Against release 2.1 (its working build of 5cbd90a): setup +30.8 and +2.2 ps, hold +7.4 and +10.7 ps, power
+17.7 and 159.2 mW, leakage 57.7 and 158.7 uW, drop 0.18% and 0.92%. The top's worst setup path moved from the
+offers of `u_bank3` into the return registers (+22.2 ps now) to a take into `u_bank0`.
 
 ## What is closed and what is open
 
 Closed:
 
-- Release 2.1: each SRAM's clock pin is fed by its own clock gate, enabled by the SRAM's registered enable,
-  and a clock buffer beside the pin (Enfield-MME specification, section Power at 900 MHz). Power at the
-  workload fell from 26.6 to 17.7 mW in the partition and from 230.6 to 159.2 mW at the top, under
-  both goals, with the standard cells' own power and leakage below release 2.0's at both levels. The
-  testbench is unchanged and passes, with 9 cycles per uncontended read.
-- The tree stage builds the tree with the gates off the net, hangs each gate where its SRAM is clocked nearest
-  the registers' mean, and fails on an SRAM clock pin that is not behind a gate and buffer of its own. The
-  partition's flow writes the registers' mean arrival beside its views, and the top's trunk, and the chip,
-  balance to it (design review H2 and H3).
-- The rule for the SRAM's read word between enables holds under all testbench runs with assertions in every
-  bank, and its two mutants fail it (`make sram-read-rule sram-read-rule-mutant`).
-- Closure: the ECO stage repairs setup on the extraction (the first 2.1 top read -3.1 ps at sign-off), the top's
-  leakage recovery keeps 4 ps of setup where it kept 15, and the partition's stages time the offers against
-  840 ps, which took the top's standard-cell leakage at SS from 187.4 uW to 174.0 uW and then 158.7 uW
-  (design review H7 to H9, run record Release 2.1).
-- The power breakdown of release 2.0 (run record Release 2.1: power breakdown, `make power-breakdown-LEVEL`)
-  and the idle power figure of both releases (`make idle-power-mme`).
-- The own checks on the working build's databases: no SLVT cell; the floorplan and spare checks, with each SRAM's gate and buffer held and the
-  share at 1.28% and 1.84% (bad inputs fail); the top's 818 pins and die equal to release 1.3's; the reset
-  check at the 2.25 ratio on the RTL and the final top netlist with its two-state runs and mutants; scan shift
-  through every chain; the mode switch; flat timing of the top with all eight partitions on sign-off's
-  parasitics, +6.8 ps of setup and +7.4 ps of hold on register paths; the SRAM read rule and its mutants; idle
-  power at both levels.
-- Release 2.0 rebuilt from its tag: a clone at v2.0 ran `make layout` at 8 threads, and its synthesized and
-  final netlists, final DEFs, the partition's LEF and three Liberty views equal those of release 2.0's release
-  run byte for byte, its GDS files equal in content (run record Release 2.1).
-- CI (`.ci/run`, which runs `make ci`): a clean clone of 1acca2d with an empty HOME passed in 20 min 21 s at 6 threads while the release
-  run shared the machine (exit 0); a clone of 5cbd90a passed in 19 min 33 s beside the working build's
-  sign-off.
-- Earlier closures stand: the 900 MHz grade (release 2.0), spare cells on both levels (release 1.2) with the
-  metal-only ECO stage kept as the procedure for a later change (release 1.3), the ring node of release 1.1,
-  the queue at depth 19 with one-hot pointers.
+- Release 2.2: `scan_en` is timed in scan shift at both levels, with the shift budget against each domain's
+  own reference, to every scan select, clock gate test enable and partition `scan_en` pin; `test_mode` stays
+  held, with its reason. The top's ECO stage repairs `scan_en`'s hold on its tree (5 hold cells) and the
+  head's chain into the partitions' scan inputs in shift (4). On release 2.1's layouts the same constraints
+  read -31.3 ps (partition, SS) and -17.6 ps (top, FF) of `scan_en` hold. The SDC comments say exactly what
+  each mode times (Enfield-MME specification, section Test modes; integration notes, section Test-mode
+  timing).
+- The partition's views are written with `scan_en` free and serve both modes. Written with it held at 0 from
+  the same database, their 1,496 functional arcs are equal at every corner (`make view-arcs`, which fails on a
+  view with one moved arc). The top's `func` removes the views' `scan_in` arcs by a false path with its proof;
+  its endpoints otherwise equal release 2.1's.
+- Flat timing takes every port budget from the top's own registers' mean, as sign-off does, and its port
+  paths decide in both modes. Release 2.1's -5.0 ps on `req3_valid` was the reference alone: +41.4 ps on the
+  top's own (run record Flat timing: port budgets against the top's own registers).
+- The reset check overlaps the core and configuration resets in operation, in both orders of release, with a
+  transfer pending, on the RTL (131 cases) and the final netlist (128) at the 2.25 clock ratio, and a new
+  mutant fails only those cases (23 mutant runs, every mutant killed).
+- The extraction gap was measured again by class at both levels, and the return registers' guard band set
+  from it (28 ps); a shorter trunk repeater spacing cured most of the gap but broke closure (run record
+  Release 2.2: flow and sign-off correlation by path class).
+- SRAM clocks: the window stays 30 ps around the registers' mean. SRAM 3 at FF lay 0.5 ps before the earliest
+  register in release 2.1; that is not a fault, because every SRAM path is timed at every corner by the views
+  and sign-off (design review J4).
+- Earlier closures stand: SRAM clock gating (release 2.1), the 900 MHz grade (release 2.0), spare cells
+  (release 1.2) with the metal-only ECO stage kept as the procedure for a later change (release 1.3), the ring
+  node of release 1.1, the queue at depth 19 with one-hot pointers.
+- CI (`.ci/run`, which runs `make ci`): a clean clone of 741da47 (tag v2.2) with an empty HOME passed in 14 min 15 s at
+  6 threads while the release run shared the machine (exit 0); a clone of a2789e1 passed in 12 min 39 s beside
+  the working build's sign-off.
 
 Open:
 
-- The top closes with +2.2 ps of setup at sign-off (the offers of the far columns `u_bank3` and `u_bank7` into the return registers in the head; the next class, the request ports' score registers, has +135 ps). The flow's extraction still reads
-  some classes of long path differently from sign-off's; the return registers' 20 ps guard band covers the
-  class that it reads optimistically, and the gap is measured, not cured.
-- Flat timing's port paths, which it reports outside its verdict, read -5.0 ps at SS (`req3_valid` into
-  `u_req_port3.ready_q`, through three hold cells), where release 2.0 read +59.0 ps. Flat, a budget counts
-  from the mean arrival of every register with the partitions' (578 ps), where sign-off's port check counts
-  from the top's own registers (498.6 ps) and passed. The cause of the larger gap was not looked into.
+- The interface's row for overlapping resets read "applied only if the core then sees the configuration side
+  out of reset". Read as a promise for the order in which the configuration reset ends first, it fails on the
+  RTL: the configuration reset clears the request while the core is in reset, so the transfer is dropped in
+  both orders. Keeping it would also keep a request left by power-up. The row now states that outcome, and
+  the cases check it; the first cases, which expected the transfer applied, failed 8 of 16 on the RTL and on
+  release 2.1's netlist (run record Release 2.2).
+- The return registers' extraction gap is covered by a guard band, not cured. It moves with the layout (20.6
+  ps mean over the worst 20 endpoints on release 2.1, 8.7 ps on 2.2).
+- The engine has no at-speed capture mode; a chip that wants transition-fault test needs one.
 - The partition's lane registers load every cycle and take 0.70 mW at the workload; a gate on them would save
-  about 0.5 mW a partition. It was left for a later release, since the SRAM gating met the targets.
-- SRAM 3's clock lies 0.5 ps before the partition's earliest register at FF; the views' stage holds the SRAM
-  clocks within 30 ps of the registers' mean, not inside their range.
+  about 0.5 mW a partition.
 - The SRAM has only a typical timing view, derated in every corner, and an abstract, so timing, power and
   drop figures that rest on it are estimates. Sign-off counts each SRAM at 3 mW, the 800 MHz figure, whatever
   its activity; the 900 MHz drop beside it is our own estimate (design review G8).
-- `scan_en` and `test_mode` are held by case analysis in both modes, so no mode times their change between
-  shift and capture (design review G9); only their slew and load are checked.
-- When a core reset ends while the configuration reset is still seen, a header taken before both resets and
-  still pending is not written; no reset check case overlaps the two resets in operation.
 - Known weaknesses: the engine never holds more than 18 of the 19 queue entries, so no testbench run fills
   the queue. Mutants of the reset terms of entry clock gates and of an inverted gate clock survive and are
   judged unreachable, and a write released early by a wrong read index is not sent on purpose by any run (the
@@ -136,8 +134,9 @@ both levels and is a tool the project needs; only its SIGNOFF PASS counts as sig
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off of each, then the own checks (`RELEASE=1` applies the release bars) |
 | `make check-floorplan check-spares check-spares-top` | the placed databases against the floorplan and scan targets, and the spare cells of each level's final database against the plan, their placement and the 1 to 2% share |
 | `make check-pins` | the top's pins and die area against release 1.3's final DEF, by the table eco/release-1.3-top-pins.csv |
-| `make reset-check reset-check-netlist reset-check-two-state reset-check-mutants` | the reset check on the RTL and the final top netlist at the 2.25 clock ratio, release 1.2's crossing as the bad input, from random starts, and on mutants of the crossing |
-| `make scan-check flat-timing` | scan shift through every chain of both levels, flat timing of the top with all partition copies |
+| `make reset-check reset-check-netlist reset-check-two-state reset-check-mutants` | the reset check on the RTL and the final top netlist at the 2.25 clock ratio, with both resets overlapping in operation in either order, release 1.2's crossing as the bad input, from random starts, and on mutants of the crossing and of the ports' reset |
+| `make scan-check flat-timing` | scan shift through every chain of both levels, flat timing of the top with all partition copies, register and port paths in both modes, budgets from the top's own registers' mean |
+| `make view-arcs view-arcs-against scan-enable-LEVEL` | the views' functional arcs with `scan_en` free and held (equal at every corner), the views against another build's (`VIEW_OLD_DIR`), and `scan_en`'s worst setup and hold in shift with its tree's hold cells |
 | `make mode-switch` | the stages' shift reading against a session with the shift constraints alone, on both levels' final databases |
 | `make path-classes-LEVEL CLASS_STAGE=STAGE` | the worst setup path of each class of a level on a stage's database, on the stage's or sign-off's extraction (`CLASS_SPEF`) |
 | `make power-breakdown-LEVEL idle-power-mme sram-read-rule` | sign-off's power of a level by instance group with each SRAM's enable rate; the idle power of both levels; the testbench with the SRAM read rule bound into every bank (`sram-read-rule-mutant` runs its mutants) |
