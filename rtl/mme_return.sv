@@ -167,7 +167,10 @@ module mme_return
 
     assign advance = deliver && oldest_single;
     assign current_step = advance ? list_step[1] : list_step[0];
-    assign current_valid = advance ? !(occupancy[0] || occupancy[1]) : !occupancy[0];
+    // A reset selects no column: the port register loads 0 at the edge at which the reset acts, so
+    // the return pins drive 0 while ret_valid is 0, and nothing is taken from the partitions, which
+    // reset at the same edge. The reset comes from a register, early against the offers.
+    assign current_valid = (advance ? !(occupancy[0] || occupancy[1]) : !occupancy[0]) && !rst;
 
     // COLUMNS
     // The lane runs from the east end west, and the east-most column with a match wins.

@@ -3166,6 +3166,12 @@ module mme_tb;
       // outputs before the first reset has acted are not judged
       if (!core_settled)
         return;
+      // the return pins drive 0 while their valid is low, also at the edge at which a core reset acts
+      for (int c = 0; c < CLUSTERS; c++)
+        if (ret_valid[c] === 1'b0
+            && (ret_data[c] !== 64'h0 || ret_mem[c] !== 5'h0 || ret_port[c] !== 3'h0 || ret_status[c] !== 2'h0))
+          fail($sformatf("ret%0d pins not 0 while ret%0d_valid is 0: data %h mem %0d port %0d status %0d", c, c,
+                         ret_data[c], ret_mem[c], ret_port[c], ret_status[c]));
       for (int c = 0; c < CLUSTERS; c++)
         if (ret_valid[c] === 1'b1 && four_take_mem >= 0 && int'(ret_mem[c]) == four_take_mem)
           takes_of_one_mem++;
