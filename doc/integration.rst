@@ -740,7 +740,7 @@ logic behind the synchronizers is reset synchronously, so each reset must be hel
 At power-up:
 
 - Assert both resets from power-on. One power-on reset may drive both pins.
-- Hold each reset for at least four cycles of its own clock after that clock starts.
+- Hold each reset for at least four cycles of its own clock, in operation as well as at power-up.
 - Release them in any order and at any distance. Either clock may start after the other domain has left
   reset.
 - Keep ``cfg_clk`` slower than ``clk``, as 400 and 900 MHz are. Its cycle is then 2.25 ``clk``

@@ -116,7 +116,7 @@ Top ports
      - in
      - 1
      - ``cfg_clk``
-     - first word of a packet
+     - first word of a packet, ignored while ``ring_in_valid`` is 0
    * - ``ring_in_data``
      - in
      - 32
@@ -131,7 +131,7 @@ Top ports
      - out
      - 1
      - ``cfg_clk``
-     - forwarded first word
+     - forwarded first word, 0 while ``ring_out_valid`` is 0
    * - ``ring_out_data``
      - out
      - 32
@@ -236,13 +236,13 @@ Status codes
 Transfer timing
 ~~~~~~~~~~~~~~~
 
-- A transfer on ``req<c>`` completes at a rising ``clk`` edge at which valid and ready are both 1. The payload
-  must be held while valid is 1 and ready is 0. ``ready`` depends only on registers, so it never waits for
-  ``valid``.
+- A transfer on ``req<c>`` completes at a rising ``clk`` edge at which valid and ready are both 1. Once valid
+  is 1, valid and the payload stay unchanged until the transfer completes. ``ready`` depends only on
+  registers, so it never waits for ``valid``.
 - A port takes one transfer per cycle as long as its head issues every cycle. When the head waits, the stages
   behind it and the two-entry skid buffer fill, and ``ready`` falls. No accepted request is dropped.
 - A READ accepted at edge 0, with no contention, sets ``ret<c>_valid`` right after edge 9 (9 cycles). The limit
-  is 12.
+  is 12. An ERROR return, also for a reserved opcode, takes the same 9 cycles.
 - Every ``ret<c>_valid`` pulse lasts one cycle. Back-to-back returns on one port are possible every cycle.
 
 Descriptor
@@ -361,8 +361,10 @@ this node that the node cannot take leaves with hop count 63 and taken clear. So
 whose packet is cut before word 2, by a first word or by a cycle without a word, and that descriptor is not
 written. Words 1 and 2, and words that belong to no packet, always pass unchanged.
 
-A descriptor write taken by the node reaches the table through the crossing. Requests read the descriptor at
-edge 1, so a request that reaches edge 1 after the core has written the entry uses the new descriptor.
+A descriptor write taken by the node reaches the table through the crossing. The core writes the entry at the
+third rising ``clk`` edge after the ``cfg_clk`` edge at which the header leaves taken, or at the fourth if the
+two edges are close. Requests read the descriptor at edge 1, so a request that reaches edge 1 after the core
+has written the entry uses the new descriptor.
 
 Bank partition ports
 --------------------
@@ -558,13 +560,15 @@ Resets at the ports
 - A core reset that ends while the core still sees the configuration side in reset leaves descriptor writes
   disabled until it sees the configuration side out of reset, about two ``clk`` edges after the configuration
   reset synchronizer releases.
-- With ``test_mode`` at 1 the synchronizers are bypassed and the same counts start from the pin.
+- With ``test_mode`` at 1 the synchronizers are bypassed: ``req<c>_ready`` falls after the second rising ``clk``
+  edge after ``rst_n`` falls and rises after the second after it rises, and a configuration reset ends at the
+  second ``cfg_clk`` edge after ``cfg_rst_n`` rises.
 
 A reset of either domain alone, in operation, behaves as stated above and in the specification, section
 Resets. At power-up the resets need no order. The integrator must keep three rules:
 
 - Both resets are asserted from power-on. One power-on reset may drive both pins.
-- Each reset is held for at least four cycles of its own clock after that clock starts.
+- Each reset is held for at least four cycles of its own clock, in operation as well as at power-up.
 - ``cfg_clk`` is slower than ``clk``. At 400 and 900 MHz its cycle is 2.25 ``clk`` cycles.
 
 The resets may then be released in any order and at any distance, and either clock may start after the other
@@ -680,7 +684,8 @@ outcome unless the table says that the order is free.
        packet for this engine within seven ``cfg_clk`` cycles after the reset ends is forwarded as missed, and
        the master retries.
    * - packet for this engine while a transfer is in progress or the crossing is busy
-     - forwarded as missed (hop count 63, taken clear), and the master retries
+     - forwarded as missed (hop count 63, taken clear), and the master retries. After word 2 of a taken packet
+       the crossing is busy for its handshake, five to seven ``cfg_clk`` cycles at 400 and 900 MHz.
    * - packet for this engine while the core is in reset
      - forwarded as missed from the second rising ``cfg_clk`` edge after ``rst_n`` falls, whether ``clk`` runs
        or not. A header that the node decides before that edge may be taken instead, and it is then applied

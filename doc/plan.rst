@@ -62,8 +62,11 @@ Issuing rule
 ~~~~~~~~~~~~
 
 Each cluster issues the requests of a step in ascending order of (memory ID, rank), and its steps in ascending
-order. Step tags are eight bits, consecutive used steps of a memory differ, and no more than 128 steps are
-outstanding. A cluster that breaks the rule gets undefined order and can stop its port until a core reset.
+order. Each declared port of a memory is sent by the same cluster in every step. Step tags are eight bits,
+consecutive used steps of a memory differ, and no more than 128 steps are outstanding. A step is outstanding
+from the transfer of its first request until the last of its reads has returned, and the steps outstanding at
+any time lie within 128 consecutive step numbers. A cluster that breaks the rule gets undefined order and can
+stop its port until a core reset.
 
 The issue stage keeps a scoreboard entry per memory, with a count (the next rank in ORDERED, the requests seen
 so far in DONT_CARE) and the step in progress. In ORDERED a head of rank ``r`` is order-ready when every rank
@@ -77,7 +80,9 @@ Every smaller request of the same memory has also issued, so the count equals ``
 memory has finished the earlier step (DONT_CARE), and ``q`` is order-ready. The resources that ``q`` may wait
 for are freed without any unissued request:
 
-- queue credits come back as the bank drains, and a bank drains at least one entry every two cycles
+- queue credits come back as the bank drains, and a bank drains at least one entry every two cycles. A head
+  can wait while heads of lower clusters take each credit that its bank returns, and the 128-step rule bounds
+  that wait.
 - return credits come back as results are taken, and every result in a return buffer was issued, so the
   current step of every return port completes
 - step-list entries free as the same issued reads are delivered
@@ -177,7 +182,7 @@ after it arrived:
   header as missed, with hop count 63 and taken clear. No node matches 63, and the ring master retries.
 - A claimed packet that is cut before word 2 (a first word or a gap where word 2 should be) is not written,
   and its header also leaves as missed.
-- Other commands and data words pass unchanged.
+- Headers of other commands have their hop count decremented and are never taken. Data words pass unchanged.
 
 The master learns the outcome from the header when it comes round: taken set means the descriptor is written,
 hop count 63 means retry, and a packet that does not return within the master's time-out was lost in a node
