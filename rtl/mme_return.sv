@@ -167,10 +167,7 @@ module mme_return
 
     assign advance = deliver && oldest_single;
     assign current_step = advance ? list_step[1] : list_step[0];
-    // A reset selects no column: the port register loads 0 at the edge at which the reset acts, so
-    // the return pins drive 0 while ret_valid is 0, and nothing is taken from the partitions, which
-    // reset at the same edge. The reset comes from a register, early against the offers.
-    assign current_valid = (advance ? !(occupancy[0] || occupancy[1]) : !occupancy[0]) && !rst;
+    assign current_valid = advance ? !(occupancy[0] || occupancy[1]) : !occupancy[0];
 
     // COLUMNS
     // The lane runs from the east end west, and the east-most column with a match wins.
@@ -225,8 +222,15 @@ module mme_return
       end
     end
 
+    // The result register clears at the edge at which the reset acts, with its valid bit, so the
+    // return pins drive 0 while ret_valid is 0. The reset comes early from a register; in the lane's
+    // select it would reach the takes into the partitions as well.
     always_ff @(posedge clk) begin
-      result_q <= lane;
+      if (rst) begin
+        result_q <= '0;
+      end else begin
+        result_q <= lane;
+      end
     end
 
     assign ret_valid[p] = valid_q;
