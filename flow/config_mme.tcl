@@ -67,6 +67,14 @@ set timing(setup_uncertainty) 35
 set timing(setup_guard) {
   u_return.g_port*.result_q*/CLK 28
 }
+# The takes into the partitions read up to 8.0 ps slower on sign-off's extraction than on the ECO stage's over
+# their 32 worst endpoints on release 2.3's first top layout (the class as a whole 14.0 ps faster, 6.2 ps of
+# spread), and sign-off read one 4.5 ps short. The ECO stage alone holds the partitions' clock pins 10 ps
+# tighter; from the tree stage on, the same band on every stage spread repair over the lanes and left the
+# ECO 13.1 ps short.
+set timing(eco_setup_guard) {
+  u_bank*/clk 10
+}
 
 # SPARE CELLS
 # One group of each kind within spares(reach) of every standard cell, for metal-only changes: columns
@@ -129,6 +137,7 @@ set route(hold_margin) 12                  ;# ps; sign-off reads hold into the p
 # layout, and missed hold into u_bank4 by 8.3 ps where the flow read +8.9 ps
 set route(partition_hold_margin) 22        ;# ps, paths into the partitions
 set route(scan_enable_slew_margin) 45      ;# percent; sign-off read scan_en branches up to 58% slower
+set route(eco_limit_rounds) 2              ;# limit repairs after the ECO's routing, each routed again
 # The repair of slew and load after global routing buffered 19,000 nets of the spine here, and
 # detailed routing then no longer converged
 set route(repair_design) 0

@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/clock.tcl
 
+# The ECO stage reads its own extraction and holds the classes of timing(eco_setup_guard) tighter still
+if {[info exists timing(eco_setup_guard)]} {
+  lappend timing(setup_guard) {*}$timing(eco_setup_guard)
+}
 load_stage $::env(STAGE_INPUT) 1
 set_routing_layers -signal $layers(signal) -clock $layers(clock)
 set block [ord::get_db_block]
@@ -184,15 +188,18 @@ set port_pins [port_register_pins]
 report_port_skew $port_pins start.rpt
 
 # Places, sizes and connections before the edits, to find what moved or changed
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getPlacementStatus]]
+proc snapshot_layout {} {
+  set ::cells_before {}
+  foreach inst [$::block getInsts] {
+    dict set ::cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getPlacementStatus]]
+  }
+  set ::pins_before {}
+  foreach net [$::block getNets] {
+    dict set ::pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  }
 }
-set pins_before {}
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-}
+snapshot_layout
 
 remove_fillers
 global_route -start_incremental
@@ -291,25 +298,32 @@ repair_partition_inputs
 # net is held with dont_touch while it runs. The kit's 320 ps slew limit is taken 15% tighter here,
 # because sign-off's own extraction read three top pins 7% over it where this stage read none.
 set_max_transition 272 [current_design]
-set violators [limit_violators]
 
 # The functional constraints hold scan_en at 0, so its tree toward the partitions shows its slew only
 # under the shift constraints (sign-off read 388 ps there).
-read_stage_mode shift
-lappend violators {*}[limit_violators]
-read_stage_mode func
-set violators [lsort -unique $violators]
-set repair_nets {}
-foreach pin $violators {
-  if {[llength [set found [get_pins -quiet $pin]]]} {
-    lappend repair_nets [get_full_name [get_nets -of_objects $found]]
-  } elseif {[llength [set found [get_ports -quiet $pin]]]} {
-    lappend repair_nets [get_full_name [get_nets -of_objects $found]]
+proc limit_violator_nets {} {
+  set violators [limit_violators]
+  read_stage_mode shift
+  lappend violators {*}[limit_violators]
+  read_stage_mode func
+  set violators [lsort -unique $violators]
+  set repair_nets {}
+  foreach pin $violators {
+    if {[llength [set found [get_pins -quiet $pin]]]} {
+      lappend repair_nets [get_full_name [get_nets -of_objects $found]]
+    } elseif {[llength [set found [get_ports -quiet $pin]]]} {
+      lappend repair_nets [get_full_name [get_nets -of_objects $found]]
+    }
   }
+  set repair_nets [lsort -unique $repair_nets]
+  puts "Limit repair: [llength $violators] pins on [llength $repair_nets] nets: [join $repair_nets {, }]"
+  return $repair_nets
 }
-set repair_nets [lsort -unique $repair_nets]
-puts "Limit repair: [llength $violators] pins on [llength $repair_nets] nets: [join $repair_nets {, }]"
-if {[llength $repair_nets]} {
+
+proc repair_limit_nets {repair_nets} {
+  if {![llength $repair_nets]} {
+    return
+  }
   set held [get_nets *]
   set_dont_touch $held
   unset_dont_touch [get_nets $repair_nets]
@@ -320,6 +334,7 @@ if {[llength $repair_nets]} {
   unset_dont_touch $held
   hold_spares
 }
+repair_limit_nets [limit_violator_nets]
 
 # SCAN ENABLE TREE
 # Where the level sets a margin, the nets of the scan_en tree are repaired with that share of the slew limit
@@ -384,76 +399,105 @@ repair_partition_inputs shift */scan_in*
 
 # PLACEMENT OF THE CHANGED CELLS
 # Cells that kept their size stay where they are, so that only new and resized cells move.
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    lappend changed_cells $name
-    continue
+proc place_changed_cells {} {
+  set ::changed_cells {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name]} {
+      lappend ::changed_cells $name
+      continue
+    }
+    lassign [dict get $::cells_before $name] master location status
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend ::changed_cells $name
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
   }
-  lassign [dict get $cells_before $name] master location status
-  if {[[$inst getMaster] getName] ne $master} {
-    lappend changed_cells $name
-  } else {
-    $inst setPlacementStatus LOCKED
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::cells_before $name]} {
+      $inst setPlacementStatus [lindex [dict get $::cells_before $name] 2]
+    }
   }
+  check_placement
+  filler_placement $::setup(fill_cells)
+  global_connect
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name]} {
-    $inst setPlacementStatus [lindex [dict get $cells_before $name] 2]
-  }
-}
-check_placement
-filler_placement $::setup(fill_cells)
-global_connect
 
 # REROUTE
 # Nets whose pins changed, moved or were added lose their wires and are routed again
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] != $count} {
-    dict set touched $name $net
-  }
-}
-foreach name $changed_cells {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+proc route_changed_nets {} {
+  set touched {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] != $count} {
+      dict set touched $name $net
     }
   }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    continue
-  }
-  if {[$inst getLocation] ne [lindex [dict get $cells_before $name] 1]} {
-    foreach iterm [$inst getITerms] {
+  foreach name $::changed_cells {
+    foreach iterm [[$::block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set touched [$net getName] $net
       }
     }
   }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::cells_before $name]} {
+      continue
+    }
+    if {[$inst getLocation] ne [lindex [dict get $::cells_before $name] 1]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "ECO: [llength $::changed_cells] new or resized cells, [dict size $touched] nets routed again"
+  dict for {name net} $touched {
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::stage_dir/drc.rpt -top_routing_layer $::layers(top) -verbose 1
+  run_hook after_detailed_route
+  check_routing
 }
-puts "ECO: [llength $changed_cells] new or resized cells, [dict size $touched] nets routed again"
-dict for {name net} $touched {
-  if {[set wire [$net getWire]] ne "NULL"} {
-    odb::dbWire_destroy $wire
+place_changed_cells
+route_changed_nets
+
+# ROUTED LIMITS
+# A net routed again can take a longer way than it had: in the top's first layout of release 2.3 one lane
+# net grew from 111 to 271 um, and its partition pin read 351 ps against the 320 ps limit, at sign-off too.
+# Where the level sets route(eco_limit_rounds), the limits are read on the new extraction, and the nets that
+# miss one are repaired and routed again, every other net held, up to that many times.
+if {[info exists route(eco_limit_rounds)]} {
+  for {set round 1} {$round <= $route(eco_limit_rounds)} {incr round} {
+    read_extraction limits_$round
+    read_stage_mode func
+    set repair_nets [limit_violator_nets]
+    puts "Routed limits, round $round: [llength $repair_nets] nets over a limit"
+    if {![llength $repair_nets]} {
+      break
+    }
+    snapshot_layout
+    remove_fillers
+    global_route -start_incremental
+    repair_limit_nets $repair_nets
+    place_changed_cells
+    route_changed_nets
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $stage_dir/drc.rpt -top_routing_layer $layers(top) -verbose 1
-run_hook after_detailed_route
-check_routing
 
 # RESULTS
 save_stage eco 0
