@@ -78,8 +78,9 @@ if {$mode eq "shift"} {
     # SCAN ENABLE BY DOMAIN
     # scan_en carries both clocks, and each domain's scan enables are held to that domain's reference. A
     # change timed at cfg_clk's reference is not hold-checked at clk's scan enables, nor the reverse: the
-    # references lie 236 to 410 ps apart, and the tester meets each domain's budget on its own. The setup
-    # of both launches stays timed at the shift period.
+    # references lie a few hundred ps apart (integration notes, section Clocks, gives each clock's mean
+    # arrival), and the tester meets each domain's budget on its own. The setup of both launches stays timed
+    # at the shift period.
     set_false_path -hold -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk]
     # The same for a change timed at clk's reference into cfg_clk's scan enables.
     set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
