@@ -1,7 +1,9 @@
 # HAND-OFF VIEWS
 # The final database of each level is its last timing ECO's. The partition's abstract and timing views go with the
-# top, and the constraints and the set-up script with its cell lists go with both.
+# top, and the constraints and the set-up script with its cell lists go with both. The parasitics are sign-off's
+# extraction of each level, from a whole sign-off run that passed on the DEF delivered (HANDOFF_SIGNOFF_DIR).
 HANDOFF := $(BUILD)/handoff
+HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_LEVELS := mme_bank mme
 HANDOFF_MODES := func shift
@@ -21,14 +23,15 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call level_files,$(level))) 
 	$(foreach corner,$(HANDOFF_CORNERS),mme_bank/register_arrival_$(corner).txt) \
 	setup/setup.py setup/setup.json setup/cells.tcl setup/cells.mk $(foreach list,$(SETUP_LISTS),setup/$(list).txt)
 
-# Copies one level's layout, netlists, parasitics and source constraints; cp fails on any missing file
+# Copies one level's layout, netlists, sign-off's parasitics and source constraints; cp fails on any missing file
 define copy_level
 	mkdir -p $(HANDOFF)/$(1)/source
 	cp $(BUILD)/$(1)/gds/$(1).gds $(HANDOFF)/$(1)/
 	cp $(FINAL_DIR_$(1))/$(1).v $(FINAL_DIR_$(1))/$(1)_power.v $(HANDOFF)/$(1)/
 	cp $(FINAL_DIR_$(1))/$(1).def $(HANDOFF)/$(1)/
 	cp $(HANDOFF_SYNTH_$(1)) $(HANDOFF)/$(1)/$(1).synth.v
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_DIR_$(1))/$(1)_$(corner).spef) $(HANDOFF)/$(1)/
+	$(PYTHON) $(FLOW)/handoff_parasitics.py --level $(1) --signoff-dir $(HANDOFF_SIGNOFF_DIR)/$(1) \
+		--def $(HANDOFF)/$(1)/$(1).def --out $(HANDOFF)/$(1)
 	cp $(HANDOFF_SDC_$(1)) $(HANDOFF)/$(1)/source/
 
 endef
@@ -49,12 +52,12 @@ define write_constraints
 
 endef
 
-.PHONY: handoff handoff-views
-handoff: layout ## hand-off views of both levels in build/handoff
+.PHONY: handoff handoff-views handoff-parasitics-bad-input
+handoff: signoff ## hand-off of both levels in build/handoff, after the whole sign-off
 	$(MAKE) handoff-views
 
-# Collects the hand-off from the databases as they stand and rebuilds none of them
-handoff-views: ## hand-off from the built databases, without layout as a prerequisite
+# Collects the hand-off from the databases and the sign-off run as they stand and rebuilds none of them
+handoff-views: ## hand-off from the built databases and sign-off's run, without either as a prerequisite
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/setup $(HANDOFF_LOGS)
 	cp flow/setup.py $(BUILD)/setup/setup.json $(BUILD)/setup/cells.tcl $(BUILD)/setup/cells.mk $(HANDOFF)/setup/
 	cp $(foreach list,$(SETUP_LISTS),$(BUILD)/setup/$(list).txt) $(HANDOFF)/setup/
@@ -63,3 +66,11 @@ handoff-views: ## hand-off from the built databases, without layout as a prerequ
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK_VIEWS)/register_arrival_$(corner).txt) $(HANDOFF)/mme_bank/
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call write_constraints,$(level),$(mode))))
 	$(PYTHON) $(FLOW)/handoff_manifest.py --handoff $(HANDOFF) $(HANDOFF_FILES)
+
+# Bad input: the routed top's DEF before its ECO stage, which sign-off did not judge, must stop the copy
+handoff-parasitics-bad-input: ## the parasitics' copy fails on a DEF that sign-off did not judge
+	@mkdir -p $(BUILD)/checks/handoff_bad
+	@if $(PYTHON) $(FLOW)/handoff_parasitics.py --level mme --signoff-dir $(HANDOFF_SIGNOFF_DIR)/mme \
+		--def $(BUILD)/mme/route/mme.def --out $(BUILD)/checks/handoff_bad; then \
+		echo "handoff parasitics: the route stage's DEF passed"; exit 1; \
+	else echo "handoff parasitics: the route stage's DEF failed, as it must"; fi

@@ -17,7 +17,7 @@ DESCRIPTIONS = [
     ("*_power.v", "final netlist with supply pins"),
     ("*.v", "final netlist"),
     ("*.def", "final DEF"),
-    ("*.spef", "parasitics of one corner; the kit has one set of extraction rules, so the three are equal"),
+    ("*.spef", "sign-off's parasitics of one corner, the extraction that the level was signed off on; the kit has one set of extraction rules, so the three are equal"),
     ("*.lef", "abstract of the partition"),
     ("*_slow.lib", "timing view of the partition, slow corner (SS, 0.63 V, 100 C)"),
     ("*_typical.lib", "timing view of the partition, typical corner"),
