@@ -6,15 +6,39 @@ The engine is handed over as one hard block, ``mme``, which holds eight placemen
 needs to place, power, clock, time, reset and test the block. Ports, bit layouts and cycle timing are in the
 Enfield-MME interface document.
 
-Figures of release 2.2 come from the whole sign-off of its working build of commit a2789e1, which its release
-run rebuilt (run record Release 2.2), from that build's final databases and views, and, where marked as own
-checks, from the own checks on the same databases. Figures of release 2.1 come from its working build of
+Figures of release 2.3 come from the whole sign-off of its working build of commit 0e1e04d, which its release
+run rebuilt (run record Release 2.3), from that build's final databases and views, and, where marked as own
+checks, from the own checks on the same databases. Release 2.3 keeps release 2.2's partition byte for byte,
+so the partition's figures are release 2.2's as well. Figures of release 2.2 come from the whole sign-off of
+its working build of commit a2789e1 (run record Release 2.2). Figures of release 2.1 come from its working build of
 commit 5cbd90a (run record Release 2.1). Sections below that give only an earlier release's figures say so.
 Figures of release 2.0 come from the whole sign-off runs of its release build (run record Release 2.0).
 Figures of earlier releases name their run records. Release 1.3's come
 from run record Release 1.3 metal-only ECO, release 1.2's from the working build of commit eb942a7 (run record
 Release 1.2 base with spare cells), release 1.1's from its release run (run record Release 1.1) and release
 1.0's from run record Release 1.0.
+
+Release 2.3 against release 2.2
+-------------------------------
+
+Release 2.3 mends the return pins at a core reset and lays out the top again; the partition is release 2.2's,
+byte for byte. It is a drop-in for release 2.2: ports, the period, the port budgets, the outlines and the
+spare plan are unchanged, and so is the cycle behaviour at every pin but one.
+
+- At the edge at which a core reset acts, ``ret<c>_data``, ``ret<c>_mem``, ``ret<c>_port`` and ``ret<c>_status``
+  now go to 0 with ``ret<c>_valid``. Release 2.2 and earlier held the fields of the read that the port took
+  in the cycle before that edge for one cycle with valid at 0, against the interface's rule that the return
+  pins drive 0 while their valid is low. A chip that reads the fields only with valid sees no change.
+- The parasitics of the hand-off are now sign-off's extraction, the one the release was signed off on
+  (section Views handed over). Release 2.2's hand-off held the stages' own extraction, which read the offers
+  into the return registers 10.9 ps faster and the lanes into the partitions 28.5 ps slower at SS than
+  sign-off's (run record Release 2.2: flow and sign-off correlation by path class).
+- The top has a new layout and tree: setup +10.0 ps and hold +10.0 ps at sign-off (release 2.2: +8.3 and
+  +10.3 ps), power at the workload 159.1 mW, standard-cell leakage at SS 152.5 uW, static drop 0.96%. The
+  mean clock arrivals are new (section Clocks): a chip that balanced its port registers to release 2.2 must
+  balance them again.
+- Pins, their shapes, layers and order, and the die area are release 1.3's (``make check-pins``, 818 pins).
+- Spares as before, none in use: 21 groups (1.27%) in the partition and 44 groups (1.79%) at the top.
 
 Release 2.2 against release 2.1
 -------------------------------
@@ -367,18 +391,19 @@ does. The sign-off drop times 1.125 scales every current and bounds it.
      - 0.5%
      - 0.18% (1.24 mV)
      - 17.7 mW
-     - 76.3%
+     - 76.2%
      - 0.19% (1.36 mV)
-     - 0.20% (1.39 mV)
+     - 0.20% (1.40 mV)
    * - ``mme``
      - 1.5%
-     - 0.92% (6.47 mV)
-     - 159.2 mW, partitions included
-     - 67.9%
-     - 1.00% (7.02 mV)
-     - 1.04% (7.27 mV)
+     - 0.96% (6.74 mV)
+     - 159.1 mW, partitions included
+     - 68.0%
+     - 1.04% (7.31 mV)
+     - 1.08% (7.58 mV)
 
-These are release 2.1's figures. In sign-off's power each SRAM counts with the power that its typical-only
+These are release 2.3's figures; the partition's are release 2.2's. Release 2.1 read 0.18% (1.24 mV) and
+0.92% (6.47 mV) at 17.7 and 159.2 mW. In sign-off's power each SRAM counts with the power that its typical-only
 view gives at the workload, 1.13 mW for SRAM 0 and 0.13 mW for each idle SRAM, and the specification's budget
 of 3 mW on top. The power figures are taken from the testbench's sustained workload at 1.111 ns and are
 estimates. Release 2.0 read 0.18% (1.28 mV) and 1.28% (8.98 mV) of drop at 26.6 mW and 230.6 mW, with
@@ -393,9 +418,10 @@ between them itself. The block has no generated clock, and its clock gates pass 
 is 1.
 
 The port budgets count from the mean clock arrival at the block's registers. The table gives that arrival,
-measured from the block's clock pins with the functional constraints (the scan shift figures are the same).
-Releases 2.0 and 2.1 have new clock trees, so the table gives the arrivals of release 1.3 beside the new ones.
-Release 1.3 kept the trees of release 1.2.
+measured by sign-off from the block's clock pins with the functional constraints (the scan shift figures are
+the same); at the top it is the mean over the top's own registers, since the partitions are blocks there. The
+release handed over is 2.3, whose partition is release 2.2's. Releases 2.0, 2.1 and 2.3 have new trees at the
+top, so the table keeps the earlier arrivals beside the new ones. Release 1.3 kept the trees of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +433,16 @@ Release 1.3 kept the trees of release 1.2.
      - typical
      - fast
    * - ``mme``, ``clk``
+     - 2.3
+     - 500.1 ps
+     - 365.1 ps
+     - 286.8 ps
+   * -
+     - 2.2
+     - 506.5 ps
+     - 369.5 ps
+     - 290.1 ps
+   * -
      - 2.1
      - 498.6 ps
      - 363.2 ps
@@ -422,6 +458,16 @@ Release 1.3 kept the trees of release 1.2.
      - 356.5 ps
      - 280.0 ps
    * - ``mme``, ``cfg_clk``
+     - 2.3
+     - 107.6 ps
+     - 76.8 ps
+     - 60.0 ps
+   * -
+     - 2.2
+     - 114.0 ps
+     - 81.2 ps
+     - 63.1 ps
+   * -
      - 2.1
      - 88.8 ps
      - 63.0 ps
@@ -437,6 +483,11 @@ Release 1.3 kept the trees of release 1.2.
      - 78.5 ps
      - 61.2 ps
    * - ``mme_bank`` alone, ``clk``
+     - 2.2 and 2.3
+     - 216.7 ps
+     - 157.8 ps
+     - 124.9 ps
+   * -
      - 2.1
      - 216.6 ps
      - 157.7 ps
@@ -453,20 +504,22 @@ Release 1.3 kept the trees of release 1.2.
      - 129.0 ps
 
 The chip gets the whole budget of a port when its own registers on that port are clocked at the block's mean
-arrival. A chip that balanced its port registers to release 1.3 or 2.0 must balance them again to the release 2.1
-figures above.
+arrival. A chip that balanced its port registers to an earlier release must balance them again to the release
+2.3 figures above. Release 2.2's top arrivals were read by sign-off's clocks check on its databases rebuilt
+from a clean clone of its commit (run record Release 2.3); at SS and FF they equal its flat timing's.
 
-Sign-off read 34.1 ps of clock skew over the top's registers in release 2.1, against 26.8 ps in release 2.0
-and 23.6 ps in release 1.3. In release 2.1 every port register is clocked within 14.5 ps of its clock's mean,
-the worst over both clocks and all corners, against limits of 55.6 ps for ``clk`` and 125 ps for ``cfg_clk``
-(5% of each period). Release 2.0 read 13.9 ps on ``clk`` and 5.9 ps on ``cfg_clk``, release 1.3 10.7 ps on
-``clk`` against a limit of 62.5 ps.
+Sign-off read 31.0 ps of clock skew over the top's registers in release 2.3, against 29.1 ps in release 2.2,
+34.1 ps in release 2.1, 26.8 ps in release 2.0 and 23.6 ps in release 1.3. In release 2.3 every port register
+is clocked within 13.6 ps of its clock's mean in ``func``, the worst over both clocks and all corners (17.6 ps
+in release 2.2, 14.5 ps in release 2.1), against limits of 55.6 ps for ``clk`` and 125 ps for ``cfg_clk`` (5%
+of each period). Release 2.0 read 13.9 ps on ``clk`` and 5.9 ps on ``cfg_clk``, release 1.3 10.7 ps on ``clk``
+against a limit of 62.5 ps.
 
 The partition's timing views give its clock insertion as a table over the slew at its ``clk`` pin. Since release
 2.1 both paths end at registers, and a top that holds the partition balances to the registers' mean arrival
-that the partition's flow writes beside the views (``register_arrival_CORNER.txt``, in the hand-off since commit
-37cf156; the hand-off of the tagged release holds the views alone):
-195.2 ps at slow, 144.5 ps at typical and 115.6 ps at fast, as the flow's extraction reads it. The SRAM clocks
+that the partition's flow writes beside the views (``register_arrival_CORNER.txt``, in the hand-off):
+195.2 ps at slow, 144.5 ps at typical and 115.7 ps at fast in releases 2.2 and 2.3, as the flow's extraction
+reads it. The SRAM clocks
 lie within 8.5 ps of that mean at every corner (Enfield-MME specification, section Power at 900 MHz). At a
 slew of 0 ps the views give:
 
@@ -480,6 +533,11 @@ slew of 0 ps the views give:
      - typical
      - fast
    * - earliest (a flip-flop)
+     - 2.2 and 2.3
+     - 172.7 ps
+     - 129.2 ps
+     - 104.4 ps
+   * -
      - 2.1
      - 173.3 ps
      - 129.6 ps
@@ -495,6 +553,11 @@ slew of 0 ps the views give:
      - 136.2 ps
      - 110.1 ps
    * - latest (a flip-flop)
+     - 2.2 and 2.3
+     - 215.2 ps
+     - 160.4 ps
+     - 129.6 ps
+   * -
      - 2.1
      - 215.4 ps
      - 160.6 ps
@@ -511,8 +574,8 @@ slew of 0 ps the views give:
      - 142.9 ps
 
 In release 2.0 an SRAM clock pin (``g_sram[3]``) set the earliest path. A top that holds the partition
-balances its own registers to the partition's registers' mean, and must balance them again to the release 2.1
-figures.
+balances its own registers to the partition's registers' mean, and must balance them again to the release 2.3
+figures, which are release 2.2's.
 
 Sign-off's timing reports of ``mme`` show the clock arrival at the partitions' ``clk`` pins on the paths that
 start or end in a partition. In release 2.0 the eight pins are clocked at 307.2 ps (``u_bank7``) to 356.9 ps
@@ -631,12 +694,14 @@ arrival at the partition's registers, with the same driver and load.
 
 In ``shift`` every partition port has 2 ns. Flat timing checks the joined paths across the partition's pins.
 Since release 2.2 it counts every port budget from the register nearest the mean clock arrival of the top's
-own registers, as the constraints do at sign-off (506.5 ps for ``clk`` at SS and 290.1 ps at FF on the 2.2
-databases, where the mean over every register, the partitions' included, is 552.0 and 341.6 ps), and port
-paths decide with register paths in both modes. On the top with all eight partitions and sign-off's
-parasitics of release 2.2 it gave, in ``func``, +10.4 ps of setup at SS and +6.7 ps of hold at FF on register
-paths and +75.4 ps and +11.0 ps on port paths, and in ``shift`` +114.0 ps and +6.7 ps on register paths and
-+5,187.9 ps and +11.0 ps on port paths (own checks on the same databases, ``make flat-timing``). Release 2.1
+own registers, as the constraints do at sign-off (section Clocks; the mean over every register, the
+partitions' included, is 526.9 ps for ``clk`` at SS and 325.3 ps at FF on the 2.3 databases), and port paths
+decide with register paths in both modes. On the top with all eight partitions and sign-off's parasitics of
+release 2.3 it gave, in ``func``, +11.9 ps of setup at SS and +6.7 ps of hold at FF on register paths and
++15.4 ps (``req1_valid`` into its port's ready register) and +11.9 ps on port paths, and in ``shift`` +215.2 ps
+and +6.7 ps on register paths and +4,716.8 ps and +11.9 ps on port paths (own checks on the same databases,
+``make flat-timing``). Release 2.2 read +10.4 and +6.7 ps on register paths and +75.4 and +11.0 ps on port
+paths in ``func``. Release 2.1
 read +6.8 ps and +7.4 ps on register paths, and -5.0 ps of setup on ``req3_valid`` with the old reference,
 which is +41.4 ps on the top's own (run record Flat timing: port budgets against the top's own registers).
 
@@ -670,9 +735,9 @@ needs one of its own, with its own constraints.
        reset pins as tester inputs
 
 The chip's test logic must change ``scan_en`` no earlier than each domain's mean clock arrival at the block's
-registers and no later than 2,000 ps after it, in each domain where it matters: ``clk`` 498.6 ps at SS and
-285.3 ps at FF, ``cfg_clk`` 88.8 ps and 49.0 ps (section Clocks). Inside the block each domain's scan
-enables are hold-checked against their own domain's reference only, and the setup of both launches is timed.
+registers and no later than 2,000 ps after it, in each domain where it matters (section Clocks gives both
+arrivals at every corner). Inside the block each domain's scan enables are hold-checked against their own
+domain's reference only, and the setup of both launches is timed.
 ``test_mode`` is set for a whole test with the clocks stopped and is not timed.
 
 ``scan_en`` in ``shift``, by capture clock, on sign-off's parasitics of the working build of the release
@@ -690,12 +755,12 @@ enables are hold-checked against their own domain's reference only, and the setu
      - +52.0, +29.1, +12.5 ps
      - 1 of 230 buffers and inverters, 5,187 sinks
    * - ``mme``, ``clk``
-     - +5,159.0 ps (at ``u_bank7/scan_en``)
-     - +112.8, +66.6, +34.0 ps
-     - 5 of 612 buffers and inverters, 6,754 sinks
+     - +4,694.4 ps (at ``u_bank7/scan_en``)
+     - +66.9, +35.2, +18.1 ps
+     - 5 of 627 buffers and inverters, 6,754 sinks
    * - ``mme``, ``cfg_clk``
-     - +6,822.3 ps
-     - +58.1, +33.0, +16.7 ps
+     - +6,673.5 ps
+     - +158.0, +101.3, +67.2 ps
      - (the same tree)
 
 On release 2.1's layouts the same constraints read -31.3 ps of hold at SS in the partition and -17.6 ps at
@@ -866,8 +931,10 @@ the joined paths with the partitions' netlists and parasitics.
 Views handed over
 -----------------
 
-``make handoff`` builds both levels and collects their final databases, the ECO stage's, in build/handoff. Its
-MANIFEST.txt lists every file with its size and checksum, and the commit with the state of the working tree.
+``make handoff`` builds both levels, runs the whole sign-off, and collects the final databases, the ECO stage's,
+with sign-off's parasitics in build/handoff. ``make handoff-views`` collects them from a sign-off run that is
+already there. Its MANIFEST.txt lists every file with its size and checksum, and the commit with the state of
+the working tree.
 
 .. list-table::
    :header-rows: 1
@@ -882,7 +949,7 @@ MANIFEST.txt lists every file with its size and checksum, and the commit with th
    * - ``LEVEL.def``
      - final DEF
    * - ``LEVEL_slow.spef``, ``_typical``, ``_fast``
-     - parasitics of each corner
+     - sign-off's parasitics of each corner, the extraction that the level was signed off on
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of each mode, written from the final database
    * - ``source/LEVEL.sdc``
@@ -901,7 +968,11 @@ MANIFEST.txt lists every file with its size and checksum, and the commit with th
   mean arrival (``-reference_pin``), so the block is timed with propagated clocks from its netlist and
   parasitics. Their driving cells name the slow library, which a timing session must load. ``make handoff``
   reads each of them back in a fresh session from the hand-off's own files and fails on any error or warning.
-- The kit has one set of extraction rules, so the three parasitic files are equal.
+- The parasitics are sign-off's own extraction of the delivered DEF. The copy stops unless sign-off's report
+  of that level gives SIGNOFF PASS and names the delivered DEF by its content hash. Time the top flat from
+  them, as the block's own flat timing does. The stages' own extraction, which their guard bands correct
+  (Enfield-MME specification, section Speed grade 900 MHz, Margins), is not handed over. The kit has one set of
+  extraction rules, so the three files of a level are equal.
 - The top has no abstract or timing view of its own. The chip takes its outline and pins from the DEF and
   times it flat.
 - The set-up lists hold the kit's RVT and LVT cells and the cells kept out of each stage. Synthesis uses the

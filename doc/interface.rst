@@ -177,8 +177,8 @@ register.
 Port budgets in ``func`` are 500 ps input delay on ``req<c>_*``, 560 ps output delay on ``ret<c>_*`` and
 ``req<c>_ready``, 1,250 ps on the ring ports, and 500 ps input and 560 ps output delay on the test ports. They
 are the same absolute times at 900 MHz as at 800 MHz. ``scan_en`` and ``test_mode`` are held at 0 by case
-analysis in ``func`` and at 1 in ``shift``. In ``shift`` every port has 2 ns. Every port is driven by
-``BUFx4_ASAP7_75t_R`` and every output loads 5 fF.
+analysis in ``func``. In ``shift`` ``test_mode`` is held at 1, ``scan_en`` is timed (specification, section Test
+modes), and every port has 2 ns. Every port is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 5 fF.
 
 Release 2.0 changes only the period of ``clk``, from 1.25 ns to 1.111 ns. It holds the RTL of release 1.3
 unchanged, so every port, its order and the cycle behaviour at every pin are those of release 1.3. The testbench holds
@@ -514,7 +514,7 @@ Offer and take
 - ``offer<p>_step``, ``_data``, ``_mem``, ``_mport`` and ``_status`` are undefined while ``offer<p>_valid`` is
   low. Since release 2.1 each SRAM is clocked only in its enabled cycles, so the data lines then hold the
   word that some SRAM last read, where release 2.0 showed an unknown word. The top's return pins drive 0
-  while their valid is low, as before.
+  while their valid is low, also at the edge at which a core reset acts.
 
 Registers seen at the ports
 ---------------------------
@@ -546,7 +546,8 @@ Resets at the ports
 - From the fall of ``rst_n``, ``req<c>_ready`` falls after the second rising ``clk`` edge (the third if the
   fall is close to an edge). The synchronous reset acts at every following edge, so no transfer completes at an
   edge at which the logic behind the port is being reset. Requests accepted before that and every read not yet
-  returned are lost, and ``ret<c>_valid`` stays 0 until new reads return.
+  returned are lost, and ``ret<c>_valid`` stays 0 until new reads return. Every ``ret<c>_*`` pin is 0 from the
+  first edge at which the reset acts.
 - After the rise of ``rst_n``, ``req<c>_ready`` rises after the fourth rising edge (the fifth if the rise is
   close to an edge), and a transfer can complete at the next edge.
 - From the fall of ``rst_n``, the node counts the core as in reset after the second rising ``cfg_clk`` edge

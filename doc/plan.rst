@@ -149,9 +149,11 @@ Every read of step ``s`` on a return port is delivered before any read of a late
 arrive in any order and are told apart by memory and port ID. Each bank offers, for each return port, its oldest
 result with that result's step. The column logic at each column takes the north or south offer for port ``p``
 when its step equals ``p``'s current step and no column further east took for ``p`` in that cycle, drives the
-bank's ``take`` in the same cycle and puts the result on lane ``p``. The west head keeps, for each port, a list of
-16 (step, reads outstanding) entries (``STEP_LIST_DEPTH``). The current step moves on as soon as the last read of
-the step is in the head's lane register, so a step change costs no cycle. A read granted into the tail entry in
+bank's ``take`` in the same cycle and puts the result on lane ``p``. A core reset clears each return port's
+register, valid bit and result together, at the edge at which it acts, so the return pins are 0 whenever their
+valid is 0. The west head keeps, for each port, a list of 16 (step, reads outstanding) entries
+(``STEP_LIST_DEPTH``). The current step moves on as soon as the last read of the step is in the head's lane
+register, so a step change costs no cycle. A read granted into the tail entry in
 the cycle in which that entry's last outstanding read is delivered joins the entry, and the entry stays.
 
 Descriptor changes
@@ -1530,6 +1532,15 @@ measured on release 2.1's top, the mean and two standard deviations over the 20 
 long nets. Halving the trunk's repeater spacing to 40 um cured most of it but added 50 to 77 ps of insertion and
 broke the takes, so it was not taken (run record Release 2.2: flow and sign-off correlation by path class).
 
+The top's ECO stage alone also holds the partitions' clock pins 10 ps tighter (``timing(eco_setup_guard)``).
+Over the 32 worst takes of release 2.3's first top layout sign-off's extraction read the class 14.0 ps faster
+than the stage's on average, but one take up to 8.0 ps slower, and sign-off read that take 4.5 ps short. The
+same band on every stage from the tree on spread the repair over the lanes and left the ECO stage 13.1 ps
+short, so only the stage that repairs on the extraction carries it. That stage also reads the slew and load
+limits again after its own routing and repairs and routes again the nets that miss one, up to two rounds
+(``route(eco_limit_rounds)``): a lane net that it had routed again grew from 111 to 271 um, and its partition
+pin read 351 ps against the 320 ps limit (run record Release 2.3).
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -1872,8 +1883,8 @@ pins, the outline, the period and the RTL are those of release 2.1.
 - ``test_mode`` is held in both modes, because the tester sets it for a whole test with the clocks stopped.
 - ``scan_en`` may change up to 2,000 ps after each domain's mean clock arrival at its registers and must hold
   until that arrival (0 ps minimum), as every other port in ``shift``. It carries both clocks at the top. Each
-  domain's scan enables are hold-checked against their own domain's reference only: the references lie 236 to
-  410 ps apart (``clk`` 498.6 ps at SS and 285.3 ps at FF, ``cfg_clk`` 88.8 and 49.0 ps), and a change timed at
+  domain's scan enables are hold-checked against their own domain's reference only: the references lie a few
+  hundred ps apart (Enfield-MME integration notes, section Clocks, gives both arrivals), and a change timed at
   ``cfg_clk``'s would need that much delay at every ``clk`` scan enable. The setup of both launches stays
   timed.
 - The head's registers behind the request ports' clock gates are clocked up to 50 ps after the mean at FF, so

@@ -552,3 +552,83 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - databases equal to row 52's byte for byte
      - release-2.2
+   * - 54
+     - top, return ports' reset as a clear of the columns' match
+     - layout through the ECO stage
+     - -63.8
+     - -4,719
+     - +9.1
+     - 0
+     - 0
+     - not taken: the reset reached the takes
+     - release-2.3
+   * - 55
+     - top, the reset on the result registers' load
+     - layout through the ECO stage; sign-off ``--only slack,electrical``
+     - +2.2; -4.5 (sign-off)
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - one slew miss at ``u_bank6/lane1_kind[0]`` (349.8 ps)
+     - release-2.3
+   * - 56
+     - top, 10 ps on the partitions' clock pins from the tree stage on
+     - layout through the ECO stage
+     - -13.1 (with the band)
+     - -39.1
+     - +11.0
+     - 0
+     - 0
+     - not taken
+     - release-2.3
+   * - 57
+     - top, limit rounds after the ECO's routing
+     - ECO stage; sign-off ``--only slack,electrical``
+     - +2.2; -4.5 (sign-off)
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - electrical pass
+     - release-2.3
+   * - 58
+     - top, limit rounds and an ECO setup margin of 10 ps
+     - ECO stage
+     - -1.3
+     - -1.3
+     - +11.8
+     - 0
+     - 0
+     - not taken
+     - release-2.3
+   * - 59
+     - top, limit rounds and 10 ps on the partitions' clock pins in the ECO stage alone
+     - ECO stage; sign-off ``--only slack,electrical``
+     - -7.6 (with the band); +10.0 (sign-off)
+     - -32.2 (with the band)
+     - +11.8; +10.0 (sign-off)
+     - 0
+     - 0
+     - taken
+     - release-2.3
+   * - 60
+     - both, working build of 0e1e04d
+     - whole sign-off with ``--record``; own checks
+     - bank +32.4, top +10.0 (sign-off)
+     - 0
+     - bank +6.7, top +10.0 (sign-off)
+     - not recorded
+     - 0
+     - power 17.7 and 159.1 mW; leakage 58.1 and 152.5 uW
+     - release-2.3
+   * - 61
+     - both, release run of f0144b1 (tag v2.3) from a clean checkout
+     - sign-off under the release bars
+     - bank +32.4, top +10.0
+     - 0
+     - bank +6.7, top +10.0
+     - not recorded
+     - 0
+     - databases equal to row 60's byte for byte
+     - release-2.3
