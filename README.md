@@ -37,7 +37,7 @@ tagged v2.3, with an empty build folder, built the same databases byte for byte 
 SIGNOFF PASS at both levels under the release bars, the goals and the record check included, and the own
 checks passed with the same figures, in 1 h 4 min at 8 threads with a largest process of 11.5 GB; its
 `make handoff-views` collected 40 files with sign-off's parasitics (run record Release 2.3). Later commits
-change documents and tools notes only.
+change documents only.
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
