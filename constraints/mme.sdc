@@ -176,7 +176,8 @@ if {$mode eq "shift"} {
     # In shift, test_mode passes each reset pin around its synchronizer to the other domain's first stage,
     # which captures at the shift clock and is the pin's only endpoint in the other clock. The pin is a
     # tester input timed against its own clock, so its setup there is checked at the shift period; like the
-    # state it replaces, it has no hold relation to the other clock, whose reference lies 236 to 410 ps away.
+    # state it replaces, it has no hold relation to the other clock, whose reference lies a few hundred ps
+    # away (integration notes, section Clocks, gives each clock's mean arrival).
     set_false_path -hold -from [get_ports cfg_rst_n] -to [get_clocks clk]
     # The same for the core reset pin into the cfg_clk synchronizer.
     set_false_path -hold -from [get_ports rst_n] -to [get_clocks cfg_clk]
