@@ -234,3 +234,20 @@ CI
 machine: exit 0 in 12 min 40 s. The clone lay outside the project's folder, where no locked limits lie beside
 it, so sign-off's ``lock`` check read N/A there; the working build and the release run compared the locked
 limits and passed it.
+
+After the tag
+-------------
+
+Commit b5d080c changes one comment in the top's constraints: the reason for the reset pins' hold false paths
+in ``shift`` refers to the integration notes' Clocks table for the distance between the two clocks'
+references, where it had given release 2.1's 236 to 410 ps. The exception is unchanged.
+
+- The constraints are an input of every top stage, so ``make layout-top`` (8 threads, 4 min 7 s) redid the
+  top from synthesis in the working build. Its netlists, DEFs and databases equal the working build's of
+  commit 0e1e04d byte for byte (37 files), and its GDS equals release 2.3's in content (``strmcmp``, exit 0).
+- ``make signoff`` (8 threads, without ``--record``) in 53 min 2 s: SIGNOFF PASS ``mme_bank`` (29 passed)
+  and ``mme`` (30 passed, goals 5 of 5, record 17 of 17), with the figure lines of the working build
+  (top setup +10.0 ps, hold +10.0 ps, 159.08 mW); the own checks passed with the same figures, each bad
+  input failing as it must.
+- ``.ci/run`` on a clean clone of b5d080c with an empty HOME, at 6 threads beside the sign-off: exit 0 in
+  12 min 26 s.

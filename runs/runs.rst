@@ -632,3 +632,23 @@ fast corner. A dash means the stage did not reach that figure.
      - 0
      - databases equal to row 60's byte for byte
      - release-2.3
+   * - 62
+     - top, working build of b5d080c (a comment in the top's constraints)
+     - layout from synthesis through the ECO stage
+     - -7.6 (with the band)
+     - -32.2 (with the band)
+     - +11.8
+     - 0
+     - 0
+     - databases equal to row 60's byte for byte, GDS equal in content
+     - release-2.3
+   * - 63
+     - both, working build of b5d080c
+     - whole sign-off without ``--record``; own checks
+     - bank +32.4, top +10.0 (sign-off)
+     - 0
+     - bank +6.7, top +10.0 (sign-off)
+     - not recorded
+     - 0
+     - power 17.7 and 159.1 mW, as row 60
+     - release-2.3

@@ -37,7 +37,10 @@ tagged v2.3, with an empty build folder, built the same databases byte for byte 
 SIGNOFF PASS at both levels under the release bars, the goals and the record check included, and the own
 checks passed with the same figures, in 1 h 4 min at 8 threads with a largest process of 11.5 GB; its
 `make handoff-views` collected 40 files with sign-off's parasitics (run record Release 2.3). Later commits
-change documents only.
+change documents and one comment in the top's constraints (commit b5d080c). From that commit the working
+build's top layout came out byte for byte as before (GDS equal in content), its whole sign-off (`make signoff`,
+8 threads, 53 min) gave SIGNOFF PASS at both levels with the same figures and the own checks passed, and
+`.ci/run` on a clean clone passed in 12 min 26 s (run record Release 2.3, section After the tag).
 
 | target (the specification's) | limit | `mme_bank` | `mme` | source |
 |---|---|---|---|---|
